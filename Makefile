@@ -21,37 +21,70 @@ include flow/handoff.mk
 
 # Continuous integration
 # Each part runs in a make of its own with its log in build/ci, so that a
-# failing part hides none of the others. .ci/run counts build/ci/parts.txt.
+# failing part hides none of the others. The parts run in three streams side by
+# side at CI_THREADS threads each (12 of the machine's 15 cores): the tool
+# check, the model and the slice flow with the parts that read its placement,
+# and the sign-off groups of each level. .ci/run counts build/ci/parts.txt.
 CI_DIR := $(BUILD)/ci
 CI_THREADS ?= 4
 CI_SIGNOFF = signoff run -j $(CI_THREADS)
 # Mutants take about seven minutes a level and coverage about three, as their sign-off runs took alone.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_PARTS := tools model flow equiv floorplan floorplan-faults early-slice early-top bench-slice bench-top
-# parts that read the placed slice
+CI_FLOW_PARTS := tools model flow equiv floorplan floorplan-faults early-slice early-top
+CI_PARTS := $(CI_FLOW_PARTS) bench-slice bench-top
+# Parts that read the placed slice. They follow flow in its stream and run only when it passed.
 CI_PLACED := equiv floorplan floorplan-faults early-slice early-top
 
-.PHONY: ci $(addprefix ci-,$(CI_PARTS))
+.PHONY: ci ci-libs ci-stream $(addprefix ci-,$(CI_PARTS))
 
+# The libraries are unpacked once before the streams start, so that no two
+# makes write the same copy.
 ci:
 	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/parts.txt
+	@rm -f $(CI_DIR)/parts.txt $(foreach part,$(CI_PARTS),$(CI_DIR)/$(part).result $(CI_DIR)/$(part).log)
+	@$(MAKE) --no-print-directory ci-libs > $(CI_DIR)/libs.log 2>&1 < /dev/null \
+	    || { echo "the libraries could not all be unpacked, see $(CI_DIR)/libs.log"; tail -n 10 $(CI_DIR)/libs.log; }
+	@for stream in "$(CI_FLOW_PARTS)" bench-slice bench-top; do \
+	    $(MAKE) --no-print-directory CI_STREAM="$$stream" ci-stream < /dev/null & \
+	done; \
+	wait
 	@failed=0; \
 	for part in $(CI_PARTS); do \
-	    start=$$(date +%s); \
-	    echo "== $$part"; \
-	    if [[ " $(CI_PLACED) " == *" $$part "* ]] && grep -qs "^flow .* FAIL" $(CI_DIR)/parts.txt; then \
-	        echo "not run, because the flow failed before it placed the slice" | tee $(CI_DIR)/$$part.log; result=FAIL; \
-	    elif $(MAKE) --no-print-directory THREADS=$(CI_THREADS) ci-$$part > $(CI_DIR)/$$part.log 2>&1 < /dev/null; then \
-	        tail -n 4 $(CI_DIR)/$$part.log; result=pass; \
+	    echo; echo "== $$part"; \
+	    if [ -f $(CI_DIR)/$$part.result ]; then \
+	        cat $(CI_DIR)/$$part.result >> $(CI_DIR)/parts.txt; \
 	    else \
-	        tail -n 40 $(CI_DIR)/$$part.log; result=FAIL; \
+	        echo "ended without a result"; \
+	        printf "%-18s %-4s %6d s\n" $$part FAIL 0 >> $(CI_DIR)/parts.txt; \
 	    fi; \
-	    [ $$result = pass ] || failed=$$((failed + 1)); \
-	    printf "%-18s %-4s %6d s\n" $$part $$result $$(($$(date +%s) - start)) >> $(CI_DIR)/parts.txt; \
+	    if grep -qs " pass " $(CI_DIR)/$$part.result; then \
+	        tail -n 4 $(CI_DIR)/$$part.log; \
+	    else \
+	        failed=$$((failed + 1)); tail -n 40 $(CI_DIR)/$$part.log 2> /dev/null; \
+	    fi; \
 	done; \
 	echo; printf "%-18s %-4s %8s\n" part result time; cat $(CI_DIR)/parts.txt; \
 	test $$failed -eq 0
+
+CI_LIBS := $(sort $(SLICE_LIBS) $(TOP_LIBS) $(PLACED_LIBS))
+ci-libs: $(CI_LIBS)
+
+# One stream: its parts one after another, each leaving its line in PART.result
+CI_STREAM ?=
+ci-stream:
+	@for part in $(CI_STREAM); do \
+	    start=$$(date +%s); \
+	    if [[ " $(CI_PLACED) " == *" $$part "* ]] && ! grep -qs " pass " $(CI_DIR)/flow.result; then \
+	        echo "not run, because the flow did not place the slice" > $(CI_DIR)/$$part.log; result=FAIL; \
+	    elif $(MAKE) --no-print-directory THREADS=$(CI_THREADS) ci-$$part > $(CI_DIR)/$$part.log 2>&1 < /dev/null; then \
+	        result=pass; \
+	    else \
+	        result=FAIL; \
+	    fi; \
+	    seconds=$$(($$(date +%s) - start)); \
+	    printf "%-18s %-4s %6d s\n" $$part $$result $$seconds > $(CI_DIR)/$$part.result; \
+	    echo "$$part: $$result after $$seconds s"; \
+	done
 
 # The four tools are named in tools/tools.mk alone, so they are found through its variables.
 ci-tools:
