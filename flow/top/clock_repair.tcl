@@ -7,6 +7,7 @@ source flow/common/modes.tcl
 source flow/common/report.tcl
 source flow/top/fences.tcl
 source flow/top/hold.tcl
+source flow/top/budgets.tcl
 
 load_stage 7_cts
 
@@ -16,6 +17,7 @@ load_stage 7_cts
 suppress_message STA 1062
 set ::clock_tree_built 1
 read_modes [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+read_budgets_by_mode {func shift}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 

@@ -7,6 +7,7 @@ source flow/common/clock_report.tcl
 source flow/common/report.tcl
 source flow/top/fences.tcl
 source flow/top/clocks.tcl
+source flow/top/budgets.tcl
 
 load_stage 6_detail_place
 read_constraints
@@ -277,5 +278,6 @@ report_clock_skew
 suppress_message STA 1062
 set ::clock_tree_built 1
 read_constraints
+read_budgets func
 estimate_parasitics -placement
 log_run 7_cts [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] - -

@@ -4,9 +4,11 @@ source flow/top/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/design.tcl
 source flow/top/report.tcl
+source flow/top/budgets.tcl
 
 load_stage 5_global_place
 read_constraints
+read_budgets func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_placement

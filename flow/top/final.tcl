@@ -6,6 +6,7 @@ source flow/common/design.tcl
 source flow/common/modes.tcl
 source flow/common/report.tcl
 source flow/top/drc.tcl
+source flow/top/budgets.tcl
 
 load_stage 11_fill
 
@@ -31,6 +32,7 @@ foreach corner $liberty_corners {
 suppress_message STA 1062
 set ::clock_tree_built 1
 read_modes [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+read_budgets_by_mode {func shift}
 foreach scene [get_scenes] {
   read_spef -corner [get_name $scene] $results/final.spef
 }

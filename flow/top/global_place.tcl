@@ -5,9 +5,11 @@ source flow/common/libraries.tcl
 source flow/common/design.tcl
 source flow/top/report.tcl
 source flow/top/fences.tcl
+source flow/top/budgets.tcl
 
 load_stage 4_scan_swap
 read_constraints
+read_budgets func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 fence_new_cells

@@ -6,12 +6,14 @@ source flow/common/design.tcl
 source flow/common/modes.tcl
 source flow/common/report.tcl
 source flow/top/fences.tcl
+source flow/top/budgets.tcl
 
 load_stage 8_repair
 
 suppress_message STA 1062
 set ::clock_tree_built 1
 read_modes [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+read_budgets_by_mode {func shift}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # A full route of the design, which must end without overflow. Returns {overflow usage}.

@@ -106,6 +106,10 @@ set hold_setup_reserve 60
 set slice_output_window 48
 set slice_budget_guard 5
 
+# slice port budgets
+# Every stage from global placement on reads this after the top's SDC of each mode.
+set budget_sdc constraints/salado_mv.budgets.sdc
+
 # detailed route and fill
 set bottom_routing_layer M2
 set top_routing_layer M7
