@@ -1,42 +1,189 @@
 # Hand-off views of the block, from the databases that sign-off reads
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_STAGE ?= 12_eco
-HANDOFF_TOP := $(TOP_RESULTS)/$(HANDOFF_STAGE)
-HANDOFF_SLICE_FILES := $(SLICE_VIEWS)/verifier_slice.lef $(SLICE_VIEW_LIBS) $(SLICE_RESULTS)/final.gds \
-  $(SLICE_RESULTS)/final.v $(SLICE_RESULTS)/final.spef
-HANDOFF_CONSTRAINTS := $(foreach mode,func shift,constraints/salado_mv.$(mode).sdc constraints/verifier_slice.$(mode).sdc) \
-  constraints/common.sdc
-HANDOFF_REPORTS := $(CHECKS)/check-flat.txt $(CHECKS)/check-clock.txt $(wildcard $(CHECKS)/flat/*.rpt)
-handoff_env = RESULTS=$(TOP_RESULTS) HANDOFF=$(HANDOFF) HANDOFF_STAGE=$(HANDOFF_STAGE) SDC=$(TOP_SDC) \
-  SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) PNR_THREADS=$(PNR_THREADS)
+# Names of the runs in runs/README.rst that made the databases in $(BUILD). They go into every view's
+# header, so they must change with the databases.
+HANDOFF_TOP_RUN ?= R5
+HANDOFF_SLICE_RUN ?= S11
 
-$(HANDOFF)/salado_mv.lef: $(HANDOFF_TOP).odb flow/top/abstract.tcl
-	@mkdir -p $(HANDOFF)/logs
-	$(handoff_env) $(PNR) -exit flow/top/abstract.tcl > $(HANDOFF)/logs/abstract.log 2>&1 \
-	  || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
+# The databases are named by absolute path. Make then takes them as given files and never reruns a
+# layout stage for the hand-off, even where a stage script is newer than its database.
+HANDOFF_TOP := $(abspath $(TOP_RESULTS))/$(HANDOFF_STAGE)
+HANDOFF_TOP_FLOORPLAN := $(abspath $(TOP_RESULTS))/1_floorplan.odb
+HANDOFF_SLICE := $(abspath $(SLICE_RESULTS))/final
+HANDOFF_SLICE_LEF := $(abspath $(SLICE_LEF))
+HANDOFF_SLICE_LIBS := $(foreach corner,ss tt ff,$(abspath $(SLICE_VIEWS))/verifier_slice_$(corner).lib)
+HANDOFF_CHECKS := $(abspath $(CHECKS))
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_ORIGIN := $(HANDOFF)/origin.txt
+HANDOFF_GROUPS := $(SLICE_INSTANCES) salado_mv
+comma := ,
+handoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
-$(HANDOFF)/salado_mv_%.lib: $(HANDOFF_TOP).odb flow/top/timing_view.tcl $(TOP_SDC) constraints/common.sdc $(SLICE_VIEW_LIBS)
-	@mkdir -p $(HANDOFF)/logs
-	$(handoff_env) SDC_NO_DRIVERS=1 VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) -exit flow/top/timing_view.tcl \
+handoff_env = RESULTS=$(abspath $(TOP_RESULTS)) HANDOFF_STAGE=$(HANDOFF_STAGE) SLICE_LEF=$(HANDOFF_SLICE_LEF) \
+  SLICE_LIB=$(firstword $(HANDOFF_SLICE_LIBS)) PNR_THREADS=$(PNR_THREADS)
+# $(1) comment style, $(2) title line, $(3) source, $(4) view, then any --note options
+handoff_stamp = $(PYTHON) scripts/handoff_files.py stamp --origin $(HANDOFF_ORIGIN) --comment $(1) --title "$(2)" \
+  $(5) $(3) $(4)
+# $(1) file that must be newer than $(2), $(3) what to run when it is not
+handoff_newer = test $(1) -nt $(2) || { echo "handoff: $(1) is older than $(2), run $(3) first"; exit 1; }
+
+# The origin is rewritten only when the runs, the databases or the commit change, and every view
+# depends on it, so a hand-off from another commit names that commit.
+.PHONY: handoff-origin-force
+handoff-origin-force:
+
+$(HANDOFF_ORIGIN): handoff-origin-force
+	@$(PYTHON) scripts/handoff_files.py origin --top-run $(HANDOFF_TOP_RUN) --slice-run $(HANDOFF_SLICE_RUN) \
+	  --top-db $(HANDOFF_TOP).odb --slice-db $(HANDOFF_SLICE).odb --out $@
+
+# layouts
+$(HANDOFF)/salado_mv.gds: $(HANDOFF_TOP).gds $(HANDOFF_TOP).odb $(HANDOFF_ORIGIN)
+	@$(call handoff_newer,$(HANDOFF_TOP).gds,$(HANDOFF_TOP).odb,make top-eco)
+	@$(call handoff_newer,$(HANDOFF_TOP).gds,$(HANDOFF_SLICE).gds,make top-eco)
+	cp $< $@
+
+# The top reads the slice abstract at its floorplan, so an abstract written after it is not the one
+# that the top was assembled with.
+$(HANDOFF)/verifier_slice.lef: $(HANDOFF_SLICE_LEF) $(HANDOFF_TOP_FLOORPLAN) $(HANDOFF_ORIGIN)
+	@test $< -ot $(HANDOFF_TOP_FLOORPLAN) || { echo "handoff: $< is newer than the top's floorplan"; exit 1; }
+	$(call handoff_stamp,hash,verifier_slice abstract that the top was assembled with,$<,$@)
+
+$(HANDOFF)/salado_mv.lef: $(HANDOFF_TOP).odb flow/top/abstract.tcl $(HANDOFF_ORIGIN)
+	@mkdir -p $(HANDOFF)/logs $(HANDOFF_WORK)
+	$(handoff_env) VIEW_OUT=$(HANDOFF_WORK)/salado_mv.lef $(PNR) -exit flow/top/abstract.tcl \
+	  > $(HANDOFF)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF)/logs/abstract.log; exit 1; }
+	$(call handoff_stamp,hash,salado_mv abstract for chip placement and routing,$(HANDOFF_WORK)/salado_mv.lef,$@)
+
+# timing views, one session a corner
+$(HANDOFF)/salado_mv_%.lib: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef flow/top/timing_view.tcl $(TOP_SDC) \
+                            constraints/common.sdc $(HANDOFF_SLICE_LIBS) $(HANDOFF_ORIGIN)
+	@mkdir -p $(HANDOFF)/logs $(HANDOFF_WORK)
+	$(handoff_env) SDC=$(TOP_SDC) SDC_NO_DRIVERS=1 VIEW_CORNER=$(call handoff_corner,$*) \
+	  VIEW_OUT=$(HANDOFF_WORK)/salado_mv_$*.lib $(PNR) -exit flow/top/timing_view.tcl \
 	  > $(HANDOFF)/logs/view_$*.log 2>&1 || { tail -20 $(HANDOFF)/logs/view_$*.log; exit 1; }
+	$(call handoff_stamp,c,salado_mv Liberty view at $(call handoff_corner,$*)$(comma) func mode$(comma) without port driving cells,\
+	  $(HANDOFF_WORK)/salado_mv_$*.lib,$@)
 
-# The reports come from the own checks of make signoff, so a hand-off without them stops here.
+# netlists and parasitics
+$(HANDOFF)/salado_mv.v: $(HANDOFF_TOP).v $(HANDOFF_ORIGIN)
+	$(call handoff_stamp,slash,salado_mv netlist after routing and the timing ECO,$<,$@)
+
+$(HANDOFF)/verifier_slice.v: $(HANDOFF_SLICE).v $(HANDOFF_ORIGIN)
+	$(call handoff_stamp,slash,verifier_slice netlist after routing,$<,$@)
+
+handoff_spef_note = --note "ASAP7 has one set of extraction rules$(comma) so this file serves SS$(comma) TT and FF alike."
+
+$(HANDOFF)/salado_mv.spef: $(HANDOFF_TOP).spef $(HANDOFF_ORIGIN)
+	$(call handoff_stamp,slash,salado_mv parasitics of the top's own nets,$<,$@,$(handoff_spef_note))
+
+$(HANDOFF)/verifier_slice.spef: $(HANDOFF_SLICE).spef $(HANDOFF_ORIGIN)
+	$(call handoff_stamp,slash,verifier_slice parasitics$(comma) read once for each instance by its path,$<,$@,\
+	  $(handoff_spef_note))
+
+# constraints by mode
+# The committed constraints take their port budgets from the sign-off command's mean-arrival helper.
+# The hand-off gets them as the timer reads them on the final database, with every number resolved.
+$(HANDOFF)/salado_mv.%.sdc: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef constraints/salado_mv.%.sdc constraints/common.sdc \
+                            scripts/handoff_sdc.tcl $(HANDOFF_ORIGIN)
+	@mkdir -p $(HANDOFF)/logs $(HANDOFF_WORK)
+	$(handoff_env) SDC=constraints/salado_mv.$*.sdc VIEW_OUT=$(HANDOFF_WORK)/salado_mv.$*.sdc \
+	  VIEW_NOTES=$(HANDOFF_WORK)/salado_mv.$*.notes $(PNR) -exit scripts/handoff_sdc.tcl \
+	  > $(HANDOFF)/logs/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/logs/sdc_$*.log; exit 1; }
+	$(call handoff_stamp,hash,salado_mv constraints of the $* mode$(comma) written by the timer from constraints/salado_mv.$*.sdc,\
+	  $(HANDOFF_WORK)/salado_mv.$*.sdc,$@,--note-file $(HANDOFF_WORK)/salado_mv.$*.notes)
+
+# west-edge pins
+# The table is written from the routed DEF and then checked against it, against the abstract and
+# against the intended order in flow/top/west_pins.txt. A table that fails is removed.
+$(HANDOFF)/west_pins.csv: $(HANDOFF_TOP).def $(HANDOFF)/salado_mv.lef flow/top/west_pins.txt scripts/handoff_pins.py \
+                          $(HANDOFF_ORIGIN)
+	$(PYTHON) scripts/handoff_pins.py write --def $(HANDOFF_TOP).def --order flow/top/west_pins.txt \
+	  --lef $(HANDOFF)/salado_mv.lef --out $@ --header "salado_mv west-edge pins for the RPC engine" \
+	  --header "$$(cat $(HANDOFF_ORIGIN))" || { rm -f $@; exit 1; }
+
+# PINS_TABLE names another table to check, such as a copy with a planted fault.
+PINS_TABLE ?= $(HANDOFF)/west_pins.csv
+
+.PHONY: handoff-pins-check handoff-selftest
+handoff-pins-check:
+	$(PYTHON) scripts/handoff_pins.py check --def $(HANDOFF_TOP).def --order flow/top/west_pins.txt \
+	  --lef $(HANDOFF)/salado_mv.lef --out $(PINS_TABLE)
+
+handoff-selftest: $(HANDOFF)/west_pins.csv
+	$(PYTHON) tests/handoff/plant_pin_faults.py --checker scripts/handoff_pins.py --table $< \
+	  --def $(HANDOFF_TOP).def --order flow/top/west_pins.txt --lef $(HANDOFF)/salado_mv.lef --work $(HANDOFF_WORK)/faults
+
+# flat timing by instance
+# Setup at SS, and hold at SS and FF, in both modes. Each session writes a report for every slice
+# instance and for the top's own logic, and a summary file that it moves into place last.
+HANDOFF_SESSIONS := func_SS func_FF shift_SS shift_FF
+HANDOFF_SPEFS = $(foreach instance,$(SLICE_INSTANCES),$(instance)=$(HANDOFF_SLICE).spef)
+
+$(HANDOFF)/reports/summary_%.txt: $(HANDOFF_TOP).v $(HANDOFF_SLICE).v $(HANDOFF_TOP).spef $(HANDOFF_SLICE).spef \
+                                  scripts/handoff_timing.tcl scripts/flat_design.tcl constraints/common.sdc \
+                                  constraints/salado_mv.func.sdc constraints/salado_mv.shift.sdc $(HANDOFF_ORIGIN)
+	@mkdir -p $(HANDOFF)/logs $(@D)
+	FLAT_DESIGN=salado_mv FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_MACROS="$(CHECK_MACROS)" \
+	  FLAT_NETLISTS="$(HANDOFF_TOP).v $(HANDOFF_SLICE).v" FLAT_SDC=constraints/salado_mv.$(firstword $(subst _, ,$*)).sdc \
+	  FLAT_SPEF=$(HANDOFF_TOP).spef FLAT_BLOCK_SPEFS="$(HANDOFF_SPEFS)" TIMING_MODE=$(firstword $(subst _, ,$*)) \
+	  TIMING_DELAYS="$(if $(filter %_SS,$*),max min,min)" TIMING_REPORTS=$(@D) HANDOFF_ORIGIN="$$(cat $(HANDOFF_ORIGIN))" \
+	  $(PNR) -exit scripts/handoff_timing.tcl > $(HANDOFF)/logs/timing_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/timing_$*.log; exit 1; }
+
+# The clock insertion and port budget reports come from the own checks of make signoff (check-clock,
+# check-flat), which must be newer than both databases. They are sorted into one folder per instance.
+HANDOFF_CLOCK_REPORTS := $(foreach corner,SS FF,$(foreach group,$(HANDOFF_GROUPS),$(HANDOFF_CHECKS)/clock/$(corner)/$(group).rpt))
+HANDOFF_PORT_TABLES := $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_CHECKS)/flat/$(session)_ports.txt)
+
+$(HANDOFF)/reports/summary.txt: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF)/reports/summary_$(session).txt) \
+                                $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_PORT_TABLES) $(HANDOFF_CHECKS)/check-clock.txt \
+                                $(HANDOFF_CHECKS)/check-flat.txt $(HANDOFF_ORIGIN)
+	@for report in $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_PORT_TABLES) $(HANDOFF_CHECKS)/check-clock.txt \
+	    $(HANDOFF_CHECKS)/check-flat.txt; do \
+	  for database in $(HANDOFF_TOP).odb $(HANDOFF_SLICE).odb; do \
+	    $(call handoff_newer,$$report,$$database,make check-clock check-flat); \
+	  done; \
+	done
+	for corner in SS FF; do for group in $(HANDOFF_GROUPS); do \
+	  $(call handoff_stamp,hash,$$group: clk insertion at $$corner from the own check check-clock,\
+	    $(HANDOFF_CHECKS)/clock/$$corner/$$group.rpt,$(@D)/$$group/clock_$$corner.rpt) || exit 1; \
+	done; done
+	for session in $(HANDOFF_SESSIONS); do for instance in $(SLICE_INSTANCES); do \
+	  { head -2 $(HANDOFF_CHECKS)/flat/$${session}_ports.txt; \
+	    grep "^$$instance " $(HANDOFF_CHECKS)/flat/$${session}_ports.txt; } > $(HANDOFF_WORK)/ports.txt || exit 1; \
+	  $(call handoff_stamp,hash,$$instance: port budget margins of $$session from the own check check-flat,\
+	    $(HANDOFF_WORK)/ports.txt,$(@D)/$$instance/ports_$$session.txt) || exit 1; \
+	done; done
+	$(call handoff_stamp,hash,verdicts of the own check check-clock,$(HANDOFF_CHECKS)/check-clock.txt,$(@D)/check-clock.txt)
+	$(call handoff_stamp,hash,verdicts of the own check check-flat,$(HANDOFF_CHECKS)/check-flat.txt,$(@D)/check-flat.txt)
+	$(PYTHON) scripts/handoff_files.py summary --origin $(HANDOFF_ORIGIN) --dir $(@D) --groups $(HANDOFF_GROUPS) \
+	  --timing $(filter %.txt,$(filter $(@D)/summary_%,$^)) --out $@
+
+# partition budgets
+# The table comes from make budget-table. Until make has that target the hand-off goes on without it.
+.PHONY: handoff-budgets
+handoff-budgets: $(HANDOFF_ORIGIN)
+	@if [ -f $(HANDOFF_CHECKS)/budgets.csv ]; then \
+	  for database in $(HANDOFF_TOP).odb $(HANDOFF_SLICE).odb; do \
+	    $(call handoff_newer,$(HANDOFF_CHECKS)/budgets.csv,$$database,make budget-table); \
+	  done; \
+	  $(call handoff_stamp,hash,salado_mv partition budgets from make budget-table,$(HANDOFF_CHECKS)/budgets.csv,\
+	    $(HANDOFF)/budgets.csv) && echo "partition budgets from $(HANDOFF_CHECKS)/budgets.csv"; \
+	elif $(MAKE) -n --no-print-directory budget-table > /dev/null 2>&1; then \
+	  echo "handoff: $(HANDOFF_CHECKS)/budgets.csv is missing, run make budget-table first"; exit 1; \
+	else \
+	  rm -f $(HANDOFF)/budgets.csv; \
+	  echo "handoff: no partition budget table, because make has no budget-table target yet"; \
+	fi
+
+HANDOFF_VIEWS := salado_mv.gds verifier_slice.lef salado_mv.lef $(foreach corner,ss tt ff,salado_mv_$(corner).lib) \
+  salado_mv.v verifier_slice.v salado_mv.spef verifier_slice.spef salado_mv.func.sdc salado_mv.shift.sdc \
+  west_pins.csv reports/summary.txt
+
 .PHONY: handoff
-handoff: $(HANDOFF)/salado_mv.lef $(foreach corner,ss tt ff,$(HANDOFF)/salado_mv_$(corner).lib) \
-         $(HANDOFF_TOP).gds $(HANDOFF_TOP).v $(HANDOFF_TOP).spef $(HANDOFF_SLICE_FILES)
-	@for report in $(CHECKS)/check-flat.txt $(CHECKS)/check-clock.txt; do \
-	  test -f $$report || { echo "handoff: $$report is missing, run make signoff first"; exit 1; }; \
-	done
-	mkdir -p $(HANDOFF)/verifier_slice $(HANDOFF)/constraints $(HANDOFF)/reports
-	cp $(HANDOFF_TOP).gds $(HANDOFF)/salado_mv.gds
-	cp $(HANDOFF_TOP).v $(HANDOFF)/salado_mv.v
-	cp $(HANDOFF_TOP).spef $(HANDOFF)/salado_mv.spef
-	cp $(HANDOFF_SLICE_FILES) $(HANDOFF)/verifier_slice/
-	cp $(HANDOFF_CONSTRAINTS) $(HANDOFF)/constraints/
-	cp $(HANDOFF_REPORTS) $(HANDOFF)/reports/
-	for corner in SS FF; do \
-	  mkdir -p $(HANDOFF)/reports/clock_$$corner && cp $(CHECKS)/clock/$$corner/*.rpt $(HANDOFF)/reports/clock_$$corner/; \
-	done
-	cp flow/top/west_pins.txt $(HANDOFF)/
-	@echo "hand-off views in $(HANDOFF)"
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) handoff-budgets
+	$(PYTHON) scripts/handoff_files.py manifest --origin $(HANDOFF_ORIGIN) --dir $(HANDOFF) \
+	  --skip logs work MANIFEST.txt --out $(HANDOFF)/MANIFEST.txt
+	@echo "hand-off views in $(HANDOFF): $$(cat $(HANDOFF_ORIGIN))"

@@ -1,7 +1,8 @@
 # salado_mv Liberty view at one corner
 
-# One corner a session, with the slice's own view of that corner, for the
-# same reason as the slice's views. The SDC is read with SDC_NO_DRIVERS set.
+# One corner a session, with the slice's own view of that corner, because with several corners loaded
+# every view gets the slow clock-to-output. The SDC is read with SDC_NO_DRIVERS set, so that the port
+# driving cell is not counted into every arc.
 if {![info exists ::env(SDC_NO_DRIVERS)]} {
   error "timing views are written from the SDC without drivers: set SDC_NO_DRIVERS"
 }
@@ -22,6 +23,5 @@ read_constraints
 read_spef $results/$stage.spef
 
 set name [string tolower $view_corner]
-file mkdir $::env(HANDOFF)
-write_timing_model -library_name ${design}_$name -cell_name $design $::env(HANDOFF)/${design}_$name.lib
+write_timing_model -library_name ${design}_$name -cell_name $design $::env(VIEW_OUT)
 report_clock_latency
