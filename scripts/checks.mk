@@ -33,7 +33,7 @@ define write_netlist
   > $(2).log 2>&1 || { echo "FAIL $(3): no netlist from $(1), see $(2).log"; exit 1; }
 endef
 
-.PHONY: check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x check-slvt \
+.PHONY: budget-table check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x check-slvt \
   check-utilization check-channels check-selftest signoff
 
 # flat timing and port budgets
@@ -47,6 +47,17 @@ check-flat:
 	  --block-netlist $(CHECK_VIEWS)/verifier_slice.v --instances $(SLICE_INSTANCES) --spef "$(CHECK_TOP_SPEF)" \
 	  --block-spef "$(CHECK_SLICE_SPEF)" --macros "$(CHECK_MACROS)" --modes func shift --corners SS FF \
 	  --work $(CHECKS)/flat
+
+# slice port budgets and the margins that check-flat left on them
+# It reads check-flat's work folder, so it runs after that check on the same databases. BUDGET_RUNS names
+# the slice and top runs that check-flat read, and BUDGET_COMMIT the commit that built them.
+BUDGET_RUNS ?=
+BUDGET_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+budget-table:
+	$(PYTHON) scripts/budget_table.py --flat $(CHECKS)/flat --settings flow/slice/settings.tcl \
+	  --instances $(SLICE_INSTANCES) --modes func shift --corners SS FF --runs "$(BUDGET_RUNS)" \
+	  --commit "$(BUDGET_COMMIT)" --csv $(CHECKS)/budgets.csv --rst doc/budgets.rst
 
 # clock insertion and skew, limits of the specification
 CLOCK_LIMIT_PS := 600

@@ -157,6 +157,7 @@ def main():
     slack_misses = []
     budget_misses = []
     instance_worst = {}
+    session_worst = {}
     try:
         needed = [args.netlist, args.block_netlist]
         needed += [pattern.format(mode=mode) for pattern in (args.sdc, args.block_sdc) for mode in args.modes]
@@ -218,6 +219,7 @@ def main():
                     margins = [row[side] for row in instance_rows for side in ("setup_margin", "hold_margin")
                                if row[side] is not None]
                     worst = min(margins) if margins else None
+                    session_worst[(instance, name)] = worst
                     previous = instance_worst.get(instance)
                     if worst is not None and (previous is None or worst < previous[0]):
                         instance_worst[instance] = (worst, name)
@@ -248,10 +250,14 @@ def main():
         print(f"{mode:6} {corner:6} {setup_wns:10.1f} {setup_tns:12.1f} {hold_wns:10.1f} {hold_tns:12.1f} "
               f"{timed:>5} of {ports:<5} {number(margin):>20}")
     print()
-    print(f"{'instance':10} {'worst budget margin':>20}  where")
+    session_names = [f"{mode}_{corner}" for mode in args.modes for corner in args.corners]
+    print(f"worst budget margin (ps)\n{'instance':10} " + " ".join(f"{session:>9}" for session in session_names)
+          + f" {'worst':>9}  where")
     for instance in args.instances:
         worst, name = instance_worst.get(instance, (None, "-"))
-        print(f"{instance:10} {number(worst):>20}  {name}")
+        print(f"{instance:10} " + " ".join(f"{number(session_worst.get((instance, session))):>9}"
+                                           for session in session_names)
+              + f" {number(worst):>9}  {name}")
 
     worst_setup = min(summary, key=lambda row: row[2])
     worst_hold = min(summary, key=lambda row: row[4])
