@@ -82,6 +82,13 @@ $(HANDOFF)/verifier_slice.spef: $(HANDOFF_SLICE).spef $(HANDOFF_ORIGIN)
 	$(call handoff_stamp,slash,verifier_slice parasitics$(comma) read once for each instance by its path,$<,$@,\
 	  $(handoff_spef_note))
 
+# scan chains, as the layout flow stitched them
+$(HANDOFF)/scan_chains_salado_mv.txt: $(abspath $(TOP_RESULTS))/scan_chains.txt $(HANDOFF_ORIGIN)
+	$(call handoff_stamp,hash,salado_mv scan chains 0 to 3,$<,$@)
+
+$(HANDOFF)/scan_chains_verifier_slice.txt: $(abspath $(SLICE_RESULTS))/scan_chains.txt $(HANDOFF_ORIGIN)
+	$(call handoff_stamp,hash,verifier_slice scan chains 0 to 7$(comma) chain k of u_sliceS on scan_in and scan_out 4+8S+k,$<,$@)
+
 # constraints by mode
 # The committed constraints take their port budgets from the sign-off command's mean-arrival helper.
 # The hand-off gets them as the timer reads them on the final database, with every number resolved.
@@ -163,16 +170,18 @@ $(HANDOFF)/reports/summary.txt: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF)
 
 # partition budgets
 # The table comes from make budget-table. Until make has that target the hand-off goes on without it.
+HANDOFF_BUDGETS ?= $(HANDOFF_CHECKS)/budgets.csv
+
 .PHONY: handoff-budgets
 handoff-budgets: $(HANDOFF_ORIGIN)
-	@if [ -f $(HANDOFF_CHECKS)/budgets.csv ]; then \
+	@if [ -f $(HANDOFF_BUDGETS) ]; then \
 	  for database in $(HANDOFF_TOP).odb $(HANDOFF_SLICE).odb; do \
-	    $(call handoff_newer,$(HANDOFF_CHECKS)/budgets.csv,$$database,make budget-table); \
+	    $(call handoff_newer,$(HANDOFF_BUDGETS),$$database,make budget-table); \
 	  done; \
-	  $(call handoff_stamp,hash,salado_mv partition budgets from make budget-table,$(HANDOFF_CHECKS)/budgets.csv,\
-	    $(HANDOFF)/budgets.csv) && echo "partition budgets from $(HANDOFF_CHECKS)/budgets.csv"; \
+	  $(call handoff_stamp,hash,salado_mv partition budgets from make budget-table,$(HANDOFF_BUDGETS),\
+	    $(HANDOFF)/budgets.csv) && echo "partition budgets from $(HANDOFF_BUDGETS)"; \
 	elif $(MAKE) -n --no-print-directory budget-table > /dev/null 2>&1; then \
-	  echo "handoff: $(HANDOFF_CHECKS)/budgets.csv is missing, run make budget-table first"; exit 1; \
+	  echo "handoff: $(HANDOFF_BUDGETS) is missing, run make budget-table first"; exit 1; \
 	else \
 	  rm -f $(HANDOFF)/budgets.csv; \
 	  echo "handoff: no partition budget table, because make has no budget-table target yet"; \
@@ -180,7 +189,7 @@ handoff-budgets: $(HANDOFF_ORIGIN)
 
 HANDOFF_VIEWS := salado_mv.gds verifier_slice.lef salado_mv.lef $(foreach corner,ss tt ff,salado_mv_$(corner).lib) \
   salado_mv.v verifier_slice.v salado_mv.spef verifier_slice.spef salado_mv.func.sdc salado_mv.shift.sdc \
-  west_pins.csv reports/summary.txt
+  west_pins.csv scan_chains_salado_mv.txt scan_chains_verifier_slice.txt reports/summary.txt
 
 .PHONY: handoff
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) handoff-budgets
