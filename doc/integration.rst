@@ -1,65 +1,172 @@
 Salado-MV integration notes
 ===========================
 
-Salado-MV is a hard block of about 349 x 250 um in ASAP7 that checks
+Salado-MV is a hard block of 350.136 x 250.56 um in ASAP7 that checks
 offset-format messages for one 200G host port. The chip places two copies, each
-beside the RPC engine that it serves. The ingress and verdict streams connect
-to that engine on the block's west edge, and the AXI4-Lite slave, clocks,
-resets and test pins connect on the north edge. The behavior at these pins, the
-register map and the effect of each reset are specified in "Salado-MV
-interface".
+beside the RPC engine that it serves. The ingress and verdict streams meet that
+engine on the block's west edge. The AXI4-Lite slave, the clocks, the resets
+and the test pins are on the north edge, and the supplies come in from above on
+M9. The behavior at these pins, the register map and the effect of each reset
+are specified in "Salado-MV interface".
+
+The block is not signed off yet. The README gives its status against every
+target, and ``signoff/pending`` lists what is open. The views described here
+come from the best routed databases, slice run S11 and top run R5.
+
+Placement and orientation
+-------------------------
+
+The block is placed in R0, with the west edge facing the RPC engine. Where the
+engine lies to the east, MY is used instead. Both keep the north edge at the
+north and the west-edge order from north to south, so the engine sees the same
+order either way. MX and R180 reverse that order and are not used.
+
+Inside, the block uses the grid of 0.432 um across and 2.16 um up on which its
+own rows, sites and M4 and M5 tracks meet. Its pins land on the chip's M4 and
+M5 tracks when its origin is placed on that grid and the chip's tracks start
+at the die origin with the kit's offsets, as the block's own do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - layer
+     - use inside the block
+   * - M1 to M5
+     - the slices' signals, clock and rails (slice supply pins on M5)
+   * - M2 to M7
+     - the top's signals and clock tree, with the ingress bus crossing the
+       west slices on M6
+   * - M6 to M9
+     - the top's power grid, with M8 and M9 carrying power only
+
+The abstract (``salado_mv.lef``) obstructs every layer from M1 to M9 over the
+whole outline. The chip must route around the block and reach it only at its
+pins, and it places no cells inside it. The pins are 0.192 um deep from the
+edge. Chip wires reach the west pins on M4 and the north pins on M5.
 
 Pins
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 60 12 16
+   :widths: 14 58 10 18
 
    * - edge
      - ports
      - pins
-     - peer
+     - layer, pitch
    * - west
      - ``msg_valid``, ``msg_ready``, ``msg_first``, ``msg_last``,
-       ``msg_tag``, ``msg_length``, ``msg_root_type``, ``msg_data``
+       ``msg_tag[15:0]``, ``msg_length[13:0]``, ``msg_root_type[5:0]``,
+       ``msg_data[255:0]``
      - 296
-     - RPC engine
+     - M4, 0.672 um
    * - west
-     - ``vrd_valid``, ``vrd_ready``, ``vrd_data``
+     - ``vrd_valid``, ``vrd_ready``, ``vrd_data[47:0]``
      - 50
-     - RPC engine
+     - M4, 0.672 um
    * - north
      - ``s_axil_*`` (12-bit address, 32-bit data)
      - 112
-     - fabric
+     - M5, 0.192 um
    * - north, over the spine
      - ``clk``, ``axi_clk``, ``rst_n``, ``s_axil_aresetn``
      - 4
-     - clock and reset
+     - M5
    * - north
      - ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
      - 74
-     - test
-   * - top metal
-     - ``VDD`` and ``VSS`` on the M9 straps
-     -
-     - chip grid
+     - M5, 0.192 um
+   * - top
+     - ``VDD`` and ``VSS``, straps of 1.6 um on M9, each rail every 21.6 um
+     - 2
+     - M9
 
-The west edge follows the RPC engine's pin order, from north to south:
-``msg_valid``, ``msg_ready``, ``msg_first``, ``msg_last``, then ``msg_tag``,
-``msg_length``, ``msg_root_type`` and ``msg_data`` with each bus in ascending
-bit order, then ``vrd_valid``, ``vrd_ready`` and ``vrd_data``. The file
-``flow/top/west_pins.txt`` lists the 346 pins one per line in that order and is
-handed to the RPC engine team. Pin layers and coordinates are in the block's
-LEF abstract.
+The west edge follows the RPC engine's pin order. The hand-off file
+``west_pins.csv`` gives every ``msg_*`` and ``vrd_*`` pin with its position,
+layer and pitch, and it is the reference for the engine team. Its rows run from
+north to south, and every pin is spaced 0.672 um from the one above it, so pin
+``n`` (counting ``msg_valid`` as 1) lies at y = 241.164 - 0.672 (n - 1) um from
+the block's south-west corner. In run R5 the groups lie as follows, with every
+bus in ascending bit order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 23 23
+
+   * - pins, north to south
+     - direction
+     - rows
+     - first y (um)
+     - last y (um)
+   * - ``msg_valid``
+     - in
+     - 1
+     - 241.164
+     -
+   * - ``msg_ready``
+     - out
+     - 2
+     - 240.492
+     -
+   * - ``msg_first``
+     - in
+     - 3
+     - 239.820
+     -
+   * - ``msg_last``
+     - in
+     - 4
+     - 239.148
+     -
+   * - ``msg_tag[0:15]``
+     - in
+     - 5 to 20
+     - 238.476
+     - 228.396
+   * - ``msg_length[0:13]``
+     - in
+     - 21 to 34
+     - 227.724
+     - 218.988
+   * - ``msg_root_type[0:5]``
+     - in
+     - 35 to 40
+     - 218.316
+     - 214.956
+   * - ``msg_data[0:255]``
+     - in
+     - 41 to 296
+     - 214.284
+     - 42.924
+   * - ``vrd_valid``
+     - out
+     - 297
+     - 42.252
+     -
+   * - ``vrd_ready``
+     - in
+     - 298
+     - 41.580
+     -
+   * - ``vrd_data[0:47]``
+     - out
+     - 299 to 346
+     - 40.908
+     - 9.324
+
+``make handoff`` writes the file from the routed DEF and checks it at once
+against the DEF, the hand-off abstract and the intended order in
+``flow/top/west_pins.txt``. It fails, and leaves no file, if a pin is missing,
+moved, out of order, on another layer or off its pitch.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 68
+   :widths: 14 16 70
 
    * - clock
      - frequency
@@ -69,28 +176,39 @@ Clocks
      - the core clock from the chip's clock spine
    * - ``axi_clk``
      - 425 MHz
-     - the same source divided by 2, with rising edges in phase with
+     - the same source divided by 2, with its rising edges in phase with
        ``clk`` at our pins
    * - both in shift
      - 100 MHz
-     - the tester's shift clock on both pins
+     - the tester's shift clock on both pins, in phase
 
-The chip's spine lands the neighboring blocks at 600 ps, and our insertion
-delay from the ``clk`` pin to any flop or SRAM clock pin stays at or below 600
-ps at the slow corner. Our registers are therefore clocked no later than the
-neighbors'. The Liberty view of the block carries the actual insertion delay,
-and the insertion report per slice instance gives its spread.
+The chip's clock spine clocks the neighboring blocks' registers 600 ps after
+the edge at our ``clk`` pin. We hold our own insertion delay, from the ``clk`` pin to the latest
+flop or SRAM clock pin of either level, to 600 ps at the slow corner, so our
+registers are clocked no later than the neighbors'. In run R5 the latest sink
+is at 453.0 ps at SS and 284.5 ps at FF, and the skew across both levels is
+53.3 ps at SS. The Liberty views count every arc from the ``clk`` pin, so the
+chip's timing sees our insertion delay without any added latency.
 
-The paths between ``clk`` and ``axi_clk`` are timed as synchronous, and our
-``axi_clk`` tree is matched to the core tree within 50 ps. Any phase offset
-between the two pins at the boundary adds directly to the skew of those paths,
-so the chip's clock plan must balance the two pins as one pair.
+For example, the engine's registers are clocked about 200 ps later than ours
+at SS. A ``msg_data`` bit launched by the engine therefore has about 200 ps
+less than the 470 ps outside budget for its clock-to-output and wire, and a
+``vrd_data`` bit that we launch gains the same. Hold at the engine's inputs
+loses it, so the engine team must check hold on ``msg_ready``, ``vrd_valid``
+and ``vrd_data`` with our fast view.
+
+Paths between ``clk`` and ``axi_clk`` are timed as synchronous, and our
+``axi_clk`` tree is matched to the core tree within 50 ps. Any offset between
+the two pins at our boundary adds directly to the skew of those paths, so the
+chip's clock plan must balance the two pins as one pair.
 
 Port timing
 -----------
 
-The budgets below count from the mean clock arrival at our port registers. The
-outside share is what the peer and the wire between may use.
+The budgets below count from the mean clock arrival at our own registers. The
+hand-off constraint files name that arrival in their first lines (403.0 ps
+after the ``clk`` pin at SS in run R5). The outside share is what the engine
+or the fabric and the wire between may use.
 
 .. list-table::
    :header-rows: 1
@@ -117,12 +235,9 @@ outside share is what the peer and the wire between may use.
      - 4.0 ns, 0
      - 6.0 ns
 
-For example, a ``msg_data`` bit launched by the RPC engine must reach our pin
-no later than 470 ps after the clock edge at our port registers, and
-``msg_ready`` leaves our pin early enough to leave the engine 470 ps for its
-wire and setup. The block's ports are buffered in a strip along the west edge.
-The ingress bus then runs about 140 um over a slice on M6 with no cells
-between, which is included in the inside share.
+The block buffers its ports in a strip along the west edge. The ingress bus
+then runs about 140 um over a slice on M6 with no cells between, which the
+inside share includes.
 
 Resets
 ------
@@ -144,122 +259,147 @@ and in either order. Each is synchronized inside on assertion and on release.
      - 8 ``axi_clk`` cycles (18.8 ns)
      - registers return to reset values, messages in flight continue
 
-A single pulse of at least 18.8 ns on both pins therefore meets both minimums.
-While either reset is active, ``msg_ready`` and the AXI readies are low, and
-they may rise from the fourth cycle of their clock after the later reset ends.
-In ``test_mode`` the reset pins act on the logic directly, without the
-synchronizers, and the tester controls reset. The full effect of each reset is
-in "Salado-MV interface", section "Resets".
+A single pulse of at least 18.8 ns on both pins meets both minimums. While
+either reset is active, ``msg_ready`` and the AXI readies are low, and they
+rise again a few cycles after the later reset ends, as "Salado-MV interface",
+section "Resets", gives to the edge. In ``test_mode`` the reset pins act on the
+logic directly, without the synchronizers, so the tester controls reset.
 
 Programming
 -----------
 
-After the AXI reset, every table type is invalid, ``PAUSE`` is clear,
-``MAX_DEPTH`` is 32 and ``MAX_TABLES`` is 4095. A message sent before its types
-are loaded gets a ``TYPE`` verdict. Software loads the block as follows:
+After the AXI reset every table type is invalid, and a message sent before its
+types are loaded gets a ``TYPE`` verdict. Software sets ``PAUSE``, waits for
+``STATUS.IDLE``, writes each type's four schema rows with the last row last,
+sets the limits if needed and clears ``PAUSE``. The register map and the full
+sequence are in "Salado-MV interface".
 
-1. Set ``PAUSE`` (``CONTROL`` bit 0) if traffic may arrive, and wait until
-   ``STATUS.IDLE`` reads 1.
-2. For each table type ``t``, write rows ``4t`` to ``4t+3`` with row ``4t+3``
-   last. Each row is written as ``SCHEMA_ROW``, ``SCHEMA_LO`` and
-   ``SCHEMA_HI``, and the B response of ``SCHEMA_HI`` means that the row is in
-   all four schema copies. Committing row ``4t+3`` marks type ``t`` valid.
-3. Write ``MAX_DEPTH`` and ``MAX_TABLES`` if other limits are wanted.
-4. Clear ``PAUSE``.
-
-For example, type 5 owns rows 20 to 23, and its field 6 is bits 47:32 of row
-21. Row 23 is written last.
-
-A later schema change follows the same steps. A type that is to be withdrawn is
-cleared by writing 1 to its bit in ``TYPE_VALID_LO`` or ``TYPE_VALID_HI``.
-Without the pause each row is still written whole, but a message in flight can
-see old and new rows of one type. A limit write needs no pause, because limits
-are latched when a message's first beat is accepted. After a core reset alone
-the registers and schema are kept. After an AXI reset the rows stay in the
-copies but every type is invalid, so software loads the schema again.
-
-Power
------
-
-The supply pins are the M9 straps, which the chip grid feeds from above. M8 and
-M9 inside the block carry only power. The block's own static drop is held to 3%
-of the supply per rail, 1.0% in the slice grid and 2.0% in the top grid. The
-chip's drop down to the M9 straps comes on top of that. For IR analysis the 28
-SRAMs are taken as active at 82 mW in all, an estimate from typical-only views.
-The power of the logic comes from the sign-off power check on the sustained
-workload.
-
-Test
+Scan
 ----
 
 The block has 36 scan chains, shifted at 100 MHz with ``scan_en`` and
 ``test_mode`` high. Chains 0 to 3 belong to the top, and chain 3 holds only the
-``axi_clk`` registers. Chains ``4+8s`` to ``11+8s`` belong to slice ``s``. The
-chain lists with their lengths are written by the layout flow for the scan
-shift simulation. In functional use ``scan_en`` and ``test_mode`` must be tied
-low.
+``axi_clk`` registers. Chain ``k`` of slice ``u_sliceS`` runs from
+``scan_in[4+8S+k]`` to ``scan_out[4+8S+k]``. The hand-off lists every chain
+with its length and flops (``scan_chains_salado_mv.txt`` and
+``scan_chains_verifier_slice.txt``). Every ASAP7 scan flop has only an inverted
+output, so a bit is inverted at every stage. In functional use ``scan_en`` and
+``test_mode`` must be tied low.
+
+Power
+-----
+
+The supply pins are the M9 straps, which the chip grid feeds from above. The
+static drop inside the block is held to 3% of the supply per rail, and the
+drops of the two levels add, so the limit is shared between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - share of the 3% per rail
+     - at 0.7 V
+   * - top grid, from the M9 straps to the slice pins and the top's cells
+     - 2.0%
+     - 14 mV
+   * - slice grid, from its M5 pins to its cells and SRAMs
+     - 1.0%
+     - 7 mV
+
+The measured drops per rail and level will be given here once the top grid's
+IR work is finished (run R5 misses the top's share, see ``signoff/pending``).
+
+The chip's own drop down to the M9 straps comes on top of these. For IR
+analysis the 28 SRAMs are taken as active at 82 mW in all, an estimate from
+typical-only views. The power of the logic comes from the sign-off power check
+on the sustained workload.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view below from the routed databases.
+``make handoff`` builds every view below into ``build/handoff`` (or the folder
+given as ``HANDOFF``) from the top's database after its timing ECO and the
+slice's final database. On a fresh checkout ``make signoff`` builds both
+databases and the own-check reports first (``check-clock``, ``check-flat``),
+and ``make budget-table`` then writes the partition budget table
+(``HANDOFF_BUDGETS`` can name another copy). The hand-off stops if any of these
+is missing or older than the databases. It never reruns a layout stage. With ``THREADS=4`` it took 1 minute
+43 seconds from an empty folder on runs S11 and R5.
+
+Every text view names in its first lines the runs and the commit that made it.
+``MANIFEST.txt`` lists every file with its SHA-256 checksum, under the same
+line, and it is the record for the GDS. ``HANDOFF_TOP_RUN`` and
+``HANDOFF_SLICE_RUN`` carry the run names of the run table, and they must be
+changed with the databases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 52
+   :widths: 30 46 24
 
-   * - view
-     - level
-     - variants and notes
-   * - GDS
-     - ``salado_mv``
-     - the top layout with the four slice instances merged in
-   * - LEF abstract
-     - ``salado_mv``, ``verifier_slice``
-     - the block for chip placement and routing, and the slice abstract
-       that the top is built on
-   * - Liberty
-     - ``salado_mv``, ``verifier_slice``
-     - SS (0.63 V, 100 C), TT and FF, each written in a session of its
-       own, without a driving cell on the clock pin
-   * - netlist
-     - both
-     - final netlists after routing
-   * - SPEF
-     - both
-     - one per level, since the kit has one set of extraction rules
-   * - SDC
-     - ``salado_mv``
-     - ``func`` and ``shift``
-   * - partition budgets
-     - ``verifier_slice``
-     - ``func`` and ``shift``, one set for all four instances
-   * - flat timing report
-     - both
-     - setup and hold at SS and FF in each mode, with the parasitics of
-       both levels
-   * - insertion-delay report
-     - each slice instance
-     - maximum, mean and minimum ``clk`` arrival at flops and SRAM clock
-       pins, and the skew across the hierarchy
-   * - west-edge pin order
-     - ``salado_mv``
-     - ``flow/top/west_pins.txt``
+   * - file
+     - content
+     - figures
+   * - ``salado_mv.gds``
+     - the top layout with the four slice layouts merged in. The fakeram
+       macros have no layout in the kit and stay empty cells.
+     - exact
+   * - ``verifier_slice.lef``
+     - the slice abstract that the top was assembled with
+     - exact
+   * - ``salado_mv.lef``
+     - the abstract for chip placement and routing
+     - exact
+   * - ``salado_mv_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Liberty views at SS (0.63 V, 100 C), TT and FF, each from a session of
+       its own corner, in the functional mode, without port driving cells
+     - estimate
+   * - ``salado_mv.v``, ``verifier_slice.v``
+     - netlists of both levels after routing
+     - exact
+   * - ``salado_mv.spef``, ``verifier_slice.spef``
+     - parasitics of both levels. ASAP7 has one set of extraction rules, so
+       each file serves SS, TT and FF alike, and the slice file is read once
+       for each instance by its path.
+     - see below
+   * - ``salado_mv.func.sdc``, ``salado_mv.shift.sdc``
+     - constraints of each mode as the timer reads them on the final
+       database at SS, with every budget resolved
+     - exact
+   * - ``west_pins.csv``
+     - the west-edge pin order, checked against the database
+     - exact
+   * - ``budgets.csv``
+     - every slice port's budget in each mode and its margin at each
+       placement
+     - estimate
+   * - ``scan_chains_*.txt``
+     - chain lists of both levels
+     - exact
+   * - ``reports/u_sliceN/``, ``reports/salado_mv/``
+     - per slice instance and for the top's own logic: flat timing of both
+       levels (setup at SS, hold at SS and FF, each mode), core clock
+       insertion at SS and FF, and the port budget margins
+     - estimate
+   * - ``reports/summary.txt``
+     - the worst slack and clock figures of every instance in one table
+     - estimate
 
-``make handoff`` collects them in ``build/handoff`` from the top's database
-after its timing ECO and the slice's final one. The constraint files take their
-port budgets from the mean register arrival through the helper that the
-sign-off command installs (``at_mean_arrival``), so reading them needs that
-command on the machine.
+The SRAM arcs come from typical-only fakeram views with a 10% derate, so every
+timing figure that passes through an SRAM is an estimate. This covers the
+Liberty views and the flat timing, clock and budget reports. The top's Liberty view and its abstract rest on the
+slice's own views, and the top's parasitics were extracted with the slice as an
+abstract, so coupling from the top's wires to the slice's own metal is not in
+them. Only the flat reports, which read both levels' netlists and parasitics,
+see the slice as laid out.
 
-The SRAM arcs in the Liberty views come from typical-only fakeram views with a
-10% derate, so the block's timing at SS and FF is an estimate where it passes
-through an SRAM.
+The committed constraint files in ``constraints/`` take their budgets from a
+helper of the sign-off command (``at_mean_arrival``), so they need that command
+on the machine. The hand-off constraint files need nothing but the block's
+netlist or database. Their port delays are tied to one of our registers by
+``-reference_pin``, the register whose clock arrival is the mean at SS.
 
-Status
-------
-
-Sign-off status is kept in the README, with each target against its measured
-result. Items that are still open stand in ``signoff/pending`` with their
-figures and reasons. Until the README reports the block as signed off, the
-hand-off views come from the best routed database and carry its open items.
+Each view can be rebuilt alone, for example ``make
+build/handoff/west_pins.csv``. ``make handoff-pins-check PINS_TABLE=FILE``
+checks another copy of the pin table, and ``make handoff-selftest`` plants five
+faults in copies of it and sees the check fail on each.
