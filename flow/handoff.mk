@@ -21,6 +21,16 @@ HANDOFF_GROUPS := $(SLICE_INSTANCES) salado_mv
 comma := ,
 handoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
+# A checkout without the databases stops here with their names, before make looks for rules.
+HANDOFF_INPUTS := $(addprefix $(HANDOFF_TOP).,odb def gds v spef) $(addprefix $(HANDOFF_SLICE).,odb gds v spef) \
+  $(HANDOFF_SLICE_LEF) $(HANDOFF_SLICE_LIBS)
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+HANDOFF_MISSING := $(filter-out $(wildcard $(HANDOFF_INPUTS)),$(HANDOFF_INPUTS))
+ifneq ($(HANDOFF_MISSING),)
+$(error the hand-off needs the final databases and slice views, and these are missing: $(HANDOFF_MISSING); make signoff builds them)
+endif
+endif
+
 handoff_env = RESULTS=$(abspath $(TOP_RESULTS)) HANDOFF_STAGE=$(HANDOFF_STAGE) SLICE_LEF=$(HANDOFF_SLICE_LEF) \
   SLICE_LIB=$(firstword $(HANDOFF_SLICE_LIBS)) PNR_THREADS=$(PNR_THREADS)
 # $(1) comment style, $(2) title line, $(3) source, $(4) view, then any --note options
