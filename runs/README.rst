@@ -265,6 +265,17 @@ named in the last column.
      - 0
      - 1,364
      - "Top sign-off, whole run"
+   * - R6
+     - top
+     - as R5, slice budgets in the top flow
+     - timing ECO, sign-off slack, clocks and electrical
+     - +144.9 (sign-off +167.4)
+     - 0
+     - +10.0 (sign-off +8.0)
+     - 0
+     - 0
+     - 1,371
+     - "Top flow with the slice port budgets, R6"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
 database. Where a row gives a sign-off figure, it is the sign-off command's own
