@@ -57,8 +57,8 @@ $(HANDOFF)/salado_mv.gds: $(HANDOFF_TOP).gds $(HANDOFF_TOP).odb $(HANDOFF_ORIGIN
 # The top reads the slice abstract at its floorplan, so an abstract written after it is not the one
 # that the top was assembled with.
 $(HANDOFF)/verifier_slice.lef: $(HANDOFF_SLICE_LEF) $(HANDOFF_TOP_FLOORPLAN) $(HANDOFF_ORIGIN)
-	@test $< -ot $(HANDOFF_TOP_FLOORPLAN) || { echo "handoff: $< is newer than the top's floorplan, \
-	  so the top is out of date against the slice and make top-eco rebuilds it"; exit 1; }
+	@test $< -ot $(HANDOFF_TOP_FLOORPLAN) \
+	  || { echo "handoff: $< is newer than the top's floorplan, so the top is out of date, run make top-eco"; exit 1; }
 	$(call handoff_stamp,hash,verifier_slice abstract that the top was assembled with,$<,$@)
 
 $(HANDOFF)/salado_mv.lef: $(HANDOFF_TOP).odb flow/top/abstract.tcl $(HANDOFF_ORIGIN)
