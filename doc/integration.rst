@@ -183,9 +183,9 @@ Clocks
      - the tester's shift clock on both pins, in phase
 
 The chip's clock spine clocks the neighboring blocks' registers 600 ps after
-the edge at our ``clk`` pin. We hold our own insertion delay, from the ``clk`` pin to the latest
-flop or SRAM clock pin of either level, to 600 ps at the slow corner, so our
-registers are clocked no later than the neighbors'. In run R5 the latest sink
+the edge at our ``clk`` pin. We hold our own insertion delay, from the ``clk``
+pin to the latest flop or SRAM clock pin of either level, to 600 ps at the slow
+corner, so our registers are clocked no later than the neighbors'. In run R5 the latest sink
 is at 453.0 ps at SS and 284.5 ps at FF, and the skew across both levels is
 53.3 ps at SS. The Liberty views count every arc from the ``clk`` pin, so the
 chip's timing sees our insertion delay without any added latency.
@@ -324,8 +324,9 @@ slice's final database. On a fresh checkout ``make signoff`` builds both
 databases and the own-check reports first (``check-clock``, ``check-flat``),
 and ``make budget-table`` then writes the partition budget table
 (``HANDOFF_BUDGETS`` can name another copy). The hand-off stops if any of these
-is missing or older than the databases. It never reruns a layout stage. With ``THREADS=4`` it took 1 minute
-43 seconds from an empty folder on runs S11 and R5.
+is missing or older than the databases. It never reruns a layout stage. With
+``THREADS=4`` it took 1 minute 43 seconds from an empty folder on runs S11 and
+R5.
 
 Every text view names in its first lines the runs and the commit that made it.
 ``MANIFEST.txt`` lists every file with its SHA-256 checksum, under the same
