@@ -185,10 +185,11 @@ Clocks
 The chip's clock spine clocks the neighboring blocks' registers 600 ps after
 the edge at our ``clk`` pin. We hold our own insertion delay, from the ``clk``
 pin to the latest flop or SRAM clock pin of either level, to 600 ps at the slow
-corner, so our registers are clocked no later than the neighbors'. In run R5 the latest sink
-is at 453.0 ps at SS and 284.5 ps at FF, and the skew across both levels is
-53.3 ps at SS. The Liberty views count every arc from the ``clk`` pin, so the
-chip's timing sees our insertion delay without any added latency.
+corner, so our registers are clocked no later than the neighbors'. In run R5
+the latest sink is at 453.0 ps at SS and 284.5 ps at FF, and the skew across
+both levels is 53.3 ps at SS. The Liberty views count every arc from the
+``clk`` pin, so the chip's timing sees our insertion delay without any added
+latency.
 
 For example, the engine's registers are clocked about 200 ps later than ours
 at SS. A ``msg_data`` bit launched by the engine therefore has about 200 ps
@@ -388,11 +389,11 @@ changed with the databases.
 
 The SRAM arcs come from typical-only fakeram views with a 10% derate, so every
 timing figure that passes through an SRAM is an estimate. This covers the
-Liberty views and the flat timing, clock and budget reports. The top's Liberty view and its abstract rest on the
-slice's own views, and the top's parasitics were extracted with the slice as an
-abstract, so coupling from the top's wires to the slice's own metal is not in
-them. Only the flat reports, which read both levels' netlists and parasitics,
-see the slice as laid out.
+Liberty views and the flat timing, clock and budget reports. The top's Liberty
+view and its abstract rest on the slice's own views, and the top's parasitics
+were extracted with the slice as an abstract, so coupling from the top's wires
+to the slice's own metal is not in them. Only the flat reports, which read both
+levels' netlists and parasitics, see the slice as laid out.
 
 The committed constraint files in ``constraints/`` take their budgets from a
 helper of the sign-off command (``at_mean_arrival``), so they need that command
