@@ -65,6 +65,7 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=both_resets",
+      "+test=response_reset",
       "+test=limits"
     ]
   },
