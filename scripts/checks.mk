@@ -34,7 +34,7 @@ define write_netlist
 endef
 
 .PHONY: budget-table check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x check-slvt \
-  check-utilization check-channels check-selftest signoff
+  check-utilization check-channels check-ir check-selftest signoff
 
 # flat timing and port budgets
 # Both modes at SS and FF, one session each, with each slice instance's parasitics read by its path. ASAP7
@@ -129,6 +129,19 @@ check-slvt:
 	$(PYTHON) scripts/slvt_share.py $(CHECK_TOP_DEF) $(CHECK_SLICE_DEF) || status=1; \
 	exit $$status
 
+# static IR drop across both levels
+# The sum of each rail's drop in the two levels' sign-off runs and the drop along the slice's M5 straps,
+# against the specification's 3% a rail. It reads the reports of the whole sign-off runs.
+IR_SLICE_REPORT ?= $(BUILD)/signoff/verifier_slice/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/salado_mv/report.json
+IR_LIMIT_PCT := 3.0
+ir_hierarchy = $(PYTHON) scripts/ir_hierarchy.py --slice-lef $(CHECK_SLICE_LEF) --top-def $(CHECK_TOP_DEF) \
+  --tech-lef $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  --limit $(IR_LIMIT_PCT)
+
+check-ir:
+	$(ir_hierarchy) --slice-report $(IR_SLICE_REPORT) --top-report $(IR_TOP_REPORT)
+
 # Slice utilization is judged at the floorplan with its taps, before scan swap and placement grow the
 # cells. The first placement and the final database are reported beside it.
 UTILIZATION_FLOORPLAN ?= $(CHECK_SLICE)/2_taps.def
@@ -149,7 +162,7 @@ check-channels:
 # two-level case (scripts/hierarchy_case.py) whose block instances differ. The same case with alike
 # instances must pass.
 SELFTEST := $(CHECKS)/selftest
-SELFTESTS := scan scan-top reset-x slvt utilization channels clock budgets flat alike
+SELFTESTS := scan scan-top reset-x slvt utilization channels clock budgets flat alike ir
 
 # $(1) test, $(2) line that the check must print, $(3) command
 define expect_failure
@@ -203,6 +216,10 @@ selftest-channels:
 	$(call expect_failure,channels,FAIL channel widths: .*u_slice0 to u_slice2,$(PYTHON) scripts/floorplan_figures.py \
 	  channels --top tests/checks/top_wide_channel.def --lef $(CHECK_CELL_LEFS) tests/checks/verifier_slice_outline.lef)
 
+selftest-ir:
+	$(call expect_failure,ir,FAIL ir across levels: VSS: slice .* + top 3.00%,$(ir_hierarchy) \
+	  --slice-report $(IR_SLICE_REPORT) --top-report tests/checks/ir_top_over.json)
+
 selftest-clock:
 	$(call expect_failure,clock,FAIL clock insertion: .*skew,$(call case_write,$(SELFTEST)/case,) && \
 	  $(call case_clock,$(SELFTEST)/case,,SS))
@@ -230,7 +247,7 @@ selftest-alike:
 # each verdict, and the run fails unless all pass. A miss that stands in signoff/pending under a check's
 # target name is marked there.
 OWN_CHECKS ?= check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x \
-  check-slvt check-utilization check-channels check-selftest
+  check-slvt check-utilization check-channels check-ir check-selftest
 
 .PHONY: signoff-build signoff-levels signoff-checks
 
