@@ -14,6 +14,8 @@ set_voltage_domain -power VDD -ground VSS
 # core grid
 # Rails in the port strip and the spine rise to M5 straps there. M6 runs over the whole core and
 # lands on the slices, and M7 to M9 bring the supply down from the chip grid above.
+# Each slice draws its current through its own 0.12 um M5 straps, so M6 crosses them every 2.16 um
+# on each rail. M7 at 5.4 um and M8 and M9 at 10.8 um keep the runs between the layers short.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

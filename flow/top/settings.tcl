@@ -53,9 +53,9 @@ set tap_reach 25
 
 # power grid
 set rail_strap_pitch 4.32
-set top_strap_pitch 8.64
-set m7_strap_pitch 10.8
-set upper_strap_pitch 21.6
+set top_strap_pitch 2.16
+set m7_strap_pitch 5.4
+set upper_strap_pitch 10.8
 
 # scan
 set scan_chain_groups {clk {0 1 2} axi_clk {3}}
