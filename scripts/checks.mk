@@ -270,12 +270,31 @@ signoff-levels:
 	@rm -f $(CHECKS)/levels.txt
 	@for level in verifier_slice salado_mv; do \
 	  echo "== signoff $$level"; \
-	  signoff run -j $(SIGNOFF_JOBS) signoff/$$level.toml --out $(BUILD)/signoff/$$level \
+	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) signoff/$$level.toml --out $(BUILD)/signoff/$$level \
 	    > $(CHECKS)/signoff_$$level.log 2>&1 < /dev/null; \
 	  verdict=$$(grep -E "^SIGNOFF " $(CHECKS)/signoff_$$level.log | tail -1); \
 	  printf "%-20s %s\n" $$level "$${verdict:-FAIL no verdict, see $(CHECKS)/signoff_$$level.log}" \
 	    >> $(CHECKS)/levels.txt; \
 	done
+
+# The release runs each level again with the release bars, after make signoff has passed. SIGNOFF_OPTIONS
+# takes --record for the runs whose figures go into runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
+
+.PHONY: signoff-release
+signoff-release:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/release.txt
+	@for level in verifier_slice salado_mv; do \
+	  echo "== release $$level"; \
+	  signoff run -j $(SIGNOFF_JOBS) --release signoff/$$level.toml --out $(BUILD)/signoff/release.$$level \
+	    > $(CHECKS)/release_$$level.log 2>&1 < /dev/null; \
+	  verdict=$$(grep -E "^SIGNOFF " $(CHECKS)/release_$$level.log | tail -1); \
+	  printf "%-20s %s\n" $$level "$${verdict:-FAIL no verdict, see $(CHECKS)/release_$$level.log}" \
+	    >> $(CHECKS)/release.txt; \
+	done
+	@cat $(CHECKS)/release.txt
+	@! grep -qv "SIGNOFF PASS" $(CHECKS)/release.txt
 
 signoff-checks:
 	@mkdir -p $(CHECKS)
