@@ -79,7 +79,7 @@ Pins
      - 74
      - M5, 0.192 um
    * - top
-     - ``VDD`` and ``VSS``, straps of 1.6 um on M9, each rail every 21.6 um
+     - ``VDD`` and ``VSS``, straps of 1.6 um on M9, each rail every 10.8 um
      - 2
      - M9
 
