@@ -31,8 +31,8 @@ design and bench checks at both levels, synthesis and placement of the slice
 with the flow's own checks, equivalence of the placed slice, the early checks
 of both levels and the floorplan check with its planted faults, with the
 mutant and coverage runs of both levels. A run of `.ci/run` on a clean copy of
-the tree with no home folder took 28 minutes on four threads and ended
-`10 passed, 0 failed`.
+the tree at commit eeb284a with no home folder took 15 minutes (919 s) in three
+streams of four threads each and ended `10 passed, 0 failed`.
 
 | target | result |
 |---|---|
