@@ -28,7 +28,7 @@ include flow/handoff.mk
 CI_DIR := $(BUILD)/ci
 CI_THREADS ?= 4
 CI_SIGNOFF = signoff run -j $(CI_THREADS)
-# Mutants take about seven minutes a level and coverage about three, as their sign-off runs took alone.
+# At eeb284a the slice's groups took 11 minutes and the top's 15, mostly in the mutant runs, so the top's stream sets CI's time.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_FLOW_PARTS := tools model flow equiv floorplan floorplan-faults early-slice early-top
 CI_PARTS := $(CI_FLOW_PARTS) bench-slice bench-top
