@@ -213,10 +213,15 @@ goes through the same review.
        high for up to three ``axi_clk`` cycles, because assertion is
        synchronized (S5).
      - medium
-     - Still open and listed. The departure from the AXI reset rule is
-       stated in "Salado-MV interface", section "Resets". Gating the two
-       outputs with the pin would need a bounded pin-to-pin path.
-     - not covered by a test
+     - Both outputs are gated by the synchronized AXI reset and fall just
+       after the second ``axi_clk`` edge that samples the pin low, no longer
+       the fourth. Low from the first edge would need the raw pin past its
+       synchronizer, which S5 rules out, so the one remaining cycle is
+       stated in "Salado-MV interface", section "Resets".
+     - ``test=response_reset`` (a reset in each cycle of a write, a read and
+       both, with the response held, and a write and a read in the first
+       cycle after it), the response rule of the AXI monitor in every run,
+       assertion ``responses_low_in_reset``
    * - U4
      - The skew limit did not say whether arrivals are derated. With the 5%
        derate on both ends a 100 ps window reads 105 ps, and with late and

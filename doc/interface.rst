@@ -591,9 +591,27 @@ first window is the correct verdict of a message that finished before the reset
 reached the walkers, and it counts as delivered. A transfer offered in the first
 cycle after release completes normally once the ready rises.
 
-``BVALID`` and ``RVALID`` are flops of the AXI domain and fall with the rest of
-it, at the latest at ``clk`` edge 6 after ``s_axil_aresetn`` falls (three
-``axi_clk`` cycles). This departs from the AXI rule that a slave drives both
-low throughout reset. The fabric is in reset itself in that time and must not
-count a response seen while its reset is asserted. In ``test_mode``
-the reset pins act on the logic directly, without synchronizers.
+``BVALID`` and ``RVALID`` are gated by the synchronized AXI reset, ahead of the
+rest of the AXI logic. Counting ``axi_clk`` edges from the first one that
+samples ``s_axil_aresetn`` low as edge 1, both outputs fall just after edge 2.
+A master therefore sees them low at edge 3 and at every later edge of the
+reset (edge 4 in the ``clk`` count above). A core reset alone does not touch
+them. After an AXI reset both stay low until a transfer accepted after the
+reset is answered. Counting again from the first ``axi_clk`` edge that samples
+the pin high, a write or a read offered in the first cycle after the reset is
+accepted at edge 5 and its valid output is first seen high at edge 7, which is
+the earliest that either output can rise.
+
+For a synchronous slave the AXI rule would have both outputs low from edge 1.
+The pin is asynchronous, though, and may reach nothing but the first flop of
+its synchronizer, whose output can be metastable and feeds only the second
+flop. The second flop, at edge 2, holds the earliest clean copy of the pin.
+Gating the outputs with the pin itself would put an unregistered path from an
+asynchronous pin into the AXI domain, which the reset scheme rules out
+("Salado-MV design review", finding S5). The outputs are therefore one
+``axi_clk`` cycle later than the rule. A response seen at edge 1 or 2 comes
+from the logic about to be reset, and the fabric, which is in reset itself,
+must not count it.
+
+In ``test_mode`` the reset pins act on the logic directly, without
+synchronizers, and both valid outputs follow the AXI pin without delay.

@@ -969,3 +969,10 @@ The RTL is frozen at commit ``1963e73``, the last change that the first full
 pass through layout and sign-off called for. From then on an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
 reason.
+
+The top's AXI response path changed after the freeze, in commit ``e93675e``,
+for design review finding U3. ``BVALID`` and ``RVALID`` are now gated by the
+synchronized AXI reset, and only ``axil_regs`` and the top module changed. The
+slice RTL (``verifier_slice`` and every module under it) is unchanged, so the
+slice's sign-off still applies. The top's layout runs up to R5 were made
+before this change.

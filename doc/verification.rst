@@ -21,7 +21,7 @@ Structure
    * - file
      - job
    * - ``tb/salado_tb.sv``
-     - clocks and resets, register tasks, and the ten runs
+     - clocks and resets, register tasks, and the eleven runs
    * - ``tb/message_driver.sv``
      - ingress stream, with optional gaps, stray ``msg_first`` bits, sideband
        noise after the first beat and junk past ``msg_length``
@@ -82,16 +82,33 @@ of an AXI reset. With the ports held closed up to edge 5 after release,
 therefore closes the ports with one edge to spare and opens them two edges
 after the earliest point allowed.
 
+The AXI monitor also holds ``BVALID`` and ``RVALID`` to their own rule at every
+``clk`` edge of every run. Each may be high up to edge 3 of an AXI reset
+(``axi_clk`` edge 2) and must be low from edge 4 on, and the monitor records the
+last edge at which either was seen high. After the reset the monitor's
+transfer count, which the reset empties, fails any response that has no
+accepted transfer behind it. We saw the rule fail three ways on
+``test=response_reset``. On the RTL before the fix, either output was high at
+edges 4 to 7 of a reset, with 37 errors. With the gate moved one cycle later in
+a scratch copy (the delayed reset in place of the synchronizer output), the run
+failed at edge 4, and so did the assertion ``responses_low_in_reset``. With
+``+response_edges=2`` the run fails on the design as it stands, because both
+outputs are still high at edge 3. The design meets the rule with no edge to
+spare.
+
 Runs
 ----
 
 Each run is one line of ``tb/runs.txt``. ``make sim`` runs them all in
 Verilator, ``make sim-RUN`` runs one, and ``make sim4-RUN`` runs one in the
-four-state simulator. The times are those of ``make sim`` on the final bench,
-1.9 s for all ten runs (the sign-off bench check measured 2.2 s of
-simulation). Every run passed in the four-state simulator, ``backpressure``
-again after the case of U1 was added to it (``make sim4-backpressure``) and the
-other nine on the bench before that.
+four-state simulator. The times are those of ``make sim`` on the bench before
+``response_reset`` was added, 1.9 s for all ten runs. With it, ``make sim``
+took 2.5 s for all eleven on a shared machine, and the sign-off bench check
+measured 1.5 s of simulation. Every run passed in the four-state simulator,
+``backpressure`` again after the case of U1 was added to it (``make
+sim4-backpressure``) and the other nine on the bench before that. After the
+fix of U3, ``response_reset``, ``axi_reset``, ``both_resets``, ``core_reset``
+and ``limits`` passed there again, and so did ``make sim-x``.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +169,14 @@ other nine on the bench before that.
        of a commit
      - 0.1
      - pass
+   * - ``response_reset``
+     - an AXI reset falling at each of 23 ``clk`` cycles of a write, of a
+       read and of both, from before the address is taken to after the
+       response, with ``BREADY`` and ``RREADY`` held low for four edges of
+       the response, then a write and a read offered in the first cycle
+       after each reset
+     - < 0.1
+     - pass
    * - ``limits``
      - reset values, read-back of every writable bit, unmapped addresses, a
        read and a write of one register in one cycle, the limits set,
@@ -177,6 +202,22 @@ The workload prints ``FIGURE cycles_per_message 33.0``. Over the last 167
 of its 200 messages the first beats are 33.0 cycles apart, against the
 specification's 36, and the longest walk takes 203 cycles from the last beat
 to the verdict, against a budget of 256.
+
+``response_reset`` places the AXI reset against a single transfer. Each
+position starts with ``SCHEMA_ROW`` at 0x5A and a write of ``SCHEMA_ROW``, a
+read of it, or both, offered together. The pin falls 2 to 24 ``clk`` cycles
+later, so the sweep runs from before the address is taken, through the
+response held by a low ``BREADY`` or ``RREADY``, to a few cycles after the
+response is taken. The run prints how many resets found ``BVALID`` or
+``RVALID`` high and waiting at the first edge, and fails if either count is 0
+or if no output was seen high up to the last edge allowed, so a sweep that
+missed the case would show. In the run of the final RTL, 16 of the 69 resets
+found ``BVALID`` waiting, 16 found ``RVALID`` waiting, and the last edge at
+which either was high was edge 3. After each reset a write of ``SCHEMA_LO``
+and a read of ``SCHEMA_ROW`` are offered in the first cycle. Both must complete
+with ``OKAY``, the read must return the reset value 0, and ``SCHEMA_LO`` must
+then read back the written value. The write was accepted at the fifth
+``axi_clk`` edge after release and answered at the seventh.
 
 Design review findings
 ----------------------
@@ -260,15 +301,20 @@ The second review's cases are covered as follows.
 Of the third review's cases, U1 (two one-beat messages back to back with one
 walker free) is the opening case of ``backpressure`` described above. Outside
 the mutant runs the ingress assertion ``start_has_walker`` checks the same
-rule in every run.
+rule in every run. U3 (a valid output high into an AXI reset) is covered by
+``response_reset`` and by the monitor's response rule in every run, and
+outside the mutant runs by the top-level assertion ``responses_low_in_reset``.
 
 Sign-off results
 ----------------
 
 The sign-off command ran ``bench``, ``mutants`` and ``coverage`` at both
-levels on the final bench and case sets, each with ``--only`` and its own
-output folder under ``build/signoff``, named in the table. The slice's
-figures come from the same bench, through its four instances.
+levels, each with ``--only`` and its own output folder under
+``build/signoff``, named in the table. The top's rows come from the bench and
+RTL with the fix of U3 and the run ``response_reset``. The slice is judged
+through its four instances in the same bench, and its configuration still
+names the ten earlier runs. Its bench row comes from the changed bench and
+RTL, and its mutant and coverage rows from the bench before that change.
 
 .. list-table::
    :header-rows: 1
@@ -281,19 +327,20 @@ figures come from the same bench, through its four instances.
      - result
    * - ``salado_mv``
      - bench
-     - ``bench2.top``
-     - 10 of 10 runs, ``bench_cycles_per_message`` 33, 2.2 s of simulation
+     - ``u3.bench``
+     - 11 of 11 runs, ``bench_cycles_per_message`` 33, 1.5 s of simulation
      - pass
    * - ``verifier_slice``
      - bench
-     - ``bench2.slice``
+     - ``u3.slice.bench``
      - 10 of 10 runs through its four instances
      - pass
    * - ``salado_mv``
      - mutants
-     - ``mutants2.top``
+     - ``u3.mutants``
      - 27 of 30 over all modules (90 %), 16 of 20 in control logic (80 %,
-       one other proved equivalent)
+       one other proved equivalent), the same draw and survivors as
+       ``mutants2.top``
      - pass
    * - ``verifier_slice``
      - mutants
@@ -303,14 +350,19 @@ figures come from the same bench, through its four instances.
      - pass
    * - ``salado_mv``
      - coverage
-     - ``coverage2.top``
-     - lines 100 % (1095 of 1095), branches 99.6 % (550 of 552)
+     - ``u3.coverage``
+     - lines 100 % (1134 of 1134), branches 99.6 % (559 of 561)
      - pass
    * - ``verifier_slice``
      - coverage
      - ``coverage2.slice``
      - lines 100 % (818 of 818), branches 99.5 % (420 of 422)
      - pass
+
+No mutant of the top's draw falls on the new gate of ``BVALID`` and
+``RVALID``. Its two likely faults, the gate missing (the RTL before the fix)
+and the gate a cycle late, were tried by hand as described under "Reset
+windows", and both fail ``response_reset``.
 
 Earlier runs showed what the bench lacked. The first mutant run at the top
 left a commit that wrote outside its slot alive (``schema_commit``), because
