@@ -632,6 +632,7 @@ Power
    * - ``salado_mv``
      - M1 and M2 rails in the strip and spine, M6 straps over everything,
        joined to the slices' M5 pins by a macro grid, then M7, M8 and M9
+       (each rail every 2.16 um on M6, 5.4 um on M7, 10.8 um on M8 and M9)
      - the M9 straps
 
 M8 and M9 carry only power at the top, and the chip grid feeds the M9 straps
@@ -639,6 +640,15 @@ from above. The drops of the two levels add, because the slice grid hangs from
 the end of the top grid. We share the 3% static limit as 1.0% inside the slice
 and 2.0% in the top grid. The top grid carries the current of all four slices
 as well as its own, and it gets the larger share.
+
+Each slice draws about 54 mA through its 26 M5 straps of each rail, which are
+only 0.12 um wide. The top's M6 crosses them every 2.16 um on each rail, so no
+strap carries its current further than about 1 um before it reaches the top
+grid. With the current spread along a strap, the drop on the M5 between two
+crossings is about 0.04 mV. The first top grid, with M6 every 8.64 um, left
+spans four times as long, and the sign-off analysis, which draws each slice's
+current from one row of its straps, read 3.31% and 4.28% there (run record
+"Top IR drop").
 
 For IR analysis all SRAMs are taken as active with the specification's figures.
 These are estimates, since the fakeram views are typical only.
