@@ -30,6 +30,8 @@ def level_drops(path):
         fail(f"{path} has no ir check with items")
     drops = {}
     for item in check["items"]:
+        if item.get("name", "").startswith("pending/"):
+            continue
         match = re.match(r"drop/(\w+)$", item.get("name", ""))
         figures = re.match(r"\s*([0-9.]+) % .*?, ([0-9.]+) mV at ", item.get("text", ""))
         if not match or not figures:
