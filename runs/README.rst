@@ -276,6 +276,17 @@ named in the last column.
      - 0
      - 1,371
      - "Top flow with the slice port budgets, R6"
+   * - R7
+     - top
+     - U3 response gating, new power grid
+     - timing ECO, sign-off ir, slack, clocks and electrical
+     - +154.8 (sign-off +207.7)
+     - 0
+     - +10.0 (sign-off +8.1)
+     - 0
+     - 0
+     - 1,356
+     - "Top IR drop"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
 database. Where a row gives a sign-off figure, it is the sign-off command's own
