@@ -6,7 +6,9 @@ only the requirements and the plan. They worked concrete cases through it,
 recomputed its budgets, and reported only faults that they could show with a
 failing case. Findings R1 to R13 come from the first round and S1 to S5 from
 the second. U1 to U8 come from a third round on the plan as changed by the
-first synthesis and placement and by the second round's fixes. The fixes are in "Salado-MV specification" and, where the ports
+first synthesis and placement and by the second round's fixes. V1 to V5 come
+from a fourth round on the new top power grid, the gated AXI responses and the
+partition budgets. The fixes are in "Salado-MV specification" and, where the ports
 are concerned, in "Salado-MV interface". A later change to the architecture
 goes through the same review.
 
@@ -254,3 +256,55 @@ goes through the same review.
      - The shift mode declares ``axi_clk`` as ``clk`` divided by 1, and the
        fallback branch is a wire with its buffers in the port strip.
      - sign-off ``sdc`` check in shift mode
+   * - V1
+     - The finer M6 could not bring VSS within 2%. With the current spread
+       along a strap, the old 8.64 um spans give only 0.64 mV on the M5, so
+       the change was taken to save at most 13 mV of a point load at the
+       worst row, which leaves VSS at 2.2% to 2.4%.
+     - high
+     - Not a fault. The rest of R5's drop lay in the top's M6 to M9 runs as
+       well, and the new grid also shortens those (M7 every 5.4 um, M8 and
+       M9 every 10.8 um). Sign-off's analysis reads 1.28% and 0.73% on run
+       R7, and the sum across the levels is 2.05% and 1.25%. The share of
+       the slice straps that the top's figure carries is also in the sum,
+       which makes it conservative.
+     - sign-off ``ir`` at both levels, ``make check-ir`` (record "Top IR
+       drop")
+   * - V2
+     - The plan named no vertical layer between the horizontal M1 and M2
+       rails of the spine and strip, or the copies' M4 pins, and the
+       horizontal M6.
+     - medium
+     - The plan left out the M5 straps that the top grid has. The rails of
+       the strip and spine rise to M5 straps every 4.32 um, and each copy
+       has M5 straps every 2.16 um across its M4 pins, both joined to M6.
+       The specification's power table now says so.
+     - sign-off ``grid`` check (every supply pin on a net in one piece)
+   * - V3
+     - A ready could be high at the edge at which the AXI logic resets, so
+       a write would be accepted and never answered.
+     - medium
+     - Not a fault. The logic resets one ``axi_clk`` edge after the
+       synchronizer's output falls (the register after the synchronizer),
+       and the readies are registered from that output, so they are low from
+       the same edge. A transfer at the edge before is the documented first
+       window, and an AXI master drives its valid signals low while its own
+       reset is asserted.
+     - ``test=axi_reset``, ``test=response_reset``, the AXI monitor
+   * - V4
+     - The bounds in ``clk`` edges after an AXI reset hold only when the
+       first ``clk`` edge that samples the pin is also an ``axi_clk`` edge.
+       In the other phase every AXI port changes one ``clk`` edge later.
+     - low
+     - Open. "Salado-MV interface", section "Resets", counts the AXI ports
+       in ``axi_clk`` edges, which hold in both phases, and gives the ``clk``
+       count for the first phase. The bench's window rule was not checked
+       against both phases in this round.
+     - none yet
+   * - V5
+     - The planned clock window of 430 to 530 ps reads 105 ps wide with the
+       5% derate at every sink.
+     - low
+     - Already stated in U4. Run R8 measured the derated spread across the
+       hierarchy (see the README).
+     - our clock insertion report per slice instance

@@ -595,7 +595,9 @@ cycle after release completes normally once the ready rises.
 rest of the AXI logic. Counting ``axi_clk`` edges from the first one that
 samples ``s_axil_aresetn`` low as edge 1, both outputs fall just after edge 2.
 A master therefore sees them low at edge 3 and at every later edge of the
-reset (edge 4 in the ``clk`` count above). A core reset alone does not touch
+reset. In the ``clk`` count above that is edge 4 when the first ``clk`` edge to
+sample the pin is also an ``axi_clk`` edge, and one ``clk`` edge later in the
+other phase, as for every AXI port. A core reset alone does not touch
 them. After an AXI reset both stay low until a transfer accepted after the
 reset is answered. Counting again from the first ``axi_clk`` edge that samples
 the pin high, a write or a read offered in the first cycle after the reset is

@@ -630,8 +630,10 @@ Power
        macros' M4 supply pins
      - the M5 straps
    * - ``salado_mv``
-     - M1 and M2 rails in the strip and spine, M6 straps over everything,
-       joined to the slices' M5 pins by a macro grid, then M7, M8 and M9
+     - M1 and M2 rails in the strip and spine, rising to M5 straps every
+       4.32 um, M5 straps every 2.16 um across the copies' M4 pins, M6 straps
+       over everything, joined to the slices' M5 pins by a macro grid, then
+       M7, M8 and M9
        (each rail every 2.16 um on M6, 5.4 um on M7, 10.8 um on M8 and M9)
      - the M9 straps
 
