@@ -287,6 +287,28 @@ named in the last column.
      - 0
      - 1,356
      - "Top IR drop"
+   * - S13
+     - slice
+     - as S11, clean checkout
+     - final, GDS, views, whole sign-off
+     - +5.1 (sign-off +10.8)
+     - 0
+     - -7.3 (sign-off +2.9)
+     - 0
+     - 0
+     - 3,681
+     - "Release build"
+   * - R8
+     - top
+     - as R7, clean checkout, slice S13
+     - timing ECO, whole sign-off
+     - +155.2 (sign-off +207.7)
+     - 0
+     - +8.7 (sign-off +8.7)
+     - 0
+     - 0
+     - 1,357
+     - "Release build"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
 database. Where a row gives a sign-off figure, it is the sign-off command's own
