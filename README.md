@@ -36,11 +36,12 @@ streams of four threads each and ended `10 passed, 0 failed`.
 
 | target | result |
 |---|---|
-| `make sim` | the testbench's ten runs in Verilator |
+| `make sim` | the testbench's eleven runs in Verilator |
 | `make synth` | both levels synthesized |
 | `make slice-gds slice-views` | the slice to GDS, with its abstract and SS, TT and FF views |
 | `make top-eco top-gds` | the top to GDS with the slices merged |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on the slice and then the top, and our own checks |
+| `make signoff-release` | both levels again with the release bars, after `make signoff` |
 | `make handoff` | the hand-off views in `build/handoff` |
 
 The build needs these tools on the PATH: the sign-off command `signoff`, the
@@ -51,63 +52,64 @@ Python 3 with pytest. `FLOW_HOME` and `PDK_ROOT` point at the platform files.
 
 ## Status
 
-The RTL is frozen at commit `1963e73` (see the plan's section "RTL freeze").
-Both levels are routed to GDS with no router violation: the slice in run S11
-and the top in run R5 after its timing ECO (records in `runs/`). Only
-`SIGNOFF PASS` from the sign-off command counts as signed off, and neither
-level has it yet. The verdict of each level's last whole run is below, and every
-miss stands in `signoff/pending` with its figure.
+Both levels are signed off: `make signoff` from a clean checkout of commit
+`e0078d5` gave `SIGNOFF PASS` for the slice (run S13) and for the top (run R8),
+and every one of our own checks passed (`runs/signoff-release.rst`). The RTL
+was frozen at `1963e73`, and only the top's AXI response path changed after it
+(finding U3, see the plan's section "RTL freeze").
 
-`verifier_slice`, run S11: `SIGNOFF PASS verifier_slice: 27 passed; not
-applicable: frozen, antenna, rebuilt, levels, goals, faults, record`
-(`runs/signoff-slice.rst`).
+`verifier_slice`, run S13: `SIGNOFF PASS verifier_slice: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`
 
-`salado_mv`, run R5: `SIGNOFF OPEN salado_mv (not signed off): 28 passed;
-open: ir; not applicable: frozen, antenna, rebuilt, faults, record`
-(`runs/signoff-top.rst`).
+`salado_mv`, run R8: `SIGNOFF PASS salado_mv: 29 passed; not applicable:
+frozen, antenna, rebuilt, faults, record`
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup and hold, slice, SS and FF, both modes | no negative slack | setup +10.8 ps, hold +2.9 ps (sign-off) | S11 |
-| setup and hold, top, SS and FF, both modes | no negative slack | setup +131.2 ps, hold +9.6 ps (sign-off) | R5 |
-| flat timing across both levels, SS and FF, both modes | no negative slack | setup +37.8 ps, hold +8.5 ps | S11 with R5 |
-| slice port budgets at all four placements | every budget holds | worst margin +0.2 ps | S11 with R5 |
+| setup and hold, slice, SS and FF, both modes | no negative slack | setup +10.8 ps, hold +2.9 ps (sign-off) | S13 |
+| setup and hold, top, SS and FF, both modes | no negative slack | setup +207.7 ps, hold +8.7 ps (sign-off) | R8 |
+| flat timing across both levels, SS and FF, both modes | no negative slack | setup +37.8 ps, hold +0.9 ps | S13 with R8 |
+| slice port budgets at all four placements | every budget holds | worst margin +8.7 ps (`u_slice2`, FF) | S13 with R8 |
 | sustained throughput, standard messages | at most 36 cycles a message | 33.0 | `test=workload` |
-| core clock insertion, `clk` to any sink | at most 600 ps | 453.0 ps (SS) | S11 with R5 |
-| core clock skew across the hierarchy | at most 100 ps | 53.3 ps (SS) | S11 with R5 |
-| slice clock pin to latest sink | at most 300 ps | 267.8 ps (SS) | S11 |
-| `clk` to latest slice clock pin | at most 230 ps | 184.3 ps (SS) | R5 |
-| SLVT share | at most 28% | 1.6% slice, 1.8% assembled | S11, R5 |
-| slice utilization at the floorplan | 53% | 52.6% | S11 |
-| plain channels between slices | at most 12 um | 8.64 um | R5 |
-| static IR drop, slice | 1.0% | VDD 0.76%, VSS 0.51% (sign-off) | S11 |
-| static IR drop, top | 2.0% | VDD 3.31%, VSS 4.28% (sign-off), missed | R5 |
-| size | about 110,000 cells and 28 macros as placed | 92,208 placed before the tree, 118,541 routed, 28 macros | S4 and T3, S11 and R5 |
-| mutants | 85% of all, 70% of control | slice 86.7% and 85%, top 90% and 80% | sign-off mutant runs |
-| coverage | 90% of lines and branches | 100% lines, 99.5% and 99.6% branches | sign-off coverage runs |
-| power (workload at TT) | none set | 37.9 mW a slice, 176.8 mW the block | S11, R4 |
+| core clock insertion, `clk` to any sink | at most 600 ps | 460.8 ps (SS) | S13 with R8 |
+| core clock skew across the hierarchy | at most 100 ps | 49.1 ps (SS) | S13 with R8 |
+| slice clock pin to latest sink | at most 300 ps | 267.8 ps (SS) | S13 |
+| `clk` to latest slice clock pin | at most 230 ps | 196.1 ps (SS) | R8 |
+| SLVT share | at most 28% | 1.6% slice, 2.0% assembled | S13, R8 |
+| slice utilization at the floorplan | 53% | 52.6% | S13 |
+| plain channels between slices | at most 12 um | 8.64 um | R8 |
+| static IR drop, slice | 1.0% | VDD 0.76%, VSS 0.51% (sign-off) | S13 |
+| static IR drop, top | 2.0% | VDD 1.28%, VSS 0.73% (sign-off) | R8 |
+| static IR drop across the levels | 3% a rail | VDD 2.05%, VSS 1.25% | S13 with R8 |
+| die area | slice 16,500 to 17,000 um2, top at most 88,500 um2 | 16,885 um2 and 87,730 um2 | S13, R8 |
+| size | about 110,000 cells and 28 macros as placed | 92,208 placed before the tree, 118,972 routed, 28 macros | S4 and T3, S13 and R8 |
+| mutants | 85% of all, 70% of control | slice 86.7% and 85%, top 90% and 80% | S13, R8 |
+| coverage | 90% of lines and branches | 100% lines, 99.5% and 99.6% branches | S13, R8 |
+| power (workload at TT) | none set | 38.0 mW a slice, 176.8 mW the block | S13, R8 |
 
-Figures of our own checks come from `make signoff-checks` (doc/checks.rst,
-`runs/checks-S11-R5.txt`). Sign-off figures come from the sign-off command's
-runs named in `runs/signoff-slice.rst` and `runs/signoff-top.rst`.
+Figures of our own checks come from `make signoff` on the release build
+(doc/checks.rst, `runs/checks-S13-R8.txt`). Sign-off figures come from the
+sign-off command's runs of the same build, whose figures are in
+`runs/signoff.csv`. `signoff/pending` is empty.
 
-### Open items
+### Open items and weaknesses
 
-- The top's static IR drop misses its 2% limit (VDD 3.31%, VSS 4.28%, sign-off
-  on run R5). The analysis draws each slice's power at the
-  row of its supply straps through the instance's centre, and most of the drop
-  lies on the slice's own 0.12 um M5 straps between that row and the top's M6.
-  Wider slice straps (trial S12) cost 11 ps of setup and left 26 router
-  markers, so they were not taken. This is the pending row `salado_mv:ir:drop/*`.
-- `BVALID` and `RVALID` can stay high for up to three `axi_clk` cycles after
-  `s_axil_aresetn` falls, because the reset is synchronized on assertion
-  (finding U3 in doc/design_review.rst). No test covers it.
-- The slice port budget of `u_slice3/rst_n` holds by only 0.2 ps in run R5, and
-  the top flow guards no input setup budget.
+- The top's flat hold is +0.9 ps at the output `scan_out[0]` at FF, against a
+  minimum output delay of 0 (run R8). It holds, but nothing guards it by
+  design. The slice's own hold of +2.9 ps is its `scan_out[6]` budget.
+- `BVALID` and `RVALID` fall one `axi_clk` cycle later than the AXI rule for
+  a synchronous slave (just after the second edge that samples
+  `s_axil_aresetn` low), because the pin may reach nothing but its
+  synchronizer (finding U3, covered by `test=response_reset`).
+- The interface's bounds in `clk` edges after an AXI reset hold for one phase
+  of the reset against `clk` only, and the bench's window rule was not checked
+  against both phases (finding V4, open).
 - Surviving mutants that no port shows are listed with their reasons in
   doc/verification.rst.
 - The locked cell figures (48,000 a slice and 28,000 at the top) are twice the
   planned 24,000 and 14,000 of the requirements. Nothing fails under them.
+- SRAM timing views are typical only, so paths through the macros and every
+  figure that rests on the SRAM powers are estimates.
 
 ## Layout of the repository
 
