@@ -72,6 +72,10 @@ Checks
      - the top's final DEF and the slice LEF
      - plain channels between slices at most 12 um
      - a DEF with 20 um between ``u_slice0`` and ``u_slice2``
+   * - ``check-ir``
+     - both levels' sign-off reports, the top's final DEF and the slice LEF
+     - static drop of each rail summed across the levels at most 3%
+     - a top report with VSS at 3.00% (``tests/checks/ir_top_over.json``)
 
 ``make check-selftest`` runs each check on its bad input and passes only when
 the check fails with the expected line. The bad DEF and LEF files are in
@@ -112,6 +116,20 @@ therefore counts against the top's share. This is conservative for setup and
 lets hold look better by that wire's delay. Port results per instance are in
 ``build/checks/flat/MODE_CORNER_ports.txt``.
 
+Static drop across the levels
+-----------------------------
+
+Each level's analysis sees only part of the supply path. The slice's feeds the
+slice at its M5 pin straps and leaves out their resistance, and the top's draws
+each slice's whole current from one row of those straps. ``check-ir`` adds each
+rail's drop from the two sign-off reports and an estimate of the drop along a
+slice strap, with the slice current spread evenly over its length and fed at
+every crossing of the top's M6 of the same net. A span of length L between two
+crossings then drops j r L^2 / 8, and an end fed from one side j r L^2 / 2,
+where j is the current per um of strap and r its resistance per um. The sum is
+conservative, because the top's figure already carries a lumped share of the
+straps. The limit is the specification's 3% a rail.
+
 Clock insertion and skew
 ------------------------
 
@@ -141,10 +159,10 @@ slice is traced through buffers to the slice chain that it feeds.
 Results
 -------
 
-The figures below come from ``make signoff-checks`` (every check, without the
-builds and the sign-off command) on the slice of run S11 and the top of run R5
-after its timing ECO, the databases that the sign-off command reads.
-``runs/checks-S11-R5.txt`` holds the verdict lines of that run.
+The figures below come from ``make signoff`` on the release build, a clean
+checkout of commit ``e0078d5`` (slice run S13, top run R8 after its timing
+ECO), the databases that the sign-off command reads. ``runs/checks-S13-R8.txt``
+holds the verdict lines of that run.
 
 .. list-table::
    :header-rows: 1
@@ -154,16 +172,16 @@ after its timing ECO, the databases that the sign-off command reads.
      - figure
      - verdict
    * - flat timing
-     - setup WNS +37.8 ps (func SS, inside ``u_slice0``), hold WNS +8.5 ps
-       (func FF)
+     - setup WNS +37.8 ps (func SS, inside ``u_slice0``), hold WNS +0.9 ps
+       (func FF, output ``scan_out[0]``)
      - pass
    * - port budgets
-     - every budget of the four instances holds, worst margin +0.2 ps
-       (setup of ``u_slice3/rst_n``, func SS)
+     - every budget of the four instances holds, worst margin +8.7 ps
+       (``u_slice2``, func FF)
      - pass
    * - clock insertion
-     - latest 453.0 ps, skew 53.3 ps over 16,000 sinks, latest slice clock
-       pin 184.3 ps (SS); skew 37.5 ps at FF
+     - latest 460.8 ps, skew 49.1 ps over 16,000 sinks, latest slice clock
+       pin 196.1 ps (SS); skew 43.8 ps at FF
      - pass
    * - slice clock insertion
      - latest 267.8 ps from the slice clock pin, skew 45.3 ps (SS)
@@ -178,13 +196,17 @@ after its timing ECO, the databases that the sign-off command reads.
      - no control output unknown after both resets
      - pass
    * - SLVT share
-     - slice 1.6% (425 of 27,232), assembled 1.8% (2,142 of 118,541)
+     - slice 1.6% (425 of 27,232), assembled 2.0% (2,321 of 118,972)
      - pass
    * - slice utilization
      - 52.6% at the floorplan, 55.2% at the first placement, 58.3% final
      - pass
    * - channel widths
      - both plain channels 8.640 um, with no cells in them
+     - pass
+   * - IR across the levels
+     - VDD 0.76% + 1.28% + 0.006% = 2.05%, VSS 0.51% + 0.73% + 0.006% =
+       1.25% (slice, top, slice straps)
      - pass
    * - self test
      - every check failed on its bad input, and the alike case passed
@@ -204,23 +226,23 @@ Flat timing by mode and corner (ps):
    * - func
      - SS
      - +37.8
-     - +17.1
-     - +0.2
+     - +17.9
+     - +43.7
    * - func
      - FF
-     - +351.4
-     - +8.5
-     - +6.0
+     - +385.4
+     - +0.9
+     - +8.7
    * - shift
      - SS
-     - +4,487.3
-     - +17.1
-     - +14.8
+     - +1,480.0
+     - +17.9
+     - +43.7
    * - shift
      - FF
-     - +5,155.1
-     - +8.5
-     - +6.0
+     - +1,706.5
+     - +0.9
+     - +8.7
 
 Clock arrivals at SS by instance (ps):
 
@@ -236,36 +258,38 @@ Clock arrivals at SS by instance (ps):
      - inside
    * - ``salado_mv`` own
      -
-     - 420.5
-     - 430.0
-     - 453.0
+     - 429.1
+     - 436.2
+     - 460.8
      -
    * - ``u_slice0``
-     - 184.3
-     - 402.6
-     - 428.3
-     - 447.9
-     - 263.6
+     - 196.1
+     - 414.6
+     - 440.3
+     - 459.9
+     - 263.8
    * - ``u_slice1``
-     - 182.7
-     - 400.6
-     - 426.3
-     - 445.9
-     - 263.2
+     - 194.5
+     - 412.6
+     - 438.2
+     - 457.9
+     - 263.4
    * - ``u_slice2``
-     - 183.5
-     - 401.5
-     - 427.1
-     - 446.8
-     - 263.3
+     - 195.3
+     - 413.6
+     - 439.2
+     - 458.9
+     - 263.6
    * - ``u_slice3``
-     - 182.1
-     - 399.7
-     - 425.4
-     - 445.0
-     - 263.0
+     - 193.7
+     - 411.7
+     - 437.3
+     - 457.0
+     - 263.2
 
-The worst budget margin is thin. The reset input of ``u_slice3`` arrives 0.2 ps
-inside its 60% share, and nothing in the top flow holds input setup budgets
-with a guard, so a later top run can lose it. An earlier run with a different
-ECO (R4) had +7.1 ps there.
+The thinnest margin is the flat hold of the top output ``scan_out[0]`` at FF,
++0.9 ps against a minimum output delay of 0. The top flow repairs hold to a
+10 ps margin at its own extraction, and nothing else holds this port. On run R5
+the worst budget margin was the reset input of ``u_slice3`` at +0.2 ps. The top
+flow now reads the slice budgets (record "Top flow with the slice port budgets,
+R6"), which lifted it to +40.5 ps.
