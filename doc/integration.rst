@@ -9,9 +9,9 @@ and the test pins are on the north edge, and the supplies come in from above on
 M9. The behavior at these pins, the register map and the effect of each reset
 are specified in "Salado-MV interface".
 
-The block is not signed off yet. The README gives its status against every
-target, and ``signoff/pending`` lists what is open. The views described here
-come from the best routed databases, slice run S11 and top run R5.
+Both levels are signed off (``SIGNOFF PASS``) on the release build, slice run
+S13 and top run R8, and the views described here come from those databases.
+The README gives the status against every target.
 
 Placement and orientation
 -------------------------
@@ -88,7 +88,7 @@ The west edge follows the RPC engine's pin order. The hand-off file
 layer and pitch, and it is the reference for the engine team. Its rows run from
 north to south, and every pin is spaced 0.672 um from the one above it, so pin
 ``n`` (counting ``msg_valid`` as 1) lies at y = 241.164 - 0.672 (n - 1) um from
-the block's south-west corner. In run R5 the groups lie as follows, with every
+the block's south-west corner. In run R8 the groups lie as follows, with every
 bus in ascending bit order.
 
 .. list-table::
@@ -185,9 +185,9 @@ Clocks
 The chip's clock spine clocks the neighboring blocks' registers 600 ps after
 the edge at our ``clk`` pin. We hold our own insertion delay, from the ``clk``
 pin to the latest flop or SRAM clock pin of either level, to 600 ps at the slow
-corner, so our registers are clocked no later than the neighbors'. In run R5
-the latest sink is at 453.0 ps at SS and 284.5 ps at FF, and the skew across
-both levels is 53.3 ps at SS. The Liberty views count every arc from the
+corner, so our registers are clocked no later than the neighbors'. In run R8
+the latest sink is at 460.8 ps at SS and 290.4 ps at FF, and the skew across
+both levels is 49.1 ps at SS. The Liberty views count every arc from the
 ``clk`` pin, so the chip's timing sees our insertion delay without any added
 latency.
 
@@ -207,8 +207,8 @@ Port timing
 -----------
 
 The budgets below count from the mean clock arrival at our own registers. The
-hand-off constraint files name that arrival in their first lines (403.0 ps
-after the ``clk`` pin at SS in run R5). The outside share is what the engine
+hand-off constraint files name that arrival in their first lines (408.8 ps
+after the ``clk`` pin at SS in run R8). The outside share is what the engine
 or the fabric and the wire between may use.
 
 .. list-table::
@@ -308,8 +308,9 @@ drops of the two levels add, so the limit is shared between them.
      - 1.0%
      - 7 mV
 
-The measured drops per rail and level will be given here once the top grid's
-IR work is finished (run R5 misses the top's share, see ``signoff/pending``).
+In runs S13 and R8 the slice reads 0.76% (VDD) and 0.51% (VSS) and the top
+1.28% and 0.73%, so the block drops at most 2.05% of the supply on VDD and
+1.25% on VSS, with the drop along the slice straps included.
 
 The chip's own drop down to the M9 straps comes on top of these. For IR
 analysis the 28 SRAMs are taken as active at 82 mW in all, an estimate from
@@ -326,8 +327,8 @@ databases and the own-check reports first (``check-clock``, ``check-flat``),
 and ``make budget-table`` then writes the partition budget table
 (``HANDOFF_BUDGETS`` can name another copy). The hand-off stops if any of these
 is missing or older than the databases. It never reruns a layout stage. With
-``THREADS=4`` it took 1 minute 43 seconds from an empty folder on runs S11 and
-R5.
+the default thread count it took 56 seconds from an empty folder on runs S13
+and R8.
 
 Every text view names in its first lines the runs and the commit that made it.
 ``MANIFEST.txt`` lists every file with its SHA-256 checksum, under the same
