@@ -483,8 +483,8 @@ logic is far below its estimate because the spine holds little besides the
 beat register, the dispatch table, the merge queues and the AXI registers. The
 clock tree, timing repair and hold buffers (about 50 ps at every fakeram input)
 add about a quarter to the slice, so the block as placed and routed comes to
-about 118,000 cells and 28 macros (4 x 27,232 in run S11 and 9,073 at the top
-in run R3). The run table gives the figure of each
+about 119,000 cells and 28 macros (4 x 27,232 in run S13 and 10,044 at the top
+in run R8). The run table gives the figure of each
 routed run.
 
 ``WALKERS_PER_SLICE`` may be set from 1 to 3 to bring the design nearest to
@@ -986,5 +986,5 @@ The top's AXI response path changed after the freeze, in commit ``e93675e``,
 for design review finding U3. ``BVALID`` and ``RVALID`` are now gated by the
 synchronized AXI reset, and only ``axil_regs`` and the top module changed. The
 slice RTL (``verifier_slice`` and every module under it) is unchanged, so the
-slice's sign-off still applies. The top's layout runs up to R5 were made
-before this change.
+slice's sign-off still applies. The top's layout runs up to R6 were made
+before this change, and runs R7 and R8 carry it.
