@@ -85,4 +85,14 @@ After the build, ``make handoff`` wrote the hand-off views in 56 s, and ``make
 signoff-release`` ran each level again with the release bars. The checkout was
 first brought to commit ``40eaddf``, whose changes against ``e0078d5`` touch no
 RTL, bench, constraint, flow stage or sign-off file, only the records, the
-hand-off's run names and the IR sum's reading of pending items.
+hand-off's run names and the IR sum's reading of pending items. Both release runs passed, and their ``record``
+check found every main figure within 2% of the rows that the build's runs
+wrote.
+
+::
+
+  verifier_slice       SIGNOFF PASS verifier_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  salado_mv            SIGNOFF PASS salado_mv: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's release run took 22 minutes and the top's 28, with eight cores
+each and one run at a time.

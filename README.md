@@ -10,46 +10,6 @@ spine. The block is built in ASAP7 at 850 MHz (1.176 ns), with 28 SRAM macros.
 
 ![Routed top: four slices in two columns, the spine with the four schema copies, the west port strip](doc/pictures/salado_mv.png)
 
-## Documents
-
-| document | contents |
-|---|---|
-| [doc/interface.rst](doc/interface.rst) | ports, registers, message format, walk order and check table, resets |
-| [doc/specification.rst](doc/specification.rst) | the plan: units, walker, sizes, floorplan, clocks, budgets, targets |
-| [doc/design_review.rst](doc/design_review.rst) | the faults found in the plan, their fixes and covering tests |
-| [doc/verification.rst](doc/verification.rst) | testbench, runs, mutants and coverage |
-| [doc/checks.rst](doc/checks.rst) | our own sign-off checks beside the sign-off command |
-| [doc/integration.rst](doc/integration.rst) | pins, clocks, programming, test and hand-off views for the chip |
-| [runs/README.rst](runs/README.rst) | every layout run with its figures, and records of the deciding runs |
-| [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, versions and steps |
-
-## Building and testing
-
-The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the reference model's tests, the sign-off command's lock,
-design and bench checks at both levels, synthesis and placement of the slice
-with the flow's own checks, equivalence of the placed slice, the early checks
-of both levels and the floorplan check with its planted faults, with the
-mutant and coverage runs of both levels. A run of `.ci/run` on a clean copy of
-the tree at commit eeb284a with no home folder took 15 minutes (919 s) in three
-streams of four threads each and ended `10 passed, 0 failed`.
-
-| target | result |
-|---|---|
-| `make sim` | the testbench's eleven runs in Verilator |
-| `make synth` | both levels synthesized |
-| `make slice-gds slice-views` | the slice to GDS, with its abstract and SS, TT and FF views |
-| `make top-eco top-gds` | the top to GDS with the slices merged |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the slice and then the top, and our own checks |
-| `make signoff-release` | both levels again with the release bars, after `make signoff` |
-| `make handoff` | the hand-off views in `build/handoff` |
-
-The build needs these tools on the PATH: the sign-off command `signoff`, the
-synthesis, layout, simulation and equivalence tools named in `tools/`,
-OpenROAD (pictures), KLayout with its Python module (GDS), Verilator and
-Python 3 with pytest. `FLOW_HOME` and `PDK_ROOT` point at the platform files.
-`build/` holds every result and is never committed.
-
 ## Status
 
 Both levels are signed off: `make signoff` from a clean checkout of commit
@@ -110,6 +70,75 @@ sign-off command's runs of the same build, whose figures are in
   planned 24,000 and 14,000 of the requirements. Nothing fails under them.
 - SRAM timing views are typical only, so paths through the macros and every
   figure that rests on the SRAM powers are estimates.
+
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) is the block as signed off on the release build:
+the RTL with the U3 response gating, the slice of run S13 and the top of run
+R8 with its new power grid and its flow that reads the slice port budgets.
+The build was made by `make signoff` from a clean checkout of `e0078d5`, and
+`make signoff-release` then ran both levels with the release bars:
+
+    verifier_slice       SIGNOFF PASS verifier_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    salado_mv            SIGNOFF PASS salado_mv: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The commits from `e0078d5` to `v1.0` change only records, documents, the
+hand-off's run names and the IR sum's reading of pending items, so the tagged
+tree rebuilds the same databases. Integration receives what `make handoff`
+writes into `build/handoff` (doc/integration.rst, section "Hand-off views"):
+
+| view | files |
+|---|---|
+| layout | `salado_mv.gds` with the slice layouts merged, `verifier_slice.lef` it was assembled with |
+| abstract and timing | `salado_mv.lef`, `salado_mv_ss.lib`, `salado_mv_tt.lib`, `salado_mv_ff.lib` |
+| netlists and parasitics | `salado_mv.v`, `verifier_slice.v`, `salado_mv.spef`, `verifier_slice.spef` |
+| constraints | `salado_mv.func.sdc`, `salado_mv.shift.sdc` |
+| partition budgets | `budgets.csv` (and doc/budgets.rst) |
+| west-edge pin order | `west_pins.csv`, checked against the placed pins |
+| reports | flat timing and clock insertion per slice instance and the top's own logic, in `reports/` |
+| scan | `scan_chains_salado_mv.txt`, `scan_chains_verifier_slice.txt` |
+| origin | `origin.txt` and `MANIFEST.txt` with every file's checksum |
+
+## Documents
+
+| document | contents |
+|---|---|
+| [doc/interface.rst](doc/interface.rst) | ports, registers, message format, walk order and check table, resets |
+| [doc/specification.rst](doc/specification.rst) | the plan: units, walker, sizes, floorplan, clocks, budgets, targets |
+| [doc/design_review.rst](doc/design_review.rst) | the faults found in the plan, their fixes and covering tests |
+| [doc/verification.rst](doc/verification.rst) | testbench, runs, mutants and coverage |
+| [doc/checks.rst](doc/checks.rst) | our own sign-off checks beside the sign-off command |
+| [doc/integration.rst](doc/integration.rst) | pins, clocks, programming, test and hand-off views for the chip |
+| [doc/budgets.rst](doc/budgets.rst) | every slice port budget and its margin at the four placements |
+| [runs/README.rst](runs/README.rst) | every layout run with its figures, and records of the deciding runs |
+| [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, versions and steps |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls after installing what it
+needs. It runs the reference model's tests, the sign-off command's lock,
+design and bench checks at both levels, synthesis and placement of the slice
+with the flow's own checks, equivalence of the placed slice, the early checks
+of both levels and the floorplan check with its planted faults, with the
+mutant and coverage runs of both levels. A run of `.ci/run` on a clean copy of
+the tree at commit eeb284a with no home folder took 15 minutes (919 s) in three
+streams of four threads each and ended `10 passed, 0 failed`.
+
+| target | result |
+|---|---|
+| `make sim` | the testbench's eleven runs in Verilator |
+| `make synth` | both levels synthesized |
+| `make slice-gds slice-views` | the slice to GDS, with its abstract and SS, TT and FF views |
+| `make top-eco top-gds` | the top to GDS with the slices merged |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on the slice and then the top, and our own checks |
+| `make signoff-release` | both levels again with the release bars, after `make signoff` |
+| `make handoff` | the hand-off views in `build/handoff` |
+
+The build needs these tools on the PATH: the sign-off command `signoff`, the
+synthesis, layout, simulation and equivalence tools named in `tools/`,
+OpenROAD (pictures), KLayout with its Python module (GDS), Verilator and
+Python 3 with pytest. `FLOW_HOME` and `PDK_ROOT` point at the platform files.
+`build/` holds every result and is never committed.
 
 ## Layout of the repository
 
