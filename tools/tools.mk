@@ -117,3 +117,7 @@ eqcheck-slice-placed: $(PLACED_SLICE_DB) $(SYNTH_SLICE)/netlist.v $(PLACED_LIBS)
 	    tools/eqcheck/verifier_slice_placed.yaml > $(EQCHECK_PLACED)/job.yaml
 	cd $$(realpath $(EQCHECK_PLACED)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h "Verdict" run.log || tail -5 run.log; exit $$status
+
+# tool-neutral name for CI
+.PHONY: equiv-slice-placed
+equiv-slice-placed: eqcheck-slice-placed
