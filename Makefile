@@ -104,7 +104,7 @@ ci-model: model-test
 
 ci-flow: synth-slice slice-global-place
 
-ci-equiv: eqcheck-slice-placed
+ci-equiv: equiv-slice-placed
 
 ci-floorplan: slice-check
 
