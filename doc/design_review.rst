@@ -296,11 +296,15 @@ goes through the same review.
        first ``clk`` edge that samples the pin is also an ``axi_clk`` edge.
        In the other phase every AXI port changes one ``clk`` edge later.
      - low
-     - Open. "Salado-MV interface", section "Resets", counts the AXI ports
-       in ``axi_clk`` edges, which hold in both phases, and gives the ``clk``
-       count for the first phase. The bench's window rule was not checked
-       against both phases in this round.
-     - none yet
+     - Closed. "Salado-MV interface", section "Resets", now gives the
+       ``clk`` counts of an AXI reset in both phases, for the ports that it
+       closes and for ``BVALID`` and ``RVALID``, at the fall and at the rise.
+       The bench counts the pin from its first ``clk`` edge, applies the
+       bounds of the phase in which it fell or rose, and fails a run in which
+       a phase never occurred.
+     - ``test=axi_reset`` and ``test=response_reset`` (the pin falls and
+       rises in both phases, and each phase meets every bound exactly), the
+       window and response rules in every run
    * - V5
      - The planned clock window of 430 to 530 ps reads 105 ps wide with the
        5% derate at every sink.

@@ -579,30 +579,63 @@ the logic two or three cycles after the pin, and the ports close first.
      - Both effects.
 
 Because both resets are synchronized, the ports follow the pins a few cycles
-late. Counting ``clk`` edges from the first edge that samples the pin at its new
-level, every port that a reset closes (``msg_ready`` and every AXI ready, for
-either reset) is low from edge 6 after the pin falls until edge 3 after the
-later of the two pins rises, and it can rise only after that. A transfer that
-completes in the first window belongs to the logic about to be reset: a beat is
-discarded with its message by a core reset and taken normally by an AXI reset
-alone, and an AXI transfer ends without a response under an AXI reset and
-completes normally under a core reset alone. A verdict transferred in the
-first window is the correct verdict of a message that finished before the reset
-reached the walkers, and it counts as delivered. A transfer offered in the first
-cycle after release completes normally once the ready rises.
+late. We count ``clk`` edges from the first edge that takes the pin at its new
+level, and a port is low at an edge when that edge samples it low. ``axi_clk``
+rises at every second ``clk`` edge, so for ``s_axil_aresetn`` the first edge is
+either also an ``axi_clk`` edge (phase A) or lies between two ``axi_clk`` edges
+(phase B). The AXI synchronizer acts only at ``axi_clk`` edges, so in phase B
+every AXI port, and ``msg_ready`` through the AXI reset, changes one ``clk``
+edge later than in phase A. The fall and the rise each have their own phase.
+``rst_n`` is synchronized on ``clk`` and has no phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - bound in ``clk`` edges
+     - ``rst_n``
+     - ``s_axil_aresetn``, phase A
+     - ``s_axil_aresetn``, phase B
+   * - ``msg_ready`` and every AXI ready low from this edge after the fall
+     - 6
+     - 6
+     - 7
+   * - the same ports low up to this edge after the rise
+     - 3
+     - 6
+     - 7
+   * - ``BVALID`` and ``RVALID`` low from this edge after the fall
+     - unaffected
+     - 4
+     - 5
+   * - ``BVALID`` and ``RVALID`` low up to this edge after the rise
+     - unaffected
+     - 11
+     - 12
+
+Every port that a reset closes is low from the edge in the first row until the
+edge in the second row, counted from the later of the two pins to rise, and it
+can rise only after that. An AXI ready, for example, can still accept a
+transfer at edge 6 of an AXI reset that falls in phase B, because it was
+registered at edge 4, which still saw the synchronizer output high. A transfer
+that completes in the first window belongs to the logic about to be reset: a
+beat is discarded with its message by a core reset and taken normally by an AXI
+reset alone, and an AXI transfer ends without a response under an AXI reset
+and completes normally under a core reset alone. A verdict transferred in the
+first window is the correct verdict of a message that finished before the
+reset reached the walkers, and it counts as delivered. A transfer offered in
+the first cycle after release completes normally once the ready rises.
 
 ``BVALID`` and ``RVALID`` are gated by the synchronized AXI reset, ahead of the
 rest of the AXI logic. Counting ``axi_clk`` edges from the first one that
-samples ``s_axil_aresetn`` low as edge 1, both outputs fall just after edge 2.
-A master therefore sees them low at edge 3 and at every later edge of the
-reset. In the ``clk`` count above that is edge 4 when the first ``clk`` edge to
-sample the pin is also an ``axi_clk`` edge, and one ``clk`` edge later in the
-other phase, as for every AXI port. A core reset alone does not touch
-them. After an AXI reset both stay low until a transfer accepted after the
-reset is answered. Counting again from the first ``axi_clk`` edge that samples
-the pin high, a write or a read offered in the first cycle after the reset is
-accepted at edge 5 and its valid output is first seen high at edge 7, which is
-the earliest that either output can rise.
+samples ``s_axil_aresetn`` low as edge 1, both outputs fall just after edge 2 in
+either phase. A core reset alone does not touch them. After an AXI reset both
+stay low until a transfer accepted after the reset is answered. Counting again
+from the first ``axi_clk`` edge that samples the pin high, a write or a read
+offered in the first cycle after the reset is accepted at edge 5 and its valid
+output is first seen high at edge 7. In ``clk`` edges the output rises just
+after the edge in the last row of the table, which is the earliest that either
+output can rise.
 
 For a synchronous slave the AXI rule would have both outputs low from edge 1.
 The pin is asynchronous, though, and may reach nothing but the first flop of

@@ -67,34 +67,58 @@ and a verdict for a discarded message fails the run.
 Reset windows
 ~~~~~~~~~~~~~
 
-Both monitors follow the reset pins at every ``clk`` edge. Each pin is counted
-from the first edge of its own clock that samples it, so ``s_axil_aresetn``
-counts from a rising edge of ``axi_clk``. ``msg_ready`` and every AXI ready
-must be low from edge 6 after a pin falls until edge 3 after the later pin
-rises, and ``vrd_valid`` must be low over the same window of a core reset.
-Transfers in the first five edges are counted and must behave as the
-interface states: beats and AXI transfers are dropped with the logic that a
-reset clears and complete normally where it does not. We checked that the
-window rule is live by narrowing it in a scratch copy. With transfers allowed
-only up to edge 3, ``test=axi_reset`` failed on ``msg_ready`` high at edge 4
-of an AXI reset. With the ports held closed up to edge 5 after release,
-``test=core_reset`` failed on ``msg_ready`` high at edge 5. The design
-therefore closes the ports with one edge to spare and opens them two edges
-after the earliest point allowed.
+Both monitors follow the reset pins at every ``clk`` edge and count each pin
+from the first ``clk`` edge that takes it at its new level. For
+``s_axil_aresetn`` they note whether that edge is also an ``axi_clk`` edge
+(phase A) or not (phase B), once for the fall and once for the rise, and use
+the bounds of that phase from "Salado-MV interface", section "Resets".
+``msg_ready`` and every AXI ready must be low over the window given there, with
+the release counted from the pin that rose later, and ``vrd_valid`` must be low
+over the same window of a core reset. Transfers in the first window are counted
+and must behave as the interface states: beats and AXI transfers are dropped
+with the logic that a reset clears and complete normally where it does not.
+
+For an AXI reset the window is exact in both phases. In ``test=axi_reset`` a
+write and a read offered in the first cycle of the reset are taken at the last
+edge of the first window, and ``msg_ready`` rises at the first edge allowed
+after every release. The run fails unless the ports reach both ends of the
+window in each phase. The window of a core reset keeps a margin. In scratch
+copies of the earlier bench, which counted the AXI pin from its first
+``axi_clk`` edge, ``test=axi_reset`` failed on ``msg_ready`` high at edge 4 of an
+AXI reset when transfers were allowed only up to edge 3, and
+``test=core_reset`` failed on ``msg_ready`` high at edge 5 after release when
+the ports were held closed up to edge 5.
 
 The AXI monitor also holds ``BVALID`` and ``RVALID`` to their own rule at every
-``clk`` edge of every run. Each may be high up to edge 3 of an AXI reset
-(``axi_clk`` edge 2) and must be low from edge 4 on, and the monitor records the
-last edge at which either was seen high. After the reset the monitor's
-transfer count, which the reset empties, fails any response that has no
-accepted transfer behind it. We saw the rule fail three ways on
-``test=response_reset``. On the RTL before the fix, either output was high at
-edges 4 to 7 of a reset, with 37 errors. With the gate moved one cycle later in
-a scratch copy (the delayed reset in place of the synchronizer output), the run
-failed at edge 4, and so did the assertion ``responses_low_in_reset``. With
-``+response_edges=2`` the run fails on the design as it stands, because both
-outputs are still high at edge 3. The design meets the rule with no edge to
-spare.
+``clk`` edge of every run. Both must be low from the edge that the interface
+gives for the phase of the fall, and after the release up to the edge given for
+the phase of the rise. After the reset the monitor's transfer count, which the
+reset empties, fails any response that has no accepted transfer behind it. The
+bench records, for each phase, the last edge at which either output was high
+in a reset and the first edge at which one was high after release, and
+``test=response_reset`` fails unless both meet their bounds exactly. We saw the
+rule fail on ``test=response_reset`` as follows. On the RTL before the fix of
+U3, either output was high at edges 4 to 7 of a reset, with 37 errors. With the
+gate moved one cycle later in a scratch copy (the delayed reset in place of the
+synchronizer output), the run failed at edge 4, and so did the assertion
+``responses_low_in_reset``. ``+response_edges=N`` sets the last edge allowed
+high in phase A, and phase B one later. With ``+response_edges=2`` the run
+fails on the design as it stands (62 errors), because both outputs are still
+high at edge 3 in phase A and edge 4 in phase B. With ``+response_edges=4`` it
+fails because no output reaches the looser bound. The design meets the rule
+with no edge to spare.
+
+``+swap_phases`` gives each phase of the AXI reset the other's bounds, and it
+is kept as the bad input of the phase rules. Both AXI reset runs fail with it
+on the design as it stands, ``axi_reset`` with 31 errors and ``response_reset``
+with 168. The errors of ``axi_reset`` cover all four rules: ``msg_ready`` high
+at edge 7 after a release in phase A, an AXI ready high at edge 6 of a fall in
+phase B, and ``BVALID`` high at edge 4 of a fall in phase B and at edge 12
+after a release in phase A. Each of the two runs also fails when the pin never
+falls or never rises in one of the phases. With every release held to phase B
+in a scratch copy of the bench, both runs failed in the four-state simulator on
+``s_axil_aresetn fell 14 and rose 0 times in phase A`` (66 falls in
+``response_reset``).
 
 Runs
 ----
@@ -108,7 +132,13 @@ measured 1.5 s of simulation. Every run passed in the four-state simulator,
 ``backpressure`` again after the case of U1 was added to it (``make
 sim4-backpressure``) and the other nine on the bench before that. After the
 fix of U3, ``response_reset``, ``axi_reset``, ``both_resets``, ``core_reset``
-and ``limits`` passed there again, and so did ``make sim-x``.
+and ``limits`` passed there again, and so did ``make sim-x``. With both phases
+of the AXI reset in ``axi_reset`` and ``response_reset``, ``make sim`` took
+2.0 to 2.1 s for all eleven runs, against 1.5 s just before that change on the
+same shared machine, where repeated runs of either bench vary by about 0.3 s.
+``axi_reset`` went from 10,816 to 13,996 cycles and ``response_reset`` from
+4,199 to 8,375. All eleven runs and ``make sim-x`` passed in the four-state
+simulator on the changed bench.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +189,11 @@ and ``limits`` passed there again, and so did ``make sim-x``.
      - 0.3
      - pass
    * - ``axi_reset``
-     - an AXI reset alone at four beat positions of a message, accesses
-       during, in the first edges of and in the first cycle after the
-       reset, and an AXI reset in each of 20 cycles of a commit
+     - an AXI reset alone at four beat positions of a message, falling in
+       each phase at every position, with accesses during the reset, at the
+       last edge of its first window and in the first cycle after it, and an
+       AXI reset in each of 20 cycles of a commit, rising in both phases in
+       each part
      - 0.1
      - pass
    * - ``both_resets``
@@ -173,9 +205,9 @@ and ``limits`` passed there again, and so did ``make sim-x``.
      - an AXI reset falling at each of 23 ``clk`` cycles of a write, of a
        read and of both, from before the address is taken to after the
        response, with ``BREADY`` and ``RREADY`` held low for four edges of
-       the response, then a write and a read offered in the first cycle
-       after each reset
-     - < 0.1
+       the response, rising once in each phase, then a write and a read
+       offered in the first cycle after each reset
+     - 0.1
      - pass
    * - ``limits``
      - reset values, read-back of every writable bit, unmapped addresses, a
@@ -208,16 +240,18 @@ position starts with ``SCHEMA_ROW`` at 0x5A and a write of ``SCHEMA_ROW``, a
 read of it, or both, offered together. The pin falls 2 to 24 ``clk`` cycles
 later, so the sweep runs from before the address is taken, through the
 response held by a low ``BREADY`` or ``RREADY``, to a few cycles after the
-response is taken. The run prints how many resets found ``BVALID`` or
-``RVALID`` high and waiting at the first edge, and fails if either count is 0
-or if no output was seen high up to the last edge allowed, so a sweep that
-missed the case would show. In the run of the final RTL, 16 of the 69 resets
-found ``BVALID`` waiting, 16 found ``RVALID`` waiting, and the last edge at
-which either was high was edge 3. After each reset a write of ``SCHEMA_LO``
-and a read of ``SCHEMA_ROW`` are offered in the first cycle. Both must complete
-with ``OKAY``, the read must return the reset value 0, and ``SCHEMA_LO`` must
-then read back the written value. The write was accepted at the fifth
-``axi_clk`` edge after release and answered at the seventh.
+response is taken. Odd delays fall in phase A and even ones in phase B, and
+each position is run twice, rising once in each phase. The run prints how many
+resets found ``BVALID`` or ``RVALID`` high and waiting at the first edge, and
+fails if either count is 0 or if no output was seen high up to the last edge
+allowed in each phase, so a sweep that missed the case would show. In the run
+of the final RTL, 32 of the 138 resets found ``BVALID`` waiting and 32 found
+``RVALID`` waiting. The pin fell 66 times in phase A and 72 in phase B and rose
+69 times in each. After each reset a write of ``SCHEMA_LO`` and a read of
+``SCHEMA_ROW`` are offered in the first cycle. Both must complete with
+``OKAY``, the read must return the reset value 0, and ``SCHEMA_LO`` must then
+read back the written value. The write was accepted at the fifth ``axi_clk``
+edge after release and answered at the seventh, in both phases.
 
 Design review findings
 ----------------------
@@ -295,7 +329,7 @@ The second review's cases are covered as follows.
      - ``both_resets`` and the reset windows of every run. Transfers in the
        first edges of a reset are counted and accounted for: in
        ``core_reset`` 93 beats and 12 verdicts, in ``commit_reset`` 4 AXI
-       transfers that completed normally, and in ``axi_reset`` 2 AXI
+       transfers that completed normally, and in ``axi_reset`` 4 AXI
        transfers that ended without a response.
 
 Of the third review's cases, U1 (two one-beat messages back to back with one
@@ -304,6 +338,10 @@ the mutant runs the ingress assertion ``start_has_walker`` checks the same
 rule in every run. U3 (a valid output high into an AXI reset) is covered by
 ``response_reset`` and by the monitor's response rule in every run, and
 outside the mutant runs by the top-level assertion ``responses_low_in_reset``.
+Of the fourth review's cases, V4 (the ``clk`` counts of an AXI reset in phase
+B) is covered by ``axi_reset`` and ``response_reset``, which make the pin fall
+and rise in both phases, count each case and fail if one never occurs. Their
+summary lines give the counts, and ``+swap_phases`` is the bad input.
 
 Sign-off results
 ----------------
