@@ -1,21 +1,19 @@
 # Salado-MV top level, functional mode (ps, fF)
 
-# clocks
-set core_period 1176
-create_clock -name clk -period $core_period [get_ports clk]
-# The clock generator divides the same source for axi_clk and lands it in phase with clk.
-create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
+source [file join [file dirname [info script]] salado_mv.func.clocks.sdc]
 
-# Scan is off in mission mode, where the tester ties both pins low.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-
-source [file join [file dirname [info script]] common.sdc]
-
-# budgets count from the registers' mean clock arrival
+# budgets count from the mean clock arrival at the top's own registers
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set axi [at_mean_arrival axi_clk]
+# A session of several corners, or one that also holds the slices' registers, names the register in
+# port_reference, because at_mean_arrival would take one that a session of this corner alone does not.
+if {[info exists ::port_reference]} {
+    set_propagated_clock [all_clocks]
+    set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+    set axi [list -clock axi_clk -reference_pin [get_pins [dict get $::port_reference axi_clk]]]
+} else {
+    set core [at_mean_arrival clk]
+    set axi [at_mean_arrival axi_clk]
+}
 
 # ingress and verdict streams (RPC engine, west edge)
 set rpc_inputs [get_ports {msg_valid msg_data* msg_first msg_last msg_tag* msg_length* msg_root_type* vrd_ready}]

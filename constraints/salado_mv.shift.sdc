@@ -1,21 +1,19 @@
 # Salado-MV top level, scan shift mode (ps, fF)
 
-# clocks
-# In shift the clock generator feeds both clock ports from the 100 MHz tester clock, in phase.
-create_clock -name clk -period 10000 [get_ports clk]
-create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 1 [get_ports axi_clk]
+source [file join [file dirname [info script]] salado_mv.shift.clocks.sdc]
 
-# While shifting, scan enable is high and test mode bypasses the reset synchronizers, so the tester drives rst_n
-# and s_axil_aresetn directly.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
-
-source [file join [file dirname [info script]] common.sdc]
-
-# budgets count from the registers' mean clock arrival
+# budgets count from the mean clock arrival at the top's own registers
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set axi [at_mean_arrival axi_clk]
+# A session of several corners, or one that also holds the slices' registers, names the register in
+# port_reference, because at_mean_arrival would take one that a session of this corner alone does not.
+if {[info exists ::port_reference]} {
+    set_propagated_clock [all_clocks]
+    set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+    set axi [list -clock axi_clk -reference_pin [get_pins [dict get $::port_reference axi_clk]]]
+} else {
+    set core [at_mean_arrival clk]
+    set axi [at_mean_arrival axi_clk]
+}
 
 # every port on the tester's 4 ns budget, the AXI side and chain 3 on axi_clk
 set axi_inputs [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_awprot* s_axil_wvalid s_axil_wdata* s_axil_wstrb*

@@ -8,7 +8,7 @@ SLICE_LEF ?= $(SLICE_VIEWS)/verifier_slice.lef
 SLICE_LIB ?= $(SLICE_VIEWS)/verifier_slice_ss.lib
 TOP_SCRIPTS := flow/top/settings.tcl flow/top/fences.tcl flow/common/libraries.tcl flow/common/design.tcl
 TOP_BUDGETS := constraints/salado_mv.budgets.sdc flow/top/budgets.tcl
-TOP_TIMING := $(TOP_SDC) constraints/common.sdc $(wildcard $(SLICE_LIB)) flow/top/report.tcl $(TOP_BUDGETS)
+TOP_TIMING := $(TOP_SDC) $(TOP_SDC:.sdc=.clocks.sdc) constraints/common.sdc $(wildcard $(SLICE_LIB)) flow/top/report.tcl $(TOP_BUDGETS)
 
 top_env = RESULTS=$(TOP_RESULTS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) \
   SLICE_LIB=$(SLICE_LIB) PNR_THREADS=$(PNR_THREADS) STAGE=$(1)
@@ -52,7 +52,8 @@ place: top-place
 TOP_SHIFT_SDC ?= constraints/salado_mv.shift.sdc
 SLICE_GDS ?= $(BUILD)/verifier_slice/final.gds
 TOP_VIEWS := $(wildcard $(SLICE_VIEWS)/verifier_slice_*.lib)
-TOP_MODES := $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/common.sdc $(TOP_VIEWS) flow/top/corners.tcl \
+TOP_MODES := $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SDC:.sdc=.clocks.sdc) $(TOP_SHIFT_SDC:.sdc=.clocks.sdc) \
+  constraints/common.sdc $(TOP_VIEWS) flow/top/corners.tcl flow/top/port_reference.tcl \
   flow/common/modes.tcl flow/common/report.tcl $(TOP_BUDGETS)
 ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)

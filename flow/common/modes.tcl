@@ -32,6 +32,9 @@ proc read_modes {modes} {
 proc scene_slacks {} {
   set rows {}
   foreach scene [get_scenes] {
+    if {[info exists ::untimed_scenes] && [get_name $scene] in $::untimed_scenes} {
+      continue
+    }
     set row [list [get_name $scene]]
     foreach side {max min} {
       lappend row [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \

@@ -8,6 +8,7 @@ source flow/common/report.tcl
 source flow/top/fences.tcl
 source flow/top/hold.tcl
 source flow/top/budgets.tcl
+source flow/top/port_reference.tcl
 
 load_stage 7_cts
 
@@ -16,10 +17,10 @@ load_stage 7_cts
 # joins the two, so the timer's note that none exists (STA-1062) is expected once clocks propagate.
 suppress_message STA 1062
 set ::clock_tree_built 1
-read_modes [list func $::env(SDC) shift $::env(SHIFT_SDC)]
-read_budgets_by_mode {func shift}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)]
 
 estimate_parasitics -placement
 puts "before repair"

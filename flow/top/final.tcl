@@ -7,6 +7,7 @@ source flow/common/modes.tcl
 source flow/common/report.tcl
 source flow/top/drc.tcl
 source flow/top/budgets.tcl
+source flow/top/port_reference.tcl
 
 load_stage 11_fill
 
@@ -31,8 +32,7 @@ foreach corner $liberty_corners {
 }
 suppress_message STA 1062
 set ::clock_tree_built 1
-read_modes [list func $::env(SDC) shift $::env(SHIFT_SDC)]
-read_budgets_by_mode {func shift}
+read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)]
 foreach scene [get_scenes] {
   read_spef -corner [get_name $scene] $results/final.spef
 }
@@ -40,6 +40,9 @@ foreach scene [get_scenes] {
 puts "extracted, every mode and corner"
 lassign [report_scene_slacks] wns tns hold
 foreach scene [get_scenes] {
+  if {[get_name $scene] in $::untimed_scenes} {
+    continue
+  }
   report_checks -path_delay max -scenes $scene -fields {fanout cap slew} -digits 1 \
     > $results/reports/final.[get_name $scene].setup.rpt
   report_checks -path_delay min -scenes $scene -fields {fanout cap slew} -digits 1 \

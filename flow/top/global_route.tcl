@@ -7,13 +7,12 @@ source flow/common/modes.tcl
 source flow/common/report.tcl
 source flow/top/fences.tcl
 source flow/top/budgets.tcl
+source flow/top/port_reference.tcl
 
 load_stage 8_repair
 
 suppress_message STA 1062
 set ::clock_tree_built 1
-read_modes [list func $::env(SDC) shift $::env(SHIFT_SDC)]
-read_budgets_by_mode {func shift}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # A full route of the design, which must end without overflow. Returns {overflow usage}.
@@ -40,6 +39,8 @@ route_globally $results/reports/9_global_route.congestion.rpt
 # routes the top's own clk tree reads about 50 ps later than on placement estimates or after
 # extraction, which agree within a few ps. A hold repair here added some 5,000 buffers on
 # slice-to-top paths. What hold is left after routing goes to the ECO on extracted parasitics.
+estimate_parasitics -global_routing
+read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)]
 estimate_parasitics -global_routing
 puts "on the global routes, before repair"
 report_scene_slacks

@@ -45,6 +45,9 @@ proc slice_budget_margins {window} {
   global slice_views
   set margins {}
   foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+    if {[info exists ::untimed_scenes] && $scene in $::untimed_scenes} {
+      continue
+    }
     set corner [lindex [split $scene _] end]
     set view $slice_views/verifier_slice_[string tolower $corner].lib
     foreach slice [slice_instances] {
