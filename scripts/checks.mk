@@ -46,18 +46,46 @@ check-flat:
 	$(PYTHON) scripts/flat_timing.py --pnr "$(PNR)" --netlist $(CHECK_VIEWS)/salado_mv.v \
 	  --block-netlist $(CHECK_VIEWS)/verifier_slice.v --instances $(SLICE_INSTANCES) --spef "$(CHECK_TOP_SPEF)" \
 	  --block-spef "$(CHECK_SLICE_SPEF)" --macros "$(CHECK_MACROS)" --modes func shift --corners SS FF \
-	  --work $(CHECKS)/flat
+	  --work $(CHECKS)/flat --reference-results $(CHECK_TOP) --reference-stage $(CHECK_TOP_STAGE) \
+	  --slice-lef $(CHECK_SLICE_LEF) --slice-lib $(CHECK_SLICE)/views/verifier_slice_ss.lib
 
 # slice port budgets and the margins that check-flat left on them
-# It reads check-flat's work folder, so it runs after that check on the same databases. BUDGET_RUNS names
-# the slice and top runs that check-flat read, and BUDGET_COMMIT the commit that built them.
-BUDGET_RUNS ?=
-BUDGET_COMMIT ?= $(shell git rev-parse --short HEAD)
+# It reads check-flat's work folder, so it runs after that check on the same databases, and writes under
+# $(CHECKS) only. BUDGET_RUNS names the slice and top runs that check-flat read, by default those that the
+# hand-off names, and BUDGET_COMMIT the commit that built them.
+BUDGET_RUNS ?= $(HANDOFF_SLICE_RUN) and $(HANDOFF_TOP_RUN)
+# Documents and records do not change the layout, so only changes elsewhere mark the commit.
+BUDGET_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':(exclude)doc' ':(exclude)runs' \
+  ':(exclude)README.md' || echo " with uncommitted changes")
+BUDGET_TABLE := $(CHECKS)/budgets.csv $(CHECKS)/budgets.rst
+# The committed document differs from the built table only in the line that names the runs and the commit.
+BUDGET_ORIGIN_LINE := ^The margins come from flat timing of
 
 budget-table:
 	$(PYTHON) scripts/budget_table.py --flat $(CHECKS)/flat --settings flow/slice/settings.tcl \
 	  --instances $(SLICE_INSTANCES) --modes func shift --corners SS FF --runs "$(BUDGET_RUNS)" \
-	  --commit "$(BUDGET_COMMIT)" --csv $(CHECKS)/budgets.csv --rst doc/budgets.rst
+	  --commit "$(BUDGET_COMMIT)" --csv $(CHECKS)/budgets.csv --rst $(CHECKS)/budgets.rst
+
+# This target writes a committed file: doc/budgets.rst, from the table that budget-table built.
+.PHONY: budget-doc check-budget-doc
+budget-doc: budget-table
+	@echo "writing the committed file doc/budgets.rst from $(CHECKS)/budgets.rst"
+	cp $(CHECKS)/budgets.rst doc/budgets.rst
+
+# BUDGET_DOC names another document to compare, such as a copy with a planted fault.
+BUDGET_DOC ?= doc/budgets.rst
+BUDGET_BUILT ?= $(CHECKS)/budgets.rst
+check-budget-doc:
+	@test -f $(BUDGET_BUILT) || { echo "FAIL budget document: $(BUDGET_BUILT) is missing, run make budget-table"; exit 1; }
+	@test -f $(BUDGET_DOC) || { echo "FAIL budget document: $(BUDGET_DOC) is missing"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@if diff <(grep -v "$(BUDGET_ORIGIN_LINE)" $(BUDGET_DOC)) <(grep -v "$(BUDGET_ORIGIN_LINE)" $(BUDGET_BUILT)) \
+	    > $(CHECKS)/budget_doc.diff; then \
+	  echo "PASS budget document: $(BUDGET_DOC) holds the table built from this layout"; \
+	else \
+	  echo "FAIL budget document: $(BUDGET_DOC) differs from $(BUDGET_BUILT), run make budget-doc"; \
+	  head -n 8 $(CHECKS)/budget_doc.diff; exit 1; \
+	fi
 
 # clock insertion and skew, limits of the specification
 CLOCK_LIMIT_PS := 600
@@ -162,7 +190,7 @@ check-channels:
 # two-level case (scripts/hierarchy_case.py) whose block instances differ. The same case with alike
 # instances must pass.
 SELFTEST := $(CHECKS)/selftest
-SELFTESTS := scan scan-top reset-x slvt utilization channels clock budgets flat alike ir
+SELFTESTS := scan scan-top reset-x slvt utilization channels clock budgets flat alike ir budget-doc
 
 # $(1) test, $(2) line that the check must print, $(3) command
 define expect_failure
@@ -227,6 +255,11 @@ selftest-clock:
 selftest-budgets:
 	$(call expect_failure,budgets,FAIL port budgets: .*u_block0/q: hold budget short,$(call \
 	  case_write,$(SELFTEST)/case,) && $(call case_flat,$(SELFTEST)/case))
+
+# A document whose table differs from the built one in one margin
+selftest-budget-doc:
+	$(call expect_failure,budget-doc,FAIL budget document: .*differs,$(MAKE) --no-print-directory check-budget-doc \
+	  BUDGET_DOC=tests/checks/budgets_doc_changed.rst BUDGET_BUILT=tests/checks/budgets_doc_built.rst)
 
 selftest-flat:
 	$(call expect_failure,flat,FAIL flat timing: .*setup WNS -,$(call case_write,$(SELFTEST)/case_slow,--scale 40) \

@@ -48,6 +48,11 @@ need_file [env_list FLAT_SPEF] "parasitics of $design"
 read_parasitics
 
 set ::clock_tree_built 1
+# The top's port delays count from the register that a session of the top alone takes at this corner,
+# which the caller names, because the mean of at_mean_arrival would take in the slices' registers too.
+if {[info exists ::env(FLAT_PORT_REFERENCE)]} {
+  set ::port_reference $::env(FLAT_PORT_REFERENCE)
+}
 need_file [env_list FLAT_SDC] constraints
 read_sdc [env_list FLAT_SDC]
 set_propagated_clock [all_clocks]

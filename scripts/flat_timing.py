@@ -70,7 +70,7 @@ def read_budgets(path, clock):
 
 def read_results(path):
     """The flat session's figures: design slack, block means and one line per block port."""
-    figures = {"means": {}, "ports": []}
+    figures = {"means": {}, "ports": [], "groups": {}, "reference": None}
     ended = False
     for number, line in enumerate(open(path), 1):
         words = line.split()
@@ -85,6 +85,12 @@ def read_results(path):
                 figures["ports"].append({"instance": words[1], "port": words[2], "direction": words[3],
                                          "setup": values[0], "late": values[1],
                                          "hold": values[2], "early": values[3]})
+            elif words[0] == "group" and len(words) == 6:
+                figures["groups"][words[1]] = {
+                    "setup": None if words[2] == "-" else (float(words[2]), words[3]),
+                    "hold": None if words[4] == "-" else (float(words[4]), words[5])}
+            elif words[0] == "reference" and len(words) >= 3 and len(words) % 2 == 1:
+                figures["reference"] = " ".join(words[1:])
             elif words[0] == "end" and len(words) == 2:
                 ended = int(words[1]) == len(figures["ports"])
             else:
@@ -94,6 +100,27 @@ def read_results(path):
     if not ended or "setup" not in figures:
         raise CheckError(f"{path} is incomplete")
     return figures
+
+
+def port_reference(tool, args, mode, corner, work):
+    """The top's reference register of each clock at a mode and corner, as a session of the top alone takes it."""
+    out = os.path.join(work, f"reference_{mode}_{corner}.txt")
+    if os.path.exists(out):
+        os.remove(out)
+    run(tool + ["-exit", "scripts/port_reference.tcl"], {
+        "RESULTS": args.reference_results, "REFERENCE_STAGE": args.reference_stage,
+        "SLICE_LEF": args.slice_lef, "SLICE_LIB": args.slice_lib, "SDC": args.sdc.format(mode=mode),
+        "VIEW_CORNER": corner, "REFERENCE_MODE": mode, "REFERENCE_OUT": out, "PNR_THREADS": "4",
+    }, os.path.join(work, f"reference_{mode}_{corner}.log"), args.timeout)
+    pins = {}
+    for number, line in enumerate(open(out), 1):
+        words = line.split()
+        if len(words) != 8 or words[0] != "reference" or words[1] != mode or words[2] != corner:
+            raise CheckError(f"{out}:{number}: unparsed line: {line.strip()}")
+        pins[words[3]] = words[4]
+    if set(pins) != {"clk", "axi_clk"}:
+        raise CheckError(f"{out} names no reference register for {sorted({'clk', 'axi_clk'} - set(pins))}")
+    return " ".join(f"{clock} {pin}" for clock, pin in pins.items())
 
 
 def judge_ports(figures, budgets, period, uncertainty):
@@ -149,6 +176,11 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--reference-results", help="the top's layout folder, whose own session names the "
+                        "registers that the top's port delays count from")
+    parser.add_argument("--reference-stage", default="12_eco")
+    parser.add_argument("--slice-lef")
+    parser.add_argument("--slice-lib", help="the slice's view at SS, beside those of the other corners")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -158,6 +190,7 @@ def main():
     budget_misses = []
     instance_worst = {}
     session_worst = {}
+    session_groups = {}
     try:
         needed = [args.netlist, args.block_netlist]
         needed += [pattern.format(mode=mode) for pattern in (args.sdc, args.block_sdc) for mode in args.modes]
@@ -184,7 +217,10 @@ def main():
                 results = os.path.join(args.work, f"{name}.txt")
                 if os.path.exists(results):
                     os.remove(results)
-                run(tool + ["-exit", "scripts/flat_timing.tcl"], {
+                reference = {}
+                if args.reference_results:
+                    reference = {"FLAT_PORT_REFERENCE": port_reference(tool, args, mode, corner, args.work)}
+                run(tool + ["-exit", "scripts/flat_timing.tcl"], {**reference,
                     "FLAT_CORNER": corner, "FLAT_DESIGN": args.design, "FLAT_MACROS": args.macros,
                     "FLAT_NETLISTS": f"{args.netlist} {args.block_netlist}",
                     "FLAT_SDC": args.sdc.format(mode=mode), "FLAT_SPEF": args.spef.format(corner=corner),
@@ -194,6 +230,7 @@ def main():
                     "FLAT_RESULTS": results, "FLAT_BUDGET_CLOCK": args.clock,
                 }, os.path.join(args.work, f"{name}.log"), args.timeout)
                 figures = read_results(results)
+                session_groups[name] = (figures["groups"], figures["reference"])
                 missing = sorted(set(args.instances) - set(figures["means"]))
                 if missing:
                     raise CheckError(f"{name}: no register mean for {missing}")
@@ -258,6 +295,26 @@ def main():
         print(f"{instance:10} " + " ".join(f"{number(session_worst.get((instance, session))):>9}"
                                            for session in session_names)
               + f" {number(worst):>9}  {name}")
+
+    groups = sorted({group for found, _ in session_groups.values() for group in found})
+    if groups:
+        print()
+        print("worst slack at the top's own ports, setup / hold (ps)")
+        print(f"{'group':11} " + " ".join(f"{session:>15}" for session in session_names) + "  where (worst hold)")
+        for group in groups:
+            cells = []
+            worst_hold = None
+            for session in session_names:
+                found = session_groups.get(session, ({}, None))[0].get(group)
+                setup = found["setup"] if found else None
+                hold = found["hold"] if found else None
+                cells.append(f"{number(setup[0] if setup else None):>7} /{number(hold[0] if hold else None):>6}")
+                if hold and (worst_hold is None or hold[0] < worst_hold[0]):
+                    worst_hold = (hold[0], f"{hold[1]} {session}")
+            print(f"{group:11} " + " ".join(f"{cell:>15}" for cell in cells) + f"  {worst_hold[1] if worst_hold else '-'}")
+        for session in session_names:
+            reference = session_groups.get(session, ({}, None))[1]
+            print(f"{session}: port delays count from {reference if reference else 'the mean over every register in the session'}")
 
     worst_setup = min(summary, key=lambda row: row[2])
     worst_hold = min(summary, key=lambda row: row[4])

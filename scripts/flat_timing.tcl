@@ -1,12 +1,30 @@
 # Flat setup and hold of both levels at one corner and mode, with the worst paths through every block port
 
 source scripts/flat_design.tcl
+source scripts/port_groups.tcl
 
 set results [open $::env(FLAT_RESULTS) w]
 set budget_clock [get_clocks $::env(FLAT_BUDGET_CLOCK)]
 
 puts $results [format "slack setup %.3f %.3f hold %.3f %.3f" [sta::worst_slack -max] \
   [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+
+# worst slack at the top's own ports
+dict for {group sides} [port_group_slacks] {
+  set line [list group $group]
+  foreach side {max min} {
+    if {[dict exists $sides $side]} {
+      lassign [dict get $sides $side] slack port
+      lappend line [format %.3f $slack] $port
+    } else {
+      lappend line - -
+    }
+  }
+  puts $results [join $line]
+}
+if {[info exists ::port_reference]} {
+  puts $results "reference [join $::port_reference]"
+}
 
 # worst paths
 set report_root [file rootname $::env(FLAT_RESULTS)]
