@@ -4,7 +4,7 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_STAGE ?= 12_eco
 # Names of the runs in runs/README.rst that made the databases in $(BUILD). They go into every view's
 # header, so they must change with the databases.
-HANDOFF_TOP_RUN ?= R8
+HANDOFF_TOP_RUN ?= R9
 HANDOFF_SLICE_RUN ?= S13
 
 # The databases are named by absolute path. Make then takes them as given files and never reruns a
@@ -100,15 +100,46 @@ $(HANDOFF)/scan_chains_salado_mv.txt: $(abspath $(TOP_RESULTS))/scan_chains.txt 
 $(HANDOFF)/scan_chains_verifier_slice.txt: $(abspath $(SLICE_RESULTS))/scan_chains.txt $(HANDOFF_ORIGIN)
 	$(call handoff_stamp,hash,verifier_slice scan chains 0 to 7$(comma) chain k of u_sliceS on scan_in and scan_out 4+8S+k,$<,$@)
 
+# port delay references
+# The port delays count from the mean clock arrival at the top's own registers, at the register nearest
+# that mean, which a session of the top alone takes at each corner as sign-off does. One session a mode
+# and corner writes its two registers, and the table gives every one with the mean and the register's
+# early and late arrival.
+HANDOFF_REFERENCE_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+
+$(HANDOFF_WORK)/reference_%.txt: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef $(HANDOFF_SLICE_LIBS) \
+                                 constraints/salado_mv.func.sdc constraints/salado_mv.shift.sdc \
+                                 constraints/salado_mv.func.clocks.sdc constraints/salado_mv.shift.clocks.sdc \
+                                 constraints/common.sdc scripts/port_reference.tcl
+	@mkdir -p $(HANDOFF)/logs $(@D)
+	$(handoff_env) REFERENCE_STAGE=$(HANDOFF_STAGE) SDC=constraints/salado_mv.$(firstword $(subst _, ,$*)).sdc \
+	  VIEW_CORNER=$(lastword $(subst _, ,$*)) REFERENCE_MODE=$(firstword $(subst _, ,$*)) REFERENCE_OUT=$@.part \
+	  $(PNR) -exit scripts/port_reference.tcl > $(HANDOFF)/logs/reference_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/reference_$*.log; exit 1; }
+	mv $@.part $@
+
+$(HANDOFF)/port_reference.csv: $(foreach session,$(HANDOFF_REFERENCE_SESSIONS),$(HANDOFF_WORK)/reference_$(session).txt) \
+                               $(HANDOFF_ORIGIN)
+	{ echo "mode,clock,corner,mean_ps,reference_pin,reference_early_ps,reference_late_ps"; \
+	  cat $(filter %.txt,$^) | awk '{ printf "%s,%s,%s,%s,%s,%s,%s\n", $$2, $$4, $$3, $$6, $$5, $$7, $$8 }'; } \
+	  > $(HANDOFF_WORK)/port_reference.csv
+	$(call handoff_stamp,hash,salado_mv port delay references: the register nearest the mean clock arrival at the top's own registers$(comma) by mode and corner,\
+	  $(HANDOFF_WORK)/port_reference.csv,$@)
+
+handoff_reference_note = { printf "Port delays on %s count from the mean clock arrival at the registers of the top level, %.1f ps after the %s pin at %s, at register %s.\n", $$4, $$6, $$4, $$3, $$5 }
+
 # constraints by mode
-# The committed constraints take their port budgets from the sign-off command's mean-arrival helper.
-# The hand-off gets them as the timer reads them on the final database, with every number resolved.
-$(HANDOFF)/salado_mv.%.sdc: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef constraints/salado_mv.%.sdc constraints/common.sdc \
-                            scripts/handoff_sdc.tcl $(HANDOFF_ORIGIN)
+# The committed constraints take their port budgets from the sign-off command's at_mean_arrival.
+# The hand-off gets them as the timer reads them on the final database at SS, with every number resolved,
+# and names the reference of each corner in its first lines.
+$(HANDOFF)/salado_mv.%.sdc: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef constraints/salado_mv.%.sdc constraints/salado_mv.%.clocks.sdc \
+                            constraints/common.sdc scripts/handoff_sdc.tcl $(HANDOFF_WORK)/reference_%_SS.txt \
+                            $(HANDOFF_WORK)/reference_%_FF.txt $(HANDOFF_ORIGIN)
 	@mkdir -p $(HANDOFF)/logs $(HANDOFF_WORK)
 	$(handoff_env) SDC=constraints/salado_mv.$*.sdc VIEW_OUT=$(HANDOFF_WORK)/salado_mv.$*.sdc \
-	  VIEW_NOTES=$(HANDOFF_WORK)/salado_mv.$*.notes $(PNR) -exit scripts/handoff_sdc.tcl \
-	  > $(HANDOFF)/logs/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/logs/sdc_$*.log; exit 1; }
+	  $(PNR) -exit scripts/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/logs/sdc_$*.log; exit 1; }
+	cat $(HANDOFF_WORK)/reference_$*_SS.txt $(HANDOFF_WORK)/reference_$*_FF.txt | awk '$(handoff_reference_note)' \
+	  > $(HANDOFF_WORK)/salado_mv.$*.notes
 	$(call handoff_stamp,hash,salado_mv constraints of the $* mode$(comma) written by the timer from constraints/salado_mv.$*.sdc,\
 	  $(HANDOFF_WORK)/salado_mv.$*.sdc,$@,--note-file $(HANDOFF_WORK)/salado_mv.$*.notes)
 
@@ -139,13 +170,15 @@ handoff-selftest: $(HANDOFF)/west_pins.csv
 HANDOFF_SESSIONS := func_SS func_FF shift_SS shift_FF
 HANDOFF_SPEFS = $(foreach instance,$(SLICE_INSTANCES),$(instance)=$(HANDOFF_SLICE).spef)
 
-$(HANDOFF)/reports/summary_%.txt: $(HANDOFF_TOP).v $(HANDOFF_SLICE).v $(HANDOFF_TOP).spef $(HANDOFF_SLICE).spef \
+$(HANDOFF)/reports/summary_%.txt: $(HANDOFF_WORK)/reference_%.txt \
+                                  $(HANDOFF_TOP).v $(HANDOFF_SLICE).v $(HANDOFF_TOP).spef $(HANDOFF_SLICE).spef \
                                   scripts/handoff_timing.tcl scripts/flat_design.tcl constraints/common.sdc \
                                   constraints/salado_mv.func.sdc constraints/salado_mv.shift.sdc $(HANDOFF_ORIGIN)
 	@mkdir -p $(HANDOFF)/logs $(@D)
 	FLAT_DESIGN=salado_mv FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_MACROS="$(CHECK_MACROS)" \
 	  FLAT_NETLISTS="$(HANDOFF_TOP).v $(HANDOFF_SLICE).v" FLAT_SDC=constraints/salado_mv.$(firstword $(subst _, ,$*)).sdc \
 	  FLAT_SPEF=$(HANDOFF_TOP).spef FLAT_BLOCK_SPEFS="$(HANDOFF_SPEFS)" TIMING_MODE=$(firstword $(subst _, ,$*)) \
+	  FLAT_PORT_REFERENCE="$$(awk '{ printf "%s %s ", $$4, $$5 }' $(HANDOFF_WORK)/reference_$*.txt)" \
 	  TIMING_DELAYS="$(if $(filter %_SS,$*),max min,min)" TIMING_REPORTS=$(@D) HANDOFF_ORIGIN="$$(cat $(HANDOFF_ORIGIN))" \
 	  $(PNR) -exit scripts/handoff_timing.tcl > $(HANDOFF)/logs/timing_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/timing_$*.log; exit 1; }
@@ -180,30 +213,38 @@ $(HANDOFF)/reports/summary.txt: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF)
 	  --timing $(filter %.txt,$(filter $(@D)/summary_%,$^)) --out $@
 
 # partition budgets
-# The table comes from make budget-table. Until make has that target the hand-off goes on without it.
-HANDOFF_BUDGETS ?= $(HANDOFF_CHECKS)/budgets.csv
-
+# The table is built under $(CHECKS) from the flat check of make signoff, which must be newer than both
+# databases, with the runs that the hand-off names. The committed doc/budgets.rst must hold the same
+# table, and make budget-doc writes it when it does not.
 .PHONY: handoff-budgets
 handoff-budgets: $(HANDOFF_ORIGIN)
-	@if [ -f $(HANDOFF_BUDGETS) ]; then \
+	@for report in $(HANDOFF_PORT_TABLES); do \
 	  for database in $(HANDOFF_TOP).odb $(HANDOFF_SLICE).odb; do \
-	    $(call handoff_newer,$(HANDOFF_BUDGETS),$$database,make budget-table); \
+	    $(call handoff_newer,$$report,$$database,make check-flat); \
 	  done; \
-	  $(call handoff_stamp,hash,salado_mv partition budgets from make budget-table,$(HANDOFF_BUDGETS),\
-	    $(HANDOFF)/budgets.csv) && echo "partition budgets from $(HANDOFF_BUDGETS)"; \
-	elif $(MAKE) -n --no-print-directory budget-table > /dev/null 2>&1; then \
-	  echo "handoff: $(HANDOFF_BUDGETS) is missing, run make budget-table first"; exit 1; \
-	else \
-	  rm -f $(HANDOFF)/budgets.csv; \
-	  echo "handoff: no partition budget table, because make has no budget-table target yet"; \
-	fi
+	done
+	$(MAKE) --no-print-directory budget-table BUDGET_RUNS="$(HANDOFF_SLICE_RUN) and $(HANDOFF_TOP_RUN)"
+	$(MAKE) --no-print-directory check-budget-doc
+	$(call handoff_stamp,hash,salado_mv partition budgets from make budget-table,$(CHECKS)/budgets.csv,$(HANDOFF)/budgets.csv)
 
 HANDOFF_VIEWS := salado_mv.gds verifier_slice.lef salado_mv.lef $(foreach corner,ss tt ff,salado_mv_$(corner).lib) \
-  salado_mv.v verifier_slice.v salado_mv.spef verifier_slice.spef salado_mv.func.sdc salado_mv.shift.sdc \
+  salado_mv.v verifier_slice.v salado_mv.spef verifier_slice.spef salado_mv.func.sdc salado_mv.shift.sdc port_reference.csv \
   west_pins.csv scan_chains_salado_mv.txt scan_chains_verifier_slice.txt reports/summary.txt
 
-.PHONY: handoff
+# Once the views stand, they are read back as integration reads them, their port arcs are held against
+# flat timing, and the checks of the pin table, the read-back and the arc comparison each fail on views
+# with planted faults. Their reports stay under work/.
+.PHONY: handoff handoff-checks
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) handoff-budgets
+	@start=$$(date +%s); $(MAKE) --no-print-directory handoff-checks; status=$$?; \
+	  echo "hand-off checks took $$(($$(date +%s) - start)) s"; exit $$status
 	$(PYTHON) scripts/handoff_files.py manifest --origin $(HANDOFF_ORIGIN) --dir $(HANDOFF) \
 	  --skip logs work MANIFEST.txt --out $(HANDOFF)/MANIFEST.txt
 	@echo "hand-off views in $(HANDOFF): $$(cat $(HANDOFF_ORIGIN))"
+
+handoff-checks:
+	$(MAKE) --no-print-directory handoff-readback
+	$(MAKE) --no-print-directory handoff-arcs
+	$(MAKE) --no-print-directory handoff-selftest
+	$(MAKE) --no-print-directory handoff-readback-selftest
+	$(MAKE) --no-print-directory handoff-arcs-selftest

@@ -9,17 +9,11 @@ source flow/common/design.tcl
 set stage $::env(HANDOFF_STAGE)
 load_stage $stage
 suppress_message STA 1062
+# The parasitics come first, as sign-off reads them, so that the SDC takes its reference registers on them.
+read_spef $results/$stage.spef
 set ::clock_tree_built 1
 read_constraints
 read_spef $results/$stage.spef
 set_propagated_clock [all_clocks]
 
 write_sdc -digits 3 $::env(VIEW_OUT)
-
-# mean register arrivals that the port delays count from
-set notes [open $::env(VIEW_NOTES) w]
-foreach clock {clk axi_clk} {
-  puts $notes [format "Port delays on %s count from its mean arrival at the block's registers, %.1f ps after the %s pin at SS." \
-    $clock [mean_clock_arrival $clock] $clock]
-}
-close $notes
