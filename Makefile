@@ -18,6 +18,8 @@ include tb/walker.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/readback.mk
+include flow/arcs.mk
 
 # Continuous integration
 # Each part runs in a make of its own with its log in build/ci, so that a
