@@ -121,7 +121,7 @@ $(HANDOFF_WORK)/reference_%.txt: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef $(HANDOF
 $(HANDOFF)/port_reference.csv: $(foreach session,$(HANDOFF_REFERENCE_SESSIONS),$(HANDOFF_WORK)/reference_$(session).txt) \
                                $(HANDOFF_ORIGIN)
 	{ echo "mode,clock,corner,mean_ps,reference_pin,reference_early_ps,reference_late_ps"; \
-	  cat $(filter %.txt,$^) | awk '{ printf "%s,%s,%s,%s,%s,%s,%s\n", $$2, $$4, $$3, $$6, $$5, $$7, $$8 }'; } \
+	  cat $(filter $(HANDOFF_WORK)/reference_%.txt,$^) | awk '{ printf "%s,%s,%s,%s,%s,%s,%s\n", $$2, $$4, $$3, $$6, $$5, $$7, $$8 }'; } \
 	  > $(HANDOFF_WORK)/port_reference.csv
 	$(call handoff_stamp,hash,salado_mv port delay references: the register nearest the mean clock arrival at the top's own registers$(comma) by mode and corner,\
 	  $(HANDOFF_WORK)/port_reference.csv,$@)

@@ -281,6 +281,9 @@ def port_references(args, mode, corner, header):
             if rows.fieldnames != expected:
                 raise ReadbackError(f"{args.reference} has the columns {rows.fieldnames}, not {expected}")
             for row in rows:
+                if row["mode"] not in ("func", "shift") or row["clock"] not in ("clk", "axi_clk") \
+                        or row["corner"] not in ("SS", "TT", "FF"):
+                    raise ReadbackError(f"{args.reference}: unreadable row {row}")
                 if row["mode"] == mode:
                     known_pins.setdefault(row["clock"], set()).add(row["reference_pin"])
                 if row["mode"] == mode and row["corner"] == corner:

@@ -122,6 +122,11 @@ def reference_late(text):
     return "".join(lines)
 
 
+def reference_row(text):
+    """A row that names no mode, clock or corner, such as a stray origin line."""
+    return text + "R9,12_eco.odb,,(salado_mv,22:33,2026-12-23,UTC),on\n"
+
+
 # name, view, planting, steps, what the FAIL line must say
 FAULTS = (
     ("lef_pin", "salado_mv.lef", lef_pin, PLACE_STEPS, r"missing pin.*msg_data\[7\]"),
@@ -190,6 +195,8 @@ def main():
                        r"no port reference for FF"))
         faults.append(("reference_late", "port_reference.csv", reference_late, "chip sdc_func_FF flat_FF",
                        r"port reference of \w+ in func at FF .* the flat read at"))
+        faults.append(("reference_row", "port_reference.csv", reference_row, "chip sdc_func_FF",
+                       r"port_reference.csv: unreadable row"))
     failed = 0
     start = time.time()
 
