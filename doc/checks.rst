@@ -97,6 +97,17 @@ own, because a session with several corners mixes their clock latencies. ASAP7
 has one set of extraction rules, so one parasitics file of each level serves
 both corners.
 
+The top's port delays count from the mean clock arrival at the top's own
+registers. In a flat session ``at_mean_arrival`` would take the mean over the
+slices' registers as well, which are clocked some 30 ps later, so each flat
+session is preceded by a session of the top alone at the same mode and corner,
+with the slices by their views and the parasitics read first, as sign-off
+reads it. That session's registers are passed to the flat one by name
+(``port_reference``). The check then also reports the worst setup and hold
+slack of each group of top ports (stream inputs, stream outputs, AXI, scan,
+resets), with the registers it counted from. Run R9 gives the reasons
+("Run R9: one reference for the top's port delays").
+
 For the budgets, we take the slice's own constraints as written for that mode
 and compare them with the flat paths through each slice port. An input's
 budget holds when its latest arrival at the slice is at most the outside share
@@ -115,6 +126,14 @@ driving pin for an output. The short wire between that cell and the slice pin
 therefore counts against the top's share. This is conservative for setup and
 lets hold look better by that wire's delay. Port results per instance are in
 ``build/checks/flat/MODE_CORNER_ports.txt``.
+
+``make budget-table`` writes the port budgets and margins of every slice port
+as ``build/checks/budgets.csv`` and ``build/checks/budgets.rst``.
+``check-budget-doc`` compares the committed doc/budgets.rst with the built
+table, except for the line that names the runs and the commit, and fails on
+any other difference. ``make handoff`` runs it, and ``make budget-doc`` writes
+the committed file. Its bad input is a copy of a table with one margin raised
+by 5 ps (``tests/checks/budgets_doc_changed.rst``).
 
 Static drop across the levels
 -----------------------------

@@ -23,8 +23,13 @@ order either way. MX and R180 reverse that order and are not used.
 
 Inside, the block uses the grid of 0.432 um across and 2.16 um up on which its
 own rows, sites and M4 and M5 tracks meet. Its pins land on the chip's M4 and
-M5 tracks when its origin is placed on that grid and the chip's tracks start
-at the die origin with the kit's offsets, as the block's own do.
+M5 tracks when the lower-left corner of the placed block lies on that grid
+and the chip's tracks start at the die origin with the kit's offsets, as the
+block's own do. The width, 350.136 um, is not a whole number of 0.432 um steps,
+so in MY it is again the placed lower-left corner, not the block's own origin,
+that must lie on the grid. A placer that snaps macros to tracks must place the
+block exactly there, or it hides an offset of 0.216 um. The read-back places
+one copy in each orientation this way and finds every pin on a track.
 
 .. list-table::
    :header-rows: 1
@@ -206,10 +211,16 @@ chip's clock plan must balance the two pins as one pair.
 Port timing
 -----------
 
-The budgets below count from the mean clock arrival at our own registers. The
-hand-off constraint files name that arrival in their first lines (408.8 ps
-after the ``clk`` pin at SS in run R8). The outside share is what the engine
-or the fabric and the wire between may use.
+The budgets below count from the mean clock arrival at the top level's own
+registers, at each corner. The slices' registers are not counted, because the
+ports meet the top's registers and the slices' registers are clocked some
+30 ps later. ``port_reference.csv`` gives that mean for every mode, clock and
+corner, with the register that lies nearest it. The hand-off constraint files
+name those registers by ``-reference_pin`` and give the means in their first
+lines. In run R9 the mean of ``clk`` lies 407.9 ps after the ``clk`` pin at SS
+and 242.2 ps at FF, and that of ``axi_clk`` 397.4 ps and 235.7 ps after its
+own pin. The outside share is what the engine or the fabric and the wire
+between may use, counted from that mean.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +246,68 @@ or the fabric and the wire between may use.
      - both
      - 4.0 ns, 0
      - 6.0 ns
+
+The chip times our block through its Liberty views, whose arcs count from our
+clock pins, and should clock the outside registers of each interface at the
+mean, or count the difference against the outside share. The views' setup and
+hold arcs carry our 5% on-chip derate, but their clock-to-output arcs carry
+none, so the chip's timer must derate our block's delay arcs as it derates its
+own cells (0.95 early, 1.05 late). With that, every arc agrees with flat timing
+of both levels within 2.4 ps. ``make handoff`` compares them at the pins with
+the committed driving cell and load. In run R9 the largest differences per
+group were as follows, in ps, view minus flat. A negative setup, hold or
+latest clock-to-output difference, or a positive earliest one, is optimistic
+for the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 14 14 21 21
+
+   * - group
+     - corner
+     - setup
+     - hold
+     - clock-to-output, as written
+     - clock-to-output, derated
+   * - stream inputs
+     - SS / FF
+     - +2.2 / -1.3
+     - -2.0 / +1.2
+     -
+     -
+   * - stream outputs
+     - SS / FF
+     -
+     -
+     - -34.0 / -19.8
+     - +0.8 / +0.4
+   * - AXI
+     - SS / FF
+     - +1.1 / +0.7
+     - -1.0 / -0.6
+     - -37.7 / -20.8
+     - +0.7 / +0.5
+   * - scan
+     - SS / FF
+     - +2.4 / -1.3
+     - -2.1 / +1.2
+     - -37.8 / -22.1
+     - +1.3 / +0.7
+
+No port's optimistic difference exceeds its slack, so the views were not
+changed. The figures are the worst differences in size. The earliest
+clock-to-output arcs, not shown, are optimistic by as much as the latest ones
+are, up to 36.7 ps, until they are derated.
+
+Our own timing counts from the reference register instead of the mean, with
+that register's derated arrival and the clock path that it shares with each
+port register, as sign-off does. The flow repairs the ports against that count
+with a hold margin of 10 ps. ``make handoff-readback`` times two copies of the
+block from the views as a chip would, counting from the mean. In run R9 it
+read 13 to 26 ps more hold on the inputs than our own count, and up to 10 ps
+less hold and 16 ps less setup on the outputs, where the worst hold was still
+86.4 ps (``vrd_data`` at FF). The reports in ``reports/`` count from the same
+registers as our own timing.
 
 The block buffers its ports in a strip along the west edge. The ingress bus
 then runs about 140 um over a slice on M6 with no cells between, which the
@@ -322,13 +395,23 @@ Hand-off views
 
 ``make handoff`` builds every view below into ``build/handoff`` (or the folder
 given as ``HANDOFF``) from the top's database after its timing ECO and the
-slice's final database. On a fresh checkout ``make signoff`` builds both
-databases and the own-check reports first (``check-clock``, ``check-flat``),
-and ``make budget-table`` then writes the partition budget table
-(``HANDOFF_BUDGETS`` can name another copy). The hand-off stops if any of these
-is missing or older than the databases. It never reruns a layout stage. With
-the default thread count it took 56 seconds from an empty folder on runs S13
-and R8.
+slice's final database. It writes nothing outside ``build/``. On a fresh
+checkout ``make signoff`` builds both databases and the own-check reports that
+the hand-off reads (``check-clock``, ``check-flat``), and ``make handoff``
+follows with no other target between. It builds the partition budget table
+from the flat check itself, and stops if a report is missing or older than the
+databases. It never reruns a layout stage. The committed copy of the budget
+table, doc/budgets.rst, must hold the same figures, and ``make handoff``
+fails if it does not. ``make budget-doc`` writes that committed file.
+
+Once the views stand, ``make handoff`` reads them back as a chip would
+(``make handoff-readback``): two copies placed from the abstract in R0 and MY
+on a small chip floorplan, the interface timed from the Liberty views at SS and
+FF in both modes, both levels read flat with every loaded net annotated, and
+the merged GDS read with every cell defined but the SRAMs. It then compares
+the Liberty arcs with flat timing (``make handoff-arcs``) and shows the pin
+table check, the read-back and the comparison failing on views with planted
+faults. The reports stay under ``work/``.
 
 Every text view names in its first lines the runs and the commit that made it.
 ``MANIFEST.txt`` lists every file with its SHA-256 checksum, under the same
@@ -369,6 +452,11 @@ changed with the databases.
      - constraints of each mode as the timer reads them on the final
        database at SS, with every budget resolved
      - exact
+   * - ``port_reference.csv``
+     - the mean clock arrival that the port delays count from, by mode,
+       clock and corner, with the register nearest it and that register's
+       early and late arrival
+     - estimate
    * - ``west_pins.csv``
      - the west-edge pin order, checked against the database
      - exact
@@ -397,10 +485,11 @@ to the slice's own metal is not in them. Only the flat reports, which read both
 levels' netlists and parasitics, see the slice as laid out.
 
 The committed constraint files in ``constraints/`` take their budgets from a
-helper of the sign-off command (``at_mean_arrival``), so they need that command
-on the machine. The hand-off constraint files need nothing but the block's
-netlist or database. Their port delays are tied to one of our registers by
-``-reference_pin``, the register whose clock arrival is the mean at SS.
+procedure of the sign-off command (``at_mean_arrival``), so they need that
+command on the machine. The hand-off constraint files need nothing but the
+block's netlist or database. Their port delays are tied to one of our
+registers by ``-reference_pin``, the one nearest the mean at SS, and
+``port_reference.csv`` names the register of each other corner.
 
 Each view can be rebuilt alone, for example ``make
 build/handoff/west_pins.csv``. ``make handoff-pins-check PINS_TABLE=FILE``

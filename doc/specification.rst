@@ -881,7 +881,11 @@ Timing budgets and modes
      - 80% of the period, 0 and -40 ps
      - 20% (235 ps)
 
-Delays count from the mean clock arrival at the registers. Setup uncertainty is
+Delays count from the mean clock arrival at the registers of their own level:
+the top's ports from the top's registers, without the slices', and the slice's
+ports from the slice's registers. At each corner that is the register nearest
+the mean, as sign-off's ``at_mean_arrival`` takes it in a session of that
+corner alone. Setup uncertainty is
 35 ps and hold uncertainty 8 ps in both modes, with a 5% OCV derate on cells
 and nets and 10% on the typical-only fakeram views. Setup and hold are signed
 off at SS (0.63 V, 100 C), TT and FF, where SS binds setup and FF binds hold.
