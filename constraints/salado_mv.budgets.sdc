@@ -131,7 +131,12 @@ if {$slice_period eq "" || [dict size $slice_uncertainty] != 2 || [dict size $sl
 # either corner) and the wire inside the slice up to its first cell.
 set input_guard 15
 
-set reference [at_mean_arrival clk]
+# The same register as the top's own port delays, which a session of several corners names.
+if {[info exists ::port_reference]} {
+    set reference [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+} else {
+    set reference [at_mean_arrival clk]
+}
 set setup_uncertainty [dict get $slice_uncertainty setup]
 set hold_uncertainty [dict get $slice_uncertainty hold]
 foreach slice [get_cells -filter "ref_name == verifier_slice" *] {
