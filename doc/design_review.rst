@@ -8,7 +8,8 @@ failing case. Findings R1 to R13 come from the first round and S1 to S5 from
 the second. U1 to U8 come from a third round on the plan as changed by the
 first synthesis and placement and by the second round's fixes. V1 to V5 come
 from a fourth round on the new top power grid, the gated AXI responses and the
-partition budgets. The fixes are in "Salado-MV specification" and, where the ports
+partition budgets. W1 to W4 come from a fifth round on the reference that the
+top's port delays count from. The fixes are in "Salado-MV specification" and, where the ports
 are concerned, in "Salado-MV interface". A later change to the architecture
 goes through the same review.
 
@@ -312,3 +313,49 @@ goes through the same review.
      - Already stated in U4. Run R8 measured the derated spread across the
        hierarchy (see the README).
      - our clock insertion report per slice instance
+   * - W1
+     - The budgets count from our registers' mean clock arrival, while the
+       chip's spine lands the neighboring blocks at up to 600 ps. With the
+       mean at 490 ps (SS), an engine clocked at 600 ps has about 85 to
+       110 ps less than its 470 ps for a ``msg_*`` input, and a ``vrd_*``
+       output toward it can change about 100 ps before the engine's hold
+       window ends.
+     - high
+     - Open, for the chip's clock plan. The specification's budgets count
+       from the mean, as sign-off times them, and the integration notes now
+       give that mean at each corner (``port_reference.csv``) and show what
+       a later-clocked engine costs (section "Clocks"). Counting the budgets
+       from the neighbors' landing instead would change the specification's
+       budgets and needs the chip's figure at each corner.
+     - ``make handoff-readback`` (counts from the mean); none for the landing
+   * - W2
+     - The timer gives a port input delay no common clock path credit, so
+       every top input pays the reference register's derate (49 ps at SS in
+       the plan's example), and the 15 ps guard on the slice inputs in the
+       top's budget file assumes the opposite. On paper a slice input is
+       then 8 ps short before any credit.
+     - medium
+     - Not changed. On run R9 the flat check gives every slice port budget
+       a margin of at least +10.7 ps and every top port at least +12.8 ps
+       of hold, and the path reports of run R9 show credit on output delays
+       (record "Run R9"). The guard's derivation was not redone, and the
+       plan's inside shares do not show the derate.
+     - ``make check-flat`` (port budgets per instance, top port groups)
+   * - W3
+     - One named register per clock cannot follow every corner, a later
+       delay on a port replaces an earlier one, and the top's budget file
+       for the slice pins takes its register from ``at_mean_arrival``.
+     - low
+     - The first two are not faults, because each corner is read as a mode
+       of its own with its own constraints, and the flat check runs one
+       corner a session. The third was a fault: in a session of several
+       corners the slice-pin budgets counted from another register than the
+       top's ports. They now take the named register too (run R9).
+     - the flow's lines "port reference of MODE_CORNER", ``make check-flat``
+   * - W4
+     - The plan puts the top's capture registers up to about 30 ps after the
+       slices' mean, while the slice outputs hold 40 ps.
+     - low
+     - Not a fault. The 40 ps hold keeps 10 ps over the 30 ps spread, and
+       the plan says both.
+     - ``make check-flat`` (slice output budgets)
