@@ -178,10 +178,10 @@ slice is traced through buffers to the slice chain that it feeds.
 Results
 -------
 
-The figures below come from ``make signoff`` on the release build, a clean
-checkout of commit ``e0078d5`` (slice run S13, top run R8 after its timing
-ECO), the databases that the sign-off command reads. ``runs/checks-S13-R8.txt``
-holds the verdict lines of that run.
+The figures below come from ``make signoff`` on the build of release 1.0.1
+(slice run S13, top run R9 after its timing ECO), the databases that the
+sign-off command reads. ``runs/checks-S13-R9.txt`` holds the verdict lines of
+that run.
 
 .. list-table::
    :header-rows: 1
@@ -191,16 +191,17 @@ holds the verdict lines of that run.
      - figure
      - verdict
    * - flat timing
-     - setup WNS +37.8 ps (func SS, inside ``u_slice0``), hold WNS +0.9 ps
-       (func FF, output ``scan_out[0]``)
+     - setup WNS +37.8 ps (func SS, inside ``u_slice0``), hold WNS +9.9 ps
+       (func FF); at the top's ports at least +12.2 ps of hold
+       (``msg_data[248]``, FF)
      - pass
    * - port budgets
-     - every budget of the four instances holds, worst margin +8.7 ps
+     - every budget of the four instances holds, worst margin +8.9 ps
        (``u_slice2``, func FF)
      - pass
    * - clock insertion
-     - latest 460.8 ps, skew 49.1 ps over 16,000 sinks, latest slice clock
-       pin 196.1 ps (SS); skew 43.8 ps at FF
+     - latest 459.8 ps, skew 47.9 ps over 16,000 sinks, latest slice clock
+       pin 195.5 ps (SS); skew 43.6 ps at FF
      - pass
    * - slice clock insertion
      - latest 267.8 ps from the slice clock pin, skew 45.3 ps (SS)
@@ -215,7 +216,7 @@ holds the verdict lines of that run.
      - no control output unknown after both resets
      - pass
    * - SLVT share
-     - slice 1.6% (425 of 27,232), assembled 2.0% (2,321 of 118,972)
+     - slice 1.6% (425 of 27,232), assembled 2.0% (2,365 of 119,269)
      - pass
    * - slice utilization
      - 52.6% at the floorplan, 55.2% at the first placement, 58.3% final
@@ -224,8 +225,7 @@ holds the verdict lines of that run.
      - both plain channels 8.640 um, with no cells in them
      - pass
    * - IR across the levels
-     - VDD 0.76% + 1.28% + 0.006% = 2.05%, VSS 0.51% + 0.73% + 0.006% =
-       1.25% (slice, top, slice straps)
+     - @IR_LINE@
      - pass
    * - self test
      - every check failed on its bad input, and the alike case passed
@@ -245,25 +245,66 @@ Flat timing by mode and corner (ps):
    * - func
      - SS
      - +37.8
-     - +17.9
-     - +43.7
+     - +18.0
+     - +42.7
    * - func
      - FF
-     - +385.4
-     - +0.9
-     - +8.7
+     - +394.2
+     - +9.9
+     - +8.9
    * - shift
      - SS
-     - +1,480.0
-     - +17.9
-     - +43.7
+     - +1,472.0
+     - +18.0
+     - +42.7
    * - shift
      - FF
-     - +1,706.5
-     - +0.9
-     - +8.7
+     - +1,703.1
+     - +9.9
+     - +8.9
 
-Clock arrivals at SS by instance (ps):
+Worst slack at the top's own ports, setup / hold (ps), counted from the
+registers that a session of the top alone takes at each corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - group
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - stream inputs
+     - 189.8 / 37.9
+     - 394.2 / 12.2
+     - 5483.8 / 37.9
+     - 5688.2 / 12.2
+   * - stream outputs
+     - 367.4 / 177.7
+     - 487.5 / 89.5
+     - 5661.4 / 177.7
+     - 5781.5 / 89.5
+   * - AXI
+     - 632.9 / 38.6
+     - 823.9 / 15.0
+     - 1472.0 / 38.6
+     - 1703.1 / 15.0
+   * - scan
+     - 182.7 / 28.0
+     - 400.7 / 12.4
+     - 5476.7 / 28.0
+     - 5694.7 / 12.4
+   * - resets
+     - 1034.5 / none
+     - 1099.8 / none
+     - 1472.0 / 28.4
+     - 1703.1 / 12.3
+
+Clock arrivals at SS by instance (ps). These are late arrivals with the 5%
+derate. The port delays count from the mean midway between the early and the
+late arrival, which is why the top's mean here, 436.1 ps, lies above the
+408.7 ps that ``port_reference.csv`` gives at SS.
 
 .. list-table::
    :header-rows: 1
@@ -277,38 +318,37 @@ Clock arrivals at SS by instance (ps):
      - inside
    * - ``salado_mv`` own
      -
-     - 429.1
-     - 436.2
-     - 460.8
+     - 428.4
+     - 436.1
+     - 459.8
      -
    * - ``u_slice0``
-     - 196.1
-     - 414.6
-     - 440.3
-     - 459.9
-     - 263.8
+     - 195.5
+     - 413.9
+     - 439.6
+     - 459.2
+     - 263.7
    * - ``u_slice1``
-     - 194.5
-     - 412.6
-     - 438.2
-     - 457.9
+     - 193.9
+     - 411.9
+     - 437.6
+     - 457.2
      - 263.4
    * - ``u_slice2``
-     - 195.3
-     - 413.6
-     - 439.2
-     - 458.9
-     - 263.6
+     - 195.5
+     - 413.8
+     - 439.4
+     - 459.1
+     - 263.5
    * - ``u_slice3``
-     - 193.7
-     - 411.7
-     - 437.3
-     - 457.0
+     - 194.0
+     - 411.9
+     - 437.5
+     - 457.2
      - 263.2
 
-The thinnest margin is the flat hold of the top output ``scan_out[0]`` at FF,
-+0.9 ps against a minimum output delay of 0. The top flow repairs hold to a
-10 ps margin at its own extraction, and nothing else holds this port. On run R5
-the worst budget margin was the reset input of ``u_slice3`` at +0.2 ps. The top
-flow now reads the slice budgets (record "Top flow with the slice port budgets,
-R6"), which lifted it to +40.5 ps.
+The thinnest margin is now a slice budget, +8.9 ps of hold at a ``u_slice2``
+port at FF. On release 1.0 the thinnest was the flat hold of the top output
+``scan_out[0]``, +0.9 ps, which counted from the mean over both levels; run R9
+counts every flat session from the top's own registers (record "Run R9: one
+reference for the top's port delays").

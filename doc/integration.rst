@@ -9,8 +9,9 @@ and the test pins are on the north edge, and the supplies come in from above on
 M9. The behavior at these pins, the register map and the effect of each reset
 are specified in "Salado-MV interface".
 
-Both levels are signed off (``SIGNOFF PASS``) on the release build, slice run
-S13 and top run R8, and the views described here come from those databases.
+Both levels are signed off (``SIGNOFF PASS``) on the build of release 1.0.1,
+slice run S13 and top run R9, and the views described here come from those
+databases.
 The README gives the status against every target.
 
 Placement and orientation
@@ -93,7 +94,7 @@ The west edge follows the RPC engine's pin order. The hand-off file
 layer and pitch, and it is the reference for the engine team. Its rows run from
 north to south, and every pin is spaced 0.672 um from the one above it, so pin
 ``n`` (counting ``msg_valid`` as 1) lies at y = 241.164 - 0.672 (n - 1) um from
-the block's south-west corner. In run R8 the groups lie as follows, with every
+the block's south-west corner. In run R9 the groups lie as follows, with every
 bus in ascending bit order.
 
 .. list-table::
@@ -190,9 +191,9 @@ Clocks
 The chip's clock spine clocks the neighboring blocks' registers 600 ps after
 the edge at our ``clk`` pin. We hold our own insertion delay, from the ``clk``
 pin to the latest flop or SRAM clock pin of either level, to 600 ps at the slow
-corner, so our registers are clocked no later than the neighbors'. In run R8
-the latest sink is at 460.8 ps at SS and 290.4 ps at FF, and the skew across
-both levels is 49.1 ps at SS. The Liberty views count every arc from the
+corner, so our registers are clocked no later than the neighbors'. In run R9
+the latest sink is at 459.8 ps at SS and 290.0 ps at FF, and the skew across
+both levels is 47.9 ps at SS. The Liberty views count every arc from the
 ``clk`` pin, so the chip's timing sees our insertion delay without any added
 latency.
 
@@ -217,8 +218,8 @@ ports meet the top's registers and the slices' registers are clocked some
 30 ps later. ``port_reference.csv`` gives that mean for every mode, clock and
 corner, with the register that lies nearest it. The hand-off constraint files
 name those registers by ``-reference_pin`` and give the means in their first
-lines. In run R9 the mean of ``clk`` lies 407.9 ps after the ``clk`` pin at SS
-and 242.2 ps at FF, and that of ``axi_clk`` 397.4 ps and 235.7 ps after its
+lines. In run R9 the mean of ``clk`` lies 408.7 ps after the ``clk`` pin at SS
+and 243.0 ps at FF, and that of ``axi_clk`` 398.8 ps and 236.2 ps after its
 own pin. The outside share is what the engine or the fabric and the wire
 between may use, counted from that mean.
 
@@ -253,7 +254,7 @@ mean, or count the difference against the outside share. The views' setup and
 hold arcs carry our 5% on-chip derate, but their clock-to-output arcs carry
 none, so the chip's timer must derate our block's delay arcs as it derates its
 own cells (0.95 early, 1.05 late). With that, every arc agrees with flat timing
-of both levels within 2.4 ps. ``make handoff`` compares them at the pins with
+of both levels within 2.3 ps. ``make handoff`` compares them at the pins with
 the committed driving cell and load. In run R9 the largest differences per
 group were as follows, in ps, view minus flat. A negative setup, hold or
 latest clock-to-output difference, or a positive earliest one, is optimistic
@@ -271,42 +272,42 @@ for the chip.
      - clock-to-output, derated
    * - stream inputs
      - SS / FF
-     - +2.2 / -1.3
-     - -2.0 / +1.2
+     - +2.3 / -2.1
+     - -2.1 / +1.9
      -
      -
    * - stream outputs
      - SS / FF
      -
      -
-     - -34.0 / -19.8
+     - -34.5 / -20.2
      - +0.8 / +0.4
    * - AXI
      - SS / FF
-     - +1.1 / +0.7
-     - -1.0 / -0.6
-     - -37.7 / -20.8
-     - +0.7 / +0.5
+     - +1.0 / +0.6
+     - -0.9 / -0.5
+     - -37.5 / -20.8
+     - +0.7 / +0.4
    * - scan
      - SS / FF
-     - +2.4 / -1.3
-     - -2.1 / +1.2
-     - -37.8 / -22.1
-     - +1.3 / +0.7
+     - +2.1 / -1.5
+     - -1.8 / +1.4
+     - -41.1 / -23.4
+     - +1.4 / +0.8
 
 No port's optimistic difference exceeds its slack, so the views were not
 changed. The figures are the worst differences in size. The earliest
 clock-to-output arcs, not shown, are optimistic by as much as the latest ones
-are, up to 36.7 ps, until they are derated.
+are, up to 40.0 ps, until they are derated.
 
 Our own timing counts from the reference register instead of the mean, with
 that register's derated arrival and the clock path that it shares with each
 port register, as sign-off does. The flow repairs the ports against that count
 with a hold margin of 10 ps. ``make handoff-readback`` times two copies of the
 block from the views as a chip would, counting from the mean. In run R9 it
-read 13 to 26 ps more hold on the inputs than our own count, and up to 10 ps
-less hold and 16 ps less setup on the outputs, where the worst hold was still
-86.4 ps (``vrd_data`` at FF). The reports in ``reports/`` count from the same
+read 15 to 25 ps more hold on the inputs than our own count, and up to 11 ps
+less hold and 15 ps less setup on the outputs, where the worst hold was still
+88.1 ps (``msg_ready`` at FF). The reports in ``reports/`` count from the same
 registers as our own timing.
 
 The block buffers its ports in a strip along the west edge. The ingress bus
@@ -381,7 +382,7 @@ drops of the two levels add, so the limit is shared between them.
      - 1.0%
      - 7 mV
 
-In runs S13 and R8 the slice reads 0.76% (VDD) and 0.51% (VSS) and the top
+In runs S13 and R9 the slice reads 0.76% (VDD) and 0.51% (VSS) and the top
 1.28% and 0.73%, so the block drops at most 2.05% of the supply on VDD and
 1.25% on VSS, with the drop along the slice straps included.
 

@@ -309,6 +309,17 @@ named in the last column.
      - 0
      - 1,357
      - "Release build"
+   * - R9
+     - top
+     - as R8, each corner's port reference, slice S13
+     - timing ECO, whole sign-off
+     - +121.4 (sign-off +189.8)
+     - 0
+     - +9.9 (sign-off +9.6)
+     - 0
+     - 0
+     - 1,377
+     - "Run R9: one reference for the top's port delays"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
 database. Where a row gives a sign-off figure, it is the sign-off command's own

@@ -1,18 +1,18 @@
 name,figure,value
 salado_mv,bench_cycles_per_message,33
-salado_mv,cell_area_um2,1356.89
+salado_mv,cell_area_um2,1377.14
 salado_mv,core_area_um2,50596.1
 salado_mv,die_area_um2,87730.1
 salado_mv,excepted_endpoints,8
 salado_mv,exceptions,6
-salado_mv,hold_slack_ns,0.008703
+salado_mv,hold_slack_ns,0.009577
 salado_mv,max_delays_ns,1.176
 salado_mv,period_ns,1.176
-salado_mv,power_mw,176.763
-salado_mv,setup_slack_ns,0.207658
+salado_mv,power_mw,176.792
+salado_mv,setup_slack_ns,0.189818
 salado_mv,synth_cells,4883
 salado_mv,timed_endpoints,10864
-salado_mv,wire_length_um,260282
+salado_mv,wire_length_um,261608
 verifier_slice,bench_cycles_per_message,33
 verifier_slice,cell_area_um2,3681.22
 verifier_slice,core_area_um2,16325.9

@@ -124,36 +124,36 @@ no hold check in the functional mode.
      - shift SS
      - shift FF
    * - stream inputs
-     - 175.5 / 37.1
-     - 387.0 / 14.0
-     - 5469.5 / 37.1
-     - 5681.0 / 14.0
+     - 189.8 / 37.9
+     - 394.2 / 12.2
+     - 5483.8 / 37.9
+     - 5688.2 / 12.2
    * - stream outputs
-     - 371.9 / 160.8
-     - 497.6 / 87.8
-     - 5665.9 / 160.8
-     - 5791.6 / 87.8
+     - 367.4 / 177.7
+     - 487.5 / 89.5
+     - 5661.4 / 177.7
+     - 5781.5 / 89.5
    * - AXI
-     - 629.2 / 38.5
-     - 823.3 / 16.7
-     - 1465.9 / 38.5
-     - 1699.9 / 16.7
+     - 632.9 / 38.6
+     - 823.9 / 15.0
+     - 1472.0 / 38.6
+     - 1703.1 / 15.0
    * - scan
-     - 196.5 / 29.1
-     - 408.3 / 14.9
-     - 5490.5 / 29.1
-     - 5702.3 / 14.9
+     - 182.7 / 28.0
+     - 400.7 / 12.4
+     - 5476.7 / 28.0
+     - 5694.7 / 12.4
    * - resets
-     - 1034.2 / none
-     - 1099.7 / none
-     - 1465.9 / 28.3
-     - 1699.9 / 12.8
+     - 1034.5 / none
+     - 1099.8 / none
+     - 1472.0 / 28.4
+     - 1703.1 / 12.3
 
 Every port now holds the flow's hold margin of 10 ps in the flat figure, and
 the flat figures equal those of a session of the top alone to the tenth of a
 ps. The stream inputs read less hold at FF than before only because the old
-flat reference sat later. Their setup at SS fell by 42 ps, where the ECO added
-hold buffers on the ingress bus against the FF register, and it keeps 175 ps.
+flat reference sat later. Their setup at SS fell by 28 ps, where the ECO added
+hold buffers on the ingress bus against the FF register, and it keeps 190 ps.
 
 .. list-table::
    :header-rows: 1
@@ -164,24 +164,25 @@ hold buffers on the ingress bus against the FF register, and it keeps 175 ps.
      - R9
    * - top flow after the ECO, setup / hold (ps)
      - 155.2 / 8.7
-     - 131.3 / 10.2
+     - 121.4 / 9.9
    * - sign-off timing of the ECO database, setup / hold (ps)
      - 207.7 / 8.7
-     - 169.1 / 10.0
+     - 189.8 / 9.6
    * - flat check, setup / hold (ps)
      - 37.8 / 0.9
-     - 37.8 / 10.2
+     - 37.8 / 9.9
    * - slice port budgets, worst margin (ps)
      - 8.7
-     - 10.7
+     - 8.9
    * - ECO, cells added, resized or moved
      - 142
-     - 167
+     - 153
 
 Sign-off chose other registers near the same mean than our sessions did (at
-FF ``u_merge.g_queue[2].u_fifo.entries[0][14]`` where we took
-``entries[1][32]``), because it extracts the parasitics itself. Timed from its
-registers in our own session, every port group moved by at most 0.3 ps.
+FF ``u_merge.g_queue[1].u_fifo.entries[1][10]`` where we took
+``entries[1][5]``), because it extracts the parasitics itself. Timed from its
+registers in our own session, every port group moved by at most 0.6 ps. Sign-off
+read the top's worst hold as +9.6 ps, inside the design and not at a port.
 
 What was not checked: the registers are taken again at every stage, so a stage
 that moves the tree can take another register than the next stage does. Only
