@@ -412,7 +412,10 @@ FF in both modes, both levels read flat with every loaded net annotated, and
 the merged GDS read with every cell defined but the SRAMs. It then compares
 the Liberty arcs with flat timing (``make handoff-arcs``) and shows the pin
 table check, the read-back and the comparison failing on views with planted
-faults. The reports stay under ``work/``.
+faults. The reports stay under ``work/``. On the build of release 1.0.1, from
+an empty hand-off folder right after ``make signoff`` in a clean checkout,
+``make handoff`` took 2 min 27 s at the default thread count: 33 s for the
+views and 114 s for the read-back, the comparison and the self tests.
 
 Every text view names in its first lines the runs and the commit that made it.
 ``MANIFEST.txt`` lists every file with its SHA-256 checksum, under the same

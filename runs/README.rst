@@ -319,7 +319,8 @@ named in the last column.
      - 0
      - 0
      - 1,377
-     - "Run R9: one reference for the top's port delays"
+     - "Run R9: one reference for the top's port delays", "Release 1.0.1
+       build"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
 database. Where a row gives a sign-off figure, it is the sign-off command's own

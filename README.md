@@ -12,11 +12,12 @@ spine. The block is built in ASAP7 at 850 MHz (1.176 ns), with 28 SRAM macros.
 
 ## Status
 
-Both levels are signed off. `make signoff` on the tree of release 1.0.1 gave
-`SIGNOFF PASS` for the slice (run S13) and for the top (run R9), and every one
-of our own checks passed. The RTL was frozen at `1963e73`, and only
-the top's AXI response path changed after it (finding U3, see the plan's
-section "RTL freeze"). The releases and their builds are listed below.
+Both levels are signed off. `make signoff` from a clean checkout of the
+release commit of 1.0.1, `dbd36df`, gave `SIGNOFF PASS` for the slice (run
+S13) and for the top (run R9), and every one of our own checks passed. The RTL
+was frozen at `1963e73`, and only the top's AXI response path changed after it
+(finding U3, see the plan's section "RTL freeze"). The releases and their
+builds are listed below.
 
 `verifier_slice`, run S13: `SIGNOFF PASS verifier_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
 
@@ -48,7 +49,8 @@ section "RTL freeze"). The releases and their builds are listed below.
 Figures of our own checks come from `make signoff` (doc/checks.rst,
 `runs/checks-S13-R9.txt`). Sign-off figures come from the sign-off command's
 runs of the same build, whose figures are in `runs/signoff.csv`.
-`signoff/pending` is empty.
+`signoff/pending` lists the weaknesses below as the project's own rows, and
+no sign-off check is pending.
 
 The top's port delays count from the mean clock arrival at the top's own
 registers, at each corner (doc/integration.rst, "Port timing"). Release 1.0
@@ -101,9 +103,15 @@ commit enters this table in the first commit after it.
 | version | release commit | build commit | sign-off runs | what changed |
 |---|---|---|---|---|
 | 1.0 | `54023d0` | `e0078d5` | slice S13, top R8 | both levels signed off; the top's new power grid, the U3 response gating and the top flow with the slice budgets |
-| 1.0.1 | entered in the next commit | the release commit | slice S13, top R9 | the top's port delays counted from one stated reference in the flow, the flat check and the hand-off; the hand-off builds after `make signoff` alone and writes only under `build/`; a port reference table; the views read back as integration reads them and the Liberty arcs compared with flat timing; the AXI reset's two `clk` phases in the interface and the bench (finding V4) |
+| 1.0.1 | `dbd36df` | `dbd36df` | slice S13, top R9 | the top's port delays counted from one stated reference in the flow, the flat check and the hand-off; the hand-off builds after `make signoff` alone and writes only under `build/`; a port reference table; the views read back as integration reads them and the Liberty arcs compared with flat timing; the AXI reset's two `clk` phases in the interface and the bench (finding V4) |
 
-Release 1.0.1 is built from a clean checkout of its release commit by the three calls above, and the verdict lines of that build join this section with the release commit's hash.
+Release 1.0.1 was built from a clean checkout of `dbd36df` with `build/`
+empty: `make signoff` took 37 minutes, `make handoff` 2 min 27 s and `make
+signoff-release` 31 minutes (record "Release 1.0.1 build"). The databases
+equal those of runs S13 and R9 to the byte, and the release bars gave:
+
+    verifier_slice       SIGNOFF PASS verifier_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    salado_mv            SIGNOFF PASS salado_mv: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Integration receives what `make handoff` writes into `build/handoff`
 (doc/integration.rst, section "Hand-off views"):
@@ -142,8 +150,9 @@ design and bench checks at both levels, synthesis and placement of the slice
 with the flow's own checks, equivalence of the placed slice, the early checks
 of both levels and the floorplan check with its planted faults, with the
 mutant and coverage runs of both levels. A run of `.ci/run` on a clean copy of
-the tree at commit eeb284a with no home folder took 15 minutes (919 s) in three
-streams of four threads each and ended `10 passed, 0 failed`.
+the release commit `dbd36df` with no home folder took 15 min 39 s in three
+streams of two threads each (`CI_THREADS=2`), while the release build ran
+beside it, and ended `10 passed, 0 failed`.
 
 | target | result |
 |---|---|
