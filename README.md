@@ -152,7 +152,9 @@ of both levels and the floorplan check with its planted faults, with the
 mutant and coverage runs of both levels. A run of `.ci/run` on a clean copy of
 the release commit `dbd36df` with no home folder took 15 min 39 s in three
 streams of two threads each (`CI_THREADS=2`), while the release build ran
-beside it, and ended `10 passed, 0 failed`.
+beside it, and ended `10 passed, 0 failed`. On the records commit after it,
+`5542b27`, it took 9 min 45 s at the default three streams of four threads on
+an otherwise idle machine, with the same result.
 
 | target | result |
 |---|---|
