@@ -3,7 +3,6 @@
   "files": [
     "rtl/salado_pkg.sv",
     "rtl/clock_gate.sv",
-    "rtl/clock_gate_check.sv",
     "rtl/reset_delay.sv",
     "rtl/round_robin_pick.sv",
     "rtl/msg_buffer.sv",
