@@ -14,17 +14,24 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins off the tree
-# Left on, the tree builder gives the macros a tree of their own that arrives
-# well before the registers. They are taken off here and hung on the register
-# tree below, so they see the same arrival as the flops around them.
-set sram_clocks {}
+# SRAM clock gates off the tree
+# Each macro has its own clock gate. Left on, the tree builder gives the
+# macros a tree of their own that arrives well before the registers. Each
+# macro's gate is taken off its walker's clock here and hung on the register
+# tree below, so the macro sees the same arrival as the flops around it.
+set sram_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm $sram_clock_pin]
-    lappend sram_clocks $inst [$pin getNet]
-    $pin disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gate [[[$inst findITerm $sram_clock_pin] getNet] getFirstOutput]
+  if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    error "the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  set gate [$gate getInst]
+  set pin [$gate findITerm CLK]
+  lappend sram_gates $inst $gate [$pin getNet]
+  $pin disconnect
 }
 
 # clock gates beside the clock pin
@@ -35,8 +42,9 @@ set clock_pin [[$block findBTerm clk] getBBox]
 set core [$block getCoreArea]
 set gate_x [expr {max([$core xMin], min([$clock_pin xMin], [$core xMax]) - round($clock_gate_offset * $dbu))}]
 set gate_y [expr {max([$core yMin], min([$clock_pin yMin], [$core yMax] - round($clock_gate_offset * $dbu)))}]
+set sram_gate_names [lmap {macro gate root} $sram_gates {$gate getName}]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $sram_gate_names} {
     $inst setLocation $gate_x $gate_y
   }
 }
@@ -50,7 +58,7 @@ detailed_placement
 # the root tree then balances the gates by the insertion behind them.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $sram_gate_names} {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -61,11 +69,10 @@ if {[llength $gated_nets] > 0} {
 }
 clock_tree_synthesis {*}$tree_options -max_slew $cts_max_slew -clk_nets [[[$block findBTerm clk] getNet] getName]
 
-# SRAM clock pins back on
-# Each macro gets a buffer of the leaf size, fed from the net that feeds the
-# nearest leaf buffer of its own clock (the walker's gated clock), and placed
-# beside its clock pin. It is then one level below the same branch point as
-# the registers next to it.
+# SRAM clock gates back on
+# Each macro's gate is fed from the tree of its walker's clock, above the
+# nearest leaf buffer, and placed beside the macro's clock pin, so that the
+# macro sees about the arrival of the registers next to it.
 proc tree_below {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -92,8 +99,7 @@ proc drives_sinks {net} {
   return 0
 }
 
-set added 0
-foreach {inst root} $sram_clocks {
+foreach {inst gate root} $sram_gates {
   set pin [$inst findITerm $sram_clock_pin]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
@@ -120,28 +126,28 @@ foreach {inst root} $sram_clocks {
   if {$best eq ""} {
     error "no leaf buffer of [$root getName] found for [$inst getName]"
   }
-
+  # The gate takes longer than a leaf buffer, so it is fed one level above
+  # the leaf where the tree has one.
   set feed [[$best getFirstInput] getNet]
-  set name "sram_clock_buffer_$added"
-  set net [odb::dbNet_create $block "${name}_out"]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
-  [$buffer getFirstInput] connect $feed
-  [$buffer getFirstOutput] connect $net
-  $pin connect $net
+  set parent [[$feed getFirstOutput] getInst]
+  if {[string match BUF* [[$parent getMaster] getName]]} {
+    set feed [[$parent getFirstInput] getNet]
+  }
+  [$gate findITerm CLK] connect $feed
+  $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
 
-  # The buffer goes into the row piece nearest the pin, outside the macro.
+  # The gate goes into the row piece nearest the pin, outside the macro.
   set box [$inst getBBox]
+  set width [[$gate getMaster] getWidth]
   if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
     set x [expr {[$box xMax] + round(($macro_halo_x + 0.5) * $dbu)}]
   } else {
-    set x [expr {[$box xMin] - round(($macro_halo_x + 0.5) * $dbu) - [[$best getMaster] getWidth]}]
+    set x [expr {[$box xMin] - round(($macro_halo_x + 0.5) * $dbu) - $width}]
   }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s: %s on the feed of %s (%.1f um away)" [$inst getName] $name [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
-  incr added
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "%s: %s on %s, above %s (%.1f um away)" [$inst getName] [$gate getName] [$feed getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 detailed_placement

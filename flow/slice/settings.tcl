@@ -79,6 +79,10 @@ set place_pad 1
 
 # clock tree (ps)
 set sram_clock_pin clk
+# Each SRAM's gate drives the macro's clock pin (25 fF) alone. The wrapper's
+# ICGx1 took 135 ps there with a 309 ps slew at SS, which put the macros
+# 115 ps after the flops around them, so the flow sizes the gate up.
+set sram_gate_master ICGx5_ASAP7_75t_L
 set clock_wire_layer M5
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

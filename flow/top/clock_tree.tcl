@@ -52,10 +52,11 @@ proc push_behind {net master name x y} {
   return $output
 }
 
-# macro clock pins off
+# macro clocks off
 # Left on, the tree builder gives the slices and the schema copies a macro tree of their own, which
-# clocks the slices late and the copies early. The slices get the trunk below, and each copy is hung
-# on the register tree once it stands.
+# clocks the slices late and the copies early. The slices' clock pins come off and get the trunk below.
+# Each copy has its own clock gate, which comes off the root and is hung on the register tree once it
+# stands.
 set clk_root [clock_root_net clk]
 set slices {}
 set copies {}
@@ -64,17 +65,27 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [$inst findITerm $macro_clock_pin]
-  if {[$pin getNet] ne $clk_root} {
-    error "[$inst getName] is not clocked from the clk root"
-  }
-  $pin disconnect
   if {[[$inst getMaster] getName] eq "verifier_slice"} {
+    if {[$pin getNet] ne $clk_root} {
+      error "[$inst getName] is not clocked from the clk root"
+    }
+    $pin disconnect
     lappend slices $inst
-  } else {
-    lappend copies $inst
+    continue
   }
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  set gate [$driver getInst]
+  if {[[$gate findITerm CLK] getNet] ne $clk_root} {
+    error "the clock gate [$gate getName] is not clocked from the clk root"
+  }
+  [$gate findITerm CLK] disconnect
+  lappend copies $inst $gate
 }
-puts "macro clock pins taken off: [llength $slices] slices, [llength $copies] copies"
+set copy_gate_names [lmap {copy gate} $copies {$gate getName}]
+puts "macro clocks taken off: [llength $slices] slices, [expr {[llength $copies] / 2}] copy gates"
 
 # register roots
 # Each clock's registers move behind one buffer beside its port, so that a delay chain can later be
@@ -91,7 +102,7 @@ foreach port {clk axi_clk} {
 # against the free registers. Built first, they are then balanced by the root call.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $copy_gate_names} {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -100,8 +111,8 @@ clock_tree_synthesis {*}$tree_options -clk_nets $gated_nets
 clock_tree_synthesis {*}$tree_options -clk_nets [lmap net [dict values $register_nets] {$net getName}]
 
 # copies on the register tree
-# Each copy gets a buffer of the leaf size beside its clock pin, fed from the net that feeds the
-# nearest clk leaf buffer, so it sees the arrival of the registers around it.
+# Each copy's gate stands beside its clock pin, fed from the net that feeds the nearest clk leaf buffer,
+# so the copy sees the arrival of the registers around it.
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -129,8 +140,7 @@ if {[llength $leaves] == 0} {
   error "the clk tree has no leaf buffers"
 }
 
-set index 0
-foreach copy $copies {
+foreach {copy gate} $copies {
   set pin [$copy findITerm $macro_clock_pin]
   lassign [pin_centre $pin] pin_x pin_y
   set nearest ""
@@ -143,18 +153,18 @@ foreach copy $copies {
     }
   }
   set box [$copy getBBox]
-  set master [$nearest getMaster]
-  set width [ord::dbu_to_microns [$master getWidth]]
+  set width [ord::dbu_to_microns [[$gate getMaster] getWidth]]
   if {$pin_x > [ord::dbu_to_microns [$box xCenter]]} {
     set x [expr {[ord::dbu_to_microns [$box xMax]] + $copy_halo_x + 0.5}]
   } else {
     set x [expr {[ord::dbu_to_microns [$box xMin]] - $copy_halo_x - 0.5 - $width}]
   }
-  set net [add_clock_buffer [$master getName] copy_clock_buffer_$index [[$nearest getFirstInput] getNet] $x $pin_y]
-  $pin connect $net
-  puts [format "%s: copy_clock_buffer_%d beside the feed of %s (%.1f um away)" [$copy getName] $index \
+  [$gate findITerm CLK] connect [[$nearest getFirstInput] getNet]
+  $gate swapMaster [[ord::get_db] findMaster $copy_gate_master]
+  $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $pin_y]
+  $gate setPlacementStatus PLACED
+  puts [format "%s: %s beside the feed of %s (%.1f um away)" [$copy getName] [$gate getName] \
     [$nearest getName] $best]
-  incr index
 }
 
 # trunk to the slices

@@ -75,6 +75,9 @@ set place_pad 1
 
 # clock trees (ps, um)
 set macro_clock_pin clk
+# Each copy's gate drives the macro's clock pin (25 fF) alone, where the
+# wrapper's ICGx1 gives a slew of about 300 ps, so the flow sizes it up.
+set copy_gate_master ICGx5_ASAP7_75t_L
 set clock_wire_layer M5
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
