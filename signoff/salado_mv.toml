@@ -77,3 +77,19 @@ scheme = "other"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["shift"]
 reason = "with test_mode high the pins bypass the synchronizers and the tester drives them in step with the shift clock"
+
+# Power of release 1.1, on the workload run, window and corner of release 1.0.1
+[[goal]]
+figure = "power_mw"
+max = 150
+
+[[goal]]
+figure = "workload_energy_nj"
+
+[[goal]]
+figure = "energy_per_message_nj"
+value = "power_mw * bench_cycles_per_message * 1.176 / 1000"
+
+[[fault]]
+patch = "tests/faults/schema_clock_always_on.patch"
+fails = "bench"

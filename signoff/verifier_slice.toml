@@ -37,3 +37,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by location in the layout flow, after the first global placement"
+
+# Power of release 1.1, on the workload run, window and corner of release 1.0.1
+[[goal]]
+figure = "power_mw"
+max = 32
+
+[[goal]]
+figure = "workload_energy_nj"
+
+[[goal]]
+figure = "energy_per_message_nj"
+value = "power_mw * bench_cycles_per_message * 1.176 / 1000"
+
+[[fault]]
+patch = "tests/faults/stack_clock_always_on.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/load_clock_every_beat.patch"
+fails = "bench"
