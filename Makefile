@@ -20,6 +20,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include flow/readback.mk
 include flow/arcs.mk
+include flow/power.mk
 
 # Continuous integration
 # Each part runs in a make of its own with its log in build/ci, so that a

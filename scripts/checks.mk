@@ -190,7 +190,7 @@ check-channels:
 # two-level case (scripts/hierarchy_case.py) whose block instances differ. The same case with alike
 # instances must pass.
 SELFTEST := $(CHECKS)/selftest
-SELFTESTS := scan scan-top reset-x slvt utilization channels clock budgets flat alike ir budget-doc
+SELFTESTS := scan scan-top reset-x slvt utilization channels clock budgets flat alike ir budget-doc power-groups
 
 # $(1) test, $(2) line that the check must print, $(3) command
 define expect_failure
