@@ -1,21 +1,20 @@
 # Verifier slice, functional mode (ps, fF), for all four instances
 
-# clock
-set period 1176
-create_clock -name clk -period $period [get_ports clk]
-
-# Scan is off in mission mode, where the tester ties both pins low.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-
-source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] verifier_slice.func.clocks.sdc]
 
 # partition budgets
 # Every slice port but the scan ports is registered on both sides of the boundary. The top's registers and wires
 # get 60% of the period on each input and each output, which leaves 40% inside. rst_n arrives synchronized and
 # takes the same budget.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+# A session of several corners names the register in port_reference, because at_mean_arrival would take
+# one that a session of this corner alone does not.
+if {[info exists ::port_reference]} {
+    set_propagated_clock [all_clocks]
+    set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+} else {
+    set core [at_mean_arrival clk]
+}
 set outside [expr {0.6 * $period}]
 
 set slice_inputs [get_ports {rst_n beat_* sch_hold sch_rsp_*}]
@@ -37,4 +36,9 @@ set scan_outside [expr {0.8 * $period}]
 set_input_delay {*}$core -max $scan_outside [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $scan_outside [get_ports scan_out*]
-set_output_delay {*}$core -min [expr {-$capture_spread}] [get_ports scan_out*]
+# A scan output is taken by no top register but leaves at a top port, whose delays count from the mean of the
+# top's own registers. The top's tree brings that mean to the slices' mean within 10 ps, so a scan output holds
+# 10 ps past the mean edge. With the 40 ps of the register outputs, a chain's end had a window of a few ps
+# between setup at SS and hold at FF, and on run S14 the hold buffers left scan_out[3] 8 ps short of setup.
+set scan_capture_spread 10
+set_output_delay {*}$core -min [expr {-$scan_capture_spread}] [get_ports scan_out*]

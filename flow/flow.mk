@@ -11,7 +11,9 @@ SLICE_SHIFT_SDC ?= constraints/verifier_slice.shift.sdc
 SLICE_ECO_FIXES ?= flow/slice/eco_fixes.txt
 SLICE_ECO_PARASITICS ?= $(wildcard $(BUILD)/signoff/verifier_slice/parasitics)
 SLICE_SCRIPTS := flow/slice/settings.tcl flow/common/libraries.tcl flow/common/design.tcl
-SLICE_TIMING := $(SLICE_SDC) $(SLICE_SHIFT_SDC) constraints/common.sdc flow/common/modes.tcl flow/common/report.tcl
+SLICE_TIMING := $(SLICE_SDC) $(SLICE_SHIFT_SDC) constraints/verifier_slice.func.clocks.sdc \
+  constraints/verifier_slice.shift.clocks.sdc constraints/common.sdc flow/common/modes.tcl flow/common/port_reference.tcl \
+  flow/common/report.tcl
 
 slice_env = RESULTS=$(SLICE_RESULTS) NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC) SHIFT_SDC=$(SLICE_SHIFT_SDC) \
   ECO_FIXES=$(SLICE_ECO_FIXES) ECO_PARASITICS=$(SLICE_ECO_PARASITICS) PNR_THREADS=$(PNR_THREADS)

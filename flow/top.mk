@@ -53,7 +53,7 @@ TOP_SHIFT_SDC ?= constraints/salado_mv.shift.sdc
 SLICE_GDS ?= $(BUILD)/verifier_slice/final.gds
 TOP_VIEWS := $(wildcard $(SLICE_VIEWS)/verifier_slice_*.lib)
 TOP_MODES := $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SDC:.sdc=.clocks.sdc) $(TOP_SHIFT_SDC:.sdc=.clocks.sdc) \
-  constraints/common.sdc $(TOP_VIEWS) flow/top/corners.tcl flow/top/port_reference.tcl \
+  constraints/common.sdc $(TOP_VIEWS) flow/top/corners.tcl flow/common/port_reference.tcl \
   flow/common/modes.tcl flow/common/report.tcl $(TOP_BUDGETS)
 ASAP7_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 GDS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)

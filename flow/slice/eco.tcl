@@ -5,6 +5,7 @@ set liberty_corners {SS FF}
 source flow/common/libraries.tcl
 source flow/common/design.tcl
 source flow/common/modes.tcl
+source flow/common/port_reference.tcl
 source flow/common/report.tcl
 source flow/common/eco_round.tcl
 
@@ -14,19 +15,24 @@ set block [ord::get_db_block]
 # The round starts from sign-off's own parasitics where ECO_PARASITICS names
 # their folder (one CORNER.spef a corner), else from the final stage's.
 set ::clock_tree_built 1
-read_modes [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+source $platform/setRC.tcl
 set spef_folder ""
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
   set spef_folder $::env(ECO_PARASITICS)
 }
-foreach scene [get_scenes] {
-  set name [get_name $scene]
-  if {$spef_folder eq ""} {
-    read_spef -corner $name $results/final.spef
-  } else {
-    read_spef -corner $name $spef_folder/[lindex [split $name _] end].spef
+proc read_parasitics {scene_names} {
+  global results spef_folder
+  foreach name $scene_names {
+    if {$spef_folder eq ""} {
+      read_spef -corner $name $results/final.spef
+    } else {
+      read_spef -corner $name $spef_folder/[lindex [split $name _] end].spef
+    }
   }
 }
+read_parasitics $liberty_corners
+read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)] clk
+read_parasitics [lmap scene [get_scenes] {get_name $scene}]
 puts "before the ECO, parasitics from [expr {$spef_folder eq {} ? "$results/final.spef" : $spef_folder}]"
 report_scene_slacks
 

@@ -5,6 +5,7 @@ set liberty_corners {SS FF}
 source flow/common/libraries.tcl
 source flow/common/design.tcl
 source flow/common/modes.tcl
+source flow/common/port_reference.tcl
 source flow/common/report.tcl
 source flow/common/clock_report.tcl
 
@@ -27,9 +28,6 @@ if {[llength $clashes] > 0} {
 save_stage final
 write_verilog -remove_cells [concat $filler_masters $tap_master] $results/final.v
 
-set ::clock_tree_built 1
-read_modes [list func $::env(SDC) shift $::env(SHIFT_SDC)]
-
 # parasitics
 # ASAP7 has one set of extraction rules for all corners. The file is still
 # read once for each scene, because a single read left the fast corner's hold
@@ -42,8 +40,14 @@ if {$markers > 0} {
   puts "WARNING: $markers design rule markers left; parasitics are extracted despite shorts and opens"
   set fault_option -allow_connection_faults
 }
+source $platform/setRC.tcl
 extract_parasitics {*}$fault_option -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
+foreach corner $liberty_corners {
+  read_spef -corner $corner $results/final.spef
+}
+set ::clock_tree_built 1
+read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)] clk
 foreach scene [get_scenes] {
   read_spef -corner [get_name $scene] $results/final.spef
 }
@@ -51,10 +55,12 @@ foreach scene [get_scenes] {
 file mkdir $results/reports
 puts "extracted timing"
 lassign [report_scene_slacks] wns tns hold
-set slow [lindex [get_scenes] 0]
-report_insertion_delay clk [get_name $slow] $results/reports/final.sinks.txt
+report_insertion_delay clk func_SS $results/reports/final.sinks.txt
 foreach scene [get_scenes] {
   set name [get_name $scene]
+  if {$name in $::untimed_scenes} {
+    continue
+  }
   report_checks -path_delay max -scenes $name -group_path_count 5 -fields {fanout cap slew} -digits 1 \
     > $results/reports/final.$name.setup.txt
   report_checks -path_delay min -scenes $name -group_path_count 5 -fields {fanout cap slew} -digits 1 \

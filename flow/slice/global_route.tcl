@@ -5,12 +5,13 @@ set liberty_corners {SS FF}
 source flow/common/libraries.tcl
 source flow/common/design.tcl
 source flow/common/modes.tcl
+source flow/common/port_reference.tcl
 source flow/common/report.tcl
 
 load_stage 8_repair
 
 set ::clock_tree_built 1
-read_modes [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Returns the overflow and usage of a full global route, which must not
@@ -36,12 +37,15 @@ route_globally $results/reports/9_global_route.congestion.rpt
 # all round the macros. Setup and hold are repaired once more, and the whole
 # design is routed again, which takes seconds and prints the congestion table
 # that an incremental route leaves out.
+# Each corner's reference register is found on the routes.
+estimate_parasitics -global_routing
+read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)] clk
 estimate_parasitics -global_routing
 puts "on the global routes, before repair"
 report_scene_slacks
 repair_design_with_free_ports {scan_en test_mode} -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -copy_registers off
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_reserve
 detailed_placement
 lassign [route_globally $results/reports/9_global_route.congestion.rpt] overflow usage
 puts "global route: overflow $overflow, usage $usage%"

@@ -5,13 +5,20 @@ set liberty_corners {SS FF}
 source flow/common/libraries.tcl
 source flow/common/design.tcl
 source flow/common/modes.tcl
+source flow/common/port_reference.tcl
 source flow/common/report.tcl
 source flow/common/eco_round.tcl
 
 load_stage 10_detail_route
 
+# Each corner's reference register is found on the extracted wires, and the
+# file is read again for each scene that the modes add.
 set ::clock_tree_built 1
-read_modes [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+source $platform/setRC.tcl
+foreach corner $liberty_corners {
+  read_spef -corner $corner $results/10_detail_route.spef
+}
+read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)] clk
 foreach scene [get_scenes] {
   read_spef -corner [get_name $scene] $results/10_detail_route.spef
 }
@@ -27,7 +34,7 @@ report_check_types -max_slew -max_capacitance -violators
 set_routing_layers -signal $signal_layers -clock $clock_layers
 eco_open
 repair_design_with_free_ports {scan_en test_mode} -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_reserve
 puts "cells added or resized: [eco_close]"
 global_connect
 check_supplies

@@ -8,7 +8,7 @@ source flow/common/report.tcl
 source flow/top/fences.tcl
 source flow/top/hold.tcl
 source flow/top/budgets.tcl
-source flow/top/port_reference.tcl
+source flow/common/port_reference.tcl
 
 load_stage 7_cts
 
@@ -20,7 +20,7 @@ set ::clock_tree_built 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)] {clk axi_clk}
 
 estimate_parasitics -placement
 puts "before repair"

@@ -13,7 +13,7 @@ source flow/top/fences.tcl
 source flow/top/clocks.tcl
 source flow/top/hold.tcl
 source flow/top/budgets.tcl
-source flow/top/port_reference.tcl
+source flow/common/port_reference.tcl
 
 read_db $results/final.odb
 set block [ord::get_db_block]
@@ -26,7 +26,7 @@ proc time_with {spefs} {
   foreach corner $liberty_corners {
     read_spef -corner $corner [dict get $spefs $corner]
   }
-  read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+  read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)] {clk axi_clk}
   foreach scene [get_scenes] {
     read_spef -corner [get_name $scene] [dict get $spefs [lindex [split [get_name $scene] _] end]]
   }

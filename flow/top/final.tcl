@@ -7,7 +7,7 @@ source flow/common/modes.tcl
 source flow/common/report.tcl
 source flow/top/drc.tcl
 source flow/top/budgets.tcl
-source flow/top/port_reference.tcl
+source flow/common/port_reference.tcl
 
 load_stage 11_fill
 
@@ -32,7 +32,7 @@ foreach corner $liberty_corners {
 }
 suppress_message STA 1062
 set ::clock_tree_built 1
-read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)] {clk axi_clk}
 foreach scene [get_scenes] {
   read_spef -corner [get_name $scene] $results/final.spef
 }

@@ -7,7 +7,7 @@ source flow/common/modes.tcl
 source flow/common/report.tcl
 source flow/top/fences.tcl
 source flow/top/budgets.tcl
-source flow/top/port_reference.tcl
+source flow/common/port_reference.tcl
 
 load_stage 8_repair
 
@@ -40,7 +40,7 @@ route_globally $results/reports/9_global_route.congestion.rpt
 # extraction, which agree within a few ps. A hold repair here added some 5,000 buffers on
 # slice-to-top paths. What hold is left after routing goes to the ECO on extracted parasitics.
 estimate_parasitics -global_routing
-read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)]
+read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)] {clk axi_clk}
 estimate_parasitics -global_routing
 puts "on the global routes, before repair"
 report_scene_slacks

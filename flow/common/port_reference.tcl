@@ -1,11 +1,13 @@
 # Port delays counted from each corner's own reference register
 
-# The top's SDC counts its port delays from the mean clock arrival at the top's own registers, at the
+# Each level's SDC counts its port delays from the mean clock arrival at that level's registers, at the
 # register nearest that mean. Sign-off reads one corner a session and takes that register for its corner.
 # A session of several corners would take one register for all of them, which sits elsewhere in the tree
-# and shares another part of it with the port registers. On run R8 that moved the fast corner's port hold
-# by up to 2 ps against sign-off's register. Our sessions of several corners therefore read each mode once for each corner, in
-# a mode of that name, and name that corner's register in port_reference.
+# and shares another part of it with the port registers. On the top's run R8 that moved the fast corner's
+# port hold by up to 2 ps against sign-off's register, and on the slice's run S14 it took a register 8.5 ps
+# earlier at SS, which hid a 3.8 ps setup miss on a scan input. Our sessions of several corners therefore
+# read each mode once for each corner, in a mode of that name, and name that corner's register in
+# port_reference.
 
 # {scene {clock pin}}: the register nearest the mean arrival of each clock at each scene, ranked as the
 # sign-off command's at_mean_arrival ranks them in a session of one corner
@@ -25,9 +27,10 @@ proc mean_registers {clocks} {
 }
 
 # Reads {mode sdc ...} as one mode for each mode and corner, named MODE_CORNER, with its scene of the
-# same name and the slice budgets of the mode. The clocks of each mode are first read alone on the
-# corners' own scenes, which find the registers and then keep no clock.
-proc read_modes_by_corner {modes} {
+# same name and, where the level has them (read_budgets), the slice budgets of the mode. The clocks of
+# each mode are first read alone on the corners' own scenes, which find the registers and then keep no
+# clock.
+proc read_modes_by_corner {modes clocks} {
   global liberty_corners liberty_files platform
   source /opt/signoff/sdc.tcl
   set ::untimed_scenes $liberty_corners
@@ -36,7 +39,7 @@ proc read_modes_by_corner {modes} {
     read_clean_sdc [string map {.sdc .clocks.sdc} $sdc] -mode clocks
     set_mode clocks
     set_propagated_clock [all_clocks]
-    dict for {scene pins} [mean_registers {clk axi_clk}] {
+    dict for {scene pins} [mean_registers $clocks] {
       dict set references $mode $scene $pins
     }
     delete_clock [all_clocks]
@@ -47,7 +50,9 @@ proc read_modes_by_corner {modes} {
       set ::port_reference [dict get $references $mode $corner]
       read_clean_sdc $sdc -mode ${mode}_$corner
       define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $liberty_files($corner)
-      read_budgets $mode -mode ${mode}_$corner
+      if {[info commands read_budgets] ne ""} {
+        read_budgets $mode -mode ${mode}_$corner
+      }
       puts "port reference of ${mode}_$corner: $::port_reference"
     }
   }
