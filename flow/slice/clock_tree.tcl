@@ -50,7 +50,31 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# gated branches, then the root
+# port registers behind a root of their own
+# The registers of slice_ports sit next to the clock pin, a few buffers from
+# it, and the walkers' registers behind their gates and trees of six or seven
+# levels. On run S14 the port registers came 21 ps (SS) and 45 ps (FF) before
+# the mean register arrival that the port budgets count from, which shut the
+# hold window of the scan outputs. Every load of the clock but the walkers'
+# gates moves behind one buffer here, and a chain of delay buffers brings them
+# to the mean once the trees stand.
+set clk_net [[$block findBTerm clk] getNet]
+set port_net [odb::dbNet_create $block clk_port_root_out]
+$port_net setSigType CLOCK
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match $walker_gate_pattern [[$iterm getInst] getName]]} {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+}
+set port_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clk_port_root]
+[$port_root getFirstInput] connect $clk_net
+[$port_root getFirstOutput] connect $port_net
+$port_root setLocation $gate_x $gate_y
+$port_root setPlacementStatus PLACED
+detailed_placement
+
+# gated branches, then the port registers, then the root
 # Each walker's gate drives about 1,600 flops spread over the whole core.
 # Built in one call, the tree put the latest sink at 417 ps against 290 ps in
 # the order below, on the same placement. The branches behind the gates are
@@ -67,7 +91,8 @@ set tree_options [list -root_buf $cts_root_buffer -buf_list $cts_buffers -max_sk
 if {[llength $gated_nets] > 0} {
   clock_tree_synthesis {*}$tree_options -max_slew $cts_gated_max_slew -no_timing -clk_nets $gated_nets
 }
-clock_tree_synthesis {*}$tree_options -max_slew $cts_max_slew -clk_nets [[[$block findBTerm clk] getNet] getName]
+clock_tree_synthesis {*}$tree_options -max_slew $cts_max_slew -clk_nets [$port_net getName]
+clock_tree_synthesis {*}$tree_options -max_slew $cts_max_slew -clk_nets [$clk_net getName]
 
 # SRAM clock gates back on
 # Each macro's gate is fed from the tree of its walker's clock, above the
@@ -151,6 +176,73 @@ foreach {inst gate root} $sram_gates {
 }
 
 detailed_placement
+
+# port registers to the mean
+# Each round measures the delay that a buffer adds behind the port root, and
+# adds no more buffers than can be taken without passing the mean by more than
+# the tolerance.
+proc register_means {} {
+  global macro_masters port_register_pattern
+  set ports {}
+  set all {}
+  foreach sink [clock_sink_arrivals clk] {
+    lassign $sink pin early late
+    if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] in $macro_masters} {
+      continue
+    }
+    set middle [expr {($early + $late) / 2.0}]
+    lappend all $middle
+    if {[string match $port_register_pattern $pin]} {
+      lappend ports $middle
+    }
+  }
+  if {[llength $ports] == 0} {
+    error "no register matches $port_register_pattern"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
+}
+
+estimate_parasitics -placement
+lassign [register_means] port_mean mean
+puts [format "port registers at %.1f ps, all registers at %.1f ps" $port_mean $mean]
+set chain 0
+set step 0.0
+lassign [$port_root getLocation] chain_x chain_y
+while {$mean - $port_mean > $balance_tolerance} {
+  set count [expr {$step > 0 ? int(floor(($mean - $port_mean + $balance_tolerance) / $step)) : 1}]
+  if {$count == 0} {
+    break
+  }
+  if {$chain + $count > $delay_chain_limit} {
+    error "the port registers need more than $delay_chain_limit delay buffers"
+  }
+  for {set added 0} {$added < $count} {incr added} {
+    incr chain
+    set net [odb::dbNet_create $block clk_port_delay_${chain}_out]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clk_port_delay_$chain]
+    [$buffer getFirstInput] connect $port_net
+    [$buffer getFirstOutput] connect $net
+    $buffer setLocation $chain_x $chain_y
+    $buffer setPlacementStatus PLACED
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set before $port_mean
+  lassign [register_means] port_mean mean
+  set step [expr {max(5.0, ($port_mean - $before) / $count)}]
+  puts [format "%d delay buffers: port registers at %.1f ps, all registers at %.1f ps" $chain $port_mean $mean]
+}
+if {abs($mean - $port_mean) > $balance_tolerance} {
+  puts [format "WARNING: the port registers arrive %+.1f ps from the mean" [expr {$port_mean - $mean}]]
+}
+
 check_placement -verbose
 global_connect
 check_supplies

@@ -93,6 +93,13 @@ set cts_max_slew 60
 set clock_insertion_budget 300
 # distance of the walkers' clock gates from the clock pin (um)
 set clock_gate_offset 5.0
+# The port registers stand behind a root of their own, which a chain of delay
+# buffers brings to within balance_tolerance of the mean register arrival.
+set walker_gate_pattern {g_walker*u_gate*}
+set port_register_pattern {u_ports.*}
+set delay_buffer BUFx4_ASAP7_75t_L
+set balance_tolerance 4
+set delay_chain_limit 12
 
 # repair behind the tree (ps)
 # Hold is repaired 20 ps past zero at every corner before routing, because
@@ -102,6 +109,11 @@ set clock_gate_offset 5.0
 set setup_margin 0
 set hold_margin 20
 set route_hold_margin 10
+# Hold repair keeps this much setup slack in hand. A scan output in mission
+# mode has 20% of the period inside the slice and must hold 40 ps past the
+# mean edge, so its window is narrow. On run S14 the repair on the extracted
+# route padded scan_out[7] to +11 ps of hold and left its setup at -4.1 ps.
+set hold_setup_reserve 10
 # Slew and load are repaired this many percent inside their limits, because
 # the routed wires come out longer than the global routes.
 set slew_margin 20
