@@ -1,0 +1,2 @@
+// Port trace on every instance of salado_mv
+bind salado_mv port_trace u_port_trace (.*);
