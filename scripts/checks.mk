@@ -190,7 +190,7 @@ check-channels:
 # two-level case (scripts/hierarchy_case.py) whose block instances differ. The same case with alike
 # instances must pass.
 SELFTEST := $(CHECKS)/selftest
-SELFTESTS := scan scan-top reset-x slvt utilization channels clock budgets flat alike ir budget-doc power-groups
+SELFTESTS := scan scan-top reset-x slvt utilization channels clock budgets flat alike ir budget-doc power-groups lockstep
 
 # $(1) test, $(2) line that the check must print, $(3) command
 define expect_failure
@@ -280,7 +280,7 @@ selftest-alike:
 # each verdict, and the run fails unless all pass. A miss that stands in signoff/pending under a check's
 # target name is marked there.
 OWN_CHECKS ?= check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x \
-  check-slvt check-utilization check-channels check-ir check-selftest
+  check-slvt check-utilization check-channels check-ir check-selftest lockstep
 
 .PHONY: signoff-build signoff-levels signoff-checks
 

@@ -113,7 +113,9 @@ def main():
             print(line)
         same += passed
     total = len(arguments.runs)
-    print(f"port comparison: {same} of {total} runs the same, {arguments.reference.name} against {arguments.candidate.name}")
+    verdict = "PASS" if same == total else "FAIL"
+    print(f"{verdict} port comparison: {same} of {total} runs the same, "
+          f"{arguments.reference.name} against {arguments.candidate.name}")
     return 0 if same == total else 1
 
 

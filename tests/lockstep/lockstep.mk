@@ -87,14 +87,16 @@ selftest-lockstep: $(LOCKSTEP_DIR)/current/obj/Vsalado_tb $(LOCKSTEP_DIR)/plante
 	@$(call lockstep_runs,$(LOCKSTEP_DIR)/planted,$(LOCKSTEP_SELFTEST)/planted,$(LOCKSTEP_SELFTEST_RUN))
 
 	@$(PYTHON) tests/lockstep/compare_traces.py $(LOCKSTEP_SELFTEST)/current $(LOCKSTEP_SELFTEST)/current_again \
-	    $(LOCKSTEP_SELFTEST_RUN)
+	    $(LOCKSTEP_SELFTEST_RUN) > $(LOCKSTEP_SELFTEST)/again.out; \
+	status=$$?; sed "s/^/  /" $(LOCKSTEP_SELFTEST)/again.out; \
+	test $$status -eq 0 || { echo "FAIL selftest lockstep: two runs of the same build differ"; exit 1; }
 
 	@$(PYTHON) tests/lockstep/compare_traces.py $(LOCKSTEP_SELFTEST)/current $(LOCKSTEP_SELFTEST)/planted \
 	    $(LOCKSTEP_SELFTEST_RUN) > $(LOCKSTEP_SELFTEST)/planted.out; \
-	status=$$?; cat $(LOCKSTEP_SELFTEST)/planted.out; \
+	status=$$?; sed "s/^/  /" $(LOCKSTEP_SELFTEST)/planted.out; \
 	test $$status -eq 1 && grep -q "DIFFERS" $(LOCKSTEP_SELFTEST)/planted.out \
 	    && grep -qE "^ +s_axil_rresp +current 0  planted 2$$" $(LOCKSTEP_SELFTEST)/planted.out \
-	    || { echo "selftest-lockstep: the planted RRESP difference was not found"; exit 1; }
+	    || { echo "FAIL selftest lockstep: the planted RRESP difference was not found"; exit 1; }
 
 	@$(call lockstep_refuses,truncated,sed -i '$$d' $(LOCKSTEP_SELFTEST)/truncated/$(LOCKSTEP_SELFTEST_RUN).trace,different length)
 	@$(call lockstep_refuses,unparsed,sed -i '100s/ [0-9a-f]*$$//' $(LOCKSTEP_SELFTEST)/unparsed/$(LOCKSTEP_SELFTEST_RUN).trace,cannot be parsed)
@@ -102,4 +104,4 @@ selftest-lockstep: $(LOCKSTEP_DIR)/current/obj/Vsalado_tb $(LOCKSTEP_DIR)/plante
 	@$(call lockstep_refuses,missing,rm $(LOCKSTEP_SELFTEST)/missing/$(LOCKSTEP_SELFTEST_RUN).trace,no trace)
 	@$(call lockstep_refuses,failed,sed -i '/^BENCH PASS$$/d' $(LOCKSTEP_SELFTEST)/failed/$(LOCKSTEP_SELFTEST_RUN).log,did not end with BENCH PASS)
 	@$(call lockstep_refuses,timeout,echo 124 > $(LOCKSTEP_SELFTEST)/timeout/$(LOCKSTEP_SELFTEST_RUN).status,exited with 124)
-	@echo "selftest-lockstep: pass"
+	@echo "PASS selftest lockstep: the planted RRESP difference and six damaged traces are refused"
