@@ -178,9 +178,12 @@ foreach {inst gate root} $sram_gates {
 detailed_placement
 
 # port registers to the mean
-# Each round measures the delay that a buffer adds behind the port root, and
-# adds no more buffers than can be taken without passing the mean by more than
-# the tolerance.
+# Each round measures the delay that a buffer adds behind the port root. The
+# port registers may stay early but must not end late, because a scan output
+# keeps only 20% of the period inside the slice: on one layout a single buffer
+# took them from 14 ps before the mean to 10 ps after it, and three scan
+# outputs missed setup by up to 7.5 ps. A round that ends later than the
+# tolerance is taken back.
 proc register_means {} {
   global macro_masters port_register_pattern
   set ports {}
@@ -202,6 +205,35 @@ proc register_means {} {
   return [list [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
 }
 
+proc add_port_delay {index} {
+  global block delay_buffer port_net chain_x chain_y
+  set net [odb::dbNet_create $block clk_port_delay_${index}_out]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clk_port_delay_$index]
+  [$buffer getFirstInput] connect $port_net
+  [$buffer getFirstOutput] connect $net
+  $buffer setLocation $chain_x $chain_y
+  $buffer setPlacementStatus PLACED
+}
+
+proc remove_port_delay {index} {
+  global block port_net
+  set buffer [$block findInst clk_port_delay_$index]
+  set net [[$buffer getFirstOutput] getNet]
+  odb::dbInst_destroy $buffer
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  odb::dbNet_destroy $net
+}
+
 estimate_parasitics -placement
 lassign [register_means] port_mean mean
 puts [format "port registers at %.1f ps, all registers at %.1f ps" $port_mean $mean]
@@ -217,30 +249,29 @@ while {$mean - $port_mean > $balance_tolerance} {
     error "the port registers need more than $delay_chain_limit delay buffers"
   }
   for {set added 0} {$added < $count} {incr added} {
-    incr chain
-    set net [odb::dbNet_create $block clk_port_delay_${chain}_out]
-    $net setSigType CLOCK
-    foreach iterm [$port_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clk_port_delay_$chain]
-    [$buffer getFirstInput] connect $port_net
-    [$buffer getFirstOutput] connect $net
-    $buffer setLocation $chain_x $chain_y
-    $buffer setPlacementStatus PLACED
+    add_port_delay [incr chain]
   }
   detailed_placement
   estimate_parasitics -placement
-  set before $port_mean
+  set before [list $port_mean $mean]
   lassign [register_means] port_mean mean
-  set step [expr {max(5.0, ($port_mean - $before) / $count)}]
   puts [format "%d delay buffers: port registers at %.1f ps, all registers at %.1f ps" $chain $port_mean $mean]
+  if {$port_mean - $mean > $balance_tolerance} {
+    for {set removed 0} {$removed < $count} {incr removed} {
+      remove_port_delay $chain
+      incr chain -1
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [register_means] port_mean mean
+    puts [format "taken back to %d delay buffers: port registers at %.1f ps, all registers at %.1f ps" \
+      $chain $port_mean $mean]
+    break
+  }
+  set step [expr {max(5.0, ($port_mean - [lindex $before 0]) / $count)}]
 }
 if {abs($mean - $port_mean) > $balance_tolerance} {
-  puts [format "WARNING: the port registers arrive %+.1f ps from the mean" [expr {$port_mean - $mean}]]
+  puts [format "port registers %+.1f ps from the mean" [expr {$port_mean - $mean}]]
 }
 
 check_placement -verbose

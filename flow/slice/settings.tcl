@@ -5,12 +5,14 @@ set macro_masters {fakeram_256x128 fakeram_32x46}
 
 # floorplan
 # Every figure below sits on a common grid: x on 0.108 um (site 0.054, M1/M3
-# pitch 0.036) and y on 2.16 um (row 0.27, M4 pitch 0.048).
-set die_width 142.128
+# pitch 0.036) and y on 2.16 um (row 0.27, M4 pitch 0.048). The width is also a
+# multiple of the top's 0.432 um grid.
+set die_width 140.4
 set die_height 118.8
 set core_margin 1.08
-# The core of 139.968 x 116.64 um (16,326 um2) holds 5,754 um2 of macros and
-# about 2,900 um2 of scan cells and taps at the first placement, or 53%.
+# The core of 138.24 x 116.64 um (16,124 um2) holds 5,754 um2 of macros and
+# 2,797 um2 of synthesized cells and taps, or 53.0%. Release 1.1 synthesizes to
+# 400 cells fewer than 1.0.1, whose core was 1.728 um wider (52.4% now).
 set target_utilization 53.0
 set utilization_tolerance 3.0
 
@@ -102,12 +104,14 @@ set balance_tolerance 4
 set delay_chain_limit 12
 
 # repair behind the tree (ps)
-# Hold is repaired 20 ps past zero at every corner before routing, because
+# Hold is repaired 12 ps past zero at every corner before routing, because
 # routing took 7 ps of a 10 ps margin at FF. On the extracted route 10 ps is
 # kept, since flat timing of a block inside the top has read hold 4 to 6 ps
-# worse than the block alone.
+# worse than the block alone. With 20 ps before routing, as in release 1.0.1,
+# the narrower core of release 1.1 padded scan_out[7] with four hold buffers
+# (115 ps at SS) and missed its setup by 7.5 ps while 15 ps of hold was left.
 set setup_margin 0
-set hold_margin 20
+set hold_margin 12
 set route_hold_margin 10
 # Hold repair keeps this much setup slack in hand. A scan output in mission
 # mode has 20% of the period inside the slice and must hold 40 ps past the
