@@ -6,12 +6,13 @@ TOP_SDC ?= constraints/salado_mv.func.sdc
 SLICE_VIEWS ?= $(BUILD)/verifier_slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/verifier_slice.lef
 SLICE_LIB ?= $(SLICE_VIEWS)/verifier_slice_ss.lib
+SLICE_SINKS ?= $(SLICE_RESULTS)/reports/final.sinks.txt
 TOP_SCRIPTS := flow/top/settings.tcl flow/top/fences.tcl flow/common/libraries.tcl flow/common/design.tcl
 TOP_BUDGETS := constraints/salado_mv.budgets.sdc flow/top/budgets.tcl
 TOP_TIMING := $(TOP_SDC) $(TOP_SDC:.sdc=.clocks.sdc) constraints/common.sdc $(wildcard $(SLICE_LIB)) flow/top/report.tcl $(TOP_BUDGETS)
 
 top_env = RESULTS=$(TOP_RESULTS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) \
-  SLICE_LIB=$(SLICE_LIB) PNR_THREADS=$(PNR_THREADS) STAGE=$(1)
+  SLICE_LIB=$(SLICE_LIB) SLICE_SINKS=$(SLICE_SINKS) PNR_THREADS=$(PNR_THREADS) STAGE=$(1)
 
 define top_stage
 $(TOP_RESULTS)/$(1).odb: flow/top/$(2).tcl $(3) $(TOP_SCRIPTS)
@@ -65,7 +66,7 @@ $(TOP_RESULTS)/$(1).odb: flow/top/$(2).tcl $(3) $(TOP_SCRIPTS)
 	  | tee $(TOP_RESULTS)/logs/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 
-$(eval $(call top_late_stage,7_cts,clock_tree,$(TOP_RESULTS)/6_detail_place.odb $(TOP_TIMING) \
+$(eval $(call top_late_stage,7_cts,clock_tree,$(TOP_RESULTS)/6_detail_place.odb $(TOP_TIMING) $(wildcard $(SLICE_SINKS)) \
   flow/top/clocks.tcl flow/common/clock_report.tcl flow/common/report.tcl))
 $(eval $(call top_late_stage,8_repair,clock_repair,$(TOP_RESULTS)/7_cts.odb $(TOP_MODES) flow/top/hold.tcl))
 $(eval $(call top_late_stage,9_global_route,global_route,$(TOP_RESULTS)/8_repair.odb $(TOP_MODES)))

@@ -135,14 +135,39 @@ proc interpolate {points values x} {
   }
 }
 
-# Mean register arrival of the slices, estimated as each pin's arrival plus the middle of the view's
-# earliest and latest clock tree paths.
+# Mean clock pin to register latency inside the slice at the slow corner, from the slice's own report
+# of every sink (SLICE_SINKS), or, without one, the middle of the view's earliest and latest clock tree
+# paths. The middle is no mean where the registers are not spread evenly: on run S16 the slice's port
+# registers came early, the middle read 16 ps below the mean, and the top's registers balanced to it
+# left 228 slice input budgets short of hold by up to 4.8 ps at FF.
+proc slice_inner_mean {slew} {
+  if {[info exists ::env(SLICE_SINKS)] && [file exists $::env(SLICE_SINKS)]} {
+    set file [open $::env(SLICE_SINKS)]
+    set total 0.0
+    set count 0
+    foreach line [split [read $file] \n] {
+      if {[regexp {^(\S+/CLK)\s+([-0-9.]+)\s+([-0-9.]+)$} $line -> pin early late]} {
+        set total [expr {$total + ($early + $late) / 2.0}]
+        incr count
+      }
+    }
+    close $file
+    if {$count == 0} {
+      error "$::env(SLICE_SINKS) lists no register clock pin"
+    }
+    return [expr {$total / $count}]
+  }
+  lassign [slice_register_latency $slew] inner_min inner_max
+  return [expr {($inner_min + $inner_max) / 2.0}]
+}
+
+# Mean register arrival of the slices: each pin's arrival plus the mean latency inside the slice.
 proc slice_register_mean {} {
   set means {}
   foreach slice [slice_instances] {
     lassign [clock_pin_arrival clk $slice/clk] early late
-    lassign [slice_register_latency [get_property [get_pins $slice/clk] slew_max_rise]] inner_min inner_max
-    lappend means [expr {($early + $late + $inner_min + $inner_max) / 2.0}]
+    set inner [slice_inner_mean [get_property [get_pins $slice/clk] slew_max_rise]]
+    lappend means [expr {($early + $late) / 2.0 + $inner}]
   }
   return [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
 }
@@ -169,7 +194,7 @@ proc report_top_clocks {file_name} {
     set nominal [expr {($early + $late) / 2.0}]
     set latest [expr {$late + $inner_max}]
     lappend pin_values $nominal
-    lappend slice_means [expr {$nominal + ($inner_min + $inner_max) / 2.0}]
+    lappend slice_means [expr {$nominal + [slice_inner_mean $slew]}]
     set pin_latest [expr {max($pin_latest, $late)}]
     set latest_register [expr {max($latest_register, $latest)}]
     set slice_high [expr {max($slice_high, $nominal + $inner_max)}]
