@@ -4,8 +4,8 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_STAGE ?= 12_eco
 # Names of the runs in runs/README.rst that made the databases in $(BUILD). They go into every view's
 # header, so they must change with the databases.
-HANDOFF_TOP_RUN ?= R9
-HANDOFF_SLICE_RUN ?= S13
+HANDOFF_TOP_RUN ?= R11
+HANDOFF_SLICE_RUN ?= S16
 
 # The databases are named by absolute path. Make then takes them as given files and never reruns a
 # layout stage for the hand-off, even where a stage script is newer than its database.
