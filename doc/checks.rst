@@ -76,6 +76,13 @@ Checks
      - both levels' sign-off reports, the top's final DEF and the slice LEF
      - static drop of each rail summed across the levels at most 3%
      - a top report with VSS at 3.00% (``tests/checks/ir_top_over.json``)
+   * - ``lockstep``
+     - the RTL of release 1.0.1 and the current RTL, each run of
+       ``tb/runs.txt`` in Verilator with every port of the top traced at each
+       ``clk`` edge
+     - every output equal in every cycle of every run
+     - a copy of the RTL whose ``RRESP`` rises while ``RVALID`` is low, and
+       short, unparsed, empty, missing, failed and timed-out traces
 
 ``make check-selftest`` runs each check on its bad input and passes only when
 the check fails with the expected line. The bad DEF and LEF files are in
@@ -178,9 +185,9 @@ slice is traced through buffers to the slice chain that it feeds.
 Results
 -------
 
-The figures below come from ``make signoff`` on the build of release 1.0.1
-(slice run S13, top run R9 after its timing ECO), the databases that the
-sign-off command reads. ``runs/checks-S13-R9.txt`` holds the verdict lines of
+The figures below come from ``make signoff`` on the build of release 1.1
+(slice run S16, top run R11 after its timing ECO), the databases that the
+sign-off command reads. ``runs/checks-S16-R11.txt`` holds the verdict lines of
 that run.
 
 .. list-table::
@@ -191,20 +198,19 @@ that run.
      - figure
      - verdict
    * - flat timing
-     - setup WNS +37.8 ps (func SS, inside ``u_slice0``), hold WNS +9.9 ps
-       (func FF); at the top's ports at least +12.2 ps of hold
-       (``msg_data[248]``, FF)
+     - setup WNS +42.6 ps (func SS), hold WNS +10.0 ps (func FF); at the
+       top's ports at least +10.5 ps of hold (``s_axil_wdata[12]``, FF)
      - pass
    * - port budgets
-     - every budget of the four instances holds, worst margin +8.9 ps
-       (``u_slice2``, func FF)
+     - every budget of the four instances holds, worst margin +7.1 ps
+       (``u_slice3``, ``sch_rsp_data[2]``, func FF)
      - pass
    * - clock insertion
-     - latest 459.8 ps, skew 47.9 ps over 16,000 sinks, latest slice clock
-       pin 195.5 ps (SS); skew 43.6 ps at FF
+     - latest 493.1 ps (a schema copy), skew 88.5 ps over 16,000 sinks,
+       latest slice clock pin 192.8 ps (SS); skew 66.7 ps at FF
      - pass
    * - slice clock insertion
-     - latest 267.8 ps from the slice clock pin, skew 45.3 ps (SS)
+     - latest 291.4 ps from the slice clock pin, skew 72.7 ps (SS)
      - pass
    * - scan shift, slice
      - 8 chains, 3,627 flops, 453 to 454 a chain
@@ -216,19 +222,23 @@ that run.
      - no control output unknown after both resets
      - pass
    * - SLVT share
-     - slice 1.6% (425 of 27,232), assembled 2.0% (2,365 of 119,269)
+     - slice 1.0% (256 of 25,781), assembled 1.2% (1,418 of 113,648)
      - pass
    * - slice utilization
-     - 52.6% at the floorplan, 55.2% at the first placement, 58.3% final
+     - 53.0% at the floorplan, 55.7% at the first placement, 58.3% final
      - pass
    * - channel widths
      - both plain channels 8.640 um, with no cells in them
      - pass
    * - IR across the levels
-     - @IR_LINE@
+     - VDD 0.32% + 0.99% + 0.005% = 1.32%, VSS 0.22% + 0.55% + 0.004% =
+       0.77% (slice, top, slice straps)
      - pass
    * - self test
      - every check failed on its bad input, and the alike case passed
+     - pass
+   * - port comparison with release 1.0.1
+     - 11 of 11 runs with every output equal in every cycle
      - pass
 
 Flat timing by mode and corner (ps):
@@ -244,24 +254,24 @@ Flat timing by mode and corner (ps):
      - worst budget margin
    * - func
      - SS
-     - +37.8
-     - +18.0
-     - +42.7
+     - +42.6
+     - +28.5
+     - +43.7
    * - func
      - FF
-     - +394.2
-     - +9.9
-     - +8.9
+     - +386.9
+     - +10.0
+     - +7.1
    * - shift
      - SS
-     - +1,472.0
-     - +18.0
-     - +42.7
+     - +1,485.2
+     - +24.7
+     - +43.7
    * - shift
      - FF
-     - +1,703.1
-     - +9.9
-     - +8.9
+     - +1,703.5
+     - +10.0
+     - +7.1
 
 Worst slack at the top's own ports, setup / hold (ps), counted from the
 registers that a session of the top alone takes at each corner:
@@ -276,35 +286,35 @@ registers that a session of the top alone takes at each corner:
      - shift SS
      - shift FF
    * - stream inputs
-     - 189.8 / 37.9
-     - 394.2 / 12.2
-     - 5483.8 / 37.9
-     - 5688.2 / 12.2
+     - 212.8 / 30.1
+     - 412.9 / 12.1
+     - 5506.8 / 30.1
+     - 5706.9 / 12.1
    * - stream outputs
-     - 367.4 / 177.7
-     - 487.5 / 89.5
-     - 5661.4 / 177.7
-     - 5781.5 / 89.5
+     - 203.3 / 154.0
+     - 408.8 / 76.1
+     - 5497.3 / 154.0
+     - 5702.8 / 76.1
    * - AXI
-     - 632.9 / 38.6
-     - 823.9 / 15.0
-     - 1472.0 / 38.6
-     - 1703.1 / 15.0
+     - 661.2 / 36.5
+     - 829.2 / 10.5
+     - 1485.2 / 36.5
+     - 1703.5 / 10.5
    * - scan
-     - 182.7 / 28.0
-     - 400.7 / 12.4
-     - 5476.7 / 28.0
-     - 5694.7 / 12.4
+     - 175.8 / 49.9
+     - 386.9 / 12.3
+     - 5469.8 / 49.9
+     - 5680.9 / 12.3
    * - resets
-     - 1034.5 / none
-     - 1099.8 / none
-     - 1472.0 / 28.4
-     - 1703.1 / 12.3
+     - 998.9 / none
+     - 1079.8 / none
+     - 1485.2 / 24.7
+     - 1703.5 / 12.3
 
 Clock arrivals at SS by instance (ps). These are late arrivals with the 5%
 derate. The port delays count from the mean midway between the early and the
-late arrival, which is why the top's mean here, 436.1 ps, lies above the
-408.7 ps that ``port_reference.csv`` gives at SS.
+late arrival, which is why the top's mean here, 460.0 ps, lies above the
+430.5 ps that ``port_reference.csv`` gives at SS.
 
 .. list-table::
    :header-rows: 1
@@ -318,37 +328,41 @@ late arrival, which is why the top's mean here, 436.1 ps, lies above the
      - inside
    * - ``salado_mv`` own
      -
-     - 428.4
-     - 436.1
-     - 459.8
+     - 448.2
+     - 460.0
+     - 493.1
      -
    * - ``u_slice0``
-     - 195.5
-     - 413.9
-     - 439.6
-     - 459.2
-     - 263.7
+     - 192.8
+     - 407.6
+     - 461.7
+     - 480.3
+     - 287.4
    * - ``u_slice1``
-     - 193.9
-     - 411.9
-     - 437.6
-     - 457.2
-     - 263.4
+     - 191.2
+     - 405.7
+     - 459.8
+     - 478.3
+     - 287.1
    * - ``u_slice2``
-     - 195.5
-     - 413.8
-     - 439.4
-     - 459.1
-     - 263.5
+     - 191.8
+     - 406.4
+     - 460.5
+     - 479.1
+     - 287.3
    * - ``u_slice3``
-     - 194.0
-     - 411.9
-     - 437.5
-     - 457.2
-     - 263.2
+     - 190.3
+     - 404.6
+     - 458.7
+     - 477.2
+     - 286.9
 
-The thinnest margin is now a slice budget, +8.9 ps of hold at a ``u_slice2``
-port at FF. On release 1.0 the thinnest was the flat hold of the top output
-``scan_out[0]``, +0.9 ps, which counted from the mean over both levels; run R9
-counts every flat session from the top's own registers (record "Run R9: one
-reference for the top's port delays").
+The thinnest margin is a slice budget, +7.1 ps of hold at a ``u_slice3`` input
+at FF (+8.9 ps in release 1.0.1). Both levels' clock trees were built anew in
+release 1.1: the slice's port registers sit on a branch of their own, about
+16 ps before the slice's mean at SS, and the top's registers are balanced to
+the slices' true mean, about 22 ps later than before. We did not trace the
+1.8 ps of the budget margin to either. The latest sink is a schema copy's clock pin, as in release 1.0.1, now
+later by 33 ps: the top's registers moved 22 ps later, and the copy's own
+clock gate, which stands where its buffer stood, is slower than the buffer
+(record "Power recovery").

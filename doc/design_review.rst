@@ -9,7 +9,9 @@ the second. U1 to U8 come from a third round on the plan as changed by the
 first synthesis and placement and by the second round's fixes. V1 to V5 come
 from a fourth round on the new top power grid, the gated AXI responses and the
 partition budgets. W1 to W4 come from a fifth round on the reference that the
-top's port delays count from. The fixes are in "Salado-MV specification" and, where the ports
+top's port delays count from. P1 to P8 come from a sixth round on the power
+recovery of release 1.1, a clock gate per SRAM macro and on the slice's load
+registers. The fixes are in "Salado-MV specification" and, where the ports
 are concerned, in "Salado-MV interface". A later change to the architecture
 goes through the same review.
 
@@ -359,3 +361,77 @@ goes through the same review.
      - Not a fault. The 40 ps hold keeps 10 ps over the 30 ps spread, and
        the plan says both.
      - ``make check-flat`` (slice output budgets)
+   * - P1
+     - The plan put each macro's gate where the leaf buffer stood and also
+       said it was fed one level above the leaf, which contradict each other,
+       and gave no gate delay. An unsized ``ICGx1`` into the 25 fF clock pin
+       adds about 105 ps and takes the latest sink past the 600 ps cap.
+     - high
+     - The plan names the tap (the input of the buffer that drives the
+       nearest leaf buffer) and fixes the gates at ``ICGx5``. ``ICGx1`` was
+       measured at 135 ps and an ``ICGx5`` on the leaf's input at 27 ps after
+       the flops. Fed one level higher the macros sit among the flops (run
+       S16).
+     - the slice's clock report, macro pins listed with the flops;
+       ``make check-clock``
+   * - P2
+     - The load gate's enable was said to have 40% of the period inside the
+       slice, but the gate is clocked next to the clock pin, about 220 ps
+       before the mean register arrival that the budget counts from.
+     - medium
+     - The plan now derives the window, about 215 ps for the pin buffer,
+       one AND-OR and the wire, less the gate's setup. The path is timed by
+       sign-off like any other.
+     - sign-off slack of the slice (run S16)
+   * - P3
+     - The gated "load registers" were not listed. Gating the beat's valid
+       or walker register, which have the reset, would repeat an old beat
+       for another slice's beat or after a reset.
+     - medium
+     - The plan lists the 317 gated flops. The valid and walker registers
+       stay on the free clock, the valid with its reset, as the RTL has it.
+     - ``test=core_reset``, ``test=backpressure``, the check beside the load
+       gate, ``make lockstep``
+   * - P4
+     - The power figure is the whole workload run, with schema load and
+       drain, where the ingress carries a beat in 87% of the cycles against
+       97% in steady traffic, so a steady-state figure reads higher. Most of
+       the saving rests on the typical-only fakeram views.
+     - medium
+     - Not changed, because the goal is set on the same run, window and
+       corner as release 1.0.1 so that the two compare. The plan states the
+       window, an upper bound for steady traffic (about 1.5 mW a slice), and
+       that the power figures are estimates.
+     - sign-off power on ``test=workload`` at both levels
+   * - P5
+     - The RTL freeze section still said the slice RTL was unchanged, and
+       equivalence within each release cannot show that the outputs equal
+       those of release 1.0.1 in every cycle, since the load registers hold
+       other values between beats.
+     - medium
+     - The section is corrected. Every run of the testbench is made on the
+       RTL of both releases and every output of the top is compared in every
+       cycle.
+     - ``make lockstep`` (11 of 11 runs the same, 72,947 cycles in
+       ``test=directed``)
+   * - P6
+     - The size target has no tolerance, and the cells limits allow 220,000
+       cells.
+     - low
+     - The limits are ceilings at twice the estimates, which the plan now
+       says. The README compares the design with the estimates.
+     - the README's size row, sign-off size check
+   * - P7
+     - The expected block total and the 1.0.1 top column did not add up
+       (142 and 176.7 mW).
+     - low
+     - Corrected to about 142 mW, with a note on the rounding.
+     - sign-off power (run R10)
+   * - P8
+     - The plan did not say when the gate checks start, and before reset
+       the enables are unknown.
+     - low
+     - A check judges a cycle only when the enable's inputs and
+       ``scan_en`` were known at the edge before, and the four-state reset
+       check passes with every check in place.
+     - ``make check-reset-x``, the planted gate faults in sign-off

@@ -9,8 +9,8 @@ and the test pins are on the north edge, and the supplies come in from above on
 M9. The behavior at these pins, the register map and the effect of each reset
 are specified in "Salado-MV interface".
 
-Both levels are signed off (``SIGNOFF PASS``) on the build of release 1.0.1,
-slice run S13 and top run R9, and the views described here come from those
+Both levels are signed off (``SIGNOFF PASS``) on the build of release 1.1,
+slice run S16 and top run R11, and the views described here come from those
 databases.
 The README gives the status against every target.
 
@@ -94,7 +94,7 @@ The west edge follows the RPC engine's pin order. The hand-off file
 layer and pitch, and it is the reference for the engine team. Its rows run from
 north to south, and every pin is spaced 0.672 um from the one above it, so pin
 ``n`` (counting ``msg_valid`` as 1) lies at y = 241.164 - 0.672 (n - 1) um from
-the block's south-west corner. In run R9 the groups lie as follows, with every
+the block's south-west corner. In run R11 the groups lie as follows, with every
 bus in ascending bit order.
 
 .. list-table::
@@ -191,9 +191,9 @@ Clocks
 The chip's clock spine clocks the neighboring blocks' registers 600 ps after
 the edge at our ``clk`` pin. We hold our own insertion delay, from the ``clk``
 pin to the latest flop or SRAM clock pin of either level, to 600 ps at the slow
-corner, so our registers are clocked no later than the neighbors'. In run R9
-the latest sink is at 459.8 ps at SS and 290.0 ps at FF, and the skew across
-both levels is 47.9 ps at SS. The Liberty views count every arc from the
+corner, so our registers are clocked no later than the neighbors'. In run R11
+the latest sink, a schema copy's clock pin, is at 493.1 ps at SS, the latest
+at FF at 313.9 ps, and the skew across both levels is 88.5 ps at SS. The Liberty views count every arc from the
 ``clk`` pin, so the chip's timing sees our insertion delay without any added
 latency.
 
@@ -218,8 +218,8 @@ ports meet the top's registers and the slices' registers are clocked some
 30 ps later. ``port_reference.csv`` gives that mean for every mode, clock and
 corner, with the register that lies nearest it. The hand-off constraint files
 name those registers by ``-reference_pin`` and give the means in their first
-lines. In run R9 the mean of ``clk`` lies 408.7 ps after the ``clk`` pin at SS
-and 243.0 ps at FF, and that of ``axi_clk`` 398.8 ps and 236.2 ps after its
+lines. In run R11 the mean of ``clk`` lies 430.5 ps after the ``clk`` pin at
+SS and 258.0 ps at FF, and that of ``axi_clk`` 447.1 ps and 260.6 ps after its
 own pin. The outside share is what the engine or the fabric and the wire
 between may use, counted from that mean.
 
@@ -254,8 +254,8 @@ mean, or count the difference against the outside share. The views' setup and
 hold arcs carry our 5% on-chip derate, but their clock-to-output arcs carry
 none, so the chip's timer must derate our block's delay arcs as it derates its
 own cells (0.95 early, 1.05 late). With that, every arc agrees with flat timing
-of both levels within 2.3 ps. ``make handoff`` compares them at the pins with
-the committed driving cell and load. In run R9 the largest differences per
+of both levels within 2.9 ps. ``make handoff`` compares them at the pins with
+the committed driving cell and load. In run R11 the largest differences per
 group were as follows, in ps, view minus flat. A negative setup, hold or
 latest clock-to-output difference, or a positive earliest one, is optimistic
 for the chip.
@@ -272,42 +272,42 @@ for the chip.
      - clock-to-output, derated
    * - stream inputs
      - SS / FF
-     - +2.3 / -2.1
-     - -2.1 / +1.9
+     - +2.0 / -1.9
+     - -1.8 / +1.7
      -
      -
    * - stream outputs
      - SS / FF
      -
      -
-     - -34.5 / -20.2
-     - +0.8 / +0.4
+     - -42.8 / -24.7
+     - +0.7 / +0.5
    * - AXI
      - SS / FF
-     - +1.0 / +0.6
-     - -0.9 / -0.5
-     - -37.5 / -20.8
-     - +0.7 / +0.4
+     - +1.0 / +0.5
+     - +2.3 / +0.9
+     - -39.1 / -21.9
+     - +0.8 / +0.4
    * - scan
      - SS / FF
-     - +2.1 / -1.5
-     - -1.8 / +1.4
-     - -41.1 / -23.4
-     - +1.4 / +0.8
+     - -1.9 / -2.9
+     - +1.7 / +2.6
+     - -42.1 / -24.7
+     - +1.7 / +0.9
 
 No port's optimistic difference exceeds its slack, so the views were not
 changed. The figures are the worst differences in size. The earliest
 clock-to-output arcs, not shown, are optimistic by as much as the latest ones
-are, up to 40.0 ps, until they are derated.
+are, up to 42.2 ps, until they are derated.
 
 Our own timing counts from the reference register instead of the mean, with
 that register's derated arrival and the clock path that it shares with each
 port register, as sign-off does. The flow repairs the ports against that count
 with a hold margin of 10 ps. ``make handoff-readback`` times two copies of the
-block from the views as a chip would, counting from the mean. In run R9 it
-read 15 to 25 ps more hold on the inputs than our own count, and up to 11 ps
-less hold and 15 ps less setup on the outputs, where the worst hold was still
-88.1 ps (``msg_ready`` at FF). The reports in ``reports/`` count from the same
+block from the views as a chip would, counting from the mean. In run R11 it
+read 15 to 28 ps more hold on the inputs than our own count, and up to 12 ps
+less hold and 19 ps less setup on the outputs, where the worst hold was still
+74.9 ps (``vrd_data[2]`` at FF). The reports in ``reports/`` count from the same
 registers as our own timing.
 
 The block buffers its ports in a strip along the west edge. The ingress bus
@@ -382,9 +382,10 @@ drops of the two levels add, so the limit is shared between them.
      - 1.0%
      - 7 mV
 
-In runs S13 and R9 the slice reads 0.76% (VDD) and 0.51% (VSS) and the top
-1.28% and 0.73%, so the block drops at most 2.05% of the supply on VDD and
-1.25% on VSS, with the drop along the slice straps included.
+In runs S16 and R11 the slice reads 0.32% (VDD) and 0.22% (VSS) and the top
+0.99% and 0.55%, so the block drops at most 1.32% of the supply on VDD and
+0.77% on VSS, with the drop along the slice straps included. These follow the
+workload's power, which release 1.1 cut by a quarter.
 
 The chip's own drop down to the M9 straps comes on top of these. For IR
 analysis the 28 SRAMs are taken as active at 82 mW in all, an estimate from
@@ -412,10 +413,10 @@ FF in both modes, both levels read flat with every loaded net annotated, and
 the merged GDS read with every cell defined but the SRAMs. It then compares
 the Liberty arcs with flat timing (``make handoff-arcs``) and shows the pin
 table check, the read-back and the comparison failing on views with planted
-faults. The reports stay under ``work/``. On the build of release 1.0.1, from
+faults. The reports stay under ``work/``. On the build of release 1.1, from
 an empty hand-off folder right after ``make signoff`` in a clean checkout,
-``make handoff`` took 2 min 27 s at the default thread count: 33 s for the
-views and 114 s for the read-back, the comparison and the self tests.
+``make handoff`` took 2 min 38 s at the default thread count, 123 s of it for
+the read-back, the comparison and the self tests.
 
 Every text view names in its first lines the runs and the commit that made it.
 ``MANIFEST.txt`` lists every file with its SHA-256 checksum, under the same

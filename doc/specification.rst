@@ -483,9 +483,14 @@ logic is far below its estimate because the spine holds little besides the
 beat register, the dispatch table, the merge queues and the AXI registers. The
 clock tree, timing repair and hold buffers (about 50 ps at every fakeram input)
 add about a quarter to the slice, so the block as placed and routed comes to
-about 119,000 cells and 28 macros (4 x 27,232 in run S13 and 10,044 at the top
-in run R8). The run table gives the figure of each
+about 114,000 cells and 28 macros (4 x 25,781 in run S16 and 10,524 at the
+top in run R11; 119,269 in release 1.0.1). The run table gives the figure of each
 routed run.
+
+The sign-off configuration holds a cells limit of 48,000 a slice and 28,000 at
+the top. These are ceilings at twice the estimates, set so that synthesis
+settings alone cannot fail the size, and not the estimates themselves. The
+README's size row compares the design with the estimates.
 
 ``WALKERS_PER_SLICE`` may be set from 1 to 3 to bring the design nearest to
 110,000 cells and 28 macros as placed, with throughput scaling with it. In
@@ -519,14 +524,14 @@ The slice core is sized so that cells, taps and macros fill 53% of it.
      - 5,618
    * - 2 x ``fakeram_32x46`` (6.08 x 11.2 um)
      - 136
-   * - cells and taps (estimate)
-     - 2,900
+   * - synthesized cells and taps (release 1.1)
+     - 2,797
    * - total
-     - 8,654
+     - 8,551
    * - core needed at 53%
-     - 16,329
-   * - core of 140 x 117 um
-     - 16,380 (52.8% used)
+     - 16,134
+   * - core of 138.24 x 116.64 um
+     - 16,124 (53.0% used)
 
 The shape follows from the macros. Each walker's two buffer macros stand as a
 pair with their pins facing each other across a channel of about 20 um, which
@@ -535,8 +540,10 @@ holds the word-select and write-data registers. A pair is 16.72 + 20 + 16.72 =
 (107.1 um), and the
 port registers and arbiters take the east 30 um next to the pins, 137 um in
 all. The 84 um macros with a logic row of about 15 um above and below take 114
-um. About 3 um of margin in each direction brings the core to 140 x 117 um and
-the die to about 142 x 119 um. The logic rows carry the east-west buses from
+um. About 1 to 3 um of margin brings the core to 138.24 x 116.64 um and the
+die to 140.4 x 118.8 um. Release 1.0.1 had a core 1.728 um wider, sized for
+about 2,900 um2 of cells, and release 1.1 synthesizes to 400 cells fewer, which
+left 52.4% at the floorplan, so the core was narrowed to keep the 53% start. The logic rows carry the east-west buses from
 the port registers to each pair's channel. The stack macros stand in the
 logic rows, walker 0's in the north row and walker 1's in the south row, each
 over or under its walker's low buffer macro with its pins in line with the
@@ -570,12 +577,12 @@ port strip holds only port buffers.
 
    * - direction
      - um
-   * - across: 15 + 142 + 48 + 142
-     - 347
-   * - down: 119 + 8 + 119
+   * - across: 15 + 140.4 + 48 + 140.4
+     - 344
+   * - down: 118.8 + 8.6 + 118.8
      - 246
    * - die with edge margins
-     - about 349 x 250 (1.40:1)
+     - 346.68 x 250.56 (1.38:1)
 
 The four schema copies (16.72 x 42 um each) stand in a column on the spine's
 center line, each facing the slice it serves. The copies for ``u_slice0`` and
@@ -684,6 +691,141 @@ The logic's power comes from the sign-off power check on the sustained
 workload's activity, and the drop per rail and level from the sign-off IR
 check.
 
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off takes power at TT on the activity of the whole ``test=workload`` run
+(7,367 cycles). Each macro counts at the figure of the table above plus the
+internal power of its view, and at the top each slice counts at its own run's
+figure. In release 1.0.1 (runs S13 and R9) a slice drew 38.0 mW and the block
+176.8 mW, of which 82 mW are the fixed SRAM figures. The fakeram views charge
+1.345 pJ on each edge of the clock pin, whether the macro is enabled or not,
+so a macro clocked in every cycle draws 2.29 mW more at 850 MHz. That was the
+largest part that the design could change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - group (release 1.0.1)
+     - slice, mW
+     - top's own, mW
+   * - fixed SRAM figures
+     - 18.0
+     - 10.0
+   * - SRAM views, mostly the clock pin
+     - 11.6
+     - 9.7
+   * - flip-flops
+     - 3.4
+     - 1.7
+   * - clock tree
+     - 2.1
+     - 0.8
+   * - other buffers and inverters
+     - 2.3
+     - 2.4
+   * - other logic
+     - 0.6
+     - 0.1
+
+The workload's activity shows how often each macro is used. A message buffer
+is read or written in 42.6% of the cycles, a work stack in 4.1%, and a schema
+copy in 26.7%. The buffers and stacks were clocked with their walker, whose
+gate runs in 77.4% of the cycles because the walkers are busy most of the
+time, and the copies in every cycle. The slice's load registers took every
+beat of the broadcast bus, which carries a beat in 87% of the cycles, while
+only a quarter of those are for the slice's own walkers.
+
+Release 1.1 clocks each macro only in the cycles in which it is accessed, and
+the load registers only for a beat that one of the slice's walkers takes. The
+saving of a gated macro is 2.69 pJ for each cycle that it is no longer
+clocked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - change
+     - clocked before
+     - clocked after
+     - expected saving
+   * - gate per message buffer macro (4 a slice)
+     - 77.4%
+     - 42.6%
+     - 3.2 mW a slice
+   * - gate per work stack macro (2 a slice)
+     - 77.4%
+     - 4.1%
+     - 3.4 mW a slice
+   * - gate on the load registers (317 flops a slice)
+     - 100%
+     - 22%
+     - about 0.5 mW a slice, from the flops' clock pins and the buffer
+       macros' write-data pins, which no longer follow other slices' beats
+   * - gate per schema copy (4 at the top)
+     - 100%
+     - 26.7%
+     - 6.7 mW at the top
+
+This brings a slice from 38.0 to about 30.9 mW and the block from 176.8 to
+about 142 mW, against goals of 32 mW and 150 mW. Sign-off measured 29.4 mW a
+slice (run S16) and 135.8 mW for the block (run R11), lower than expected
+because the load gate and fewer hold buffers saved more than the estimate of
+0.5 mW a slice. The fixed SRAM figures of the
+specification stay exactly as they are. The table's rows are rounded, so its
+top column sums to 24.7 mW where the run gives 24.8.
+
+The window is the one of release 1.0.1, the whole workload run, so that the
+two releases compare directly. It includes the schema load at the start and
+the drain at the end, and the ingress carries a beat in 87% of its cycles
+where steady traffic at 33 cycles a message carries one in 97%. A figure taken
+over steady traffic alone would read up to about 11% higher on the part that
+the design can change, or about 1.5 mW a slice. About 33 mW of the saving
+rests on the clock-pin energy of the typical-only fakeram views, so the power
+figures are estimates.
+
+The costs are small but touch the clock tree. Each macro's gate stands beside
+the macro's clock pin, where the buffer that fed the macro before stood. Its
+clock is taken from the input of the buffer that drives the nearest leaf
+buffer, two buffer levels above the flops around it, because a gate is slower
+than a buffer. The wrapper's ``ICGx1`` took 135 ps into a macro's 25 fF clock
+pin at SS with a slew of 309 ps, so the flow always sizes these gates to
+``ICGx5``. Fed from the leaf buffer's input, an ``ICGx5`` still put the macros
+27 ps after the flops around them. Fed one level higher, it puts them
+among the flops, at 242 to 270 ps from the slice clock pin against 204 to
+270 ps for the flops (slice run S16, final, SS, nominal), about where the
+buffer put them before. The hold repair at the macro
+inputs at FF therefore stays as it was, the hop loop's read keeps its cycle,
+and the slice's latest sink stays inside its 300 ps budget. Our clock report
+lists the macro pins with the flops.
+
+The load registers are ``load_data``, ``load_first``, ``load_last``,
+``load_tag``, ``load_length``, ``load_root_type``, ``load_max_depth``,
+``load_max_tables`` and ``load_fault`` (317 flops). The beat's valid and
+walker registers stay on the free clock, the valid with its reset, so a beat
+for another slice or a reset clears ``load_valid`` exactly as before. The load
+registers' gate and the port registers on the free clock hang behind a root
+buffer of their own beside the slice's clock pin, whose tree is built after
+the walkers' gated branches and before the root. A chain of delay buffers
+behind that root may bring them toward the mean register arrival, but never
+past it, because a scan output keeps only 20% of the period inside the slice.
+
+A macro gate's enable is the macro's chip enable, which is a register or a
+short function of registers. The gate's clock arrives two buffer levels (about
+40 ps) before the flops' clock, which the enable's short path easily absorbs
+at SS. The load gate's enable is the beat's valid and walker inputs, which
+arrive 706 ps after the slice's mean register arrival (about 250 ps). The gate
+stands next to the clock pin, where its clock arrives about 30 ps after the
+pin, so the enable has about 1,176 + 30 - 35 - 250 - 706, or 215 ps, for the
+pin buffer, one AND-OR and the wire, less the gate's setup. In shift mode every
+gate's test pin is held high by ``scan_en``, so scan shifts through every
+chain as before. The 32 new gates (7 a slice, 4 at the top) add about
+10 um2 of cells. Other levers
+were left alone: the walkers' flops already sit behind their gate, and the
+ingress bus still reaches all four slices, since a copy per slice would cost
+about 1,000 flops at the top.
+
 Clocks
 ------
 
@@ -726,7 +868,7 @@ tree is built on real loads.
 
 The slices' registers arrive at about 490 ps on average, and the top's own
 registers and copies are balanced to that mean. Skew across both levels then
-stays within 100 ps. SRAM clock pins hang on the register tree and not on a
+stays within 100 ps. SRAM clock gates hang on the register tree and not on a
 separate macro tree, so each macro is clocked with the registers around it. The
 ``axi_clk`` tree is small, and its insertion is matched to the core tree's mean
 arrival at the spine within 50 ps. Crossings between the domains then need
@@ -744,8 +886,9 @@ Clock gating and resets
 -----------------------
 
 Clock gates use the kit's ``ICGx1_ASAP7_75t_L`` in the ``clock_gate`` wrapper,
-with ``scan_en`` on its test enable. Each SRAM clock pin takes the same gated
-clock as the registers around it.
+with ``scan_en`` on its test enable. The flow may size a gate up. Each SRAM has
+a gate of its own, so that the macro's clock pin is charged only when the macro
+is used.
 
 .. list-table::
    :header-rows: 1
@@ -754,16 +897,35 @@ clock as the registers around it.
    * - gate
      - enable
    * - one per walker
-     - walker busy, a beat for this walker, or reset
+     - walker busy, a beat for this walker, a lookup in flight, or reset
+   * - one per message buffer macro, two a walker
+     - the buffer's chip enable (a beat written or a row read)
+   * - one per work stack macro
+     - the stack's chip enable (a push or a refill read)
+   * - slice load registers
+     - a beat for one of the slice's walkers
+   * - one per schema copy
+     - the copy's chip enable (a lookup read or a commit write)
    * - ingress beat register
      - accepted beat, or reset
    * - AXI register file
      - register write, or reset
 
-Each domain's synchronized reset is ORed into each gate enable of that domain.
-Without it a gated register with a synchronous reset could miss its reset, and
-the AXI register file, whose gate opens only on a write, would come out of
-reset unknown.
+Each domain's synchronized reset is ORed into each gate enable of that domain
+where registers with a reset sit behind the gate. Without it a gated register
+with a synchronous reset could miss its reset, and the AXI register file,
+whose gate opens only on a write, would come out of reset unknown. The macros
+and the load registers have no reset, so their gates have no reset term.
+
+Each gate of a walker, a macro or the load registers has a check beside it in
+the RTL, which the simulators run and synthesis leaves out. It fails a run when
+the gated clock rises in a cycle that needs no edge, or misses one that needs
+it, with every edge needed while ``scan_en`` is high. Its enable is written a
+second time in the check, so a fault in the gate's enable is seen even where
+it only wastes power. A check judges a cycle only when the enable's inputs and
+``scan_en`` were known at the edge before, so it starts with the first known
+cycle after power-up, which is before reset ends, and the four-state reset
+check passes with every check in place.
 
 Each reset pin goes through its own ``reset_sync``, two flops that synchronize
 both assertion and release, with no asynchronous reset. All other flops have a
@@ -878,7 +1040,7 @@ Timing budgets and modes
    * - slice ``scan_in``, ``scan_out``
      - func
      - ``clk``
-     - 80% of the period, 0 and -40 ps
+     - 80% of the period, 0 and -10 ps
      - 20% (235 ps)
 
 Delays count from the mean clock arrival at the registers of their own level:
@@ -897,7 +1059,13 @@ port to the first flop of a chain with no top register between, so in func
 mode the top's 470 ps and its wire to the south slices need 80%, and the
 slice keeps 20% for a port buffer and the flop. The top's capture registers
 are clocked up to about 30 ps after the slices' mean arrival, so every slice
-output holds its value 40 ps past the mean edge. Flat timing of both levels with extracted parasitics
+output that a top register takes holds its value 40 ps past the mean edge. A
+scan output is taken by no top register. It leaves at a top port, whose delays
+count from the mean of the top's own registers, which the top's tree brings to
+the slices' mean within 10 ps, so a scan output holds 10 ps past the mean edge
+in both modes. With 40 ps as well, a chain's last flop had a window of a few ps
+between setup at SS and hold at FF, and on the layouts of run S14 the hold
+buffers left ``scan_out[3]`` 8 ps short of setup. Flat timing of both levels with extracted parasitics
 confirms the budgets for all four placements. The plan needs no multicycle or
 false path. The reset pins' paths to their first synchronizer flop are bounded
 with a maximum delay rather than cut.
@@ -908,8 +1076,8 @@ of cells.
 Targets
 -------
 
-No target has a measured figure yet. The last column names the check that will
-give it.
+The last column names the check that gives each figure. The README gives the
+measured figures of the latest release against these targets.
 
 .. list-table::
    :header-rows: 1
@@ -947,6 +1115,9 @@ give it.
    * - size
      - about 110,000 cells and 28 macros as placed
      - the run table's cell counts, sign-off size check
+   * - power on the sustained workload at TT (release 1.1)
+     - at most 150 mW for the block, 32 mW a slice
+     - sign-off power at each level
 
 Risks
 -----
@@ -992,3 +1163,14 @@ synchronized AXI reset, and only ``axil_regs`` and the top module changed. The
 slice RTL (``verifier_slice`` and every module under it) is unchanged, so the
 slice's sign-off still applies. The top's layout runs up to R6 were made
 before this change, and runs R7 and R8 carry it.
+
+That held until release 1.1, which changed the RTL for power, with the
+reports of runs S13 and R9 as its reason: a clock gate per SRAM macro and on
+the slice's load registers, and a check beside each gate of a walker, a macro
+or the load registers. The slice therefore has new runs, and its sign-off,
+flat timing and insertion reports were made again. The locked testbench passes
+every run at 33.0 cycles a message, and equivalence holds between each level's
+RTL and its netlists. Equivalence between the two releases cannot be run,
+because the macros' clock pins differ, so each run of the testbench is also
+made on the RTL of both releases and every output of the top is compared in
+every cycle (``make lockstep``).

@@ -418,6 +418,62 @@ of the mutant draw. It is drawn again now. The slice run ``mutants2.slice``
 mutants there, of which three were caught, and ``mutants2.top`` drew three,
 of which two were caught. The survivors are listed below.
 
+Release 1.1: clock gates
+------------------------
+
+Release 1.1 adds a clock gate per SRAM macro and one on each slice's load
+registers, and the testbench stayed exactly as it was. Three things show that
+the function did not change and that each gate does what the plan says.
+
+Every run of the testbench passes on the new RTL at 33.0 cycles a message, in
+Verilator and in the four-state simulator (``make sim``, ``make sim4-RUN``),
+and the four-state reset check passes. ``make lockstep`` runs every run of
+``tb/runs.txt`` on the RTL of release 1.0.1 (``dbd36df``) and on the current
+RTL, both from a zero start, with a module bound to ``salado_mv`` that writes
+every port at each rising ``clk`` edge. All 11 runs give the same outputs in
+every cycle (72,947 cycles in ``directed``, 7,367 in ``workload``). Its
+self-test plants an ``RRESP`` bit that rises while ``RVALID`` is low, which the
+testbench passes and the comparison names. Runs from random start states and
+the scan ports were not compared.
+
+Each gate of a macro, a walker or the load registers has a check beside it in
+the RTL. An edge of the gated clock flips a bit, and at the next ``clk`` edge
+the check requires the bit to have flipped exactly when the enable was high at
+the edge before, or ``scan_en`` was. The enable is written a second time in
+the check, so a wrong enable is caught even where it only wastes power. The
+check is an immediate assertion, because one simulator sampled a concurrent
+one after the edge. The same dozen lines stand beside each of the five kinds
+of gate rather than in one module, because sign-off's design check counts a
+simulation-only block that instantiates a checker and holds no assertion of
+its own as code that one tool reads and another does not. Three planted faults stand in both sign-off
+configurations, and each fails the bench on its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - planted fault
+     - change
+     - caught by
+   * - ``stack_clock_always_on``
+     - the work stack's gate tied open
+     - ``clock_follows_access`` in ``work_stack``
+   * - ``load_clock_every_beat``
+     - the load gate opened on every beat of the bus
+     - ``load_clock_follows_beats`` in ``slice_ports``
+   * - ``schema_clock_always_on``
+     - a schema copy's gate tied open
+     - ``clock_follows_access`` in ``schema_ram``
+
+By hand we also opened a buffer macro's gate for writes only, and tied a
+walker gate's test pin high. Both failed the workload run on their checks.
+
+The mutant scores are those of release 1.0.1 (slice 86.7% and 85%, top 90%
+and 80%), and the slice's seven survivors are the same. Two of them (6 and 10) keep a walker's clock running in
+every cycle. The check beside the walker's gate catches both when they are
+planted by hand, but a mutant run carries no assertions, so they still
+survive there, and the sign-off command did not set them aside.
+
 Misses and limits
 -----------------
 

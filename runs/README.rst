@@ -321,6 +321,65 @@ named in the last column.
      - 1,377
      - "Run R9: one reference for the top's port delays", "Release 1.0.1
        build"
+   * - S14
+     - slice
+     - release 1.1 RTL with a gate per macro and on the load registers,
+       several flow passes on the way to S15
+     - final; sign-off timing only
+     - +4.7 (sign-off -3.8, ``scan_in[3]``)
+     - 0
+     - -12.3
+     - 0
+     - 0
+     - 3,625
+     - "Power recovery"
+   * - S15
+     - slice
+     - as S14, each corner's port reference, port registers on their own
+       root, scan outputs holding 10 ps
+     - final, GDS, views, whole sign-off
+     - +4.5 (sign-off +11.9)
+     - 0
+     - +18.1 (sign-off +17.9)
+     - 0
+     - 0
+     - 3,625
+     - "Power recovery"
+   * - S16
+     - slice
+     - as S15, core 1.728 um narrower (53.0%), hold repaired 12 ps past
+       zero before routing
+     - final, GDS, views, whole sign-off
+     - +7.6 (sign-off +15.5)
+     - 0
+     - +13.8 (sign-off +13.6)
+     - 0
+     - 0
+     - 3,569
+     - "Power recovery", "Release 1.1 build"
+   * - R10
+     - top
+     - release 1.1 RTL, a gate per schema copy, slice S16
+     - timing ECO, whole sign-off
+     - +113.1 (sign-off +213.0)
+     - 0
+     - +8.1 (sign-off +9.5)
+     - 0
+     - 0
+     - 1,409
+     - "Power recovery"
+   * - R11
+     - top
+     - as R10, registers balanced to the slices' mean from the slice's sink
+       report
+     - timing ECO, whole sign-off
+     - +108.9 (sign-off +184.9)
+     - 0
+     - +10.0 (sign-off +10.0)
+     - 0
+     - 0
+     - 1,412
+     - "Power recovery", "Release 1.1 build"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
 database. Where a row gives a sign-off figure, it is the sign-off command's own

@@ -12,53 +12,62 @@ spine. The block is built in ASAP7 at 850 MHz (1.176 ns), with 28 SRAM macros.
 
 ## Status
 
-Both levels are signed off. `make signoff` from a clean checkout of the
-release commit of 1.0.1, `dbd36df`, gave `SIGNOFF PASS` for the slice (run
-S13) and for the top (run R9), and every one of our own checks passed. The RTL
-was frozen at `1963e73`, and only the top's AXI response path changed after it
-(finding U3, see the plan's section "RTL freeze"). The releases and their
-builds are listed below.
+Both levels are signed off in release 1.1, whose build commit is `4752817`.
+`make signoff` from a clean checkout with `build/` empty gave `SIGNOFF PASS`
+for the slice (run S16) and for the top (run R11), and every one of our own
+checks passed. Release 1.1 cut the block's power on the sustained workload
+from 176.8 mW to 135.8 mW, with every target of release 1.0.1 still met
+(record "Power recovery"). The RTL changed after the freeze only for the
+AXI response path (finding U3) and for the clock gates of release 1.1, both
+in the plan's section "RTL freeze".
 
-`verifier_slice`, run S13: `SIGNOFF PASS verifier_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+`verifier_slice`, run S16: `SIGNOFF PASS verifier_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`
 
-`salado_mv`, run R9: `SIGNOFF PASS salado_mv: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`
+`salado_mv`, run R11: `SIGNOFF PASS salado_mv: 30 passed; not applicable: frozen, antenna, rebuilt, record`
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup and hold, slice, SS and FF, both modes | no negative slack | setup +10.8 ps, hold +2.9 ps (sign-off) | S13 |
-| setup and hold, top, SS and FF, both modes | no negative slack | setup +189.8 ps, hold +9.6 ps (sign-off) | R9 |
-| flat timing across both levels, SS and FF, both modes | no negative slack | setup +37.8 ps, hold +9.9 ps; every top port +12.2 ps of hold or more | S13 with R9 |
-| slice port budgets at all four placements | every budget holds | worst margin +8.9 ps (`u_slice2`, FF) | S13 with R9 |
+| power, workload at TT | block at most 150 mW, slice at most 32 mW (release 1.1) | 135.8 mW and 29.4 mW (176.8 and 38.0 in 1.0.1); energy per message 5.272 nJ and 1.142 nJ | R11, S16 |
+| setup and hold, slice, SS and FF, both modes | no negative slack | setup +15.5 ps, hold +13.6 ps (sign-off) | S16 |
+| setup and hold, top, SS and FF, both modes | no negative slack | setup +184.9 ps, hold +10.0 ps (sign-off) | R11 |
+| flat timing across both levels, SS and FF, both modes | no negative slack | setup +42.6 ps, hold +10.0 ps; every top port +10.5 ps of hold or more | S16 with R11 |
+| slice port budgets at all four placements | every budget holds | worst margin +7.1 ps (`u_slice3`, `sch_rsp_data[2]` hold, FF) | S16 with R11 |
 | sustained throughput, standard messages | at most 36 cycles a message | 33.0 | `test=workload` |
-| core clock insertion, `clk` to any sink | at most 600 ps | 459.8 ps (SS) | S13 with R9 |
-| core clock skew across the hierarchy | at most 100 ps | 47.9 ps (SS) | S13 with R9 |
-| slice clock pin to latest sink | at most 300 ps | 267.8 ps (SS) | S13 |
-| `clk` to latest slice clock pin | at most 230 ps | 195.5 ps (SS) | R9 |
-| SLVT share | at most 28% | 1.6% slice, 2.0% assembled | S13, R9 |
-| slice utilization at the floorplan | 53% | 52.6% | S13 |
-| plain channels between slices | at most 12 um | 8.64 um | R9 |
-| static IR drop, slice | 1.0% | VDD 0.76%, VSS 0.51% (sign-off) | S13 |
-| static IR drop, top | 2.0% | VDD 1.28%, VSS 0.73% (sign-off) | R9 |
-| static IR drop across the levels | 3% a rail | VDD 2.05%, VSS 1.25% | S13 with R9 |
-| die area | slice 16,500 to 17,000 um2, top at most 88,500 um2 | 16,885 um2 and 87,730 um2 | S13, R9 |
-| size | about 110,000 cells and 28 macros as placed | 92,208 placed before the tree, 119,269 routed, 28 macros | S4 and T3, S13 and R9 |
-| mutants | 85% of all, 70% of control | slice 86.7% and 85%, top 90% and 80% | S13, R9 |
-| coverage | 90% of lines and branches | 100% lines, 99.5% and 99.6% branches | S13, R9 |
-| power (workload at TT) | none set | 38.0 mW a slice, 176.8 mW the block | S13, R9 |
+| core clock insertion, `clk` to any sink | at most 600 ps | 493.1 ps (SS) | S16 with R11 |
+| core clock skew across the hierarchy | at most 100 ps | 88.5 ps (SS) | S16 with R11 |
+| slice clock pin to latest sink | at most 300 ps | 291.4 ps (SS) | S16 |
+| `clk` to latest slice clock pin | at most 230 ps | 192.8 ps (SS) | R11 |
+| SLVT share | at most 28% | 1.0% slice, 1.2% assembled | S16, R11 |
+| slice utilization at the floorplan | 53% | 53.0% | S16 |
+| plain channels between slices | at most 12 um | 8.64 um | R11 |
+| static IR drop, slice | 1.0% | VDD 0.32%, VSS 0.22% (sign-off) | S16 |
+| static IR drop, top | 2.0% | VDD 0.99%, VSS 0.55% (sign-off) | R11 |
+| static IR drop across the levels | 3% a rail | VDD 1.32%, VSS 0.77% | S16 with R11 |
+| die area | slice 16,500 to 17,000 um2, top at most 88,500 um2 | 16,680 um2 and 86,864 um2 | S16, R11 |
+| size | about 110,000 cells and 28 macros as placed | 25,781 a slice and 113,648 assembled routed, 28 macros | S16, R11 |
+| mutants | 85% of all, 70% of control | slice 86.7% and 85%, top 90% and 80% | S16, R11 |
+| coverage | 90% of lines and branches | 100% lines, 99.5% and 99.6% branches | S16, R11 |
 
 Figures of our own checks come from `make signoff` (doc/checks.rst,
-`runs/checks-S13-R9.txt`). Sign-off figures come from the sign-off command's
-runs of the same build, whose figures are in `runs/signoff.csv`.
+`runs/checks-S16-R11.txt`). Sign-off figures come from the sign-off command's
+runs of the same build, whose figures are in `runs/signoff.csv`. The power
+figures rest on the typical-only fakeram views and are estimates.
 `signoff/pending` lists the weaknesses below as the project's own rows, and
 no sign-off check is pending.
 
-The top's port delays count from the mean clock arrival at the top's own
-registers, at each corner (doc/integration.rst, "Port timing"). Release 1.0
-counted them in its flat check from the mean over both levels, which read
-+0.9 ps of hold at `scan_out[0]` where the top itself read +31.7 ps. Run R9
-times every session from the same registers, and its flat hold at the top's
-ports is +12.2 ps or more (record "Run R9: one reference for the top's port
-delays").
+Against release 1.0.1 some margins shrank, each with its cause in the record
+"Power recovery": the worst slice port budget margin (+8.9 to +7.1 ps),
+after both levels' clock trees were built anew; the least
+hold at a top port in flat timing (+12.2 to +10.5 ps, `s_axil_wdata[12]` at
+FF), after the top's trees were rebuilt to the slices' true mean, about 22 ps
+later than before at SS; the skew across the
+hierarchy (47.9 to 88.5 ps) and the latest sink (459.8 to 493.1 ps, a
+schema copy in both), because the top's registers moved later, each copy's
+gate is slower than the buffer it replaced and the slice's port registers sit
+early on a branch of their own; and the top's sign-off setup (+189.8 to
++184.9 ps). The slice's scan outputs now hold 10 ps past the mean edge
+instead of 40 ps, since they leave at top ports and no top register takes
+them (the plan's section "Timing budgets and modes").
 
 ### Open items and weaknesses
 
@@ -70,15 +79,13 @@ delays").
 - A top input pays the reference register's derate with no common path
   credit, and the 15 ps guard on the slice inputs was derived on the opposite
   assumption (finding W2). The measured margins are positive: every slice port
-  budget holds by +8.9 ps or more.
+  budget holds by +7.1 ps or more.
 - The Liberty views' clock-to-output arcs carry no on-chip derate, so they are
-  up to 41 ps optimistic until the chip's timer derates them as its own cells;
-  their setup and hold arcs carry it. With the derate every arc agrees with
-  flat timing within 2.3 ps.
+  optimistic until the chip's timer derates them as its own cells; their setup
+  and hold arcs carry it (doc/integration.rst).
 - Our own port timing and sign-off each choose the register nearest the mean
   from their own parasitics, so they count from different registers near the
-  same mean (a difference of at most 0.6 ps at the ports on run R9). The
-  registers are taken again at every stage of the flow.
+  same mean. The registers are taken again at every stage of the flow.
 - `BVALID` and `RVALID` fall one `axi_clk` cycle later than the AXI rule for
   a synchronous slave (just after the second edge that samples
   `s_axil_aresetn` low), because the pin may reach nothing but its
@@ -86,11 +93,20 @@ delays").
 - `test=both_resets` always releases the AXI reset in the same `clk` phase;
   only `test=axi_reset` and `test=response_reset` release it in both.
 - Surviving mutants that no port shows are listed with their reasons in
-  doc/verification.rst.
-- The locked cell figures (48,000 a slice and 28,000 at the top) are twice the
-  planned 24,000 and 14,000 of the requirements. Nothing fails under them.
+  doc/verification.rst. Two of the slice's keep a walker's clock running;
+  the check beside the walker's gate catches both when planted by hand, but
+  the mutant runs leave assertions out.
+- The power goals are judged on the workload window of release 1.0.1, which
+  includes the schema load and the drain; steady traffic alone would read up
+  to about 1.5 mW a slice higher (finding P4).
 - SRAM timing views are typical only, so paths through the macros and every
-  figure that rests on the SRAM powers are estimates.
+  figure that rests on the SRAM powers, the power goals included, are
+  estimates.
+
+The sign-off configuration's cells limits (48,000 a slice, 28,000 at the top)
+are ceilings at twice the specification's estimates, set so that synthesis
+settings alone cannot fail the size. The size row above compares the design
+with the estimates.
 
 ## Releases
 
@@ -104,14 +120,16 @@ commit enters this table in the first commit after it.
 |---|---|---|---|---|
 | 1.0 | `54023d0` | `e0078d5` | slice S13, top R8 | both levels signed off; the top's new power grid, the U3 response gating and the top flow with the slice budgets |
 | 1.0.1 | `dbd36df` | `dbd36df` | slice S13, top R9 | the top's port delays counted from one stated reference in the flow, the flat check and the hand-off; the hand-off builds after `make signoff` alone and writes only under `build/`; a port reference table; the views read back as integration reads them and the Liberty arcs compared with flat timing; the AXI reset's two `clk` phases in the interface and the bench (finding V4) |
+| 1.1 | in the next commit | `4752817` | slice S16, top R11 | power on the sustained workload from 176.8 to 135.8 mW (29.4 mW a slice): a clock gate per SRAM macro and on the slice's load registers, each with a check beside it; the slice core narrowed to keep 53% at the floorplan; the slice's port delays counted from each corner's own register in the flow; the top balanced to the slices' true mean; the outputs compared cycle by cycle with release 1.0.1 |
 
-Release 1.0.1 was built from a clean checkout of `dbd36df` with `build/`
-empty: `make signoff` took 37 minutes, `make handoff` 2 min 27 s and `make
-signoff-release` 31 minutes (record "Release 1.0.1 build"). The databases
-equal those of runs S13 and R9 to the byte, and the release bars gave:
+Release 1.1 was built from a clean checkout of its build commit `4752817` with
+`build/` empty: `make signoff` took 58 minutes, `make handoff` 2 min 38 s and
+`make signoff-release` 36 min 42 s (record "Release 1.1 build"). The layouts'
+DEF files equal those of the development runs S16 and R11 to the byte, and the
+release bars gave:
 
-    verifier_slice       SIGNOFF PASS verifier_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    salado_mv            SIGNOFF PASS salado_mv: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    verifier_slice       SIGNOFF PASS verifier_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    salado_mv            SIGNOFF PASS salado_mv: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Integration receives what `make handoff` writes into `build/handoff`
 (doc/integration.rst, section "Hand-off views"):
@@ -150,11 +168,9 @@ design and bench checks at both levels, synthesis and placement of the slice
 with the flow's own checks, equivalence of the placed slice, the early checks
 of both levels and the floorplan check with its planted faults, with the
 mutant and coverage runs of both levels. A run of `.ci/run` on a clean copy of
-the release commit `dbd36df` with no home folder took 15 min 39 s in three
-streams of two threads each (`CI_THREADS=2`), while the release build ran
-beside it, and ended `10 passed, 0 failed`. On the records commit after it,
-`5542b27`, it took 9 min 45 s at the default three streams of four threads on
-an otherwise idle machine, with the same result.
+the build commit of release 1.1, `4752817`, with no home folder took 11 min
+35 s at the default three streams of four threads, while the release call of
+the sign-off command ran beside it, and ended `10 passed, 0 failed`.
 
 | target | result |
 |---|---|
@@ -167,6 +183,9 @@ an otherwise idle machine, with the same result.
 | `make handoff` | the hand-off views in `build/handoff`, after `make signoff`, read back and checked |
 | `make handoff-readback`, `make handoff-arcs` | the views read as integration reads them, and their port arcs against flat timing |
 | `make budget-doc` | writes the committed doc/budgets.rst from the built budget table |
+| `make lockstep` | every run on the RTL of release 1.0.1 and the current RTL, every output compared in every cycle |
+| `make power-groups` | sign-off power of both levels by cause and unit, with the macros' access rates |
+| `make power-estimate-slice`, `make power-estimate-top` | our own power estimate of a stage database (`STAGE=7_cts`) on the workload |
 
 The build needs these tools on the PATH: the sign-off command `signoff`, the
 synthesis, layout, simulation and equivalence tools named in `tools/`,
