@@ -22,6 +22,7 @@ include flow/handoff.mk
 include flow/readback.mk
 include flow/arcs.mk
 include flow/power.mk
+include eco/eco.mk
 
 # Continuous integration
 # Each part runs in a make of its own with its log in build/ci, so that a

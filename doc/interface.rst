@@ -169,6 +169,9 @@ a field's position is its table's position plus a 16-bit field offset, up to
    * - 0x0C
      - ``TABLE_COUNT``
      - a message opens more tables than the table limit
+   * - 0x0D
+     - ``WALK_LIMIT``
+     - the walk follows more offsets than the walk limit (release 1.2)
 
 Registers
 ---------
@@ -320,6 +323,24 @@ table of depth ``d`` has depth ``d+1``, and the tables of such a vector have
 depth ``d+2``. Strings and vectors of scalars add no depth. Every opened table
 counts toward ``MAX_TABLES``, including a table reached twice.
 
+From release 1.2 the walk also counts the offsets that it follows. Every
+uoffset that leads from a field to a table, string, vector or union value, and
+every element of a vector of tables or strings, is one item of the walk. The
+root uoffset, scalar fields and the elements of a vector of scalars are not
+items. An item is counted when the walk reaches it, before its uoffset is read,
+and an offset that is reached twice counts twice. A walk may follow
+``WALK_ITEMS`` = 16,384 items, and item 16,385 fails with ``WALK_LIMIT`` at the
+position of its uoffset (``F`` or ``E``). The bound is a constant of release
+1.2 and has no register.
+
+For example, take a root table whose 16 fields are vectors of strings, all
+with uoffsets to one vector at ``X`` of 1,024 elements, each of which points at
+one empty string. Every field is one item and each of its 1,024 elements is
+another, so field ``k`` covers items ``1025k + 1`` to ``1025k + 1025``. Item
+16,385 is element 1,008 of the last field's pass over the vector, and the
+message fails with ``WALK_LIMIT`` at ``X + 4036``. With 1,023 elements the walk
+follows exactly 16,384 items and passes.
+
 Check table
 ~~~~~~~~~~~
 
@@ -329,10 +350,11 @@ Check table
 fails there with ``DEPTH`` or ``TABLE_COUNT``.
 
 ``MAX_TABLES`` bounds the tables of a walk but not the strings and vector
-elements that shared offsets can reach again and again. A walk is therefore
-bounded by ``MAX_TABLES`` times 16 fields times 2047 elements, which at the
-reset value can hold a walker for about 10^8 cycles. Traffic that is not
-trusted should run with a lower ``MAX_TABLES``.
+elements that shared offsets can reach again and again. Up to release 1.1 a
+walk was therefore bounded only by ``MAX_TABLES`` times 16 fields times 2047
+elements, which at the reset value could hold a walker for about 10^8 cycles.
+Release 1.2 adds the walk limit, which ends every walk after ``WALK_ITEMS``
+items (see "Salado-MV specification", section "Walk limit").
 
 .. list-table::
    :header-rows: 1
@@ -435,6 +457,10 @@ trusted should run with a lower ``MAX_TABLES``.
      -
      -
    * -
+     - this is item ``WALK_ITEMS + 1`` of the walk
+     - ``WALK_LIMIT``
+     - ``F``
+   * -
      - uoffset ``u`` at ``F`` is 0, or any of its bits 31:13 is set
      - ``OFFSET_RANGE``
      - ``F``
@@ -502,6 +528,10 @@ trusted should run with a lower ``MAX_TABLES``.
      -
      -
    * - element ``j`` at ``E = X + 4 + 4j``
+     - this is item ``WALK_ITEMS + 1`` of the walk
+     - ``WALK_LIMIT``
+     - ``E``
+   * -
      - uoffset ``u`` at ``E`` is 0, or any of its bits 31:13 is set
      - ``OFFSET_RANGE``
      - ``E``

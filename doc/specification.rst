@@ -193,6 +193,42 @@ and a failure is therefore held until all items ahead of it have passed. A
 failure of an earlier item replaces it. The code and offset then match
 "Salado-MV interface", section "Check table", however the reads overlapped.
 
+Walk limit
+~~~~~~~~~~
+
+Release 1.2 ends every walk after ``WALK_ITEMS`` = 16,384 items, the offsets
+that "Salado-MV interface", section "Walk order", counts. Without it a message
+with shared offsets can hold a walker for about 10^8 cycles (0.12 s), and eight
+such messages in a row stop the block's 200G port for that long.
+
+Each walker engine keeps a 15-bit item count, cleared with the message's first
+beat and by the core reset. The engine adds one whenever it takes a field of a
+table, string, vector or union kind, or an element of a vector of tables or
+strings, which are exactly the places where it starts the read of a uoffset or
+hands a string to the string checker. Bit 14 of the count is the flag that the
+bound has been reached, so the compare is a register and costs no gate on the
+path that decides the item. An item that finds the flag set fails with
+``WALK_LIMIT`` at ``F`` or ``E`` instead of being followed. The failure enters
+the engine's usual failure path, so it is held behind every earlier item still
+in flight and an earlier failure in walk order replaces it, as in "Overlapped
+reads and the first failure".
+
+The count adds no cycle to any item and no logic to the hop loop's add or
+compare, nor to the schema lookup. A message under the bound therefore gets its
+release 1.1 verdict in the same cycle, which the port comparison with release
+1.1 (``make lockstep``) shows on every run of the release 1.1 testbench.
+
+The bound follows from the buffer. Every offset that a walk follows is a
+4-byte word at a multiple of 4, and byte 0 holds the root uoffset, so a walk
+that follows no word twice follows at most 2,047 items. Real messages share
+strings and tables, and we allow each word to be followed eight times on
+average. Rounding 8 x 2,047 up to 2^14 makes the flag a single bit of the
+count.
+
+The bound is a constant. A register for it would need new slice pins for the
+value, which this ECO must not add, and is left for the next base revision,
+together with a ``WALK_LIMIT`` status count.
+
 Hop loop
 ~~~~~~~~
 
@@ -1174,3 +1210,47 @@ RTL and its netlists. Equivalence between the two releases cannot be run,
 because the macros' clock pins differ, so each run of the testbench is also
 made on the RTL of both releases and every output of the top is compared in
 every cycle (``make lockstep``).
+
+Release 1.1 is frozen. Its RTL, testbench and case files are locked, and
+``make signoff`` still rebuilds its layouts from them. Release 1.2 changes the
+walker by a patch, and the change reaches the layout as an ECO (see "Walk limit
+ECO").
+
+Walk limit ECO
+--------------
+
+Release 1.2 is delivered as a functional ECO on the routed databases of release
+1.1 (runs S16 and R11), as a block team does once its base layers are
+committed. The RTL, model and testbench changes are patches that make applies
+to copies of the frozen files under ``build/eco/src``. Only the slice's layout
+changes. The top's RTL is the same, and the top is timed and signed off again
+with the ECO slice's views.
+
+Release 1.1 carries no spare cells, so the ECO adds cells and changes the base
+layers. A metal-only ECO would need spare cells designed into a base revision.
+
+The slice ECO is one scripted stage on S16's routed database:
+
+#. The patched RTL is synthesized with the script and settings of release 1.1.
+   The registers whose next-state function differs from release 1.1, and the
+   new ones, are found by the equivalence checker between the patched RTL and
+   release 1.1's synthesized netlist.
+#. The fan-in cone of each such register is copied from the new netlist into
+   the database. Register names match between the netlists, so the cone's
+   inputs are found by name. The changed registers' D pins move to the new
+   cones, and gates that then drive nothing are removed.
+#. The new cells are placed in free sites near their logic, with every
+   existing cell held in place.
+#. The new flops join the scan chain of their walker at a near point, so full
+   scan holds and the chains are longer by the flops of each walker.
+#. The new flops are hung on leaf nets of their walker's gated clock near
+   them, so the latest slice sink stays within 300 ps of the slice clock pin
+   (S16 leaves 8.6 ps) and the slice's spread does not widen.
+#. The changed nets are routed incrementally, timing and design rules are
+   repaired with new cells, and the block is filled and streamed.
+
+The sign-off configurations of release 1.2 include the same limits files and
+add a frozen table whose start is the release 1.1 database of each level. It
+holds ports, pins, pin order, outline and placement, and the clock tree apart
+from the new flops. Their goals add the cells that the ECO may add and allow no
+existing cell to move.
