@@ -198,25 +198,34 @@ Walk limit
 
 Release 1.2 ends every walk after ``WALK_ITEMS`` = 16,384 items, the offsets
 that "Salado-MV interface", section "Walk order", counts. Without it a message
-with shared offsets can hold a walker for about 10^8 cycles (0.12 s), and eight
-such messages in a row stop the block's 200G port for that long.
+with shared offsets can hold a walker for more than 1.3 x 10^8 cycles
+(0.16 s), and eight such messages in a row stop the block's 200G port for that
+long.
 
-Each walker engine keeps a 15-bit item count, cleared with the message's first
-beat and by the core reset. The engine adds one whenever it takes a field of a
-table, string, vector or union kind, or an element of a vector of tables or
-strings, which are exactly the places where it starts the read of a uoffset or
-hands a string to the string checker. Bit 14 of the count is the flag that the
+Each walker engine keeps a 15-bit item count, cleared for each message and by
+the core reset. The count moves once per item, in the cycle in which the engine
+takes the item: a field of a table, string, vector or union kind whose ``ALIGN``
+and ``BOUNDS`` checks at ``F`` have passed, or an element of a vector of tables
+or strings. A string item counts there and nowhere else, although its uoffset
+is then read by the string checker. Bit 14 of the count is the flag that the
 bound has been reached, so the compare is a register and costs no gate on the
-path that decides the item. An item that finds the flag set fails with
-``WALK_LIMIT`` at ``F`` or ``E`` instead of being followed. The failure enters
-the engine's usual failure path, so it is held behind every earlier item still
-in flight and an earlier failure in walk order replaces it, as in "Overlapped
+path that decides the item. An item taken with the flag set fails with
+``WALK_LIMIT`` at ``F`` or ``E``, whatever its uoffset holds, so the limit
+wins over an ``OFFSET_RANGE`` of the same item. The failure enters the
+engine's usual failure path, so it is held behind every earlier item still in
+flight and an earlier failure in walk order replaces it, as in "Overlapped
 reads and the first failure".
 
 The count adds no cycle to any item and no logic to the hop loop's add or
 compare, nor to the schema lookup. A message under the bound therefore gets its
-release 1.1 verdict in the same cycle, which the port comparison with release
-1.1 (``make lockstep``) shows on every run of the release 1.1 testbench.
+release 1.1 verdict in the same cycle. The port comparison with release 1.1
+(``make lockstep``) shows this on every run of the release 1.1 testbench, none
+of whose messages reaches the bound, and on the new runs whose messages have
+the same verdict in both releases, such as a walk of exactly 16,384 items. A
+message that release 1.1 failed late, after more than 16,384 items, now fails
+earlier with ``WALK_LIMIT``. For example, a ``TABLE_COUNT`` failure at the
+4,096th table of a walk whose tables each hold four string fields comes after
+item 16,385.
 
 The bound follows from the buffer. Every offset that a walk follows is a
 4-byte word at a multiple of 4, and byte 0 holds the root uoffset, so a walk
@@ -224,6 +233,30 @@ that follows no word twice follows at most 2,047 items. Real messages share
 strings and tables, and we allow each word to be followed eight times on
 average. Rounding 8 x 2,047 up to 2^14 makes the flag a single bit of the
 count.
+
+The bound also sets the longest walk. An item that opens a table costs the
+most, because the table's 16 field slots are checked behind it, and we measured
+at most 29.1 cycles for such an item (a union member of 16 scalars). Other
+items cost at most 10.1 cycles (an element of an empty vector of strings).
+``MAX_TABLES`` allows 4,095 tables, so a walk at the bound takes at most about
+
+.. math::
+
+   4095 \times 29.1 + (16384 - 4095) \times 10.1 \approx 243{,}300 \text{ cycles}
+
+or 286 us at 850 MHz. This is an estimate from per-item costs measured on the
+testbench, not a proof. The slowest walk that we found reaches 234,761 cycles
+(276 us) at exactly 16,384 items, and the testbench's walk run fails if a walk
+at the bound takes longer. "Salado-MV verification", section "Walk time at the
+bound", gives the shapes and their costs.
+
+The bound is a policy. A message that shares more than that is refused even
+though release 1.1 passed it. For example, 500 record tables that each point at
+one shared vector of 40 strings make 21,001 items from 1,041 offset words, and
+fail with ``WALK_LIMIT`` in the pass over the vector made for record 390. A
+bound taken from ``MAX_TABLES``, which already crosses the slice boundary, was
+not chosen, because software lowers ``MAX_TABLES`` for untrusted traffic and a
+message with few tables but many strings would then fail.
 
 The bound is a constant. A register for it would need new slice pins for the
 value, which this ECO must not add, and is left for the next base revision,
@@ -1238,14 +1271,20 @@ The slice ECO is one scripted stage on S16's routed database:
 #. The fan-in cone of each such register is copied from the new netlist into
    the database. Register names match between the netlists, so the cone's
    inputs are found by name. The changed registers' D pins move to the new
-   cones, and gates that then drive nothing are removed.
-#. The new cells are placed in free sites near their logic, with every
-   existing cell held in place.
-#. The new flops join the scan chain of their walker at a near point, so full
-   scan holds and the chains are longer by the flops of each walker.
+   cones, and gates that then drive nothing are removed. Every other compare
+   point that the checker finds changed (a macro input, a clock gate's enable
+   or an output) is patched the same way, and equivalence of the ECO netlist
+   with the patched RTL is part of the release 1.2 sign-off.
+#. The filler cells are removed, and the new cells are placed in the free
+   sites near their logic, with every existing cell held in place.
+#. Each new flop joins a scan chain between two inner flops on the same gated
+   clock near it, never at a chain's first or last position, whose paths to
+   the scan ports were timed in release 1.1. Full scan holds, and the new chain
+   lengths go to the scan shift check.
 #. The new flops are hung on leaf nets of their walker's gated clock near
-   them, so the latest slice sink stays within 300 ps of the slice clock pin
-   (S16 leaves 8.6 ps) and the slice's spread does not widen.
+   them, chosen by measured arrival. The latest slice sink must stay within
+   300 ps of the slice clock pin, against 291.4 ps at SS in the insertion
+   check of run S16, and the slice's spread must not widen.
 #. The changed nets are routed incrementally, timing and design rules are
    repaired with new cells, and the block is filled and streamed.
 
