@@ -352,8 +352,8 @@ fails there with ``DEPTH`` or ``TABLE_COUNT``.
 ``MAX_TABLES`` bounds the tables of a walk but not the strings and vector
 elements that shared offsets can reach again and again. Up to release 1.1 a
 walk was therefore bounded only by ``MAX_TABLES`` times 16 fields times 2047
-elements, 1.3 x 10^8 items at the reset value, which could hold a walker for
-more than 0.16 s.
+elements, 1.3 x 10^8 items at the reset value, which at 4 cycles or more an
+item could hold a walker for more than 0.6 s.
 Release 1.2 adds the walk limit, which ends every walk after ``WALK_ITEMS``
 items (see "Salado-MV specification", section "Walk limit").
 

@@ -198,23 +198,36 @@ Walk limit
 
 Release 1.2 ends every walk after ``WALK_ITEMS`` = 16,384 items, the offsets
 that "Salado-MV interface", section "Walk order", counts. Without it a message
-with shared offsets can hold a walker for more than 1.3 x 10^8 cycles
-(0.16 s), and eight such messages in a row stop the block's 200G port for that
-long.
+with shared offsets can make a walker follow 4,095 x 16 x 2,047 = 1.3 x 10^8
+items. At 4 cycles or more an item that is at least 5.4 x 10^8 cycles (0.6 s),
+and eight such messages in a row stop the block's 200G port for that long.
 
 Each walker engine keeps a 15-bit item count, cleared for each message and by
-the core reset. The count moves once per item, in the cycle in which the engine
-takes the item: a field of a table, string, vector or union kind whose ``ALIGN``
-and ``BOUNDS`` checks at ``F`` have passed, or an element of a vector of tables
-or strings. A string item counts there and nowhere else, although its uoffset
-is then read by the string checker. Bit 14 of the count is the flag that the
-bound has been reached, so the compare is a register and costs no gate on the
-path that decides the item. An item taken with the flag set fails with
-``WALK_LIMIT`` at ``F`` or ``E``, whatever its uoffset holds, so the limit
-wins over an ``OFFSET_RANGE`` of the same item. The failure enters the
-engine's usual failure path, so it is held behind every earlier item still in
-flight and an earlier failure in walk order replaces it, as in "Overlapped
-reads and the first failure".
+the core reset. The engine takes items one at a time in walk order, with at
+most one a cycle, because it visits the fields of a table in order and opens a
+child table before it moves to the parent's next field. The string checker and
+the scalar checks run beside the engine but take no item. The count moves once
+per item, when the engine takes it:
+
+* a field of a table, vector or union kind in the cycle its uoffset word
+  returns, after the ``ALIGN`` and ``BOUNDS`` checks at ``F`` have passed;
+* a field of string kind in the cycle after the engine hands it to the string
+  checker, and before the checker reads its uoffset;
+* an element of a vector of tables when its uoffset word returns, and an
+  element of a vector of strings in the cycle that hands the element before it
+  to the string checker (the first one when the vector's count is checked).
+
+An assertion in the engine fails if two items count in one cycle. Bit 14 of the
+count is the flag that the bound has been reached, so the compare is a register
+and costs no gate on the path that decides the item. An item taken with the
+flag set fails with ``WALK_LIMIT`` at ``F`` or ``E``, whatever its uoffset
+holds. It sets no other code, is not handed to the string checker and opens
+nothing, so no check of the same item can replace the code, and the limit wins
+over an ``OFFSET_RANGE`` of the same item. The failure enters the engine's
+usual failure path, so it is held behind every earlier item still in flight,
+and a failure of an earlier item in walk order replaces it, as in "Overlapped
+reads and the first failure". Checks that the check table orders ahead of the
+item at the same field (``ALIGN`` and ``BOUNDS`` at ``F``) still win.
 
 The count adds no cycle to any item and no logic to the hop loop's add or
 compare, nor to the schema lookup. A message under the bound therefore gets its
@@ -237,7 +250,8 @@ count.
 The bound also sets the longest walk. An item that opens a table costs the
 most, because the table's 16 field slots are checked behind it, and we measured
 at most 29.1 cycles for such an item (a union member of 16 scalars). Other
-items cost at most 10.1 cycles (an element of an empty vector of strings).
+items cost at most 10.1 cycles (a field that points at an empty vector of
+strings).
 ``MAX_TABLES`` allows 4,095 tables, so a walk at the bound takes at most about
 
 .. math::
@@ -246,14 +260,16 @@ items cost at most 10.1 cycles (an element of an empty vector of strings).
 
 or 286 us at 850 MHz. This is an estimate from per-item costs measured on the
 testbench, not a proof. The slowest walk that we found reaches 234,761 cycles
-(276 us) at exactly 16,384 items, and the testbench's walk run fails if a walk
-at the bound takes longer. "Salado-MV verification", section "Walk time at the
+(276 us) at exactly 16,384 items. The testbench's walk run fails if a
+walk of its messages at the bound takes more than 234,761 cycles. "Salado-MV verification", section "Walk time at the
 bound", gives the shapes and their costs.
 
 The bound is a policy. A message that shares more than that is refused even
 though release 1.1 passed it. For example, 500 record tables that each point at
 one shared vector of 40 strings make 21,001 items from 1,041 offset words, and
-fail with ``WALK_LIMIT`` in the pass over the vector made for record 390. A
+fail with ``WALK_LIMIT`` in the pass over the vector made for record index 390
+(the 391st), at its second string element (``E`` = ``V`` + 8, with ``V`` the
+vector's position). A
 bound taken from ``MAX_TABLES``, which already crosses the slice boundary, was
 not chosen, because software lowers ``MAX_TABLES`` for untrusted traffic and a
 message with few tables but many strings would then fail.
@@ -1275,6 +1291,9 @@ The slice ECO is one scripted stage on S16's routed database:
    point that the checker finds changed (a macro input, a clock gate's enable
    or an output) is patched the same way, and equivalence of the ECO netlist
    with the patched RTL is part of the release 1.2 sign-off.
+#. The new flops are swapped for the scan flop, as the layout flow of release
+   1.1 swaps every flop after the floorplan, so each new flop is placed at
+   its final width.
 #. The filler cells are removed, and the new cells are placed in the free
    sites near their logic, with every existing cell held in place.
 #. Each new flop joins a scan chain between two inner flops on the same gated
@@ -1282,14 +1301,25 @@ The slice ECO is one scripted stage on S16's routed database:
    the scan ports were timed in release 1.1. Full scan holds, and the new chain
    lengths go to the scan shift check.
 #. The new flops are hung on leaf nets of their walker's gated clock near
-   them, chosen by measured arrival. The latest slice sink must stay within
-   300 ps of the slice clock pin, against 291.4 ps at SS in the insertion
-   check of run S16, and the slice's spread must not widen.
+   them, chosen by measured arrival. A new flop also loads the net it joins
+   and delays the sinks already on it, so a net with a sink within 20 ps of
+   the slice's latest takes none, and no net takes more than four. The
+   latest slice sink must stay within 300 ps of the slice clock pin, against
+   291.4 ps at SS in run S16, and the slice's spread must not widen. Both
+   figures are the insertion check's, late arrivals with the 5% derate from
+   flat timing, measured again after the ECO's routing. They read later than
+   the slice's own nominal arrivals in "Power on the workload" (270 ps at
+   most), which have no derate.
 #. The changed nets are routed incrementally, timing and design rules are
    repaired with new cells, and the block is filled and streamed.
 
 The sign-off configurations of release 1.2 include the same limits files and
 add a frozen table whose start is the release 1.1 database of each level. It
 holds ports, pins, pin order, outline and placement, and the clock tree apart
-from the new flops. Their goals add the cells that the ECO may add and allow no
-existing cell to move.
+from the new flops. Each change that the ECO makes to the start is an
+exception with its reason: cells removed because they drive nothing after the
+cones move, fillers removed and placed again, scan nets cut to take a new flop,
+leaf clock nets that gain new flops, and cells that repair resizes, which
+count as removed and added because an upsized ASAP7 cell is wider. Their goals
+bound the cells that the ECO may add by the estimate from the patch's
+synthesis and allow no existing cell to move.
