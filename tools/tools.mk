@@ -72,10 +72,10 @@ define run_eqcheck
 rm -rf $(1)/eqcheck
 mkdir -p $(1)/eqcheck/in
 $(SYNTH) ref --top $(2) $(addprefix --blackbox ,$(LEVEL_BOXES)) $(addprefix --lib ,$(LEVEL_LIBS)) \
-    -o $(1)/eqcheck/in/ref.v --findings $(1)/eqcheck/in/ref.findings $(RTL_FILES) 2> $(1)/eqcheck/ref.log
+    -o $(1)/eqcheck/in/ref.v --findings $(1)/eqcheck/in/ref.findings $(or $(3),$(RTL_FILES)) 2> $(1)/eqcheck/ref.log
 cp $(1)/netlist.v $(1)/eqcheck/in/net.v
 cp -r $(1)/stages $(1)/eqcheck/in/stages
-sed "s#@LIBS@#$$(realpath $(LEVEL_LIBS) | sed "s/.*/'&'/" | paste -sd, -)#" tools/eqcheck/$(2).yaml \
+sed -e "s#@LIBS@#$$(realpath $(LEVEL_LIBS) | sed "s/.*/'&'/" | paste -sd, -)#" -e "s#@THREADS@#$(TOOLS_THREADS)#" tools/eqcheck/$(2).yaml \
     > $(1)/eqcheck/job.yaml
 cd $$(realpath $(1)/eqcheck) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
     grep -h "Verdict" run.log; exit $$status
@@ -86,6 +86,50 @@ eqcheck-slice: $(SYNTH_SLICE)/netlist.v
 
 eqcheck-top: $(SYNTH_TOP)/netlist.v
 	$(call run_eqcheck,$(SYNTH_TOP),salado_mv)
+
+# Release 1.2: the slice synthesized from the patched sources of eco/, with the script and options of synth-slice
+ECO_SOURCES_DONE := $(BUILD)/eco/src/applied.txt
+SYNTH_SLICE_ECO := $(BUILD)/eco/synth/verifier_slice
+
+.PHONY: synth-slice-eco eqcheck-slice-eco
+
+synth-slice-eco: $(SYNTH_SLICE_ECO)/netlist.v
+
+$(SYNTH_SLICE_ECO)/netlist.v: tools/synth.tcl tools/tools.mk $(ECO_SOURCES_DONE) $(SLICE_LIBS) \
+                              constraints/verifier_slice.func.sdc constraints/common.sdc
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl top verifier_slice out $(@D) threads $(TOOLS_THREADS) sdc constraints/verifier_slice.func.sdc \
+	    blackbox "" libs "$(SLICE_LIBS)" files "$(ECO_RTL_FILES)" 2> $(@D)/synth.log \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+eqcheck-slice-eco: LEVEL_LIBS = $(SLICE_LIBS)
+eqcheck-slice-eco: $(SYNTH_SLICE_ECO)/netlist.v
+	$(call run_eqcheck,$(SYNTH_SLICE_ECO),verifier_slice,$(ECO_RTL_FILES))
+
+# Registers whose next state differs between the slice netlists of release 1.1 and 1.2, for the slice ECO.
+# The release 1.2 netlist stands for the patched RTL, to which eqcheck-slice-eco proves it equal. Its new
+# registers become free inputs of both netlists, so that every other register pairs by name, and the list
+# is written only when every compare point was decided. Release 1.1's netlist is taken as it stands.
+ECO_CHANGED_REGISTERS := $(BUILD)/eco/changed_registers.txt
+ECO_CHANGED_WORK := $(BUILD)/eco/synth/changed_registers
+ECO_RELEASE_NETLIST := $(SYNTH_SLICE)/netlist.v
+
+.PHONY: eco-changed-registers
+
+eco-changed-registers: eqcheck-slice-eco $(if $(wildcard $(ECO_RELEASE_NETLIST)),,$(ECO_RELEASE_NETLIST)) \
+                       tools/eqcheck/changed_registers.py tools/eqcheck/changed_registers.yaml
+	rm -rf $(ECO_CHANGED_WORK) $(ECO_CHANGED_REGISTERS)
+	mkdir -p $(ECO_CHANGED_WORK)/in
+	$(PYTHON) tools/eqcheck/changed_registers.py prepare --new $(SYNTH_SLICE_ECO)/netlist.v --old $(ECO_RELEASE_NETLIST) \
+	    --golden $(ECO_CHANGED_WORK)/in/golden.v --candidate $(ECO_CHANGED_WORK)/in/net.v --added $(ECO_CHANGED_WORK)/added.txt
+	cp $(SYNTH_SLICE_ECO)/eqcheck/in/ref.v.boxes $(ECO_CHANGED_WORK)/in/boxes.v
+	sed -e "s#@LIBS@#$$(realpath $(SLICE_LIBS) | sed "s/.*/'&'/" | paste -sd, -)#" -e "s#@THREADS@#$(TOOLS_THREADS)#" \
+	    tools/eqcheck/changed_registers.yaml > $(ECO_CHANGED_WORK)/job.yaml
+	cd $$(realpath $(ECO_CHANGED_WORK)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -h "Verdict" run.log || tail -5 run.log; test $$status -le 1
+	$(PYTHON) tools/eqcheck/changed_registers.py list --report $(ECO_CHANGED_WORK)/report.json \
+	    --new $(SYNTH_SLICE_ECO)/netlist.v --added $(ECO_CHANGED_WORK)/added.txt --out $(ECO_CHANGED_REGISTERS)
 
 # Equivalence of the globally placed slice against its RTL, on a netlist written from the placed database.
 # The scan flops are held in mission mode with scan_en at 0. The RTL ties scan_out low and the placed netlist
