@@ -1,8 +1,16 @@
-# Port comparison of the testbench runs between release 1.0.1 and the current RTL
+# Port comparison of the testbench runs between release 1.1 and the release 1.2 sources
 
 LOCKSTEP_DIR := $(BUILD)/lockstep
-LOCKSTEP_RELEASE := dbd36df
-LOCKSTEP_RELEASE_DIR := $(LOCKSTEP_DIR)/release_1.0.1
+LOCKSTEP_RELEASE_DIR := $(LOCKSTEP_DIR)/release_1.1
+LOCKSTEP_ECO_DIR := $(LOCKSTEP_DIR)/release_1.2
+# Release 1.1 is the frozen rtl/, and release 1.2 its copy with the patches of eco/ applied by
+# eco-sources. Both lists are taken by file name, so they stay the same where RTL_FILES is given
+# as either copy. LOCKSTEP_ECO_RTL can name another copy, which is how the comparison is shown
+# to fail on a changed design.
+LOCKSTEP_RELEASE_FILES := $(addprefix rtl/,$(notdir $(RTL_FILES)))
+LOCKSTEP_ECO_RTL ?= $(ECO_SRC)/rtl
+LOCKSTEP_ECO_FILES = $(addprefix $(LOCKSTEP_ECO_RTL)/,$(notdir $(RTL_FILES)))
+LOCKSTEP_ECO_DONE := $(BUILD)/eco/src/applied.txt
 LOCKSTEP_TRACE := tests/lockstep/port_trace.sv tests/lockstep/port_trace_bind.sv
 LOCKSTEP_BENCH := $(BENCH_MODELS) $(BENCH_FILES) $(LOCKSTEP_TRACE) tb/bench.mk tests/lockstep/lockstep.mk
 LOCKSTEP_RUN_NAMES = $$(sed -n 's/.*+test=\([a-z_]*\).*/\1/p' tb/runs.txt)
@@ -34,39 +42,33 @@ for run in $(3); do \
 done
 endef
 
-# builds
-$(LOCKSTEP_DIR)/current/obj/Vsalado_tb: $(RTL_FILES) $(LOCKSTEP_BENCH)
-	$(call lockstep_build,$(LOCKSTEP_DIR)/current,$(RTL_FILES))
+# builds, each with the testbench of release 1.1
+$(LOCKSTEP_RELEASE_DIR)/obj/Vsalado_tb: $(LOCKSTEP_RELEASE_FILES) $(LOCKSTEP_BENCH)
+	$(call lockstep_build,$(LOCKSTEP_RELEASE_DIR),$(LOCKSTEP_RELEASE_FILES))
 
-$(LOCKSTEP_RELEASE_DIR)/files.txt: tests/lockstep/lockstep.mk
-	rm -rf $(LOCKSTEP_RELEASE_DIR)/rtl
-	mkdir -p $(LOCKSTEP_RELEASE_DIR)
-	git archive $(LOCKSTEP_RELEASE) rtl | tar -x -C $(LOCKSTEP_RELEASE_DIR)
-	git show $(LOCKSTEP_RELEASE):design.json | jq -r '.files[]' | sed 's#^#$(LOCKSTEP_RELEASE_DIR)/#' > $@.part
-	@test -s $@.part && ls $$(cat $@.part) > /dev/null || { echo "lockstep: release file list is empty or incomplete"; exit 1; }
-	mv $@.part $@
+$(LOCKSTEP_ECO_DIR)/obj/Vsalado_tb: $(LOCKSTEP_ECO_DONE) $(LOCKSTEP_BENCH)
+	@ls $(LOCKSTEP_ECO_FILES) > /dev/null || { echo "lockstep: the release 1.2 sources are incomplete"; exit 1; }
+	$(call lockstep_build,$(LOCKSTEP_ECO_DIR),$(LOCKSTEP_ECO_FILES))
 
-$(LOCKSTEP_RELEASE_DIR)/obj/Vsalado_tb: $(LOCKSTEP_RELEASE_DIR)/files.txt $(LOCKSTEP_BENCH)
-	$(call lockstep_build,$(LOCKSTEP_RELEASE_DIR),$$(cat $(LOCKSTEP_RELEASE_DIR)/files.txt))
-
-$(LOCKSTEP_DIR)/planted/obj/Vsalado_tb: $(RTL_FILES) $(LOCKSTEP_BENCH) tests/lockstep/planted_rresp.patch
+$(LOCKSTEP_DIR)/planted/obj/Vsalado_tb: $(LOCKSTEP_ECO_DONE) $(LOCKSTEP_BENCH) tests/lockstep/planted_rresp.patch
 	rm -rf $(LOCKSTEP_DIR)/planted/rtl
 	mkdir -p $(LOCKSTEP_DIR)/planted/rtl
-	cp $(RTL_FILES) $(LOCKSTEP_DIR)/planted/rtl/
+	cp $(LOCKSTEP_ECO_FILES) $(LOCKSTEP_DIR)/planted/rtl/
 	patch -s -p1 -d $(LOCKSTEP_DIR)/planted < tests/lockstep/planted_rresp.patch
-	$(call lockstep_build,$(LOCKSTEP_DIR)/planted,$(addprefix $(LOCKSTEP_DIR)/planted/,$(RTL_FILES)))
+	$(call lockstep_build,$(LOCKSTEP_DIR)/planted,$(addprefix $(LOCKSTEP_DIR)/planted/rtl/,$(notdir $(RTL_FILES))))
 
 # every run on both versions
 LOCKSTEP_TRACES := $(LOCKSTEP_DIR)/traces
 
-lockstep: $(LOCKSTEP_RELEASE_DIR)/obj/Vsalado_tb $(LOCKSTEP_DIR)/current/obj/Vsalado_tb
-	@$(call lockstep_runs,$(LOCKSTEP_RELEASE_DIR),$(LOCKSTEP_TRACES)/release_1.0.1,$(LOCKSTEP_RUN_NAMES))
-	@$(call lockstep_runs,$(LOCKSTEP_DIR)/current,$(LOCKSTEP_TRACES)/current,$(LOCKSTEP_RUN_NAMES))
-	$(PYTHON) tests/lockstep/compare_traces.py $(LOCKSTEP_TRACES)/release_1.0.1 $(LOCKSTEP_TRACES)/current \
+lockstep: $(LOCKSTEP_RELEASE_DIR)/obj/Vsalado_tb $(LOCKSTEP_ECO_DIR)/obj/Vsalado_tb
+	@$(call lockstep_runs,$(LOCKSTEP_RELEASE_DIR),$(LOCKSTEP_TRACES)/release_1.1,$(LOCKSTEP_RUN_NAMES))
+	@$(call lockstep_runs,$(LOCKSTEP_ECO_DIR),$(LOCKSTEP_TRACES)/release_1.2,$(LOCKSTEP_RUN_NAMES))
+	$(PYTHON) tests/lockstep/compare_traces.py $(LOCKSTEP_TRACES)/release_1.1 $(LOCKSTEP_TRACES)/release_1.2 \
 	    $(LOCKSTEP_RUN_NAMES)
 
 # Planted difference and bad trace folders, each of which the comparison must
-# refuse with the reason given. The current build run twice must compare the same.
+# refuse with the reason given. The release 1.2 build, the one called current here, run twice must
+# compare the same.
 LOCKSTEP_SELFTEST := $(LOCKSTEP_DIR)/selftest
 LOCKSTEP_SELFTEST_RUN := limits
 
@@ -81,9 +83,9 @@ test $$status -eq 1 && grep -q "$(3)" $(LOCKSTEP_SELFTEST)/$(1).out \
     || { echo "selftest-lockstep: $(1) was not refused with '$(3)'"; exit 1; }
 endef
 
-selftest-lockstep: $(LOCKSTEP_DIR)/current/obj/Vsalado_tb $(LOCKSTEP_DIR)/planted/obj/Vsalado_tb
-	@$(call lockstep_runs,$(LOCKSTEP_DIR)/current,$(LOCKSTEP_SELFTEST)/current,$(LOCKSTEP_SELFTEST_RUN))
-	@$(call lockstep_runs,$(LOCKSTEP_DIR)/current,$(LOCKSTEP_SELFTEST)/current_again,$(LOCKSTEP_SELFTEST_RUN))
+selftest-lockstep: $(LOCKSTEP_ECO_DIR)/obj/Vsalado_tb $(LOCKSTEP_DIR)/planted/obj/Vsalado_tb
+	@$(call lockstep_runs,$(LOCKSTEP_ECO_DIR),$(LOCKSTEP_SELFTEST)/current,$(LOCKSTEP_SELFTEST_RUN))
+	@$(call lockstep_runs,$(LOCKSTEP_ECO_DIR),$(LOCKSTEP_SELFTEST)/current_again,$(LOCKSTEP_SELFTEST_RUN))
 	@$(call lockstep_runs,$(LOCKSTEP_DIR)/planted,$(LOCKSTEP_SELFTEST)/planted,$(LOCKSTEP_SELFTEST_RUN))
 
 	@$(PYTHON) tests/lockstep/compare_traces.py $(LOCKSTEP_SELFTEST)/current $(LOCKSTEP_SELFTEST)/current_again \
