@@ -11,7 +11,9 @@ from a fourth round on the new top power grid, the gated AXI responses and the
 partition budgets. W1 to W4 come from a fifth round on the reference that the
 top's port delays count from. P1 to P8 come from a sixth round on the power
 recovery of release 1.1, a clock gate per SRAM macro and on the slice's load
-registers. The fixes are in "Salado-MV specification" and, where the ports
+registers. X1 to X10 come from a seventh round on the walk limit of release
+1.2 and its ECO, in which the reviewer saw the requirements, the change and
+the two changed documents only. The fixes are in "Salado-MV specification" and, where the ports
 are concerned, in "Salado-MV interface". A later change to the architecture
 goes through the same review.
 
@@ -435,3 +437,82 @@ goes through the same review.
        ``scan_en`` were known at the edge before, and the four-state reset
        check passes with every check in place.
      - ``make check-reset-x``, the planted gate faults in sign-off
+   * - X1
+     - The count is right only if items are taken one at a time in walk
+       order. Two string fields of one schema row taken in one cycle at
+       count 16,383 would both see the flag clear, and a parent's string
+       field taken while a child table drains would take the child's number.
+     - medium
+     - The engine takes at most one item a cycle in walk order, and each
+       kind's counting cycle is named. An assertion in the engine fails if
+       two items count in one cycle.
+     - the assertion ``walk_one_item`` in every run of the patched bench,
+       ``make lockstep`` (11 runs equal to release 1.1 in every cycle)
+   * - X2
+     - The plan did not say how the flagged item's own later checks are kept
+       from replacing ``WALK_LIMIT``. A uoffset of 0x00004000 on item 16,385
+       also fails ``OFFSET_RANGE`` at ``F``.
+     - medium
+     - A flagged item sets no other code, is not handed to the string
+       checker and opens nothing, so ``WALK_LIMIT`` stands. Only checks that
+       the check table orders ahead of it at the same field still win.
+     - open: the walk run lacks the case of bit 13 set in item 16,385's
+       uoffset (see "Salado-MV verification", section "Limits of the walk
+       runs")
+   * - X3
+     - The patch's synthesis gives plain flops, which cannot be stitched,
+       and swapping them after placement widens cells among held neighbors.
+     - medium
+     - The new flops are swapped for the scan flop before they are placed.
+     - the slice ECO's full scan and scan shift checks
+   * - X4
+     - New flops on a leaf net delay the sinks already there. Fifteen flops
+       on the net of the 291.4 ps sink add about 10 fF and could pass
+       300 ps.
+     - medium
+     - At most four new flops on a leaf net, and none on a net with a sink
+       within 20 ps of the latest. Insertion and spread are measured again
+       after the ECO's routing.
+     - the insertion check on the ECO slice
+   * - X5
+     - The 291.4 ps of the plan and the 270 ps of the power section disagree,
+       so the ECO's room is 8.6 ps or about 30 ps by the basis chosen.
+     - low
+     - The plan states that 291.4 ps is the insertion check's late arrival
+       with the 5% derate, and 270 ps a nominal arrival of the slice alone.
+     - text only
+   * - X6
+     - The frozen check listed no exceptions, yet the ECO removes dead gates
+       and fillers, cuts scan nets, loads leaf clock nets and resizes cells.
+     - medium
+     - Every such change is an exception with its reason, and a resized
+       cell counts as removed and added.
+     - the frozen check of the release 1.2 slice configuration
+   * - X7
+     - The 500-record example did not say which record fails.
+     - low
+     - Record index 390 (the 391st), at its second string element
+       (``V`` + 8).
+     - text only
+   * - X8
+     - The walk time before release 1.2 mixed items and cycles
+       (1.34 x 10^8 items, given as cycles).
+     - low
+     - The figure is given in items, and the time from the least cost of an
+       item (4 cycles), more than 0.6 s.
+     - text only
+   * - X9
+     - The worst-case item was named as an element of an empty vector, which
+       has none, and the testbench's limit on walk time had no figure.
+     - low
+     - The item is a field that points at an empty vector of strings, and
+       the walk run fails a walk at the bound longer than 234,761 cycles.
+     - the walk run's cycle check
+   * - X10
+     - The ECO's cell goal had no figure.
+     - low
+     - The estimate from the patch's synthesis is 412 cells: 2,418 gates in
+       the cones of the 96 changed and new registers of release 1.2, less
+       2,040 in the cones of the 62 changed registers of release 1.1, and
+       34 new flops.
+     - the ``cells_added`` goal of the release 1.2 slice configuration
