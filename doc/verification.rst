@@ -575,3 +575,170 @@ was not run for this document, and neither was a whole sign-off run.
 The six-cycle rule of R10 is checked by RTL assertions only. The mutated
 module carries no assertions in a mutant run, so there a late row shows only
 through a wrong verdict.
+
+Release 1.2: walk limit
+-----------------------
+
+Release 1.2 ends every walk after ``WALK_ITEMS`` = 16,384 items, as "Salado-MV
+interface", section "Walk order", defines them. The rtl/, tb/ and model/ of
+release 1.1 stay as they are, and the release 1.2 bench, model and case
+generator are their copies with the patches of eco/ applied (``make
+eco-sources``). The reference model counts an item just before it reads the
+item's uoffset and fails item 16,385 with ``WALK_LIMIT`` at ``F`` or ``E``, in
+the place that the check table gives. Its own tests add hand-computed cases for
+both new rows of the check table, the example of the interface (1,024 elements
+fail at ``X + 4036``, 1,023 pass with exactly 16,384 items), the items that do
+not count (the root uoffset, scalar fields and the elements of a vector of
+scalars), offsets reached twice, and the order of the new check against its
+neighbours in the field and element steps.
+
+The patched generator writes three new case sets, ``walk_bound``,
+``walk_limits`` and ``walk_slowest`` (``make eco-cases``). It writes the sets of
+release 1.1 too, and the target stops unless each comes out byte for byte as it
+stands in ``tests/cases``, so no existing message changes its verdict under the
+limit. Most messages of ``walk_bound`` share one vector of 1,210 empty strings
+among 13 fields and a second vector among the items left, so the last field can
+be made item 16,384 or 16,385 at will. Expected offsets come from the layout
+and the generator stops where the model disagrees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 10 10
+
+   * - run
+     - what it covers
+     - s
+     - result
+   * - ``walk_bound``
+     - both sets at the bound. A string, vector, table and union field and
+       a string and table element as item 16,384 (passes) and 16,385
+       (``WALK_LIMIT``). Faults at item 16,384 and before win (uoffset 0,
+       no terminator, count out of range, union tag 0, unloaded member type,
+       misaligned field, field past the length), and the same faults at or
+       after item 16,385 lose. ``walk_limits`` runs with ``MAX_DEPTH`` 3 and
+       ``MAX_TABLES`` 100, where 100 tables and 16,384 items pass, and
+       ``TABLE_COUNT`` or ``DEPTH`` wins or loses against the bound by one item
+     - 3.0
+     - pass
+   * - ``walk_exact``
+     - the 20 messages of both sets that do not end on ``WALK_LIMIT``, for
+       the port comparison below
+     - 1.8
+     - pass
+   * - ``walk_pairs``
+     - one message past the bound on all eight walkers, every one taken
+       before the first verdict, then eight others with ``vrd_ready`` held
+       until every walk has ended, then 16 messages alternating between
+       exactly 16,384 items and 16,385 with a random ``vrd_ready``
+     - 2.8
+     - pass
+   * - ``walk_reset``
+     - a core reset halfway through a walk of 65,520 cycles on every walker
+       and one 40 cycles before the bound, each followed by a message of
+       exactly 16,384 items on every walker, which passes only if the count
+       started again from zero
+     - 2.7
+     - pass
+   * - ``walk_slowest``
+     - the slowest walk found, alone on the design, with 16,384 items and
+       with 16,385, and ``FIGURE walk_cycles_at_bound``
+     - 2.2
+     - pass
+
+``make eco-sim`` ran all 16 runs of the patched run list on the patched RTL in
+17 s, and all passed. The new runs take 213,000 to 470,000 cycles, so each
+sets ``+watchdog=2000000``, and the drain and ingress stall limits of the bench
+are raised to 2,000,000 cycles in them. The model's tests pass (``make
+eco-model-test``, 81 tests).
+
+A message that ends before its 16,385th item must keep the verdict and the
+cycles of release 1.1. ``make eco-lockstep-walk`` runs ``walk_exact`` on the RTL
+of release 1.1 and on the patched RTL with the port trace of the lockstep
+check, and the two were the same in all 212,906 cycles. The runs of release
+1.1 are compared by ``make lockstep``.
+
+Walk time at the bound
+~~~~~~~~~~~~~~~~~~~~~~
+
+We timed each kind of item alone, from the last beat to the verdict, on
+messages of about 16,000 items. The costs below are per item, including the
+share of the table that holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - items
+     - cycles
+     - cycles per item
+   * - 16,384 elements of a vector of empty strings (the interface's example)
+     - 65,520
+     - 4.0
+   * - 4,080 tables of 16 scalars, each reached by an element
+     - 65,610
+     - 16.0
+   * - 960 tables of 16 empty vectors of scalars
+     - 150,090
+     - 9.2
+   * - 960 tables of 16 empty vectors of strings
+     - 165,449
+     - 10.1
+   * - 3,584 union members of 16 scalars
+     - 117,707
+     - 29.1
+
+The length of a string and the place of a vtable changed nothing. Tables cost
+the most per item, but ``MAX_TABLES`` allows only 4,095, and vectors cost the
+most of the items that open no table. The slowest walk that we found mixes
+both. Its root has 16 fields on one vector of 33 parent tables, each parent
+holds six unions, and each union's member has twelve scalars and then four
+empty vectors of strings, which gives exactly 16,384 items in 3,697 tables and
+468 bytes. Vectors placed after the scalars cost more than placed before them
+(211,530 against 193,099 cycles in an earlier candidate), and six unions a
+parent beat five, seven and eight. With 34 parents the walk ends on item 16,385
+at the same 234,761 cycles.
+
+``walk_slowest`` prints ``FIGURE walk_cycles_at_bound 234761``, 14.3 cycles an
+item, or 276 us at 850 MHz. It and ``walk_bound`` fail a walk longer than
+``+walk_cycles_max``, which the run list sets to this figure. The figure is the
+longest of about 60 shapes that we tried, not a proven bound.
+
+Bad designs
+~~~~~~~~~~~
+
+``make eco-bench-faults`` builds the patched bench on the RTL of release 1.1
+and checks that ``walk_bound``, ``walk_pairs``, ``walk_reset`` and
+``walk_slowest`` all fail there. Each failed on the first message past the
+bound, which passed (for example ``walk_bound #1``, code 0x0D expected at
+0x1030, 0x00 seen). It then writes the walk sets with the verdicts of a model
+whose bound is 16,383 or 16,385 items (``gen_cases.py --walk-items``) and runs
+them on the patched RTL, where all four runs failed with either bound. Each
+check of the new runs also fails on its own bad input: ``walk_pairs`` with
+``+round_messages=9``, ``walk_reset`` with ``+reset_shift=1000`` (a reset after
+the first walk has ended), ``walk_exact`` on sets without a message that ends on
+``WALK_LIMIT``, and ``walk_slowest`` with ``+walk_cycles_max=234760``.
+
+``make eco-bench-planted`` moves the bound's literal in a copy of the patched
+RTL one up and one down, without regard to where it stands. Both plants fail
+all four runs on the RTL's own assertion ``walk_limit_is_top_bit``. Without
+assertions the bound at 16,385 still fails all four runs on their verdicts,
+while the bound at 16,383 passes them, so that literal alone does not set the
+bound that the ports show.
+
+Limits of the walk runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs cannot tell which walker takes a message, so "both walkers of a slice
+past the bound" is shown by all eight walkers holding such a walk at once. The
+walks cross the bound a few hundred cycles apart, not in the same cycle. The
+timing of a ``WALK_LIMIT`` verdict is judged only against
+``+walk_cycles_max``, because the interface fixes no cycle for it. The new runs
+were not run in the four-state simulator, and no mutant or coverage run and no
+sign-off run was made with them.
+
+The new files in ``tests/cases`` are read by targets of release 1.1 as well.
+``make model-test`` of release 1.1 now fails its check that the generator
+reproduces every case file, because that generator writes no walk set, and
+``make walker-test`` would run the walk sets on the walker of release 1.1,
+which has no limit. Release 1.2 takes ``make eco-model-test`` for the first,
+and the second was not run.
