@@ -1,0 +1,115 @@
+# ECO clock: each new flop hangs on a leaf of its own gate's tree, chosen by measured arrival
+
+proc clock_nets_below {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend nets {*}[clock_nets_below $output]
+      }
+    }
+  }
+  return $nets
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# late arrival of every sink in release 1.1's insertion report (func_SS, extracted)
+set sink_arrival [dict create]
+set listing [open $results/reports/start.sinks.txt]
+foreach line [split [read $listing] "\n"] {
+  if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)$} $line -> pin early late]} {
+    dict set sink_arrival $pin $late
+  }
+}
+close $listing
+set start_latest [tcl::mathfunc::max {*}[dict values $sink_arrival]]
+
+# A leaf's arrival is the latest of its sinks. A leaf takes a new flop only if
+# it stands clock_late_guard below the slice's latest sink, because the extra
+# load and wire make it later, and the latest sink sets both the insertion
+# delay and the spread. Each new flop adds about 0.5 ps to a BUFx12f leaf at
+# SS, so a leaf takes at most clock_leaf_new of them and keeps fewer than
+# clock_leaf_limit sinks, a few above the tree builder's cluster size.
+set clock_late_guard 3.0
+set clock_leaf_new 2
+set clock_leaf_limit [expr {$cts_cluster_size + 4}]
+set new_on_leaf [dict create]
+proc leaf_arrival {net} {
+  global sink_arrival
+  set latest ""
+  foreach iterm [clock_sinks $net] {
+    set pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    if {[dict exists $sink_arrival $pin]} {
+      set arrival [dict get $sink_arrival $pin]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return $latest
+}
+
+set hung {}
+foreach flop $new_flops {
+  set name [$flop getName]
+  set source [dict get $clock_source $name]
+  set gate [$block findInst $source]
+  if {$gate eq "NULL"} {
+    error "clock source $source of $name is not a clock gate of the layout"
+  }
+  set root [[pin_of $gate GCLK] getNet]
+
+  lassign [cell_centre $flop] x y
+  set best ""
+  foreach net [clock_nets_below $root] {
+    set sinks [llength [clock_sinks $net]]
+    if {$sinks == 0 || $sinks >= $clock_leaf_limit} {
+      continue
+    }
+    if {[dict exists $new_on_leaf [$net getName]] && [dict get $new_on_leaf [$net getName]] >= $clock_leaf_new} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set arrival [leaf_arrival $net]
+    if {$arrival eq "" || $arrival > $start_latest - $clock_late_guard} {
+      continue
+    }
+    lassign [cell_centre $driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance $driver $arrival]
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf under $source arrives $clock_late_guard ps before the latest sink and can take $name"
+  }
+  lassign $best net distance driver arrival
+  [pin_of $flop CLK] connect $net
+  touch $net
+  dict incr new_on_leaf [$net getName]
+  lappend hung [format "%-60s %-28s from %-24s %5.1f um, %d sinks now, %.1f ps in release 1.1" $name \
+    [$net getName] [$driver getName] [expr {$distance / double($dbu)}] [llength [clock_sinks $net]] $arrival]
+}
+
+puts [format "clock: %d new flops on leaves of their gates' trees, latest sink of release 1.1 %.1f ps" \
+  [llength $hung] $start_latest]
+foreach line $hung {
+  puts "  $line"
+}
