@@ -6,7 +6,7 @@ ARCS_REPORT_PORTS ?= msg_first vrd_valid
 # Sessions start at ARCS_THREADS threads as well as run at them.
 arcs_pnr = $(subst -threads $(TOOLS_THREADS),-threads $(ARCS_THREADS),$(PNR))
 arcs_options = --pnr "$(arcs_pnr)" --instances $(SLICE_INSTANCES) --macros "$(CHECK_MACROS)" --corners SS FF \
-  --top-results $(abspath $(TOP_RESULTS)) --top-stage $(HANDOFF_STAGE) --slice-views $(abspath $(SLICE_VIEWS)) \
+  --top-results $(HANDOFF_TOP_RESULTS) --top-stage $(HANDOFF_STAGE) --slice-views $(HANDOFF_SLICE_VIEWS) \
   --threads $(ARCS_THREADS)
 
 .PHONY: handoff-arcs handoff-arcs-selftest

@@ -1,20 +1,49 @@
 # Hand-off views of the block, from the databases that sign-off reads
 
+# HANDOFF_RELEASE names the release whose views are built. Release 1.2 is the top of run R11 around the
+# slice ECO, and its own checks are those of make signoff with CHECK_RELEASE=1.2. Release 1.1's views go
+# to a folder of their own, and its budget document is the one of its release commit.
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF ?= $(BUILD)/handoff
+HANDOFF_TOP_RESULTS := $(abspath $(ECO_TOP_RESULTS))
+HANDOFF_SLICE_RESULTS := $(abspath $(ECO_SLICE_RESULTS))
+HANDOFF_STAGE ?= $(ECO_TOP_STAGE)
+HANDOFF_CHECKS := $(abspath $(BUILD)/checks/eco)
+HANDOFF_TOP_TARGET := make top-eco-1.2
+HANDOFF_SLICE_NOTE := after routing and the functional ECO of release 1.2
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF ?= $(BUILD)/handoff-1.1
+HANDOFF_TOP_RESULTS := $(abspath $(TOP_RESULTS))
+HANDOFF_SLICE_RESULTS := $(abspath $(SLICE_RESULTS))
 HANDOFF_STAGE ?= 12_eco
-# Names of the runs in runs/README.rst that made the databases in $(BUILD). They go into every view's
-# header, so they must change with the databases.
+HANDOFF_CHECKS := $(abspath $(BUILD)/checks)
+HANDOFF_TOP_TARGET := make top-eco
+HANDOFF_SLICE_NOTE := after routing
+else
+$(error HANDOFF_RELEASE is 1.1 or 1.2, not $(HANDOFF_RELEASE))
+endif
+
+# Names of the runs in runs/README.rst that made the databases. They go into every view's header, so
+# they must change with the databases, and the origin is refused while the table lacks either. Release
+# 1.2's top is run R11 itself unless a round of repair made a new database.
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_TOP_COPIED := $(shell grep -s "^top ECO: not needed" $(HANDOFF_TOP_RESULTS)/reports/$(HANDOFF_STAGE).origin.txt)
+HANDOFF_TOP_RUN ?= $(if $(HANDOFF_TOP_COPIED),R11,R12)
+HANDOFF_SLICE_RUN ?= S17
+else
 HANDOFF_TOP_RUN ?= R11
 HANDOFF_SLICE_RUN ?= S16
+endif
 
 # The databases are named by absolute path. Make then takes them as given files and never reruns a
 # layout stage for the hand-off, even where a stage script is newer than its database.
-HANDOFF_TOP := $(abspath $(TOP_RESULTS))/$(HANDOFF_STAGE)
+HANDOFF_TOP := $(HANDOFF_TOP_RESULTS)/$(HANDOFF_STAGE)
 HANDOFF_TOP_FLOORPLAN := $(abspath $(TOP_RESULTS))/1_floorplan.odb
-HANDOFF_SLICE := $(abspath $(SLICE_RESULTS))/final
-HANDOFF_SLICE_LEF := $(abspath $(SLICE_LEF))
-HANDOFF_SLICE_LIBS := $(foreach corner,ss tt ff,$(abspath $(SLICE_VIEWS))/verifier_slice_$(corner).lib)
-HANDOFF_CHECKS := $(abspath $(CHECKS))
+HANDOFF_SLICE := $(HANDOFF_SLICE_RESULTS)/final
+HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE_RESULTS)/views
+HANDOFF_SLICE_LEF := $(HANDOFF_SLICE_VIEWS)/verifier_slice.lef
+HANDOFF_SLICE_LIBS := $(foreach corner,ss tt ff,$(HANDOFF_SLICE_VIEWS)/verifier_slice_$(corner).lib)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_ORIGIN := $(HANDOFF)/origin.txt
 HANDOFF_GROUPS := $(SLICE_INSTANCES) salado_mv
@@ -31,7 +60,7 @@ $(error the hand-off needs the final databases and slice views, and these are mi
 endif
 endif
 
-handoff_env = RESULTS=$(abspath $(TOP_RESULTS)) HANDOFF_STAGE=$(HANDOFF_STAGE) SLICE_LEF=$(HANDOFF_SLICE_LEF) \
+handoff_env = RESULTS=$(HANDOFF_TOP_RESULTS) HANDOFF_STAGE=$(HANDOFF_STAGE) SLICE_LEF=$(HANDOFF_SLICE_LEF) \
   SLICE_LIB=$(firstword $(HANDOFF_SLICE_LIBS)) PNR_THREADS=$(PNR_THREADS)
 # $(1) comment style, $(2) title line, $(3) source, $(4) view, then any --note options
 handoff_stamp = $(PYTHON) scripts/handoff_files.py stamp --origin $(HANDOFF_ORIGIN) --comment $(1) --title "$(2)" \
@@ -45,20 +74,30 @@ handoff_newer = test $(1) -nt $(2) || { echo "handoff: $(1) is older than $(2), 
 handoff-origin-force:
 
 $(HANDOFF_ORIGIN): handoff-origin-force
-	@$(PYTHON) scripts/handoff_files.py origin --top-run $(HANDOFF_TOP_RUN) --slice-run $(HANDOFF_SLICE_RUN) \
+	@$(PYTHON) scripts/handoff_files.py origin --release $(HANDOFF_RELEASE) --runs runs/README.rst \
+	  --top-run $(HANDOFF_TOP_RUN) --slice-run $(HANDOFF_SLICE_RUN) \
 	  --top-db $(HANDOFF_TOP).odb --slice-db $(HANDOFF_SLICE).odb --out $@
 
 # layouts
 $(HANDOFF)/salado_mv.gds: $(HANDOFF_TOP).gds $(HANDOFF_TOP).odb $(HANDOFF_ORIGIN)
-	@$(call handoff_newer,$(HANDOFF_TOP).gds,$(HANDOFF_TOP).odb,make top-eco)
-	@$(call handoff_newer,$(HANDOFF_TOP).gds,$(HANDOFF_SLICE).gds,make top-eco)
+	@$(call handoff_newer,$(HANDOFF_TOP).gds,$(HANDOFF_TOP).odb,$(HANDOFF_TOP_TARGET))
+	@$(call handoff_newer,$(HANDOFF_TOP).gds,$(HANDOFF_SLICE).gds,$(HANDOFF_TOP_TARGET))
 	cp $< $@
 
 # The top reads the slice abstract at its floorplan, so an abstract written after it is not the one
-# that the top was assembled with.
+# that the top was assembled with. The slice ECO writes its abstract later, and the top of release 1.2
+# has checked that it equals release 1.1's in all but its comments.
+ifeq ($(HANDOFF_RELEASE),1.2)
+handoff_abstract = grep -qs "^PASS slice abstract" $(HANDOFF_TOP_RESULTS)/reports/abstract.txt \
+  && test $(HANDOFF_TOP_RESULTS)/reports/abstract.txt -nt $< \
+  || { echo "handoff: $< is not the abstract that the top was assembled with, run make top-eco-1.2"; exit 1; }
+else
+handoff_abstract = test $< -ot $(HANDOFF_TOP_FLOORPLAN) \
+  || { echo "handoff: $< is newer than the top's floorplan, so the top is out of date, run make top-eco"; exit 1; }
+endif
+
 $(HANDOFF)/verifier_slice.lef: $(HANDOFF_SLICE_LEF) $(HANDOFF_TOP_FLOORPLAN) $(HANDOFF_ORIGIN)
-	@test $< -ot $(HANDOFF_TOP_FLOORPLAN) \
-	  || { echo "handoff: $< is newer than the top's floorplan, so the top is out of date, run make top-eco"; exit 1; }
+	@$(handoff_abstract)
 	$(call handoff_stamp,hash,verifier_slice abstract that the top was assembled with,$<,$@)
 
 $(HANDOFF)/salado_mv.lef: $(HANDOFF_TOP).odb flow/top/abstract.tcl $(HANDOFF_ORIGIN)
@@ -82,7 +121,7 @@ $(HANDOFF)/salado_mv.v: $(HANDOFF_TOP).v $(HANDOFF_ORIGIN)
 	$(call handoff_stamp,slash,salado_mv netlist after routing and the timing ECO,$<,$@)
 
 $(HANDOFF)/verifier_slice.v: $(HANDOFF_SLICE).v $(HANDOFF_ORIGIN)
-	$(call handoff_stamp,slash,verifier_slice netlist after routing,$<,$@)
+	$(call handoff_stamp,slash,verifier_slice netlist $(HANDOFF_SLICE_NOTE),$<,$@)
 
 handoff_spef_note = --note "ASAP7 has one set of extraction rules$(comma) so this file serves SS$(comma) TT and FF alike."
 
@@ -94,10 +133,10 @@ $(HANDOFF)/verifier_slice.spef: $(HANDOFF_SLICE).spef $(HANDOFF_ORIGIN)
 	  $(handoff_spef_note))
 
 # scan chains, as the layout flow stitched them
-$(HANDOFF)/scan_chains_salado_mv.txt: $(abspath $(TOP_RESULTS))/scan_chains.txt $(HANDOFF_ORIGIN)
+$(HANDOFF)/scan_chains_salado_mv.txt: $(HANDOFF_TOP_RESULTS)/scan_chains.txt $(HANDOFF_ORIGIN)
 	$(call handoff_stamp,hash,salado_mv scan chains 0 to 3,$<,$@)
 
-$(HANDOFF)/scan_chains_verifier_slice.txt: $(abspath $(SLICE_RESULTS))/scan_chains.txt $(HANDOFF_ORIGIN)
+$(HANDOFF)/scan_chains_verifier_slice.txt: $(HANDOFF_SLICE_RESULTS)/scan_chains.txt $(HANDOFF_ORIGIN)
 	$(call handoff_stamp,hash,verifier_slice scan chains 0 to 7$(comma) chain k of u_sliceS on scan_in and scan_out 4+8S+k,$<,$@)
 
 # port delay references
@@ -194,7 +233,7 @@ $(HANDOFF)/reports/summary.txt: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF)
 	@for report in $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_PORT_TABLES) $(HANDOFF_CHECKS)/check-clock.txt \
 	    $(HANDOFF_CHECKS)/check-flat.txt; do \
 	  for database in $(HANDOFF_TOP).odb $(HANDOFF_SLICE).odb; do \
-	    $(call handoff_newer,$$report,$$database,make check-clock check-flat); \
+	    $(call handoff_newer,$$report,$$database,make check-clock check-flat CHECK_RELEASE=$(HANDOFF_RELEASE)); \
 	  done; \
 	done
 	for corner in SS FF; do for group in $(HANDOFF_GROUPS); do \
@@ -213,19 +252,32 @@ $(HANDOFF)/reports/summary.txt: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF)
 	  --timing $(filter %.txt,$(filter $(@D)/summary_%,$^)) --out $@
 
 # partition budgets
-# The table is built under $(CHECKS) from the flat check of make signoff, which must be newer than both
-# databases, with the runs that the hand-off names. The committed doc/budgets.rst must hold the same
-# table, and make budget-doc writes it when it does not.
+# The table is built under the release's check folder from the flat check of make signoff, which must be
+# newer than both databases, with the runs that the hand-off names. The committed doc/budgets.rst must
+# hold the same table, and make budget-doc writes it when it does not. Release 1.1 is held to the
+# document of its release commit.
+HANDOFF_BUDGET_COMMIT_1.1 := 92b9b98
+
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_BUDGET_DOC = $(HANDOFF_WORK)/budgets_$(HANDOFF_BUDGET_COMMIT_1.1).rst
+else
+HANDOFF_BUDGET_DOC = doc/budgets.rst
+endif
+
 .PHONY: handoff-budgets
 handoff-budgets: $(HANDOFF_ORIGIN)
 	@for report in $(HANDOFF_PORT_TABLES); do \
 	  for database in $(HANDOFF_TOP).odb $(HANDOFF_SLICE).odb; do \
-	    $(call handoff_newer,$$report,$$database,make check-flat); \
+	    $(call handoff_newer,$$report,$$database,make check-flat CHECK_RELEASE=$(HANDOFF_RELEASE)); \
 	  done; \
 	done
-	$(MAKE) --no-print-directory budget-table BUDGET_RUNS="$(HANDOFF_SLICE_RUN) and $(HANDOFF_TOP_RUN)"
-	$(MAKE) --no-print-directory check-budget-doc
-	$(call handoff_stamp,hash,salado_mv partition budgets from make budget-table,$(CHECKS)/budgets.csv,$(HANDOFF)/budgets.csv)
+	@mkdir -p $(HANDOFF_WORK)
+	$(if $(filter 1.1,$(HANDOFF_RELEASE)),git show $(HANDOFF_BUDGET_COMMIT_1.1):doc/budgets.rst > $(HANDOFF_BUDGET_DOC))
+	$(MAKE) --no-print-directory budget-table CHECK_RELEASE=$(HANDOFF_RELEASE) \
+	  BUDGET_RUNS="$(HANDOFF_SLICE_RUN) and $(HANDOFF_TOP_RUN)"
+	$(MAKE) --no-print-directory check-budget-doc CHECK_RELEASE=$(HANDOFF_RELEASE) BUDGET_DOC=$(HANDOFF_BUDGET_DOC)
+	$(call handoff_stamp,hash,salado_mv partition budgets from make budget-table,$(HANDOFF_CHECKS)/budgets.csv,\
+	  $(HANDOFF)/budgets.csv)
 
 HANDOFF_VIEWS := salado_mv.gds verifier_slice.lef salado_mv.lef $(foreach corner,ss tt ff,salado_mv_$(corner).lib) \
   salado_mv.v verifier_slice.v salado_mv.spef verifier_slice.spef salado_mv.func.sdc salado_mv.shift.sdc port_reference.csv \

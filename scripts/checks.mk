@@ -1,11 +1,38 @@
 # Own sign-off checks and the whole sign-off run
 
+SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
+CHECK_MACROS := fakeram_256x128 fakeram_32x46 fakeram_256x64
+
+# Databases of release 1.2: the slice ECO, and the top of release 1.1 timed again with its views
+ECO_SLICE_RESULTS ?= $(BUILD)/eco/verifier_slice
+ECO_TOP_RESULTS ?= $(BUILD)/eco/salado_mv
+ECO_TOP_STAGE := final
+
+# CHECK_RELEASE=1.2 points the checks at the databases and sources of release 1.2 and writes their
+# results under $(BUILD)/checks/eco. The slice ECO keeps release 1.1's floorplan and first placement,
+# so utilization is judged on those with the ECO's final database beside them. The testbench checks run
+# the patched RTL and testbench copies of make eco-sources.
+CHECK_RELEASE ?= 1.1
+ifeq ($(CHECK_RELEASE),1.2)
+CHECKS := $(BUILD)/checks/eco
+CHECK_SLICE ?= $(ECO_SLICE_RESULTS)
+CHECK_TOP ?= $(ECO_TOP_RESULTS)
+CHECK_TOP_STAGE ?= $(ECO_TOP_STAGE)
+UTILIZATION_FLOORPLAN ?= $(SLICE_RESULTS)/2_taps.def
+UTILIZATION_PLACED ?= $(SLICE_RESULTS)/5_global_place.def
+IR_SLICE_REPORT ?= $(BUILD)/signoff/verifier_slice.eco/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/salado_mv.eco/report.json
+RESET_X_DIR ?= $(CHECKS)/sim
+release_sources = RTL_FILES="$(ECO_RTL_FILES)" BENCH_MODELS="$(addprefix $(ECO_SRC)/,$(BENCH_MODELS))" \
+  RESET_X_FILES="$(addprefix $(ECO_SRC)/,$(RESET_X_FILES))"
+else ifeq ($(CHECK_RELEASE),1.1)
 CHECKS := $(BUILD)/checks
+else
+$(error CHECK_RELEASE is 1.1 or 1.2, not $(CHECK_RELEASE))
+endif
 CHECK_VIEWS := $(CHECKS)/views
 CHECK_SLICE ?= $(BUILD)/verifier_slice
 CHECK_TOP ?= $(BUILD)/salado_mv
-SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
-CHECK_MACROS := fakeram_256x128 fakeram_32x46 fakeram_256x64
 
 # Every check reads the database that its level signs off, the slice's final one and the top's after the
 # timing ECO. CHECK_SLICE_STAGE or CHECK_TOP_STAGE points it at another stage, whose figures are then not
@@ -146,9 +173,12 @@ check-scan-top:
 	  --work $(SCAN_TOP_WORK) --simulator "$(SIM_4STATE)"
 
 # four-state reset check of the testbench
+RESET_X_DIR ?= $(SIM_DIR)
+
 check-reset-x:
-	@$(MAKE) --no-print-directory sim-x && echo "PASS reset x: no control output unknown after reset" \
-	  || { echo "FAIL reset x: see $(SIM_DIR)/reset_x.log"; exit 1; }
+	@$(MAKE) --no-print-directory sim-x SIM_DIR=$(RESET_X_DIR) $(release_sources) \
+	  && echo "PASS reset x: no control output unknown after reset" \
+	  || { echo "FAIL reset x: see $(RESET_X_DIR)/reset_x.log"; exit 1; }
 
 # SLVT share of the slice alone and of the assembled block
 check-slvt:
@@ -184,13 +214,63 @@ check-channels:
 	$(PYTHON) scripts/floorplan_figures.py channels --top $(CHECK_TOP_DEF) \
 	  --lef $(CHECK_CELL_LEFS) $(CHECK_LEF_DIR)/fakeram_256x64.lef $(CHECK_SLICE_LEF)
 
+# release 1.1 rebuilt to the byte
+# The slice's final DEF and the top's DEF after its timing ECO must have the checksums that the file
+# records for release 1.1, because release 1.2 is an ECO on exactly those databases.
+REBUILD_SUMS ?= runs/release-1.1.sha256
+
+check-rebuild:
+	@status=0; count=0; \
+	while read -r recorded file; do \
+	  count=$$((count + 1)); \
+	  actual=$$(sha256sum $$file 2> /dev/null | cut -d" " -f1); \
+	  if [ "$$actual" = "$$recorded" ]; then \
+	    echo "PASS rebuild: $$file equals release 1.1 (sha256 $$recorded)"; \
+	  else \
+	    echo "FAIL rebuild: $$file has sha256 $${actual:-none, the file is missing}, release 1.1 has $$recorded"; status=1; \
+	  fi; \
+	done < <(grep -v "^#" $(REBUILD_SUMS)); \
+	test $$count -gt 0 || { echo "FAIL rebuild: $(REBUILD_SUMS) lists no file"; status=1; }; \
+	exit $$status
+
+# workload power against the power goals
+# Our estimate of each level's signed-off database on the workload at TT, held to the power_mw goal of
+# the level's sign-off configuration. The top counts each slice at the slice's own estimate.
+POWER_CHECK_TAG := -$(CHECK_RELEASE)
+ifeq ($(CHECK_RELEASE),1.2)
+POWER_CHECK_CONFIGS := signoff/verifier_slice.eco.toml signoff/salado_mv.eco.toml
+power_sources = POWER_RTL_DIR=$(ECO_SRC)/rtl BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))"
+else
+POWER_CHECK_CONFIGS := signoff/verifier_slice.toml signoff/salado_mv.toml
+endif
+power_check_slice := $(BUILD)/power/verifier_slice/$(CHECK_SLICE_STAGE)$(POWER_CHECK_TAG)/summary.txt
+power_check_top := $(BUILD)/power/salado_mv/$(CHECK_TOP_STAGE)$(POWER_CHECK_TAG)/summary.txt
+power_goal = $(PYTHON) scripts/power_goal.py --level $(1) --summary $(2) --config $(3)
+
+check-power:
+	@status=0; \
+	$(MAKE) --no-print-directory power-estimate-slice STAGE=$(CHECK_SLICE_STAGE) POWER_SLICE_RESULTS=$(CHECK_SLICE) \
+	  POWER_TAG=$(POWER_CHECK_TAG) $(power_sources) || status=1; \
+	$(MAKE) --no-print-directory power-estimate-top STAGE=$(CHECK_TOP_STAGE) POWER_TOP_RESULTS=$(CHECK_TOP) \
+	  POWER_SLICE_VIEW=$(CHECK_SLICE)/views/verifier_slice_tt.lib SLICE_STAGE=$(CHECK_SLICE_STAGE) \
+	  POWER_TAG=$(POWER_CHECK_TAG) $(power_sources) || status=1; \
+	$(call power_goal,verifier_slice,$(power_check_slice),$(word 1,$(POWER_CHECK_CONFIGS))) || status=1; \
+	$(call power_goal,salado_mv,$(power_check_top),$(word 2,$(POWER_CHECK_CONFIGS))) || status=1; \
+	exit $$status
+
 # Each check on a bad input
 # A self test passes only when its check fails with the expected line. The scan tests cut chain 3 of the
 # slice, which breaks one chain of each slice instance at the top. The reset test runs the bench without a reset, and the clock and flat timing tests run a small
 # two-level case (scripts/hierarchy_case.py) whose block instances differ. The same case with alike
 # instances must pass.
 SELFTEST := $(CHECKS)/selftest
-SELFTESTS := scan scan-top reset-x slvt utilization channels clock budgets flat alike ir budget-doc power-groups lockstep
+# Release 1.2 changes the inputs of only these checks. The others read the same fixtures as in 1.1.
+# The port comparison's test plants its fault in the sources of release 1.2, so it runs with those.
+ifeq ($(CHECK_RELEASE),1.2)
+SELFTESTS := scan scan-top reset-x ir power lockstep
+else
+SELFTESTS := rebuild scan scan-top reset-x slvt utilization channels clock budgets flat alike ir budget-doc power-groups power
+endif
 
 # $(1) test, $(2) line that the check must print, $(3) command
 define expect_failure
@@ -231,7 +311,7 @@ selftest-scan-top:
 
 selftest-reset-x:
 	$(call expect_failure,reset-x,RESET-X ERROR .* unknown control output,$(MAKE) --no-print-directory \
-	  check-reset-x SIM_X_ARGS=+no_reset SIM_DIR=$(SELFTEST)/reset_x)
+	  check-reset-x SIM_X_ARGS=+no_reset RESET_X_DIR=$(SELFTEST)/reset_x)
 
 selftest-slvt:
 	$(call expect_failure,slvt,FAIL slvt share: 40.0%,$(PYTHON) scripts/slvt_share.py tests/checks/slvt_heavy.def)
@@ -247,6 +327,24 @@ selftest-channels:
 selftest-ir:
 	$(call expect_failure,ir,FAIL ir across levels: VSS: slice .* + top 3.00%,$(ir_hierarchy) \
 	  --slice-report $(IR_SLICE_REPORT) --top-report tests/checks/ir_top_over.json)
+
+# The recorded checksum of the top's DEF with its last digit changed
+selftest-rebuild:
+	@mkdir -p $(SELFTEST)
+	@awk '/salado_mv/ && !/^#/ { last = substr($$1, 64, 1); $$1 = substr($$1, 1, 63) (last == "0" ? "1" : "0") } { print }' \
+	  $(REBUILD_SUMS) > $(SELFTEST)/wrong.sha256
+	@! cmp -s $(REBUILD_SUMS) $(SELFTEST)/wrong.sha256 || { echo "FAIL selftest rebuild: no checksum was changed"; exit 1; }
+	$(call expect_failure,rebuild,FAIL rebuild: .*salado_mv.* release 1.1 has,$(MAKE) --no-print-directory \
+	  check-rebuild REBUILD_SUMS=$(SELFTEST)/wrong.sha256)
+
+# An estimate 0.01 mW over the top's goal
+selftest-power:
+	@mkdir -p $(SELFTEST)/power_over
+	@limit=$$($(PYTHON) -c "import sys, tomllib; print(next(g['max'] for g in tomllib.load(open(sys.argv[1], 'rb'))['goal'] \
+	  if g.get('figure') == 'power_mw'))" $(word 2,$(POWER_CHECK_CONFIGS))); \
+	  echo "POWER salado_mv $(CHECK_TOP_STAGE) $$(echo "$$limit + 0.01" | bc)" > $(SELFTEST)/power_over/summary.txt
+	$(call expect_failure,power,FAIL power estimate: salado_mv .* goal at most,$(call \
+	  power_goal,salado_mv,$(SELFTEST)/power_over/summary.txt,$(word 2,$(POWER_CHECK_CONFIGS))))
 
 selftest-clock:
 	$(call expect_failure,clock,FAIL clock insertion: .*skew,$(call case_write,$(SELFTEST)/case,) && \
@@ -274,23 +372,76 @@ selftest-alike:
 	  || { echo "FAIL selftest alike: the case with alike instances fails, see $(SELFTEST)/alike.log"; exit 1; }
 
 # Whole sign-off run
-# The slice is built to GDS and views, and the top to its final database. Sign-off's timing run on that
-# database gives the parasitics that the top's ECO starts from. The sign-off command then judges the
-# slice and the top after the ECO, one whole run at a time, and every own check runs. The summary lists
-# each verdict, and the run fails unless all pass. A miss that stands in signoff/pending under a check's
-# target name is marked there.
-OWN_CHECKS ?= check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x \
-  check-slvt check-utilization check-channels check-ir check-selftest lockstep
+# Release 1.1 is rebuilt first. Its slice is built to GDS and views, and its top to the final database,
+# whose sign-off timing run gives the parasitics that the top's ECO starts from. The sign-off command
+# judges the slice and the top after the ECO, one whole run at a time, and every own check runs.
+# Release 1.2 is then built on those databases (patched sources, slice synthesis, changed registers,
+# slice ECO, the top timed again with the ECO's views) and judged the same way with its own
+# configurations and checks. Each release has its summary, and the run fails unless both summaries
+# hold a passing line for every level and check and nothing else. A miss that stands in
+# signoff/pending under a check's target name is marked there and still fails the run.
+# The port comparison holds release 1.2 against release 1.1, so it runs with the checks of 1.2 alone.
+OWN_CHECKS_1.1 := check-rebuild check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x \
+  check-slvt check-utilization check-channels check-ir check-selftest
+OWN_CHECKS_1.2 := check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x \
+  check-slvt check-utilization check-channels check-ir check-power check-selftest lockstep
+SIGNOFF_LEVELS_1.1 := verifier_slice salado_mv
+SIGNOFF_LEVELS_1.2 := verifier_slice.eco salado_mv.eco
+OWN_CHECKS ?= $(OWN_CHECKS_$(CHECK_RELEASE))
+SIGNOFF_LEVELS ?= $(SIGNOFF_LEVELS_$(CHECK_RELEASE))
 
-.PHONY: signoff-build signoff-levels signoff-checks
+ECO_CHECKS := $(BUILD)/checks/eco
+ECO_BUILD_STEPS := eco-sources synth-slice-eco eco-changed-registers eco-slice eco-slice-views top-eco-1.2
+# SIGNOFF_ECO_BESIDE=1 builds release 1.2 while release 1.1's sign-off runs, at SIGNOFF_ECO_THREADS.
+SIGNOFF_ECO_BESIDE ?= 0
+SIGNOFF_ECO_THREADS ?= $(THREADS)
+
+# $(1) summary, $(2) rows that it must hold
+define summary_passes
+status=0; \
+test -s $(1) || { echo "$(1) is empty"; status=1; }; \
+for row in $(2); do \
+  grep -q "^$$row " $(1) || { echo "$(1) has no line for $$row"; status=1; }; \
+done; \
+! grep -vE "^[a-z0-9_.-]+ +(SIGNOFF PASS|PASS )" $(1) > /dev/null || status=1; \
+test $$status -eq 0
+endef
+
+.PHONY: signoff-build signoff-levels signoff-checks signoff-eco-build
 
 signoff:
 	$(MAKE) --no-print-directory signoff-build
-	@$(MAKE) --no-print-directory signoff-levels
-	@$(MAKE) --no-print-directory signoff-checks
-	@cat $(CHECKS)/levels.txt $(CHECKS)/own.txt > $(CHECKS)/summary.txt
-	@echo; echo "sign-off summary"; cat $(CHECKS)/summary.txt
-	@! grep -qvE "^[a-z_-]+ +(SIGNOFF PASS|PASS )" $(CHECKS)/summary.txt
+	@mkdir -p $(ECO_CHECKS)
+	@if [ "$(SIGNOFF_ECO_BESIDE)" = 1 ]; then \
+	  $(MAKE) --no-print-directory signoff-eco-build THREADS=$(SIGNOFF_ECO_THREADS) > $(ECO_CHECKS)/build.log 2>&1 \
+	    < /dev/null & \
+	  $(MAKE) --no-print-directory signoff-levels; \
+	  wait; \
+	else \
+	  $(MAKE) --no-print-directory signoff-levels; \
+	  $(MAKE) --no-print-directory signoff-eco-build > $(ECO_CHECKS)/build.log 2>&1 < /dev/null; \
+	fi; \
+	cat $(ECO_CHECKS)/build.txt 2> /dev/null || echo "release 1.2 build: no verdict, see $(ECO_CHECKS)/build.log"; \
+	true
+	@$(MAKE) --no-print-directory signoff-checks || true
+	@cat $(CHECKS)/levels.txt $(CHECKS)/own.txt > $(CHECKS)/summary.txt 2> /dev/null; true
+	@rm -f $(ECO_CHECKS)/levels.txt $(ECO_CHECKS)/own.txt
+	@if grep -q " PASS " $(ECO_CHECKS)/build.txt 2> /dev/null; then \
+	  $(MAKE) --no-print-directory CHECK_RELEASE=1.2 signoff-levels; \
+	  $(MAKE) --no-print-directory CHECK_RELEASE=1.2 signoff-checks; \
+	else \
+	  test -s $(ECO_CHECKS)/build.txt || printf "%-20s %s\n" eco-build \
+	    "FAIL release 1.2 did not build, see $(ECO_CHECKS)/build.log" > $(ECO_CHECKS)/build.txt; \
+	fi; true
+	@cat $(ECO_CHECKS)/build.txt $(ECO_CHECKS)/levels.txt $(ECO_CHECKS)/own.txt > $(ECO_CHECKS)/summary.txt 2> /dev/null; true
+	@echo; echo "sign-off summary, release 1.1"; cat $(CHECKS)/summary.txt
+	@echo; echo "sign-off summary, release 1.2"; cat $(ECO_CHECKS)/summary.txt
+	@echo; first=0; second=0; \
+	{ $(call summary_passes,$(CHECKS)/summary.txt,$(SIGNOFF_LEVELS_1.1) $(OWN_CHECKS_1.1)); } || first=1; \
+	{ $(call summary_passes,$(ECO_CHECKS)/summary.txt,eco-build $(SIGNOFF_LEVELS_1.2) $(OWN_CHECKS_1.2)); } || second=1; \
+	echo "release 1.1: $$(test $$first -eq 0 && echo passed || echo FAILED), release 1.2: $$(test $$second -eq 0 \
+	  && echo passed || echo FAILED)"; \
+	test $$first -eq 0 && test $$second -eq 0
 
 signoff-build:
 	$(MAKE) --no-print-directory slice-gds slice-views
@@ -298,10 +449,25 @@ signoff-build:
 	$(MAKE) --no-print-directory top-final-timing
 	$(MAKE) --no-print-directory top-eco TOP_SIGNOFF_PARASITICS=$(TOP_FINAL_TIMING)/parasitics
 
+# The steps run one after another, and the first that fails stops the build. The changed registers
+# are found again on every build, so the slice ECO is always made from this checkout's patches.
+signoff-eco-build:
+	@mkdir -p $(ECO_CHECKS)
+	@rm -f $(ECO_CHECKS)/build.txt
+	@start=$$(date +%s); \
+	for step in $(ECO_BUILD_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step < /dev/null || { \
+	    printf "%-20s %s\n" eco-build "FAIL at make $$step, see $(ECO_CHECKS)/build.log" > $(ECO_CHECKS)/build.txt; \
+	    exit 1; }; \
+	  echo "== $$step done after $$(( $$(date +%s) - start )) s"; \
+	done; \
+	printf "%-20s %s\n" eco-build "PASS release 1.2 built in $$(( $$(date +%s) - start )) s" > $(ECO_CHECKS)/build.txt
+
 signoff-levels:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/levels.txt
-	@for level in verifier_slice salado_mv; do \
+	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "== signoff $$level"; \
 	  signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) signoff/$$level.toml --out $(BUILD)/signoff/$$level \
 	    > $(CHECKS)/signoff_$$level.log 2>&1 < /dev/null; \
@@ -310,15 +476,17 @@ signoff-levels:
 	    >> $(CHECKS)/levels.txt; \
 	done
 
-# The release runs each level again with the release bars, after make signoff has passed. SIGNOFF_OPTIONS
-# takes --record for the runs whose figures go into runs/signoff.csv.
+# The release runs each configuration of release 1.2 again with the release bars, after make signoff
+# has passed. RELEASE_LEVELS="verifier_slice salado_mv" runs those of release 1.1. SIGNOFF_OPTIONS
+# takes --record for the runs of make signoff whose figures go into runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
+RELEASE_LEVELS ?= verifier_slice.eco salado_mv.eco
 
 .PHONY: signoff-release
 signoff-release:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/release.txt
-	@for level in verifier_slice salado_mv; do \
+	@for level in $(RELEASE_LEVELS); do \
 	  echo "== release $$level"; \
 	  signoff run -j $(SIGNOFF_JOBS) --release signoff/$$level.toml --out $(BUILD)/signoff/release.$$level \
 	    > $(CHECKS)/release_$$level.log 2>&1 < /dev/null; \

@@ -34,8 +34,26 @@ def commit():
     return head + (" with uncommitted changes" if changed else "")
 
 
+RUN_ROW = re.compile(r"^\s*\* - ([A-Z][0-9]+)\s*$")
+
+
+def recorded_runs(path):
+    """Run names of the run table, from the first cell of each row."""
+    runs = {match.group(1) for match in map(RUN_ROW.match, open(path)) if match}
+    if not runs:
+        raise HandoffError(f"{path} lists no run")
+    return runs
+
+
 def origin(args):
-    text = (f"run {args.top_run} (salado_mv {os.path.basename(args.top_db)}, {stamp_time(args.top_db)}) "
+    if args.runs:
+        recorded = recorded_runs(args.runs)
+        for kind, run in (("top", args.top_run), ("slice", args.slice_run)):
+            if run not in recorded:
+                raise HandoffError(f"the {kind} run {run} has no row in {args.runs}: record it there, or name the "
+                                   f"run that made the database with HANDOFF_{kind.upper()}_RUN")
+    release = f"release {args.release}, " if args.release else ""
+    text = (f"{release}run {args.top_run} (salado_mv {os.path.basename(args.top_db)}, {stamp_time(args.top_db)}) "
             f"on slice run {args.slice_run} (verifier_slice {os.path.basename(args.slice_db)}, "
             f"{stamp_time(args.slice_db)}), made by make handoff at commit {commit()}\n")
     if os.path.isfile(args.out) and open(args.out).read() == text:
@@ -151,6 +169,8 @@ def main():
     actions = parser.add_subparsers(dest="action", required=True)
 
     action = actions.add_parser("origin")
+    action.add_argument("--release", help="release whose views these are")
+    action.add_argument("--runs", help="run table whose rows must name both runs")
     action.add_argument("--top-run", required=True)
     action.add_argument("--slice-run", required=True)
     action.add_argument("--top-db", required=True)
