@@ -23,22 +23,29 @@ include flow/readback.mk
 include flow/arcs.mk
 include flow/power.mk
 include eco/eco.mk
+include flow/eco.mk
+include eco/bench.mk
+include flow/eco_top.mk
 
 # Continuous integration
 # Each part runs in a make of its own with its log in build/ci, so that a
-# failing part hides none of the others. The parts run in three streams side by
+# failing part hides none of the others. The release 1.2 sources are made
+# once, before the streams start. The parts then run in three streams side by
 # side at CI_THREADS threads each (12 of the machine's 15 cores): the tool
 # check, the model and the slice flow with the parts that read its placement,
-# and the sign-off groups of each level. .ci/run counts build/ci/parts.txt.
+# and the sign-off groups of each level of release 1.2. .ci/run counts
+# build/ci/parts.txt.
 CI_DIR := $(BUILD)/ci
 CI_THREADS ?= 4
 CI_SIGNOFF = signoff run -j $(CI_THREADS)
 # At eeb284a the slice's groups took 11 minutes and the top's 15, mostly in the mutant runs, so the top's stream sets CI's time.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_FLOW_PARTS := tools model flow equiv floorplan floorplan-faults early-slice early-top
-CI_PARTS := $(CI_FLOW_PARTS) bench-slice bench-top
+CI_PARTS := eco $(CI_FLOW_PARTS) bench-slice-eco bench-top-eco
 # Parts that read the placed slice. They follow flow in its stream and run only when it passed.
 CI_PLACED := equiv floorplan floorplan-faults early-slice early-top
+# Parts that read the patched sources, which run only when eco passed
+CI_PATCHED := model bench-slice-eco bench-top-eco
 
 .PHONY: ci ci-libs ci-stream $(addprefix ci-,$(CI_PARTS))
 
@@ -49,7 +56,8 @@ ci:
 	@rm -f $(CI_DIR)/parts.txt $(foreach part,$(CI_PARTS),$(CI_DIR)/$(part).result $(CI_DIR)/$(part).log)
 	@$(MAKE) --no-print-directory ci-libs > $(CI_DIR)/libs.log 2>&1 < /dev/null \
 	    || { echo "the libraries could not all be unpacked, see $(CI_DIR)/libs.log"; tail -n 10 $(CI_DIR)/libs.log; }
-	@for stream in "$(CI_FLOW_PARTS)" bench-slice bench-top; do \
+	@$(MAKE) --no-print-directory CI_STREAM=eco ci-stream < /dev/null
+	@for stream in "$(CI_FLOW_PARTS)" bench-slice-eco bench-top-eco; do \
 	    $(MAKE) --no-print-directory CI_STREAM="$$stream" ci-stream < /dev/null & \
 	done; \
 	wait
@@ -81,6 +89,8 @@ ci-stream:
 	    start=$$(date +%s); \
 	    if [[ " $(CI_PLACED) " == *" $$part "* ]] && ! grep -qs " pass " $(CI_DIR)/flow.result; then \
 	        echo "not run, because the flow did not place the slice" > $(CI_DIR)/$$part.log; result=FAIL; \
+	    elif [[ " $(CI_PATCHED) " == *" $$part "* ]] && ! grep -qs " pass " $(CI_DIR)/eco.result; then \
+	        echo "not run, because the release 1.2 sources were not made" > $(CI_DIR)/$$part.log; result=FAIL; \
 	    elif $(MAKE) --no-print-directory THREADS=$(CI_THREADS) ci-$$part > $(CI_DIR)/$$part.log 2>&1 < /dev/null; then \
 	        result=pass; \
 	    else \
@@ -105,7 +115,9 @@ ci-tools:
 	done; \
 	exit $$status
 
-ci-model: model-test
+# The model of release 1.1 no longer passes its own tests in this tree, because its case generator
+# finds the walk sets in tests/cases. The patched model is tested instead.
+ci-model: eco-model-test
 
 ci-flow: synth-slice slice-global-place
 
@@ -126,11 +138,40 @@ ci-early-top:
 	$(MAKE) --no-print-directory SLICE_ABSTRACT_STAGE=6_detail_place top-place
 	$(CI_SIGNOFF) signoff/salado_mv.toml --early $(TOP_RESULTS)/6_detail_place.def --out $(BUILD)/signoff/ci.salado_mv.early
 
-ci-bench-slice:
-	$(CI_SIGNOFF) signoff/verifier_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci.verifier_slice
+# Release 1.2 sources and their descriptions
+# rtl/ and tb/ are frozen at release 1.1, so CI tests the patched copies through the release 1.2
+# configurations. The signoff command takes the bench's runs only as a list in the design description,
+# so each list is compared with the patched runs.txt, and the comparison is also run once on a list that
+# lacks a run, where it must fail.
+ECO_CONFIGS := signoff/verifier_slice.eco.toml signoff/salado_mv.eco.toml
+ECO_DESIGNS := designs/verifier_slice.eco.json designs/salado_mv.eco.json
+check_runs = $(PYTHON) scripts/check_bench_runs.py --design $(ECO_DESIGNS) --runs
 
-ci-bench-top:
-	$(CI_SIGNOFF) signoff/salado_mv.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci.salado_mv
+ci-eco:
+	@for patch in eco/rtl.patch eco/tb.patch eco/model.patch; do \
+	    test -f $$patch || { echo "FAIL eco: $$patch is missing"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory eco-sources
+	$(check_runs) $(ECO_SRC)/tb/runs.txt
+	@mkdir -p $(CI_DIR)/eco
+	@grep -v '^[[:space:]]*$$' $(ECO_SRC)/tb/runs.txt | sed '$$d' > $(CI_DIR)/eco/runs_short.txt
+	@if $(check_runs) $(CI_DIR)/eco/runs_short.txt > $(CI_DIR)/eco/runs_short.log; then \
+	    echo "FAIL eco: the runs check passed on a list that lacks a run"; exit 1; \
+	else \
+	    echo "the runs check fails as it must on a list that lacks a run"; \
+	fi
+	@for level in verifier_slice salado_mv; do \
+	    grep -qx 'include = "signoff/'$$level'.limits.toml"' signoff/$$level.eco.toml \
+	        && echo "signoff/$$level.eco.toml includes the locked limits of $$level" \
+	        || { echo "FAIL eco: signoff/$$level.eco.toml does not include signoff/$$level.limits.toml"; exit 1; }; \
+	done
+	@for config in $(ECO_CONFIGS); do signoff validate $$config || exit 1; done
+
+ci-bench-slice-eco:
+	$(CI_SIGNOFF) signoff/verifier_slice.eco.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci.verifier_slice.eco
+
+ci-bench-top-eco:
+	$(CI_SIGNOFF) signoff/salado_mv.eco.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci.salado_mv.eco
 
 # Pictures for the documents
 # doc/pictures holds scaled copies of the layout pictures that the flow draws, made by this target.
