@@ -12,6 +12,26 @@ spine. The block is built in ASAP7 at 850 MHz (1.176 ns), with 28 SRAM macros.
 
 ## Status
 
+Release 1.2, the walk limit, is in progress and not signed off. Each walker
+now fails a message whose walk passes 16,384 items with the new code
+`WALK_LIMIT` (0x0D), at the offset of the first item past the bound
+(doc/interface.rst, section "Walk order"; doc/specification.rst, section
+"Walk limit"). It is delivered as a functional ECO on the routed layouts of
+release 1.1, whose `rtl/`, `tb/` and case files are frozen: the changes are
+patches in `eco/` that `make eco-sources` applies to copies under `build/`.
+What stands today:
+
+- The patched slice synthesizes to 19,608 cells against 19,234 and is proven
+  equal to the patched RTL. `make lockstep` finds every top output of the
+  patched design equal to release 1.1 in every cycle of the 11 release 1.1
+  runs, and `test=workload` stays at 33.0 cycles a message.
+- The patched bench passes all 16 runs, but it has five walk runs where the
+  sign-off command allows one more run than release 1.1's eleven.
+- The slice ECO stage places and routes the 650 new cells on release 1.1's
+  routed slice, but its incremental route still leaves 36 design rule
+  markers, so no ECO slice, top re-timing, hand-off or release 1.2 sign-off
+  exists yet. `signoff/pending` lists these misses.
+
 Both levels are signed off in release 1.1, whose build commit is `4752817`.
 `make signoff` from a clean checkout with `build/` empty gave `SIGNOFF PASS`
 for the slice (run S16) and for the top (run R11), and every one of our own
@@ -99,6 +119,17 @@ them (the plan's section "Timing budgets and modes").
 - The power goals are judged on the workload window of release 1.0.1, which
   includes the schema load and the drain; steady traffic alone would read up
   to about 1.5 mW a slice higher (finding P4).
+- Skew across the hierarchy is 88.5 ps of its 100 ps (R11). The slice's own
+  spread is 72.7 ps at SS: its port registers sit on a short root branch at
+  404.6 ps, and the two walkers' gated trees are unequal. The latest sinks are
+  the top's schema copies at 493.1 ps, because their clock gates stand at the
+  leaf level, where the slice's macro gates are fed one level higher. The
+  next step, for a base revision, is to feed the copies' gates one level
+  higher as in the slice and to balance the walkers' gated trees. The ECO of
+  release 1.2 must not widen the spread and adds no margin here.
+- Release 1.1 carries no spare cells, so the functional ECO of release 1.2
+  adds cells and changes the base layers. A metal-only ECO would need spare
+  cells designed into a base revision (open item).
 - SRAM timing views are typical only, so paths through the macros and every
   figure that rests on the SRAM powers, the power goals included, are
   estimates.
