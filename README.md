@@ -30,7 +30,13 @@ What stands today:
 - The slice ECO stage places and routes the 650 new cells on release 1.1's
   routed slice, but its incremental route still leaves 36 design rule
   markers, so no ECO slice, top re-timing, hand-off or release 1.2 sign-off
-  exists yet. `signoff/pending` lists these misses.
+  exists yet.
+- On the patched bench the slice's mutants reach 83.3% (25 of 30) against
+  85%, and the top's pass. The new survivor, a constant bit of the count's
+  near-bound compare, needs two string fields taken back to back at the
+  bound, a case the walk runs still lack (finding X2).
+
+`signoff/pending` lists these misses.
 
 Both levels are signed off in release 1.1, whose build commit is `4752817`.
 `make signoff` from a clean checkout with `build/` empty gave `SIGNOFF PASS`
