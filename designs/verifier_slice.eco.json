@@ -64,11 +64,7 @@
       "+test=both_resets",
       "+test=response_reset",
       "+test=limits",
-      "+test=walk_bound +watchdog=2000000 +walk_cycles_max=234761",
-      "+test=walk_exact +watchdog=2000000",
-      "+test=walk_pairs +watchdog=2000000",
-      "+test=walk_reset +watchdog=2000000",
-      "+test=walk_slowest +watchdog=2000000 +walk_cycles_max=234761"
+      "+test=walk +watchdog=600000 +walk_cycles_max=234762"
     ]
   },
   "spec": "doc/interface.rst",

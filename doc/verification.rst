@@ -590,79 +590,134 @@ both new rows of the check table, the example of the interface (1,024 elements
 fail at ``X + 4036``, 1,023 pass with exactly 16,384 items), the items that do
 not count (the root uoffset, scalar fields and the elements of a vector of
 scalars), offsets reached twice, and the order of the new check against its
-neighbours in the field and element steps.
+neighbours in the field and element steps. ``make eco-model-test`` ran its 84
+tests, and all passed.
 
-The patched generator writes three new case sets, ``walk_bound``,
-``walk_limits`` and ``walk_slowest`` (``make eco-cases``). It writes the sets of
-release 1.1 too, and the target stops unless each comes out byte for byte as it
-stands in ``tests/cases``, so no existing message changes its verdict under the
-limit. Most messages of ``walk_bound`` share one vector of 1,210 empty strings
-among 13 fields and a second vector among the items left, so the last field can
-be made item 16,384 or 16,385 at will. Expected offsets come from the layout
-and the generator stops where the model disagrees.
+Walk sets
+~~~~~~~~~
+
+The patched generator writes two sets into ``tests/cases/walk_limit`` (``make
+eco-cases``). ``bound`` holds 25 messages under the reset limits, and
+``limits`` holds five under ``MAX_DEPTH`` 3 and ``MAX_TABLES`` 100. Both use
+one schema of 17 types. The generator writes the sets of release 1.1 too, and
+the target stops unless each comes out byte for byte as it stands in
+``tests/cases``.
+
+The walk sets have a folder of their own because the generator test and the
+walker bench of release 1.1 take every ``*.hex`` file directly in
+``tests/cases``. In the folder they are out of reach of both, so ``make
+model-test`` of release 1.1 still passes in the release 1.2 tree (63 tests).
+The patched model test checks that the generator reproduces the walk sets and
+that no walk file lies beside the sets of release 1.1.
+
+Most messages share one vector of 1,210 empty strings among 13 fields and a
+second vector among the items left, so that field 14 or 15 can be made item
+16,384 or 16,385 at will. Expected offsets come from the layout, and the
+generator stops where the model disagrees. The walk run takes the first ten
+messages of ``bound`` by position, and a model test holds them to that order.
+
+The walk run
+~~~~~~~~~~~~
+
+The bench may have twelve runs, and release 1.1 uses eleven, so every walk
+case is in one run, ``walk``. It takes about 312,000 cycles. Most messages
+need about 65,500 cycles each, so the run keeps all eight walkers busy and
+sends a message as soon as a walker is free. It goes through four parts in
+this order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 64 10 10
+   :widths: 18 52 30
 
-   * - run
-     - what it covers
+   * - part
+     - messages
+     - what it shows
+   * - core reset
+     - The interface's example of 1,024 elements on each of the eight
+       walkers, which would end on item 16,385 after 65,520 cycles. A core
+       reset follows 32,000 cycles after the last beat.
+     - Every walk is discarded without a verdict ("Salado-MV interface",
+       section "Resets").
+   * - first round after the reset
+     - One message per walker in the order of dispatch: the slowest walk
+       found, the interface's example with 1,023 elements, a string field as
+       item 16,384, a short walk, a union field as item 16,384, a table with
+       two string fields ending on item 16,384, 640 table elements ending on
+       item 16,384, and a second short walk.
+     - Every walker counts from zero after the reset, because each of these
+       walks passes only if it does. The slowest walk gives the walk time at
+       the bound.
+   * - both walkers of one slice
+     - Two messages back to back on the two walkers of slice 3, each ending
+       on item 16,385.
+     - Both walks reach the bound in the same cycle and end with
+       ``WALK_LIMIT`` at the stated offset (see below).
+   * - the rest of both sets
+     - Item 16,385 as a string, vector, table and union field, as a table
+       element, as the first element of a vector of strings and as the second
+       of two string fields taken in consecutive cycles. Faults at item 16,384
+       and in the checks ahead of the limit. ``limits`` with ``MAX_DEPTH`` and
+       ``MAX_TABLES`` against the bound.
+     - Each row of the check table that release 1.2 adds, at the stated
+       offset, and that an earlier failure in walk order wins (see below).
+
+Item 16,385 fails with ``WALK_LIMIT`` at ``F`` or ``E`` even where its own
+check would fail next, because the limit comes before those checks. The run
+has a string field with the uoffset 0x2000 and a table element with 0x4000 as
+item 16,385 (finding X2 of "Salado-MV design review"), as well as a vector
+whose count is 0x2000 and a union whose tag is 0. A model test checks that the
+set keeps an out-of-range uoffset on a field and on an element there.
+
+A failure earlier in walk order wins over the bound. The run covers a string
+element at item 16,384 without a terminator while the engine has already taken
+the string field of item 16,385, a uoffset of 0 in table element 16,384 with
+element 16,385 behind it, a field past the length or misaligned at item 16,385,
+a vector of strings at item 16,384 whose elements run past the length, and a
+union tag of 0 and a uoffset of 0 at item 16,384. In ``limits``, 100 tables and
+16,384 items pass, ``TABLE_COUNT`` at table 101 and ``DEPTH`` at item 16,384
+win, and ``WALK_LIMIT`` wins where item 16,385 comes before table 101 or before
+the table at depth 4.
+
+The run prints the walk time of every message, from its last beat to its
+verdict, and fails if one takes more than ``+walk_cycles_max``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - target
+     - simulator
      - s
      - result
-   * - ``walk_bound``
-     - both sets at the bound. A string, vector, table and union field and
-       a string and table element as item 16,384 (passes) and 16,385
-       (``WALK_LIMIT``). Faults at item 16,384 and before win (uoffset 0,
-       no terminator, count out of range, union tag 0, unloaded member type,
-       misaligned field, field past the length), and the same faults at or
-       after item 16,385 lose. ``walk_limits`` runs with ``MAX_DEPTH`` 3 and
-       ``MAX_TABLES`` 100, where 100 tables and 16,384 items pass, and
-       ``TABLE_COUNT`` or ``DEPTH`` wins or loses against the bound by one item
-     - 3.0
+   * - ``make eco-sim`` (all 12 runs)
+     - Verilator
+     - 5.0 to 7.0
      - pass
-   * - ``walk_exact``
-     - the 20 messages of both sets that do not end on ``WALK_LIMIT``, for
-       the port comparison below
-     - 1.8
+   * - ``walk`` in those runs
+     - Verilator
+     - 3.3 to 4.5
      - pass
-   * - ``walk_pairs``
-     - one message past the bound on all eight walkers, every one taken
-       before the first verdict, then eight others with ``vrd_ready`` held
-       until every walk has ended, then 16 messages alternating between
-       exactly 16,384 items and 16,385 with a random ``vrd_ready``
-     - 2.8
+   * - ``make eco-sim4-walk``
+     - four-state simulator
+     - 2 to 5
      - pass
-   * - ``walk_reset``
-     - a core reset halfway through a walk of 65,520 cycles on every walker
-       and one 40 cycles before the bound, each followed by a message of
-       exactly 16,384 items on every walker, which passes only if the count
-       started again from zero
-     - 2.7
-     - pass
-   * - ``walk_slowest``
-     - the slowest walk found, alone on the design, with 16,384 items and
-       with 16,385, and ``FIGURE walk_cycles_at_bound``
-     - 2.2
+   * - sign-off bench check, release 1.2 top (all 12 runs)
+     - Verilator
+     - 5.2
      - pass
 
-``make eco-sim`` ran all 16 runs of the patched run list on the patched RTL in
-17 s, and all passed. The new runs take 213,000 to 470,000 cycles, so each
-sets ``+watchdog=2000000``, and the drain and ingress stall limits of the bench
-are raised to 2,000,000 cycles in them. The model's tests pass (``make
-eco-model-test``, 81 tests).
-
-A message that ends before its 16,385th item must keep the verdict and the
-cycles of release 1.1. ``make eco-lockstep-walk`` runs ``walk_exact`` on the RTL
-of release 1.1 and on the patched RTL with the port trace of the lockstep
-check, and the two were the same in all 212,906 cycles. The runs of release
-1.1 are compared by ``make lockstep``.
+The times of ``make eco-sim`` come from four of its runs on a shared machine,
+summed over the runs, and the eleven runs of release 1.1 took 1.7 to 2.5 s of
+them. The sign-off check reports its own simulation time. ``walk`` also passed
+from random start values (``SIM_START=2``, seeds 2 and 5), in 3.9 and 3.4 s.
 
 Walk time at the bound
 ~~~~~~~~~~~~~~~~~~~~~~
 
 We timed each kind of item alone, from the last beat to the verdict, on
 messages of about 16,000 items. The costs below are per item, including the
-share of the table that holds it.
+share of the table that holds it. They come from sets that were run once
+through the bench and are not kept.
 
 .. list-table::
    :header-rows: 1
@@ -693,52 +748,125 @@ most of the items that open no table. The slowest walk that we found mixes
 both. Its root has 16 fields on one vector of 33 parent tables, each parent
 holds six unions, and each union's member has twelve scalars and then four
 empty vectors of strings, which gives exactly 16,384 items in 3,697 tables and
-468 bytes. Vectors placed after the scalars cost more than placed before them
-(211,530 against 193,099 cycles in an earlier candidate), and six unions a
-parent beat five, seven and eight. With 34 parents the walk ends on item 16,385
-at the same 234,761 cycles.
+468 bytes. Vectors placed after the scalars cost more than placed before them,
+and six unions a parent beat five, seven and eight. The figure is the longest
+of about 60 shapes that we tried, not a proven bound.
 
-``walk_slowest`` prints ``FIGURE walk_cycles_at_bound 234761``, 14.3 cycles an
-item, or 276 us at 850 MHz. It and ``walk_bound`` fail a walk longer than
-``+walk_cycles_max``, which the run list sets to this figure. The figure is the
-longest of about 60 shapes that we tried, not a proven bound.
+This walk takes 234,761 or 234,762 cycles, depending on where its last beat
+falls against the walker's schema request slots. Sent alone eight times with
+0 to 7 beats of padding, it took 234,761 cycles three times and 234,762 five
+times. ``walk`` prints ``FIGURE walk_cycles_at_bound 234762``, 14.3 cycles an
+item or 276 us at 850 MHz, and the run list sets ``+walk_cycles_max`` to that
+figure.
+
+Both walkers of one slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dispatch picks round-robin over the slices and then the walkers ("Salado-MV
+specification", section "Verdicts"), and the RTL starts again from walker 0 of
+slice 0 after a core reset. The first round after the reset therefore puts its
+two short walks, the fourth and the eighth message, on both walkers of slice 3.
+Once both have ended, the next two messages go to those two walkers, back to
+back.
+
+The first of the pair has ten table elements ahead of 15 fields over a vector
+of 1,100 strings and takes 65,659 cycles from its last beat to its verdict.
+The second is the interface's example, which takes 65,520 or 65,521 cycles,
+padded to 139 beats, so that its walk starts 139 cycles after the first one's.
+Both then take item 16,385 in the same cycle. We saw this with a display of
+the engine's stop in a copy of the patched RTL that is not kept, where both
+engines of ``u_slice3`` stopped in one cycle, about 33 cycles before the
+verdicts left. The verdicts of ``walk`` left in cycles 106,404 and 106,405,
+because the slice's arbiter takes one verdict a cycle.
+
+The bench cannot see which walker holds a message, nor the cycle in which a
+walk reaches its bound. It checks that the second message is taken before the
+first one's verdict and that the two verdicts leave at most one cycle apart.
+With the second message held back by two cycles (``+walk_pair_gap=2``) they
+left three cycles apart and the run failed. A walk that reaches the bound one
+cycle after the other one would still pass this check.
+
+Port comparison with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A message that ends before its 16,385th item must keep the verdict and the
+cycles of release 1.1. ``make eco-lockstep-walk`` runs ``walk`` with
+``+walk_bounded_only`` on the RTL of release 1.1 and on the patched RTL, with
+the port trace of the lockstep check. That leaves out the pair and the nine
+other messages that end on ``WALK_LIMIT``. The eight reset walks stay in,
+because the reset ends them long before their bound. Both runs checked 19
+verdicts and discarded the eight reset walks, and the two traces were the same
+in all 269,957 cycles. The runs of release 1.1 are compared by ``make
+lockstep``.
 
 Bad designs
 ~~~~~~~~~~~
 
-``make eco-bench-faults`` builds the patched bench on the RTL of release 1.1
-and checks that ``walk_bound``, ``walk_pairs``, ``walk_reset`` and
-``walk_slowest`` all fail there. Each failed on the first message past the
-bound, which passed (for example ``walk_bound #1``, code 0x0D expected at
-0x1030, 0x00 seen). It then writes the walk sets with the verdicts of a model
-whose bound is 16,383 or 16,385 items (``gen_cases.py --walk-items``) and runs
-them on the patched RTL, where all four runs failed with either bound. Each
-check of the new runs also fails on its own bad input: ``walk_pairs`` with
-``+round_messages=9``, ``walk_reset`` with ``+reset_shift=1000`` (a reset after
-the first walk has ended), ``walk_exact`` on sets without a message that ends on
-``WALK_LIMIT``, and ``walk_slowest`` with ``+walk_cycles_max=234760``.
+``make eco-bench-faults`` runs ``walk`` on bad designs and bad inputs, and it
+failed on each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - bad design or input
+     - first error
+   * - RTL of release 1.1
+     - the second of the pair, ``WALK_LIMIT`` at 0x1030 expected, ``PASS``
+       seen
+   * - sets written with the verdicts of a bound of 16,383
+       (``gen_cases.py --walk-items``)
+     - the interface's example with 1,023 elements, ``WALK_LIMIT`` expected,
+       ``PASS`` seen
+   * - sets written for a bound of 16,385
+     - the first of the pair, ``WALK_LIMIT`` expected at 0xF98, seen at
+       0xF94
+   * - ``+walk_cycles_max=234761``
+     - the slowest walk took 234,762 cycles
+   * - ``+walk_reset_cycles=100000``, after the walks have ended
+     - a reset walk was not discarded
+   * - ``+walk_pair_gap=2``
+     - the pair's verdicts left three cycles apart
+   * - ``+walk_bounded_only`` on sets written for a bound of 20,000
+     - no message ends on ``WALK_LIMIT``, after wrong verdicts of the
+       patched RTL
 
 ``make eco-bench-planted`` moves the bound's literal in a copy of the patched
-RTL one up and one down, without regard to where it stands. Both plants fail
-all four runs on the RTL's own assertion ``walk_limit_is_top_bit``. Without
-assertions the bound at 16,385 still fails all four runs on their verdicts,
-while the bound at 16,383 passes them, so that literal alone does not set the
-bound that the ports show.
+RTL one up and one down, without regard to where it stands. ``walk`` failed on
+both plants, with the RTL's assertions on and off. With them on, both fail at
+the start on the assertion ``walk_limit_is_top_bit``. With them off, the bound
+at 16,385 widens the count and the flag moves to item 32,768, so the pair
+passes where it should end on ``WALK_LIMIT``.
 
-Limits of the walk runs
-~~~~~~~~~~~~~~~~~~~~~~~
+The plant of 16,383 needed a better test. It leaves the count's width and its
+top bit as they are, so the bound stays at 16,384 with one exception. A string
+field taken in the cycle after another string field, before that one is
+counted, is checked against a flag that marks 16,383 counted items, and the
+plant moves that flag to 16,382. The five walk runs that came before the merged
+run had no message that took two string fields in consecutive cycles at the
+bound, and the plant passed them all with the assertions off. The sets now hold
+a table with two string fields as items 16,383 and 16,384, and the same table
+one item later. With the plant, the first failed with ``WALK_LIMIT`` at its
+second field instead of passing, and the second passed where ``WALK_LIMIT`` was
+expected.
 
-The runs cannot tell which walker takes a message, so "both walkers of a slice
-past the bound" is shown by all eight walkers holding such a walk at once. The
-walks cross the bound a few hundred cycles apart, not in the same cycle. The
-timing of a ``WALK_LIMIT`` verdict is judged only against
-``+walk_cycles_max``, because the interface fixes no cycle for it. The new runs
-were not run in the four-state simulator, and no mutant or coverage run and no
-sign-off run was made with them.
+Limits of the walk run
+~~~~~~~~~~~~~~~~~~~~~~
 
-The new files in ``tests/cases`` are read by targets of release 1.1 as well.
-``make model-test`` of release 1.1 now fails its check that the generator
-reproduces every case file, because that generator writes no walk set, and
-``make walker-test`` would run the walk sets on the walker of release 1.1,
-which has no limit. Release 1.2 takes ``make eco-model-test`` for the first,
-and the second was not run.
+Which walker takes a message follows from the order of dispatch in the
+specification, and the bench does not observe it. The pair's check cannot
+tell a bound reached in the same cycle from one a cycle apart. The timing of a
+``WALK_LIMIT`` verdict is otherwise judged only against ``+walk_cycles_max``,
+because the interface fixes no cycle for it. Each walker also clears its count
+when a message starts, so a core reset that failed to clear it would not show
+at the ports.
+
+``make walker-test`` of release 1.1 does not take the walk sets (its sets are
+``directed``, ``limits``, ``mixed_schema``, ``random`` and ``standard``). It
+stops at its lint step in the release 1.1 tree itself, because ``msg_buffer``
+instantiates ``clock_gate``, which is not in the walker bench's file list, so
+it was not run further. CI ran the sign-off checks ``lock``, ``design``,
+``bench``, ``mutants`` and ``coverage`` of both release 1.2 configurations
+with the merged bench in a clean checkout, and all passed: mutants 86.7% of
+all logic and 85% of control at the slice, 90% and 85% at the top, and 100% of
+lines with 99.6% and 99.7% of branches. No gate-level run was made with it.
