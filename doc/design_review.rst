@@ -447,7 +447,8 @@ goes through the same review.
        kind's counting cycle is named. An assertion in the engine fails if
        two items count in one cycle.
      - the assertion ``walk_one_item`` in every run of the patched bench,
-       ``make lockstep`` (11 runs equal to release 1.1 in every cycle)
+       the walk run's two string fields taken in consecutive cycles at the
+       bound, ``make lockstep`` (11 runs equal to release 1.1 in every cycle)
    * - X2
      - The plan did not say how the flagged item's own later checks are kept
        from replacing ``WALK_LIMIT``. A uoffset of 0x00004000 on item 16,385
@@ -456,9 +457,9 @@ goes through the same review.
      - A flagged item sets no other code, is not handed to the string
        checker and opens nothing, so ``WALK_LIMIT`` stands. Only checks that
        the check table orders ahead of it at the same field still win.
-     - open: the walk run lacks the case of bit 13 set in item 16,385's
-       uoffset (see "Salado-MV verification", section "Limits of the walk
-       runs")
+     - the walk run (a string field with uoffset 0x2000 and a table
+       element with 0x4000 as item 16,385), and a model test that keeps
+       both in the set
    * - X3
      - The patch's synthesis gives plain flops, which cannot be stitched,
        and swapping them after placement widens cells among held neighbors.
@@ -506,7 +507,7 @@ goes through the same review.
        has none, and the testbench's limit on walk time had no figure.
      - low
      - The item is a field that points at an empty vector of strings, and
-       the walk run fails a walk at the bound longer than 234,761 cycles.
+       the walk run fails a walk longer than 234,762 cycles.
      - the walk run's cycle check
    * - X10
      - The ECO's cell goal had no figure.

@@ -259,9 +259,10 @@ strings).
    4095 \times 29.1 + (16384 - 4095) \times 10.1 \approx 243{,}300 \text{ cycles}
 
 or 286 us at 850 MHz. This is an estimate from per-item costs measured on the
-testbench, not a proof. The slowest walk that we found reaches 234,761 cycles
-(276 us) at exactly 16,384 items. The testbench's walk run fails if a
-walk of its messages at the bound takes more than 234,761 cycles. "Salado-MV verification", section "Walk time at the
+testbench, not a proof. The slowest walk that we found reaches 234,762 cycles
+(276 us) at exactly 16,384 items, one cycle more or less by where its last
+beat falls. The testbench's walk run fails if a walk of its messages takes
+more than 234,762 cycles. "Salado-MV verification", section "Walk time at the
 bound", gives the shapes and their costs.
 
 The bound is a policy. A message that shares more than that is refused even
