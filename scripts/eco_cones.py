@@ -2,8 +2,9 @@
 """Functional ECO: copy the changed registers' fan-in cones of a new netlist into a routed layout's netlist.
 
 Both netlists are read as flat structural Verilog. Nets are compared by structure from the registers, ports,
-macro pins and constants, which keep their names, so gates and wires of the layout that compute the same
-function as a gate of the new netlist are reused and only the rest is created. The result is a Tcl script of
+macro pins and constants, which keep their names, and nets that agree on random values are then proved equal
+on truth tables or by the z3 solver. Gates and wires of the layout that compute the same function as a net of
+the new netlist are reused and only the rest is created. The result is a Tcl script of
 odb edits for flow/slice/eco_edit.tcl, the new flops with their clock gates, and a report.
 """
 

@@ -38,14 +38,19 @@ foreach line [split [read $listing] "\n"] {
 close $listing
 set start_latest [tcl::mathfunc::max {*}[dict values $sink_arrival]]
 
-# A leaf's arrival is the latest of its sinks. A leaf takes a new flop only if
-# it stands clock_late_guard below the slice's latest sink, because the extra
-# load and wire make it later, and the latest sink sets both the insertion
-# delay and the spread. Each new flop adds about 0.5 ps to a BUFx12f leaf at
-# SS, so a leaf takes at most clock_leaf_new of them and keeps fewer than
-# clock_leaf_limit sinks, a few above the tree builder's cluster size.
+# A leaf's arrival is the latest of its sinks. A new flop is expected at its
+# leaf's arrival plus clock_wire_delay for each um from the leaf's buffer,
+# and takes the nearest leaf at which that stays clock_late_guard below the
+# slice's latest sink, because the latest sink sets both the insertion delay
+# and the spread. On the first routed trial a flop hung 41 um from a leaf of
+# 288.3 ps arrived at 301.1 ps, of which 4.3 ps was the shift of the whole
+# walker tree. A leaf takes at most clock_leaf_new new flops and keeps fewer
+# than clock_leaf_limit sinks, a few above the tree builder's cluster size.
+# Walker 0's engine lies among its latest leaves, so its 17 new flops share
+# the five leaves that meet the guard.
+set clock_wire_delay 0.2
 set clock_late_guard 3.0
-set clock_leaf_new 2
+set clock_leaf_new 4
 set clock_leaf_limit [expr {$cts_cluster_size + 4}]
 set new_on_leaf [dict create]
 proc leaf_arrival {net} {
@@ -88,24 +93,28 @@ foreach flop $new_flops {
       continue
     }
     set arrival [leaf_arrival $net]
-    if {$arrival eq "" || $arrival > $start_latest - $clock_late_guard} {
+    if {$arrival eq ""} {
       continue
     }
     lassign [cell_centre $driver] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    set expected [expr {$arrival + $clock_wire_delay * $distance}]
+    if {$expected > $start_latest - $clock_late_guard} {
+      continue
+    }
     if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance $driver $arrival]
+      set best [list $net $distance $driver $arrival $expected]
     }
   }
   if {$best eq ""} {
-    error "no leaf under $source arrives $clock_late_guard ps before the latest sink and can take $name"
+    error "no leaf under $source can take $name $clock_late_guard ps before the latest sink"
   }
-  lassign $best net distance driver arrival
+  lassign $best net distance driver arrival expected
   [pin_of $flop CLK] connect $net
   touch $net
   dict incr new_on_leaf [$net getName]
-  lappend hung [format "%-60s %-28s from %-24s %5.1f um, %d sinks now, %.1f ps in release 1.1" $name \
-    [$net getName] [$driver getName] [expr {$distance / double($dbu)}] [llength [clock_sinks $net]] $arrival]
+  lappend hung [format "%-60s %-28s %5.1f um away, %d sinks now, %.1f ps in release 1.1, %.1f ps expected" \
+    $name [$net getName] $distance [llength [clock_sinks $net]] $arrival $expected]
 }
 
 puts [format "clock: %d new flops on leaves of their gates' trees, latest sink of release 1.1 %.1f ps" \

@@ -181,13 +181,11 @@ source flow/slice/eco_clock.tcl
 save_stage eco_4_clock
 
 # 5. setup repair on the global routes
-# The repair changes nothing on the extracted wires of a routed layout, so
-# setup is repaired here, on the global routes of the new nets and the old
-# nets alike, as the flow did before its detailed route. Hold is left to the
-# repair on the extracted route: on these estimates a margin of 12 ps padded
-# 636 ends all over the slice on a trial patch. The start cells stay LOCKED
-# and are held against resizing, so the repair buffers and sizes the new
-# cells only.
+# The new cones come in as the new netlist's small cells, and at their places
+# they miss setup by about 0.5 ns at func_SS. They are sized and buffered on the
+# global routes here, so that the detailed route sees the repaired cells. Hold is
+# repaired on the extracted route. The start cells stay LOCKED and are held
+# against resizing, so the repair buffers and sizes the new cells only.
 global_route -end_incremental
 set ::clock_tree_built 1
 source $platform/setRC.tcl
@@ -270,6 +268,10 @@ dict for {name _} $touched {
   }
 }
 puts "nets to route again: $rerouted"
+set listing [open $results/eco_touched.txt w]
+puts $listing "# nets whose wires the ECO took out before routing, written by flow/slice/eco_edit.tcl"
+puts $listing [join [lsort [dict keys $touched]] "\n"]
+close $listing
 global_route -end_incremental
 
 file mkdir $results/reports

@@ -68,7 +68,7 @@ for {set round 0} {$round < 12} {incr round} {
 # Spots are spread so that no bin of eco_bin um fills past eco_density of its
 # row area. On the first trial every new cell went to its spot, one 5 um bin
 # of walker 1's engine went from 62% to 93% of its rows, and the router left
-# 38 markers there after three calls. A cap of 75% still left 44.
+# 38 markers there after three calls.
 set wanted $spot
 set eco_bin 5.0
 set eco_density 0.70
@@ -156,9 +156,8 @@ if {[llength $unplaced] > 0} {
 }
 
 # Every start cell stays LOCKED from eco_open to the end of the repair, so
-# the legalizer moves only the new ones.
-# A free site beside each new cell leaves the router a way into its pins
-# among the routed cells around it.
+# the legalizer moves only the new ones. A free site beside each new cell
+# leaves the router a way into its pins among the routed cells around it.
 set_placement_padding -instances $eco_cells -left 1 -right 1
 detailed_placement
 set_placement_padding -instances $eco_cells -left 0 -right 0

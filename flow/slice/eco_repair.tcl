@@ -1,4 +1,4 @@
-# verifier_slice ECO repair of slews, loads and hold on the extracted ECO route
+# verifier_slice ECO repair of slews, loads, setup and hold on the extracted ECO route
 
 source flow/slice/settings.tcl
 set liberty_corners {SS FF}
@@ -57,6 +57,11 @@ puts "start cells held against resizing: [llength $held]"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 eco_open
 repair_design_with_free_ports {scan_en test_mode} -slew_margin $slew_margin -cap_margin $cap_margin
+# The new cones were sized on global routes, and their detailed wires came
+# out longer. The worst setup slack at func_SS went from -5.1 ps there to
+# -22.8 ps on the extracted route, on a path into walker 1's state register,
+# so setup is repaired here too, ahead of hold.
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_reserve
 puts "cells added or resized: [eco_close]"
 foreach inst $held {
@@ -68,7 +73,7 @@ drt::check_drc -output_file $results/reports/11_route_repair.drc.rpt
 set markers [count_markers $results/reports/11_route_repair.drc.rpt]
 puts "design rule markers after the repair: $markers"
 if {$markers > 0} {
-  set ripped [rip_marker_nets $results/reports/11_route_repair.drc.rpt]
+  set ripped [rip_around_markers $results/reports/11_route_repair.drc.rpt]
   lassign [route_until_clean 11_route_repair 3] markers more
   puts "nets whose wires were taken out again for the router: [llength [lsort -unique [concat $ripped $more]]]"
 }

@@ -1,33 +1,66 @@
 # Detailed routing of an ECO until the router's check is clean
 
-# Takes out the wires of every signal net that a marker of the report names
-proc rip_marker_nets {file_name} {
+# Takes out the wires of every signal net that has a shape within rip_margin
+# of a marker of the report, and of every net that a marker names. Taking out
+# only the named nets left the router no more room than before: on one trial
+# the markers went from 14 to 36 in the next call. Clock nets keep their
+# wires, so that the tree of release 1.1 keeps its delays, and the router
+# moves the other net of such a marker.
+set rip_margin 1.0
+proc rip_around_markers {file_name} {
+  global rip_margin
+  set block [ord::get_db_block]
+  set margin [expr {round($rip_margin * [$block getDbUnitsPerMicron])}]
   set report [open $file_name]
   set text [read $report]
   close $report
-  set block [ord::get_db_block]
+  set boxes {}
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+      [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+  }
+  set named [dict create]
+  foreach name [regexp -all -inline {net:\S+} $text] {
+    dict set named [string range $name 4 end] 1
+  }
+
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
   set ripped {}
-  foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
       continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set hit [dict exists $named [$net getName]]
+    $shapes begin $wire
+    while {!$hit && [$shapes next $shape]} {
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
       odb::dbWire_destroy $wire
       lappend ripped [$net getName]
     }
   }
+  puts "wires taken out around [llength $boxes] markers: [llength $ripped] nets"
   return $ripped
 }
 
-# The router stops a call whose markers fall too slowly, and a further call
-# goes on from its wires. Before each further call the wires of every net
-# that a marker names are taken out, so that the router can lay them again
-# with the room around them. Returns the markers left and the nets taken out.
+# The router stops a call whose markers fall too slowly. A further call goes
+# on from its wires, after those around the markers are taken out. Returns
+# the markers left and the nets taken out.
 proc route_until_clean {stage calls} {
   global results bottom_routing_layer top_routing_layer
-  set block [ord::get_db_block]
   set report $results/reports/$stage.drc.rpt
   set ripped {}
   for {set call 1} {$call <= $calls} {incr call} {
@@ -38,7 +71,7 @@ proc route_until_clean {stage calls} {
     if {$markers == 0 || $call == $calls} {
       break
     }
-    lappend ripped {*}[rip_marker_nets $report]
+    lappend ripped {*}[rip_around_markers $report]
   }
   return [list $markers [lsort -unique $ripped]]
 }
