@@ -25,16 +25,19 @@ What stands today:
   equal to the patched RTL. `make lockstep` finds every top output of the
   patched design equal to release 1.1 in every cycle of the 11 release 1.1
   runs, and `test=workload` stays at 33.0 cycles a message.
-- The patched bench passes all 16 runs, but it has five walk runs where the
-  sign-off command allows one more run than release 1.1's eleven.
-- The slice ECO stage places and routes the 650 new cells on release 1.1's
-  routed slice, but its incremental route still leaves 36 design rule
-  markers, so no ECO slice, top re-timing, hand-off or release 1.2 sign-off
-  exists yet.
-- On the patched bench the slice's mutants reach 83.3% (25 of 30) against
-  85%, and the top's pass. The new survivor, a constant bit of the count's
-  near-bound compare, needs two string fields taken back to back at the
-  bound, a case the walk runs still lack (finding X2).
+- The patched bench has twelve runs, release 1.1's eleven and one walk run
+  that covers the bound, the item past it, earlier failures, both walkers of
+  a slice at once and a core reset in mid-walk. Its slowest walk at the
+  bound takes 234,762 cycles (276 us). CI's sign-off checks of both release
+  1.2 configurations pass on it: mutants 86.7% of all logic and 85% of
+  control at the slice, 90% and 85% at the top, lines 100%, branches 99.6%
+  and 99.7%.
+- The slice ECO stage adds 650 cells and removes 268 on release 1.1's routed
+  slice, and its incremental route ends with no design rule marker. Its
+  repair still leaves func SS setup 22.5 ps short, and the latest sink is
+  293.5 ps from the slice clock pin against 291.4 ps in S16 (our reports of
+  the stage, not sign-off). So no ECO slice is signed off, and the top's
+  re-timing, the hand-off and the release 1.2 sign-off have not run.
 
 `signoff/pending` lists these misses.
 
