@@ -32,12 +32,15 @@ What stands today:
   1.2 configurations pass on it: mutants 86.7% of all logic and 85% of
   control at the slice, 90% and 85% at the top, lines 100%, branches 99.6%
   and 99.7%.
-- The slice ECO stage adds 650 cells and removes 268 on release 1.1's routed
-  slice, and its incremental route ends with no design rule marker. Its
-  repair still leaves func SS setup 22.5 ps short, and the latest sink is
-  293.5 ps from the slice clock pin against 291.4 ps in S16 (our reports of
-  the stage, not sign-off). So no ECO slice is signed off, and the top's
-  re-timing, the hand-off and the release 1.2 sign-off have not run.
+- The slice ECO stage (`make eco-slice`, 8 minutes) adds 881 cells and
+  removes 268 on release 1.1's routed slice, moves none, and routes with no
+  design rule marker. Sign-off's frozen, equiv, rtl, slack, electrical and
+  clocks groups pass on it (setup +12.9 ps, hold +13.9 ps), and the scan
+  shift check passes on chains of 453 to 462 flops. The latest sink is
+  293.5 ps from the slice clock pin (291.4 ps in S16), but the slice's spread
+  widened from 72.7 to 74.8 ps, because new and rerouted wires load walker
+  0's clock nets, against the plan's rule that it must not widen. The top's
+  re-timing, the hand-off and the whole release 1.2 sign-off have not run.
 
 `signoff/pending` lists these misses.
 
