@@ -13,14 +13,15 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied.txt
 
-# A patch that does not apply cleanly stops the build, so no target reads a half-patched copy.
+# A patch that does not apply cleanly stops the build, so no target reads a half-patched copy. No fuzz
+# is allowed: a hunk whose context lines differ from the release 1.1 sources is refused, not shifted.
 $(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(ECO_COPIED) eco/eco.mk
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 	    echo "applying $$patch"; \
-	    patch -p1 -d $(ECO_SRC) --forward --batch --no-backup-if-mismatch < $$patch \
+	    patch -p1 -d $(ECO_SRC) --fuzz=0 --forward --batch --no-backup-if-mismatch < $$patch \
 	        || { echo "eco: $$patch does not apply to the release 1.1 sources"; rm -rf $(ECO_SRC); exit 1; }; \
 	done
 	@if find $(ECO_SRC) -name "*.rej" | grep -q .; then echo "eco: rejected hunks"; exit 1; fi

@@ -380,6 +380,19 @@ named in the last column.
      - 0
      - 1,412
      - "Power recovery", "Release 1.1 build"
+   * - S17
+     - slice
+     - release 1.2: the walk-limit ECO on S16's routed database (881 cells
+       added, 268 removed, none moved)
+     - final, GDS, views, sign-off groups frozen, equiv, rtl, slack,
+       electrical and clocks
+     - -22.5 at a port (sign-off +12.9)
+     - -28.0
+     - +14.0 (sign-off +13.9)
+     - n/a
+     - 0
+     - 3,631
+     - "Walk bound ECO"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
 database. Where a row gives a sign-off figure, it is the sign-off command's own
