@@ -183,3 +183,9 @@ doc-pictures: $(TOP_RESULTS)/12_eco.png $(TOP_RESULTS)/6_detail_place.png $(SLIC
 	convert $(SLICE_RESULTS)/final.png -resize 700x $(DOC_PICTURES)/verifier_slice.png
 	convert $(SLICE_RESULTS)/6_detail_place.png -resize 700x $(DOC_PICTURES)/verifier_slice_placed.png
 	convert $(TOP_RESULTS)/6_detail_place.png -resize 900x $(DOC_PICTURES)/salado_mv_placed.png
+
+# The slice of release 1.2 with the cells that its ECO added highlighted
+.PHONY: doc-pictures-eco
+doc-pictures-eco: $(ECO_SLICE)/eco_cells.png
+	mkdir -p $(DOC_PICTURES)
+	convert $(ECO_SLICE)/eco_cells.png -resize 700x $(DOC_PICTURES)/verifier_slice_eco.png

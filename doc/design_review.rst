@@ -512,8 +512,16 @@ goes through the same review.
    * - X10
      - The ECO's cell goal had no figure.
      - low
-     - The estimate from the patch's synthesis is 412 cells: 2,418 gates in
-       the cones of the 96 changed and new registers of release 1.2, less
-       2,040 in the cones of the 62 changed registers of release 1.1, and
-       34 new flops.
+     - The estimate from the patch's synthesis is a growth of 412 cells:
+       2,418 gates in the cones of the 96 changed and new registers of
+       release 1.2, less 2,040 in the cones of the 62 changed registers of
+       release 1.1, and 34 new flops. Gate names do not carry over between
+       the two netlists, so the ECO may add up to the whole new cones and
+       the new flops (2,452 cells) and remove up to the old cones (2,040).
+       The goals are those bounds, with 10% over the first for repair:
+       ``cells_added`` at most 2,700 and ``cells_removed`` at most 2,040.
+       Run S17 added 881 cells and removed 268, a growth of 613: the cones
+       brought 642 cells (608 gates and the 34 flops) for the 268 removed,
+       the +374 that synthesis gave, and the repairs added 239 buffers (153
+       for setup, 59 for hold, 27 for slew and load).
      - the ``cells_added`` goal of the release 1.2 slice configuration

@@ -1302,9 +1302,12 @@ The slice ECO is one scripted stage on S16's routed database:
    the scan ports were timed in release 1.1. Full scan holds, and the new chain
    lengths go to the scan shift check.
 #. The new flops are hung on leaf nets of their walker's gated clock near
-   them, chosen by measured arrival. A new flop also loads the net it joins
-   and delays the sinks already on it, so a net with a sink within 20 ps of
-   the slice's latest takes none, and no net takes more than four. The
+   them, chosen by measured arrival. A new flop is expected at its leaf's
+   latest arrival in release 1.1 plus 0.2 ps for each um between it and the
+   leaf's buffer, and takes the nearest leaf at which that stays at least
+   3 ps before the slice's latest sink. A new flop also loads the net it
+   joins and delays the sinks already on it, so no net takes more than four
+   and none grows past the tree's cluster size plus four. The
    latest slice sink must stay within 300 ps of the slice clock pin, against
    291.4 ps at SS in run S16, and the slice's spread must not widen. Both
    figures are the insertion check's, late arrivals with the 5% derate from
@@ -1317,10 +1320,14 @@ The slice ECO is one scripted stage on S16's routed database:
 The sign-off configurations of release 1.2 include the same limits files and
 add a frozen table whose start is the release 1.1 database of each level. It
 holds ports, pins, pin order, outline and placement, and the clock tree apart
-from the new flops. Each change that the ECO makes to the start is an
-exception with its reason: cells removed because they drive nothing after the
-cones move, fillers removed and placed again, scan nets cut to take a new flop,
-leaf clock nets that gain new flops, and cells that repair resizes, which
-count as removed and added because an upsized ASAP7 cell is wider. Their goals
-bound the cells that the ECO may add by the estimate from the patch's
-synthesis and allow no existing cell to move.
+from the new flops; at the top, whose layout stays that of R11 unless its
+re-timing calls for a repair, it also holds the netlist, the logic, the base
+layers and the wires of every layer. Each change that it would flag is an
+exception with its reason: the new flops, which are clock sinks that release 1.1's tree lacks,
+and the cells removed because the new cones replace them. Fillers, wires and
+scan nets are not among the kept items, and no existing cell is resized,
+since the ECO's repairs hold the cells of release 1.1 and size only their
+own. The goals
+bound the cells that the ECO may add and remove by the estimate from the
+patch's synthesis (finding X10 in "Salado-MV design review") and allow no
+existing cell to move.

@@ -83,6 +83,16 @@ $(ECO_SLICE_VIEWS)/verifier_slice_%.lib: $(ECO_SLICE)/final.odb flow/slice/timin
 	$(eco_slice_env) SDC_NO_DRIVERS=1 VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR) -exit flow/slice/timing_view.tcl \
 	  > $(ECO_SLICE)/logs/view_$*.log 2>&1 || { tail -20 $(ECO_SLICE)/logs/view_$*.log; exit 1; }
 
+# picture of the final layout with the cells that the ECO added highlighted
+$(ECO_SLICE)/eco_added.txt: $(ECO_SLICE)/reports/eco_changes.txt
+	awk '/^added cells:/ { listed = 1; next } listed && NF { print $$1 }' $< | sed 's/\\//g' > $@
+	@test -s $@ || { echo "no added cells in $<"; rm -f $@; exit 1; }
+
+$(ECO_SLICE)/eco_cells.png: $(ECO_SLICE)/final.odb $(ECO_SLICE)/eco_added.txt flow/slice/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen RESULTS=$(ECO_SLICE) STAGE=final SETTINGS=flow/slice/settings.tcl \
+	  ECO_CELLS=$(ECO_SLICE)/eco_added.txt PICTURE=$@ \
+	  $(OPENROAD) -gui -no_init -no_splash flow/slice/eco_picture.tcl > $(ECO_SLICE)/logs/eco_cells_picture.log 2>&1
+
 # cells and nets that the ECO changed, with the clock sinks and chains before and after
 $(ECO_SLICE)/reports/eco_changes.txt: $(ECO_SLICE)/final.odb scripts/eco_changes.py
 	$(PYTHON) scripts/eco_changes.py --start $(ECO_SLICE)/eco_0_start.def --final $(ECO_SLICE)/final.def \

@@ -393,11 +393,62 @@ named in the last column.
      - 0
      - 3,631
      - "Walk bound ECO"
+   * - K1
+     - slice
+     - trial on S17 after its route repair: both walkers' gated clock trees
+       (158 nets) taken up and routed first, the other clock nets marked
+       dont_touch; latest sink 307.1 ps
+     - detailed route, extraction
+     - not comparable
+     - n/a
+     - +23.2
+     - n/a
+     - 0
+     - n/a
+     - "Walk bound ECO"
+   * - K2
+     - slice
+     - trial of the ECO stage with every clock net that takes no new flop
+       marked dont_touch; walker 0's trunk net was rerouted as in S17
+     - ECO route, then stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - "Walk bound ECO"
+   * - K3
+     - slice
+     - trial of the ECO stage with the ECO's nets routed first and without
+       timing; latest sink 295.9 ps
+     - ECO route, extraction, then stopped
+     - -49.3 before repair (S17 -22.8)
+     - -263.1
+     - +10.7
+     - n/a
+     - 0
+     - 3,622
+     - "Walk bound ECO"
+   * - K4
+     - slice
+     - trial of the ECO stage with double spacing on the 178 clock nets that
+       had no routing rule; latest sink 295.4 ps, spread 76.6 ps
+     - final
+     - -21.4 at a port
+     - -34.4
+     - +14.0
+     - n/a
+     - 0
+     - 3,628
+     - "Walk bound ECO"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
 database. Where a row gives a sign-off figure, it is the sign-off command's own
 on that database, with its own extraction and one corner a session. Runs E1 to
 E3 were trials of the top's scripts on early slice views and do not count as
-results. Runs S1 to S3 kept their cell counts but not their area. Run S4 was
+results, and runs K1 to K4 were trials of the slice ECO's clock wiring in a
+scratch copy of its scripts, which are not kept; the record "Walk bound ECO"
+says what each changed. Their WNS is the flow's own, read at the stage named. Runs S1 to S3 kept their cell counts but not their area. Run S4 was
 repeated from a clean build (same netlist and scripts) and gave the same
 figures to the tenth of a picosecond.
