@@ -128,7 +128,7 @@
        fail_code <= fail_now_code;
        fail_offset <= fail_now_offset;
      end
-@@ -667,6 +718,53 @@
+@@ -667,6 +718,69 @@
      end
    end
  
@@ -168,9 +168,25 @@
 +    walk_limit_is_top_bit: assert (WALK_ITEMS == 2 ** (ITEMS_W - 1));
 +  end
 +
++  // A random start can leave the reset pin high for some cycles, with the
++  // count at any value, so the checks wait for four low cycles in a row, as
++  // the other checks of the block do.
++  bit [1:0] walk_reset_cycles = '0;
++  bit       walk_reset_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (rst_n) begin
++      walk_reset_cycles <= '0;
++    end else if (walk_reset_cycles != 2'd3) begin
++      walk_reset_cycles <= walk_reset_cycles + 1'b1;
++    end else begin
++      walk_reset_seen <= 1'b1;
++    end
++  end
++
 +  // one item a cycle, and nothing counted after the item that fails
 +  always_ff @(posedge clk) begin
-+    if (rst_n && !clear && !start && walk_item) begin
++    if (rst_n === 1'b1 && walk_reset_seen && !clear && !start && walk_item) begin
 +      walk_one_item: assert (!(walk_step && string_taken_q))
 +        else $error("two walk items counted in one cycle");
 +      walk_stops_at_limit: assert (walk_items_q <= ITEMS_W'(WALK_ITEMS))
@@ -182,7 +198,7 @@
    // top frame
    always_ff @(posedge clk) begin
      if (state_q == S_OPEN && !fail_now) begin
-@@ -830,7 +928,7 @@
+@@ -830,7 +944,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n || clear) begin
        string_stage_q <= 1'b0;

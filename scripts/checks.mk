@@ -233,6 +233,35 @@ check-rebuild:
 	test $$count -gt 0 || { echo "FAIL rebuild: $(REBUILD_SUMS) lists no file"; status=1; }; \
 	exit $$status
 
+# the top of release 1.2 unchanged from R11
+# Release 1.2's top is R11's routed database unless its re-timing calls for a repair. Sign-off's frozen
+# check refuses a final layout that is its start ("frozen.start is the final layout itself"), so this
+# check stands in: the final DEF must have the checksum that runs/release-1.1.sha256 records for R11's
+# DEF, which keeps every frozen item and adds, removes and moves no cell. A top ECO would fail it, and
+# sign-off's frozen check then serves.
+TOP_FROZEN_SUMS ?= runs/release-1.1.sha256
+TOP_FROZEN_DEF ?= $(ECO_TOP_RESULTS)/final.def
+
+.PHONY: check-top-frozen selftest-top-frozen
+check-top-frozen:
+	@recorded=$$(grep -v "^#" $(TOP_FROZEN_SUMS) | awk '$$2 ~ /salado_mv/ { print $$1 }'); \
+	actual=$$(sha256sum $(TOP_FROZEN_DEF) 2> /dev/null | cut -d" " -f1); \
+	if [ -z "$$recorded" ]; then \
+	  echo "FAIL top frozen: $(TOP_FROZEN_SUMS) records no checksum for the top"; exit 1; \
+	elif [ "$$actual" = "$$recorded" ]; then \
+	  echo "PASS top frozen: $(TOP_FROZEN_DEF) equals R11's routed DEF (sha256 $$recorded), so no top cell, wire or pin changed"; \
+	else \
+	  echo "FAIL top frozen: $(TOP_FROZEN_DEF) has sha256 $${actual:-none, the file is missing}, R11's DEF has $$recorded"; exit 1; \
+	fi
+
+# R11's recorded checksum with its last digit changed
+selftest-top-frozen:
+	@mkdir -p $(SELFTEST)
+	@awk '/salado_mv/ && !/^#/ { last = substr($$1, 64, 1); $$1 = substr($$1, 1, 63) (last == "0" ? "1" : "0") } { print }' \
+	  $(TOP_FROZEN_SUMS) > $(SELFTEST)/top_frozen_wrong.sha256
+	$(call expect_failure,top-frozen,FAIL top frozen: .* R11's DEF has,$(MAKE) --no-print-directory \
+	  check-top-frozen TOP_FROZEN_SUMS=$(SELFTEST)/top_frozen_wrong.sha256)
+
 # workload power against the power goals
 # Our estimate of each level's signed-off database on the workload at TT, held to the power_mw goal of
 # the level's sign-off configuration. The top counts each slice at the slice's own estimate.
@@ -267,7 +296,7 @@ SELFTEST := $(CHECKS)/selftest
 # Release 1.2 changes the inputs of only these checks. The others read the same fixtures as in 1.1.
 # The port comparison's test plants its fault in the sources of release 1.2, so it runs with those.
 ifeq ($(CHECK_RELEASE),1.2)
-SELFTESTS := scan scan-top reset-x ir power lockstep
+SELFTESTS := scan scan-top reset-x ir power top-frozen lockstep
 else
 SELFTESTS := rebuild scan scan-top reset-x slvt utilization channels clock budgets flat alike ir budget-doc power-groups power
 endif
@@ -384,7 +413,7 @@ selftest-alike:
 OWN_CHECKS_1.1 := check-rebuild check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x \
   check-slvt check-utilization check-channels check-ir check-selftest
 OWN_CHECKS_1.2 := check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x \
-  check-slvt check-utilization check-channels check-ir check-power check-selftest lockstep
+  check-slvt check-utilization check-channels check-ir check-power check-top-frozen check-selftest lockstep
 SIGNOFF_LEVELS_1.1 := verifier_slice salado_mv
 SIGNOFF_LEVELS_1.2 := verifier_slice.eco salado_mv.eco
 OWN_CHECKS ?= $(OWN_CHECKS_$(CHECK_RELEASE))
