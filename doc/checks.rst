@@ -366,3 +366,114 @@ the slices' true mean, about 22 ps later than before. We did not trace the
 later by 33 ps: the top's registers moved 22 ps later, and the copy's own
 clock gate, which stands where its buffer stood, is slower than the buffer
 (record "Power recovery").
+
+Release 1.2
+-----------
+
+``make signoff`` builds release 1.1 and then release 1.2, and runs the checks
+for each (``CHECK_RELEASE=1.1`` and ``1.2``). With ``CHECK_RELEASE=1.2`` the
+checks read the slice ECO's database and views (``build/eco/verifier_slice``)
+and the top re-timed with them (``build/eco/salado_mv``), and write under
+``build/checks/eco``. The limits are the same. The lists differ in four
+checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 20 28
+
+   * - target
+     - reads
+     - limit
+     - seen to fail on
+   * - ``check-rebuild`` (1.1 only)
+     - the slice's final DEF and the top's routed DEF after its ECO, and
+       ``runs/release-1.1.sha256``
+     - each file's sha256 equals that of release 1.1, so that the ECO starts
+       from release 1.1's databases
+     - a checksum list whose entry for the top is changed in its last digit
+   * - ``check-power`` (1.2 only)
+     - our own power estimate of each level's final database on the
+       ``test=workload`` run of the patched bench at TT, the top with each
+       slice at the slice's own estimate
+     - the ``power_mw`` goal of the level's release 1.2 configuration (32 and
+       150 mW)
+     - a top estimate raised to 150.01 mW
+   * - ``check-top-frozen`` (1.2 only)
+     - the top's final DEF and R11's checksum in ``runs/release-1.1.sha256``
+     - the DEF equals R11's, which stands in for sign-off's frozen check on
+       an unchanged top (``signoff/pending``, ``tool:`` rows)
+     - R11's checksum with its last digit changed
+   * - ``lockstep`` (1.2)
+     - the RTL of release 1.1 and the patched RTL, each run of release 1.1's
+       ``tb/runs.txt`` in Verilator with every port of the top traced at
+       each ``clk`` edge
+     - every output equal in every cycle of every run
+     - a patched copy whose ``RRESP`` rises while ``RVALID`` is low, and
+       damaged traces
+
+With ``CHECK_RELEASE=1.2`` the self test runs only the tests whose inputs the
+ECO changes (scan, scan at the top, reset x, IR, power, the top's checksum
+and the port comparison). The others read the same fixtures as in release 1.1.
+
+The figures of release 1.2 below come from ``make signoff`` on the release
+1.2 build (slice run S17, top run R11 re-timed with S17's views).
+``runs/checks-S17-R11.txt`` holds the verdict lines of that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 10
+
+   * - check
+     - figure
+     - verdict
+   * - flat timing
+     - setup WNS +31.1 ps (func SS), hold WNS +10.0 ps (func FF); at the
+       top's ports at least +10.5 ps of hold (``s_axil_wdata[12]``, FF)
+     - pass
+   * - port budgets
+     - every budget of the four instances holds, worst margin +6.6 ps
+       (``u_slice3``, ``sch_rsp_data[2]``, func FF)
+     - pass
+   * - clock insertion
+     - latest 493.1 ps (a schema copy), skew 88.5 ps over 16,136 sinks,
+       latest slice clock pin 192.8 ps (SS); skew 67.4 ps at FF
+     - pass
+   * - slice clock insertion
+     - latest 293.5 ps from the slice clock pin, skew 74.8 ps (SS); the
+       plan's rule that the ECO must not widen the spread is missed
+       (``signoff/pending``, row ``slice-clock-spread``)
+     - pass
+   * - scan shift, slice
+     - 8 chains, 3,661 flops, 453 to 462 a chain
+     - pass
+   * - scan shift, top
+     - 36 chains, 16,362 flops, 256 to 488 a chain
+     - pass
+   * - reset x
+     - no control output unknown after both resets, on the patched RTL
+     - pass
+   * - SLVT share
+     - slice 2.0% (539 of 26,394), assembled 2.2% (2,550 of 116,100)
+     - pass
+   * - slice utilization
+     - 53.0% at the floorplan, 55.7% at the first placement, 58.7% final
+     - pass
+   * - channel widths
+     - both plain channels 8.640 um
+     - pass
+   * - IR across the levels
+     - VDD 0.32% + 1.00% + 0.005% = 1.32%, VSS 0.22% + 0.55% + 0.004% =
+       0.78%
+     - pass
+   * - power estimate
+     - slice 29.52 mW, block 136.22 mW on the workload at TT
+     - pass
+   * - top unchanged
+     - the top's final DEF equals R11's (sha256 ``726b16b5...``)
+     - pass
+   * - self test
+     - every check of the release 1.2 list failed on its bad input
+     - pass
+   * - port comparison with release 1.1
+     - 11 of 11 runs with every output equal in every cycle
+     - pass

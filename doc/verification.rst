@@ -869,4 +869,16 @@ it was not run further. CI ran the sign-off checks ``lock``, ``design``,
 ``bench``, ``mutants`` and ``coverage`` of both release 1.2 configurations
 with the merged bench in a clean checkout, and all passed: mutants 86.7% of
 all logic and 85% of control at the slice, 90% and 85% at the top, and 100% of
-lines with 99.6% and 99.7% of branches. No gate-level run was made with it.
+lines with 99.6% and 99.7% of branches.
+
+The release 1.2 build ran sign-off's gate-level check with the merged bench:
+every run, the walk run included, on the synthesized and the routed netlists
+from random starts (three seeds and all ones). At the slice all passed. At the
+top the first release build failed every run from seed 2 and from all ones,
+on the walker's own assertion ``walk_stops_at_limit``: with a random start the
+top's reset reaches a slice some cycles late, and the count may hold any
+value until then. The assertions of the walk limit now wait for four cycles of
+reset, as the block's other assertions do (a change under ``ifndef
+SYNTHESIS`` only: the synthesized slice is the same to the byte), and the
+top's gate-level check then passed on the same databases. The release build
+record gives the run that counts.
