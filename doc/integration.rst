@@ -9,9 +9,16 @@ and the test pins are on the north edge, and the supplies come in from above on
 M9. The behavior at these pins, the register map and the effect of each reset
 are specified in "Salado-MV interface".
 
-Both levels are signed off (``SIGNOFF PASS``) on the build of release 1.1,
-slice run S16 and top run R11, and the views described here come from those
-databases.
+The views described here are those of release 1.2 (``make handoff``): the
+top of run R11, unchanged, around the slice of run S17, the walk bound ECO on
+release 1.1's slice. Release 1.2 adds the verdict code ``WALK_LIMIT`` (0x0D)
+("Salado-MV interface", section "Walk order") and changes no pin, outline or
+pin order. Its slice is signed off (``SIGNOFF PASS``). Its top ends
+``SIGNOFF OPEN``, because the sign-off command refuses its frozen check on a
+top that is R11's layout byte for byte; every other check passed. Release
+1.1 (slice run S16, top run R11) is signed off at both levels, and
+``make handoff HANDOFF_RELEASE=1.1`` writes its views into
+``build/handoff-1.1``.
 The README gives the status against every target.
 
 Placement and orientation
@@ -382,9 +389,10 @@ drops of the two levels add, so the limit is shared between them.
      - 1.0%
      - 7 mV
 
-In runs S16 and R11 the slice reads 0.32% (VDD) and 0.22% (VSS) and the top
-0.99% and 0.55%, so the block drops at most 1.32% of the supply on VDD and
-0.77% on VSS, with the drop along the slice straps included. These follow the
+In runs S17 and R11 (release 1.2) the slice reads 0.32% (VDD) and 0.22% (VSS)
+and the top 1.00% and 0.55%, so the block drops at most 1.32% of the supply on
+VDD and 0.78% on VSS, with the drop along the slice straps included (0.99%,
+0.55%, 1.32% and 0.77% with S16 in release 1.1). These follow the
 workload's power, which release 1.1 cut by a quarter.
 
 The chip's own drop down to the M9 straps comes on top of these. For IR
@@ -413,9 +421,9 @@ FF in both modes, both levels read flat with every loaded net annotated, and
 the merged GDS read with every cell defined but the SRAMs. It then compares
 the Liberty arcs with flat timing (``make handoff-arcs``) and shows the pin
 table check, the read-back and the comparison failing on views with planted
-faults. The reports stay under ``work/``. On the build of release 1.1, from
+faults. The reports stay under ``work/``. On the build of release 1.2, from
 an empty hand-off folder right after ``make signoff`` in a clean checkout,
-``make handoff`` took 2 min 38 s at the default thread count, 123 s of it for
+``make handoff`` took 3 min 2 s at the default thread count, 144 s of it for
 the read-back, the comparison and the self tests.
 
 Every text view names in its first lines the runs and the commit that made it.

@@ -379,20 +379,20 @@ named in the last column.
      - 0
      - 0
      - 1,412
-     - "Power recovery", "Release 1.1 build"
+     - "Power recovery", "Release 1.1 build", and as the top of release 1.2
+       "Release 1.2 build"
    * - S17
      - slice
      - release 1.2: the walk-limit ECO on S16's routed database (881 cells
        added, 268 removed, none moved)
-     - final, GDS, views, sign-off groups frozen, equiv, rtl, slack,
-       electrical and clocks
+     - final, GDS, views, whole sign-off
      - -22.5 at a port (sign-off +12.9)
      - -28.0
      - +14.0 (sign-off +13.9)
      - n/a
      - 0
      - 3,631
-     - "Walk bound ECO"
+     - "Walk bound ECO", "Release 1.2 build"
    * - K1
      - slice
      - trial on S17 after its route repair: both walkers' gated clock trees

@@ -35,8 +35,8 @@ The slice ECO, run S17
 
 ``make eco-slice`` runs one scripted stage on a copy of S16's routed database
 (flow/eco.mk, flow/slice/eco_*.tcl, scripts/eco_cones.py). It took 8 minutes
-at four threads in the development tree and 529 s in the release build, which
-wrote the same final DEF (sha256 ``beffa753...``).
+at four threads in the development tree and in both release builds, which
+wrote the same final DEF (sha256 ``beffa753...``, ``runs/release-1.2.sha256``).
 
 #. The cones of the 96 registers are copied from the patched netlist
    (``eco_cones.tcl``), 268 cells of S16 that fed only the changed registers
