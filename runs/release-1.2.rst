@@ -20,8 +20,8 @@ release commit that follows it changes only documents and records.
      - 3 min 2 s
      - every view of release 1.2 written, read back and compared, every self test passed
    * - ``make signoff-release SIGNOFF_JOBS=8``
-     - TIME_RELEASE
-     - RESULT_RELEASE
+     - 51 min 13 s
+     - ``SIGNOFF PASS`` at the slice with the release bars and the record within its bounds of ``runs/signoff.csv``; ``SIGNOFF FAIL`` at the top on the frozen check and its two goals, which the release bars do not let stay open
 
 ``make signoff`` first rebuilt release 1.1 from its frozen sources and signed
 it off again:
@@ -52,7 +52,8 @@ the release bars, which allow nothing open, fail the top too:
 
 ::
 
-VERDICTS_RELEASE
+  verifier_slice.eco   SIGNOFF PASS verifier_slice.eco: 31 passed; not applicable: antenna, rebuilt, levels
+  salado_mv.eco        SIGNOFF FAIL salado_mv.eco (not signed off): 30 passed; failed: frozen, goals; not applicable: antenna, rebuilt
 
 The build repeated the development runs: release 1.1's slice final DEF and
 the top's routed DEF have the checksums of ``runs/release-1.1.sha256``
