@@ -7,12 +7,12 @@ set macro_masters {fakeram_256x128 fakeram_32x46}
 # Every figure below sits on a common grid: x on 0.108 um (site 0.054, M1/M3
 # pitch 0.036) and y on 2.16 um (row 0.27, M4 pitch 0.048). The width is also a
 # multiple of the top's 0.432 um grid.
-set die_width 140.4
+set die_width 142.56
 set die_height 118.8
 set core_margin 1.08
-# The core of 138.24 x 116.64 um (16,124 um2) holds 5,754 um2 of macros and
-# 2,797 um2 of synthesized cells and taps, or 53.0%. Release 1.1 synthesizes to
-# 400 cells fewer than 1.0.1, whose core was 1.728 um wider (52.4% now).
+# The core of 140.40 x 116.64 um (16,376 um2) holds 5,754 um2 of macros, and at
+# 53% 2,925 um2 of synthesized cells, taps and spare cells. Release 2.0 is
+# 2.16 um wider than 1.1 for the MAX_ITEMS logic and the spare groups.
 set target_utilization 53.0
 set utilization_tolerance 3.0
 
