@@ -171,7 +171,7 @@ a field's position is its table's position plus a 16-bit field offset, up to
      - a message opens more tables than the table limit
    * - 0x0D
      - ``WALK_LIMIT``
-     - the walk follows more offsets than the walk limit (release 1.2)
+     - the walk takes more items than ``MAX_ITEMS``
 
 Registers
 ---------
@@ -225,6 +225,11 @@ answers ``OKAY``. ``AWPROT`` and ``ARPROT`` are ignored.
      - RW
      - 0
      - bits 63:32 of the staged row; a write commits the row
+   * - 0x01C
+     - ``MAX_ITEMS``
+     - RW
+     - 16384
+     - bits 15:0, limit on walk items per message, 0 to 65,535
    * - 0x020
      - ``TYPE_VALID_LO``
      - RW1C
@@ -242,6 +247,18 @@ core cycle. ``BVALID`` rises only after that write. Committing row ``4t+3``
 sets type ``t`` valid, so software writes rows ``4t`` to ``4t+3`` with row
 ``4t+3`` last.
 
+``MAX_DEPTH``, ``MAX_TABLES`` and ``MAX_ITEMS`` are latched for each message
+when its first beat is accepted, and the message keeps them until its verdict.
+A write applies to the messages whose first beat is accepted after the write's
+``BVALID``, and never to a message in flight, so software can change the limits
+between messages without a pause. A first beat accepted at the ``clk`` edge at
+which ``BVALID`` rises still takes the old value.
+
+``MAX_ITEMS`` is the number of items that a walk may take (section "Walk
+order"). At 0 the first item of every walk fails, and at 65,535, the largest
+value, a walk may take 65,535 items. The reset value of 16,384 is the fixed
+bound of release 1.2.
+
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
@@ -251,6 +268,15 @@ response is outstanding. It takes one read at a time, and ``RVALID`` follows the
 accepted read. Reads and writes are independent. A read accepted in the same
 cycle as a write to the same register returns the old value. Every ready stays
 low while either reset is active.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 had no register at 0x01C. An access there answered ``SLVERR``, and
+a read returned zero. Release 2.0 answers ``OKAY`` and reads and writes
+``MAX_ITEMS`` there. With ``MAX_ITEMS`` at its reset value, every output of the
+block is the same as in release 1.2 in every cycle, except the response and the
+read data of an access to 0x01C.
 
 Schema
 ------
@@ -323,20 +349,27 @@ table of depth ``d`` has depth ``d+1``, and the tables of such a vector have
 depth ``d+2``. Strings and vectors of scalars add no depth. Every opened table
 counts toward ``MAX_TABLES``, including a table reached twice.
 
-From release 1.2 the walk also counts the offsets that it follows. Every
-uoffset that leads from a field to a table, string, vector or union value, and
-every element of a vector of tables or strings, is one item of the walk. The
-root uoffset, scalar fields and the elements of a vector of scalars are not
-items. An item is counted when the walk reaches it, before its uoffset is read,
-and an offset that is reached twice counts twice. A walk may follow
-``WALK_ITEMS`` = 16,384 items, and item 16,385 fails with ``WALK_LIMIT`` at the
-position of its uoffset (``F`` or ``E``). The bound is a constant of release
-1.2 and has no register.
+The walk also counts the offsets that it follows. Every uoffset that leads
+from a field to a table, string, vector or union value, and every element of a
+vector of tables or strings, is one item of the walk. The root uoffset, scalar
+fields and the elements of a vector of scalars are not items. An item is
+counted when the walk reaches it, before its uoffset is read, and an offset
+that is reached twice counts twice. A walk may take ``M`` items, where ``M`` is
+``MAX_ITEMS`` as latched with the message's first beat, and item ``M+1`` fails
+with ``WALK_LIMIT`` at the position of its uoffset (``F`` or ``E``). With
+``MAX_ITEMS`` at 0 the first item fails. A message whose walk takes no item,
+such as one whose root table holds only scalar fields, is never stopped by
+``MAX_ITEMS``.
 
-For example, take a root table whose 16 fields are vectors of strings, all
-with uoffsets to one vector at ``X`` of 1,024 elements, each of which points at
-one empty string. Every field is one item and each of its 1,024 elements is
-another, so field ``k`` covers items ``1025k + 1`` to ``1025k + 1025``. Item
+With ``MAX_ITEMS`` at 3, a root table whose fields 0 to 3 point at valid
+strings takes fields 0, 1 and 2 as items 1 to 3 and fails with ``WALK_LIMIT``
+at ``F`` of field 3, whatever its uoffset holds.
+
+At the reset value of 16,384, take a root table whose 16 fields are vectors of
+strings, all with uoffsets to one vector at ``X`` of 1,024 elements, each of
+which points at one empty string. Every field is one item and each of its
+1,024 elements is another, so field ``k`` covers items ``1025k + 1`` to
+``1025k + 1025``. Item
 16,385 is element 1,008 of the last field's pass over the vector, and the
 message fails with ``WALK_LIMIT`` at ``X + 4036``. With 1,023 elements the walk
 follows exactly 16,384 items and passes.
@@ -344,18 +377,15 @@ follows exactly 16,384 items and passes.
 Check table
 ~~~~~~~~~~~
 
-``D`` is the effective depth limit (``MAX_DEPTH``, at most 32) and ``N`` is
-``MAX_TABLES``, both latched when the message's first beat is accepted. With
-``MAX_DEPTH`` or ``MAX_TABLES`` at 0, every message that reaches its root table
-fails there with ``DEPTH`` or ``TABLE_COUNT``.
+``D`` is the effective depth limit (``MAX_DEPTH``, at most 32), ``N`` is
+``MAX_TABLES`` and ``M`` is ``MAX_ITEMS``, all latched when the message's first
+beat is accepted. With ``MAX_DEPTH`` or ``MAX_TABLES`` at 0, every message that
+reaches its root table fails there with ``DEPTH`` or ``TABLE_COUNT``.
 
 ``MAX_TABLES`` bounds the tables of a walk but not the strings and vector
-elements that shared offsets can reach again and again. Up to release 1.1 a
-walk was therefore bounded only by ``MAX_TABLES`` times 16 fields times 2047
-elements, 1.3 x 10^8 items at the reset value, which at 4 cycles or more an
-item could hold a walker for more than 0.6 s.
-Release 1.2 adds the walk limit, which ends every walk after ``WALK_ITEMS``
-items (see "Salado-MV specification", section "Walk limit").
+elements that shared offsets can reach again and again. ``MAX_ITEMS`` bounds
+those, and with them the time that one message can hold a walker (see
+"Salado-MV specification", section "Walk limit").
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +488,7 @@ items (see "Salado-MV specification", section "Walk limit").
      -
      -
    * -
-     - this is item ``WALK_ITEMS + 1`` of the walk
+     - this is item ``M + 1`` of the walk
      - ``WALK_LIMIT``
      - ``F``
    * -
@@ -529,7 +559,7 @@ items (see "Salado-MV specification", section "Walk limit").
      -
      -
    * - element ``j`` at ``E = X + 4 + 4j``
-     - this is item ``WALK_ITEMS + 1`` of the walk
+     - this is item ``M + 1`` of the walk
      - ``WALK_LIMIT``
      - ``E``
    * -
@@ -563,9 +593,11 @@ Where requests meet
    * - ``PAUSE`` set in the middle of a message
      - The message finishes receiving, then ``msg_ready`` stays low. ``IDLE``
        follows once its verdict is queued.
-   * - ``MAX_DEPTH`` or ``MAX_TABLES`` written
+   * - ``MAX_DEPTH``, ``MAX_TABLES`` or ``MAX_ITEMS`` written
      - Applies to messages whose first beat is accepted after the write's
-       ``BVALID``.
+       ``BVALID``. A message in flight, partly received or walking, keeps the
+       values latched with its first beat, so a walk that has already taken
+       more items than the new ``MAX_ITEMS`` runs on to its old bound.
    * - ``TYPE_VALID`` cleared while a message is walking
      - A lookup made after the clear sees the type invalid.
    * - two walkers finishing together
@@ -593,18 +625,22 @@ the logic two or three cycles after the pin, and the ports close first.
        queued, is discarded without a verdict. ``vrd_valid`` falls and
        ``msg_ready`` is low while the reset is active. Afterwards the ingress
        drops beats until one with ``msg_first``. Registers and the schema keep
-       their contents. A schema commit in progress completes after the reset
+       their contents, so the first message after the reset is latched with
+       the ``MAX_DEPTH``, ``MAX_TABLES`` and ``MAX_ITEMS`` written before it.
+       A schema commit in progress completes after the reset
        ends, and its ``BVALID`` waits for it. Every AXI ready is low while the
        reset is active.
    * - ``s_axil_aresetn`` alone
      - 8 ``axi_clk`` cycles
      - Every register returns to its reset value, which clears ``PAUSE`` and
-       every type-valid bit. An AXI transfer in progress ends without a
-       response, and a commit that has not written its row is dropped.
-       ``msg_ready`` is low while the reset is active. Messages in flight
-       continue, a partly received message resumes at its next beat, and
-       every message gets its verdict. Lookups after the reset see every type
-       invalid.
+       every type-valid bit and sets ``MAX_DEPTH``, ``MAX_TABLES`` and
+       ``MAX_ITEMS`` to 32, 4095 and 16,384. An AXI transfer in progress ends
+       without a response, and a commit that has not written its row is
+       dropped. ``msg_ready`` is low while the reset is active. Messages in
+       flight continue with the limits latched at their first beat, a partly
+       received message resumes at its next beat, and every message gets its
+       verdict. Messages that start after the reset take the reset values.
+       Lookups after the reset see every type invalid.
    * - both
      - as above
      - Both effects.
