@@ -116,10 +116,10 @@ Loading
 
 A walker takes a beat when ``beat_valid`` is high and its bit of
 ``beat_walker`` is set. With the first beat it latches the tag, the length, the
-root type and the two limits (``MAX_DEPTH`` and ``MAX_TABLES``), and it writes
-beat ``k`` at row ``k`` counting from that beat. Beats past the 256th still
-arrive but are not written, since the buffer holds 8 KB. The ingress sends its
-fault code with the last beat. A ``LENGTH`` or ``FRAMING`` fault ends the
+root type and the three limits (``MAX_DEPTH``, ``MAX_TABLES`` and
+``MAX_ITEMS``), and it writes beat ``k`` at row ``k`` counting from that beat.
+Beats past the 256th still arrive but are not written, since the buffer holds
+8 KB. The ingress sends its fault code with the last beat. A ``LENGTH`` or ``FRAMING`` fault ends the
 message with that code and offset 0, and no walk starts.
 
 Walk
@@ -196,18 +196,19 @@ failure of an earlier item replaces it. The code and offset then match
 Walk limit
 ~~~~~~~~~~
 
-Release 1.2 ends every walk after ``WALK_ITEMS`` = 16,384 items, the offsets
-that "Salado-MV interface", section "Walk order", counts. Without it a message
+``MAX_ITEMS`` bounds the number of items in a walk, the offsets that
+"Salado-MV interface", section "Walk order", counts. Without a bound a message
 with shared offsets can make a walker follow 4,095 x 16 x 2,047 = 1.3 x 10^8
 items. At 4 cycles or more an item that is at least 5.4 x 10^8 cycles (0.6 s),
 and eight such messages in a row stop the block's 200G port for that long.
 
-Each walker engine keeps a 15-bit item count, cleared for each message and by
-the core reset. The engine takes items one at a time in walk order, with at
-most one a cycle, because it visits the fields of a table in order and opens a
-child table before it moves to the parent's next field. The string checker and
-the scalar checks run beside the engine but take no item. The count moves once
-per item, when the engine takes it:
+Each walker latches ``MAX_ITEMS`` with the message's first beat, and its
+engine loads a 16-bit down count with it when the walk starts. The engine takes
+items one at a time in walk order, with at most one a cycle, because it visits
+the fields of a table in order and opens a child table before it moves to the
+parent's next field. The string checker and the scalar checks run beside the
+engine but take no item. The count moves once per item, when the engine takes
+it:
 
 * a field of a table, vector or union kind in the cycle its uoffset word
   returns, after the ``ALIGN`` and ``BOUNDS`` checks at ``F`` have passed;
@@ -217,67 +218,91 @@ per item, when the engine takes it:
   element of a vector of strings in the cycle that hands the element before it
   to the string checker (the first one when the vector's count is checked).
 
-An assertion in the engine fails if two items count in one cycle. Bit 14 of the
-count is the flag that the bound has been reached, so the compare is a register
-and costs no gate on the path that decides the item. An item taken with the
-flag set fails with ``WALK_LIMIT`` at ``F`` or ``E``, whatever its uoffset
-holds. It sets no other code, is not handed to the string checker and opens
-nothing, so no check of the same item can replace the code, and the limit wins
-over an ``OFFSET_RANGE`` of the same item. The failure enters the engine's
-usual failure path, so it is held behind every earlier item still in flight,
-and a failure of an earlier item in walk order replaces it, as in "Overlapped
-reads and the first failure". Checks that the check table orders ahead of the
-item at the same field (``ALIGN`` and ``BOUNDS`` at ``F``) still win.
+An assertion in the engine fails if two items count in one cycle. Two flags
+beside the count are registers: ``walk_limit`` is set when no item is left and
+``walk_near`` when one is left. At the walk's start both are loaded from the
+latched bound (equal to 0, equal to 1), and at each counted item from the
+count (equal to 1, equal to 2). The item's decision therefore reads a flop, and
+no compare against the register or the count sits on its path. A string
+field is counted a cycle after the engine takes it, so a second string field
+taken in that cycle is judged against ``walk_near``, as though the first one's
+count had already moved.
+
+An item taken with ``walk_limit`` set fails with ``WALK_LIMIT`` at ``F`` or
+``E``, whatever its uoffset holds. It sets no other code, is not handed to the
+string checker and opens nothing, so no check of the same item can replace the
+code, and the limit wins over an ``OFFSET_RANGE`` of the same item. The failure
+enters the engine's usual failure path, so it is held behind every earlier item
+still in flight, and a failure of an earlier item in walk order replaces it, as
+in "Overlapped reads and the first failure". Checks that the check table orders
+ahead of the item at the same field (``ALIGN`` and ``BOUNDS`` at ``F``) still
+win.
 
 The count adds no cycle to any item and no logic to the hop loop's add or
-compare, nor to the schema lookup. A message under the bound therefore gets its
-release 1.1 verdict in the same cycle. The port comparison with release 1.1
-(``make lockstep``) shows this on every run of the release 1.1 testbench, none
-of whose messages reaches the bound, and on the new runs whose messages have
-the same verdict in both releases, such as a walk of exactly 16,384 items. A
-message that release 1.1 failed late, after more than 16,384 items, now fails
+compare, nor to the schema lookup. A message under the bound therefore gets
+the verdict that it would get with no bound, in the same cycle, and with
+``MAX_ITEMS`` at its reset value the block behaves as release 1.2 did
+("Salado-MV interface", section "Changes from release 1.2"). A message that
+would fail late without a bound, after more than ``MAX_ITEMS`` items, fails
 earlier with ``WALK_LIMIT``. For example, a ``TABLE_COUNT`` failure at the
 4,096th table of a walk whose tables each hold four string fields comes after
-item 16,385.
+item 16,385, so at the reset value the message fails with ``WALK_LIMIT``
+instead.
 
-The bound follows from the buffer. Every offset that a walk follows is a
-4-byte word at a multiple of 4, and byte 0 holds the root uoffset, so a walk
+The reset value follows from the buffer. Every offset that a walk follows is
+a 4-byte word at a multiple of 4, and byte 0 holds the root uoffset, so a walk
 that follows no word twice follows at most 2,047 items. Real messages share
 strings and tables, and we allow each word to be followed eight times on
-average. Rounding 8 x 2,047 up to 2^14 makes the flag a single bit of the
-count.
+average. Rounding 8 x 2,047 up to 2^14 gives 16,384, the fixed bound of
+release 1.2.
 
 The bound also sets the longest walk. An item that opens a table costs the
 most, because the table's 16 field slots are checked behind it, and we measured
 at most 29.1 cycles for such an item (a union member of 16 scalars). Other
 items cost at most 10.1 cycles (a field that points at an empty vector of
-strings).
-``MAX_TABLES`` allows 4,095 tables, so a walk at the bound takes at most about
+strings). ``MAX_TABLES`` allows 4,095 tables, so at most 4,095 items of a walk
+open a table, and a walk of ``M`` items takes at most about
 
 .. math::
 
-   4095 \times 29.1 + (16384 - 4095) \times 10.1 \approx 243{,}300 \text{ cycles}
+   4095 \times 29.1 + (M - 4095) \times 10.1 \text{ cycles} \quad (M \ge 4095)
 
-or 286 us at 850 MHz. This is an estimate from per-item costs measured on the
-testbench, not a proof. The slowest walk that we found reaches 234,762 cycles
-(276 us) at exactly 16,384 items, one cycle more or less by where its last
-beat falls. The testbench's walk run fails if a walk of its messages takes
-more than 234,762 cycles. "Salado-MV verification", section "Walk time at the
-bound", gives the shapes and their costs.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
 
-The bound is a policy. A message that shares more than that is refused even
-though release 1.1 passed it. For example, 500 record tables that each point at
-one shared vector of 40 strings make 21,001 items from 1,041 offset words, and
-fail with ``WALK_LIMIT`` in the pass over the vector made for record index 390
-(the 391st), at its second string element (``E`` = ``V`` + 8, with ``V`` the
-vector's position). A
-bound taken from ``MAX_TABLES``, which already crosses the slice boundary, was
-not chosen, because software lowers ``MAX_TABLES`` for untrusted traffic and a
-message with few tables but many strings would then fail.
+   * - ``MAX_ITEMS``
+     - longest walk, cycles
+     - at 850 MHz
+   * - 16,384 (reset value)
+     - 119,165 + 124,119, about 243,300
+     - 286 us
+   * - 65,535 (largest value)
+     - 119,165 + 620,544, about 739,700
+     - 870 us
 
-The bound is a constant. A register for it would need new slice pins for the
-value, which this ECO must not add, and is left for the next base revision,
-together with a ``WALK_LIMIT`` status count.
+Below 4,095 every item may open a table, and a walk takes at most about
+29.1 x ``M`` cycles. These are estimates from per-item costs measured on the
+testbench, not a proof. At the reset value the slowest walk that we found
+reaches 234,762 cycles (276 us) at exactly 16,384 items, one cycle more or less
+by where its last beat falls, and the testbench's walk run fails if a walk of
+its messages takes more than 234,762 cycles. "Salado-MV verification", section
+"Walk time at the bound", gives the shapes and their costs. No walk at 65,535
+items has been run, so its figure rests on the per-item costs alone. Software
+that raises ``MAX_ITEMS`` to 65,535 accepts that one message can hold a walker
+for up to about 870 us, and eight such messages the whole block.
+
+The bound is a policy that software sets. At the reset value a well-formed
+message that shares more than that is refused. For example, 500 record tables
+that each point at one shared vector of 40 strings make 21,001 items from 1,041
+offset words, and fail with ``WALK_LIMIT`` in the pass over the vector made for
+record index 390 (the 391st), at its second string element (``E`` = ``V`` + 8,
+with ``V`` the vector's position). With ``MAX_ITEMS`` at 21,001 or more the
+same message passes. A bound taken from ``MAX_TABLES`` was not chosen, because
+software lowers ``MAX_TABLES`` for untrusted traffic and a message with few
+tables but many strings would then fail. The bound reaches every slice on an
+input of its own, ``beat_max_items``, beside the other two limits (section
+"Slice and top protocol").
 
 Hop loop
 ~~~~~~~~
@@ -441,9 +466,10 @@ buffers, and the slice logic sees each input one cycle later.
    * - beat
      - ``beat_valid``, ``beat_walker``, ``beat_data``, ``beat_first``,
        ``beat_last``, ``beat_tag``, ``beat_length``, ``beat_root_type``,
-       ``beat_max_depth``, ``beat_max_tables``, ``beat_fault``
+       ``beat_max_depth``, ``beat_max_tables``, ``beat_max_items``,
+       ``beat_fault``
      - in
-     - 317
+     - 333
    * - schema
      - ``sch_req_valid``, ``sch_req_row``
      - out
@@ -476,6 +502,12 @@ drives the same beat to all four slices. ``beat_fault`` is valid with
 ``ceil(length/32)``. Where both apply, ``LENGTH`` wins. ``slice_ports`` gives
 walker ``w`` a ``load_valid`` of ``beat_valid & beat_walker[w]`` and passes the
 rest through.
+
+``beat_max_items`` (16 bits) carries ``MAX_ITEMS`` as the ingress latched it
+with the message's first beat, beside ``beat_max_depth`` and
+``beat_max_tables``. Like them it leaves a register in the spine, is registered
+again in ``slice_ports`` (``load_max_items``) and takes the same budget as
+every other slice port. Each walker latches it at the first beat.
 
 Verdicts
 ~~~~~~~~
@@ -571,7 +603,8 @@ clock tree, timing repair and hold buffers (about 50 ps at every fakeram input)
 add about a quarter to the slice, so the block as placed and routed comes to
 about 114,000 cells and 28 macros (4 x 25,781 in run S16 and 10,524 at the
 top in run R11; 119,269 in release 1.0.1). The run table gives the figure of each
-routed run.
+routed run. Release 2.0 adds the ``MAX_ITEMS`` logic and the spare cells,
+which section "Floorplan" sizes by area.
 
 The sign-off configuration holds a cells limit of 48,000 a slice and 28,000 at
 the top. These are ceilings at twice the estimates, set so that synthesis
@@ -598,7 +631,9 @@ R0 or MY so that their pins stay on track.
 Slice
 ~~~~~
 
-The slice core is sized so that cells, taps and macros fill 53% of it.
+The slice core is sized so that cells, taps, spare cells and macros fill 53%
+of it. Release 2.0 has not been synthesized yet, so the table takes release
+1.1's synthesis and adds plan values for what release 2.0 brings.
 
 .. list-table::
    :header-rows: 1
@@ -612,12 +647,25 @@ The slice core is sized so that cells, taps and macros fill 53% of it.
      - 136
    * - synthesized cells and taps (release 1.1)
      - 2,797
+   * - ``MAX_ITEMS`` logic (plan value)
+     - about 25
+   * - spare cells (plan value, section "Spare cells")
+     - at most about 100
    * - total
-     - 8,551
-   * - core needed at 53%
-     - 16,134
-   * - core of 138.24 x 116.64 um
-     - 16,124 (53.0% used)
+     - at most about 8,676
+   * - core of 140.40 x 116.64 um
+     - 16,376
+   * - 53% of that core
+     - 8,679
+
+Each step of the top's 0.432 um grid in the slice's width adds 0.432 x 116.64
+= 50.4 um2 of core, which holds 26.7 um2 at 53%. Release 1.1's core of 138.24
+um held its cells at 53.0%, and the ``MAX_ITEMS`` logic with about 100 um2 of
+spare cells needs about 125 um2 more, or five steps. The core therefore grows
+by 2.16 um to 140.40 um, and the die to 142.56 x 118.8 um (16,936 um2, inside
+the limit of 16,500 to 17,000 um2). With release 1.1's cells alone this core
+would be 52.2% full. The first synthesis of release 2.0 replaces the plan
+values, and the spare cells take what is then left of the 53%.
 
 The shape follows from the macros. Each walker's two buffer macros stand as a
 pair with their pins facing each other across a channel of about 20 um, which
@@ -626,14 +674,15 @@ holds the word-select and write-data registers. A pair is 16.72 + 20 + 16.72 =
 (107.1 um), and the
 port registers and arbiters take the east 30 um next to the pins, 137 um in
 all. The 84 um macros with a logic row of about 15 um above and below take 114
-um. About 1 to 3 um of margin brings the core to 138.24 x 116.64 um and the
-die to 140.4 x 118.8 um. Release 1.0.1 had a core 1.728 um wider, sized for
-about 2,900 um2 of cells, and release 1.1 synthesizes to 400 cells fewer, which
-left 52.4% at the floorplan, so the core was narrowed to keep the 53% start. The logic rows carry the east-west buses from
-the port registers to each pair's channel. The stack macros stand in the
-logic rows, walker 0's in the north row and walker 1's in the south row, each
-over or under its walker's low buffer macro with its pins in line with the
-channel's west wall, so that the channel opens straight into the row. Rows
+um. The core of 140.40 x 116.64 um leaves about 3 um beyond both figures. Its
+width has followed the cells. Release 1.0.1 had a core of 139.97 um, sized for
+about 2,900 um2 of cells. Release 1.1 synthesized to 400 cells fewer, which
+left 52.4% at the floorplan, so its core was narrowed by 1.728 um to 138.24 um,
+and release 2.0 widens it by 2.16 um as derived above. The logic rows carry
+the east-west buses from the port registers to each pair's channel. The stack
+macros stand in the logic rows, walker 0's in the north row and walker 1's in
+the south row, each over or under its walker's low buffer macro with its pins
+in line with the channel's west wall, so that the channel opens straight into the row. Rows
 stop 3.24 um short of a stack's pin side. The gap between the pairs keeps one
 macro's M4 supply pins 0.072 um from the other's obstruction, as the wide-metal
 rule needs. Both placements come from run S11 ("Slice back end: macro
@@ -641,9 +690,10 @@ spacing and the stack in the channel mouth"), where a stack centred under the
 channel mouth and pairs that touched had left about 1,600 router markers.
 
 All slice pins are on the east edge in the slice's own frame, the edge that
-faces the spine. There are 462 signal pins. At a pitch of 0.192 um (every
-fourth M4 track) they take about 89 um of the 117 um edge, which leaves room
-for gaps between the groups. Rows in strips narrower than 14 um beside a macro
+faces the spine. There are 478 signal pins, 16 more than in release 1.2 for
+``beat_max_items``. At a pitch of 0.192 um (every fourth M4 track) they take
+91.6 um, and with a gap of 1.92 um between each two of the four groups 97.3 um
+of the 118.8 um edge. Rows in strips narrower than 14 um beside a macro
 get no taps from the stock tap insertion, and a script of ours places them to
 keep each cell within 30 um of a tap.
 
@@ -663,12 +713,16 @@ port strip holds only port buffers.
 
    * - direction
      - um
-   * - across: 15 + 140.4 + 48 + 140.4
-     - 344
+   * - across: 15 + 142.56 + 48 + 142.56
+     - 348
    * - down: 118.8 + 8.6 + 118.8
      - 246
-   * - die with edge margins
-     - 346.68 x 250.56 (1.38:1)
+   * - die with edge margins, on the 0.432 um grid
+     - 351.00 x 250.56 (1.40:1)
+
+Each column is 2.16 um wider than in release 1.2, so the die is 4.32 um wider
+than the 346.68 um of that release. Its area of 87,947 um2 stays under the
+limit of 88,500 um2.
 
 The four schema copies (16.72 x 42 um each) stand in a column on the spine's
 center line, each facing the slice it serves. The copies for ``u_slice0`` and
@@ -703,7 +757,7 @@ spine's 9,200 um2 of free area.
        ``rst_n``, ``s_axil_aresetn``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``
      - 190
-     - 349
+     - 351
 
 The west-edge order from north to south is handed off as the file
 ``flow/top/west_pins.txt``.
@@ -844,7 +898,7 @@ clocked.
      - 77.4%
      - 4.1%
      - 3.4 mW a slice
-   * - gate on the load registers (317 flops a slice)
+   * - gate on the load registers (314 flops a slice)
      - 100%
      - 22%
      - about 0.5 mW a slice, from the flops' clock pins and the buffer
@@ -888,14 +942,15 @@ lists the macro pins with the flops.
 
 The load registers are ``load_data``, ``load_first``, ``load_last``,
 ``load_tag``, ``load_length``, ``load_root_type``, ``load_max_depth``,
-``load_max_tables`` and ``load_fault`` (317 flops). The beat's valid and
-walker registers stay on the free clock, the valid with its reset, so a beat
-for another slice or a reset clears ``load_valid`` exactly as before. The load
-registers' gate and the port registers on the free clock hang behind a root
-buffer of their own beside the slice's clock pin, whose tree is built after
-the walkers' gated branches and before the root. A chain of delay buffers
-behind that root may bring them toward the mean register arrival, but never
-past it, because a scan output keeps only 20% of the period inside the slice.
+``load_max_tables``, ``load_max_items`` and ``load_fault`` (330 flops in
+release 2.0). The beat's valid and walker registers (3 flops) stay on the free
+clock, the valid with its reset, so a beat for another slice or a reset clears
+``load_valid`` exactly as before. In release 1.1 the load registers' gate and
+the port registers on the free clock hung behind a root buffer of their own
+beside the slice's clock pin, and a chain of delay buffers behind that root
+brought them toward the mean register arrival, but never past it, because a
+scan output keeps only 20% of the period inside the slice. Release 2.0 moves
+them onto the main tree (section "Clock structure of release 2.0").
 
 A macro gate's enable is the macro's chip enable, which is a register or a
 short function of registers. The gate's clock arrives two buffer levels (about
@@ -967,6 +1022,70 @@ every sink, so it reads about 5% wider than the tree's own spread (105 ps for a
 window of 430 to 530 ps). Late derate on one end with early derate on the
 other would read 148 ps for the same window, which is a path-based figure and
 no measure of the tree, so it is not used. No figure exists until the clock tree is built.
+
+Clock structure of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 builds both trees anew with a revised structure. In release 1.1
+the skew across the hierarchy reached 88.5 ps of its 100 ps and the slice's
+latest sink 291.4 ps of its 300 ps (SS, runs S16 with R11). The skew was the
+distance between two groups of sinks. The latest were the top's schema copies
+at 493.1 ps, whose clock gates stood at the leaf level, where a gate is slower
+than the buffer it replaced. The earliest were the slice's port registers at
+404.6 ps, on a short root branch of their own beside the slice's clock pin.
+Inside the slice the two walkers' gated trees arrived unequally, and release
+1.2's ECO moved walker 0's whole tree about 2 ps later, because new and
+rerouted wires ran beside its clock nets.
+
+The plan changes four things:
+
+* The copies' clock gates are fed one level higher, as the slice's macro gates
+  are (section "Power on the workload"), so that each copy is clocked among
+  the top's registers.
+* The slice's port registers and the load registers' gate leave their short
+  root branch and hang on the main tree. They are balanced to the slice's mean
+  register arrival but never later, because a scan output keeps only 20% of
+  the period inside the slice.
+* The two walkers' gated trees are built to one target arrival.
+* Clock nets get a routing rule of their own, chosen for this design, and the
+  placement leaves room along the walkers' trees, so that wires added later
+  do not run tight beside the clock nets.
+
+The goals below are our own checks, set inside the limits of section
+"Targets" and the budgets above. Figures for release 2.0 do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 14 14 14
+
+   * - quantity, at SS
+     - release 2.0 goal
+     - release 1.1
+     - release 1.2
+     - limit or budget
+   * - skew across the hierarchy
+     - at most 65 ps
+     - 88.5 ps
+     - 88.5 ps
+     - 100 ps
+   * - slice clock pin to its latest sink
+     - at most 280 ps
+     - 291.4 ps
+     - 293.5 ps
+     - 300 ps
+   * - ``clk`` port to the latest slice clock pin
+     - at most 230 ps
+     - 192.8 ps
+     - 192.8 ps
+     - 230 ps
+   * - ``clk`` port to any sink
+     - at most 600 ps
+     - 493.1 ps
+     - 493.1 ps
+     - 600 ps
+
+The figures of release 1.1 come from runs S16 and R11, and those of release
+1.2 from runs S17 and R11.
 
 Clock gating and resets
 -----------------------
@@ -1205,6 +1324,29 @@ measured figures of the latest release against these targets.
      - at most 150 mW for the block, 32 mW a slice
      - sign-off power at each level
 
+Release 2.0 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps every target above and adds its own. No run of release 2.0
+exists yet, so its figures in this document are plan values.
+
+* ``MAX_ITEMS`` at address 0x01C as "Salado-MV interface" gives it. With the
+  register at its reset value, every output of the block equals release
+  1.2's in every cycle, except the response and read data of an access to
+  0x01C. A cycle-by-cycle comparison of the testbench's runs on both
+  releases is to show it.
+* Both levels built from the RTL with no ECO and signed off, each with
+  ``SIGNOFF PASS``.
+* The slice die at 142.56 x 118.8 um (16,936 um2, limit 16,500 to 17,000 um2)
+  and 53.0% at the floorplan, and the top die at 351.00 x 250.56 um (87,947
+  um2, limit 88,500 um2).
+* Spare cells at both levels as section "Spare cells" gives them, within the
+  slice's room of about 100 um2 of cell area.
+* The clock goals of section "Clock structure of release 2.0".
+* The longest walk within the testbench's walk run at the reset value
+  (234,762 cycles), and at most about 739,700 cycles at 65,535 items, an
+  estimate that no run checks (section "Walk limit").
+
 Risks
 -----
 
@@ -1261,73 +1403,22 @@ because the macros' clock pins differ, so each run of the testbench is also
 made on the RTL of both releases and every output of the top is compared in
 every cycle (``make lockstep``).
 
-Release 1.1 is frozen. Its RTL, testbench and case files are locked, and
-``make signoff`` still rebuilds its layouts from them. Release 1.2 changes the
-walker by a patch, and the change reaches the layout as an ECO (see "Walk limit
-ECO").
+Release 1.2 changed the walker by a patch and reached the layout as an ECO
+(section "Walk limit ECO"). Release 2.0 is a new base revision. Its RTL
+carries the walk limit directly, with the bound in the ``MAX_ITEMS`` register,
+and both levels are built anew from it, so no patch and no ECO stand between
+the sources and the layouts. Releases 1.1 and 1.2 remain in the history at
+their release commits. Release 2.0's RTL freeze follows the same rule as the
+first one.
 
 Walk limit ECO
 --------------
 
-Release 1.2 is delivered as a functional ECO on the routed databases of release
-1.1 (runs S16 and R11), as a block team does once its base layers are
-committed. The RTL, model and testbench changes are patches that make applies
-to copies of the frozen files under ``build/eco/src``. Only the slice's layout
-changes. The top's RTL is the same, and the top is timed and signed off again
-with the ECO slice's views.
-
-Release 1.1 carries no spare cells, so the ECO adds cells and changes the base
-layers. A metal-only ECO would need spare cells designed into a base revision.
-
-The slice ECO is one scripted stage on S16's routed database:
-
-#. The patched RTL is synthesized with the script and settings of release 1.1.
-   The registers whose next-state function differs from release 1.1, and the
-   new ones, are found by the equivalence checker between the patched RTL and
-   release 1.1's synthesized netlist.
-#. The fan-in cone of each such register is copied from the new netlist into
-   the database. Register names match between the netlists, so the cone's
-   inputs are found by name. The changed registers' D pins move to the new
-   cones, and gates that then drive nothing are removed. Every other compare
-   point that the checker finds changed (a macro input, a clock gate's enable
-   or an output) is patched the same way, and equivalence of the ECO netlist
-   with the patched RTL is part of the release 1.2 sign-off.
-#. The new flops are swapped for the scan flop, as the layout flow of release
-   1.1 swaps every flop after the floorplan, so each new flop is placed at
-   its final width.
-#. The filler cells are removed, and the new cells are placed in the free
-   sites near their logic, with every existing cell held in place.
-#. Each new flop joins a scan chain between two inner flops on the same gated
-   clock near it, never at a chain's first or last position, whose paths to
-   the scan ports were timed in release 1.1. Full scan holds, and the new chain
-   lengths go to the scan shift check.
-#. The new flops are hung on leaf nets of their walker's gated clock near
-   them, chosen by measured arrival. A new flop is expected at its leaf's
-   latest arrival in release 1.1 plus 0.2 ps for each um between it and the
-   leaf's buffer, and takes the nearest leaf at which that stays at least
-   3 ps before the slice's latest sink. A new flop also loads the net it
-   joins and delays the sinks already on it, so no net takes more than four
-   and none grows past the tree's cluster size plus four. The
-   latest slice sink must stay within 300 ps of the slice clock pin, against
-   291.4 ps at SS in run S16, and the slice's spread must not widen. Both
-   figures are the insertion check's, late arrivals with the 5% derate from
-   flat timing, measured again after the ECO's routing. They read later than
-   the slice's own nominal arrivals in "Power on the workload" (270 ps at
-   most), which have no derate.
-#. The changed nets are routed incrementally, timing and design rules are
-   repaired with new cells, and the block is filled and streamed.
-
-The sign-off configurations of release 1.2 include the same limits files and
-add a frozen table whose start is the release 1.1 database of each level. It
-holds ports, pins, pin order, outline and placement, and the clock tree apart
-from the new flops; at the top, whose layout stays that of R11 unless its
-re-timing calls for a repair, it also holds the netlist, the logic, the base
-layers and the wires of every layer. Each change that it would flag is an
-exception with its reason: the new flops, which are clock sinks that release 1.1's tree lacks,
-and the cells removed because the new cones replace them. Fillers, wires and
-scan nets are not among the kept items, and no existing cell is resized,
-since the ECO's repairs hold the cells of release 1.1 and size only their
-own. The goals
-bound the cells that the ECO may add and remove by the estimate from the
-patch's synthesis (finding X10 in "Salado-MV design review") and allow no
-existing cell to move.
+Release 1.2 was delivered as a functional ECO on the routed databases of
+release 1.1 (runs S16 and R11). Its RTL, model and testbench changes were
+patches applied to copies of the frozen sources, one scripted stage on the
+routed slice added 881 cells and removed 268 (run S17), and the top was timed
+again on the ECO slice's views. Release 1.1 carried no spare cells, so that ECO
+changed the base layers. Release 2.0 folds the walk limit into the sources,
+makes its bound the ``MAX_ITEMS`` register and builds both levels anew, with
+spare cells at both levels (section "Spare cells").
