@@ -22,30 +22,26 @@ include flow/handoff.mk
 include flow/readback.mk
 include flow/arcs.mk
 include flow/power.mk
+-include scripts/spares.mk
 include eco/eco.mk
 include flow/eco.mk
-include eco/bench.mk
 include flow/eco_top.mk
 
 # Continuous integration
 # Each part runs in a make of its own with its log in build/ci, so that a
-# failing part hides none of the others. The release 1.2 sources are made
-# once, before the streams start. The parts then run in three streams side by
-# side at CI_THREADS threads each (12 of the machine's 15 cores): the tool
-# check, the model and the slice flow with the parts that read its placement,
-# and the sign-off groups of each level of release 1.2. .ci/run counts
+# failing part hides none of the others. The parts run in three streams side
+# by side at CI_THREADS threads each (12 of the machine's 15 cores): the tool
+# check, the model, the run lists and the slice flow with the parts that read
+# its placement, and the sign-off groups of each level. .ci/run counts
 # build/ci/parts.txt.
 CI_DIR := $(BUILD)/ci
 CI_THREADS ?= 4
 CI_SIGNOFF = signoff run -j $(CI_THREADS)
-# At eeb284a the slice's groups took 11 minutes and the top's 15, mostly in the mutant runs, so the top's stream sets CI's time.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_FLOW_PARTS := tools model flow equiv floorplan floorplan-faults early-slice early-top
-CI_PARTS := eco $(CI_FLOW_PARTS) bench-slice-eco bench-top-eco
+CI_FLOW_PARTS := tools model runs flow equiv floorplan floorplan-faults spares early-slice early-top
+CI_PARTS := $(CI_FLOW_PARTS) bench-slice bench-top
 # Parts that read the placed slice. They follow flow in its stream and run only when it passed.
-CI_PLACED := equiv floorplan floorplan-faults early-slice early-top
-# Parts that read the patched sources, which run only when eco passed
-CI_PATCHED := model bench-slice-eco bench-top-eco
+CI_PLACED := equiv floorplan floorplan-faults spares early-slice early-top
 
 .PHONY: ci ci-libs ci-stream $(addprefix ci-,$(CI_PARTS))
 
@@ -56,8 +52,7 @@ ci:
 	@rm -f $(CI_DIR)/parts.txt $(foreach part,$(CI_PARTS),$(CI_DIR)/$(part).result $(CI_DIR)/$(part).log)
 	@$(MAKE) --no-print-directory ci-libs > $(CI_DIR)/libs.log 2>&1 < /dev/null \
 	    || { echo "the libraries could not all be unpacked, see $(CI_DIR)/libs.log"; tail -n 10 $(CI_DIR)/libs.log; }
-	@$(MAKE) --no-print-directory CI_STREAM=eco ci-stream < /dev/null
-	@for stream in "$(CI_FLOW_PARTS)" bench-slice-eco bench-top-eco; do \
+	@for stream in "$(CI_FLOW_PARTS)" bench-slice bench-top; do \
 	    $(MAKE) --no-print-directory CI_STREAM="$$stream" ci-stream < /dev/null & \
 	done; \
 	wait
@@ -89,8 +84,6 @@ ci-stream:
 	    start=$$(date +%s); \
 	    if [[ " $(CI_PLACED) " == *" $$part "* ]] && ! grep -qs " pass " $(CI_DIR)/flow.result; then \
 	        echo "not run, because the flow did not place the slice" > $(CI_DIR)/$$part.log; result=FAIL; \
-	    elif [[ " $(CI_PATCHED) " == *" $$part "* ]] && ! grep -qs " pass " $(CI_DIR)/eco.result; then \
-	        echo "not run, because the release 1.2 sources were not made" > $(CI_DIR)/$$part.log; result=FAIL; \
 	    elif $(MAKE) --no-print-directory THREADS=$(CI_THREADS) ci-$$part > $(CI_DIR)/$$part.log 2>&1 < /dev/null; then \
 	        result=pass; \
 	    else \
@@ -115,9 +108,7 @@ ci-tools:
 	done; \
 	exit $$status
 
-# The model of release 1.1 no longer passes its own tests in this tree, because its case generator
-# finds the walk sets in tests/cases. The patched model is tested instead.
-ci-model: eco-model-test
+ci-model: model-test
 
 ci-flow: synth-slice slice-global-place
 
@@ -138,40 +129,33 @@ ci-early-top:
 	$(MAKE) --no-print-directory SLICE_ABSTRACT_STAGE=6_detail_place top-place
 	$(CI_SIGNOFF) signoff/salado_mv.toml --early $(TOP_RESULTS)/6_detail_place.def --out $(BUILD)/signoff/ci.salado_mv.early
 
-# Release 1.2 sources and their descriptions
-# rtl/ and tb/ are frozen at release 1.1, so CI tests the patched copies through the release 1.2
-# configurations. The signoff command takes the bench's runs only as a list in the design description,
-# so each list is compared with the patched runs.txt, and the comparison is also run once on a list that
-# lacks a run, where it must fail.
-ECO_CONFIGS := signoff/verifier_slice.eco.toml signoff/salado_mv.eco.toml
-ECO_DESIGNS := designs/verifier_slice.eco.json designs/salado_mv.eco.json
-check_runs = $(PYTHON) scripts/check_bench_runs.py --design $(ECO_DESIGNS) --runs
+# The sign-off command takes the bench's runs only as a list in each level's design description, so
+# each list is compared with tb/runs.txt, and the comparison is also run once on a list that lacks a
+# run, where it must fail.
+DESIGNS := designs/verifier_slice.json design.json
+check_runs = $(PYTHON) scripts/check_bench_runs.py --design $(DESIGNS) --runs
 
-ci-eco:
-	@for patch in eco/rtl.patch eco/tb.patch eco/model.patch; do \
-	    test -f $$patch || { echo "FAIL eco: $$patch is missing"; exit 1; }; \
-	done
-	$(MAKE) --no-print-directory eco-sources
-	$(check_runs) $(ECO_SRC)/tb/runs.txt
-	@mkdir -p $(CI_DIR)/eco
-	@grep -v '^[[:space:]]*$$' $(ECO_SRC)/tb/runs.txt | sed '$$d' > $(CI_DIR)/eco/runs_short.txt
-	@if $(check_runs) $(CI_DIR)/eco/runs_short.txt > $(CI_DIR)/eco/runs_short.log; then \
-	    echo "FAIL eco: the runs check passed on a list that lacks a run"; exit 1; \
+ci-runs:
+	$(check_runs) tb/runs.txt
+	@mkdir -p $(CI_DIR)/runs
+	@grep -v '^[[:space:]]*$$' tb/runs.txt | sed '$$d' > $(CI_DIR)/runs/runs_short.txt
+	@if $(check_runs) $(CI_DIR)/runs/runs_short.txt > $(CI_DIR)/runs/runs_short.log; then \
+	    echo "FAIL runs: the runs check passed on a list that lacks a run"; exit 1; \
 	else \
 	    echo "the runs check fails as it must on a list that lacks a run"; \
 	fi
-	@for level in verifier_slice salado_mv; do \
-	    grep -qx 'include = "signoff/'$$level'.limits.toml"' signoff/$$level.eco.toml \
-	        && echo "signoff/$$level.eco.toml includes the locked limits of $$level" \
-	        || { echo "FAIL eco: signoff/$$level.eco.toml does not include signoff/$$level.limits.toml"; exit 1; }; \
-	done
-	@for config in $(ECO_CONFIGS); do signoff validate $$config || exit 1; done
+	@for level in verifier_slice salado_mv; do signoff validate signoff/$$level.toml || exit 1; done
 
-ci-bench-slice-eco:
-	$(CI_SIGNOFF) signoff/verifier_slice.eco.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci.verifier_slice.eco
+# The spare groups of the placed slice, and the check on a layout that lacks one
+ci-spares: $(SLICE_RESULTS)/6_detail_place.odb
+	$(MAKE) --no-print-directory check-spares-slice CHECK_SLICE_STAGE=6_detail_place
+	$(MAKE) --no-print-directory selftest-spares CHECK_SLICE_STAGE=6_detail_place
 
-ci-bench-top-eco:
-	$(CI_SIGNOFF) signoff/salado_mv.eco.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci.salado_mv.eco
+ci-bench-slice:
+	$(CI_SIGNOFF) signoff/verifier_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci.verifier_slice
+
+ci-bench-top:
+	$(CI_SIGNOFF) signoff/salado_mv.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci.salado_mv
 
 # Pictures for the documents
 # doc/pictures holds scaled copies of the layout pictures that the flow draws, made by this target.
@@ -183,9 +167,3 @@ doc-pictures: $(TOP_RESULTS)/12_eco.png $(TOP_RESULTS)/6_detail_place.png $(SLIC
 	convert $(SLICE_RESULTS)/final.png -resize 700x $(DOC_PICTURES)/verifier_slice.png
 	convert $(SLICE_RESULTS)/6_detail_place.png -resize 700x $(DOC_PICTURES)/verifier_slice_placed.png
 	convert $(TOP_RESULTS)/6_detail_place.png -resize 900x $(DOC_PICTURES)/salado_mv_placed.png
-
-# The slice of release 1.2 with the cells that its ECO added highlighted
-.PHONY: doc-pictures-eco
-doc-pictures-eco: $(ECO_SLICE)/eco_cells.png
-	mkdir -p $(DOC_PICTURES)
-	convert $(ECO_SLICE)/eco_cells.png -resize 700x $(DOC_PICTURES)/verifier_slice_eco.png

@@ -66,7 +66,8 @@
       "+test=axi_reset",
       "+test=both_resets",
       "+test=response_reset",
-      "+test=limits"
+      "+test=limits",
+      "+test=walk +watchdog=600000 +walk_cycles_max=234762"
     ]
   },
   "spec": "doc/interface.rst",

@@ -62,7 +62,9 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=both_resets",
-      "+test=limits"
+      "+test=response_reset",
+      "+test=limits",
+      "+test=walk +watchdog=600000 +walk_cycles_max=234762"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,40 +1,18 @@
 # Hand-off views of the block, from the databases that sign-off reads
 
-# HANDOFF_RELEASE names the release whose views are built. Release 1.2 is the top of run R11 around the
-# slice ECO, and its own checks are those of make signoff with CHECK_RELEASE=1.2. Release 1.1's views go
-# to a folder of their own, and its budget document is the one of its release commit.
-HANDOFF_RELEASE ?= 1.2
-ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_RELEASE ?= 2.0
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_TOP_RESULTS := $(abspath $(ECO_TOP_RESULTS))
-HANDOFF_SLICE_RESULTS := $(abspath $(ECO_SLICE_RESULTS))
-HANDOFF_STAGE ?= $(ECO_TOP_STAGE)
-HANDOFF_CHECKS := $(abspath $(BUILD)/checks/eco)
-HANDOFF_TOP_TARGET := make top-eco-1.2
-HANDOFF_SLICE_NOTE := after routing and the functional ECO of release 1.2
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF ?= $(BUILD)/handoff-1.1
 HANDOFF_TOP_RESULTS := $(abspath $(TOP_RESULTS))
 HANDOFF_SLICE_RESULTS := $(abspath $(SLICE_RESULTS))
 HANDOFF_STAGE ?= 12_eco
 HANDOFF_CHECKS := $(abspath $(BUILD)/checks)
 HANDOFF_TOP_TARGET := make top-eco
 HANDOFF_SLICE_NOTE := after routing
-else
-$(error HANDOFF_RELEASE is 1.1 or 1.2, not $(HANDOFF_RELEASE))
-endif
 
 # Names of the runs in runs/README.rst that made the databases. They go into every view's header, so
-# they must change with the databases, and the origin is refused while the table lacks either. Release
-# 1.2's top is run R11 itself unless a round of repair made a new database.
-ifeq ($(HANDOFF_RELEASE),1.2)
-HANDOFF_TOP_COPIED := $(shell grep -s "^top ECO: not needed" $(HANDOFF_TOP_RESULTS)/reports/$(HANDOFF_STAGE).origin.txt)
-HANDOFF_TOP_RUN ?= $(if $(HANDOFF_TOP_COPIED),R11,R12)
-HANDOFF_SLICE_RUN ?= S17
-else
-HANDOFF_TOP_RUN ?= R11
-HANDOFF_SLICE_RUN ?= S16
-endif
+# they must change with the databases, and the origin is refused while the table lacks either.
+HANDOFF_TOP_RUN ?= R12
+HANDOFF_SLICE_RUN ?= S18
 
 # The databases are named by absolute path. Make then takes them as given files and never reruns a
 # layout stage for the hand-off, even where a stage script is newer than its database.
@@ -85,16 +63,9 @@ $(HANDOFF)/salado_mv.gds: $(HANDOFF_TOP).gds $(HANDOFF_TOP).odb $(HANDOFF_ORIGIN
 	cp $< $@
 
 # The top reads the slice abstract at its floorplan, so an abstract written after it is not the one
-# that the top was assembled with. The slice ECO writes its abstract later, and the top of release 1.2
-# has checked that it equals release 1.1's in all but its comments.
-ifeq ($(HANDOFF_RELEASE),1.2)
-handoff_abstract = grep -qs "^PASS slice abstract" $(HANDOFF_TOP_RESULTS)/reports/abstract.txt \
-  && test $(HANDOFF_TOP_RESULTS)/reports/abstract.txt -nt $< \
-  || { echo "handoff: $< is not the abstract that the top was assembled with, run make top-eco-1.2"; exit 1; }
-else
+# that the top was assembled with.
 handoff_abstract = test $< -ot $(HANDOFF_TOP_FLOORPLAN) \
   || { echo "handoff: $< is newer than the top's floorplan, so the top is out of date, run make top-eco"; exit 1; }
-endif
 
 $(HANDOFF)/verifier_slice.lef: $(HANDOFF_SLICE_LEF) $(HANDOFF_TOP_FLOORPLAN) $(HANDOFF_ORIGIN)
 	@$(handoff_abstract)
@@ -233,7 +204,7 @@ $(HANDOFF)/reports/summary.txt: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF)
 	@for report in $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_PORT_TABLES) $(HANDOFF_CHECKS)/check-clock.txt \
 	    $(HANDOFF_CHECKS)/check-flat.txt; do \
 	  for database in $(HANDOFF_TOP).odb $(HANDOFF_SLICE).odb; do \
-	    $(call handoff_newer,$$report,$$database,make check-clock check-flat CHECK_RELEASE=$(HANDOFF_RELEASE)); \
+	    $(call handoff_newer,$$report,$$database,make check-clock check-flat); \
 	  done; \
 	done
 	for corner in SS FF; do for group in $(HANDOFF_GROUPS); do \
@@ -252,30 +223,22 @@ $(HANDOFF)/reports/summary.txt: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF)
 	  --timing $(filter %.txt,$(filter $(@D)/summary_%,$^)) --out $@
 
 # partition budgets
-# The table is built under the release's check folder from the flat check of make signoff, which must be
-# newer than both databases, with the runs that the hand-off names. The committed doc/budgets.rst must
-# hold the same table, and make budget-doc writes it when it does not. Release 1.1 is held to the
-# document of its release commit.
-HANDOFF_BUDGET_COMMIT_1.1 := 92b9b98
-
-ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_BUDGET_DOC = $(HANDOFF_WORK)/budgets_$(HANDOFF_BUDGET_COMMIT_1.1).rst
-else
+# The table is built under the check folder from the flat check of make signoff, which must be newer
+# than both databases, with the runs that the hand-off names. The committed doc/budgets.rst must hold
+# the same table, and make budget-doc writes it when it does not.
 HANDOFF_BUDGET_DOC = doc/budgets.rst
-endif
 
 .PHONY: handoff-budgets
 handoff-budgets: $(HANDOFF_ORIGIN)
 	@for report in $(HANDOFF_PORT_TABLES); do \
 	  for database in $(HANDOFF_TOP).odb $(HANDOFF_SLICE).odb; do \
-	    $(call handoff_newer,$$report,$$database,make check-flat CHECK_RELEASE=$(HANDOFF_RELEASE)); \
+	    $(call handoff_newer,$$report,$$database,make check-flat); \
 	  done; \
 	done
 	@mkdir -p $(HANDOFF_WORK)
-	$(if $(filter 1.1,$(HANDOFF_RELEASE)),git show $(HANDOFF_BUDGET_COMMIT_1.1):doc/budgets.rst > $(HANDOFF_BUDGET_DOC))
-	$(MAKE) --no-print-directory budget-table CHECK_RELEASE=$(HANDOFF_RELEASE) \
+	$(MAKE) --no-print-directory budget-table \
 	  BUDGET_RUNS="$(HANDOFF_SLICE_RUN) and $(HANDOFF_TOP_RUN)"
-	$(MAKE) --no-print-directory check-budget-doc CHECK_RELEASE=$(HANDOFF_RELEASE) BUDGET_DOC=$(HANDOFF_BUDGET_DOC)
+	$(MAKE) --no-print-directory check-budget-doc BUDGET_DOC=$(HANDOFF_BUDGET_DOC)
 	$(call handoff_stamp,hash,salado_mv partition budgets from make budget-table,$(HANDOFF_CHECKS)/budgets.csv,\
 	  $(HANDOFF)/budgets.csv)
 

@@ -3,33 +3,7 @@
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
 CHECK_MACROS := fakeram_256x128 fakeram_32x46 fakeram_256x64
 
-# Databases of release 1.2: the slice ECO, and the top of release 1.1 timed again with its views
-ECO_SLICE_RESULTS ?= $(BUILD)/eco/verifier_slice
-ECO_TOP_RESULTS ?= $(BUILD)/eco/salado_mv
-ECO_TOP_STAGE := final
-
-# CHECK_RELEASE=1.2 points the checks at the databases and sources of release 1.2 and writes their
-# results under $(BUILD)/checks/eco. The slice ECO keeps release 1.1's floorplan and first placement,
-# so utilization is judged on those with the ECO's final database beside them. The testbench checks run
-# the patched RTL and testbench copies of make eco-sources.
-CHECK_RELEASE ?= 1.1
-ifeq ($(CHECK_RELEASE),1.2)
-CHECKS := $(BUILD)/checks/eco
-CHECK_SLICE ?= $(ECO_SLICE_RESULTS)
-CHECK_TOP ?= $(ECO_TOP_RESULTS)
-CHECK_TOP_STAGE ?= $(ECO_TOP_STAGE)
-UTILIZATION_FLOORPLAN ?= $(SLICE_RESULTS)/2_taps.def
-UTILIZATION_PLACED ?= $(SLICE_RESULTS)/5_global_place.def
-IR_SLICE_REPORT ?= $(BUILD)/signoff/verifier_slice.eco/report.json
-IR_TOP_REPORT ?= $(BUILD)/signoff/salado_mv.eco/report.json
-RESET_X_DIR ?= $(CHECKS)/sim
-release_sources = RTL_FILES="$(ECO_RTL_FILES)" BENCH_MODELS="$(addprefix $(ECO_SRC)/,$(BENCH_MODELS))" \
-  RESET_X_FILES="$(addprefix $(ECO_SRC)/,$(RESET_X_FILES))"
-else ifeq ($(CHECK_RELEASE),1.1)
 CHECKS := $(BUILD)/checks
-else
-$(error CHECK_RELEASE is 1.1 or 1.2, not $(CHECK_RELEASE))
-endif
 CHECK_VIEWS := $(CHECKS)/views
 CHECK_SLICE ?= $(BUILD)/verifier_slice
 CHECK_TOP ?= $(BUILD)/salado_mv
@@ -114,11 +88,13 @@ check-budget-doc:
 	  head -n 8 $(CHECKS)/budget_doc.diff; exit 1; \
 	fi
 
-# clock insertion and skew, limits of the specification
+# clock insertion and skew
+# Release 2.0 holds the skew across the hierarchy and the slice's latest sink to its own goals, 65 ps
+# and 280 ps, inside the specification's limits of 100 ps and 300 ps.
 CLOCK_LIMIT_PS := 600
-CLOCK_SKEW_LIMIT_PS := 100
+CLOCK_SKEW_LIMIT_PS := 65
 CLOCK_PIN_LIMIT_PS := 230
-CLOCK_SLICE_LIMIT_PS := 300
+CLOCK_SLICE_LIMIT_PS := 280
 
 clock_env = FLAT_MACROS="$(CHECK_MACROS)" CLOCK_NAME=clk CLOCK_LIMIT_PS=$(CLOCK_LIMIT_PS) \
   CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) CLOCK_PIN_LIMIT_PS=$(CLOCK_PIN_LIMIT_PS) \
@@ -176,7 +152,7 @@ check-scan-top:
 RESET_X_DIR ?= $(SIM_DIR)
 
 check-reset-x:
-	@$(MAKE) --no-print-directory sim-x SIM_DIR=$(RESET_X_DIR) $(release_sources) \
+	@$(MAKE) --no-print-directory sim-x SIM_DIR=$(RESET_X_DIR) \
 	  && echo "PASS reset x: no control output unknown after reset" \
 	  || { echo "FAIL reset x: see $(RESET_X_DIR)/reset_x.log"; exit 1; }
 
@@ -214,64 +190,11 @@ check-channels:
 	$(PYTHON) scripts/floorplan_figures.py channels --top $(CHECK_TOP_DEF) \
 	  --lef $(CHECK_CELL_LEFS) $(CHECK_LEF_DIR)/fakeram_256x64.lef $(CHECK_SLICE_LEF)
 
-# release 1.1 rebuilt to the byte
-# The slice's final DEF and the top's DEF after its timing ECO must have the checksums that the file
-# records for release 1.1, because release 1.2 is an ECO on exactly those databases.
-REBUILD_SUMS ?= runs/release-1.1.sha256
-
-check-rebuild:
-	@status=0; count=0; \
-	while read -r recorded file; do \
-	  count=$$((count + 1)); \
-	  actual=$$(sha256sum $$file 2> /dev/null | cut -d" " -f1); \
-	  if [ "$$actual" = "$$recorded" ]; then \
-	    echo "PASS rebuild: $$file equals release 1.1 (sha256 $$recorded)"; \
-	  else \
-	    echo "FAIL rebuild: $$file has sha256 $${actual:-none, the file is missing}, release 1.1 has $$recorded"; status=1; \
-	  fi; \
-	done < <(grep -v "^#" $(REBUILD_SUMS)); \
-	test $$count -gt 0 || { echo "FAIL rebuild: $(REBUILD_SUMS) lists no file"; status=1; }; \
-	exit $$status
-
-# the top of release 1.2 unchanged from R11
-# Release 1.2's top is R11's routed database unless its re-timing calls for a repair. Sign-off's frozen
-# check refuses a final layout that is its start ("frozen.start is the final layout itself"), so this
-# check stands in: the final DEF must have the checksum that runs/release-1.1.sha256 records for R11's
-# DEF, which keeps every frozen item and adds, removes and moves no cell. A top ECO would fail it, and
-# sign-off's frozen check then serves.
-TOP_FROZEN_SUMS ?= runs/release-1.1.sha256
-TOP_FROZEN_DEF ?= $(ECO_TOP_RESULTS)/final.def
-
-.PHONY: check-top-frozen selftest-top-frozen
-check-top-frozen:
-	@recorded=$$(grep -v "^#" $(TOP_FROZEN_SUMS) | awk '$$2 ~ /salado_mv/ { print $$1 }'); \
-	actual=$$(sha256sum $(TOP_FROZEN_DEF) 2> /dev/null | cut -d" " -f1); \
-	if [ -z "$$recorded" ]; then \
-	  echo "FAIL top frozen: $(TOP_FROZEN_SUMS) records no checksum for the top"; exit 1; \
-	elif [ "$$actual" = "$$recorded" ]; then \
-	  echo "PASS top frozen: $(TOP_FROZEN_DEF) equals R11's routed DEF (sha256 $$recorded), so no top cell, wire or pin changed"; \
-	else \
-	  echo "FAIL top frozen: $(TOP_FROZEN_DEF) has sha256 $${actual:-none, the file is missing}, R11's DEF has $$recorded"; exit 1; \
-	fi
-
-# R11's recorded checksum with its last digit changed
-selftest-top-frozen:
-	@mkdir -p $(SELFTEST)
-	@awk '/salado_mv/ && !/^#/ { last = substr($$1, 64, 1); $$1 = substr($$1, 1, 63) (last == "0" ? "1" : "0") } { print }' \
-	  $(TOP_FROZEN_SUMS) > $(SELFTEST)/top_frozen_wrong.sha256
-	$(call expect_failure,top-frozen,FAIL top frozen: .* R11's DEF has,$(MAKE) --no-print-directory \
-	  check-top-frozen TOP_FROZEN_SUMS=$(SELFTEST)/top_frozen_wrong.sha256)
-
 # workload power against the power goals
 # Our estimate of each level's signed-off database on the workload at TT, held to the power_mw goal of
 # the level's sign-off configuration. The top counts each slice at the slice's own estimate.
-POWER_CHECK_TAG := -$(CHECK_RELEASE)
-ifeq ($(CHECK_RELEASE),1.2)
-POWER_CHECK_CONFIGS := signoff/verifier_slice.eco.toml signoff/salado_mv.eco.toml
-power_sources = POWER_RTL_DIR=$(ECO_SRC)/rtl BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))"
-else
+POWER_CHECK_TAG :=
 POWER_CHECK_CONFIGS := signoff/verifier_slice.toml signoff/salado_mv.toml
-endif
 power_check_slice := $(BUILD)/power/verifier_slice/$(CHECK_SLICE_STAGE)$(POWER_CHECK_TAG)/summary.txt
 power_check_top := $(BUILD)/power/salado_mv/$(CHECK_TOP_STAGE)$(POWER_CHECK_TAG)/summary.txt
 power_goal = $(PYTHON) scripts/power_goal.py --level $(1) --summary $(2) --config $(3)
@@ -279,10 +202,10 @@ power_goal = $(PYTHON) scripts/power_goal.py --level $(1) --summary $(2) --confi
 check-power:
 	@status=0; \
 	$(MAKE) --no-print-directory power-estimate-slice STAGE=$(CHECK_SLICE_STAGE) POWER_SLICE_RESULTS=$(CHECK_SLICE) \
-	  POWER_TAG=$(POWER_CHECK_TAG) $(power_sources) || status=1; \
+	  POWER_TAG=$(POWER_CHECK_TAG) || status=1; \
 	$(MAKE) --no-print-directory power-estimate-top STAGE=$(CHECK_TOP_STAGE) POWER_TOP_RESULTS=$(CHECK_TOP) \
 	  POWER_SLICE_VIEW=$(CHECK_SLICE)/views/verifier_slice_tt.lib SLICE_STAGE=$(CHECK_SLICE_STAGE) \
-	  POWER_TAG=$(POWER_CHECK_TAG) $(power_sources) || status=1; \
+	  POWER_TAG=$(POWER_CHECK_TAG) || status=1; \
 	$(call power_goal,verifier_slice,$(power_check_slice),$(word 1,$(POWER_CHECK_CONFIGS))) || status=1; \
 	$(call power_goal,salado_mv,$(power_check_top),$(word 2,$(POWER_CHECK_CONFIGS))) || status=1; \
 	exit $$status
@@ -293,13 +216,8 @@ check-power:
 # two-level case (scripts/hierarchy_case.py) whose block instances differ. The same case with alike
 # instances must pass.
 SELFTEST := $(CHECKS)/selftest
-# Release 1.2 changes the inputs of only these checks. The others read the same fixtures as in 1.1.
-# The port comparison's test plants its fault in the sources of release 1.2, so it runs with those.
-ifeq ($(CHECK_RELEASE),1.2)
-SELFTESTS := scan scan-top reset-x ir power top-frozen lockstep
-else
-SELFTESTS := rebuild scan scan-top reset-x slvt utilization channels clock budgets flat alike ir budget-doc power-groups power
-endif
+SELFTESTS := scan scan-top reset-x slvt utilization channels clock budgets flat alike ir budget-doc power-groups power \
+  spares lockstep
 
 # $(1) test, $(2) line that the check must print, $(3) command
 define expect_failure
@@ -357,15 +275,6 @@ selftest-ir:
 	$(call expect_failure,ir,FAIL ir across levels: VSS: slice .* + top 3.00%,$(ir_hierarchy) \
 	  --slice-report $(IR_SLICE_REPORT) --top-report tests/checks/ir_top_over.json)
 
-# The recorded checksum of the top's DEF with its last digit changed
-selftest-rebuild:
-	@mkdir -p $(SELFTEST)
-	@awk '/salado_mv/ && !/^#/ { last = substr($$1, 64, 1); $$1 = substr($$1, 1, 63) (last == "0" ? "1" : "0") } { print }' \
-	  $(REBUILD_SUMS) > $(SELFTEST)/wrong.sha256
-	@! cmp -s $(REBUILD_SUMS) $(SELFTEST)/wrong.sha256 || { echo "FAIL selftest rebuild: no checksum was changed"; exit 1; }
-	$(call expect_failure,rebuild,FAIL rebuild: .*salado_mv.* release 1.1 has,$(MAKE) --no-print-directory \
-	  check-rebuild REBUILD_SUMS=$(SELFTEST)/wrong.sha256)
-
 # An estimate 0.01 mW over the top's goal
 selftest-power:
 	@mkdir -p $(SELFTEST)/power_over
@@ -401,29 +310,14 @@ selftest-alike:
 	  || { echo "FAIL selftest alike: the case with alike instances fails, see $(SELFTEST)/alike.log"; exit 1; }
 
 # Whole sign-off run
-# Release 1.1 is rebuilt first. Its slice is built to GDS and views, and its top to the final database,
-# whose sign-off timing run gives the parasitics that the top's ECO starts from. The sign-off command
-# judges the slice and the top after the ECO, one whole run at a time, and every own check runs.
-# Release 1.2 is then built on those databases (patched sources, slice synthesis, changed registers,
-# slice ECO, the top timed again with the ECO's views) and judged the same way with its own
-# configurations and checks. Each release has its summary, and the run fails unless both summaries
-# hold a passing line for every level and check and nothing else. A miss that stands in
-# signoff/pending under a check's target name is marked there and still fails the run.
-# The port comparison holds release 1.2 against release 1.1, so it runs with the checks of 1.2 alone.
-OWN_CHECKS_1.1 := check-rebuild check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x \
-  check-slvt check-utilization check-channels check-ir check-selftest
-OWN_CHECKS_1.2 := check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x \
-  check-slvt check-utilization check-channels check-ir check-power check-top-frozen check-selftest lockstep
-SIGNOFF_LEVELS_1.1 := verifier_slice salado_mv
-SIGNOFF_LEVELS_1.2 := verifier_slice.eco salado_mv.eco
-OWN_CHECKS ?= $(OWN_CHECKS_$(CHECK_RELEASE))
-SIGNOFF_LEVELS ?= $(SIGNOFF_LEVELS_$(CHECK_RELEASE))
-
-ECO_CHECKS := $(BUILD)/checks/eco
-ECO_BUILD_STEPS := eco-sources synth-slice-eco eco-changed-registers eco-slice eco-slice-views top-eco-1.2
-# SIGNOFF_ECO_BESIDE=1 builds release 1.2 while release 1.1's sign-off runs, at SIGNOFF_ECO_THREADS.
-SIGNOFF_ECO_BESIDE ?= 0
-SIGNOFF_ECO_THREADS ?= $(THREADS)
+# Both levels are built from the sources, the slice to GDS and views and the top through its timing ECO.
+# The sign-off command then judges the slice and the top, one whole run at a time, and every own check
+# runs. The run fails unless the summary holds a passing line for every level and check and nothing
+# else. A miss that stands in signoff/pending under a check's target name is marked there and still
+# fails the run.
+OWN_CHECKS ?= check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x check-slvt \
+  check-utilization check-channels check-ir check-power check-spares check-selftest lockstep
+SIGNOFF_LEVELS ?= verifier_slice salado_mv
 
 # $(1) summary, $(2) rows that it must hold
 define summary_passes
@@ -436,62 +330,22 @@ done; \
 test $$status -eq 0
 endef
 
-.PHONY: signoff-build signoff-levels signoff-checks signoff-eco-build
+.PHONY: signoff-build signoff-levels signoff-checks
 
 signoff:
 	$(MAKE) --no-print-directory signoff-build
-	@mkdir -p $(ECO_CHECKS)
-	@if [ "$(SIGNOFF_ECO_BESIDE)" = 1 ]; then \
-	  $(MAKE) --no-print-directory signoff-eco-build THREADS=$(SIGNOFF_ECO_THREADS) > $(ECO_CHECKS)/build.log 2>&1 \
-	    < /dev/null & \
-	  $(MAKE) --no-print-directory signoff-levels; \
-	  wait; \
-	else \
-	  $(MAKE) --no-print-directory signoff-levels; \
-	  $(MAKE) --no-print-directory signoff-eco-build > $(ECO_CHECKS)/build.log 2>&1 < /dev/null; \
-	fi; \
-	cat $(ECO_CHECKS)/build.txt 2> /dev/null || echo "release 1.2 build: no verdict, see $(ECO_CHECKS)/build.log"; \
-	true
+	@$(MAKE) --no-print-directory signoff-levels
 	@$(MAKE) --no-print-directory signoff-checks || true
 	@cat $(CHECKS)/levels.txt $(CHECKS)/own.txt > $(CHECKS)/summary.txt 2> /dev/null; true
-	@rm -f $(ECO_CHECKS)/levels.txt $(ECO_CHECKS)/own.txt
-	@if grep -q " PASS " $(ECO_CHECKS)/build.txt 2> /dev/null; then \
-	  $(MAKE) --no-print-directory CHECK_RELEASE=1.2 signoff-levels; \
-	  $(MAKE) --no-print-directory CHECK_RELEASE=1.2 signoff-checks; \
-	else \
-	  test -s $(ECO_CHECKS)/build.txt || printf "%-20s %s\n" eco-build \
-	    "FAIL release 1.2 did not build, see $(ECO_CHECKS)/build.log" > $(ECO_CHECKS)/build.txt; \
-	fi; true
-	@cat $(ECO_CHECKS)/build.txt $(ECO_CHECKS)/levels.txt $(ECO_CHECKS)/own.txt > $(ECO_CHECKS)/summary.txt 2> /dev/null; true
-	@echo; echo "sign-off summary, release 1.1"; cat $(CHECKS)/summary.txt
-	@echo; echo "sign-off summary, release 1.2"; cat $(ECO_CHECKS)/summary.txt
-	@echo; first=0; second=0; \
-	{ $(call summary_passes,$(CHECKS)/summary.txt,$(SIGNOFF_LEVELS_1.1) $(OWN_CHECKS_1.1)); } || first=1; \
-	{ $(call summary_passes,$(ECO_CHECKS)/summary.txt,eco-build $(SIGNOFF_LEVELS_1.2) $(OWN_CHECKS_1.2)); } || second=1; \
-	echo "release 1.1: $$(test $$first -eq 0 && echo passed || echo FAILED), release 1.2: $$(test $$second -eq 0 \
-	  && echo passed || echo FAILED)"; \
-	test $$first -eq 0 && test $$second -eq 0
+	@echo; echo "sign-off summary"; cat $(CHECKS)/summary.txt
+	@echo; if { $(call summary_passes,$(CHECKS)/summary.txt,$(SIGNOFF_LEVELS) $(OWN_CHECKS)); }; then \
+	  echo "sign-off passed"; else echo "sign-off FAILED"; exit 1; fi
 
 signoff-build:
 	$(MAKE) --no-print-directory slice-gds slice-views
 	$(MAKE) --no-print-directory top-final top-gds
 	$(MAKE) --no-print-directory top-final-timing
 	$(MAKE) --no-print-directory top-eco TOP_SIGNOFF_PARASITICS=$(TOP_FINAL_TIMING)/parasitics
-
-# The steps run one after another, and the first that fails stops the build. The changed registers
-# are found again on every build, so the slice ECO is always made from this checkout's patches.
-signoff-eco-build:
-	@mkdir -p $(ECO_CHECKS)
-	@rm -f $(ECO_CHECKS)/build.txt
-	@start=$$(date +%s); \
-	for step in $(ECO_BUILD_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step < /dev/null || { \
-	    printf "%-20s %s\n" eco-build "FAIL at make $$step, see $(ECO_CHECKS)/build.log" > $(ECO_CHECKS)/build.txt; \
-	    exit 1; }; \
-	  echo "== $$step done after $$(( $$(date +%s) - start )) s"; \
-	done; \
-	printf "%-20s %s\n" eco-build "PASS release 1.2 built in $$(( $$(date +%s) - start )) s" > $(ECO_CHECKS)/build.txt
 
 signoff-levels:
 	@mkdir -p $(CHECKS)
@@ -505,11 +359,10 @@ signoff-levels:
 	    >> $(CHECKS)/levels.txt; \
 	done
 
-# The release runs each configuration of release 1.2 again with the release bars, after make signoff
-# has passed. RELEASE_LEVELS="verifier_slice salado_mv" runs those of release 1.1. SIGNOFF_OPTIONS
-# takes --record for the runs of make signoff whose figures go into runs/signoff.csv.
+# The release runs each configuration again with the release bars, after make signoff has passed.
+# SIGNOFF_OPTIONS takes --record for the runs of make signoff whose figures go into runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
-RELEASE_LEVELS ?= verifier_slice.eco salado_mv.eco
+RELEASE_LEVELS ?= $(SIGNOFF_LEVELS)
 
 .PHONY: signoff-release
 signoff-release:

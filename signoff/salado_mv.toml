@@ -78,7 +78,11 @@ from = ["rst_n", "s_axil_aresetn"]
 modes = ["shift"]
 reason = "with test_mode high the pins bypass the synchronizers and the tester drives them in step with the shift clock"
 
-# Power of release 1.1, on the workload run, window and corner of release 1.0.1
+# Power on the workload run, window and corner of release 1.0.1. The run is named because the bench
+# has more runs than the workload.
+[power]
+workload = "test=workload"
+
 [[goal]]
 figure = "power_mw"
 max = 150

@@ -38,7 +38,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched by location in the layout flow, after the first global placement"
 
-# Power of release 1.1, on the workload run, window and corner of release 1.0.1
+# Power on the workload run, window and corner of release 1.0.1. The run is named because the bench
+# has more runs than the workload.
+[power]
+workload = "test=workload"
+
 [[goal]]
 figure = "power_mw"
 max = 32
@@ -56,4 +60,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/load_clock_every_beat.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/walk_bound_one_late.patch"
 fails = "bench"

@@ -1,115 +1,0 @@
-# Salado-MV top level, release 1.2: the routed top of release 1.1 (run R11) around the ECO slice
-include = "signoff/salado_mv.limits.toml"
-design = "designs/salado_mv.eco.json"
-related_clocks = [["clk", "axi_clk"]]
-
-# The top's RTL is that of release 1.1 and the slice is a black box in its netlist, so the synthesized
-# netlist of release 1.1 still serves equiv. The top is timed again with the ECO slice's views.
-[files]
-synth = "build/synth/salado_mv/netlist.v"
-def = "build/eco/salado_mv/final.def"
-gds = "build/eco/salado_mv/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/salado_mv.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/salado_mv.shift.sdc"]
-
-# In mission mode the scan ports still reach SI pins, so they keep the RPC ports' share of the period.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10.0
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/eco/src/tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["build/eco/src/tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_32x46"
-model = ["build/eco/src/tb/models/fakeram_32x46.sv"]
-
-# The slice's run is the whole run of its release 1.2 configuration, not the one of release 1.1.
-[[macro]]
-name = "verifier_slice"
-lef = "build/eco/verifier_slice/views/verifier_slice.lef"
-gds = "build/eco/verifier_slice/final.gds"
-lib = { slow = "build/eco/verifier_slice/views/verifier_slice_ss.lib", typical = "build/eco/verifier_slice/views/verifier_slice_tt.lib", fast = "build/eco/verifier_slice/views/verifier_slice_ff.lib" }
-report = "build/signoff/verifier_slice.eco/report.json"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flops are swapped in and stitched by location in the layout flow, after the first global placement"
-
-# AXI4-Lite signals that the register map leaves unused
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awprot", "s_axil_arprot", "s_axil_wstrb"]
-reason = "the register map ignores the protection bits and writes every register whole, so these inputs are read by nothing"
-
-[[allow]]
-what = "constant_output"
-names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
-
-# reset pins
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "s_axil_aresetn"]
-modes = ["func"]
-reason = "each reset pin enters its own two-flop synchronizer, which synchronizes both assertion and release"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axil_aresetn"]
-modes = ["shift"]
-reason = "with test_mode high the pins bypass the synchronizers and the tester drives them in step with the shift clock"
-
-# The slice keeps its outline, pins and pin order, so the top's database of R11 stands as it is, with
-# every cell, wire and clock buffer in place. Only the slice's GDS and timing views are new.
-[frozen]
-start = "build/salado_mv/12_eco.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-
-# Release 1.2 goals
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Power of release 1.1, on the workload run, window and corner of release 1.0.1. The run is named here
-# because the runs of release 1.2 are more than those of 1.1.
-[power]
-workload = "test=workload"
-
-[[goal]]
-figure = "power_mw"
-max = 150
-
-[[goal]]
-figure = "workload_energy_nj"
-
-[[goal]]
-figure = "energy_per_message_nj"
-value = "power_mw * bench_cycles_per_message * 1.176 / 1000"
-
-# The fault of release 1.1, planted in the patched copy that this configuration reads
-[[fault]]
-patch = "tests/faults/eco_schema_clock_always_on.patch"
-fails = "bench"
