@@ -35,7 +35,7 @@ set pin_group_gap 1.92
 set pin_length 0.24
 set pin_groups {
   beat    {beat_valid beat_walker beat_first beat_last beat_fault beat_tag beat_length
-           beat_root_type beat_max_depth beat_max_tables beat_data}
+           beat_root_type beat_max_depth beat_max_tables beat_max_items beat_data}
   schema  {sch_req_valid sch_req_row sch_hold sch_rsp_type_valid sch_rsp_data}
   verdict {vrd_valid vrd_walker vrd_data}
   test    {clk rst_n scan_en test_mode scan_in scan_out}
