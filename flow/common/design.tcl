@@ -32,10 +32,39 @@ proc read_constraints {} {
   source $platform/setRC.tcl
 }
 
+# Spare flops have their clock pin tied low, so the timer lists them as
+# unclocked. Those lines alone are let through.
 proc check_constraints {} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
+  global spare_prefix
+  utl::teeStringBegin
+  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]
+  set report [utl::teeStringEnd]
+  if {$clean} {
+    return
+  }
+  set spare_clocks 0
+  set heading ""
+  foreach line [split $report \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^Warning: There (?:are|is) [0-9]+ (.*)\.$} $line -> heading]} {
+      if {$heading eq "unclocked register/latch pins" && [info exists spare_prefix]} {
+        continue
+      }
+      break
+    }
+    if {$heading eq "unclocked register/latch pins" && [regexp "^\\s+${spare_prefix}\[0-9\]+_\\w+/CLK\$" $line]} {
+      incr spare_clocks
+      continue
+    }
+    set heading ""
+    break
+  }
+  if {$spare_clocks == 0 || $heading ne "unclocked register/latch pins"} {
     error "the constraints leave endpoints or clocks open"
   }
+  puts "unclocked spare flops let through: $spare_clocks"
 }
 
 proc check_supplies {} {

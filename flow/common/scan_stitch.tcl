@@ -145,6 +145,10 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  # Spare flops keep their tied pins and stay out of the chains.
+  if {[string match $spare_prefix* [$inst getName]]} {
+    continue
+  }
   if {[$inst findITerm SI] eq "NULL" || [[$inst findITerm SI] getNet] ne "NULL"} {
     error "scan flop [$inst getName] is stitched already"
   }

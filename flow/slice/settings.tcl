@@ -54,6 +54,28 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 20
 set tap_reach 25
 
+# spare cells
+# One group a tile of spare_pitch, fixed right after the taps. Each member
+# lists its name, cell and the tie cell that holds its inputs.
+set spare_prefix spare_
+set spare_pitch 16.0
+set spare_distance_limit 20.0
+set spare_members {
+  inv0  INVx1_ASAP7_75t_L   low
+  inv1  INVx1_ASAP7_75t_L   low
+  buf   BUFx2_ASAP7_75t_L   low
+  nand0 NAND2x1_ASAP7_75t_L high
+  nand1 NAND2x1_ASAP7_75t_L high
+  oai   OAI21x1_ASAP7_75t_L high
+  tiehi TIEHIx1_ASAP7_75t_L -
+  tielo TIELOx1_ASAP7_75t_L -
+  nor0  NOR2x1_ASAP7_75t_L  low
+  nor1  NOR2x1_ASAP7_75t_L  low
+  aoi   AOI21x1_ASAP7_75t_L low
+  xor   XOR2x2_ASAP7_75t_L  low
+  flop  SDFHx1_ASAP7_75t_L  low
+}
+
 # power grid
 set strap_layer M5
 set strap_width 0.12

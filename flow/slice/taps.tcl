@@ -9,5 +9,6 @@ load_stage 1_floorplan
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 source flow/common/taps.tcl
+source flow/common/spares.tcl
 
 save_stage 2_taps
