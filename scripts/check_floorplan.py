@@ -394,7 +394,10 @@ def main():
                     break
             if source(pin_net.get(("PIN", chain["out"]))) != pin_net.get((flops[-1], "QN")):
                 faults.append(f"chain {chain['id']} does not end at {chain['out']}")
-        scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+        # Spare flops stay out of the chains, and check_spares.py counts them.
+        spare_prefix = settings.get("spare_prefix", "")
+        scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")
+                      and not (spare_prefix and name.startswith(spare_prefix))}
         plain = sorted(name for name, c in components.items() if re.match(r"DFF|DHL|DLL", c["master"]))
         excluded = tcl_words(settings.get("scan_exclude", ""))
         plain = [name for name in plain if not any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded)]

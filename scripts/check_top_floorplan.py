@@ -262,7 +262,10 @@ def main():
         kept_out = [flop for flop in flops if any(fnmatch.fnmatchcase(flop, pattern) for pattern in excluded)]
         if kept_out:
             faults.append(f"chain {chain['id']} holds the synchronizer flop {kept_out[0]}")
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    # Spare flops stay out of the chains, and check_spares.py counts them.
+    spare_prefix = settings.get("spare_prefix", "")
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")
+                  and not (spare_prefix and name.startswith(spare_prefix))}
     if scan_flops - listed:
         faults.append(f"{len(scan_flops - listed)} scan flops in no chain")
     if listed - scan_flops:
