@@ -762,6 +762,160 @@ spine's 9,200 um2 of free area.
 The west-edge order from north to south is handed off as the file
 ``flow/top/west_pins.txt``.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later functional fix can
+be made as a metal-only ECO that keeps the base layers. Each group stands in
+one row, 5.02 um long, and holds 13 cells of 1.356 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 40
+
+   * - member
+     - cell
+     - area (um2)
+     - inputs tied to
+   * - ``inv0``, ``inv1``
+     - ``INVx1_ASAP7_75t_L``
+     - 0.044 each
+     - TIELO
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 0.073
+     - TIELO
+   * - ``nand0``, ``nand1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 0.087 each
+     - TIEHI
+   * - ``oai``
+     - ``OAI21x1_ASAP7_75t_L``
+     - 0.117
+     - TIEHI
+   * - ``nor0``, ``nor1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 0.087 each
+     - TIELO
+   * - ``aoi``
+     - ``AOI21x1_ASAP7_75t_L``
+     - 0.117
+     - TIELO
+   * - ``xor``
+     - ``XOR2x2_ASAP7_75t_L``
+     - 0.160
+     - TIELO
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 0.365
+     - TIELO (``D``, ``SI``, ``SE`` and ``CLK``)
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 0.044 each
+     - (the group's ties)
+
+The mix covers the usual repairs. Inverters and the buffer fix a polarity or
+split a load, NAND2 and NOR2 gate a signal, and the AOI21 and OAI21 build an
+and-or term. The library has no MUX2, so a 2:1 select is made from three
+NAND2 and an inverter, taken from two groups.
+The XOR2 serves a compare or a parity bit, and the flop adds one bit of state.
+The flop is ``SDFHx1``, the scan flop that the flow swaps in for every
+register, so a spare flop has the footprint and timing of the design's own.
+Every cell is one that the flow's libraries allow. The x1 sizes are the
+smallest allowed, since the xp sizes are barred. ``XOR2x2`` is used rather
+than ``XOR2x1`` because in this library it is both stronger and 0.054 um
+narrower.
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+Every spare input is tied through a tie cell of its own group rather than to a
+supply rail. A tie is then an ordinary signal wire in the lower metal, which
+the ECO cuts and routes again, and no gate input sits on a rail. The inputs of
+the NAND2 and OAI21 go to TIEHI and all others to TIELO, so both tie nets have
+loads (7 and 16 inputs). Spare outputs drive nothing. Each spare and both tie
+nets carry dont_touch, which keeps repair, buffer removal and the tie fanout
+repair away from them.
+
+The spare flop has its clock, scan input and scan enable tied low, so it is
+outside the clock tree and the scan chains. A flop on the tree would load it
+and take a share of the 280 ps and 65 ps clock goals for no function, and one
+in a chain would change the chain lengths and the shift patterns. An ECO that
+takes a spare flop therefore connects its clock to the nearest leaf net of the
+tree and leaves it out of scan, so that flop is not tested by the chains. The
+timer reports the tied flops as unclocked registers, and the flow's
+constraint check lets through those lines and no others.
+
+Placement
+~~~~~~~~~
+
+The groups are placed at the floorplan, right after the taps and before the
+power grid, so they count toward the slice's 53% from the start. The script
+cuts the core into tiles of about 16 um on a side and gives each tile that
+holds rows one group. The group goes on the free stretch of a row nearest the
+tile's centre, clear of macros and their halos, taps, blockages and any cell
+already placed. The groups are fixed and named ``spare_N_MEMBER``, so
+placement, repair, the clock tree, scan stitching and filler insertion leave
+them where they are, and the floorplan and scan checks count them apart.
+
+In a tile that is all rows the group stands at the centre, and no point of
+the tile is farther than half its width plus half its height from it. A slice
+tile is 15.60 x 14.58 um, so that is 7.80 + 7.29 = 15.1 um. A tile cut by a
+macro halo puts its group off centre, and the farthest row site from any group
+then comes to 17.2 um in the slice and 15.7 um at the top. The limit is 20 um,
+measured between cell centres along x plus y. At the platform's wire estimate
+(32.3 ohm and 0.173 fF a micron), 20 um of wire is 0.65 kohm and 3.5 fF,
+about the input load of six INVx1, so a spare at the limit costs an ECO net
+little.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - tiles with rows
+     - groups
+     - cell area (um2)
+     - farthest row site (um)
+   * - ``verifier_slice``
+     - 60 of 72
+     - 60
+     - 81.4
+     - 17.2
+   * - ``salado_mv``
+     - 54 of 352
+     - 54
+     - 73.2
+     - 15.7
+
+At the top only the port strip and the spine have rows. One column of groups
+therefore stands in the strip beside the port buffers and three in the spine,
+where the middle column is short because the schema copies take its centre.
+The top's figures come from a placement with release 1.2's slice abstract,
+whose outline is 4.32 um narrower than release 2.0's.
+
+The spare area is sized to the room left at the floorplan. Release 2.0's
+synthesized cells and taps fill 52.6% of the slice core, and the 81.4 um2 of
+spares bring it to 53.1%, inside 53 +- 0.5% and under the 100 um2 that
+section "Slice" leaves for them. The pitch is the finest that fits. At 15 um
+the slice takes 68 groups (92.2 um2, 53.2%), and at 14 um 79 groups (107.1
+um2), over the room. A coarser pitch of 18 um saves area but leaves tiles
+beside the macros without a group.
+
+Checks
+~~~~~~
+
+``make check-spares`` reads the final DEF of each level and prints the count
+of each spare cell and the farthest cell from a group. It fails when a group
+lacks a member or has a wrong cell, when a spare input is not on its group's
+tie cell of the planned level, when a spare output or a tie net reaches a cell
+outside its group, when a spare flop has its clock, scan input or scan enable
+on another net or appears in a scan chain, when a spare has moved, gone or
+appeared since the floorplan, or when a standard cell other than spares, taps,
+tie cells and fillers stands farther than 20 um from a complete group.
+``make selftest-spares`` shows it failing on the slice with group 0 removed and
+with that group's flop put on a functional clock net and scan chain.
+
 Power
 -----
 
