@@ -87,7 +87,7 @@ eqcheck-slice: $(SYNTH_SLICE)/netlist.v
 eqcheck-top: $(SYNTH_TOP)/netlist.v
 	$(call run_eqcheck,$(SYNTH_TOP),salado_mv)
 
-# Release 1.2: the slice synthesized from the patched sources of eco/, with the script and options of synth-slice
+# ECO: the slice synthesized from the patched sources of eco/, with the script and options of synth-slice
 ECO_SOURCES_DONE := $(BUILD)/eco/src/applied.txt
 SYNTH_SLICE_ECO := $(BUILD)/eco/synth/verifier_slice
 
@@ -107,21 +107,33 @@ eqcheck-slice-eco: LEVEL_LIBS = $(SLICE_LIBS)
 eqcheck-slice-eco: $(SYNTH_SLICE_ECO)/netlist.v
 	$(call run_eqcheck,$(SYNTH_SLICE_ECO),verifier_slice,$(ECO_RTL_FILES))
 
-# Registers whose next state differs between the slice netlists of release 1.1 and 1.2, for the slice ECO.
-# The release 1.2 netlist stands for the patched RTL, to which eqcheck-slice-eco proves it equal. Its new
-# registers become free inputs of both netlists, so that every other register pairs by name, and the list
-# is written only when every compare point was decided. Release 1.1's netlist is taken as it stands.
+# Registers whose next state differs between the start's netlist and the patched RTL. The ECO netlist stands
+# for the patched RTL, to which eqcheck-slice-eco proves it equal. Its new registers become free inputs of both
+# netlists, so that every other register pairs by name, and the list is written only when every compare point
+# was decided. The start's netlist is the one that the start layout was built from (ECO_START_NETLIST), taken as
+# it stands, because a prerequisite on it would synthesize it again whenever a source is newer. Where no patch
+# was applied, nothing is synthesized and the list is empty.
 ECO_CHANGED_REGISTERS := $(BUILD)/eco/changed_registers.txt
 ECO_CHANGED_WORK := $(BUILD)/eco/synth/changed_registers
-ECO_RELEASE_NETLIST := $(SYNTH_SLICE)/netlist.v
+ECO_START_NETLIST ?= $(SYNTH_SLICE)/netlist.v
 
-.PHONY: eco-changed-registers
+.PHONY: eco-changed-registers eco-changed-proof
 
-eco-changed-registers: eqcheck-slice-eco $(if $(wildcard $(ECO_RELEASE_NETLIST)),,$(ECO_RELEASE_NETLIST)) \
-                       tools/eqcheck/changed_registers.py tools/eqcheck/changed_registers.yaml
+eco-changed-registers: $(ECO_CHANGED_REGISTERS)
+
+$(ECO_CHANGED_REGISTERS): $(ECO_SOURCES_DONE) tools/eqcheck/changed_registers.py tools/eqcheck/changed_registers.yaml
+	@mkdir -p $(@D)
+	@if grep -qx "# no patch" $(ECO_SOURCES_DONE); then \
+	    printf "# no patch applied\n# 0 registers changed, 0 new, 0 box pins changed\n" > $@; \
+	    echo "eco: no patch applied, so no changed register"; \
+	else \
+	    $(MAKE) --no-print-directory eco-changed-proof; \
+	fi
+
+eco-changed-proof: eqcheck-slice-eco $(if $(wildcard $(ECO_START_NETLIST)),,$(ECO_START_NETLIST))
 	rm -rf $(ECO_CHANGED_WORK) $(ECO_CHANGED_REGISTERS)
 	mkdir -p $(ECO_CHANGED_WORK)/in
-	$(PYTHON) tools/eqcheck/changed_registers.py prepare --new $(SYNTH_SLICE_ECO)/netlist.v --old $(ECO_RELEASE_NETLIST) \
+	$(PYTHON) tools/eqcheck/changed_registers.py prepare --new $(SYNTH_SLICE_ECO)/netlist.v --old $(ECO_START_NETLIST) \
 	    --golden $(ECO_CHANGED_WORK)/in/golden.v --candidate $(ECO_CHANGED_WORK)/in/net.v --added $(ECO_CHANGED_WORK)/added.txt
 	cp $(SYNTH_SLICE_ECO)/eqcheck/in/ref.v.boxes $(ECO_CHANGED_WORK)/in/boxes.v
 	sed -e "s#@LIBS@#$$(realpath $(SLICE_LIBS) | sed "s/.*/'&'/" | paste -sd, -)#" -e "s#@THREADS@#$(TOOLS_THREADS)#" \
@@ -130,6 +142,8 @@ eco-changed-registers: eqcheck-slice-eco $(if $(wildcard $(ECO_RELEASE_NETLIST))
 	    grep -h "Verdict" run.log || tail -5 run.log; test $$status -le 1
 	$(PYTHON) tools/eqcheck/changed_registers.py list --report $(ECO_CHANGED_WORK)/report.json \
 	    --new $(SYNTH_SLICE_ECO)/netlist.v --added $(ECO_CHANGED_WORK)/added.txt --out $(ECO_CHANGED_REGISTERS)
+	@if grep -q "^# 0 registers changed, 0 new, 0 box pins" $(ECO_CHANGED_REGISTERS); then \
+	    echo "eco: the patched RTL equals $(ECO_START_NETLIST), so no changed register"; fi
 
 # Equivalence of the globally placed slice against its RTL, on a netlist written from the placed database.
 # The scan flops are held in mission mode with scan_en at 0. The RTL ties scan_out low and the placed netlist

@@ -13,6 +13,7 @@ import re
 import sys
 
 REGISTER_CELL = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
+CLOCK_GATE_CELL = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 INSTANCE = re.compile(r"^  (\w+) (\\\S+|\w+)\s+\($")
 CUT_PREFIX = "eco_cut_"
 
@@ -131,9 +132,12 @@ def list_points(args):
     names = {key: name for key, (name, _, _, _) in registers(new_lines).items()}
     boxes = sorted((match.group(2).lstrip("\\") for match in map(INSTANCE.match, new_lines) if match),
                    key=len, reverse=True)
+    gates = {match.group(2).lstrip("\\") for match in map(INSTANCE.match, new_lines)
+             if match and CLOCK_GATE_CELL.match(match.group(1))}
     added = [line.split()[1] for line in open(args.added) if line.strip()]
 
-    # A point is a register's pin (NAME:data), a box's input pin (INSTANCE.PIN) or a port.
+    # A point is a register's pin (NAME:data), a clock gate's enable (NAME:input), a box's input pin
+    # (INSTANCE.PIN) or a port.
     changed = set()
     pins = set()
     for point in failing:
@@ -142,6 +146,8 @@ def list_points(args):
         box = next((name for name in boxes if golden.startswith(name + ".")), None)
         if ":" in golden and key in names:
             changed.add(names[key])
+        elif golden.endswith(":input") and golden[:-len(":input")] in gates:
+            pins.add(f"{golden[:-len(':input')]}/ENA")
         elif box:
             pins.add(f"{box}/{golden[len(box) + 1:]}")
         else:
