@@ -523,6 +523,8 @@ def main():
     parser.add_argument("--tcl", required=True, help="odb edit script to write")
     parser.add_argument("--flops", required=True, help="new flops with their clock sources, to write")
     parser.add_argument("--report", required=True, help="report to write")
+    parser.add_argument("--reference", help="synthesized netlist that the layout was built from, for a check of its registers")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the layout's spare cells")
     args = parser.parse_args()
 
     try:
@@ -531,10 +533,32 @@ def main():
         functions = read_liberty_functions(args.liberty, formulas)
         layout = Netlist(args.layout, lef_pins)
         new = Netlist(args.new, lef_pins)
+        reference = Netlist(args.reference, lef_pins) if args.reference else None
         changed_entries = read_register_list(args.changed)
     except (OSError, NetlistError, ValueError) as error:
         print(f"eco_cones: {error}", file=sys.stderr)
         return 1
+
+    # Spare cells are tied off and drive nothing, so no cone may take one of their outputs as a net of its own.
+    def spare(name):
+        return plain(name).startswith(args.spare_prefix)
+
+    def spare_driven(net):
+        driver = layout.driver.get(net)
+        return driver is not None and driver[0] != "port" and spare(driver[0])
+
+    # The changed registers were found against the reference, so it must be the netlist of this layout.
+    if reference is not None:
+        reference_registers = {register_key(name) for name in reference.instances if reference.kind(name) == "register"}
+        layout_set = {register_key(name) for name in layout.instances
+                      if layout.kind(name) == "register" and not spare(name)}
+        if reference_registers != layout_set:
+            missing = sorted(reference_registers - layout_set) or sorted(layout_set - reference_registers)
+            print(f"eco_cones: {len(reference_registers ^ layout_set)} registers differ between {args.reference} "
+                  f"and the layout, such as {missing[0]}, so the layout was not built from that netlist",
+                  file=sys.stderr)
+            return 1
+        print(f"reference netlist: its {len(reference_registers)} registers are the layout's")
 
     structure = Structure()
     layout_keys = structure.canonize(layout)
@@ -543,7 +567,8 @@ def main():
     # layout nets by structure, the net nearest the root first
     layout_nets = defaultdict(list)
     for net, key in layout_keys.items():
-        layout_nets[key].append(net)
+        if not spare_driven(net):
+            layout_nets[key].append(net)
 
     def preference(net):
         driver = layout.driver.get(net)
@@ -571,7 +596,8 @@ def main():
         return best
 
     # registers on both sides
-    layout_registers = {register_key(name): name for name in layout.instances if layout.kind(name) == "register"}
+    layout_registers = {register_key(name): name for name in layout.instances
+                        if layout.kind(name) == "register" and not spare(name)}
     new_registers = {register_key(name): name for name in new.instances if new.kind(name) == "register"}
     added = sorted(set(new_registers) - set(layout_registers))
     dropped = sorted(set(layout_registers) - set(new_registers))
@@ -659,7 +685,8 @@ def main():
     layout_by_value = defaultdict(list)
     for net in layout_keys:
         if net in layout.driver:
-            layout_by_value[layout_sim.value(net)].append(net)
+            if not spare_driven(net):
+                layout_by_value[layout_sim.value(net)].append(net)
     for nets in layout_by_value.values():
         nets.sort(key=preference)
 
