@@ -1,14 +1,15 @@
-# Release 1.2 functional ECO of the slice, on the routed database of release 1.1
+# Functional ECO of the slice on its routed database
 #
-# The database of run S16 is copied and never written. The changed registers'
-# cones come from the patched RTL's netlist, and the edit session places,
-# stitches, clocks and routes them. The flow's own fill and final stages,
-# GDS, pictures and views then run on the ECO folder, so the ECO's repair
-# stage takes the name that the fill stage reads (11_route_repair).
+# The start is the slice as make built it from this checkout
+# ($(SLICE_RESULTS)/final.odb), copied and never written. The changed
+# registers' cones come from the patched RTL's netlist, and the edit session
+# places, stitches, clocks and routes them. The flow's own fill and final
+# stages, GDS, pictures and views then run on the ECO folder, so the ECO's
+# repair stage takes the name that the fill stage reads (11_route_repair).
 
 ECO_SLICE ?= $(BUILD)/eco/verifier_slice
-ECO_SLICE_NETLIST ?= $(BUILD)/eco/synth/verifier_slice/netlist.v
-ECO_CHANGED ?= $(BUILD)/eco/changed_registers.txt
+ECO_SLICE_NETLIST ?= $(SYNTH_SLICE_ECO)/netlist.v
+ECO_CHANGED := $(ECO_CHANGED_REGISTERS)
 ECO_LIBERTY := $(foreach group,AO OA SIMPLE,$(foreach vt,LVT SLVT,$(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
   $(foreach vt,LVT SLVT,$(ASAP7_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
 ECO_LEFS := $(foreach flavor,L SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -18,23 +19,35 @@ eco_slice_env = RESULTS=$(ECO_SLICE) NETLIST=$(ECO_SLICE_NETLIST) SDC=$(SLICE_SD
   PNR_THREADS=$(PNR_THREADS) ECO_CONES=$(ECO_SLICE)/eco_cones.tcl ECO_FLOPS=$(ECO_SLICE)/eco_flops.txt \
   ECO_START_CHAINS=$(ECO_SLICE)/start_chains.txt
 
+# An empty list of changed registers ends the ECO here.
+eco_has_changes = grep -q "^[^\#[:space:]]" $(ECO_CHANGED)
+ECO_NONE = no changed register in $(ECO_CHANGED), so the slice ECO has nothing to do
+
 # start
-# Release 1.1's database is taken as it stands once it exists. A prerequisite
-# on it would let make rebuild it whenever a file of the checkout is newer.
-ECO_SLICE_START := $(if $(wildcard $(SLICE_RESULTS)/final.odb),,$(SLICE_RESULTS)/final.odb)
+# The routed slice and the netlist it was built from are taken as they stand
+# once they exist. A prerequisite on them would let make build them again
+# whenever a file of the checkout is newer.
+ECO_SLICE_START := $(if $(wildcard $(SLICE_RESULTS)/final.odb),,$(SLICE_RESULTS)/final.odb) \
+  $(if $(wildcard $(ECO_START_NETLIST)),,$(ECO_START_NETLIST))
 
 $(ECO_SLICE)/eco_0_start.odb: $(ECO_SLICE_START)
 	@mkdir -p $(ECO_SLICE)/logs $(ECO_SLICE)/reports
 	cp $(SLICE_RESULTS)/final.odb $@
 	cp $(SLICE_RESULTS)/final.def $(ECO_SLICE)/eco_0_start.def
 	cp $(SLICE_RESULTS)/final.v $(ECO_SLICE)/start.v
+	cp $(ECO_START_NETLIST) $(ECO_SLICE)/start_synth.v
 	cp $(SLICE_RESULTS)/scan_chains.txt $(ECO_SLICE)/start_chains.txt
 	cp $(SLICE_RESULTS)/reports/final.sinks.txt $(ECO_SLICE)/reports/start.sinks.txt
 
 # cones
-$(ECO_SLICE)/eco_cones.tcl: scripts/eco_cones.py $(ECO_SLICE)/eco_0_start.odb $(ECO_SLICE_NETLIST) $(ECO_CHANGED)
+# The start's synthesized netlist must hold the same registers as its routed
+# netlist, which shows that the changed registers were found against the
+# netlist that the layout was built from.
+$(ECO_SLICE)/eco_cones.tcl: scripts/eco_cones.py $(ECO_SLICE)/eco_0_start.odb $(ECO_CHANGED)
+	@$(eco_has_changes) || { echo "eco: $(ECO_NONE)"; exit 1; }
 	$(PYTHON) scripts/eco_cones.py --layout $(ECO_SLICE)/start.v --new $(ECO_SLICE_NETLIST) --changed $(ECO_CHANGED) \
-	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) --tcl $@ --flops $(ECO_SLICE)/eco_flops.txt --report $(ECO_SLICE)/reports/eco_cones.txt
+	  --reference $(ECO_SLICE)/start_synth.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	  --tcl $@ --flops $(ECO_SLICE)/eco_flops.txt --report $(ECO_SLICE)/reports/eco_cones.txt
 
 # edit session: cones, placement, scan, clock and route, one database each
 $(ECO_SLICE)/eco_6_route.odb: $(ECO_SLICE)/eco_cones.tcl flow/slice/eco_edit.tcl flow/slice/eco_place.tcl \
@@ -99,14 +112,23 @@ $(ECO_SLICE)/reports/eco_changes.txt: $(ECO_SLICE)/final.odb scripts/eco_changes
 	  --start-sinks $(ECO_SLICE)/reports/start.sinks.txt --final-sinks $(ECO_SLICE)/reports/final.sinks.txt \
 	  --start-chains $(ECO_SLICE)/start_chains.txt --final-chains $(ECO_SLICE)/scan_chains.txt --report $@
 
-# scan shift through the ECO's chains, with the own check of scripts/checks.mk
-.PHONY: eco-slice eco-slice-route eco-slice-views eco-slice-scan
+.PHONY: eco-slice eco-slice-layout eco-slice-cones eco-slice-route eco-slice-views eco-slice-scan
+eco-slice-cones: $(ECO_SLICE)/eco_cones.tcl
+
 eco-slice-route: $(ECO_SLICE)/eco_6_route.odb
 
 eco-slice-views: $(ECO_SLICE_VIEWS)/verifier_slice.lef $(foreach corner,ss tt ff,$(ECO_SLICE_VIEWS)/verifier_slice_$(corner).lib)
 
-eco-slice: $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.gds $(ECO_SLICE)/final.png $(ECO_SLICE)/eco_2_place.png \
-           eco-slice-views $(ECO_SLICE)/reports/eco_changes.txt
+eco-slice-layout: $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.gds $(ECO_SLICE)/final.png $(ECO_SLICE)/eco_2_place.png \
+                  eco-slice-views $(ECO_SLICE)/reports/eco_changes.txt
 
+eco-slice: $(ECO_CHANGED)
+	@if $(eco_has_changes); then \
+	  $(MAKE) --no-print-directory eco-slice-layout; \
+	else \
+	  echo "eco: $(ECO_NONE), and $(SLICE_RESULTS)/final.odb stands as the slice"; \
+	fi
+
+# scan shift through the ECO's chains, with the own check of scripts/checks.mk
 eco-slice-scan: $(ECO_SLICE)/final.odb
 	$(MAKE) --no-print-directory check-scan-slice CHECK_SLICE=$(ECO_SLICE) SCAN_SLICE_WORK=$(BUILD)/eco/checks/scan_slice
