@@ -27,7 +27,7 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# late arrival of every sink in release 1.1's insertion report (func_SS, extracted)
+# late arrival of every sink in the start's insertion report (func_SS, extracted)
 set sink_arrival [dict create]
 set listing [open $results/reports/start.sinks.txt]
 foreach line [split [read $listing] "\n"] {
@@ -42,12 +42,10 @@ set start_latest [tcl::mathfunc::max {*}[dict values $sink_arrival]]
 # leaf's arrival plus clock_wire_delay for each um from the leaf's buffer,
 # and takes the nearest leaf at which that stays clock_late_guard below the
 # slice's latest sink, because the latest sink sets both the insertion delay
-# and the spread. On the first routed trial a flop hung 41 um from a leaf of
-# 288.3 ps arrived at 301.1 ps, of which 4.3 ps was the shift of the whole
-# walker tree. A leaf takes at most clock_leaf_new new flops and keeps fewer
-# than clock_leaf_limit sinks, a few above the tree builder's cluster size.
-# Walker 0's engine lies among its latest leaves, so its 17 new flops share
-# the five leaves that meet the guard.
+# and the spread. On a routed trial a flop hung 41 um from a leaf of 288.3 ps
+# arrived at 301.1 ps, of which 4.3 ps was the shift of the whole gated tree.
+# A leaf takes at most clock_leaf_new new flops and keeps fewer than
+# clock_leaf_limit sinks, a few above the tree builder's cluster size.
 set clock_wire_delay 0.2
 set clock_late_guard 3.0
 set clock_leaf_new 4
@@ -113,11 +111,11 @@ foreach flop $new_flops {
   [pin_of $flop CLK] connect $net
   touch $net
   dict incr new_on_leaf [$net getName]
-  lappend hung [format "%-60s %-28s %5.1f um away, %d sinks now, %.1f ps in release 1.1, %.1f ps expected" \
+  lappend hung [format "%-60s %-28s %5.1f um away, %d sinks now, %.1f ps at the start, %.1f ps expected" \
     $name [$net getName] $distance [llength [clock_sinks $net]] $arrival $expected]
 }
 
-puts [format "clock: %d new flops on leaves of their gates' trees, latest sink of release 1.1 %.1f ps" \
+puts [format "clock: %d new flops on leaves of their gates' trees, latest sink of the start %.1f ps" \
   [llength $hung] $start_latest]
 foreach line $hung {
   puts "  $line"

@@ -1,4 +1,4 @@
-# verifier_slice functional ECO on the routed database of release 1.1
+# verifier_slice functional ECO on the routed start database
 
 source flow/slice/settings.tcl
 set liberty_corners {SS FF}
@@ -203,9 +203,10 @@ set eco_names [dict create]
 foreach cell $eco_cells {
   dict set eco_names [$cell getName] 1
 }
+# Cells that are dont_touch already, such as the spares, stay so after the repair.
 set held {}
 foreach inst [$block getInsts] {
-  if {![dict exists $eco_names [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+  if {![dict exists $eco_names [$inst getName]] && [[$inst getMaster] getType] eq "CORE" && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
@@ -240,9 +241,9 @@ foreach name $eco_locked {
 }
 puts "repair: [llength $repaired] cells added or resized"
 
-# Cells that release 1.1 lacks, for the repair on the extracted route
+# Cells that the start lacks, for the repair on the extracted route
 set listing [open $results/eco_cells.txt w]
-puts $listing "# cells of the ECO that release 1.1 lacks, written by flow/slice/eco_edit.tcl"
+puts $listing "# cells of the ECO that the start lacks, written by flow/slice/eco_edit.tcl"
 foreach inst [$block getInsts] {
   if {![dict exists $start_names [$inst getName]]} {
     puts $listing [$inst getName]

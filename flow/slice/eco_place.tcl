@@ -66,9 +66,9 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # Spots are spread so that no bin of eco_bin um fills past eco_density of its
-# row area. On the first trial every new cell went to its spot, one 5 um bin
-# of walker 1's engine went from 62% to 93% of its rows, and the router left
-# 38 markers there after three calls.
+# row area. On a trial that put every new cell on its spot, one 5 um bin went
+# from 62% to 93% of its rows, and the router left 38 markers there after
+# three calls.
 set wanted $spot
 set eco_bin 5.0
 set eco_density 0.70

@@ -35,8 +35,8 @@ report_scene_slacks
 report_insertion_delay clk func_SS $results/reports/eco_6_route.sinks.txt
 report_check_types -max_slew -max_capacitance -violators
 
-# As on the global routes, the cells of release 1.1 are held against
-# resizing, so that this repair adds buffers and sizes the ECO's own cells.
+# As on the global routes, the start's cells are held against resizing, so
+# that this repair adds buffers and sizes the ECO's own cells.
 set eco_names [dict create]
 set listing [open $results/eco_cells.txt]
 foreach line [split [read $listing] "\n"] {
@@ -45,9 +45,10 @@ foreach line [split [read $listing] "\n"] {
   }
 }
 close $listing
+# Cells that are dont_touch already, such as the spares, stay so after the repair.
 set held {}
 foreach inst [$block getInsts] {
-  if {![dict exists $eco_names [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+  if {![dict exists $eco_names [$inst getName]] && [[$inst getMaster] getType] eq "CORE" && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
@@ -57,10 +58,10 @@ puts "start cells held against resizing: [llength $held]"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 eco_open
 repair_design_with_free_ports {scan_en test_mode} -slew_margin $slew_margin -cap_margin $cap_margin
-# The new cones were sized on global routes, and their detailed wires came
-# out longer. The worst setup slack at func_SS went from -5.1 ps there to
-# -22.8 ps on the extracted route, on a path into walker 1's state register,
-# so setup is repaired here too, ahead of hold.
+# The new cones were sized on global routes, and their detailed wires come
+# out longer. On one ECO the worst setup slack at func_SS went from -5.1 ps
+# there to -22.8 ps on the extracted route, so setup is repaired here too,
+# ahead of hold.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_reserve
 puts "cells added or resized: [eco_close]"

@@ -4,7 +4,7 @@
 # of a marker of the report, and of every net that a marker names. Taking out
 # only the named nets left the router no more room than before: on one trial
 # the markers went from 14 to 36 in the next call. Clock nets keep their
-# wires, so that the tree of release 1.1 keeps its delays, and the router
+# wires, so that the start's tree keeps its delays, and the router
 # moves the other net of such a marker.
 set rip_margin 1.0
 proc rip_around_markers {file_name} {

@@ -47,7 +47,7 @@ proc clock_origin {inst} {
 # Each new flop goes between a flop and its successor, both clocked by the new
 # flop's own gate and neither at an end of its chain. The path from the last
 # flop to scan_out and from scan_in to the first have narrow windows in
-# mission mode and were timed in release 1.1, so they stay as they are. Among
+# mission mode and were timed in the start layout, so they stay. Among
 # the links within scan_reach of the new flop, the shortest chain takes it,
 # so that the chains stay even.
 set scan_reach 15.0

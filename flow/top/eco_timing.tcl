@@ -1,7 +1,7 @@
-# salado_mv routed top timed with the slice views of release 1.2
+# salado_mv routed top timed with the views of the ECO slice
 
 source flow/top/settings.tcl
-# Sign-off times hold at TT too, as in the timing ECO of release 1.1.
+# Sign-off times hold at TT too, as in the top's own timing ECO.
 set liberty_corners {SS FF TT}
 source flow/top/corners.tcl
 source flow/common/design.tcl
@@ -46,7 +46,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $electric
 set electrical_lines [expr {[file size $electrical] > 0}]
 
 # The ECO is needed where any scene misses setup or hold, a slice output misses its window or a
-# limit is broken. Nothing else changes the top, because its RTL and floorplan stay as released.
+# limit is broken. Nothing else changes the top, because its RTL and floorplan stay as they are.
 set reasons {}
 if {$wns < 0} {
   lappend reasons [format "setup %.1f ps" $wns]
