@@ -1,4 +1,4 @@
-# ECO clock: each new flop hangs on a leaf of its own gate's tree, chosen by measured arrival
+# ECO clock: each new flop hangs on a leaf of its gate's or port's tree, chosen by measured arrival
 
 proc clock_nets_below {net} {
   set nets [list $net]
@@ -71,10 +71,14 @@ foreach flop $new_flops {
   set name [$flop getName]
   set source [dict get $clock_source $name]
   set gate [$block findInst $source]
-  if {$gate eq "NULL"} {
-    error "clock source $source of $name is not a clock gate of the layout"
+  set port [$block findBTerm $source]
+  if {$gate ne "NULL"} {
+    set root [[pin_of $gate GCLK] getNet]
+  } elseif {$port ne "NULL"} {
+    set root [$port getNet]
+  } else {
+    error "clock source $source of $name is neither a clock gate nor a port of the layout"
   }
-  set root [[pin_of $gate GCLK] getNet]
 
   lassign [cell_centre $flop] x y
   set best ""
@@ -115,7 +119,7 @@ foreach flop $new_flops {
     $name [$net getName] $distance [llength [clock_sinks $net]] $arrival $expected]
 }
 
-puts [format "clock: %d new flops on leaves of their gates' trees, latest sink of the start %.1f ps" \
+puts [format "clock: %d new flops on leaves of their clock trees, latest sink of the start %.1f ps" \
   [llength $hung] $start_latest]
 foreach line $hung {
   puts "  $line"
