@@ -22,7 +22,7 @@ include flow/handoff.mk
 include flow/readback.mk
 include flow/arcs.mk
 include flow/power.mk
--include scripts/spares.mk
+include scripts/spares.mk
 include eco/eco.mk
 include flow/eco.mk
 include flow/eco_top.mk
