@@ -64,7 +64,7 @@
       "+test=both_resets",
       "+test=response_reset",
       "+test=limits",
-      "+test=walk +watchdog=600000 +walk_cycles_max=234762"
+      "+test=walk +watchdog=1000000 +walk_cycles_max=234762"
     ]
   },
   "spec": "doc/interface.rst",

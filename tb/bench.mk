@@ -74,3 +74,87 @@ sim4-%: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
 	last=$$(tail -1 $(SIM_DIR)/$*.4state.log); \
 	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$* (four-state) pass"; \
 	else grep -m 10 "BENCH ERROR" $(SIM_DIR)/$*.4state.log; echo "$* (four-state) FAIL, see $(SIM_DIR)/$*.4state.log"; exit 1; fi
+
+# Bad inputs and bad designs for the walk run, each of which it must fail on
+# with the line given: the walk sets written for a bound one item off either
+# way, its own knobs set past what the design does, and release 1.2, which has
+# no MAX_ITEMS. The limits run must also fail when it expects 0x01C unmapped.
+FAULTS_DIR := $(BUILD)/bench_faults
+FAULTS_OFF_BY_ONE := 16383 16385
+
+$(FAULTS_DIR)/bound_%/sets.txt: model/gen_cases.py model/salado_model.py model/casefile.py
+	rm -rf $(@D)
+	mkdir -p $(@D)/cases
+	cp -r tests/cases/max_items $(@D)/cases/
+	$(PYTHON) model/gen_cases.py --walk-items $* --out $(@D)/cases > $@
+
+# Run $(2) on the build in $(1) with the plusargs $(3) must fail with $(4) in its log
+define bench_must_fail
+line=$$(grep -E -- "\+test=$(2)( |$$)" tb/runs.txt); \
+mkdir -p $(FAULTS_DIR)/logs; \
+log=$(FAULTS_DIR)/logs/$(2).log; \
+timeout 300 $(1)/obj/Vsalado_tb $(3) $$line +verilator+rand+reset+0 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] && grep -q -- "$(4)" $$log; then \
+    echo "$(2) fails with '$(3)': $$(grep -m 1 -E 'BENCH ERROR|Assertion failed' $$log | cut -c 1-170)"; \
+else echo "bench-faults: $(2) does not fail on '$(4)' with '$(3)'"; status=1; fi
+endef
+
+.PHONY: bench-faults
+bench-faults: $(SIM_BIN) lockstep-base-build $(foreach bound,$(FAULTS_OFF_BY_ONE),$(FAULTS_DIR)/bound_$(bound)/sets.txt)
+	@status=0; \
+	allowed=$$(grep -E -- "\+test=walk( |$$)" tb/runs.txt | sed -n 's/.*+walk_cycles_max=\([0-9]*\).*/\1/p'); \
+	test -n "$$allowed" || { echo "bench-faults: the walk run sets no +walk_cycles_max"; exit 1; }; \
+	$(call bench_must_fail,$(LOCKSTEP_BASE_DIR),walk,,MAX_ITEMS read); \
+	for bound in $(FAULTS_OFF_BY_ONE); do \
+	    $(call bench_must_fail,$(SIM_DIR),walk,+cases=$(FAULTS_DIR)/bound_$$bound/cases,expected code); \
+	done; \
+	$(call bench_must_fail,$(SIM_DIR),walk,+walk_cycles_max=$$((allowed - 1)),at most $$((allowed - 1)) allowed); \
+	$(call bench_must_fail,$(SIM_DIR),walk,+walk_reset_cycles=100000,was not discarded); \
+	$(call bench_must_fail,$(SIM_DIR),walk,+walk_pair_gap=2,did not reach the bound together); \
+	$(call bench_must_fail,$(SIM_DIR),walk,+walk_pair_shift=1,so the bounds are not reached together); \
+	$(call bench_must_fail,$(SIM_DIR),limits,+no_max_items,unmapped in release 1.2); \
+	exit $$status
+
+# Faults planted in copies of the RTL, each of which the runs named must fail
+# on their verdicts alone, with the RTL's assertions off. A plant is a perl
+# substitution that must change exactly one line.
+PLANTED_DIR := $(BUILD)/bench_planted
+PLANT_reset_value := rtl/salado_pkg.sv|s/16\x27d16384;/16\x27d16383;/
+PLANT_zero_unflagged := rtl/walker_engine.sv|s/walk_limit_q <= item_limit == \x270;/walk_limit_q <= 1\x27b0;/
+PLANT_near_late := rtl/walker_engine.sv|s/walk_near_q <= walk_left_q == ITEMS_W\x27\(2\);/walk_near_q <= walk_left_q == ITEMS_W\x27(3);/
+PLANTS := reset_value zero_unflagged near_late
+PLANT_RUNS := limits walk
+
+$(PLANTED_DIR)/%/obj/Vsalado_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/bench.mk
+	rm -rf $(PLANTED_DIR)/$*/rtl
+	mkdir -p $(PLANTED_DIR)/$*/rtl
+	cp $(RTL_FILES) $(PLANTED_DIR)/$*/rtl/
+	@plant='$(PLANT_$*)'; file=$${plant%%|*}; script=$${plant#*|}; \
+	test -n "$$script" || { echo "bench-planted: no plant $*"; exit 1; }; \
+	perl -pi -e "$$script" $(PLANTED_DIR)/$*/$$file; \
+	changed=$$(diff $$file $(PLANTED_DIR)/$*/$$file | grep -c '^>'); \
+	test "$$changed" = 1 || { echo "bench-planted: plant $* changed $$changed lines of $$file"; exit 1; }; \
+	diff $$file $(PLANTED_DIR)/$*/$$file | sed 's/^/    /'
+	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --x-assign unique --x-initial unique -j $(THREADS) --top-module salado_tb \
+	    --Mdir $(PLANTED_DIR)/$*/obj -o Vsalado_tb $(addprefix $(PLANTED_DIR)/$*/,$(RTL_FILES)) $(BENCH_MODELS) \
+	    $(BENCH_FILES) > $(PLANTED_DIR)/$*/build.log 2>&1 || { grep -A3 "%Error" $(PLANTED_DIR)/$*/build.log | head -20; exit 1; }
+
+.PHONY: bench-planted
+bench-planted: $(foreach plant,$(PLANTS),$(PLANTED_DIR)/$(plant)/obj/Vsalado_tb)
+	@status=0; \
+	for plant in $(PLANTS); do \
+	    caught=""; \
+	    for run in $(PLANT_RUNS); do \
+	        line=$$(grep -E -- "\+test=$$run( |$$)" tb/runs.txt); \
+	        log=$(PLANTED_DIR)/$$plant/$$run.log; \
+	        timeout 300 $(PLANTED_DIR)/$$plant/obj/Vsalado_tb +verilator+noassert $$line +verilator+rand+reset+0 \
+	            +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	        if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ]; then \
+	            caught="$$caught $$run"; \
+	            echo "$$plant fails $$run: $$(grep -m 1 'BENCH ERROR' $$log | cut -c 1-160)"; \
+	        fi; \
+	    done; \
+	    test -n "$$caught" || { echo "bench-planted: $$plant passes every run of $(PLANT_RUNS)"; status=1; }; \
+	done; \
+	exit $$status
