@@ -13,9 +13,16 @@ top's port delays count from. P1 to P8 come from a sixth round on the power
 recovery of release 1.1, a clock gate per SRAM macro and on the slice's load
 registers. X1 to X10 come from a seventh round on the walk limit of release
 1.2 and its ECO, in which the reviewer saw the requirements, the change and
-the two changed documents only. The fixes are in "Salado-MV specification" and, where the ports
-are concerned, in "Salado-MV interface". A later change to the architecture
-goes through the same review.
+the two changed documents only. Y1 to Y19 come from a fresh review of the
+release 2.0 specification and interface, given only the requirements and those
+documents. Nothing was built or run for it, and each finding below was then
+checked against the RTL, the testbench and the flow. Y20 was found during that
+check. Where the RTL had to be
+seen in a particular cycle, a simulation of the top outside the testbench put
+the reset pin or the access at every ``clk`` edge of the window, and those
+results are quoted here. The fixes are in "Salado-MV specification" and, where
+the ports are concerned, in "Salado-MV interface". A later change to the
+architecture goes through the same review.
 
 .. list-table::
    :header-rows: 1
@@ -525,3 +532,247 @@ goes through the same review.
        the +374 that synthesis gave, and the repairs added 239 buffers (153
        for setup, 59 for hold, 27 for slew and load).
      - the ``cells_added`` goal of the release 1.2 slice configuration
+   * - Y1
+     - The two documents gave different outcomes for an AXI reset during a
+       commit, and the review saw a hazard: if the core side read the staged
+       row at the write, a reset that cleared it could write zeros into row 0
+       and mark a type valid with it.
+     - high
+     - The hazard is not in the RTL. ``schema_commit`` copies the row and its
+       address when it raises ``sch_hold`` at edge a, and writes only if
+       ``commit_req`` is still high at a+2. The AXI side never sees
+       ``commit_ack`` with ``commit_req`` high after the reset, so no type is
+       marked valid. Both documents now give that one rule (specification,
+       section "Schema commit"; interface, section "Resets"). With the pin's
+       fall at every ``clk`` edge from one before the ``SCHEMA_HI`` W handshake
+       to 23 after it, in both phases, the commit of row 23 was dropped at the
+       first two positions and written at the other 23, every copy agreed,
+       row 0 never changed and every type-valid bit was clear after the reset.
+     - ``test=axi_reset`` (AXI reset in each of 20 cycles of a commit, both
+       phases, copies compared, passes on the release 2.0 RTL). It commits to row 0
+       itself and rewrites row 3 after the reset, so it checks neither another
+       row nor the type-valid bits after a cut commit. A bench check of both
+       is still to be added.
+   * - Y2
+     - The counting rule did not say in which cycle each kind of item is
+       judged, and "the first one when the vector's count is checked" could be
+       read as counting an element of an empty vector of strings.
+       ``MAX_ITEMS`` = 2 with an empty vector of strings at field 0 and a
+       string at field 1 would then fail.
+     - medium
+     - The specification's section "Walk limit" now has a table of the item
+       kinds as ``walker_engine`` has them: the cycle of judgement, the flag
+       and the cycle of the count. Element 0 of a vector of strings counts
+       only when the count is at least 1, so the example takes two items and
+       passes. The interface says that an empty vector adds no item.
+     - the walk run's case "empty vector of strings as item 16384, passes",
+       its string-after-string cases at the bound and the assertion
+       ``walk_one_item``; its one-beat cases at ``MAX_ITEMS`` 0 and 1 (two
+       fields on one empty vector) also depend on Y20
+   * - Y3
+     - The area plan contradicted itself. It called release 2.0 unsynthesized
+       and also gave its utilization, the ``MAX_ITEMS`` logic was planned at
+       25 um2 where its flops alone take 31 um2, and the utilization had three
+       definitions and two tolerances.
+     - medium
+     - One definition: macros, synthesized cells, taps and spare cells over
+       the core, from the floorplan DEF, 53% within 0.5 points. The slice
+       table now shows the plan beside a trial of the release 2.0 flow made
+       before the sign-off build (52.6% without spares, 53.1% with them) and
+       says why the plan value was low. Loading the down count at the first
+       beat would save 32 flops a slice, and release 2.0 keeps the latch,
+       because the slice fits at 53.1%.
+     - ``make check-utilization`` on the floorplan DEF (sign-off build, not
+       yet run for release 2.0)
+   * - Y4
+     - The top's spare figures were said to come from a slice abstract 4.32 um
+       narrower than release 2.0's. The slice grew 2.16 um, and the top die
+       4.32 um.
+     - low
+     - Corrected. The 54 groups and 15.7 um hold for the 346.68 um die of
+       that placement only, and the specification says that they are taken
+       again on the 351.00 um die.
+     - ``make check-spares`` on the release 2.0 top (sign-off build, not yet
+       run)
+   * - Y5
+     - Spare flops with their clock, scan input and scan enable tied low are
+       unclocked endpoints that the constraint check must let through, an ECO
+       that uses one loads a leaf net after clock-tree sign-off, and that flop
+       stays out of the chains. The review proposed each spare flop on its
+       nearest leaf and in a chain instead, at about 1.2% of the slice's
+       sinks.
+     - medium
+     - Kept as a decision of the release, for the reason in the
+       specification's section "Spare cells": a flop on the tree or in a
+       chain costs clock and shift budget for no function. The constraint
+       check lets through the tied spare flops' lines and no others. An ECO
+       that uses a spare flop must keep to the leaf-net rules of finding X4
+       and state the flop's absence from the chains as a deviation from full
+       scan.
+     - ``make check-spares``; sign-off's timing check of the tied flops is
+       seen at the first release 2.0 sign-off build
+   * - Y6
+     - The port strip was said to hold only port buffers, yet holds a column
+       of spare groups, and the strip has no clock, so their flops are far
+       beyond the 20 um reach of any leaf.
+     - medium
+     - Stated as a limit of those groups in sections "Top" and "Spare cells":
+       their gates serve fixes in the strip, and a fix that needs a flop puts
+       it in the spine.
+     - text only
+   * - Y7
+     - The clock figures did not agree: a 490 ps mean above the latest slice
+       sink, 270 ps nominal against 291.4 ps, and goals without a stated
+       derate or sink set.
+     - medium
+     - The 490 ps is marked as the first plan's figure, with the top balanced
+       to the measured mean. The 270 ps and 291.4 ps come from different
+       reports, the flow's nominal one and our check's derated arrivals, so
+       they do not differ by the derate alone. The specification now defines
+       both goals: late arrivals with the 5% derate at SS from
+       ``check-clock`` and ``check-clock-slice``, the skew over every flop and
+       SRAM clock pin of both levels, and the slice goal from the slice clock
+       pin to its latest sink. The release 2.0 figures are open until the
+       clock structure is built.
+     - ``make check-clock``, ``make check-clock-slice``
+   * - Y8
+     - "Balanced to the mean but never later" did not say whether the gate or
+       the 330 load registers behind it were meant, and the load gate's
+       enable window still assumed release 1.1's gate position.
+     - medium
+     - The rule now applies to the registers' clock pins, so the load gate
+       stands earlier. The specification says that the enable's window grows
+       with the gate's later clock and is timed by sign-off. The target arrival
+       of the load registers and its figure are open until the clock
+       structure is built.
+     - sign-off slack of the slice (hold on ``beat_*`` at FF, setup at the
+       load gate's enable at SS), ``make check-clock-slice``
+   * - Y9
+     - The walkers' common target arrival had no value or tolerance, and the
+       clock routing rule and the room along the trees had no width,
+       spacing, layers or area, so nothing could be tested.
+     - medium
+     - Open until the release 2.0 clock structure is built, which will fix
+       the rule, the room and the target. The specification now says that the
+       room is placement padding and does not count toward the 53% at the
+       floorplan.
+     - the slice's clock report and route (to follow with the clock structure)
+   * - Y10
+     - "A reset reaches the logic two or three cycles after the pin" did not
+       match the bounds table. The review also read the AXI register file as
+       reset at the edge where an AXI ready can still accept a transfer.
+     - medium
+     - The RTL already closes the ports on the synchronizer's output and
+       resets the logic from a register behind it. The interface now gives
+       the edges after the fall. The last handshake is at edge 3 for
+       ``msg_ready`` under ``rst_n``, and the top's logic resets at edge 4 and
+       the slices' at 5. Under the AXI reset the last AXI handshake is at edge
+       5 (phase A) or 6 (phase B) and the register file resets at 7 or 8.
+       Under ``rst_n`` the AXI readies depend on the phase after all: the last
+       handshake is at edge 3 or 4, inside the bound of 6.
+     - ``test=axi_reset`` and ``test=response_reset`` (ports last high at
+       edge 5 or 6 in phases A and B, every bound exact), ``test=core_reset``,
+       all passing on the release 2.0 RTL; the logic's
+       reset edges come from the simulation outside the testbench
+   * - Y11
+     - The documents did not say whether a limit write applies from
+       ``BVALID`` rising or from the B handshake, which limits a first beat
+       takes during an AXI reset, or whether a type becomes valid before or
+       after its row ``4t+3`` is written.
+     - medium
+     - The interface now names the edge in each case. A write applies from
+       the ``clk`` edge at which ``BVALID`` rises, whatever ``BREADY`` does,
+       and ``PAUSE`` lets one more first beat in at the next edge. A first
+       beat under an AXI reset takes the old limits, because ``msg_ready``
+       closes at edge 5 or 6 and the registers reset at 7 or 8. The type
+       becomes valid one ``clk`` edge after its row is written.
+     - ``test=schema_live`` (limit writes between messages); the edges come
+       from the simulation outside the testbench, with ``BREADY`` held low
+   * - Y12
+     - The failing offset was said to reach 0x1FFFE, where the largest is
+       8,188 + 0xFFFF = 0x11FFB, and the 15-bit rule for sums did not cover
+       ``F = T + fo``.
+     - low
+     - Corrected. ``F`` is the one sum kept in 17 bits, and its checks compare
+       the field offset with the room after ``T``, so nothing wraps.
+     - ``test=directed`` and model tests ("field offset 0xffff, 17-bit
+       failing offset", ``ALIGN`` at 0x10013, and a table at 0x40 with field
+       offset 0xfff0, ``BOUNDS`` at 0x10030)
+   * - Y13
+     - The walk run's limit equals the slowest walk found, with no margin,
+       and the ``TABLE_COUNT`` example depended on the order of fields.
+     - low
+     - The limit is kept at the measured figure, because the run is
+       deterministic and the limit is there to show any added cycle. The
+       specification now says that it is no bound of the design and that a
+       change is judged against the estimate of about 243,300 cycles. The
+       example states its layout (strings ahead of the child field, five
+       items a table).
+     - the walk run
+   * - Y14
+     - "About 10% over once routed" is 3.3% (113,648 against 110,000), "about
+       a quarter" is a fifth, and the documents did not say whether the
+       3,822 spare cells count toward the size.
+     - low
+     - Corrected. Counts taken from the floorplan on include the spares, and
+       the synthesis count does not.
+     - text only
+   * - Y15
+     - 351.00 um is not a whole number of 0.432 um steps, and the channel was
+       8 um in the text and 8.6 um in the sum.
+     - low
+     - The top table now follows the floorplan script: slice corners on the
+       0.432 um grid, strip 15.336 um, spine 48.384 um, channel 8.64 um, and
+       die edges on the 0.054 um site (351.00 um is 6,500 sites). The release
+       2.0 top floorplan has not been run, so these figures are derived from
+       the script.
+     - ``make check-channels`` on the release 2.0 top (sign-off build, not
+       yet run)
+   * - Y16
+     - ``check-spares`` fails when a spare is moved, removed or rewired, so
+       the first ECO that uses one would fail it, and ``selftest-spares`` was
+       read as a test of a build script.
+     - low
+     - Open for the first ECO that uses a spare. Release 2.0 builds with no
+       ECO, so the check judges untouched groups only. The self-test stays,
+       because every check of ours is shown failing on a bad input, so that
+       its pass means something.
+     - none until such an ECO
+   * - Y17
+     - ``STATUS`` had a reset value of 1, but ``IDLE`` can read 0 right after
+       an AXI reset alone during traffic.
+     - low
+     - ``STATUS`` is marked as live status in the interface's register table.
+     - text only
+   * - Y18
+     - ``WALK_LIMIT`` refuses well-formed messages, where the requirements
+       name only depth and table-count limits.
+     - low
+     - A stated deviation, with its reason in the specification's section
+       "Walk limit": without a bound one message can hold a walker for about
+       0.6 s. Software that trusts its traffic can raise the bound to 65,535.
+     - not applicable
+   * - Y19
+     - A walker's wait for its slot was given as at most
+       ``WALKERS_PER_SLICE - 1`` cycles, which a commit taking the slot
+       breaks.
+     - low
+     - The bound is now ``2 x WALKERS_PER_SLICE - 1`` cycles. Commits are at
+       least 8 cycles apart, so a wait loses at most one slot.
+     - six-cycle assertion in ``slice_ports`` with commits during lookups in
+       ``test=schema_live``; the wait itself has no check
+   * - Y20
+     - A one-beat message is walked with the wrong bound. The walker latches
+       ``MAX_ITEMS`` at the first beat, and the engine loads its count from
+       that latch when the last beat arrives. For a one-beat message both
+       happen at the same edge, so the count starts from the bound of the
+       walker's previous message, or from an unknown value after power-up.
+       The first one-beat message on each walker after a change of
+       ``MAX_ITEMS``, or after power-up, can then get a wrong verdict.
+     - high
+     - Open. The RTL must start the count from ``load_max_items`` when the
+       first beat is also the last, or load the count a cycle later without
+       adding a cycle to the walk.
+     - ``test=commit_reset`` fails on the release 2.0 RTL at the assertion
+       ``walk_flag_at_bound`` ("walk limit flag 1 after 0 of 16384 items")
+       on its first one-beat probe after power-up

@@ -120,7 +120,7 @@ Verdict codes
 The failing offset is the byte position named in the check table below, and
 zero for ``PASS``, ``LENGTH`` and ``FRAMING``. It can lie past ``msg_length``:
 a field's position is its table's position plus a 16-bit field offset, up to
-0x1FFFE.
+8,188 + 0xFFFF = 0x11FFB.
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +198,10 @@ answers ``OKAY``. ``AWPROT`` and ``ARPROT`` are ignored.
    * - 0x004
      - ``STATUS``
      - RO
-     - 1
-     - bit 0 ``IDLE``: no message in progress and every walker free
+     - live
+     - bit 0 ``IDLE``: no message in progress and every walker free. It
+       reads 1 after a core reset, and an AXI reset alone leaves it as the
+       traffic has it.
    * - 0x008
      - ``MAX_DEPTH``
      - RW
@@ -245,14 +247,16 @@ A write to ``SCHEMA_HI`` stores the word and then writes the 64-bit row
 ``{SCHEMA_HI, SCHEMA_LO}`` at ``SCHEMA_ROW`` into all four schema copies in one
 core cycle. ``BVALID`` rises only after that write. Committing row ``4t+3``
 sets type ``t`` valid, so software writes rows ``4t`` to ``4t+3`` with row
-``4t+3`` last.
+``4t+3`` last. The bit is set one ``clk`` edge after the copies are written, so a
+lookup that sees type ``t`` valid also sees the new row ``4t+3``.
 
 ``MAX_DEPTH``, ``MAX_TABLES`` and ``MAX_ITEMS`` are latched for each message
 when its first beat is accepted, and the message keeps them until its verdict.
-A write applies to the messages whose first beat is accepted after the write's
-``BVALID``, and never to a message in flight, so software can change the limits
-between messages without a pause. A first beat accepted at the ``clk`` edge at
-which ``BVALID`` rises still takes the old value.
+A write applies to the messages whose first beat is accepted after the ``clk``
+edge at which the write's ``BVALID`` rises, whether ``BREADY`` is high or not,
+and never to a message in flight, so software can change the limits between
+messages without a pause. A first beat accepted at that edge still takes the
+old value.
 
 ``MAX_ITEMS`` is the number of items that a walk may take (section "Walk
 order"). At 0 the first item of every walk fails, and at 65,535, the largest
@@ -357,7 +361,9 @@ counted when the walk reaches it, before its uoffset is read, and an offset
 that is reached twice counts twice. A walk may take ``M`` items, where ``M`` is
 ``MAX_ITEMS`` as latched with the message's first beat, and item ``M+1`` fails
 with ``WALK_LIMIT`` at the position of its uoffset (``F`` or ``E``). With
-``MAX_ITEMS`` at 0 the first item fails. A message whose walk takes no item,
+``MAX_ITEMS`` at 0 the first item fails. A vector of tables or strings with a
+count of 0 has no element, so it adds no item beyond the field that points at
+it. A message whose walk takes no item,
 such as one whose root table holds only scalar fields, is never stopped by
 ``MAX_ITEMS``.
 
@@ -588,18 +594,24 @@ Where requests meet
      - Set ``PAUSE``, wait for ``IDLE``, write the rows, then clear ``PAUSE``.
        Every message accepted after that sees only the new schema.
    * - ``PAUSE`` written
-     - Applies from the cycle after the write's ``BVALID``: a message that has
-       not started by then waits until ``PAUSE`` is cleared.
+     - A first beat can still be accepted at the ``clk`` edge after the one at
+       which the write's ``BVALID`` rises. From the next edge a message that
+       has not started waits until ``PAUSE`` is cleared. ``BREADY`` plays no
+       part.
    * - ``PAUSE`` set in the middle of a message
      - The message finishes receiving, then ``msg_ready`` stays low. ``IDLE``
        follows once its verdict is queued.
    * - ``MAX_DEPTH``, ``MAX_TABLES`` or ``MAX_ITEMS`` written
-     - Applies to messages whose first beat is accepted after the write's
-       ``BVALID``. A message in flight, partly received or walking, keeps the
+     - Applies to messages whose first beat is accepted after the ``clk`` edge
+       at which the write's ``BVALID`` rises. A message in flight, partly
+       received or walking, keeps the
        values latched with its first beat, so a walk that has already taken
        more items than the new ``MAX_ITEMS`` runs on to its old bound.
    * - ``TYPE_VALID`` cleared while a message is walking
-     - A lookup made after the clear sees the type invalid.
+     - The bit clears at the ``clk`` edge at which the write's ``BVALID``
+       rises. A lookup that reads its copy after that edge sees the type
+       invalid, and one that read it before sees it valid, so a message
+       walking at that time may see either.
    * - two walkers finishing together
      - Their verdicts leave in either order.
    * - read and write of one register in one cycle
@@ -609,8 +621,10 @@ Resets
 ------
 
 Both resets may be asserted and released at any time, in either order. Each is
-synchronized to its own clock on assertion and on release, so a reset reaches
-the logic two or three cycles after the pin, and the ports close first.
+synchronized to its own clock on assertion and on release. The ports close on
+the synchronizer's output and the logic behind them is reset one register
+later, so no port takes a transfer at or after the edge at which its logic is
+reset. The second table below gives both edges.
 
 .. list-table::
    :header-rows: 1
@@ -635,12 +649,16 @@ the logic two or three cycles after the pin, and the ports close first.
      - Every register returns to its reset value, which clears ``PAUSE`` and
        every type-valid bit and sets ``MAX_DEPTH``, ``MAX_TABLES`` and
        ``MAX_ITEMS`` to 32, 4095 and 16,384. An AXI transfer in progress ends
-       without a response, and a commit that has not written its row is
-       dropped. ``msg_ready`` is low while the reset is active. Messages in
-       flight continue with the limits latched at their first beat, a partly
-       received message resumes at its next beat, and every message gets its
-       verdict. Messages that start after the reset take the reset values.
-       Lookups after the reset see every type invalid.
+       without a response. A schema commit in progress is either dropped or
+       written whole into all four copies, with the row and ``SCHEMA_ROW``
+       that it was given, and which one depends on the cycle. It marks no type
+       valid, and no other row changes. ``msg_ready`` is low while the reset is
+       active. Messages in flight continue with the limits latched at their
+       first beat, a partly received message resumes at its next beat, and
+       every message gets its verdict. A first beat accepted before
+       ``msg_ready`` falls takes the old limits, and one accepted after it
+       rises again takes the reset values, because the registers are reset
+       while it is low. Lookups after the reset see every type invalid.
    * - both
      - as above
      - Both effects.
@@ -653,7 +671,10 @@ either also an ``axi_clk`` edge (phase A) or lies between two ``axi_clk`` edges
 (phase B). The AXI synchronizer acts only at ``axi_clk`` edges, so in phase B
 every AXI port, and ``msg_ready`` through the AXI reset, changes one ``clk``
 edge later than in phase A. The fall and the rise each have their own phase.
-``rst_n`` is synchronized on ``clk`` and has no phase.
+``rst_n`` is synchronized on ``clk``, and its bounds hold in either phase. The
+AXI readies close at the first ``axi_clk`` edge after its synchronizer output
+falls, so under ``rst_n`` they are low from edge 4 or 5, inside the bound of
+6.
 
 .. list-table::
    :header-rows: 1
@@ -679,12 +700,17 @@ edge later than in phase A. The fall and the rise each have their own phase.
      - unaffected
      - 11
      - 12
+   * - logic behind the ports reset at this edge after the fall
+     - 4 at the top, 5 in the slices
+     - 7
+     - 8
 
 Every port that a reset closes is low from the edge in the first row until the
 edge in the second row, counted from the later of the two pins to rise, and it
 can rise only after that. An AXI ready, for example, can still accept a
 transfer at edge 6 of an AXI reset that falls in phase B, because it was
-registered at edge 4, which still saw the synchronizer output high. A transfer
+registered at edge 4, which still saw the synchronizer output high. The
+register file is reset at edge 8, so that transfer ends without a response. A transfer
 that completes in the first window belongs to the logic about to be reset: a
 beat is discarded with its message by a core reset and taken normally by an AXI
 reset alone, and an AXI transfer ends without a response under an AXI reset

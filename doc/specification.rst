@@ -183,6 +183,13 @@ checked against 0 and the length. For example, a table at byte 64 with a
 soffset of 0xFFFFFFC0 (-64) has its vtable at byte 128, after the table, and
 passes.
 
+A field's position ``F = T + fo`` is the one sum kept in 17 bits. The field
+offset ``fo`` is a 16-bit vtable entry, which the bit-13 rule does not cover,
+so ``F`` reaches up to 8,188 + 0xFFFF = 0x11FFB. The field's ``ALIGN`` and
+``BOUNDS`` checks compare ``fo`` with the room left after ``T`` rather than
+testing the sum, so nothing wraps, and a failure reports ``F`` whole (a table
+at 0x40 with ``fo`` = 0xFFF0 fails ``BOUNDS`` at 0x10030).
+
 Overlapped reads and the first failure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -207,26 +214,57 @@ engine loads a 16-bit down count with it when the walk starts. The engine takes
 items one at a time in walk order, with at most one a cycle, because it visits
 the fields of a table in order and opens a child table before it moves to the
 parent's next field. The string checker and the scalar checks run beside the
-engine but take no item. The count moves once per item, when the engine takes
-it:
+engine but take no item.
 
-* a field of a table, vector or union kind in the cycle its uoffset word
-  returns, after the ``ALIGN`` and ``BOUNDS`` checks at ``F`` have passed;
-* a field of string kind in the cycle after the engine hands it to the string
-  checker, and before the checker reads its uoffset;
-* an element of a vector of tables when its uoffset word returns, and an
-  element of a vector of strings in the cycle that hands the element before it
-  to the string checker (the first one when the vector's count is checked).
+Two flags beside the count are registers: ``walk_limit`` is set when no item is
+left and ``walk_near`` when one is left. At the walk's start both are loaded
+from the latched bound (equal to 0, equal to 1), and at each counted item from
+the count (equal to 1, equal to 2). Each item is judged against a flag, so no
+compare against the register or the count sits on its path. The table gives,
+for each kind of item, the cycle in which it is judged, the flag it reads and
+the cycle in which the count moves.
 
-An assertion in the engine fails if two items count in one cycle. Two flags
-beside the count are registers: ``walk_limit`` is set when no item is left and
-``walk_near`` when one is left. At the walk's start both are loaded from the
-latched bound (equal to 0, equal to 1), and at each counted item from the
-count (equal to 1, equal to 2). The item's decision therefore reads a flop, and
-no compare against the register or the count sits on its path. A string
-field is counted a cycle after the engine takes it, so a second string field
-taken in that cycle is judged against ``walk_near``, as though the first one's
-count had already moved.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - item
+     - judged in the cycle that
+     - flag
+     - count moves
+   * - field of kind table, union value or any vector
+     - receives its uoffset word, after ``ALIGN`` and ``BOUNDS`` at ``F``
+       have passed
+     - ``walk_limit``
+     - in the same cycle
+   * - field of kind string
+     - takes it from the field search, to hand it to the string checker
+     - ``walk_limit``, or ``walk_near`` after a string field in the cycle
+       before
+     - in the next cycle
+   * - element of a vector of tables
+     - receives its uoffset word
+     - ``walk_limit``
+     - in the same cycle
+   * - element 0 of a vector of strings, only when its count ``n`` is at
+       least 1
+     - checks the vector's extent, and only when that check passes
+     - ``walk_limit``
+     - in the same cycle
+   * - element ``j + 1`` of a vector of strings, for ``j + 1 < n``
+     - hands element ``j`` to the string checker
+     - ``walk_limit``
+     - in the same cycle
+
+A string field is the only item whose count moves a cycle after it is judged,
+which keeps the field search off the count. A second string field taken in
+that cycle would see ``walk_limit`` before the first one's count has moved, so
+it reads ``walk_near`` instead, as though the count had already moved. A vector
+of strings with a count of 0 has no element and adds no item, so the field
+that points at it is its only item. For example, with ``MAX_ITEMS`` at 2, a
+root table whose field 0 points at an empty vector of strings and whose field
+1 points at a string takes two items and passes. An assertion in the engine
+fails if two items count in one cycle.
 
 An item taken with ``walk_limit`` set fails with ``WALK_LIMIT`` at ``F`` or
 ``E``, whatever its uoffset holds. It sets no other code, is not handed to the
@@ -244,10 +282,12 @@ the verdict that it would get with no bound, in the same cycle, and with
 ``MAX_ITEMS`` at its reset value the block behaves as release 1.2 did
 ("Salado-MV interface", section "Changes from release 1.2"). A message that
 would fail late without a bound, after more than ``MAX_ITEMS`` items, fails
-earlier with ``WALK_LIMIT``. For example, a ``TABLE_COUNT`` failure at the
-4,096th table of a walk whose tables each hold four string fields comes after
-item 16,385, so at the reset value the message fails with ``WALK_LIMIT``
-instead.
+earlier with ``WALK_LIMIT``. For example, take a chain of tables in which
+each table holds four string fields ahead of the field that opens the next
+table. Each table then takes five items, the 4,096th table would fail
+``TABLE_COUNT`` after item 20,475, and at the reset value the message fails
+with ``WALK_LIMIT`` at item 16,385 instead. With the child field first, the
+4,096th table opens after 4,095 items and ``TABLE_COUNT`` stands.
 
 The reset value follows from the buffer. Every offset that a walk follows is
 a 4-byte word at a multiple of 4, and byte 0 holds the root uoffset, so a walk
@@ -286,14 +326,21 @@ Below 4,095 every item may open a table, and a walk takes at most about
 testbench, not a proof. At the reset value the slowest walk that we found
 reaches 234,762 cycles (276 us) at exactly 16,384 items, one cycle more or less
 by where its last beat falls, and the testbench's walk run fails if a walk of
-its messages takes more than 234,762 cycles. "Salado-MV verification", section
+its messages takes more than 234,762 cycles. The run is deterministic, so its
+figure moves only when the design or the run's messages change. Its limit sits
+at the measured figure with no margin so that any added cycle is seen, and it
+is not a bound of the design. A change that moves it is judged against the
+estimate above, about 243,300 cycles. "Salado-MV verification", section
 "Walk time at the bound", gives the shapes and their costs. No walk at 65,535
 items has been run, so its figure rests on the per-item costs alone. Software
 that raises ``MAX_ITEMS`` to 65,535 accepts that one message can hold a walker
 for up to about 870 us, and eight such messages the whole block.
 
 The bound is a policy that software sets. At the reset value a well-formed
-message that shares more than that is refused. For example, 500 record tables
+message that shares more than that is refused. The requirements name only the
+depth and table-count limits, so this refusal is a deviation of our own. We
+take it because without a bound one message can hold a walker for about 0.6 s,
+and software that trusts its traffic can raise the bound to 65,535. For example, 500 record tables
 that each point at one shared vector of 40 strings make 21,001 items from 1,041
 offset words, and fail with ``WALK_LIMIT`` in the pass over the vector made for
 record index 390 (the 391st), at its second string element (``E`` = ``V`` + 8,
@@ -375,8 +422,10 @@ the walker in the sixth cycle, counting the slot as the first.
      - walker sees ``sch_rsp_valid`` with the row and must take it
 
 ``slice_ports`` routes the response with a delay line of (valid, walker)
-written in cycle 1. The row is not held, and a walker waits at most
-``WALKERS_PER_SLICE - 1`` cycles for its slot. A table type spans four rows.
+written in cycle 1. The row is not held. A walker waits at most
+``WALKERS_PER_SLICE - 1`` cycles for its slot, or ``2 x WALKERS_PER_SLICE - 1``
+cycles (3 with two walkers) when a commit takes that slot. Commits are at
+least 8 cycles apart, so a wait loses at most one slot to them. A table type spans four rows.
 With two walkers, walker 1 opening a table in cycle 10 (a slot of walker 0)
 requests its rows in cycles 11, 13, 15 and 17 and receives them in cycles 16,
 18, 20 and 22. An assertion in ``slice_ports`` checks that each response
@@ -424,9 +473,18 @@ that a commit write never meets a read.
 
 A core reset during a commit clears the core side while ``commit_req`` stays
 high, so the commit starts again after the reset and writes the same row a
-second time, which does no harm. An AXI reset drops ``commit_req``. A commit
-that has not yet raised ``sch_hold`` is then dropped, and one that has raised
-it completes its write before the handshake comes to rest.
+second time, which does no harm.
+
+An AXI reset clears ``commit_req`` together with the staged row,
+``SCHEMA_ROW`` and every type-valid bit. ``schema_commit`` copies the row and
+its address at edge a, when it raises ``sch_hold``, and it writes the copies at
+a+4 only if ``commit_req`` is still high at a+2. ``commit_req`` rises at an
+``axi_clk`` edge and edge a follows it, so a is never an ``axi_clk`` edge. An
+AXI reset that clears ``commit_req`` at a+1 or earlier therefore drops the
+commit, and one at a+3 or later lets it write the copied row at the copied
+address. In both cases no other row changes. The AXI side never sees
+``commit_ack`` with ``commit_req`` high, so the commit marks no type valid, and
+lookups after the reset see every type invalid.
 
 Pause and idle
 --------------
@@ -600,11 +658,15 @@ placement with scan, before the clock tree (runs S4 and T3). The top's own
 logic is far below its estimate because the spine holds little besides the
 beat register, the dispatch table, the merge queues and the AXI registers. The
 clock tree, timing repair and hold buffers (about 50 ps at every fakeram input)
-add about a quarter to the slice, so the block as placed and routed comes to
+add about a fifth to the slice, so the block as placed and routed comes to
 about 114,000 cells and 28 macros (4 x 25,781 in run S16 and 10,524 at the
 top in run R11; 119,269 in release 1.0.1). The run table gives the figure of each
 routed run. Release 2.0 adds the ``MAX_ITEMS`` logic and the spare cells,
-which section "Floorplan" sizes by area.
+which section "Floorplan" sizes by area. The spares are 3,822 cells, 780 a
+slice (60 groups of 13) and 702 at the top (54 groups), about 3% of the block.
+They are placed at the floorplan as ordinary instances, so every cell count of
+release 2.0 taken from a floorplan or later includes them, and the synthesis
+count does not.
 
 The sign-off configuration holds a cells limit of 48,000 a slice and 28,000 at
 the top. These are ceilings at twice the estimates, set so that synthesis
@@ -617,7 +679,7 @@ practice only 2 fits both ends. One walker per slice leaves 4 x 36 - 32 = 112
 cycles for a walk, well below the planned 200. Three walkers per slice need 40
 macros and a slice core of about 190 um, which makes the top about 1.80:1.
 Two walkers come to about 16% under the planned cell count at placement and
-about 10% over it once routed, with exactly the planned macros, so
+about 3% over it once routed (113,648), with exactly the planned macros, so
 ``WALKERS_PER_SLICE`` stays 2. Nothing is padded or cut.
 
 Floorplan
@@ -631,32 +693,49 @@ R0 or MY so that their pins stay on track.
 Slice
 ~~~~~
 
-The slice core is sized so that cells, taps, spare cells and macros fill 53%
-of it. Release 2.0 has not been synthesized yet, so the table takes release
-1.1's synthesis and adds plan values for what release 2.0 brings.
+Slice utilization is the area of the macros, the synthesized cells, the taps
+and the spare cells over the core, read from the floorplan DEF with its taps
+and spares, before scan swap and placement. The core is sized so that it comes
+to 53%, within 0.5 points. It was sized before release 2.0 was synthesized,
+from release 1.1's synthesis and plan values for what release 2.0 brings. A
+trial of the release 2.0 flow, made before the sign-off build, gave the last
+column.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - item
-     - area (um2)
+     - plan (um2)
+     - release 2.0 trial (um2)
    * - 4 x ``fakeram_256x128`` (16.72 x 84 um)
+     - 5,618
      - 5,618
    * - 2 x ``fakeram_32x46`` (6.08 x 11.2 um)
      - 136
-   * - synthesized cells and taps (release 1.1)
-     - 2,797
-   * - ``MAX_ITEMS`` logic (plan value)
-     - about 25
-   * - spare cells (plan value, section "Spare cells")
+     - 136
+   * - synthesized cells and taps
+     - 2,797 (release 1.1) and about 25 for the ``MAX_ITEMS`` logic
+     - about 2,860 (52.6%)
+   * - spare cells (section "Spare cells")
      - at most about 100
+     - 81.4
    * - total
      - at most about 8,676
+     - about 8,695 (53.1%)
    * - core of 140.40 x 116.64 um
+     - 16,376
      - 16,376
    * - 53% of that core
      - 8,679
+     -
+
+The plan value for the ``MAX_ITEMS`` logic was low. Release 1.1 had no walk
+limit, so release 2.0 adds all of it. Its flops alone are at least 84 a slice
+(16 in ``slice_ports`` and, in each walker, 16 for the latched bound, 16 for
+the count and the two flags), 31 um2 at 0.365 um2 each, and the trial's cells
+and taps came to about 63 um2 over release 1.1. The spare cells took less than
+their share, and the slice still comes to 53.1%.
 
 Each step of the top's 0.432 um grid in the slice's width adds 0.432 x 116.64
 = 50.4 um2 of core, which holds 26.7 um2 at 53%. Release 1.1's core of 138.24
@@ -664,8 +743,7 @@ um held its cells at 53.0%, and the ``MAX_ITEMS`` logic with about 100 um2 of
 spare cells needs about 125 um2 more, or five steps. The core therefore grows
 by 2.16 um to 140.40 um, and the die to 142.56 x 118.8 um (16,936 um2, inside
 the limit of 16,500 to 17,000 um2). With release 1.1's cells alone this core
-would be 52.2% full. The first synthesis of release 2.0 replaces the plan
-values, and the spare cells take what is then left of the 53%.
+would be 52.2% full.
 
 The shape follows from the macros. Each walker's two buffer macros stand as a
 pair with their pins facing each other across a channel of about 20 um, which
@@ -704,8 +782,9 @@ From west to east the top holds a 15 um port strip, the west column
 (``u_slice0`` north, ``u_slice2`` south, both R0), a 48 um spine, and the east
 column (``u_slice1`` north, ``u_slice3`` south, both MY so that their pins also
 face the spine). The plain channel between the north and south slice of a
-column is 8 um, within the limit of 12 um, and it holds no standard cells. The
-port strip holds only port buffers.
+column is 8.64 um, 8 um rounded up to the 2.16 um grid, within the limit of 12
+um, and it holds no standard cells. The port strip holds the port buffers and
+one column of spare cell groups (section "Spare cells").
 
 .. list-table::
    :header-rows: 1
@@ -713,12 +792,18 @@ port strip holds only port buffers.
 
    * - direction
      - um
-   * - across: 15 + 142.56 + 48 + 142.56
-     - 348
-   * - down: 118.8 + 8.6 + 118.8
-     - 246
-   * - die with edge margins, on the 0.432 um grid
+   * - across: 1.08 + 15.336 + 142.56 + 48.384 + 142.56 + 1.08
+     - 351.00
+   * - down: 2.16 + 118.8 + 8.64 + 118.8 + 2.16
+     - 250.56
+   * - die
      - 351.00 x 250.56 (1.40:1)
+
+The slices' corners stand on the 0.432 um grid across (steps 38, 368, 480 and
+810) and on the 2.16 um grid up, so their pins land on tracks. The port strip
+and the spine are widened to 15.336 and 48.384 um to reach that grid. The die
+edges only need the 0.054 um site and the 0.27 um row, so the width of 351.00
+um is 6,500 sites but not a whole number of 0.432 um steps.
 
 Each column is 2.16 um wider than in release 1.2, so the die is 4.32 um wider
 than the 346.68 um of that release. Its area of 87,947 um2 stays under the
@@ -891,13 +976,18 @@ little.
 At the top only the port strip and the spine have rows. One column of groups
 therefore stands in the strip beside the port buffers and three in the spine,
 where the middle column is short because the schema copies take its centre.
-The top's figures come from a placement with release 1.2's slice abstract,
-whose outline is 4.32 um narrower than release 2.0's.
+The strip has no clock (section "Clocks"), and the nearest leaf of the tree is
+across the west column, far beyond the 20 um reach. The flop of a strip group
+therefore cannot be used, which is a limit of those groups. Their gates serve
+fixes in the strip, and a fix that needs a flop puts it in the spine. The top's
+figures come from a placement with release 1.2's slice abstract, which is 2.16
+um narrower than release 2.0's, on a top die 4.32 um narrower (346.68 um). They
+hold for that die only and are taken again on the 351.00 um die.
 
-The spare area is sized to the room left at the floorplan. Release 2.0's
-synthesized cells and taps fill 52.6% of the slice core, and the 81.4 um2 of
-spares bring it to 53.1%, inside 53 +- 0.5% and under the 100 um2 that
-section "Slice" leaves for them. The pitch is the finest that fits. At 15 um
+The spare area is sized to the room left at the floorplan. In the trial of
+section "Slice" the synthesized cells and taps filled 52.6% of the slice core,
+and the 81.4 um2 of spares brought it to 53.1%, inside 53% +- 0.5 points and
+under the 100 um2 left for them. The pitch is the finest that fits. At 15 um
 the slice takes 68 groups (92.2 um2, 53.2%), and at 14 um 79 groups (107.1
 um2), over the room. A coarser pitch of 18 um saves area but leaves tiles
 beside the macros without a group.
@@ -1113,7 +1203,10 @@ at SS. The load gate's enable is the beat's valid and walker inputs, which
 arrive 706 ps after the slice's mean register arrival (about 250 ps). The gate
 stands next to the clock pin, where its clock arrives about 30 ps after the
 pin, so the enable has about 1,176 + 30 - 35 - 250 - 706, or 215 ps, for the
-pin buffer, one AND-OR and the wire, less the gate's setup. In shift mode every
+pin buffer, one AND-OR and the wire, less the gate's setup. That was release
+1.1's placement of the gate. In release 2.0 the gate hangs on the main tree
+(section "Clock structure of release 2.0"), its clock arrives later, and the
+window grows by the difference, which sign-off times like any path. In shift mode every
 gate's test pin is held high by ``scan_en``, so scan shifts through every
 chain as before. The 32 new gates (7 a slice, 4 at the top) add about
 10 um2 of cells. Other levers
@@ -1161,9 +1254,10 @@ the latest pin at 580 ps, which is 609 ps after the derate. The slice's share
 includes the clock pins of its six macros, and it stays an estimate until the
 tree is built on real loads.
 
-The slices' registers arrive at about 490 ps on average, and the top's own
-registers and copies are balanced to that mean. Skew across both levels then
-stays within 100 ps. SRAM clock gates hang on the register tree and not on a
+The first plan put the slices' mean register arrival at about 490 ps. The
+built trees bring it earlier, and the top's own registers and copies are
+balanced to the slices' measured mean, which our clock check reports for each
+instance. Skew across both levels then stays within 100 ps. SRAM clock gates hang on the register tree and not on a
 separate macro tree, so each macro is clocked with the registers around it. The
 ``axi_clk`` tree is small, and its insertion is matched to the core tree's mean
 arrival at the spine within 50 ps. Crossings between the domains then need
@@ -1241,6 +1335,24 @@ The goals below are our own checks, set inside the limits of section
 The figures of release 1.1 come from runs S16 and R11, and those of release
 1.2 from runs S17 and R11.
 
+Both goals are judged on late arrivals with the 5% derate at SS, counted from
+the ``clk`` port, by our own clock checks, and never on a nominal figure of the
+flow's reports. The skew goal covers every flop and SRAM clock pin that ``clk``
+reaches at both levels: the top's registers and schema copies and every sink
+of the four slice instances. Clock gates are part of the tree and not sinks,
+and the spare flops, whose clocks are tied, are not reached. The skew is the
+latest of those arrivals less the earliest, in flat timing of both levels
+(``make check-clock``). The slice goal is the latest sink's arrival less the
+slice clock pin's, for each slice instance in the same flat timing, and for the
+slice alone on its own parasitics (``make check-clock-slice``). The flat check
+holds the same goals at FF as well.
+
+The rule "never later" applies to the registers' clock pins: the port
+registers and the 330 load registers behind the load gate. The gate itself
+stands a gate delay and a subtree earlier. The room left along the walkers'
+trees is placement padding and not cells, so it does not count toward the 53%
+at the floorplan.
+
 Clock gating and resets
 -----------------------
 
@@ -1293,7 +1405,9 @@ by the pin, and the tester controls reset directly. The core reset reaches the
 slices as ``rst_n`` and is registered again by ``slice_ports``. Each domain
 sees the other's reset only through a register. ``msg_ready`` is a flop that is
 low while either synchronized reset is active, and so are the AXI readies. The
-ports close first, and no handshake in one domain sees an asynchronous edge
+ports close on each synchronizer's output, and the logic behind them resets
+from a register behind it (``reset_delay``), one cycle later in its own clock,
+so the ports close first. No handshake in one domain sees an asynchronous edge
 from the other.
 
 The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``axi_clk``
@@ -1455,10 +1569,10 @@ measured figures of the latest release against these targets.
    * - SLVT share
      - at most 28% of cells
      - our count on the final netlist
-   * - slice utilization at the floorplan (synthesized cells, taps and
-       macros over the core)
-     - 53%
-     - placement report and our floorplan check
+   * - slice utilization at the floorplan (macros, synthesized cells, taps
+       and spare cells over the core, section "Slice")
+     - 53%, within 0.5 points
+     - our utilization check on the floorplan DEF
    * - plain channels between slices
      - at most 12 um
      - our floorplan check
@@ -1481,8 +1595,9 @@ measured figures of the latest release against these targets.
 Release 2.0 targets
 ~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 keeps every target above and adds its own. No run of release 2.0
-exists yet, so its figures in this document are plan values.
+Release 2.0 keeps every target above and adds its own. Release 2.0 has not
+been built for sign-off yet, so its layout figures in this document are plan
+values or come from the trial of section "Slice".
 
 * ``MAX_ITEMS`` at address 0x01C as "Salado-MV interface" gives it. With the
   register at its reset value, every output of the block equals release
@@ -1492,7 +1607,7 @@ exists yet, so its figures in this document are plan values.
 * Both levels built from the RTL with no ECO and signed off, each with
   ``SIGNOFF PASS``.
 * The slice die at 142.56 x 118.8 um (16,936 um2, limit 16,500 to 17,000 um2)
-  and 53.0% at the floorplan, and the top die at 351.00 x 250.56 um (87,947
+  and 53% at the floorplan within 0.5 points, and the top die at 351.00 x 250.56 um (87,947
   um2, limit 88,500 um2).
 * Spare cells at both levels as section "Spare cells" gives them, within the
   slice's room of about 100 um2 of cell area.
