@@ -7,6 +7,8 @@ source flow/common/design.tcl
 source flow/common/modes.tcl
 source flow/common/port_reference.tcl
 source flow/common/report.tcl
+source flow/common/clock_report.tcl
+source flow/common/clock_balance.tcl
 
 load_stage 7_cts
 
@@ -20,6 +22,31 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)] clk
 set_wire_rc -clock -layer $clock_wire_layer
+
+# even out the tree on the global routes
+# The placement estimate times the long clock wires to the far corner of the
+# core about 15 ps fast against the routed slice, so the tree is sped up and
+# padded once more on the routes of a trial global route, before any repair
+# depends on it.
+# A second round starts from a full route again, because an incremental route
+# can lay a touched net anew and move its branch by tens of picoseconds.
+set clk_net [[[ord::get_db_block] findBTerm clk] getNet]
+for {set round 1} {$round <= 2} {incr round} {
+  global_route
+  set clock_balance_routes 1
+  global_route -start_incremental
+  set rehomed [rehome_far_sinks $clock_leaf_reach]
+  set shortened [expr {$round == 1 ? [shorten_latest_path $clk_net 12 $clock_bypass_reach] : 0}]
+  set pads [balance_clock_tree $clk_net $clock_pad_masters $clock_pad_threshold $clock_pad_tolerance]
+  global_route -end_incremental
+  set clock_balance_routes 0
+  puts "on the global routes, round $round: $rehomed far sinks moved, $shortened clock cells bypassed or upsized, $pads pads"
+}
+global_route
+estimate_parasitics -global_routing
+report_late_arrivals $results/reports/8_repair.sinks.txt
+rule_clock_tree $clock_cell_padding
+detailed_placement
 
 estimate_parasitics -placement
 puts "before repair"

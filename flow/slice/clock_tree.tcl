@@ -5,6 +5,7 @@ source flow/common/libraries.tcl
 source flow/common/design.tcl
 source flow/common/clock_report.tcl
 source flow/common/report.tcl
+source flow/common/clock_balance.tcl
 
 load_stage 6_detail_place
 read_constraints
@@ -50,36 +51,15 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# port registers behind a root of their own
-# The registers of slice_ports sit next to the clock pin, a few buffers from
-# it, and the walkers' registers behind their gates and trees of six or seven
-# levels. On run S14 the port registers came 21 ps (SS) and 45 ps (FF) before
-# the mean register arrival that the port budgets count from, which shut the
-# hold window of the scan outputs. Every load of the clock but the walkers'
-# gates moves behind one buffer here, and a chain of delay buffers brings them
-# to the mean once the trees stand.
-set clk_net [[$block findBTerm clk] getNet]
-set port_net [odb::dbNet_create $block clk_port_root_out]
-$port_net setSigType CLOCK
-foreach iterm [$clk_net getITerms] {
-  if {[$iterm isInputSignal] && ![string match $walker_gate_pattern [[$iterm getInst] getName]]} {
-    $iterm disconnect
-    $iterm connect $port_net
-  }
-}
-set port_root [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clk_port_root]
-[$port_root getFirstInput] connect $clk_net
-[$port_root getFirstOutput] connect $port_net
-$port_root setLocation $gate_x $gate_y
-$port_root setPlacementStatus PLACED
-detailed_placement
-
-# gated branches, then the port registers, then the root
+# gated branches, then the root
 # Each walker's gate drives about 1,600 flops spread over the whole core.
 # Built in one call, the tree put the latest sink at 417 ps against 290 ps in
 # the order below, on the same placement. The branches behind the gates are
-# built first, without timing so that one does not wait for the other, and
-# the root tree then balances the gates by the insertion behind them.
+# built first, and the root tree then balances the gates by the insertion
+# behind them. The port registers hang on the root tree itself, so that they
+# are balanced with the walkers instead of being delayed to the mean.
+# Leaves of 64 flops behind the gates take a level off the walkers' trees,
+# which cost 32 ps of insertion at 32 flops a leaf.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $sram_gate_names} {
@@ -87,12 +67,14 @@ foreach inst [$block getInsts] {
   }
 }
 set tree_options [list -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew \
-  -sink_clustering_size $cts_cluster_size -no_inverters]
+  -no_inverters -no_timing -apply_ndr none]
 if {[llength $gated_nets] > 0} {
-  clock_tree_synthesis {*}$tree_options -max_slew $cts_gated_max_slew -no_timing -clk_nets $gated_nets
+  clock_tree_synthesis {*}$tree_options -max_slew $cts_gated_max_slew -sink_clustering_size $cts_gated_cluster_size \
+    -distance_between_buffers $cts_gated_buffer_distance -clk_nets $gated_nets
 }
-clock_tree_synthesis {*}$tree_options -max_slew $cts_max_slew -clk_nets [$port_net getName]
-clock_tree_synthesis {*}$tree_options -max_slew $cts_max_slew -clk_nets [$clk_net getName]
+set clk_net [[$block findBTerm clk] getNet]
+clock_tree_synthesis {*}$tree_options -max_slew $cts_max_slew -sink_clustering_size $cts_cluster_size \
+  -clk_nets [$clk_net getName]
 
 # SRAM clock gates back on
 # Each macro's gate is fed from the tree of its walker's clock, above the
@@ -177,102 +159,32 @@ foreach {inst gate root} $sram_gates {
 
 detailed_placement
 
-# port registers to the mean
-# Each round measures the delay that a buffer adds behind the port root. The
-# port registers may stay early but must not end late, because a scan output
-# keeps only 20% of the period inside the slice: on one layout a single buffer
-# took them from 14 ps before the mean to 10 ps after it, and three scan
-# outputs missed setup by up to 7.5 ps. A round that ends later than the
-# tolerance is taken back.
-proc register_means {} {
-  global macro_masters port_register_pattern
-  set ports {}
-  set all {}
-  foreach sink [clock_sink_arrivals clk] {
-    lassign $sink pin early late
-    if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] in $macro_masters} {
-      continue
-    }
-    set middle [expr {($early + $late) / 2.0}]
-    lappend all $middle
-    if {[string match $port_register_pattern $pin]} {
-      lappend ports $middle
-    }
-  }
-  if {[llength $ports] == 0} {
-    error "no register matches $port_register_pattern"
-  }
-  return [list [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
-}
+# routing rules and room
+# Every clock net gets twice the spacing, so that wires added beside it later,
+# by repairs or a metal-only ECO, couple no more than its own neighbors do
+# now. The nets above the leaves also get twice the width, which halves the
+# resistance of the long M4 and M5 runs to the far corner of the core. Every
+# cell of the tree keeps free sites on both sides, so that later cells,
+# spares included, leave its pins and the tracks next to it open. Both are in
+# place before the tree is evened out, because the placement estimate times
+# a wide net faster.
+create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_leaf -spacing *2
 
-proc add_port_delay {index} {
-  global block delay_buffer port_net chain_x chain_y
-  set net [odb::dbNet_create $block clk_port_delay_${index}_out]
-  $net setSigType CLOCK
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clk_port_delay_$index]
-  [$buffer getFirstInput] connect $port_net
-  [$buffer getFirstOutput] connect $net
-  $buffer setLocation $chain_x $chain_y
-  $buffer setPlacementStatus PLACED
-}
+rule_clock_tree $clock_cell_padding
+detailed_placement
 
-proc remove_port_delay {index} {
-  global block port_net
-  set buffer [$block findInst clk_port_delay_$index]
-  set net [[$buffer getFirstOutput] getNet]
-  odb::dbInst_destroy $buffer
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $port_net
-  }
-  odb::dbNet_destroy $net
-}
-
-estimate_parasitics -placement
-lassign [register_means] port_mean mean
-puts [format "port registers at %.1f ps, all registers at %.1f ps" $port_mean $mean]
-set chain 0
-set step 0.0
-lassign [$port_root getLocation] chain_x chain_y
-while {$mean - $port_mean > $balance_tolerance} {
-  set count [expr {$step > 0 ? int(floor(($mean - $port_mean + $balance_tolerance) / $step)) : 1}]
-  if {$count == 0} {
-    break
-  }
-  if {$chain + $count > $delay_chain_limit} {
-    error "the port registers need more than $delay_chain_limit delay buffers"
-  }
-  for {set added 0} {$added < $count} {incr added} {
-    add_port_delay [incr chain]
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set before [list $port_mean $mean]
-  lassign [register_means] port_mean mean
-  puts [format "%d delay buffers: port registers at %.1f ps, all registers at %.1f ps" $chain $port_mean $mean]
-  if {$port_mean - $mean > $balance_tolerance} {
-    for {set removed 0} {$removed < $count} {incr removed} {
-      remove_port_delay $chain
-      incr chain -1
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    lassign [register_means] port_mean mean
-    puts [format "taken back to %d delay buffers: port registers at %.1f ps, all registers at %.1f ps" \
-      $chain $port_mean $mean]
-    break
-  }
-  set step [expr {max(5.0, ($port_mean - [lindex $before 0]) / $count)}]
-}
-if {abs($mean - $port_mean) > $balance_tolerance} {
-  puts [format "port registers %+.1f ps from the mean" [expr {$port_mean - $mean}]]
-}
+# even out the trees
+# Far sinks of a leaf are moved to a nearer one and the path to the latest
+# sink is sped up first, since pads only delay.
+set rehomed [rehome_far_sinks $clock_leaf_reach]
+puts "far sinks moved to a nearer leaf: $rehomed"
+set shortened [shorten_latest_path $clk_net 12 $clock_bypass_reach]
+puts "clock cells bypassed or upsized toward the latest sink: $shortened"
+set pads [balance_clock_tree $clk_net $clock_pad_masters $clock_pad_threshold $clock_pad_tolerance]
+puts "clock pads: $pads"
+puts "clock nets with a routing rule: [rule_clock_tree $clock_cell_padding]"
+detailed_placement
 
 check_placement -verbose
 global_connect

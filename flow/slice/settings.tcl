@@ -112,18 +112,26 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew 30
 set cts_cluster_size 32
+set cts_gated_cluster_size 64
+set cts_gated_buffer_distance 60
 set cts_gated_max_slew 80
 set cts_max_slew 60
-set clock_insertion_budget 300
+set clock_insertion_budget 280
 # distance of the walkers' clock gates from the clock pin (um)
 set clock_gate_offset 5.0
-# The port registers stand behind a root of their own, which a chain of delay
-# buffers brings to within balance_tolerance of the mean register arrival.
-set walker_gate_pattern {g_walker*u_gate*}
-set port_register_pattern {u_ports.*}
-set delay_buffer BUFx4_ASAP7_75t_L
-set balance_tolerance 4
-set delay_chain_limit 12
+# Pads even out the tree, slowest cell first. A branch more than the threshold
+# before its latest sibling is padded, and a pad may take it up to the
+# tolerance past that sibling.
+set clock_pad_masters {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_pad_threshold 4.0
+set clock_pad_tolerance 2.0
+# A sink more than clock_leaf_reach (ps) after the median of its leaf moves to
+# a nearer leaf. A buffer that drives a single clock cell within
+# clock_bypass_reach (um) is a repeater.
+set clock_leaf_reach 8.0
+set clock_bypass_reach 25.0
+# free sites on each side of a clock tree cell
+set clock_cell_padding 4
 
 # repair behind the tree (ps)
 # Hold is repaired 12 ps past zero at every corner before routing, because
