@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Compare the port traces of two builds of the testbench, run by run."""
+"""Compare the port traces of two builds of the testbench, run by run.
+
+With --allow-address, the response to an access of that address may differ
+between the builds (BRESP for a write, RRESP and RDATA for a read), and
+nothing else may. Accesses are followed through the traced AXI handshakes.
+The response pins hold their last values while VALID is low, so they may
+differ until the next response of their kind starts.
+"""
 
 import argparse
 import re
@@ -53,7 +60,53 @@ def parse_line(path, number, line, width):
     return fields
 
 
-def compare_run(run, reference, candidate):
+class Responses:
+    """Which AXI responses on the port belong to an access of one address"""
+
+    FIELDS = {"write": ("out:s_axil_bresp",), "read": ("out:s_axil_rresp", "out:s_axil_rdata")}
+
+    def __init__(self, columns, address):
+        self.index = {name: position for position, name in enumerate(columns)}
+        self.address = address
+        self.writes = []
+        self.reads = []
+        self.allowed = {"write": 0, "read": 0}
+        self.held = {"write": False, "read": False}
+
+    def value(self, fields, name):
+        return int(fields[self.index[name]], 16)
+
+    def columns_allowed(self, fields):
+        """Columns that may differ in this cycle, before its edge acts"""
+        columns = set()
+        for kind, valid, queue in (("write", "out:s_axil_bvalid", self.writes), ("read", "out:s_axil_rvalid", self.reads)):
+            if self.value(fields, valid):
+                self.held[kind] = bool(queue) and queue[0] == self.address
+            if self.held[kind]:
+                columns.update(self.FIELDS[kind])
+        return columns
+
+    # A transfer moves at a rising axi_clk edge. Both clocks change in one
+    # time step of the bench, so the trace shows axi_clk as it is after the
+    # clk edge, and a rising axi_clk edge as a 1.
+    def step(self, fields):
+        if not self.value(fields, "in:axi_clk"):
+            return
+        if not self.value(fields, "in:s_axil_aresetn"):
+            self.writes.clear()
+            self.reads.clear()
+            return
+        if self.value(fields, "out:s_axil_bvalid") and self.value(fields, "in:s_axil_bready") and self.writes:
+            self.allowed["write"] += self.writes.pop(0) == self.address
+        if self.value(fields, "out:s_axil_rvalid") and self.value(fields, "in:s_axil_rready") and self.reads:
+            self.allowed["read"] += self.reads.pop(0) == self.address
+        if self.value(fields, "in:s_axil_awvalid") and self.value(fields, "out:s_axil_awready"):
+            self.writes.append(self.value(fields, "in:s_axil_awaddr"))
+        if self.value(fields, "in:s_axil_arvalid") and self.value(fields, "out:s_axil_arready"):
+            self.reads.append(self.value(fields, "in:s_axil_araddr"))
+
+
+def compare_run(run, reference, candidate, address=None):
     names = (reference.name, candidate.name)
     for folder in (reference, candidate):
         failure = bench_failure(folder, run)
@@ -66,14 +119,16 @@ def compare_run(run, reference, candidate):
         with first:
             second, other_columns = read_trace(paths[1])
             with second:
-                return compare_lines(paths, names, first, second, columns, other_columns)
+                return compare_lines(paths, names, first, second, columns, other_columns, address)
     except TraceError as error:
         return False, [f"FAIL {error}"]
 
 
-def compare_lines(paths, names, first, second, columns, other_columns):
+def compare_lines(paths, names, first, second, columns, other_columns, address=None):
     if columns != other_columns:
         return False, ["FAIL the traces have different columns"]
+    responses = Responses(columns, address) if address is not None else None
+    differing = {"write": 0, "read": 0}
 
     cycles = 0
     for number, (left, right) in enumerate(zip_longest(first, second), start=2):
@@ -84,17 +139,31 @@ def compare_lines(paths, names, first, second, columns, other_columns):
                            f"{names[1]} {right_cycles} cycles"]
         left_fields = parse_line(paths[0], number, left, len(columns))
         right_fields = parse_line(paths[1], number, right, len(columns))
+        allowed = responses.columns_allowed(left_fields) if responses else set()
         if left_fields != right_fields:
-            report = [f"DIFFERS at cycle {left_fields[1]} (time {left_fields[0]} ps)"]
-            for name, left_value, right_value in zip(columns, left_fields, right_fields):
-                if left_value != right_value:
-                    port = name.split(":", 1)[-1]
-                    report.append(f"    {port:<16} {names[0]} {left_value}  {names[1]} {right_value}")
-            return False, report
+            different = {name for name, left_value, right_value in zip(columns, left_fields, right_fields)
+                         if left_value != right_value}
+            if not different <= allowed:
+                report = [f"DIFFERS at cycle {left_fields[1]} (time {left_fields[0]} ps)"]
+                for name, left_value, right_value in zip(columns, left_fields, right_fields):
+                    if left_value != right_value:
+                        port = name.split(":", 1)[-1]
+                        note = "  (response to an access of the allowed address)" if name in allowed else ""
+                        report.append(f"    {port:<16} {names[0]} {left_value}  {names[1]} {right_value}{note}")
+                return False, report
+            for kind, fields in Responses.FIELDS.items():
+                differing[kind] += bool(different & set(fields))
+        if responses:
+            responses.step(left_fields)
         cycles += 1
 
     if cycles == 0:
         return False, ["FAIL the traces hold no cycles"]
+    if responses and any(differing.values()):
+        return True, [f"same {cycles} cycles except the responses to 0x{address:03X}: "
+                      f"{responses.allowed['write']} writes and {responses.allowed['read']} reads, "
+                      f"which differ in {differing['write']} cycles of BRESP and {differing['read']} cycles "
+                      f"of RRESP or RDATA"]
     return True, [f"same {cycles} cycles"]
 
 
@@ -103,11 +172,15 @@ def main():
     parser.add_argument("reference", type=Path, help="folder with RUN.trace, RUN.log and RUN.status")
     parser.add_argument("candidate", type=Path, help="folder with the same files from the other build")
     parser.add_argument("runs", nargs="+", help="run names, as in +test=NAME")
+    parser.add_argument("--allow-address", type=lambda text: int(text, 0), metavar="ADDRESS",
+                        help="AXI address whose responses may differ")
     arguments = parser.parse_args()
 
+    if arguments.allow_address is not None:
+        print(f"The responses to accesses of 0x{arguments.allow_address:03X} may differ, and nothing else may.")
     same = 0
     for run in arguments.runs:
-        passed, report = compare_run(run, arguments.reference, arguments.candidate)
+        passed, report = compare_run(run, arguments.reference, arguments.candidate, arguments.allow_address)
         print(f"{run:<16} {report[0]}")
         for line in report[1:]:
             print(line)

@@ -1,21 +1,38 @@
-# Port comparison of the testbench runs between release 1.1 and the release 1.2 sources
+# Port comparison of the testbench runs between release 1.2 and release 2.0
 
 LOCKSTEP_DIR := $(BUILD)/lockstep
-LOCKSTEP_RELEASE_DIR := $(LOCKSTEP_DIR)/release_1.1
-LOCKSTEP_ECO_DIR := $(LOCKSTEP_DIR)/release_1.2
-# Release 1.1 is the frozen rtl/, and release 1.2 its copy with the patches of eco/ applied by
-# eco-sources. Both lists are taken by file name, so they stay the same where RTL_FILES is given
-# as either copy. LOCKSTEP_ECO_RTL can name another copy, which is how the comparison is shown
-# to fail on a changed design.
-LOCKSTEP_RELEASE_FILES := $(addprefix rtl/,$(notdir $(RTL_FILES)))
-LOCKSTEP_ECO_RTL ?= $(ECO_SRC)/rtl
-LOCKSTEP_ECO_FILES = $(addprefix $(LOCKSTEP_ECO_RTL)/,$(notdir $(RTL_FILES)))
-LOCKSTEP_ECO_DONE := $(BUILD)/eco/src/applied.txt
 LOCKSTEP_TRACE := tests/lockstep/port_trace.sv tests/lockstep/port_trace_bind.sv
 LOCKSTEP_BENCH := $(BENCH_MODELS) $(BENCH_FILES) $(LOCKSTEP_TRACE) tb/bench.mk tests/lockstep/lockstep.mk
 LOCKSTEP_RUN_NAMES = $$(sed -n 's/.*+test=\([a-z_]*\).*/\1/p' tb/runs.txt)
 
-.PHONY: lockstep selftest-lockstep
+# Release 1.2 is the rtl/ of its build commit with that commit's eco/rtl.patch
+# applied, taken from the history at make time.
+LOCKSTEP_BASE ?= 8f2eb78
+LOCKSTEP_BASE_DIR := $(LOCKSTEP_DIR)/release_1.2
+LOCKSTEP_BASE_SRC := $(LOCKSTEP_BASE_DIR)/src
+LOCKSTEP_CURRENT_DIR := $(LOCKSTEP_DIR)/release_2.0
+lockstep_base_files = $$(ls $(LOCKSTEP_BASE_SRC)/rtl/salado_pkg.sv; ls $(LOCKSTEP_BASE_SRC)/rtl/*.sv | grep -v /salado_pkg.sv)
+
+# Both releases run the bench with +release_1_2, which leaves MAX_ITEMS at its
+# reset value and only reads it. Release 1.2 answers that read as an unmapped
+# address (+no_max_items), and that response is the one difference allowed.
+LOCKSTEP_ARGS_BASE := +release_1_2 +no_max_items
+LOCKSTEP_ARGS_CURRENT := +release_1_2
+LOCKSTEP_ALLOWED := --allow-address 0x01C
+
+.PHONY: lockstep lockstep-base-sources lockstep-base-build selftest-lockstep
+
+lockstep-base-sources: $(LOCKSTEP_BASE_SRC)/applied.txt
+
+$(LOCKSTEP_BASE_SRC)/applied.txt: tests/lockstep/lockstep.mk
+	@git cat-file -e "$(LOCKSTEP_BASE)^{commit}" 2> /dev/null \
+	    || { echo "lockstep: commit $(LOCKSTEP_BASE), the build commit of release 1.2, is not in this clone's history"; exit 1; }
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(LOCKSTEP_BASE) rtl eco/rtl.patch | tar -x -C $(@D)
+	patch -p1 -d $(@D) --fuzz=0 --forward --batch --no-backup-if-mismatch < $(@D)/eco/rtl.patch \
+	    || { echo "lockstep: eco/rtl.patch of $(LOCKSTEP_BASE) does not apply to its rtl/"; exit 1; }
+	git rev-parse $(LOCKSTEP_BASE) > $@
 
 # The testbench with the port trace bound in: $(1) build folder, $(2) RTL files
 define lockstep_build
@@ -26,79 +43,91 @@ $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-sty
     > $(1)/build.log 2>&1 || { grep -A3 "%Error" $(1)/build.log | head -40; exit 1; }
 endef
 
-# Runs $(3) of tb/runs.txt on the build in $(1), each leaving RUN.trace, RUN.log
-# and RUN.status in $(2). Every register starts at zero, because random start
-# values are drawn in a different order once the versions hold different registers.
+# Runs $(3) of tb/runs.txt on the build in $(1) with the plusargs $(4), each
+# leaving RUN.trace, RUN.log and RUN.status in $(2). Every register starts at
+# zero, because random start values are drawn in a different order once the
+# versions hold different registers.
 define lockstep_runs
 mkdir -p $(2); \
 for run in $(3); do \
     line=$$(grep -E -- "\+test=$$run( |$$)" tb/runs.txt); \
     test -n "$$line" || { echo "lockstep: no run $$run in tb/runs.txt"; exit 1; }; \
     rm -f $(2)/$$run.trace $(2)/$$run.log $(2)/$$run.status; \
-    timeout 300 $(1)/obj/Vsalado_tb $$line +verilator+rand+reset+0 +verilator+seed+$(SIM_SEED) \
+    timeout 300 $(1)/obj/Vsalado_tb $(4) $$line +verilator+rand+reset+0 +verilator+seed+$(SIM_SEED) \
         +period_ns=$(BENCH_PERIOD_NS) +port_trace=$(2)/$$run.trace \
         > $(2)/$$run.log 2>&1; \
     echo $$? > $(2)/$$run.status; \
 done
 endef
 
-# builds, each with the testbench of release 1.1
-$(LOCKSTEP_RELEASE_DIR)/obj/Vsalado_tb: $(LOCKSTEP_RELEASE_FILES) $(LOCKSTEP_BENCH)
-	$(call lockstep_build,$(LOCKSTEP_RELEASE_DIR),$(LOCKSTEP_RELEASE_FILES))
+# builds, each with the testbench of release 2.0
+$(LOCKSTEP_BASE_DIR)/obj/Vsalado_tb: $(LOCKSTEP_BASE_SRC)/applied.txt $(LOCKSTEP_BENCH)
+	$(call lockstep_build,$(LOCKSTEP_BASE_DIR),$(lockstep_base_files))
 
-$(LOCKSTEP_ECO_DIR)/obj/Vsalado_tb: $(LOCKSTEP_ECO_DONE) $(LOCKSTEP_BENCH)
-	@ls $(LOCKSTEP_ECO_FILES) > /dev/null || { echo "lockstep: the release 1.2 sources are incomplete"; exit 1; }
-	$(call lockstep_build,$(LOCKSTEP_ECO_DIR),$(LOCKSTEP_ECO_FILES))
+$(LOCKSTEP_CURRENT_DIR)/obj/Vsalado_tb: $(RTL_FILES) $(LOCKSTEP_BENCH)
+	$(call lockstep_build,$(LOCKSTEP_CURRENT_DIR),$(RTL_FILES))
 
-$(LOCKSTEP_DIR)/planted/obj/Vsalado_tb: $(LOCKSTEP_ECO_DONE) $(LOCKSTEP_BENCH) tests/lockstep/planted_rresp.patch
-	rm -rf $(LOCKSTEP_DIR)/planted/rtl
-	mkdir -p $(LOCKSTEP_DIR)/planted/rtl
-	cp $(LOCKSTEP_ECO_FILES) $(LOCKSTEP_DIR)/planted/rtl/
-	patch -s -p1 -d $(LOCKSTEP_DIR)/planted < tests/lockstep/planted_rresp.patch
-	$(call lockstep_build,$(LOCKSTEP_DIR)/planted,$(addprefix $(LOCKSTEP_DIR)/planted/rtl/,$(notdir $(RTL_FILES))))
+lockstep-base-build: $(LOCKSTEP_BASE_DIR)/obj/Vsalado_tb
 
-# every run on both versions
+# every run on both releases
 LOCKSTEP_TRACES := $(LOCKSTEP_DIR)/traces
 
-lockstep: $(LOCKSTEP_RELEASE_DIR)/obj/Vsalado_tb $(LOCKSTEP_ECO_DIR)/obj/Vsalado_tb
-	@$(call lockstep_runs,$(LOCKSTEP_RELEASE_DIR),$(LOCKSTEP_TRACES)/release_1.1,$(LOCKSTEP_RUN_NAMES))
-	@$(call lockstep_runs,$(LOCKSTEP_ECO_DIR),$(LOCKSTEP_TRACES)/release_1.2,$(LOCKSTEP_RUN_NAMES))
-	$(PYTHON) tests/lockstep/compare_traces.py $(LOCKSTEP_TRACES)/release_1.1 $(LOCKSTEP_TRACES)/release_1.2 \
-	    $(LOCKSTEP_RUN_NAMES)
+lockstep: $(LOCKSTEP_BASE_DIR)/obj/Vsalado_tb $(LOCKSTEP_CURRENT_DIR)/obj/Vsalado_tb
+	@$(call lockstep_runs,$(LOCKSTEP_BASE_DIR),$(LOCKSTEP_TRACES)/release_1.2,$(LOCKSTEP_RUN_NAMES),$(LOCKSTEP_ARGS_BASE))
+	@$(call lockstep_runs,$(LOCKSTEP_CURRENT_DIR),$(LOCKSTEP_TRACES)/release_2.0,$(LOCKSTEP_RUN_NAMES),$(LOCKSTEP_ARGS_CURRENT))
+	$(PYTHON) tests/lockstep/compare_traces.py $(LOCKSTEP_ALLOWED) $(LOCKSTEP_TRACES)/release_1.2 \
+	    $(LOCKSTEP_TRACES)/release_2.0 $(LOCKSTEP_RUN_NAMES)
 
-# Planted difference and bad trace folders, each of which the comparison must
-# refuse with the reason given. The release 1.2 build, the one called current here, run twice must
-# compare the same.
+# A planted difference, a missing history and bad trace folders, each of
+# which must be refused with the reason given. The release 2.0 build, called
+# current here, run twice must compare the same.
 LOCKSTEP_SELFTEST := $(LOCKSTEP_DIR)/selftest
 LOCKSTEP_SELFTEST_RUN := limits
+LOCKSTEP_PLANTED := $(LOCKSTEP_DIR)/planted
+
+$(LOCKSTEP_PLANTED)/obj/Vsalado_tb: $(RTL_FILES) $(LOCKSTEP_BENCH) tests/lockstep/planted_rresp.patch
+	rm -rf $(LOCKSTEP_PLANTED)/rtl
+	mkdir -p $(LOCKSTEP_PLANTED)/rtl
+	cp $(RTL_FILES) $(LOCKSTEP_PLANTED)/rtl/
+	patch -s -p1 -d $(LOCKSTEP_PLANTED) < tests/lockstep/planted_rresp.patch
+	$(call lockstep_build,$(LOCKSTEP_PLANTED),$(addprefix $(LOCKSTEP_PLANTED)/,$(RTL_FILES)))
 
 define lockstep_refuses
 rm -rf $(LOCKSTEP_SELFTEST)/$(1)
 cp -r $(LOCKSTEP_SELFTEST)/current $(LOCKSTEP_SELFTEST)/$(1)
 $(2)
-$(PYTHON) tests/lockstep/compare_traces.py $(LOCKSTEP_SELFTEST)/current $(LOCKSTEP_SELFTEST)/$(1) \
+$(PYTHON) tests/lockstep/compare_traces.py $(LOCKSTEP_ALLOWED) $(LOCKSTEP_SELFTEST)/current $(LOCKSTEP_SELFTEST)/$(1) \
     $(LOCKSTEP_SELFTEST_RUN) > $(LOCKSTEP_SELFTEST)/$(1).out; \
-status=$$?; head -1 $(LOCKSTEP_SELFTEST)/$(1).out; \
+status=$$?; sed -n 2p $(LOCKSTEP_SELFTEST)/$(1).out; \
 test $$status -eq 1 && grep -q "$(3)" $(LOCKSTEP_SELFTEST)/$(1).out \
     || { echo "selftest-lockstep: $(1) was not refused with '$(3)'"; exit 1; }
 endef
 
-selftest-lockstep: $(LOCKSTEP_ECO_DIR)/obj/Vsalado_tb $(LOCKSTEP_DIR)/planted/obj/Vsalado_tb
-	@$(call lockstep_runs,$(LOCKSTEP_ECO_DIR),$(LOCKSTEP_SELFTEST)/current,$(LOCKSTEP_SELFTEST_RUN))
-	@$(call lockstep_runs,$(LOCKSTEP_ECO_DIR),$(LOCKSTEP_SELFTEST)/current_again,$(LOCKSTEP_SELFTEST_RUN))
-	@$(call lockstep_runs,$(LOCKSTEP_DIR)/planted,$(LOCKSTEP_SELFTEST)/planted,$(LOCKSTEP_SELFTEST_RUN))
+selftest-lockstep: $(LOCKSTEP_CURRENT_DIR)/obj/Vsalado_tb $(LOCKSTEP_PLANTED)/obj/Vsalado_tb
+	@$(call lockstep_runs,$(LOCKSTEP_CURRENT_DIR),$(LOCKSTEP_SELFTEST)/current,$(LOCKSTEP_SELFTEST_RUN),$(LOCKSTEP_ARGS_CURRENT))
+	@$(call lockstep_runs,$(LOCKSTEP_CURRENT_DIR),$(LOCKSTEP_SELFTEST)/current_again,$(LOCKSTEP_SELFTEST_RUN),$(LOCKSTEP_ARGS_CURRENT))
+	@$(call lockstep_runs,$(LOCKSTEP_PLANTED),$(LOCKSTEP_SELFTEST)/planted,$(LOCKSTEP_SELFTEST_RUN),$(LOCKSTEP_ARGS_CURRENT))
 
-	@$(PYTHON) tests/lockstep/compare_traces.py $(LOCKSTEP_SELFTEST)/current $(LOCKSTEP_SELFTEST)/current_again \
-	    $(LOCKSTEP_SELFTEST_RUN) > $(LOCKSTEP_SELFTEST)/again.out; \
+	@$(PYTHON) tests/lockstep/compare_traces.py $(LOCKSTEP_ALLOWED) $(LOCKSTEP_SELFTEST)/current \
+	    $(LOCKSTEP_SELFTEST)/current_again $(LOCKSTEP_SELFTEST_RUN) > $(LOCKSTEP_SELFTEST)/again.out; \
 	status=$$?; sed "s/^/  /" $(LOCKSTEP_SELFTEST)/again.out; \
 	test $$status -eq 0 || { echo "FAIL selftest lockstep: two runs of the same build differ"; exit 1; }
 
-	@$(PYTHON) tests/lockstep/compare_traces.py $(LOCKSTEP_SELFTEST)/current $(LOCKSTEP_SELFTEST)/planted \
-	    $(LOCKSTEP_SELFTEST_RUN) > $(LOCKSTEP_SELFTEST)/planted.out; \
+	@$(PYTHON) tests/lockstep/compare_traces.py $(LOCKSTEP_ALLOWED) $(LOCKSTEP_SELFTEST)/current \
+	    $(LOCKSTEP_SELFTEST)/planted $(LOCKSTEP_SELFTEST_RUN) > $(LOCKSTEP_SELFTEST)/planted.out; \
 	status=$$?; sed "s/^/  /" $(LOCKSTEP_SELFTEST)/planted.out; \
 	test $$status -eq 1 && grep -q "DIFFERS" $(LOCKSTEP_SELFTEST)/planted.out \
 	    && grep -qE "^ +s_axil_rresp +current 0  planted 2$$" $(LOCKSTEP_SELFTEST)/planted.out \
 	    || { echo "FAIL selftest lockstep: the planted RRESP difference was not found"; exit 1; }
+
+	@rm -rf $(LOCKSTEP_SELFTEST)/history
+	@if $(MAKE) --no-print-directory LOCKSTEP_DIR=$(LOCKSTEP_SELFTEST)/history \
+	        LOCKSTEP_BASE=0000000000000000000000000000000000000000 lockstep-base-sources \
+	        > $(LOCKSTEP_SELFTEST)/history.out 2>&1; then \
+	    echo "FAIL selftest lockstep: release 1.2 was taken from a commit that does not exist"; exit 1; \
+	elif grep -q "is not in this clone's history" $(LOCKSTEP_SELFTEST)/history.out; then \
+	    grep -m1 "lockstep:" $(LOCKSTEP_SELFTEST)/history.out | sed "s/^/  /"; \
+	else echo "FAIL selftest lockstep: a missing commit failed without saying so"; exit 1; fi
 
 	@$(call lockstep_refuses,truncated,sed -i '$$d' $(LOCKSTEP_SELFTEST)/truncated/$(LOCKSTEP_SELFTEST_RUN).trace,different length)
 	@$(call lockstep_refuses,unparsed,sed -i '100s/ [0-9a-f]*$$//' $(LOCKSTEP_SELFTEST)/unparsed/$(LOCKSTEP_SELFTEST_RUN).trace,cannot be parsed)
@@ -106,4 +135,4 @@ selftest-lockstep: $(LOCKSTEP_ECO_DIR)/obj/Vsalado_tb $(LOCKSTEP_DIR)/planted/ob
 	@$(call lockstep_refuses,missing,rm $(LOCKSTEP_SELFTEST)/missing/$(LOCKSTEP_SELFTEST_RUN).trace,no trace)
 	@$(call lockstep_refuses,failed,sed -i '/^BENCH PASS$$/d' $(LOCKSTEP_SELFTEST)/failed/$(LOCKSTEP_SELFTEST_RUN).log,did not end with BENCH PASS)
 	@$(call lockstep_refuses,timeout,echo 124 > $(LOCKSTEP_SELFTEST)/timeout/$(LOCKSTEP_SELFTEST_RUN).status,exited with 124)
-	@echo "PASS selftest lockstep: the planted RRESP difference and six damaged traces are refused"
+	@echo "PASS selftest lockstep: the planted RRESP difference, a missing release 1.2 and six damaged traces are refused"
