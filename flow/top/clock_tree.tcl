@@ -8,6 +8,7 @@ source flow/common/report.tcl
 source flow/top/fences.tcl
 source flow/top/clocks.tcl
 source flow/top/budgets.tcl
+source flow/common/clock_balance.tcl
 
 load_stage 6_detail_place
 read_constraints
@@ -106,13 +107,15 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set tree_options [list -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size]
+set tree_options [list -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+  -apply_ndr none]
 clock_tree_synthesis {*}$tree_options -clk_nets $gated_nets
 clock_tree_synthesis {*}$tree_options -clk_nets [lmap net [dict values $register_nets] {$net getName}]
 
 # copies on the register tree
-# Each copy's gate stands beside its clock pin, fed from the net that feeds the nearest clk leaf buffer,
-# so the copy sees the arrival of the registers around it.
+# Each copy's gate stands beside its clock pin, fed one level above the nearest clk leaf buffer, as the
+# slice feeds its macro gates. Fed beside a leaf buffer, the gate and the copy's clock pin took about
+# 20 ps more than a leaf buffer and its flops, which made the copies the latest sinks of both levels.
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -159,11 +162,16 @@ foreach {copy gate} $copies {
   } else {
     set x [expr {[ord::dbu_to_microns [$box xMin]] - $copy_halo_x - 0.5 - $width}]
   }
-  [$gate findITerm CLK] connect [[$nearest getFirstInput] getNet]
+  set feed [[$nearest getFirstInput] getNet]
+  set parent [[$feed getFirstOutput] getInst]
+  if {[string match BUF* [[$parent getMaster] getName]]} {
+    set feed [[$parent getFirstInput] getNet]
+  }
+  [$gate findITerm CLK] connect $feed
   $gate swapMaster [[ord::get_db] findMaster $copy_gate_master]
   $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $pin_y]
   $gate setPlacementStatus PLACED
-  puts [format "%s: %s beside the feed of %s (%.1f um away)" [$copy getName] [$gate getName] \
+  puts [format "%s: %s on %s, above %s (%.1f um away)" [$copy getName] [$gate getName] [$feed getName] \
     [$nearest getName] $best]
 }
 
@@ -262,8 +270,44 @@ proc balance {port target} {
   return $mean
 }
 
+# even out the clk register tree
+# Pads bring every branch of the top's own clk tree to its latest one before the chain moves the whole
+# tree to the slices' mean, so that the top's registers and copies add no spread of their own.
+set pads [balance_clock_tree [dict get $register_nets clk] $clock_pad_masters $clock_pad_threshold \
+  $clock_pad_tolerance]
+puts "clk register tree pads: $pads"
+fence_new_cells
+detailed_placement
+estimate_parasitics -placement
+
 set clk_mean [balance clk [slice_register_mean]]
 balance axi_clk $clk_mean
+
+# routing rules
+# Every clock net gets twice the spacing, so that wires added beside it later couple no more than its
+# neighbors do now, and the nets above the leaves, the trunk down the spine among them, also get twice
+# the width, which halves the resistance of the long M6 and M7 runs.
+create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_leaf -spacing *2
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set rule clock_leaf
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [branch_net $iterm] ne "" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set rule clock_trunk
+    }
+    if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock] && \
+        [[[$iterm getInst] getMaster] getName] eq "verifier_slice"} {
+      set rule clock_trunk
+    }
+  }
+  assign_ndr -ndr $rule -net [$net getName]
+  incr ruled
+}
+puts "clock nets with a routing rule: $ruled"
 
 check_placement -verbose
 global_connect

@@ -107,6 +107,10 @@ set cts_cluster_size 32
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_step 80.0
 set delay_buffer BUFx4_ASAP7_75t_L
+# Pads even out the clk register tree as in the slice.
+set clock_pad_masters {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_pad_threshold 4.0
+set clock_pad_tolerance 2.0
 set slice_pin_budget 230
 # The slice's clock pin to register latency, 490 ps of the plan less the 230 ps top budget, used only
 # until the slice has a Liberty view.
