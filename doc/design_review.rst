@@ -770,9 +770,10 @@ architecture goes through the same review.
        The first one-beat message on each walker after a change of
        ``MAX_ITEMS``, or after power-up, can then get a wrong verdict.
      - high
-     - Open. The RTL must start the count from ``load_max_items`` when the
-       first beat is also the last, or load the count a cycle later without
-       adding a cycle to the walk.
-     - ``test=commit_reset`` fails on the release 2.0 RTL at the assertion
+     - Fixed. The engine takes the bound from ``load_max_items`` at the
+       first beat and from the walker's latch after it, so a one-beat
+       message starts its count from its own bound.
+     - ``test=commit_reset`` failed before the fix at the assertion
        ``walk_flag_at_bound`` ("walk limit flag 1 after 0 of 16384 items")
-       on its first one-beat probe after power-up
+       on its first one-beat probe after power-up, and passes with it; the
+       walk run's one-beat cases at ``MAX_ITEMS`` 0 and 1
