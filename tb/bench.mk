@@ -88,12 +88,13 @@ $(FAULTS_DIR)/bound_%/sets.txt: model/gen_cases.py model/salado_model.py model/c
 	cp -r tests/cases/max_items $(@D)/cases/
 	$(PYTHON) model/gen_cases.py --walk-items $* --out $(@D)/cases > $@
 
-# Run $(2) on the build in $(1) with the plusargs $(3) must fail with $(4) in its log
+# Run $(2) on the build in $(1) with the plusargs $(3) must fail with $(4) in
+# its log. The RTL's assertions are off, so the bench's own checks decide.
 define bench_must_fail
 line=$$(grep -E -- "\+test=$(2)( |$$)" tb/runs.txt); \
 mkdir -p $(FAULTS_DIR)/logs; \
 log=$(FAULTS_DIR)/logs/$(2).log; \
-timeout 300 $(1)/obj/Vsalado_tb $(3) $$line +verilator+rand+reset+0 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+timeout 300 $(1)/obj/Vsalado_tb +verilator+noassert $(3) $$line +verilator+rand+reset+0 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] && grep -q -- "$(4)" $$log; then \
     echo "$(2) fails with '$(3)': $$(grep -m 1 -E 'BENCH ERROR|Assertion failed' $$log | cut -c 1-170)"; \
 else echo "bench-faults: $(2) does not fail on '$(4)' with '$(3)'"; status=1; fi
@@ -104,7 +105,7 @@ bench-faults: $(SIM_BIN) lockstep-base-build $(foreach bound,$(FAULTS_OFF_BY_ONE
 	@status=0; \
 	allowed=$$(grep -E -- "\+test=walk( |$$)" tb/runs.txt | sed -n 's/.*+walk_cycles_max=\([0-9]*\).*/\1/p'); \
 	test -n "$$allowed" || { echo "bench-faults: the walk run sets no +walk_cycles_max"; exit 1; }; \
-	$(call bench_must_fail,$(LOCKSTEP_BASE_DIR),walk,,MAX_ITEMS read); \
+	$(call bench_must_fail,$(LOCKSTEP_BASE_DIR),walk,,write to 0x01c answered 10); \
 	for bound in $(FAULTS_OFF_BY_ONE); do \
 	    $(call bench_must_fail,$(SIM_DIR),walk,+cases=$(FAULTS_DIR)/bound_$$bound/cases,expected code); \
 	done; \
