@@ -118,24 +118,26 @@ bench-faults: $(SIM_BIN) lockstep-base-build $(foreach bound,$(FAULTS_OFF_BY_ONE
 
 # Faults planted in copies of the RTL, each of which the runs named must fail
 # on their verdicts alone, with the RTL's assertions off. A plant is a perl
-# substitution that must change exactly one line.
+# substitution that must change exactly one line. PLANT_BASE names another
+# copy of the RTL to plant into, which must pass the runs unplanted.
 PLANTED_DIR := $(BUILD)/bench_planted
+PLANT_BASE ?= rtl
 PLANT_reset_value := rtl/salado_pkg.sv|s/16\x27d16384;/16\x27d16383;/
 PLANT_zero_unflagged := rtl/walker_engine.sv|s/walk_limit_q <= item_limit == \x270;/walk_limit_q <= 1\x27b0;/
 PLANT_near_late := rtl/walker_engine.sv|s/walk_near_q <= walk_left_q == ITEMS_W\x27\(2\);/walk_near_q <= walk_left_q == ITEMS_W\x27(3);/
 PLANTS := reset_value zero_unflagged near_late
 PLANT_RUNS := limits walk
 
-$(PLANTED_DIR)/%/obj/Vsalado_tb: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/bench.mk
+$(PLANTED_DIR)/%/obj/Vsalado_tb: $(addprefix $(PLANT_BASE)/,$(notdir $(RTL_FILES))) $(BENCH_MODELS) $(BENCH_FILES) tb/bench.mk
 	rm -rf $(PLANTED_DIR)/$*/rtl
 	mkdir -p $(PLANTED_DIR)/$*/rtl
-	cp $(RTL_FILES) $(PLANTED_DIR)/$*/rtl/
+	cp $(addprefix $(PLANT_BASE)/,$(notdir $(RTL_FILES))) $(PLANTED_DIR)/$*/rtl/
 	@plant='$(PLANT_$*)'; file=$${plant%%|*}; script=$${plant#*|}; \
 	test -n "$$script" || { echo "bench-planted: no plant $*"; exit 1; }; \
 	perl -pi -e "$$script" $(PLANTED_DIR)/$*/$$file; \
-	changed=$$(diff $$file $(PLANTED_DIR)/$*/$$file | grep -c '^>'); \
+	changed=$$(diff $(PLANT_BASE)/$${file#rtl/} $(PLANTED_DIR)/$*/$$file | grep -c '^>'); \
 	test "$$changed" = 1 || { echo "bench-planted: plant $* changed $$changed lines of $$file"; exit 1; }; \
-	diff $$file $(PLANTED_DIR)/$*/$$file | sed 's/^/    /'
+	diff $(PLANT_BASE)/$${file#rtl/} $(PLANTED_DIR)/$*/$$file | sed 's/^/    /'
 	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --x-assign unique --x-initial unique -j $(THREADS) --top-module salado_tb \
 	    --Mdir $(PLANTED_DIR)/$*/obj -o Vsalado_tb $(addprefix $(PLANTED_DIR)/$*/,$(RTL_FILES)) $(BENCH_MODELS) \
