@@ -21,7 +21,7 @@ Structure
    * - file
      - job
    * - ``tb/salado_tb.sv``
-     - clocks and resets, register tasks, and the eleven runs
+     - clocks and resets, register tasks, and the twelve runs
    * - ``tb/message_driver.sv``
      - ingress stream, with optional gaps, stray ``msg_first`` bits, sideband
        noise after the first beat and junk past ``msg_length``
@@ -41,6 +41,13 @@ Structure
    * - ``tb/reset_x_tb.sv``
      - separate four-state check that no control output is unknown after
        both resets (``make sim-x``)
+   * - ``tb/walker_tb.sv``
+     - one walker on every case set that holds a single configuration, in
+       both simulators, after a lint of the walker's RTL (``make
+       walker-test``)
+   * - ``tests/lockstep/``
+     - port trace and comparison of two releases, cycle by cycle (``make
+       lockstep``)
 
 Every input changes at the falling edge of ``clk`` and is sampled at the
 rising edge. ``axi_clk`` rises together with every second rising edge of
@@ -580,7 +587,9 @@ Release 1.2: walk limit
 -----------------------
 
 Release 1.2 ends every walk after ``WALK_ITEMS`` = 16,384 items, as "Salado-MV
-interface", section "Walk order", defines them. The rtl/, tb/ and model/ of
+interface", section "Walk order", defines them. This section records release
+1.2, which ran on patched copies of the sources through make targets that
+release 2.0 has replaced (section "Release 2.0: MAX_ITEMS"). The rtl/, tb/ and model/ of
 release 1.1 stay as they are, and the release 1.2 bench, model and case
 generator are their copies with the patches of eco/ applied (``make
 eco-sources``). The reference model counts an item just before it reads the
@@ -882,3 +891,490 @@ reset, as the block's other assertions do (a change under ``ifndef
 SYNTHESIS`` only: the synthesized slice is the same to the byte), and the
 top's gate-level check then passed on the same databases. The release build
 record gives the run that counts.
+
+Release 2.0: MAX_ITEMS
+----------------------
+
+Release 2.0 turns the walk bound into the register ``MAX_ITEMS`` at 0x01C
+("Salado-MV interface", section "Registers"). Its 16 bits reset to 16,384, the
+bound of release 1.2, and each message takes the value that the register held
+when its first beat was accepted, as it takes ``MAX_DEPTH`` and
+``MAX_TABLES``. With 0 the first item of a walk fails, and 65,535 is the
+largest bound. Release 1.2 answered 0x01C as an unmapped address.
+
+The rtl/, tb/ and model/ of this release carry the walk limit directly, so the
+checks that release 1.2 ran on patched copies now run on the sources: ``make
+model-test``, ``make cases``, ``make sim``, ``make bench-faults`` and ``make
+bench-planted``. The comparison of the walk run with release 1.1 and its
+``+walk_bounded_only`` are gone, because ``make lockstep`` now compares every
+run with release 1.2, whose bound is the same.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``Registers`` in the model holds the three limit registers with their widths
+and reset values, answers an address outside the map with ``SLVERR``, and
+``latch()`` gives the values that a message takes at its first beat.
+``verify()`` takes ``max_items`` beside ``max_depth`` and ``max_tables``. A case
+set that needs a bound of its own carries it as a fifth header word, under the
+first word 0x53414C32 in place of 0x53414C31. Every earlier case file is
+unchanged, and a set of the first format runs at the reset value.
+
+``make model-test`` ran the 102 tests of ``model/test_model.py``, and all
+passed. The new ones cover the register's reset value, width and latching, the
+bounds 0 and 1 on the hand-built message, walks of 65,535 and 65,536 items, a
+bound written with more than 16 bits, the new sets against the model and
+against the generator, and a model with the bound fixed at 16,384, which must
+fail the new sets.
+
+Case sets
+~~~~~~~~~
+
+The generator writes six sets into ``tests/cases/max_items`` (``make
+cases``), all on one schema of eight types.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 60
+
+   * - set
+     - ``MAX_ITEMS``
+     - messages
+     - contents
+   * - ``zero``
+     - 0
+     - 13
+     - walks without an item, which pass, each kind of field as item 1, a
+       one-beat message, and the checks that come before the limit
+       (alignment, root offset, type and length)
+   * - ``one``
+     - 1
+     - 6
+     - walks of one item, which pass, and a table field, a table element, a
+       string element and the field of a one-beat message as item 2
+   * - ``largest``
+     - 65,535
+     - 2
+     - 65,535 items, which pass, and 65,536, which fail at the last element
+   * - ``traffic``, ``traffic.b``
+     - 16,384 and 1
+     - 60 each
+     - the same messages, a quarter of them one beat long, of which 53 change
+       their verdict with the bound
+   * - ``pair``
+     - 40
+     - 4
+     - a walk of table elements and one of string elements, each ending on
+       item 41, a one-beat filler, and a walk of exactly 40 items
+
+The largest walk has root fields 0 to 14 on one table whose 16 fields share a
+vector of 255 empty strings, and field 15 on a second table of that type whose
+last field holds the vector that sets the count. That gives 17 + 255 x 256 +
+238 = 65,535 items in 17 tables and 2.3 KB.
+
+Runs
+~~~~
+
+The bench keeps its twelve runs, the most that sign-off's bench check takes,
+so the new cases go into runs that exist. ``walk`` runs the parts of release
+1.2 first, at the reset value, and then those below. The other runs check the
+register itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what release 2.0 adds
+   * - ``limits``
+     - ``MAX_ITEMS`` in the reset values, the read-back of 0xFFFFFFFF,
+       0xA5A5A5A5, 0x5A5A5A5A and 0 as their low 16 bits, and ``MAX_ITEMS``
+       unchanged by writes to unmapped addresses. 0x030 stands in the list
+       of unmapped addresses where 0x01C stood.
+   * - ``axi_reset``
+     - ``MAX_ITEMS`` written to 65,535 before each AXI reset and read back
+       at 16,384 after it
+   * - ``both_resets``
+     - the same around each pair of resets, and the AXI reset released in
+       both ``clk`` phases: it falls in each phase at alternate delays and
+       rises in each phase at alternate pairs of delays, 30 times each. The
+       run fails unless both phases occur for the fall and for the rise.
+   * - ``walk``
+     - the pair of one slice, the largest bound on two walkers, the bounds 0
+       and 1, and a write in mid-traffic, described below
+
+``+release_1_2`` leaves all of these out and only reads ``MAX_ITEMS``, for the
+port comparison, and ``+no_max_items`` expects that read to find an unmapped
+address, as release 1.2 answers it.
+
+On rtl/ at ``41cbe6a`` ``make sim`` passed all twelve runs in Verilator in
+9.0 s, of which ``walk`` took 6.7 s for 580,795 cycles, and ``workload``
+printed ``FIGURE cycles_per_message 33.0``. Every run also passed in the
+four-state simulator (``make sim4-RUN``).
+
+Walks of one slice reaching the bound
++++++++++++++++++++++++++++++++++++++
+
+Release 1.2's walk run could not tell a bound reached by both walkers of a
+slice in the same cycle from one a cycle apart, and judged a ``WALK_LIMIT``
+verdict's time only against ``+walk_cycles_max``. With the bound at 40 the
+walks are short, so ``walk`` now times each one alone and then in a pair.
+
+Every schedule starts with a core reset, so that dispatch, the schema slots and
+the verdict arbiters start alike, and counts cycles from the reset's release.
+The slow walk (table elements) goes first and lands on walker 0 of slice 0,
+three fillers take walker 0 of slices 1 to 3, and the fast walk (string
+elements), queued at a chosen cycle, lands on walker 1 of slice 0. A walk's
+verdict leaves a fixed number of cycles after the walk reaches its bound, so
+two walks alone whose verdicts leave in the same cycle reach the bound in the
+same cycle. The bench finds the cycle at which to queue the fast walk by
+running it alone until its verdict leaves in the cycle wanted. In a pair, only
+two verdicts that are ready in the same cycle meet at the slice's arbiter,
+which holds one of them for exactly one cycle, so each pair is judged by the
+cycle of each verdict against the same walk alone.
+The cycles below come from ``walk`` on ``41cbe6a`` and count from the
+reset's release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - fast walk's bound
+     - verdicts in the pair (slow, fast)
+     - alone
+   * - in the same cycle
+     - 671, 672
+     - 671, 671
+   * - one cycle later
+     - 671, 672
+     - 671, 672
+   * - one cycle earlier
+     - 671, 670
+     - 671, 670
+   * - both cut by a core reset, then the slow walk and one of exactly 40
+       items
+     - 671, 655 (pass)
+     - 671
+
+With ``+walk_pair_shift=1`` the fast walk is queued one cycle later for the
+pair in the same cycle, its verdict alone leaves in cycle 672, and the run
+fails (``bench-faults``). The last row shows that a walk from a core reset in
+the middle of both walks takes exactly the cycles of a walk from a clean
+start, and that the walker's count starts from the full bound. The count is
+loaded from the bound at each walk's start, so a reset that failed to clear it
+would still not show at the ports, and no run can show it.
+
+Bounds 0, 1 and 65,535
+++++++++++++++++++++++
+
+``MAX_ITEMS`` is written to 65,535 and the two messages of ``largest`` go to
+two walkers, which they hold for about 261,500 cycles. While they walk, the
+register is written to 0 for the set ``zero``, to 1 for ``one``, and to 16,384
+for the write in mid-traffic below, and both long walks must still end with
+the verdicts of 65,535: a pass after 261,532 cycles and ``WALK_LIMIT`` at the
+last element after 261,531. ``+walk_cycles_max`` judges only walks sent with
+the bound at 16,384 or below.
+
+Write in mid-traffic
+++++++++++++++++++++
+
+Messages of ``traffic`` are sent back to back on six walkers. After 20 have
+been accepted, ``MAX_ITEMS`` is written from 16,384 to 1. A message accepted
+before the write must give its verdict under 16,384, one accepted after the
+write response its verdict under 1, and one accepted between the two may give
+either. The run counts the messages in flight at the write whose verdicts
+differ between the bounds, and those accepted after it, and fails if either
+count is 0. In ``walk`` on ``41cbe6a`` 5 walks in flight kept the old bound and 35
+later ones took the new. The interface fixes the edge between the two bounds
+exactly (the ``clk`` edge at which the write's ``BVALID`` rises), but the bench
+takes either verdict for a first beat accepted while the write is under way,
+so a bound that changed a few cycles early or late within that window would
+pass.
+
+The one-beat fault
+~~~~~~~~~~~~~~~~~~
+
+The new runs failed on the RTL of commit ``6a5effd``, the first with
+``MAX_ITEMS``. A message of one beat starts its walk at the same clock edge at
+which the walker latches the message's bound, so the engine loaded its count
+from the bound of the walker's previous message, or from an unknown value
+after power-up. In ``walk`` three one-beat messages got the verdict of the
+previous bound, with the assertions off:
+
+.. code-block:: text
+
+   BENCH ERROR cycle 319306: tag 0xa55c (max_items/zero #3, ...): expected code 0x0d offset 0x18, seen code 0x00 offset 0x0
+   BENCH ERROR cycle 319362: tag 0x0ff0 (max_items/one #2, ...): expected code 0x0d offset 0x14, seen code 0x0d offset 0x10
+   BENCH ERROR cycle 319455: tag 0x6371 (max_items/traffic #3, ...): expected code 0x00 offset 0x0 before, code 0x0d offset 0x14 after, seen code 0x0d offset 0x14
+
+With the assertions on, the engine's own check ``walk_flag_at_bound`` stopped
+``backpressure``, ``commit_reset`` and ``both_resets`` at their first
+one-beat message on a fresh walker (``walk limit flag 1 after 0 of 16384
+items``), and the four-state walker bench stopped the set ``zero`` on the same
+check with the flag unknown. At the reset value the verdicts of release 1.2's
+runs did not change, because every message of those runs takes the same
+bound, but the runs failed on the check. Commit ``41cbe6a`` hands the engine
+``load_max_items`` in the cycle of a first beat (finding Y20 of "Salado-MV
+design review"). The runs below that name it, and the runs on a scratch copy
+under ``build/`` that carried the same change before it, passed.
+
+Port comparison with release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``MAX_ITEMS`` at its reset value, release 2.0 must show at every top
+output what release 1.2 shows, in every cycle, apart from the response to an
+access of 0x01C. ``make lockstep`` takes release 1.2 from the history, as the
+rtl/ of its build commit ``8f2eb78`` with that commit's ``eco/rtl.patch``
+applied, into ``build/``, and it stops with a plain message when the clone
+lacks that commit. It builds the bench of release 2.0 on both releases with the
+port trace bound to ``salado_mv``, and runs every run of ``tb/runs.txt`` on
+both from a start of zeros, with ``+release_1_2`` on both and ``+no_max_items``
+on release 1.2. The comparison (``compare_traces.py --allow-address 0x01C``)
+follows the AXI handshakes in the trace. It lets ``BRESP``, ``RRESP`` and
+``RDATA`` differ only while they carry, or still hold, the response to an
+access of 0x01C, names those responses in its report, and fails on any other
+difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - run
+     - rtl/ at ``41cbe6a``
+     - rtl/ at ``6a5effd``
+   * - ``directed``
+     - same 72,947 cycles
+     - same
+   * - ``random``
+     - same 18,024 cycles
+     - same
+   * - ``workload``
+     - same 7,367 cycles
+     - same
+   * - ``backpressure``
+     - same 20,700 cycles
+     - release 2.0 stops on ``walk_flag_at_bound``
+   * - ``schema_live``
+     - same 15,365 cycles
+     - same
+   * - ``commit_reset``
+     - same 3,209 cycles
+     - release 2.0 stops on ``walk_flag_at_bound``
+   * - ``core_reset``
+     - same 15,365 cycles
+     - same
+   * - ``axi_reset``
+     - same 13,996 cycles except 8 reads of 0x01C (64 cycles of ``RRESP``
+       or ``RDATA``)
+     - the same
+   * - ``both_resets``
+     - same 16,636 cycles except 60 reads of 0x01C (480 cycles)
+     - release 2.0 stops on ``walk_flag_at_bound``
+   * - ``response_reset``
+     - same 8,375 cycles
+     - same
+   * - ``limits``
+     - same 4,297 cycles except 2 reads of 0x01C (16 cycles)
+     - the same
+   * - ``walk``
+     - same 311,820 cycles
+     - same
+
+On ``41cbe6a`` the comparison ends ``PASS port comparison: 12 of 12 runs the
+same``, and on ``6a5effd`` it ended ``FAIL port comparison: 9 of 12 runs the
+same``. Release 1.2 answers every read of 0x01C with ``SLVERR`` and zero data and
+release 2.0 with ``OKAY`` and 0x4000. ``make selftest-lockstep`` plants an
+``RRESP`` bit that rises while ``RVALID`` is low in a copy of the current RTL,
+which the comparison must refuse although an access of 0x01C is allowed to
+differ, and it must refuse a missing release 1.2 commit and six damaged trace
+folders.
+
+Bad inputs and planted faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-faults`` runs the bench with the RTL's assertions off on bad
+inputs and on release 1.2, and each must fail with the line given. All eight
+failed as they must on rtl/ at ``41cbe6a``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input or design
+     - first error
+   * - ``walk`` on release 1.2
+     - ``write to 0x01c answered 10, expected OKAY``
+   * - walk sets written for a bound of 16,383
+       (``gen_cases.py --walk-items``)
+     - the interface's example with 1,023 elements, ``WALK_LIMIT``
+       expected, ``PASS`` seen
+   * - walk sets written for a bound of 16,385
+     - the first of release 1.2's pair, ``WALK_LIMIT`` expected at 0xF98,
+       seen at 0xF94
+   * - ``+walk_cycles_max=234761``
+     - the slowest walk took 234,762 cycles
+   * - ``+walk_reset_cycles=100000``
+     - a reset walk was not discarded
+   * - ``+walk_pair_gap=2``
+     - release 1.2's pair left three cycles apart
+   * - ``+walk_pair_shift=1``
+     - ``the fast walk queued at 462 ends at cycle 672, so the bounds are
+       not reached together``
+   * - ``limits`` with ``+no_max_items``
+     - ``read of 0x01c, unmapped in release 1.2: AXI_DONE, response 00,
+       data 0x00004000``
+
+``make bench-planted`` plants one fault at a time into a copy of the RTL and
+runs ``limits`` and ``walk`` with the assertions off. Each plant must fail at
+least one of them. ``PLANT_BASE`` can name another copy of the RTL to plant
+into. While the one-beat fault was open, every plant into rtl/ would have
+failed ``walk`` through that fault alone, so they first went into the scratch
+copy. They failed there, and again on rtl/ at ``41cbe6a``, with the errors
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - plant
+     - change
+     - first error
+   * - ``reset_value``
+     - ``MAX_ITEMS_RESET`` 16,383
+     - ``limits``: ``MAX_ITEMS`` reads 0x3FFF after the first reset.
+       ``walk``: the interface's example with 1,023 elements ends on
+       ``WALK_LIMIT``
+   * - ``zero_unflagged``
+     - a bound of 0 does not set the limit flag at the walk's start
+     - ``walk``: the string field of ``zero`` passes as item 1
+   * - ``near_late``
+     - the flag of one item left set with two left
+     - ``walk``: the table of two string fields ending on item 16,384
+       fails on its second field
+
+In a scratch copy of the bench that releases every AXI reset of
+``both_resets`` in phase B, as release 1.2 did, the run failed with
+``s_axil_aresetn fell 30 and rose 0 times in phase A, expected both``.
+
+Walker bench
+~~~~~~~~~~~~
+
+``make walker-test`` runs again. Its lint stopped in releases 1.1 and 1.2,
+because ``msg_buffer`` instantiates ``clock_gate``, which the walker bench's
+file list lacked. The list now has ``clock_gate`` and the ICG's model. The lint
+reads the RTL as synthesis does (``-DSYNTHESIS``), because the checks beside
+the clock gates are written for simulation and draw warnings of their own (an
+initial value on a checked register, two clocks on one vector). It keeps one
+waiver, in ``tb/walker_lint.vlt``: ``sch_rsp_valid`` reaches only the checks of
+``walker_schema``. Without the waiver the lint stops on that signal. The bench
+drives ``scan_en`` low and the walker's ``load_max_items``, reads case files of
+both formats, and also takes the six sets of ``max_items``, each of which
+holds a single bound. The walk sets stay with the top-level bench.
+
+On rtl/ at ``6a5effd`` the lint and the two-state runs of all eleven sets
+passed, plain, with stalls and with core resets. The four-state runs stopped on
+the set ``zero`` at ``walk_flag_at_bound`` with the flag unknown, at its first
+one-beat message, which is the fault described above. On ``41cbe6a`` the whole
+``make walker-test`` passed, 44 runs of the eleven sets in both simulators.
+
+Sign-off results
+~~~~~~~~~~~~~~~~
+
+The sign-off command ran ``bench``, ``mutants`` and ``coverage`` with ``-j 3``,
+each run with its own output folder under ``build/signoff``. The first slice
+run met the one-beat fault. While it was open, both configurations were also
+run on the scratch copy, through copies of the configuration and the design
+description under ``build/`` whose RTL paths name the copy. Those runs gave
+the figures of the runs on ``41cbe6a`` exactly, and only the slice's is
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - level
+     - RTL
+     - run
+     - result
+   * - ``verifier_slice``
+     - rtl/ at ``6a5effd``
+     - ``bench.slice``
+     - ``SIGNOFF FAIL``: bench 11 of 15 items (``backpressure``,
+       ``commit_reset``, ``both_resets`` and ``walk`` stop on
+       ``walk_flag_at_bound``), and coverage and mutants cannot judge,
+       because ``walk`` fails with no mutant on
+   * - ``verifier_slice``
+     - rtl/ at ``41cbe6a``
+     - ``bench.slice.41cbe6a``
+     - 12 of 12 runs through the four instances, 6.5 s of simulation;
+       lines 100 % (946 of 946), branches 99.6 % (454 of 456); mutants
+       86.7 % (26 of 30, 3 others proved equivalent, 1 set aside) and 85 %
+       of control (17 of 20)
+   * - ``salado_mv``
+     - rtl/ at ``41cbe6a``
+     - ``bench.top``
+     - 12 of 12 runs, ``bench_cycles_per_message`` 33, 8.2 s of
+       simulation; lines 100 % (1268 of 1268), branches 99.7 % (595 of
+       597); mutants 90 % (27 of 30) and 85 % of control (17 of 20, 1 other
+       proved equivalent)
+   * - ``verifier_slice``
+     - scratch copy
+     - ``bench.slice.fixed``
+     - the same figures, draw and survivors as ``bench.slice.41cbe6a``
+
+The scores equal those of release 1.2 (slice 86.7 % and 85 %, top 90 % and
+85 %), and both levels miss the same two branches as before: the
+``test_mode`` arm of ``reset_delay`` and the saturation arm of the engine's
+table count. One mutant of the top's draw fell on the new down count (25,
+bit 15 of the decremented count stuck at 1), and ``walk`` caught it. The
+survivors at the slice are 6, 7, 10, 11, 91, 102 and 109, and at
+the top 3, 10, 14, 94, 107 and 109. Slice mutants 6 to 102 and top mutants 3
+to 94 are those of release 1.2 (section "Misses and limits"). Slice mutant 11
+still survives although the pair now makes two verdicts meet at the slice's
+arbiter, because the interface leaves their order free and the bench takes
+either. The walker engine's text changed, so its other mutants were drawn
+afresh:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - level
+     - mutant
+     - change, and what we know
+   * - slice
+     - 109
+     - control draw. The engine counts cycles without a vtable row instead
+       of the rows, the same change as mutant 108 of release 1.2, which no
+       message of the case sets shows.
+   * - top
+     - 107
+     - control draw. ``string_entry_q`` loads in every cycle instead of only
+       when a string field is taken. It is read in the cycle after the take,
+       when it still holds the taken entry, and we have not found a message
+       in which a later read sees a different one.
+   * - top
+     - 109
+     - control draw. ``field_q`` loads in every cycle except the one that
+       takes a field, so it takes the field's index one cycle late. In the
+       cycles before a take, the search already points at the field that is
+       taken, so ``field_q`` holds the right index except where the search
+       result changes in the cycle of the take, as when a row of the schema
+       arrives in that cycle. We have not found a message that shows it, so
+       it stays a miss.
+
+Limits of the release 2.0 runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The count of a walker is loaded from the bound at the start of each walk, so
+a core reset that failed to clear it would not show at the ports, and the
+runs cannot show it. What they show is that a walk started after a core
+reset in the middle of a walk takes exactly the cycles of a clean start and
+gets the whole bound. The longest walk at 65,535 items that the specification
+estimates (about 739,700 cycles) was not run. The largest bound runs on walks
+of empty strings, about 4 cycles an item, to keep the bench within its time,
+and ``+walk_cycles_max`` judges only walks at the reset value or below. The
+bench still cannot see which walker takes a message, and the pair relies on
+the order of dispatch that the specification gives. Top mutant 109 survives
+without a test that catches it. The netlist runs of sign-off's ``gatesim``
+check and the whole sign-off were not run for this document.
