@@ -1360,8 +1360,10 @@ afresh:
        cycles before a take, the search already points at the field that is
        taken, so ``field_q`` holds the right index except where the search
        result changes in the cycle of the take, as when a row of the schema
-       arrives in that cycle. We have not found a message that shows it, so
-       it stays a miss.
+       arrives in that cycle. Planted into every walker of a scratch copy,
+       it passed ``directed``, ``random``, ``schema_live``, ``backpressure``
+       and ``limits``. We have not found a message that shows it, so it
+       stays a miss.
 
 Limits of the release 2.0 runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
