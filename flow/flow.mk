@@ -38,8 +38,9 @@ $(eval $(call slice_stage,6_detail_place,detail_place,$(SLICE_RESULTS)/5_global_
 
 # clock tree to final database
 $(eval $(call slice_stage,7_cts,clock_tree,$(SLICE_RESULTS)/6_detail_place.odb $(SLICE_SDC) \
-  flow/common/clock_report.tcl))
-$(eval $(call slice_stage,8_repair,clock_repair,$(SLICE_RESULTS)/7_cts.odb $(SLICE_TIMING)))
+  flow/common/clock_report.tcl flow/common/clock_balance.tcl))
+$(eval $(call slice_stage,8_repair,clock_repair,$(SLICE_RESULTS)/7_cts.odb $(SLICE_TIMING) \
+  flow/common/clock_report.tcl flow/common/clock_balance.tcl))
 $(eval $(call slice_stage,9_global_route,global_route,$(SLICE_RESULTS)/8_repair.odb $(SLICE_TIMING)))
 $(eval $(call slice_stage,10_detail_route,detail_route,$(SLICE_RESULTS)/9_global_route.odb flow/common/report.tcl))
 $(eval $(call slice_stage,11_route_repair,route_repair,$(SLICE_RESULTS)/10_detail_route.odb $(SLICE_TIMING) \

@@ -282,30 +282,132 @@ proc cells_above {iterm} {
   return $chain
 }
 
+# Returns the latest clocked sink and its arrival, and how many sinks the
+# clock reaches.
 proc latest_sink {} {
   set latest ""
+  set count 0
   foreach pin [all_registers -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6 && ($latest eq "" || $arrival > [lindex $latest 1])} {
-      set latest [list $pin $arrival]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      incr count
+      if {$latest eq "" || $arrival > [lindex $latest 1]} {
+        set latest [list $pin $arrival]
+      }
     }
   }
-  return $latest
+  return [list {*}$latest $count]
+}
+
+# True where no sink comes later than cap and the clock still reaches count sinks
+proc none_later {cap count} {
+  lassign [latest_sink] pin arrival reached
+  return [expr {$arrival <= $cap + 0.1 && $reached == $count}]
+}
+
+# Returns up to three tree nets, nearest first, that a buffer could hang from
+# instead. Each is in the same gated branch, driven within reach (um) and at
+# least 10 ps before the buffer's own feed, and not below the buffer itself.
+proc earlier_feeds {inst reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set feed [[$inst getFirstInput] getNet]
+  set domain [gate_domain $feed]
+  set feed_driver [$feed getFirstOutput]
+  set feed_pin [get_pins -quiet "[[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]"]
+  set feed_arrival [get_property $feed_pin arrival_max_rise]
+  lassign [$inst getLocation] x y
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $feed} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $reach * $dbu || [$driver getInst] eq $inst || [gate_domain $net] ne $domain || \
+        $inst in [cells_above [[$driver getInst] getFirstInput]]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival > $feed_arrival - 10.0} {
+      continue
+    }
+    lappend found [list $net $distance]
+  }
+  return [lmap entry [lrange [lsort -integer -index 1 $found] 0 2] {lindex $entry 0}]
+}
+
+# A buffer whose only load was hung elsewhere is left driving nothing. Takes
+# out such buffers from net upwards, with their nets, and returns them.
+proc remove_idle_buffers {net} {
+  set removed {}
+  while {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $removed
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set feed [[$inst getFirstInput] getNet]
+    lappend removed $inst
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $feed
+  }
+  return $removed
+}
+
+# Median of a tree buffer's driver and loads, where its wires are shortest
+proc tree_cell_centre {inst} {
+  set xs {}
+  set ys {}
+  set driver [[[$inst getFirstInput] getNet] getFirstOutput]
+  set pins [list $driver]
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  foreach pin $pins {
+    if {$pin eq "NULL"} {
+      continue
+    }
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
 }
 
 # A buffer that drives one clock cell a short way off is a repeater that the
 # tree builder added to even out its own model. On the way to the latest sink
-# each such buffer is bypassed, and each clock cell is then tried one size up.
-# A change is kept where the latest sink of the whole tree comes earlier by
-# it. Returns the number of changes kept.
-proc shorten_latest_path {root_net rounds bypass_reach} {
+# each such buffer is bypassed, every other buffer is tried at the median of
+# its driver and loads, and each clock cell is then tried one size up.
+# A change is kept where that sink comes earlier by it and no other sink
+# comes later than it was. Each round takes the latest sink anew, and the
+# rounds end when its path can be sped up no further. Returns the number of
+# changes kept.
+proc shorten_latest_path {root_net rounds bypass_reach rehang_reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set kept 0
   set bypassed {}
   for {set round 0} {$round < $rounds} {incr round} {
     update_clock_estimate
-    lassign [latest_sink] pin best
+    lassign [latest_sink] pin best count
+    set cap $best
     set chain [cells_above [$block findITerm [get_full_name $pin]]]
     set changed 0
     foreach inst [lrange $chain 1 end] {
@@ -325,15 +427,64 @@ proc shorten_latest_path {root_net rounds bypass_reach} {
       $load disconnect
       $load connect $input_net
       update_clock_estimate
-      set arrival [lindex [latest_sink] 1]
-      if {$arrival < $best - 0.5} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival < $best - 0.5 && [none_later $cap $count]} {
         set best $arrival
         lappend bypassed $inst
+        set net [$output getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
         incr kept
         incr changed
       } else {
         $load disconnect
         $load connect [$output getNet]
+      }
+    }
+    foreach inst [lrange $chain 2 end] {
+      if {$inst in $bypassed || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [$inst getFirstInput]
+      set feed [$input getNet]
+      set original $feed
+      foreach candidate [earlier_feeds $inst $rehang_reach] {
+        $input disconnect
+        $input connect $candidate
+        update_clock_estimate
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival < $best - 0.5 && [none_later $cap $count]} {
+          set best $arrival
+          set feed $candidate
+          incr kept
+          incr changed
+        } else {
+          $input disconnect
+          $input connect $feed
+        }
+      }
+      if {$feed ne $original} {
+        lappend bypassed {*}[remove_idle_buffers $original]
+      }
+    }
+    foreach inst [lrange $chain 1 end] {
+      if {$inst in $bypassed || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      lassign [tree_cell_centre $inst] centre_x centre_y
+      if {abs($x - $centre_x) + abs($y - $centre_y) < 2 * $dbu} {
+        continue
+      }
+      $inst setLocation $centre_x $centre_y
+      update_clock_estimate
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival < $best - 0.5 && [none_later $cap $count]} {
+        set best $arrival
+        incr kept
+        incr changed
+      } else {
+        $inst setLocation $x $y
       }
     }
     foreach inst [lrange $chain 1 end] {
@@ -347,8 +498,8 @@ proc shorten_latest_path {root_net rounds bypass_reach} {
       }
       $inst swapMaster [[ord::get_db] findMaster $larger]
       update_clock_estimate
-      set arrival [lindex [latest_sink] 1]
-      if {$arrival < $best - 0.5} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival < $best - 0.5 && [none_later $cap $count]} {
         set best $arrival
         incr kept
         incr changed
@@ -359,11 +510,6 @@ proc shorten_latest_path {root_net rounds bypass_reach} {
     if {$changed == 0} {
       break
     }
-  }
-  foreach inst $bypassed {
-    set net [[$inst getFirstOutput] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
   }
   update_clock_estimate
   return $kept
@@ -500,4 +646,27 @@ proc rehome_far_sinks {reach} {
   }
   update_clock_estimate
   return $moved
+}
+
+# Takes out every pad, so that a tree can be sped up and evened out afresh on
+# better estimates. Returns the number of pads taken out.
+proc remove_clock_pads {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clk_pad_* [$inst getName]]} {
+      continue
+    }
+    set input_net [[$inst getFirstInput] getNet]
+    set output_net [[$inst getFirstOutput] getNet]
+    set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+  return $removed
 }

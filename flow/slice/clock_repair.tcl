@@ -28,15 +28,21 @@ set_wire_rc -clock -layer $clock_wire_layer
 # core about 15 ps fast against the routed slice, so the tree is sped up and
 # padded once more on the routes of a trial global route, before any repair
 # depends on it.
-# A second round starts from a full route again, because an incremental route
-# can lay a touched net anew and move its branch by tens of picoseconds.
+# The pads of the tree stage come out first, because on a tree that is
+# already even no single path can bring the latest sink earlier, and nothing
+# would be sped up. A second round starts from a full route again, because an
+# incremental route can lay a touched net anew and move its branch by tens of
+# picoseconds.
 set clk_net [[[ord::get_db_block] findBTerm clk] getNet]
+puts "pads of the tree stage taken out: [remove_clock_pads]"
 for {set round 1} {$round <= 2} {incr round} {
   global_route
+  estimate_parasitics -global_routing
+  report_late_arrivals $results/reports/8_repair.round$round.sinks.txt
   set clock_balance_routes 1
   global_route -start_incremental
   set rehomed [rehome_far_sinks $clock_leaf_reach]
-  set shortened [expr {$round == 1 ? [shorten_latest_path $clk_net 12 $clock_bypass_reach] : 0}]
+  set shortened [expr {$round == 1 ? [shorten_latest_path $clk_net 40 $clock_bypass_reach $clock_rehang_reach] : 0}]
   set pads [balance_clock_tree $clk_net $clock_pad_masters $clock_pad_threshold $clock_pad_tolerance]
   global_route -end_incremental
   set clock_balance_routes 0

@@ -179,7 +179,7 @@ detailed_placement
 # sink is sped up first, since pads only delay.
 set rehomed [rehome_far_sinks $clock_leaf_reach]
 puts "far sinks moved to a nearer leaf: $rehomed"
-set shortened [shorten_latest_path $clk_net 12 $clock_bypass_reach]
+set shortened [shorten_latest_path $clk_net 40 $clock_bypass_reach $clock_rehang_reach]
 puts "clock cells bypassed or upsized toward the latest sink: $shortened"
 set pads [balance_clock_tree $clk_net $clock_pad_masters $clock_pad_threshold $clock_pad_tolerance]
 puts "clock pads: $pads"

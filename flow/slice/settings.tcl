@@ -127,9 +127,11 @@ set clock_pad_threshold 4.0
 set clock_pad_tolerance 2.0
 # A sink more than clock_leaf_reach (ps) after the median of its leaf moves to
 # a nearer leaf. A buffer that drives a single clock cell within
-# clock_bypass_reach (um) is a repeater.
+# clock_bypass_reach (um) is a repeater. A buffer on the way to the latest
+# sink may hang from an earlier tree net within clock_rehang_reach (um).
 set clock_leaf_reach 8.0
 set clock_bypass_reach 25.0
+set clock_rehang_reach 40.0
 # free sites on each side of a clock tree cell
 set clock_cell_padding 4
 
