@@ -67,7 +67,7 @@ $(TOP_RESULTS)/$(1).odb: flow/top/$(2).tcl $(3) $(TOP_SCRIPTS)
 endef
 
 $(eval $(call top_late_stage,7_cts,clock_tree,$(TOP_RESULTS)/6_detail_place.odb $(TOP_TIMING) $(wildcard $(SLICE_SINKS)) \
-  flow/top/clocks.tcl flow/common/clock_report.tcl flow/common/report.tcl))
+  flow/top/clocks.tcl flow/common/clock_balance.tcl flow/common/clock_report.tcl flow/common/report.tcl))
 $(eval $(call top_late_stage,8_repair,clock_repair,$(TOP_RESULTS)/7_cts.odb $(TOP_MODES) flow/top/hold.tcl))
 $(eval $(call top_late_stage,9_global_route,global_route,$(TOP_RESULTS)/8_repair.odb $(TOP_MODES)))
 $(eval $(call top_late_stage,10_detail_route,detail_route,$(TOP_RESULTS)/9_global_route.odb flow/top/drc.tcl \
