@@ -442,6 +442,30 @@ named in the last column.
      - 0
      - 3,628
      - "Walk bound ECO"
+   * - S18
+     - slice
+     - release 2.0 from the sources: MAX_ITEMS, spare groups, the revised
+       clock tree, build commit of release 2.0
+     - final, GDS, views, whole sign-off
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - see the record
+     - see the record
+     - "Base revision 2.0"
+   * - R12
+     - top
+     - release 2.0 from the sources with S18's views: spare groups, the
+       schema copies' gates one level higher
+     - timing ECO, whole sign-off
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - see the record
+     - see the record
+     - "Base revision 2.0"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
 database. Where a row gives a sign-off figure, it is the sign-off command's own
