@@ -442,6 +442,160 @@ named in the last column.
      - 0
      - 3,628
      - "Walk bound ECO"
+   * - C1
+     - slice
+     - release 2.0 RTL before MAX_ITEMS, clock scripts of release 1.2; latest sink 266.5 ps, spread 74.8 ps
+     - final
+     - -4.9
+     - n/a
+     - +13.9
+     - n/a
+     - 0
+     - n/a
+     - "Base revision 2.0"
+   * - C2
+     - slice
+     - MAX_ITEMS and spare groups (6a5effd), clock scripts of release 1.2; latest sink 312.0 ps, spread 59.6 ps
+     - final
+     - -21.2
+     - -45.0
+     - +1.9
+     - n/a
+     - 0
+     - n/a
+     - "Base revision 2.0"
+   * - C3
+     - slice
+     - as C2, trials of the tree stage alone: the builder's own repair (no change), gated leaves of 64, pads on the timer's arrivals, longer buffer distance, larger buffers; latest 285.4 to 296.6 ps on the placement estimate
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - "Base revision 2.0"
+   * - C4
+     - slice
+     - as C2, new tree script: port registers on the root tree, leaves of 64, pads, sizing, clock routing rule, room around tree cells; latest sink 300.3 ps
+     - final
+     - +5.9
+     - n/a
+     - +7.5
+     - n/a
+     - 0
+     - n/a
+     - "Base revision 2.0"
+   * - C5
+     - slice
+     - as C4, rule set before the pads, single-load repeaters taken out of the latest path; latest sink 299.2 ps
+     - final
+     - +13.3
+     - n/a
+     - +8.9
+     - n/a
+     - 0
+     - n/a
+     - "Base revision 2.0"
+   * - C6
+     - slice
+     - as C5, the tree evened out again on a trial global route in the repair stage; latest sink 268.7 ps
+     - final
+     - +10.0
+     - n/a
+     - +13.5
+     - n/a
+     - 0
+     - n/a
+     - "Base revision 2.0"
+   * - C7
+     - slice
+     - as C6, far sinks of a leaf moved to a nearer leaf, two global-route rounds (968bc3e); latest sink 264.4 ps, spread 26.9 ps
+     - final
+     - +23.9
+     - 0
+     - +11.5
+     - n/a
+     - 0
+     - n/a
+     - "Base revision 2.0"
+   * - C8
+     - top
+     - copies' gates one level above the leaf, the register tree evened out, clock routing rule (b423301), with C7's views; skew across the hierarchy 29.7 ps at SS
+     - timing ECO
+     - +160.0
+     - 0
+     - +10.0
+     - n/a
+     - 0
+     - n/a
+     - "Base revision 2.0"
+   * - C9
+     - slice
+     - as C7 without any clock routing rule; latest sink 311.8 ps, clock net coupling 244.5 fF against 195.2 fF
+     - final
+     - +2.4
+     - n/a
+     - +12.3
+     - n/a
+     - 0
+     - n/a
+     - "Base revision 2.0"
+   * - C10
+     - both
+     - C2's netlist, clock scripts of release 1.2 at both levels; skew across the hierarchy 62.4 ps, slice latest 308.0 ps in flat timing
+     - timing ECO
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - "Base revision 2.0"
+   * - C11
+     - slice
+     - the scripts of C7 on the RTL with the one-beat fix (41cbe6a); latest sink 312.5 ps, the tree zig-zags across the macro row
+     - final
+     - -16.6
+     - -28.4
+     - +7.5
+     - n/a
+     - 0
+     - n/a
+     - "Base revision 2.0"
+   * - C12
+     - both
+     - C11's netlist, slice clock scripts of release 1.2, top scripts of C8; latest sink 284.4 ps, skew across the hierarchy 62.1 ps, flat +104.6 / +2.7 ps
+     - timing ECO
+     - +7.7
+     - 0
+     - +13.2
+     - n/a
+     - 0
+     - n/a
+     - "Base revision 2.0"
+   * - C13
+     - slice
+     - as C11, buffers of the latest path hung from earlier tree nets (trial read a stale tree stage); latest sink 282.9 ps, 2 router markers
+     - final
+     - +18.6
+     - n/a
+     - +12.1
+     - n/a
+     - 2
+     - n/a
+     - "Base revision 2.0"
+   * - C14
+     - slice
+     - as C13 from a clean build, a buffer left driving nothing removed, tree stages depending on the balancing script (dab970b); latest sink 280.0 ps, spread 27.8 ps
+     - final
+     - +19.5
+     - 0
+     - +13.0
+     - n/a
+     - 0
+     - n/a
+     - "Base revision 2.0"
    * - S18
      - slice
      - release 2.0 from the sources: MAX_ITEMS, spare groups, the revised
@@ -473,6 +627,9 @@ on that database, with its own extraction and one corner a session. Runs E1 to
 E3 were trials of the top's scripts on early slice views and do not count as
 results, and runs K1 to K4 were trials of the slice ECO's clock wiring in a
 scratch copy of its scripts, which are not kept; the record "Walk bound ECO"
-says what each changed. Their WNS is the flow's own, read at the stage named. Runs S1 to S3 kept their cell counts but not their area. Run S4 was
+says what each changed. Their WNS is the flow's own, read at the stage named. Runs C1 to C14 were
+trials of the release 2.0 clock tree in scratch copies, with the latest sink
+and spread from the slice's clock check at SS (late arrivals with the 5%
+derate) or, for C3, from the tree stage's placement estimate. Runs S1 to S3 kept their cell counts but not their area. Run S4 was
 repeated from a clean build (same netlist and scripts) and gave the same
 figures to the tenth of a picosecond.
