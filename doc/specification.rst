@@ -1276,31 +1276,155 @@ Clock structure of release 2.0
 
 Release 2.0 builds both trees anew with a revised structure. In release 1.1
 the skew across the hierarchy reached 88.5 ps of its 100 ps and the slice's
-latest sink 291.4 ps of its 300 ps (SS, runs S16 with R11). The skew was the
-distance between two groups of sinks. The latest were the top's schema copies
-at 493.1 ps, whose clock gates stood at the leaf level, where a gate is slower
-than the buffer it replaced. The earliest were the slice's port registers at
-404.6 ps, on a short root branch of their own beside the slice's clock pin.
-Inside the slice the two walkers' gated trees arrived unequally, and release
-1.2's ECO moved walker 0's whole tree about 2 ps later, because new and
-rerouted wires ran beside its clock nets.
+latest sink 291.4 ps of its 300 ps (SS, runs S16 with R11), and release 1.2's
+ECO moved the latest sink to 293.5 ps (run S17). The skew was the distance
+between two groups of sinks. The latest were the top's schema copies at 493.1
+ps, whose clock gates stood at the leaf level, where a gate is slower than the
+buffer it replaced. The earliest were the slice's port registers at 404.6 ps,
+which hung behind a root buffer of their own with a chain of delay buffers
+that brought them toward the mean but never past it. Inside the slice the two
+walkers' gated trees arrived unequally.
 
-The plan changes four things:
+The slice's tree stage works in this order:
 
-* The copies' clock gates are fed one level higher, as the slice's macro gates
-  are (section "Power on the workload"), so that each copy is clocked among
-  the top's registers.
-* The slice's port registers and the load registers' gate leave their short
-  root branch and hang on the main tree. They are balanced to the slice's mean
-  register arrival but never later, because a scan output keeps only 20% of
-  the period inside the slice.
-* The two walkers' gated trees are built to one target arrival.
-* Clock nets get a routing rule of their own, chosen for this design, and the
-  placement leaves room along the walkers' trees, so that wires added later
-  do not run tight beside the clock nets.
+#. The walkers' gates and the load registers' gate are placed 5 um from the
+   slice clock pin, and each macro's gate is taken off its walker's clock for
+   the time being.
+#. The branches behind the gates are built first, with leaves of up to 64
+   flops. Leaves of 32 flops took one more buffer level, which cost 32 ps of
+   insertion.
+#. The root tree is built over the gates and the port registers, which hang on
+   it directly, with leaves of up to 32 flops. The root branch and the delay
+   chain of release 1.1 are gone.
+#. Each macro's gate is fed one level above the leaf buffer nearest its macro,
+   as in release 1.1 (section "Power on the workload").
+#. The routing rule and the room around tree cells are set (below), before
+   the tree is timed, because the placement estimate times a wide net faster.
+#. Three passes even out the tree on the timer's own late arrivals, which are
+   the arrivals that our clock checks read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - pass
+     - what it changes
+   * - far sinks
+     - A sink that arrives more than 8 ps after the median of its leaf moves
+       to the nearest leaf buffer of the same gated branch.
+   * - latest path
+     - On the path to the latest sink, a buffer that drives a single clock
+       cell within 25 um is bypassed, and every other buffer is hung from an
+       earlier net of the same branch within 40 um or moved to the median of
+       its driver and loads. Each clock cell on the path is then tried one
+       size up. A change is kept only where the latest sink comes earlier and
+       no other sink comes later than it was, and a buffer left driving
+       nothing is removed.
+   * - pads
+     - Level by level from the root, a branch whose latest sink comes more
+       than 4 ps before that of its latest sibling gets a delay buffer (a pad)
+       at its input. A pad may take the branch at most 2 ps past that
+       sibling. Where no pad fits, the branch's first buffer is made smaller.
+
+The latest-path pass was added for trees that zig-zag across the macro row.
+In run C11 one path of the tree went from y = 92 um down to y = 32 um and back
+to a leaf at y = 27 um, and the latest sink came at 312.5 ps.
+
+The repair stage takes the pads out and runs the three passes again on a trial
+global route, because the placement estimate times the far corner of the core
+about 15 ps fast against the routed slice. On a tree that is already even no
+single path can bring the latest sink earlier, which is why the pads come out
+first. Two rounds are made, each from a fresh global route, since an
+incremental route can lay a touched net anew and move its branch by tens of
+picoseconds. Only the first round works on the latest path.
+
+The walkers' gated trees have no fixed target arrival. Their branches meet in
+the root tree, so at each level the pad pass brings the earlier branch to
+within 4 ps before the later one and at most 2 ps past it, and the same holds
+at every level below the gates. The load registers' gated tree and the port
+registers are evened out with them by the same passes. The plan's rule that
+the port registers never come later than the mean is therefore dropped. The
+slice's outputs, the scan outputs with their 20% of the period inside the
+slice among them, are held by the slice's sign-off timing and by flat timing
+of both levels instead.
+
+At the top, the slices' clock pins stay on the trunk down the spine. Each
+schema copy's gate stands beside the copy's clock pin and is now fed one level
+above the nearest leaf buffer of the ``clk`` register tree, as the slice feeds
+its macro gates. Fed beside a leaf buffer, the gate and the copy's clock pin
+took about 20 ps more than a leaf buffer and its flops, which made the copies
+the latest sinks of both levels. The top's ``clk`` register tree is then
+evened out by the pad pass above, before its delay chain moves the whole tree
+to the slices' mean register arrival, so the top's registers and copies add no
+spread of their own. The ``axi_clk`` tree follows the ``clk`` registers' mean
+as before. The top takes the same routing rule, with the trunk to the slices
+among the wide nets, and keeps no room around its tree cells.
+
+Clock routing rule and room
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock net of both levels carries one of two routing rules. Clock nets
+route on M4 and M5 in the slice and on M4 to M7 at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 22 22
+
+   * - rule
+     - nets
+     - width
+     - spacing
+   * - ``clock_trunk``
+     - every clock net that drives another buffer of the tree, and at the top
+       the trunk to the slice clock pins
+     - twice the minimum (0.048 um on M4 and M5, 0.064 um on M6 and M7)
+     - twice the minimum (the same)
+   * - ``clock_leaf``
+     - every other clock net, which drives only sinks and clock gates
+     - the minimum
+     - twice the minimum
+
+The spacing keeps wires that arrive later, from repairs or a metal-only ECO,
+no closer to a clock net than its own neighbors are when the tree is built. In
+release 1.2 new and rerouted wires beside walker 0's clock nets moved its
+whole tree about 2 ps later (record "Walk bound ECO"). The width halves the
+resistance of the long M4 and M5 runs to the far corner of the core. We chose
+the rule by building the same netlist with the same scripts with and without
+it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - slice, SS
+     - with the rule (C7)
+     - without a rule (C9)
+   * - latest sink from the slice clock pin
+     - 264.4 ps
+     - 311.8 ps
+   * - coupling capacitance on the clock nets
+     - 195.2 fF (17.1%)
+     - 244.5 fF (19.7%)
+
+The percentages are the coupling's share of the clock nets' capacitance, and
+the rule was worth 47 ps on the latest sink.
+
+In the slice, every cell of the tree (buffers, pads and gates) keeps four free
+sites, 0.216 um, on each side while it is placed, so that later cells leave
+its pins and the tracks beside it open. With about 200 tree cells that holds
+about 23 um2 of sites free, or 0.14% of the core. It is placement padding and
+not cells, and it is set after the floorplan, so it does not count toward the
+53% at the floorplan. The padding holds only in the tree and repair stages.
+The global-route stage repairs and legalizes without it, and its cells may
+stand next to a tree cell. In a trial of the new scripts 17 of 200 tree cells
+had a neighbor closer than 0.2 um at the final stage, against 120 of 221 with
+the scripts of release 1.2.
+
+Clock goals of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The goals below are our own checks, set inside the limits of section
-"Targets" and the budgets above. Figures for release 2.0 do not exist yet.
+"Targets" and the budgets above.
 
 .. list-table::
    :header-rows: 1
@@ -1333,7 +1457,9 @@ The goals below are our own checks, set inside the limits of section
      - 600 ps
 
 The figures of release 1.1 come from runs S16 and R11, and those of release
-1.2 from runs S17 and R11.
+1.2 from runs S17 and R11. The figures of release 2.0 come from the release
+build, slice run S18 and top run R12, and are given in the record "Base
+revision 2.0".
 
 Both goals are judged on late arrivals with the 5% derate at SS, counted from
 the ``clk`` port, by our own clock checks, and never on a nominal figure of the
@@ -1347,11 +1473,29 @@ slice clock pin's, for each slice instance in the same flat timing, and for the
 slice alone on its own parasitics (``make check-clock-slice``). The flat check
 holds the same goals at FF as well.
 
-The rule "never later" applies to the registers' clock pins: the port
-registers and the 330 load registers behind the load gate. The gate itself
-stands a gate delay and a subtree earlier. The room left along the walkers'
-trees is placement padding and not cells, so it does not count toward the 53%
-at the floorplan.
+The trials before the release build gave these figures. The slice scripts of
+release 2.0 on the current RTL, from a clean build, put the latest sink at
+280.0 ps with the derate, and at 259.8, 244.9 and 232.0 ps latest, mean and
+earliest on the flow's nominal report (run C14, setup +19.5 ps and hold +13.0
+ps on the flow's own timing, no router marker). The top scripts, run with the
+views of an earlier slice (run C8, with the views of run C7), gave a skew across the hierarchy of
+29.7 ps at SS and 36.6 ps at FF, the latest sink at 451.0 ps and the latest
+slice clock pin at 190.6 ps. The copies came at 437 to 447 ps against 498 to
+500 ps before, flat timing held +55.8 ps of setup and +10.2 ps of hold, and
+every port budget held by +8.8 ps or more. No trial joined the final scripts
+of both levels, which the release build is the first to do.
+
+The tree's result depends on the placement as much as on the scripts, so a
+figure of one build says little about the next. The same scripts put the
+latest sink at 264.4 ps on one netlist (run C7) and at 312.5 ps on one that
+differs by a single multiplexer, the fix of finding Y20 (run C11). The
+scripts of release 1.2 moved from 266.5 ps (run C1) to 312.0 ps (run C2) when
+``MAX_ITEMS`` and the spare groups came in. The latest-path pass brought C11's
+netlist to 282.9 ps (run C13) and a clean build to 280.0 ps (run C14), which
+meets the 280 ps goal with no margin. Every change of the netlist or the
+placement therefore needs the clock checks again. A build that misses a goal
+of this section but stays within the specification's limit fails our check,
+and the miss is listed with its figure like any other.
 
 Clock gating and resets
 -----------------------
@@ -1595,9 +1739,10 @@ measured figures of the latest release against these targets.
 Release 2.0 targets
 ~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 keeps every target above and adds its own. Release 2.0 has not
-been built for sign-off yet, so its layout figures in this document are plan
-values or come from the trial of section "Slice".
+Release 2.0 keeps every target above and adds its own. The figures of the
+release build (runs S18 and R12) are given in the record "Base revision 2.0".
+The other layout figures of release 2.0 in this document are plan values or
+come from trials made before that build.
 
 * ``MAX_ITEMS`` at address 0x01C as "Salado-MV interface" gives it. With the
   register at its reset value, every output of the block equals release
@@ -1611,7 +1756,7 @@ values or come from the trial of section "Slice".
   um2, limit 88,500 um2).
 * Spare cells at both levels as section "Spare cells" gives them, within the
   slice's room of about 100 um2 of cell area.
-* The clock goals of section "Clock structure of release 2.0".
+* The clock goals of section "Clock goals of release 2.0".
 * The longest walk within the testbench's walk run at the reset value
   (234,762 cycles), and at most about 739,700 cycles at 65,535 items, an
   estimate that no run checks (section "Walk limit").
