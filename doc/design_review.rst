@@ -652,11 +652,21 @@ architecture goes through the same review.
        clock routing rule and the room along the trees had no width,
        spacing, layers or area, so nothing could be tested.
      - medium
-     - Open until the release 2.0 clock structure is built, which will fix
-       the rule, the room and the target. The specification now says that the
-       room is placement padding and does not count toward the 53% at the
-       floorplan.
-     - the slice's clock report and route (to follow with the clock structure)
+     - Stated in the specification's sections "Clock structure of release
+       2.0" and "Clock routing rule and room" as built. Every clock net gets
+       twice the minimum spacing, and the nets above the leaves twice the
+       minimum width as well (0.048 um on M4 and M5), on M4 and M5 in the
+       slice and M4 to M7 at the top. Without the rule the slice's latest
+       sink came 47 ps later (trial C9 against C7). Every tree cell of the
+       slice keeps four free sites on each side, about 23 um2 of sites, in
+       the tree and repair stages only, since the global-route stage does not
+       keep it. The walkers' trees have no fixed target: each branch is padded
+       to within 4 ps before its latest sibling and at most 2 ps past it, and
+       the latest sink is held to 280 ps.
+     - ``make check-clock-slice`` and ``make check-clock`` on the release
+       build (runs S18 and R12, record "Base revision 2.0"); trials C7 and C9
+       for the rule; no check measures the room after the tree and repair
+       stages
    * - Y10
      - "A reset reaches the logic two or three cycles after the pin" did not
        match the bounds table. The review also read the AXI register file as
