@@ -1,7 +1,7 @@
 Salado-MV integration notes
 ===========================
 
-Salado-MV is a hard block of 350.136 x 250.56 um in ASAP7 that checks
+Salado-MV is a hard block of 351.00 x 250.56 um in ASAP7 that checks
 offset-format messages for one 200G host port. The chip places two copies, each
 beside the RPC engine that it serves. The ingress and verdict streams meet that
 engine on the block's west edge. The AXI4-Lite slave, the clocks, the resets
@@ -9,17 +9,16 @@ and the test pins are on the north edge, and the supplies come in from above on
 M9. The behavior at these pins, the register map and the effect of each reset
 are specified in "Salado-MV interface".
 
-The views described here are those of release 1.2 (``make handoff``): the
-top of run R11, unchanged, around the slice of run S17, the walk bound ECO on
-release 1.1's slice. Release 1.2 adds the verdict code ``WALK_LIMIT`` (0x0D)
-("Salado-MV interface", section "Walk order") and changes no pin, outline or
-pin order. Its slice is signed off (``SIGNOFF PASS``). Its top ends
-``SIGNOFF OPEN``, because the sign-off command refuses its frozen check on a
-top that is R11's layout byte for byte; every other check passed. Release
-1.1 (slice run S16, top run R11) is signed off at both levels, and
-``make handoff HANDOFF_RELEASE=1.1`` writes its views into
-``build/handoff-1.1``.
-The README gives the status against every target.
+The views described here are those of release 2.0, which ``make handoff``
+writes. They hold the top of run R12 around the slice of run S18, both built
+from the sources with no ECO. Release 2.0 adds the ``MAX_ITEMS`` register
+(section "Programming") and spare cells at both levels (section "Spare
+cells"), and it is 4.32 um wider than release 1.2 (346.68 um). The west-edge pins keep their positions
+and order, and the north-edge pins move about 2.16 um east with the spine, so
+the chip must take release 2.0's abstract. The README gives the status against
+every target, and the record "Base revision 2.0" the figures of runs S18 and
+R12. The views of an earlier release are built from that release's build
+commit, which the README's release table names.
 
 Placement and orientation
 -------------------------
@@ -33,7 +32,7 @@ Inside, the block uses the grid of 0.432 um across and 2.16 um up on which its
 own rows, sites and M4 and M5 tracks meet. Its pins land on the chip's M4 and
 M5 tracks when the lower-left corner of the placed block lies on that grid
 and the chip's tracks start at the die origin with the kit's offsets, as the
-block's own do. The width, 350.136 um, is not a whole number of 0.432 um steps,
+block's own do. The width, 351.00 um, is not a whole number of 0.432 um steps,
 so in MY it is again the placed lower-left corner, not the block's own origin,
 that must lie on the grid. A placer that snaps macros to tracks must place the
 block exactly there, or it hides an offset of 0.216 um. The read-back places
@@ -101,8 +100,9 @@ The west edge follows the RPC engine's pin order. The hand-off file
 layer and pitch, and it is the reference for the engine team. Its rows run from
 north to south, and every pin is spaced 0.672 um from the one above it, so pin
 ``n`` (counting ``msg_valid`` as 1) lies at y = 241.164 - 0.672 (n - 1) um from
-the block's south-west corner. In run R11 the groups lie as follows, with every
-bus in ascending bit order.
+the block's south-west corner. The groups lie as follows, with every bus in
+ascending bit order. The rows were read from run R11, and release 2.0 keeps
+the die height, the pin script and the order, so they hold for it as well.
 
 .. list-table::
    :header-rows: 1
@@ -198,11 +198,15 @@ Clocks
 The chip's clock spine clocks the neighboring blocks' registers 600 ps after
 the edge at our ``clk`` pin. We hold our own insertion delay, from the ``clk``
 pin to the latest flop or SRAM clock pin of either level, to 600 ps at the slow
-corner, so our registers are clocked no later than the neighbors'. In run R11
-the latest sink, a schema copy's clock pin, is at 493.1 ps at SS, the latest
-at FF at 313.9 ps, and the skew across both levels is 88.5 ps at SS. The Liberty views count every arc from the
-``clk`` pin, so the chip's timing sees our insertion delay without any added
-latency.
+corner, so our registers are clocked no later than the neighbors'. Release
+2.0 rebuilt both clock trees against a goal of 65 ps of skew across both
+levels at SS, inside the specification's 100 ps ("Salado-MV specification",
+section "Clock goals of release 2.0"). Its figures from runs S18 and R12 are in the
+record "Base revision 2.0" and in the hand-off's clock reports. In release
+1.2 (run R11) the latest sink, a schema copy's clock pin, was at 493.1 ps at
+SS and 313.9 ps at FF, and the skew across both levels was 88.5 ps at SS. The
+Liberty views count every arc from the ``clk`` pin, so the chip's timing sees
+our insertion delay without any added latency.
 
 For example, the engine's registers are clocked about 200 ps later than ours
 at SS. A ``msg_data`` bit launched by the engine therefore has about 200 ps
@@ -225,10 +229,11 @@ ports meet the top's registers and the slices' registers are clocked some
 30 ps later. ``port_reference.csv`` gives that mean for every mode, clock and
 corner, with the register that lies nearest it. The hand-off constraint files
 name those registers by ``-reference_pin`` and give the means in their first
-lines. In run R11 the mean of ``clk`` lies 430.5 ps after the ``clk`` pin at
-SS and 258.0 ps at FF, and that of ``axi_clk`` 447.1 ps and 260.6 ps after its
-own pin. The outside share is what the engine or the fabric and the wire
-between may use, counted from that mean.
+lines. In release 1.2 (run R11) the mean of ``clk`` lay 430.5 ps after the
+``clk`` pin at SS and 258.0 ps at FF, and that of ``axi_clk`` 447.1 ps and
+260.6 ps after its own pin. Release 2.0's trees are new, so its means differ,
+and its ``port_reference.csv`` gives them. The outside share is what the
+engine or the fabric and the wire between may use, counted from that mean.
 
 .. list-table::
    :header-rows: 1
@@ -260,12 +265,13 @@ clock pins, and should clock the outside registers of each interface at the
 mean, or count the difference against the outside share. The views' setup and
 hold arcs carry our 5% on-chip derate, but their clock-to-output arcs carry
 none, so the chip's timer must derate our block's delay arcs as it derates its
-own cells (0.95 early, 1.05 late). With that, every arc agrees with flat timing
-of both levels within 2.9 ps. ``make handoff`` compares them at the pins with
-the committed driving cell and load. In run R11 the largest differences per
-group were as follows, in ps, view minus flat. A negative setup, hold or
-latest clock-to-output difference, or a positive earliest one, is optimistic
-for the chip.
+own cells (0.95 early, 1.05 late). ``make handoff`` compares every arc with
+flat timing of both levels at the pins, with the committed driving cell and
+load, on every build. On the views of release 1.2 (run R11) every derated arc
+agreed within 2.9 ps, and the largest differences per group were as follows,
+in ps, view minus flat. A negative setup, hold or latest clock-to-output
+difference, or a positive earliest one, is optimistic for the chip. The
+comparison on release 2.0's views is in the record "Base revision 2.0".
 
 .. list-table::
    :header-rows: 1
@@ -311,11 +317,11 @@ Our own timing counts from the reference register instead of the mean, with
 that register's derated arrival and the clock path that it shares with each
 port register, as sign-off does. The flow repairs the ports against that count
 with a hold margin of 10 ps. ``make handoff-readback`` times two copies of the
-block from the views as a chip would, counting from the mean. In run R11 it
-read 15 to 28 ps more hold on the inputs than our own count, and up to 12 ps
-less hold and 19 ps less setup on the outputs, where the worst hold was still
-74.9 ps (``vrd_data[2]`` at FF). The reports in ``reports/`` count from the same
-registers as our own timing.
+block from the views as a chip would, counting from the mean. In release 1.2
+(run R11) it read 15 to 28 ps more hold on the inputs than our own count, and
+up to 12 ps less hold and 19 ps less setup on the outputs, where the worst hold
+was still 74.9 ps (``vrd_data[2]`` at FF). The reports in ``reports/`` count
+from the same registers as our own timing.
 
 The block buffers its ports in a strip along the west edge. The ingress bus
 then runs about 140 um over a slice on M6 with no cells between, which the
@@ -356,6 +362,62 @@ types are loaded gets a ``TYPE`` verdict. Software sets ``PAUSE``, waits for
 sets the limits if needed and clears ``PAUSE``. The register map and the full
 sequence are in "Salado-MV interface".
 
+Three limits are latched with each message's first beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 54
+
+   * - register
+     - address
+     - reset
+     - limit
+   * - ``MAX_DEPTH``
+     - 0x008
+     - 32
+     - nesting depth, values above 32 act as 32
+   * - ``MAX_TABLES``
+     - 0x00C
+     - 4,095
+     - tables opened per message
+   * - ``MAX_ITEMS``
+     - 0x01C
+     - 16,384
+     - items of a walk, 0 to 65,535 in bits 15:0 (bits 31:16 read as zero)
+
+A limit write takes effect for the messages whose first beat is accepted after
+the ``clk`` edge at which the write's ``BVALID`` rises, whether ``BREADY`` is
+high or not. A message in flight keeps the limits that it was latched with,
+so software can change them between messages without a pause. The AXI reset
+returns all three to their reset values. With ``MAX_ITEMS`` at its reset value
+the block behaves at its ports as release 1.2 did, in every cycle, except that
+an access to 0x01C now answers ``OKAY`` and reaches the register, where
+release 1.2 answered ``SLVERR`` and read zero.
+
+Walk limit
+~~~~~~~~~~
+
+A walk may take ``MAX_ITEMS`` items. An item is an offset that the walk
+follows to a table, string, vector or union value, or an element of a vector
+of tables or strings ("Salado-MV interface", section "Walk order"). The item
+after the bound fails with ``WALK_LIMIT`` (0x0D) at the position of its
+offset. With ``MAX_ITEMS`` at 0 the first item of every walk fails, and a
+message whose walk takes no item is never stopped.
+
+Note that this limit refuses well-formed messages. A message whose shared
+offsets lead the walk through the same strings or vectors again and again
+fails once it passes ``MAX_ITEMS`` items, even though every offset in it is
+valid. For example, at the reset value a root table whose 16 fields all point
+at one vector of 1,024 strings takes 16 x 1,025 = 16,400 items and fails,
+while the same message with 1,023 strings takes exactly 16,384 and passes.
+The requirements name only depth and table-count limits, so this is a
+deviation ("Salado-MV design review", finding Y18). We keep it because without
+a bound one message can hold a walker for about 0.6 s, and eight such
+messages stop the port for that long ("Salado-MV specification", section
+"Walk limit"). The bound cannot be switched off. Software that trusts its
+traffic can raise it to 65,535, at which a walk can hold its walker for about
+739,700 cycles (0.87 ms), an estimate that no run has checked.
+
 Scan
 ----
 
@@ -389,16 +451,51 @@ drops of the two levels add, so the limit is shared between them.
      - 1.0%
      - 7 mV
 
-In runs S17 and R11 (release 1.2) the slice reads 0.32% (VDD) and 0.22% (VSS)
-and the top 1.00% and 0.55%, so the block drops at most 1.32% of the supply on
-VDD and 0.78% on VSS, with the drop along the slice straps included (0.99%,
-0.55%, 1.32% and 0.77% with S16 in release 1.1). These follow the
-workload's power, which release 1.1 cut by a quarter.
+Release 2.0's drops, from runs S18 and R12, are in the record "Base revision
+2.0". In release 1.2 (runs S17 and R11) the slice read 0.32% (VDD) and 0.22%
+(VSS) and the top 1.00% and 0.55%, so the block dropped at most 1.32% of the
+supply on VDD and 0.78% on VSS, with the drop along the slice straps included.
+These follow the workload's power, which release 1.1 cut by a quarter.
 
 The chip's own drop down to the M9 straps comes on top of these. For IR
 analysis the 28 SRAMs are taken as active at 82 mW in all, an estimate from
 typical-only views. The power of the logic comes from the sign-off power check
 on the sustained workload.
+
+Spare cells
+-----------
+
+This section is for the chip's ECO planning. Both levels of release 2.0 carry
+groups of spare cells, so that a later functional fix inside the block can be
+made as a metal-only ECO, which leaves the base layers as they are. Each group
+stands in one row and holds 13 cells: two inverters, a buffer, two NAND2, two
+NOR2, an AOI21, an OAI21, an XOR2, a scan flop and a tie cell of each
+polarity. Each slice holds 60 groups, and the top holds groups in its port
+strip and along the spine. Every standard cell of either level stands within
+20 um of a complete group, and "Salado-MV specification", section "Spare
+cells", gives the placement and the ties.
+
+The spares are inside the block, whose abstract obstructs every layer, so a fix
+inside the block is made on our routed databases and handed over as new views
+with the same outline and pins. The chip's own spares cannot reach in. The
+four slice instances share one layout, so a slice fix changes all four alike.
+A few limits matter for planning:
+
+* Every spare input is tied to a tie cell of its group and every output is
+  open. The cells carry dont_touch, so the flow's repairs leave them alone.
+* A spare flop has its clock, scan input and scan enable tied low. A fix that
+  uses one connects its clock to the nearest leaf net of the tree and leaves
+  it out of the scan chains, so that flop is not covered by scan test.
+* The groups in the port strip have no clock leaf within reach, so a fix that
+  needs a flop takes it from the spine.
+* The flow's ECO stage places new cells in free sites, as release 1.2's ECO
+  did, and so changes the base layers. A metal-only change must be mapped
+  onto the spares instead, which none of our scripts does yet.
+* Our spare check fails on a layout in which a spare was used, moved or
+  rewired, so the first metal-only ECO must give it the list of the spares
+  that it used.
+
+Release 2.0 has no ECO, so no spare has been used.
 
 Hand-off views
 --------------
