@@ -5,22 +5,32 @@ The sign-off command judges each level on its own, with the slice as a
 Liberty view at the top. Our own scripts cover what it leaves out: timing
 across both levels at once, the slice port budgets at each of the four
 placements, the core clock across the hierarchy, the scan chains, the
-four-state reset check and the targets of "Salado-MV specification" (section
-Targets) that it does not measure. Each check reads the final database of its
-level (``build/verifier_slice/final.*``, ``build/salado_mv/final.*``) and the
-slice views, prints a ``PASS`` or ``FAIL`` line with the figures of each
+four-state reset check, the spare cells, power on the workload, the port
+comparison with release 1.2 and the targets of "Salado-MV specification"
+(section "Targets") that it does not measure. Each check reads the database
+that its level signs off, the slice's final one (``build/verifier_slice/final.*``)
+and the top's after its timing ECO (``build/salado_mv/12_eco.*``), and the
+slice views. It prints a ``PASS`` or ``FAIL`` line with the figures of each
 item that it judges, and exits 1 on a miss. The limits are the
-specification's. A missing file, a crash, a time-out or an unparsed line is a
-failure too.
+specification's, except two clock goals of release 2.0 (below). A missing
+file, a crash, a time-out or an unparsed line is a failure too.
 
-``make signoff`` builds the slice to GDS with its views and the top to GDS,
-runs the sign-off command on the slice and then on the top, and then runs
-every check below. Its summary, in ``build/checks/summary.txt``, holds one
-line for each verdict, and the run fails unless every level ends in
-``SIGNOFF PASS`` and every check passes. A check also runs alone, for example
-``make check-flat``. ``CHECK_SLICE_STAGE`` and ``CHECK_TOP_STAGE`` point the
-checks at an earlier stage while no final database exists, and figures taken
-that way are not sign-off figures.
+``make signoff`` builds both levels from the sources once. The slice goes to
+GDS with its abstract and views, and the top through its final stage and GDS
+to its timing ECO. The sign-off command then judges the slice and then the
+top, and every check below runs on those databases. The summary, in
+``build/checks/summary.txt``, holds one line for each verdict, and the run
+fails unless every level ends in ``SIGNOFF PASS`` and every check passes. A
+failing check whose target stands in ``signoff/pending`` is marked
+``FAIL (pending)`` in the summary and still fails the run. A check also runs alone, for
+example ``make check-flat``. ``CHECK_SLICE_STAGE`` and ``CHECK_TOP_STAGE``
+point the checks at an earlier stage while no final database exists, and
+figures taken that way are not sign-off figures.
+
+Release 2.0 has no ECO, so nothing is rebuilt from an earlier release before
+the checks run. The rebuild and top-frozen checks of release 1.2 and the
+switch ``CHECK_RELEASE`` between releases are gone, and ``check-reset-x`` and
+``check-power`` read the RTL in ``rtl/`` directly, with no patched copy.
 
 Checks
 ------
@@ -42,12 +52,12 @@ Checks
        and with them 10 times as large (budgets)
    * - ``check-clock``
      - the same flat view, ``func`` constraints, SS and FF
-     - latest sink 600 ps, skew 100 ps, slice clock pin 230 ps, latest
-       slice sink 300 ps behind its pin
+     - latest sink 600 ps, skew 65 ps, slice clock pin 230 ps, latest
+       slice sink 280 ps behind its pin
      - the two-level case with one block's clock wires 10 times as large
    * - ``check-clock-slice``
      - the slice alone with its own parasitics, SS
-     - latest sink 300 ps from the slice clock pin
+     - latest sink 280 ps from the slice clock pin
      - through ``check-clock`` (same script)
    * - ``check-scan-slice``, ``check-scan-top``
      - netlists written from the final databases and each level's chain list
@@ -55,7 +65,8 @@ Checks
      - slice chain 3 cut open at its 100th flop, which breaks one chain of
        each slice instance at the top
    * - ``check-reset-x``
-     - the RTL and the four-state reset testbench (``make sim-x``)
+     - the RTL in ``rtl/`` and the four-state reset testbench
+       (``make sim-x``)
      - no control output unknown in the 600 cycles after both resets
      - the same testbench run without a reset
    * - ``check-slvt``
@@ -64,8 +75,8 @@ Checks
      - at most 28% of the logic cells
      - a DEF with four SLVT cells in ten
    * - ``check-utilization``
-     - the slice floorplan with its taps (``2_taps.def``), its first
-       placement and its final DEF
+     - the slice floorplan with its taps and spares (``2_taps.def``), its
+       first placement and its final DEF
      - 53% at the floorplan, within 0.5 points
      - a DEF with two buffer macros in a 40 x 86 um core (81%)
    * - ``check-channels``
@@ -76,13 +87,37 @@ Checks
      - both levels' sign-off reports, the top's final DEF and the slice LEF
      - static drop of each rail summed across the levels at most 3%
      - a top report with VSS at 3.00% (``tests/checks/ir_top_over.json``)
+   * - ``check-power``
+     - our own power estimate of each level's database on the
+       ``test=workload`` run at TT, with the level's netlist in place of its
+       module in ``rtl/``, and the top with each slice at the slice's own
+       estimate
+     - the ``power_mw`` goal of each level's sign-off configuration (32 and
+       150 mW)
+     - a top estimate 0.01 mW over its goal
+   * - ``check-spares``
+     - each level's final DEF and floorplan DEF (``2_taps.def``), its chain
+       list and its settings
+     - every group complete and unchanged since the floorplan, with its
+       ties, no load on a spare output, spare flops off every clock and scan
+       net, and every cell within 20 um of a group ("Salado-MV
+       specification", section "Spare cells")
+     - the slice with group 0 removed, and with that group's flop put on a
+       functional clock net and scan chain
    * - ``lockstep``
-     - the RTL of release 1.0.1 and the current RTL, each run of
-       ``tb/runs.txt`` in Verilator with every port of the top traced at each
-       ``clk`` edge
-     - every output equal in every cycle of every run
-     - a copy of the RTL whose ``RRESP`` rises while ``RVALID`` is low, and
-       short, unparsed, empty, missing, failed and timed-out traces
+     - release 1.2's RTL from its build commit ``8f2eb78`` with that
+       commit's ``eco/rtl.patch``, and the RTL in ``rtl/``, each run of
+       ``tb/runs.txt`` in Verilator with ``MAX_ITEMS`` at its reset value and
+       every port of the top traced at each ``clk`` edge
+     - every output equal in every cycle of every run, except the response
+       and read data of an access to 0x01C
+     - a copy of the RTL whose ``RRESP`` rises while ``RVALID`` is low, a
+       missing release 1.2 commit, and truncated, unparsed, empty, missing,
+       failed and timed-out traces
+
+The clock limits of 65 ps and 280 ps are release 2.0's own goals, inside the
+specification's 100 ps and 300 ps ("Salado-MV specification", section "Clock
+goals of release 2.0").
 
 ``make check-selftest`` runs each check on its bad input and passes only when
 the check fails with the expected line. The bad DEF and LEF files are in
@@ -90,7 +125,11 @@ the check fails with the expected line. The bad DEF and LEF files are in
 at run time: a top with two clock buffers and two flops, and two instances of a
 block with two flops and a 32x46 memory. The same case with alike instances
 must pass every limit, so the self test also shows that the scripts pass a good
-input.
+input. The port comparison's self test also runs the current RTL twice and
+expects the two traces to compare equal. Two scripts outside the list are
+tested the same way: the budget document comparison (below) and the grouping
+of sign-off power (``make power-groups``), which must refuse a truncated run.
+The spare check and its self test also run in CI, on the placed slice.
 
 Flat timing and port budgets
 ----------------------------
@@ -182,13 +221,22 @@ inverting output, so the expected bit is inverted once for each flop and for
 each inverter on the top's scan wires. At the top, each port that reaches a
 slice is traced through buffers to the slice chain that it feeds.
 
-Results
--------
+Release 2.0 results
+-------------------
+
+The figures of release 2.0 come from make signoff on the release build; see the record 'Base revision 2.0'.
+
+Earlier releases
+----------------
+
+Release 1.1
+~~~~~~~~~~~
 
 The figures below come from ``make signoff`` on the build of release 1.1
 (slice run S16, top run R11 after its timing ECO), the databases that the
-sign-off command reads. ``runs/checks-S16-R11.txt`` holds the verdict lines of
-that run.
+sign-off command read. The clock checks then held the specification's 100 ps
+and 300 ps, and the port comparison ran against release 1.0.1.
+``runs/checks-S16-R11.txt`` holds the verdict lines of that run.
 
 .. list-table::
    :header-rows: 1
@@ -368,14 +416,13 @@ clock gate, which stands where its buffer stood, is slower than the buffer
 (record "Power recovery").
 
 Release 1.2
------------
+~~~~~~~~~~~
 
-``make signoff`` builds release 1.1 and then release 1.2, and runs the checks
-for each (``CHECK_RELEASE=1.1`` and ``1.2``). With ``CHECK_RELEASE=1.2`` the
-checks read the slice ECO's database and views (``build/eco/verifier_slice``)
-and the top re-timed with them (``build/eco/salado_mv``), and write under
-``build/checks/eco``. The limits are the same. The lists differ in four
-checks:
+In release 1.2 ``make signoff`` built release 1.1 from its frozen sources and
+then release 1.2 as an ECO on it, and ran the checks for each
+(``CHECK_RELEASE=1.1`` and ``1.2``). With ``CHECK_RELEASE=1.2`` the checks
+read the slice ECO's database and views and the top re-timed with them. The
+limits were the same, and the lists differed in four checks:
 
 .. list-table::
    :header-rows: 1
@@ -411,8 +458,8 @@ checks:
      - a patched copy whose ``RRESP`` rises while ``RVALID`` is low, and
        damaged traces
 
-With ``CHECK_RELEASE=1.2`` the self test runs only the tests whose inputs the
-ECO changes (scan, scan at the top, reset x, IR, power, the top's checksum
+With ``CHECK_RELEASE=1.2`` the self test ran only the tests whose inputs the
+ECO changed (scan, scan at the top, reset x, IR, power, the top's checksum
 and the port comparison). The others read the same fixtures as in release 1.1.
 
 The figures of release 1.2 below come from ``make signoff`` on the release
