@@ -632,8 +632,11 @@ architecture goes through the same review.
        both goals: late arrivals with the 5% derate at SS from
        ``check-clock`` and ``check-clock-slice``, the skew over every flop and
        SRAM clock pin of both levels, and the slice goal from the slice clock
-       pin to its latest sink. The release 2.0 figures are open until the
-       clock structure is built.
+       pin to its latest sink. On the release 2.0 build (runs S18 and R12)
+       the skew is 43.8 ps at SS and the slice's latest sink 280.0 ps, a miss
+       of under 0.05 ps against the goal that stands in
+       ``signoff/pending`` (row ``check-clock-slice``); record "Base revision
+       2.0".
      - ``make check-clock``, ``make check-clock-slice``
    * - Y8
      - "Balanced to the mean but never later" did not say whether the gate or
@@ -642,9 +645,11 @@ architecture goes through the same review.
      - medium
      - The rule now applies to the registers' clock pins, so the load gate
        stands earlier. The specification says that the enable's window grows
-       with the gate's later clock and is timed by sign-off. The target arrival
-       of the load registers and its figure are open until the clock
-       structure is built.
+       with the gate's later clock and is timed by sign-off. As built, the port
+       registers hang on the root tree and are padded with the walkers'
+       branches, with no target of their own; the slice's sign-off hold is
+       +12.8 ps and its worst port budget margin +23.5 ps on S18 (record
+       "Base revision 2.0").
      - sign-off slack of the slice (hold on ``beat_*`` at FF, setup at the
        load gate's enable at SS), ``make check-clock-slice``
    * - Y9
