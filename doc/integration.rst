@@ -201,10 +201,12 @@ pin to the latest flop or SRAM clock pin of either level, to 600 ps at the slow
 corner, so our registers are clocked no later than the neighbors'. Release
 2.0 rebuilt both clock trees against a goal of 65 ps of skew across both
 levels at SS, inside the specification's 100 ps ("Salado-MV specification",
-section "Clock goals of release 2.0"). Its figures from runs S18 and R12 are in the
-record "Base revision 2.0" and in the hand-off's clock reports. In release
-1.2 (run R11) the latest sink, a schema copy's clock pin, was at 493.1 ps at
-SS and 313.9 ps at FF, and the skew across both levels was 88.5 ps at SS. The
+section "Clock goals of release 2.0"). In release 2.0 (runs S18 and R12) the
+latest sink, a register of a schema copy's port, is at 480.6 ps at SS and
+the latest at FF at 295.7 ps, and the skew across both levels is 43.8 ps at
+SS and 28.9 ps at FF (record "Base revision 2.0"). In release 1.2 (run R11)
+the latest sink, a schema copy's clock pin, was at 493.1 ps at SS and 313.9 ps
+at FF, and the skew was 88.5 ps at SS. The
 Liberty views count every arc from the ``clk`` pin, so the chip's timing sees
 our insertion delay without any added latency.
 
@@ -229,10 +231,10 @@ ports meet the top's registers and the slices' registers are clocked some
 30 ps later. ``port_reference.csv`` gives that mean for every mode, clock and
 corner, with the register that lies nearest it. The hand-off constraint files
 name those registers by ``-reference_pin`` and give the means in their first
-lines. In release 1.2 (run R11) the mean of ``clk`` lay 430.5 ps after the
-``clk`` pin at SS and 258.0 ps at FF, and that of ``axi_clk`` 447.1 ps and
-260.6 ps after its own pin. Release 2.0's trees are new, so its means differ,
-and its ``port_reference.csv`` gives them. The outside share is what the
+lines. In release 2.0 (run R12) the mean of ``clk`` lies 441.6 ps after the
+``clk`` pin at SS and 266.1 ps at FF, and that of ``axi_clk`` 443.7 ps and
+259.7 ps after its own pin (430.5, 258.0, 447.1 and 260.6 ps in release 1.2,
+run R11). The outside share is what the
 engine or the fabric and the wire between may use, counted from that mean.
 
 .. list-table::
@@ -270,8 +272,10 @@ flat timing of both levels at the pins, with the committed driving cell and
 load, on every build. On the views of release 1.2 (run R11) every derated arc
 agreed within 2.9 ps, and the largest differences per group were as follows,
 in ps, view minus flat. A negative setup, hold or latest clock-to-output
-difference, or a positive earliest one, is optimistic for the chip. The
-comparison on release 2.0's views is in the record "Base revision 2.0".
+difference, or a positive earliest one, is optimistic for the chip. On
+release 2.0's views (run R12) every derated arc agrees within 1.5 ps, and without
+the derate the clock-to-output arcs are up to 40.6 ps optimistic (scan outputs at
+SS); the full table is in ``runs/handoff-R12-S18.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -451,8 +455,9 @@ drops of the two levels add, so the limit is shared between them.
      - 1.0%
      - 7 mV
 
-Release 2.0's drops, from runs S18 and R12, are in the record "Base revision
-2.0". In release 1.2 (runs S17 and R11) the slice read 0.32% (VDD) and 0.22%
+In release 2.0 (runs S18 and R12) the slice reads 0.32% (VDD) and 0.40%
+(VSS) and the top 1.01% and 0.58%, at most 1.33% on VDD and 0.99% on VSS
+across the levels with the drop along the slice straps. In release 1.2 (runs S17 and R11) the slice read 0.32% (VDD) and 0.22%
 (VSS) and the top 1.00% and 0.55%, so the block dropped at most 1.32% of the
 supply on VDD and 0.78% on VSS, with the drop along the slice straps included.
 These follow the workload's power, which release 1.1 cut by a quarter.
