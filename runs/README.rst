@@ -599,26 +599,26 @@ named in the last column.
    * - S18
      - slice
      - release 2.0 from the sources: MAX_ITEMS, spare groups, the revised
-       clock tree, build commit of release 2.0
+       clock tree, build commit 3d21375; equal to C14
      - final, GDS, views, whole sign-off
-     - see the record
-     - see the record
-     - see the record
+     - +19.5 (sign-off +20.5)
      - 0
-     - see the record
-     - see the record
+     - +13.0 (sign-off +12.8)
+     - 0
+     - 0
+     - 3,656
      - "Base revision 2.0"
    * - R12
      - top
      - release 2.0 from the sources with S18's views: spare groups, the
        schema copies' gates one level higher
      - timing ECO, whole sign-off
-     - see the record
-     - see the record
-     - see the record
+     - +93.1 (sign-off +149.4)
      - 0
-     - see the record
-     - see the record
+     - +8.8 (sign-off +10.1)
+     - 0
+     - 0
+     - 1,503
      - "Base revision 2.0"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
