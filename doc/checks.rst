@@ -224,7 +224,61 @@ slice is traced through buffers to the slice chain that it feeds.
 Release 2.0 results
 -------------------
 
-The figures of release 2.0 come from make signoff on the release build; see the record 'Base revision 2.0'.
+The figures of release 2.0 come from ``make signoff`` on the release build
+(build commit ``3d21375``, slice run S18, top run R12), whose verdict lines
+are in ``runs/checks-S18-R12.txt``; the record "Base revision 2.0" explains
+them. Every own check passed but ``check-clock-slice``, whose latest sink of
+280.0 ps misses release 2.0's goal of 280 ps by under 0.05 ps and stands in
+``signoff/pending``. Every self test failed its check on the bad input as it
+must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - check
+     - figure
+     - verdict
+   * - ``check-flat``
+     - setup +35.6 ps (func SS), hold +9.3 ps (func FF); worst port budget
+       margin +23.5 ps
+     - pass
+   * - ``check-clock``
+     - skew 43.8 ps at SS and 28.9 ps at FF over 16,360 sinks; latest 480.6 ps;
+       latest slice clock pin 193.9 ps
+     - pass
+   * - ``check-clock-slice``
+     - latest 280.0 ps, spread 30.4 ps over 3,719 sinks at SS
+     - fail (pending)
+   * - ``check-scan-slice``, ``check-scan-top``
+     - 8 chains of 464 to 465 flops; 36 chains of 272 to 493 flops
+     - pass
+   * - ``check-reset-x``
+     - no control output unknown after reset
+     - pass
+   * - ``check-slvt``
+     - 1.1% of the slice, 1.6% assembled
+     - pass
+   * - ``check-utilization``
+     - 53.1% at the floorplan, 55.8% at first placement, 58.0% final
+     - pass
+   * - ``check-channels``
+     - widest plain channel 8.64 um
+     - pass
+   * - ``check-ir``
+     - VDD 1.33%, VSS 0.99% across the levels
+     - pass
+   * - ``check-power``
+     - 29.41 mW a slice, 136.15 mW for the block, at TT on the workload
+     - pass
+   * - ``check-spares``
+     - 60 groups in the slice, every cell within 16.4 um; 54 at the top,
+       within 15.4 um
+     - pass
+   * - ``lockstep``
+     - 12 of 12 runs the same as release 1.2, apart from the responses to
+       0x01C
+     - pass
 
 Earlier releases
 ----------------
