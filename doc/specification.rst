@@ -697,9 +697,9 @@ Slice utilization is the area of the macros, the synthesized cells, the taps
 and the spare cells over the core, read from the floorplan DEF with its taps
 and spares, before scan swap and placement. The core is sized so that it comes
 to 53%, within 0.5 points. It was sized before release 2.0 was synthesized,
-from release 1.1's synthesis and plan values for what release 2.0 brings. A
-trial of the release 2.0 flow, made before the sign-off build, gave the last
-column.
+from release 1.1's synthesis and plan values for what release 2.0 brings. The
+last column is the release build's floorplan (run S18, ``check-utilization``);
+a trial of the flow before that build gave the same 53.1%.
 
 .. list-table::
    :header-rows: 1
@@ -707,7 +707,7 @@ column.
 
    * - item
      - plan (um2)
-     - release 2.0 trial (um2)
+     - release 2.0, run S18 (um2)
    * - 4 x ``fakeram_256x128`` (16.72 x 84 um)
      - 5,618
      - 5,618
@@ -716,13 +716,13 @@ column.
      - 136
    * - synthesized cells and taps
      - 2,797 (release 1.1) and about 25 for the ``MAX_ITEMS`` logic
-     - about 2,860 (52.6%)
+     - 2,862 (52.6% without the spares)
    * - spare cells (section "Spare cells")
      - at most about 100
      - 81.4
    * - total
      - at most about 8,676
-     - about 8,695 (53.1%)
+     - 8,697 (53.1%)
    * - core of 140.40 x 116.64 um
      - 16,376
      - 16,376
@@ -734,7 +734,7 @@ The plan value for the ``MAX_ITEMS`` logic was low. Release 1.1 had no walk
 limit, so release 2.0 adds all of it. Its flops alone are at least 84 a slice
 (16 in ``slice_ports`` and, in each walker, 16 for the latched bound, 16 for
 the count and the two flags), 31 um2 at 0.365 um2 each, and the trial's cells
-and taps came to about 63 um2 over release 1.1. The spare cells took less than
+and taps came to 65 um2 over release 1.1. The spare cells took less than
 their share, and the slice still comes to 53.1%.
 
 Each step of the top's 0.432 um grid in the slice's width adds 0.432 x 116.64
@@ -1747,8 +1747,8 @@ come from trials made before that build.
 * ``MAX_ITEMS`` at address 0x01C as "Salado-MV interface" gives it. With the
   register at its reset value, every output of the block equals release
   1.2's in every cycle, except the response and read data of an access to
-  0x01C. A cycle-by-cycle comparison of the testbench's runs on both
-  releases is to show it.
+  0x01C. The cycle-by-cycle comparison of the testbench's twelve runs on both
+  releases (``make lockstep``) shows it on the release build.
 * Both levels built from the RTL with no ECO and signed off, each with
   ``SIGNOFF PASS``.
 * The slice die at 142.56 x 118.8 um (16,936 um2, limit 16,500 to 17,000 um2)
