@@ -4,108 +4,90 @@ Salado-MV checks offset-format messages (FlatBuffers-style buffers) on their
 way from an RPC engine to software, one copy beside each 200G host port. A
 message arrives as 256-bit beats with a tag, a length and a root type, is
 handed to one of eight walkers in four hardened `verifier_slice` partitions,
-and leaves as one 48-bit verdict (tag, error code, failing offset). Since
-release 1.2 a walk that passes 16,384 items fails with `WALK_LIMIT` (0x0D), so
-that shared offsets cannot hold a walker for long. The schema
-of up to 64 table types is written over AXI4-Lite into four copies on the
-spine. The block is built in ASAP7 at 850 MHz (1.176 ns), with 28 SRAM macros.
+and leaves as one 48-bit verdict (tag, error code, failing offset). A walk
+that takes more items than the `MAX_ITEMS` register allows (16,384 after
+reset, 0 to 65,535) fails with `WALK_LIMIT` (0x0D), so that shared offsets
+cannot hold a walker for long. The schema of up to 64 table types is written
+over AXI4-Lite into four copies on the spine. The block is built in ASAP7 at
+850 MHz (1.176 ns), with 28 SRAM macros and spare cell groups at both levels
+for metal-only changes.
 
 ![Routed top: four slices in two columns, the spine with the four schema copies, the west port strip](doc/pictures/salado_mv.png)
 
 ## Status
 
-Release 1.2 bounds the length of a walk. Each walker fails a message whose
-walk passes 16,384 items with the new code `WALK_LIMIT` (0x0D), at the offset
-of the first item past the bound (doc/interface.rst, section "Walk order";
-doc/specification.rst, section "Walk limit"), so that no message can hold a
-walker for more than about 243,300 cycles; the slowest walk at the bound that
-the bench found takes 234,762 (276 us). Every message under the bound gets its
-release 1.1 verdict in the same cycle (`make lockstep`), and `test=workload`
-stays at 33.0 cycles a message. Release 1.2 is a functional ECO on the routed
-layouts of release 1.1, whose `rtl/`, `tb/` and case files are frozen: the
-changes are patches in `eco/` that `make eco-sources` applies to copies under
-`build/`. The slice ECO (run S17, record "Walk bound ECO") adds 881 cells and
-removes 268 on release 1.1's routed slice, moves none, and changes the base
-layers, since release 1.1 has no spare cells. The top's layout is R11's own:
-timed again with S17's views it needed no repair.
+Release 2.0 is a base revision built from clean sources. Release 1.2's walk
+limit is folded into `rtl/` and made programmable: `MAX_ITEMS` (0x01C, 16
+bits, reset 16,384) joins `MAX_DEPTH` and `MAX_TABLES`, is latched per message
+with them, and reaches each walker on the new slice input `beat_max_items`,
+where a down count with registered flags bounds the walk without adding a
+cycle (doc/interface.rst, section "Registers"; doc/specification.rst, section
+"Walk limit"). Every level carries spare cell groups for metal-only changes
+(60 in each slice, 54 at the top; doc/specification.rst, section
+"Spare cells"), and both clock trees are built anew: the slice's port
+registers hang on the root tree, the walkers' gated trees are evened out on
+the timer's arrivals, the top's schema copies' gates are fed one level above
+the leaf, and every clock net has a routing rule (doc/specification.rst,
+section "Clock structure of release 2.0"). With `MAX_ITEMS` at its reset
+value every top output equals release 1.2's in every cycle on every run of
+the bench, apart from the responses to 0x01C (`make lockstep`).
 
-The release 1.2 build (record "Release 1.2 build", build commit `8f2eb78`)
-gave, with every one of our own checks passed:
+The release 2.0 build (record "Base revision 2.0", build commit `3d21375`,
+slice run S18 and top run R12) gave:
 
-`verifier_slice.eco`, run S17: `SIGNOFF PASS verifier_slice.eco: 30 passed; not applicable: antenna, rebuilt, levels, record`
+`verifier_slice`, run S18: `SIGNOFF PASS verifier_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`
 
-`salado_mv.eco`, run R11 with S17: `SIGNOFF OPEN salado_mv.eco (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, record`
+`salado_mv`, run R12 with S18: `SIGNOFF PASS salado_mv: 30 passed; not applicable: frozen, antenna, rebuilt, record`
 
-The slice of release 1.2 is signed off. The top is not: sign-off refuses its
-frozen check on a top that is R11's layout byte for byte ("frozen.start is
-the final layout itself"), and the goals `cells_added` and `cells_moved` then
-have no figure. These stand as `tool:` rows in `signoff/pending`, our
-`check-top-frozen` stands in (the DEF equals R11's), and every other check of
-the top passed, the gate-level runs of the walk bench included. The clock
-spread of the slice is a miss against the ECO plan (below).
+Both levels are signed off. Every one of our own checks passed but
+`check-clock-slice`: the slice's latest sink reads 280.0 ps at SS against
+release 2.0's goal of 280 ps (a miss of under 0.05 ps, row
+`check-clock-slice`; the specification's limit of 300 ps holds), so
+`make signoff` ends "sign-off FAILED" on that goal alone. Both levels also pass the release bars
+(`make signoff-release`), with the record check's figures in
+`runs/signoff.csv`.
 
-Release 1.1 (build commit `4752817`, slice S16 and top R11) stays signed off
-and buildable: `make signoff` rebuilds its databases from the frozen sources,
-byte for byte (`check-rebuild`), before it runs the ECO on them.
-
-| target | limit | release 1.2 | release 1.1 | runs |
+| target | limit | release 2.0 | release 1.2 | runs |
 |---|---|---|---|---|
-| power, workload at TT | block at most 150 mW, slice at most 32 mW | 136.2 mW and 29.5 mW; 5.286 and 1.146 nJ a message | 135.8 mW and 29.4 mW | R11 and S17; S16 |
-| setup and hold, slice, SS and FF, both modes | no negative slack | setup +12.9 ps, hold +13.9 ps (sign-off) | +15.5, +13.6 ps | S17; S16 |
-| setup and hold, top, SS and FF, both modes | no negative slack | setup +184.8 ps, hold +10.0 ps (sign-off) | +184.9, +10.0 ps | R11 with S17's views; R11 |
-| flat timing across both levels, SS and FF, both modes | no negative slack | setup +31.1 ps, hold +10.0 ps; every top port +10.5 ps of hold or more | +42.6, +10.0 ps | S17 with R11; S16 with R11 |
-| slice port budgets at all four placements | every budget holds | worst margin +6.6 ps (`u_slice3`, `sch_rsp_data[2]` hold, FF) | +7.1 ps | S17 with R11; S16 with R11 |
+| power, workload at TT | block at most 150 mW, slice at most 32 mW | 136.2 mW and 29.4 mW; 5.285 and 1.142 nJ a message | 136.2 mW and 29.5 mW | R12, S18 |
+| setup and hold, slice, SS and FF, both modes | no negative slack | setup +20.5 ps, hold +12.8 ps (sign-off) | +12.9, +13.9 ps (1.1: +15.5, +13.6) | S18 |
+| setup and hold, top, SS and FF, both modes | no negative slack | setup +149.4 ps, hold +10.1 ps (sign-off) | +184.8, +10.0 ps | R12 |
+| flat timing across both levels, SS and FF, both modes | no negative slack | setup +35.6 ps, hold +9.3 ps; every top port +10.9 ps of hold or more | +31.1, +10.0 ps (1.1: +42.6) | S18 with R12 |
+| slice port budgets at all four placements | every budget holds | worst margin +23.5 ps | +6.6 ps (1.1: +7.1) | S18 with R12 |
 | sustained throughput, standard messages | at most 36 cycles a message | 33.0 | 33.0 | `test=workload` |
-| longest walk | bounded (release 1.2) | 16,384 items, at most about 243,300 cycles; 234,762 seen | about 1.3 x 10^8 items | `test=walk` |
-| core clock insertion, `clk` to any sink | at most 600 ps | 493.1 ps (SS) | 493.1 ps | S17 with R11; S16 with R11 |
-| core clock skew across the hierarchy | at most 100 ps | 88.5 ps (SS) | 88.5 ps | as above |
-| slice clock pin to latest sink | at most 300 ps | 293.5 ps (SS) | 291.4 ps | S17; S16 |
-| slice clock spread | not to widen (release 1.2) | 74.8 ps (SS): missed, see below | 72.7 ps | S17; S16 |
-| `clk` to latest slice clock pin | at most 230 ps | 192.8 ps (SS) | 192.8 ps | R11 |
-| SLVT share | at most 28% | 2.0% slice, 2.2% assembled | 1.0%, 1.2% | S17, R11 |
-| slice utilization at the floorplan | 53% | 53.0% (58.7% final) | 53.0% (58.3% final) | S17; S16 |
-| plain channels between slices | at most 12 um | 8.64 um | 8.64 um | R11 |
-| static IR drop, slice | 1.0% | VDD 0.32%, VSS 0.22% (sign-off) | 0.32%, 0.22% | S17; S16 |
-| static IR drop, top | 2.0% | VDD 1.00%, VSS 0.55% (sign-off) | 0.99%, 0.55% | R11 |
-| static IR drop across the levels | 3% a rail | VDD 1.32%, VSS 0.78% | 1.32%, 0.77% | S17 with R11; S16 with R11 |
-| die area | slice 16,500 to 17,000 um2, top at most 88,500 um2 | 16,680 um2 and 86,864 um2 | the same | S17, R11 |
-| size | about 110,000 cells and 28 macros as placed | 26,394 a slice and 116,100 assembled routed, 28 macros | 25,781 and 113,648 | S17, R11 |
-| ECO cells (release 1.2 goals) | at most 2,700 added, 2,040 removed, none moved | 881 added, 268 removed, 0 moved, 0 resized | - | S17 |
-| mutants | 85% of all, 70% of control | slice 86.7% and 85%, top 90% and 85% | slice 86.7% and 85%, top 90% and 80% | S17, R11 |
-| coverage | 90% of lines and branches | 100% lines, 99.6% and 99.7% branches | 100%, 99.5% and 99.6% | S17, R11 |
+| longest walk | bounded by `MAX_ITEMS` | 16,384 items after reset, 234,762 cycles seen; at 65,535 about 739,700 cycles by the specification (not run) | 16,384 items | `test=walk` |
+| core clock insertion, `clk` to any sink | at most 600 ps | 480.6 ps (SS) | 493.1 ps | S18 with R12 |
+| core clock skew across the hierarchy | at most 100 ps, goal 65 ps | 43.8 ps (SS), 28.9 ps (FF) | 88.5 ps | S18 with R12 |
+| slice clock pin to latest sink | at most 300 ps, goal 280 ps | 280.0 ps (SS): goal missed by under 0.05 ps | 293.5 ps | S18 |
+| slice clock spread | - | 30.4 ps (SS) | 74.8 ps | S18 |
+| `clk` to latest slice clock pin | at most 230 ps | 193.9 ps (SS) | 192.8 ps | R12 |
+| SLVT share | at most 28% | 1.1% slice, 1.6% assembled | 2.0%, 2.2% | S18, R12 |
+| slice utilization at the floorplan | 53%, spares counted | 53.1% (58.0% final) | 53.0% | S18 |
+| plain channels between slices | at most 12 um | 8.64 um | 8.64 um | R12 |
+| static IR drop, slice | 1.0% | VDD 0.32%, VSS 0.40% | 0.32%, 0.22% | S18 |
+| static IR drop, top | 2.0% | VDD 1.01%, VSS 0.58% (sign-off 1.01%) | 1.00%, 0.55% | R12 |
+| static IR drop across the levels | 3% a rail | VDD 1.33%, VSS 0.99% | 1.32%, 0.78% | S18 with R12 |
+| die area | slice 16,500 to 17,000 um2, top at most 88,500 um2 | 16,936 um2 and 87,947 um2 | 16,680 and 86,864 um2 | S18, R12 |
+| size | about 110,000 cells and 28 macros as placed | 26,293 a slice and 116,197 assembled, of them 3,822 spare cells (780 a slice, 702 at the top), so 112,375 of logic; 28 macros | 26,394 and 116,100 | S18, R12 |
+| spare cells | a group within 20 um of every cell | 60 groups of 13 cells a slice (81.4 um2), 54 at the top (73.2 um2); every cell within 16.4 um (slice) and 15.4 um (top) | none | S18, R12 |
+| mutants | 85% of all, 70% of control | slice 86.7% and 85%, top 90% and 85% | the same | S18, R12 |
+| coverage | 90% of lines and branches | 100% lines, 99.6% and 99.7% branches | the same | S18, R12 |
 
-Figures of our own checks come from `make signoff` (doc/checks.rst,
-`runs/checks-S17-R11.txt` for release 1.2 and `runs/checks-S16-R11.txt` for
-release 1.1). Sign-off figures come from the sign-off command's runs of the
-same build, whose figures are in `runs/signoff.csv`. The power figures rest on
-the typical-only fakeram views and are estimates. `signoff/pending` lists the
-weaknesses below as the project's own rows, and the `tool:` rows of the top's
-frozen check.
+Figures of our own checks come from `make signoff` of the release build
+(doc/checks.rst, `runs/checks-S18-R12.txt`). Sign-off figures come from the
+sign-off command's runs of the same build, whose figures are in
+`runs/signoff.csv`. The power figures rest on the typical-only fakeram views
+and are estimates. `signoff/pending` lists the weaknesses below as the
+project's own rows.
 
-Against release 1.1 some margins shrank, each with its cause in the record
-"Walk bound ECO": the slice's sign-off setup (+15.5 to +12.9 ps), because the
-ECO's hold repair put a buffer on a scan input's path to a flop of walker 1
-whose clock leaf took four new flops; flat setup (+42.6 to +31.1 ps), on a
-path in walker 1 whose full adder output drives a net that was rerouted to a
-new cone and grew from 2.9 to 4.3 fF, while the repairs held the cells of
-release 1.1 against resizing; the worst port budget margin (+7.1 to +6.6 ps),
-as the slice's mean clock moved about 1 ps later; the slice's latest sink and
-spread (below); and power, up 0.09 mW a slice and 0.36 mW for the block, from
-the new logic and 3.4% more wire.
-
-Against release 1.0.1 some margins shrank, each with its cause in the record
-"Power recovery": the worst slice port budget margin (+8.9 to +7.1 ps),
-after both levels' clock trees were built anew; the least
-hold at a top port in flat timing (+12.2 to +10.5 ps, `s_axil_wdata[12]` at
-FF), after the top's trees were rebuilt to the slices' true mean, about 22 ps
-later than before at SS; the skew across the
-hierarchy (47.9 to 88.5 ps) and the latest sink (459.8 to 493.1 ps, a
-schema copy in both), because the top's registers moved later, each copy's
-gate is slower than the buffer it replaced and the slice's port registers sit
-early on a branch of their own; and the top's sign-off setup (+189.8 to
-+184.9 ps). The slice's scan outputs now hold 10 ps past the mean edge
-instead of 40 ps, since they leave at top ports and no top register takes
-them (the plan's section "Timing budgets and modes").
+Against release 1.1 (slice setup +15.5 ps, flat setup +42.6 ps, worst port
+budget +7.1 ps) the slice's setup and the port budgets are restored and better.
+Flat setup is 7.0 ps short, on a path inside a walker whose launching and
+capturing flops sit on branches 29 ps apart, because the balancing evens out
+each branch's latest sink and does not look at the data paths between
+branches. The top's sign-off setup fell from +184.9 to +149.4 ps on a scan
+input into a slice view, which we did not trace further. Causes and figures
+are in the record "Base revision 2.0".
 
 ### Open items and weaknesses
 
@@ -117,7 +99,7 @@ them (the plan's section "Timing budgets and modes").
 - A top input pays the reference register's derate with no common path
   credit, and the 15 ps guard on the slice inputs was derived on the opposite
   assumption (finding W2). The measured margins are positive: every slice port
-  budget holds by +6.6 ps or more in release 1.2 (+7.1 ps in 1.1).
+  budget holds by +23.5 ps or more in release 2.0 (+6.6 ps in 1.2).
 - The Liberty views' clock-to-output arcs carry no on-chip derate, so they are
   optimistic until the chip's timer derates them as its own cells; their setup
   and hold arcs carry it (doc/integration.rst).
@@ -128,52 +110,42 @@ them (the plan's section "Timing budgets and modes").
   a synchronous slave (just after the second edge that samples
   `s_axil_aresetn` low), because the pin may reach nothing but its
   synchronizer (finding U3, covered by `test=response_reset`).
-- `test=both_resets` always releases the AXI reset in the same `clk` phase;
-  only `test=axi_reset` and `test=response_reset` release it in both.
 - Surviving mutants that no port shows are listed with their reasons in
   doc/verification.rst. Two of the slice's keep a walker's clock running;
   the check beside the walker's gate catches both when planted by hand, but
-  the mutant runs leave assertions out.
+  the mutant runs leave assertions out. Top mutant 109 (a field position
+  loaded one cycle late) passes five runs even when planted into every
+  walker, and no test catches it yet.
 - The power goals are judged on the workload window of release 1.0.1, which
   includes the schema load and the drain; steady traffic alone would read up
   to about 1.5 mW a slice higher (finding P4).
-- Skew across the hierarchy is 88.5 ps of its 100 ps in both releases. The
-  slice's own spread is 72.7 ps at SS in S16: its port registers sit on a short
-  root branch at 404.6 ps, and the two walkers' gated trees are unequal. The
-  latest sinks are the top's schema copies at 493.1 ps, because their clock
-  gates stand at the leaf level, where the slice's macro gates are fed one
-  level higher. The next step, for a base revision, is to feed the copies'
-  gates one level higher as in the slice and to balance the walkers' gated
-  trees.
-- Release 1.2's ECO widened the slice's spread from 72.7 to 74.8 ps (latest
-  sink 291.4 to 293.5 ps) against the plan's rule that it must not widen
-  (a miss, row `slice-clock-spread`). No new flop is the latest sink: walker
-  0's whole gated tree arrives about 2 ps later, because new and rerouted
-  wires run beside its clock nets (0.2 to 1.1 fF on each net of the latest
-  path) and the incremental global route took up one trunk net. Four trials
-  (runs K1 to K4: the walkers' trees routed first, clock nets marked
-  dont_touch, the ECO's nets routed first without timing, double spacing on
-  the clock nets) ended later or no better (307.1, unchanged, 295.9 and
-  295.4 ps). The fix is for a base revision, with room along the walkers'
-  trees.
-- At the top, sign-off stops its frozen check with "frozen.start is the final
-  layout itself", since release 1.2's top is R11's layout byte for byte, and
-  the goals `cells_added` and `cells_moved` then have no figure. These stand
-  as `tool:` rows in `signoff/pending`, so the top of release 1.2 ends
-  `SIGNOFF OPEN`, not `SIGNOFF PASS`, and our `check-top-frozen` stands in by
-  the DEF's checksum.
-- Release 1.1 carries no spare cells, so the functional ECO of release 1.2
-  adds cells and changes the base layers. A metal-only ECO would need spare
-  cells designed into a base revision (open item).
-- `make walker-test` of release 1.1 stops at its lint step in the frozen
-  tree, because `msg_buffer` instantiates `clock_gate`, which the walker
-  bench's file list lacks; it was not run for release 1.2 (row
-  `walker-test-lint`).
-- The walk run cannot tell a bound reached by both walkers of a slice in the
-  same cycle from one a cycle apart, judges a `WALK_LIMIT` verdict's timing
-  only against its cycle limit, and would not show a core reset that failed
-  to clear a count, since each message clears it (row `walk-run-limits`,
-  doc/verification.rst).
+- The slice's latest sink misses release 2.0's goal of 280 ps by under
+  0.05 ps (280.0 ps at SS, row `check-clock-slice`; the specification's
+  300 ps holds). The tree's result moves by tens of picoseconds with the
+  placement: the same scripts gave 264.4 and 312.5 ps on two netlists that
+  differ by one multiplexer (runs C7 and C11), before the latest path's
+  buffers were hung from earlier tree nets. A later netlist change may miss
+  the goal again. The room kept around tree cells is not kept by the
+  global-route stage.
+- The spare check fails any layout in which an ECO has used, moved or
+  rewired a spare, so the first metal-only ECO must give it the list of spares
+  used (finding Y16), and the ECO scripts place new cells and map nothing onto
+  the spares yet. The spare groups in the top's port strip have no clock leaf
+  within their 20 um reach (finding Y6). The ECO's clock step limits a leaf to
+  36 sinks, while the walkers' leaves now hold up to 64 flops, so a new walker
+  flop would find no leaf until that limit follows the tree.
+- A core reset that failed to clear a walker's item count cannot show at the
+  ports, since each walk loads the count at its start (row
+  `walk-run-limits`). The walk run accepts either bound for a first beat taken
+  while a `MAX_ITEMS` write is in progress (row `max-items-write-window`), and
+  the longest walk at `MAX_ITEMS` 65,535, about 739,700 cycles by the
+  specification, was not run (row `longest-walk-65535`).
+- `test=axi_reset` cuts commits to row 0 only and checks neither another row
+  nor the type-valid bits after a cut commit (finding Y1, row
+  `commit-reset-rows`).
+- `WALK_LIMIT` refuses a well-formed message that shares offsets past
+  `MAX_ITEMS` items, where the requirements name only depth and table-count
+  limits; this is a stated deviation (finding Y18, doc/integration.rst).
 - SRAM timing views are typical only, so paths through the macros and every
   figure that rests on the SRAM powers, the power goals included, are
   estimates.
@@ -197,6 +169,19 @@ commit enters this table in the first commit after it.
 | 1.0.1 | `dbd36df` | `dbd36df` | slice S13, top R9 | the top's port delays counted from one stated reference in the flow, the flat check and the hand-off; the hand-off builds after `make signoff` alone and writes only under `build/`; a port reference table; the views read back as integration reads them and the Liberty arcs compared with flat timing; the AXI reset's two `clk` phases in the interface and the bench (finding V4) |
 | 1.1 | `92b9b98` | `4752817` | slice S16, top R11 | power on the sustained workload from 176.8 to 135.8 mW (29.4 mW a slice): a clock gate per SRAM macro and on the slice's load registers, each with a check beside it; the slice core narrowed to keep 53% at the floorplan; the slice's port delays counted from each corner's own register in the flow; the top balanced to the slices' true mean; the outputs compared cycle by cycle with release 1.0.1 |
 | 1.2 | `6ef9cf6` | `8f2eb78` | slice S17, top R11 | every walk ends after 16,384 items with `WALK_LIMIT` (0x0D), as a functional ECO on release 1.1's routed slice; the slice signed off, the top `SIGNOFF OPEN` on the frozen check's `tool:` rows; the slice's clock spread widened to 74.8 ps (a listed miss) |
+
+Release 2.0 was built from a clean checkout of its build commit `3d21375`
+with `build/` empty (record "Base revision 2.0"): `make signoff` took 1 h 44
+min 25 s, `make handoff` 2 min 13 s after the budget document of the build was
+committed, and `make signoff-release` took 1 h 12 min, started beside the own checks of
+`make signoff` once both sign-off runs had ended. Its layouts' DEF checksums
+are in `runs/release-2.0.sha256`. The release bars gave:
+
+    verifier_slice       SIGNOFF PASS verifier_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    salado_mv            SIGNOFF PASS salado_mv: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Releases 1.1 and 1.2 stay buildable from their release commits; main no
+longer rebuilds them.
 
 Release 1.2 was built from a clean checkout of its build commit `8f2eb78`
 with `build/` empty: `make signoff` took 1 h 59 min 34 s, `make handoff`
@@ -252,33 +237,34 @@ Integration receives what `make handoff` writes into `build/handoff`
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It applies the patches of release 1.2 (and shows that the runs check
-fails on a list that lacks a run), runs the patched reference model's tests,
-the sign-off command's lock, design and bench checks of both release 1.2
-configurations on the patched bench, synthesis and placement of the slice
-with the flow's own checks, equivalence of the placed slice, the early checks
-of both levels and the floorplan check with its planted faults, with the
-mutant and coverage runs of both levels on the patched bench. A run of
-`.ci/run` on a clean copy of release 1.2's build commit `8f2eb78`, with no
-home folder, took 15 min 2 s at three streams of three threads
-(`CI_THREADS=3`), while `make signoff` of the release build ran beside it,
-and ended `11 passed, 0 failed`.
+needs. It runs the reference model's tests, compares the bench's run lists of
+both design descriptions with `tb/runs.txt` (and shows that comparison failing
+on a list that lacks a run), synthesizes and places the slice with the flow's
+own checks, proves the placed slice equal to the RTL, runs the floorplan check
+with its planted faults, the spare cell check of the placed slice with its self
+test, the early checks of both levels, and the sign-off command's lock, design,
+bench, mutant and coverage checks of both levels.A run of `.ci/run` on a clean copy of
+commit `6be9f09` (release 2.0's records on build commit `3d21375`), with no
+home folder, took 20 min 46 s at three streams of three threads
+(`CI_THREADS=3`), while the release bars of the release build ran beside it,
+and ended `12 passed, 0 failed`.
 
 | target | result |
 |---|---|
-| `make sim` | the testbench's eleven runs in Verilator |
+| `make sim` | the testbench's twelve runs in Verilator |
+| `make walker-test` | the walker bench, two-state and four-state, after its lint |
 | `make synth` | both levels synthesized |
 | `make slice-gds slice-views` | the slice to GDS, with its abstract and SS, TT and FF views |
 | `make top-eco top-gds` | the top to GDS with the slices merged |
-| `make eco-sources` | copies of the frozen RTL, bench and model under `build/eco/src` with the patches of `eco/` applied |
-| `make eco-slice` | release 1.2's slice ECO on release 1.1's routed slice, to GDS with its abstract and views |
-| `make top-eco-1.2` | release 1.1's routed top timed again with the ECO slice's views, and its GDS with the ECO slice merged |
-| `make signoff` | release 1.1's levels from a clean checkout to GDS, the sign-off command on the slice and then the top, our own checks, and then the same for release 1.2 on the ECO |
-| `make signoff-release` | release 1.2's configurations again with the release bars, after `make signoff` (`RELEASE_LEVELS="verifier_slice salado_mv"` for release 1.1) |
-| `make handoff` | release 1.2's hand-off views in `build/handoff`, after `make signoff`, read back and checked (`HANDOFF_RELEASE=1.1` writes release 1.1's into `build/handoff-1.1`) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, and every own check |
+| `make signoff-release` | both configurations again with the release bars, after `make signoff` |
+| `make handoff` | the hand-off views in `build/handoff`, after `make signoff`, read back and checked |
 | `make handoff-readback`, `make handoff-arcs` | the views read as integration reads them, and their port arcs against flat timing |
+| `make check-spares` | the spare groups of both levels: count by type, ties, loads and the distance from every cell to a group |
 | `make budget-doc` | writes the committed doc/budgets.rst from the built budget table |
-| `make lockstep` | every run of release 1.1's bench on the RTL of release 1.1 and the patched RTL of release 1.2, every output compared in every cycle |
+| `make lockstep` | every run of the bench on release 2.0 and on release 1.2's RTL (from its build commit), every top output compared in every cycle |
+| `make bench-faults`, `make bench-planted` | the bench's own checks on bad inputs and planted RTL faults |
+| `make eco-slice`, `make eco-top` | a functional ECO from the patches in `eco/` on the routed slice, and the top timed again with its views; with no patch both end with "no changed register" |
 | `make power-groups` | sign-off power of both levels by cause and unit, with the macros' access rates |
 | `make power-estimate-slice`, `make power-estimate-top` | our own power estimate of a stage database (`STAGE=7_cts`) on the workload |
 
@@ -292,13 +278,14 @@ Python 3 with pytest. `FLOW_HOME` and `PDK_ROOT` point at the platform files.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the design of release 1.1, package first (frozen) |
-| `tb/` | the top-level testbench of release 1.1, its runs and the macro and cell models (frozen) |
-| `model/`, `tests/cases/` | the Python reference model, its case generator and the generated cases; release 1.2's walk sets in `tests/cases/walk_limit` |
-| `eco/` | release 1.2's patches to the RTL, the bench and the model, and the make rules that apply them |
+| `rtl/` | the design, package first |
+| `tb/` | the top-level testbench, its runs, the walker bench and the macro and cell models |
+| `model/`, `tests/cases/` | the Python reference model, its case generator and the generated cases, the walk sets in `tests/cases/walk_limit` and the `MAX_ITEMS` sets in `tests/cases/max_items` |
+| `tests/` | the port comparison with release 1.2, planted faults and the fixtures of our own checks |
+| `eco/` | the patches of the next functional ECO (none in release 2.0) and the make rules that apply them |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts and settings by stage, for the slice, the top and both |
 | `scripts/` | our own sign-off checks |
-| `signoff/` | the sign-off configurations of both releases, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both levels, the locked limits and the pending list |
 | `tools/` | everything that names the team's EDA tools (see tools/README.rst) |
 | `runs/` | run records and sign-off excerpts |
