@@ -1338,6 +1338,21 @@ first. Two rounds are made, each from a fresh global route, since an
 incremental route can lay a touched net anew and move its branch by tens of
 picoseconds. Only the first round works on the latest path.
 
+The pads are set on global routes, which time the tree's long wires slower
+than extraction does, while a pad's delay is nearly all cell delay. On the
+extracted route a padded branch therefore lands later than the branch that it
+was matched to: in release 2.0's first build (run S18) the latest sink stood
+behind eight pads, 11 ps after the latest sink with no pad above it, and read
+280.0 ps against the goal of 280 ps. The route repair stage therefore reads
+the extracted route first and, working up from the sinks, takes out each pad
+whose branch ends after the latest sink with no pad above it, where the
+branch then ends nearer to that sink, or where the branch's earliest sink
+still comes no earlier than the tree's earliest sink. The nets that drove the
+pads are routed again and the route is extracted anew before the repair on
+the extracted route. On the placement and routes of S18 this took out one pad
+of 20.7 ps and brought the latest sink from 279.9 to 273.7 ps, the unpadded
+latest sink being 269.0 ps (run C15).
+
 The walkers' gated trees have no fixed target arrival. Their branches meet in
 the root tree, so at each level the pad pass brings the earlier branch to
 within 4 ps before the later one and at most 2 ps past it, and the same holds

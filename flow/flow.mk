@@ -44,7 +44,7 @@ $(eval $(call slice_stage,8_repair,clock_repair,$(SLICE_RESULTS)/7_cts.odb $(SLI
 $(eval $(call slice_stage,9_global_route,global_route,$(SLICE_RESULTS)/8_repair.odb $(SLICE_TIMING)))
 $(eval $(call slice_stage,10_detail_route,detail_route,$(SLICE_RESULTS)/9_global_route.odb flow/common/report.tcl))
 $(eval $(call slice_stage,11_route_repair,route_repair,$(SLICE_RESULTS)/10_detail_route.odb $(SLICE_TIMING) \
-  flow/common/eco_round.tcl))
+  flow/common/eco_round.tcl flow/common/clock_balance.tcl))
 $(eval $(call slice_stage,12_fill,fill,$(SLICE_RESULTS)/11_route_repair.odb flow/common/report.tcl))
 $(eval $(call slice_stage,final,final,$(SLICE_RESULTS)/12_fill.odb $(SLICE_TIMING) flow/common/clock_report.tcl))
 $(eval $(call slice_stage,13_eco,eco,$(SLICE_RESULTS)/final.odb $(SLICE_ECO_FIXES) $(SLICE_TIMING) \

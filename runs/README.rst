@@ -596,6 +596,20 @@ named in the last column.
      - 0
      - n/a
      - "Base revision 2.0"
+   * - C15
+     - slice
+     - S18's netlist, placement and tree; on the extracted route the pads
+       that end past the latest unpadded sink are taken out before the route
+       repair (one pad of 20.7 ps); latest sink 273.7 ps, spread 21.6 ps
+       without derate
+     - final
+     - +21.0
+     - 0
+     - +12.3
+     - n/a
+     - 0
+     - n/a
+     - "Base revision 2.0"
    * - S18
      - slice
      - release 2.0 from the sources: MAX_ITEMS, spare groups, the revised
@@ -620,6 +634,30 @@ named in the last column.
      - 0
      - 1,503
      - "Base revision 2.0"
+   * - S19
+     - slice
+     - release 2.0 rebuilt from the sources: S18's scripts with the pads
+       trimmed on the extracted route, build commit of release 2.0's second
+       build
+     - final, GDS, views, whole sign-off
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - see the record
+     - see the record
+     - "Base revision 2.0"
+   * - R13
+     - top
+     - release 2.0 rebuilt from the sources with S19's views
+     - timing ECO, whole sign-off
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - see the record
+     - see the record
+     - "Base revision 2.0"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
 database. Where a row gives a sign-off figure, it is the sign-off command's own
@@ -627,7 +665,7 @@ on that database, with its own extraction and one corner a session. Runs E1 to
 E3 were trials of the top's scripts on early slice views and do not count as
 results, and runs K1 to K4 were trials of the slice ECO's clock wiring in a
 scratch copy of its scripts, which are not kept; the record "Walk bound ECO"
-says what each changed. Their WNS is the flow's own, read at the stage named. Runs C1 to C14 were
+says what each changed. Their WNS is the flow's own, read at the stage named. Runs C1 to C15 were
 trials of the release 2.0 clock tree in scratch copies, with the latest sink
 and spread from the slice's clock check at SS (late arrivals with the 5%
 derate) or, for C3, from the tree stage's placement estimate. Runs S1 to S3 kept their cell counts but not their area. Run S4 was

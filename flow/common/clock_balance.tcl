@@ -57,19 +57,27 @@ proc sink_late_arrival {iterm} {
   return $arrival
 }
 
-proc latest_below {net} {
-  set latest ""
+# The latest (or with side "earliest", the earliest) sink below net; with
+# skip_pads set, the sinks below a pad are left out.
+proc latest_below {net {side latest} {skip_pads 0}} {
+  set found ""
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set below [branch_net $iterm]
-    set arrival [expr {$below eq "" ? [sink_late_arrival $iterm] : [latest_below $below]}]
-    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
-      set latest $arrival
+    if {$below eq ""} {
+      set arrival [sink_late_arrival $iterm]
+    } elseif {$skip_pads && [clock_pad [$iterm getInst]]} {
+      continue
+    } else {
+      set arrival [latest_below $below $side $skip_pads]
+    }
+    if {$arrival ne "" && ($found eq "" || ($side eq "latest" ? $arrival > $found : $arrival < $found))} {
+      set found $arrival
     }
   }
-  return $latest
+  return $found
 }
 
 proc insert_pad {iterm master} {
@@ -648,25 +656,104 @@ proc rehome_far_sinks {reach} {
   return $moved
 }
 
+# Takes out a pad and hangs its loads on the net that fed it, which it returns
+proc take_out_pad {pad} {
+  set input_net [[$pad getFirstInput] getNet]
+  set output_net [[$pad getFirstOutput] getNet]
+  set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  odb::dbInst_destroy $pad
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+  return $input_net
+}
+
 # Takes out every pad, so that a tree can be sped up and evened out afresh on
 # better estimates. Returns the number of pads taken out.
 proc remove_clock_pads {} {
   set block [ord::get_db_block]
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match clk_pad_* [$inst getName]]} {
+    if {![clock_pad $inst]} {
       continue
     }
-    set input_net [[$inst getFirstInput] getNet]
-    set output_net [[$inst getFirstOutput] getNet]
-    set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    odb::dbInst_destroy $inst
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-    odb::dbNet_destroy $output_net
+    take_out_pad $inst
     incr removed
   }
   return $removed
+}
+
+# Pads on the extracted route
+# Pads are set on the estimates of global routes, which time the long wires
+# of a tree slower than extraction does, while a pad's delay is nearly all
+# cell delay. On the extracted route a padded branch therefore lands later
+# than the branches that it was matched to: in the slice of release 2.0's
+# first build the latest sink stood behind eight pads, 11 ps after the latest
+# sink with no pad above it. Working up from the sinks, a pad whose branch
+# ends after that unpadded latest sink is marked where the branch would end
+# nearer to it without the pad, or where the branch's earliest sink would
+# still come no earlier than the tree's earliest sink, so that the spread of
+# the tree does not grow. The branches above count a marked pad as taken out.
+
+proc clock_pad {inst} {
+  return [string match clk_pad_* [$inst getName]]
+}
+
+# Returns the latest and the earliest sink below net once the pads marked in
+# the global trimmed_pads are out, and marks more where they end past limit
+# (see above); floor is the tree's earliest sink.
+proc mark_late_pads {net limit floor} {
+  set latest ""
+  set earliest ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set below [branch_net $iterm]
+    if {$below eq ""} {
+      set late [sink_late_arrival $iterm]
+      set early $late
+    } else {
+      lassign [mark_late_pads $below $limit $floor] late early
+      set inst [$iterm getInst]
+      if {$late ne "" && [clock_pad $inst] && $late > $limit} {
+        set delay [expr {[sink_late_arrival [$inst getFirstOutput]] - [sink_late_arrival $iterm]}]
+        if {$late - $limit > $delay / 2.0 || $early - $delay >= $floor} {
+          lappend ::trimmed_pads [list $inst $delay]
+          set late [expr {$late - $delay}]
+          set early [expr {$early - $delay}]
+        }
+      }
+    }
+    if {$late ne "" && ($latest eq "" || $late > $latest)} {
+      set latest $late
+    }
+    if {$early ne "" && ($earliest eq "" || $early < $earliest)} {
+      set earliest $early
+    }
+  }
+  return [list $latest $earliest]
+}
+
+# Takes out the pads of the tree from root_net that end past its latest
+# unpadded sink, inside an open incremental route, and takes out the wires of
+# the nets that now drive their loads. Returns the latest unpadded sink, the
+# latest sink before, the expected latest sink after, and the pads taken out.
+proc trim_late_pads {root_net} {
+  set ::trimmed_pads {}
+  set limit [latest_below $root_net latest 1]
+  set before [latest_below $root_net]
+  set after [lindex [mark_late_pads $root_net $limit [latest_below $root_net earliest]] 0]
+  foreach entry $::trimmed_pads {
+    lassign $entry pad delay
+    puts [format "pad %s taken out, %.1f ps" [$pad getName] $delay]
+    set input_net [take_out_pad $pad]
+    set wire [$input_net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [list $limit $before $after [llength $::trimmed_pads]]
 }

@@ -8,6 +8,7 @@ source flow/common/modes.tcl
 source flow/common/port_reference.tcl
 source flow/common/report.tcl
 source flow/common/eco_round.tcl
+source flow/common/clock_balance.tcl
 
 load_stage 10_detail_route
 
@@ -22,6 +23,27 @@ read_modes_by_corner [list func $::env(SDC) shift $::env(SHIFT_SDC)] clk
 foreach scene [get_scenes] {
   read_spef -corner [get_name $scene] $results/10_detail_route.spef
 }
+
+# clock pads on the extracted route
+# The pads that now end past the latest sink without a pad are taken out and
+# their nets routed again, and the route is extracted anew before the repair.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set clk_net [[[ord::get_db_block] findBTerm clk] getNet]
+eco_open
+lassign [trim_late_pads $clk_net] limit latest expected trimmed
+eco_close
+puts [format "clock pads: latest unpadded sink %.1f ps, latest sink %.1f ps, %d pads taken out, %.1f ps expected" \
+  $limit $latest $trimmed $expected]
+if {$trimmed > 0} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/11_route_repair.trim.spef
+  foreach scene [get_scenes] {
+    read_spef -corner [get_name $scene] $results/11_route_repair.trim.spef
+  }
+  lassign [latest_sink] pin arrival
+  puts [format "latest sink after the pads: %.1f ps at %s" $arrival [get_full_name $pin]]
+}
+
 puts "on the extracted route, before repair"
 report_scene_slacks
 report_check_types -max_slew -max_capacitance -violators
