@@ -225,12 +225,13 @@ Release 2.0 results
 -------------------
 
 The figures of release 2.0 come from ``make signoff`` on the release build
-(build commit ``3d21375``, slice run S18, top run R12), whose verdict lines
-are in ``runs/checks-S18-R12.txt``; the record "Base revision 2.0" explains
-them. Every own check passed but ``check-clock-slice``, whose latest sink of
-280.0 ps misses release 2.0's goal of 280 ps by under 0.05 ps and stands in
-``signoff/pending``. Every self test failed its check on the bad input as it
-must.
+(build commit ``966528e``, slice run S19, top run R13), whose verdict lines
+are in ``runs/checks-S19-R13.txt``; the record "Base revision 2.0" explains
+them. Every own check passed, and every self test failed its check on the bad
+input as it must. In the first build of release 2.0 (build commit
+``3d21375``, runs S18 and R12, ``runs/checks-S18-R12.txt``)
+``check-clock-slice`` failed with a latest sink of 280.0 ps against release
+2.0's goal of 280 ps.
 
 .. list-table::
    :header-rows: 1
@@ -240,16 +241,16 @@ must.
      - figure
      - verdict
    * - ``check-flat``
-     - setup +35.6 ps (func SS), hold +9.3 ps (func FF); worst port budget
-       margin +23.5 ps
+     - setup +36.9 ps (func SS), hold +8.1 ps (func FF); worst port budget
+       margin +7.4 ps
      - pass
    * - ``check-clock``
-     - skew 43.8 ps at SS and 28.9 ps at FF over 16,360 sinks; latest 480.6 ps;
-       latest slice clock pin 193.9 ps
+     - skew 26.4 ps at SS and 40.3 ps at FF over 16,360 sinks; latest 464.8 ps;
+       latest slice clock pin 195.4 ps
      - pass
    * - ``check-clock-slice``
-     - latest 280.0 ps, spread 30.4 ps over 3,719 sinks at SS
-     - fail (pending)
+     - latest 273.7 ps, spread 24.1 ps over 3,719 sinks at SS
+     - pass
    * - ``check-scan-slice``, ``check-scan-top``
      - 8 chains of 464 to 465 flops; 36 chains of 272 to 493 flops
      - pass
@@ -257,7 +258,7 @@ must.
      - no control output unknown after reset
      - pass
    * - ``check-slvt``
-     - 1.1% of the slice, 1.6% assembled
+     - 1.1% of the slice, 1.5% assembled
      - pass
    * - ``check-utilization``
      - 53.1% at the floorplan, 55.8% at first placement, 58.0% final
@@ -269,7 +270,7 @@ must.
      - VDD 1.33%, VSS 0.99% across the levels
      - pass
    * - ``check-power``
-     - 29.41 mW a slice, 136.15 mW for the block, at TT on the workload
+     - 29.41 mW a slice, 136.05 mW for the block, at TT on the workload
      - pass
    * - ``check-spares``
      - 60 groups in the slice, every cell within 16.4 um; 54 at the top,

@@ -632,11 +632,11 @@ architecture goes through the same review.
        both goals: late arrivals with the 5% derate at SS from
        ``check-clock`` and ``check-clock-slice``, the skew over every flop and
        SRAM clock pin of both levels, and the slice goal from the slice clock
-       pin to its latest sink. On the release 2.0 build (runs S18 and R12)
-       the skew is 43.8 ps at SS and the slice's latest sink 280.0 ps, a miss
-       of under 0.05 ps against the goal that stands in
-       ``signoff/pending`` (row ``check-clock-slice``); record "Base revision
-       2.0".
+       pin to its latest sink. On the release 2.0 build (runs S19 and R13)
+       the skew is 26.4 ps at SS and the slice's latest sink 273.7 ps. The
+       first build (runs S18 and R12) read 43.8 and 280.0 ps, a miss of under
+       0.05 ps, which the pads' trim on the extracted route closed; record
+       "Base revision 2.0".
      - ``make check-clock``, ``make check-clock-slice``
    * - Y8
      - "Balanced to the mean but never later" did not say whether the gate or
@@ -648,8 +648,9 @@ architecture goes through the same review.
        with the gate's later clock and is timed by sign-off. As built, the port
        registers hang on the root tree and are padded with the walkers'
        branches, with no target of their own; the slice's sign-off hold is
-       +12.8 ps and its worst port budget margin +23.5 ps on S18 (record
-       "Base revision 2.0").
+       +12.8 ps and its worst port budget margin +7.4 ps on S19 with R13, a
+       hold margin at FF on ``sch_rsp_data`` (+23.5 ps in the first build;
+       record "Base revision 2.0").
      - sign-off slack of the slice (hold on ``beat_*`` at FF, setup at the
        load gate's enable at SS), ``make check-clock-slice``
    * - Y9
@@ -667,9 +668,10 @@ architecture goes through the same review.
        the tree and repair stages only, since the global-route stage does not
        keep it. The walkers' trees have no fixed target: each branch is padded
        to within 4 ps before its latest sibling and at most 2 ps past it, and
-       the latest sink is held to 280 ps.
+       the latest sink is held to 280 ps. Pads that land past the latest
+       unpadded sink on the extracted route are taken out again.
      - ``make check-clock-slice`` and ``make check-clock`` on the release
-       build (runs S18 and R12, record "Base revision 2.0"); trials C7 and C9
+       build (runs S19 and R13, record "Base revision 2.0"); trials C7 and C9
        for the rule; no check measures the room after the tree and repair
        stages
    * - Y10

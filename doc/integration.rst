@@ -10,14 +10,14 @@ M9. The behavior at these pins, the register map and the effect of each reset
 are specified in "Salado-MV interface".
 
 The views described here are those of release 2.0, which ``make handoff``
-writes. They hold the top of run R12 around the slice of run S18, both built
+writes. They hold the top of run R13 around the slice of run S19, both built
 from the sources with no ECO. Release 2.0 adds the ``MAX_ITEMS`` register
 (section "Programming") and spare cells at both levels (section "Spare
 cells"), and it is 4.32 um wider than release 1.2 (346.68 um). The west-edge pins keep their positions
 and order, and the north-edge pins move about 2.16 um east with the spine, so
 the chip must take release 2.0's abstract. The README gives the status against
-every target, and the record "Base revision 2.0" the figures of runs S18 and
-R12. The views of an earlier release are built from that release's build
+every target, and the record "Base revision 2.0" the figures of runs S19 and
+R13. The views of an earlier release are built from that release's build
 commit, which the README's release table names.
 
 Placement and orientation
@@ -201,10 +201,10 @@ pin to the latest flop or SRAM clock pin of either level, to 600 ps at the slow
 corner, so our registers are clocked no later than the neighbors'. Release
 2.0 rebuilt both clock trees against a goal of 65 ps of skew across both
 levels at SS, inside the specification's 100 ps ("Salado-MV specification",
-section "Clock goals of release 2.0"). In release 2.0 (runs S18 and R12) the
-latest sink, a register of a schema copy's port, is at 480.6 ps at SS and
-the latest at FF at 295.7 ps, and the skew across both levels is 43.8 ps at
-SS and 28.9 ps at FF (record "Base revision 2.0"). In release 1.2 (run R11)
+section "Clock goals of release 2.0"). In release 2.0 (runs S19 and R13) the
+latest sink, a register in a walker of ``u_slice0``, is at 464.8 ps at SS and
+the latest at FF at 296.6 ps, and the skew across both levels is 26.4 ps at
+SS and 40.3 ps at FF (record "Base revision 2.0"). In release 1.2 (run R11)
 the latest sink, a schema copy's clock pin, was at 493.1 ps at SS and 313.9 ps
 at FF, and the skew was 88.5 ps at SS. The
 Liberty views count every arc from the ``clk`` pin, so the chip's timing sees
@@ -231,9 +231,9 @@ ports meet the top's registers and the slices' registers are clocked some
 30 ps later. ``port_reference.csv`` gives that mean for every mode, clock and
 corner, with the register that lies nearest it. The hand-off constraint files
 name those registers by ``-reference_pin`` and give the means in their first
-lines. In release 2.0 (run R12) the mean of ``clk`` lies 441.6 ps after the
-``clk`` pin at SS and 266.1 ps at FF, and that of ``axi_clk`` 443.7 ps and
-259.7 ps after its own pin (430.5, 258.0, 447.1 and 260.6 ps in release 1.2,
+lines. In release 2.0 (run R13) the mean of ``clk`` lies 424.2 ps after the
+``clk`` pin at SS and 253.3 ps at FF, and that of ``axi_clk`` 425.9 ps and
+251.1 ps after its own pin (430.5, 258.0, 447.1 and 260.6 ps in release 1.2,
 run R11). The outside share is what the
 engine or the fabric and the wire between may use, counted from that mean.
 
@@ -273,9 +273,11 @@ load, on every build. On the views of release 1.2 (run R11) every derated arc
 agreed within 2.9 ps, and the largest differences per group were as follows,
 in ps, view minus flat. A negative setup, hold or latest clock-to-output
 difference, or a positive earliest one, is optimistic for the chip. On
-release 2.0's views (run R12) every derated arc agrees within 1.5 ps, and without
-the derate the clock-to-output arcs are up to 40.6 ps optimistic (scan outputs at
-SS); the full table is in ``runs/handoff-R12-S18.txt``.
+release 2.0's views (run R13) every derated clock-to-output arc agrees within
+1.4 ps and every setup and hold arc within 3.5 ps (``msg_*`` inputs at FF, 3.5 ps
+optimistic against 394.4 ps of slack), and without the derate the
+clock-to-output arcs are up to 40.0 ps optimistic (stream outputs at SS); the
+full table is in ``runs/handoff-R13-S19.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +457,7 @@ drops of the two levels add, so the limit is shared between them.
      - 1.0%
      - 7 mV
 
-In release 2.0 (runs S18 and R12) the slice reads 0.32% (VDD) and 0.40%
+In release 2.0 (runs S19 and R13) the slice reads 0.32% (VDD) and 0.40%
 (VSS) and the top 1.01% and 0.58%, at most 1.33% on VDD and 0.99% on VSS
 across the levels with the drop along the slice straps. In release 1.2 (runs S17 and R11) the slice read 0.32% (VDD) and 0.22%
 (VSS) and the top 1.00% and 0.55%, so the block dropped at most 1.32% of the

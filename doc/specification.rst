@@ -698,8 +698,9 @@ and the spare cells over the core, read from the floorplan DEF with its taps
 and spares, before scan swap and placement. The core is sized so that it comes
 to 53%, within 0.5 points. It was sized before release 2.0 was synthesized,
 from release 1.1's synthesis and plan values for what release 2.0 brings. The
-last column is the release build's floorplan (run S18, ``check-utilization``);
-a trial of the flow before that build gave the same 53.1%.
+last column is the release build's floorplan (run S19, ``check-utilization``,
+equal to the first build's S18); a trial of the flow before those builds gave
+the same 53.1%.
 
 .. list-table::
    :header-rows: 1
@@ -707,7 +708,7 @@ a trial of the flow before that build gave the same 53.1%.
 
    * - item
      - plan (um2)
-     - release 2.0, run S18 (um2)
+     - release 2.0, run S19 (um2)
    * - 4 x ``fakeram_256x128`` (16.72 x 84 um)
      - 5,618
      - 5,618
@@ -1473,8 +1474,10 @@ The goals below are our own checks, set inside the limits of section
 
 The figures of release 1.1 come from runs S16 and R11, and those of release
 1.2 from runs S17 and R11. The figures of release 2.0 come from the release
-build, slice run S18 and top run R12, and are given in the record "Base
-revision 2.0".
+build, slice run S19 and top run R13, and are given in the record "Base
+revision 2.0": 26.4 ps of skew, 273.7 ps to the slice's latest sink, 195.4 ps
+to the latest slice clock pin and 464.8 ps to any sink. The first build of
+release 2.0 (runs S18 and R12) missed the slice goal with 280.0 ps.
 
 Both goals are judged on late arrivals with the 5% derate at SS, counted from
 the ``clk`` port, by our own clock checks, and never on a nominal figure of the
@@ -1507,7 +1510,9 @@ differs by a single multiplexer, the fix of finding Y20 (run C11). The
 scripts of release 1.2 moved from 266.5 ps (run C1) to 312.0 ps (run C2) when
 ``MAX_ITEMS`` and the spare groups came in. The latest-path pass brought C11's
 netlist to 282.9 ps (run C13) and a clean build to 280.0 ps (run C14), which
-meets the 280 ps goal with no margin. Every change of the netlist or the
+missed the 280 ps goal by under 0.05 ps. Taking out the pads that land past
+the latest unpadded sink on the extracted route brought the same placement
+to 273.7 ps (run C15, then S19). Every change of the netlist or the
 placement therefore needs the clock checks again. A build that misses a goal
 of this section but stays within the specification's limit fails our check,
 and the miss is listed with its figure like any other.
@@ -1755,7 +1760,7 @@ Release 2.0 targets
 ~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 keeps every target above and adds its own. The figures of the
-release build (runs S18 and R12) are given in the record "Base revision 2.0".
+release build (runs S19 and R13) are given in the record "Base revision 2.0".
 The other layout figures of release 2.0 in this document are plan values or
 come from trials made before that build.
 

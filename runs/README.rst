@@ -637,26 +637,26 @@ named in the last column.
    * - S19
      - slice
      - release 2.0 rebuilt from the sources: S18's scripts with the pads
-       trimmed on the extracted route, build commit of release 2.0's second
-       build
+       trimmed on the extracted route, build commit 966528e; equal to C15
      - final, GDS, views, whole sign-off
-     - see the record
-     - see the record
-     - see the record
+     - +21.0 (sign-off +21.1)
      - 0
-     - see the record
-     - see the record
+     - +12.3 (sign-off +12.8)
+     - 0
+     - 0
+     - 3,656
      - "Base revision 2.0"
    * - R13
      - top
-     - release 2.0 rebuilt from the sources with S19's views
+     - release 2.0 rebuilt from the sources with S19's views, build commit
+       966528e
      - timing ECO, whole sign-off
-     - see the record
-     - see the record
-     - see the record
+     - +98.9 (sign-off +183.6)
      - 0
-     - see the record
-     - see the record
+     - +6.6 (sign-off +9.5)
+     - 0
+     - 0
+     - 1,494
      - "Base revision 2.0"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's

@@ -1,20 +1,20 @@
 name,figure,value
 salado_mv,bench_cycles_per_message,33
 salado_mv,bench_walk_cycles_at_bound,234762
-salado_mv,cell_area_um2,1503.1
+salado_mv,cell_area_um2,1493.76
 salado_mv,core_area_um2,50703.4
 salado_mv,die_area_um2,87946.6
-salado_mv,energy_per_message_nj,5.28475
+salado_mv,energy_per_message_nj,5.28086
 salado_mv,excepted_endpoints,8
 salado_mv,exceptions,6
-salado_mv,hold_slack_ns,0.010095
+salado_mv,hold_slack_ns,0.009534
 salado_mv,max_delays_ns,1.176
 salado_mv,period_ns,1.176
-salado_mv,power_mw,136.177
-salado_mv,setup_slack_ns,0.149439
+salado_mv,power_mw,136.077
+salado_mv,setup_slack_ns,0.183636
 salado_mv,synth_cells,4977
 salado_mv,timed_endpoints,11128
-salado_mv,wire_length_um,272140
+salado_mv,wire_length_um,274647
 salado_mv.eco,bench_cycles_per_message,33
 salado_mv.eco,bench_walk_cycles_at_bound,234762
 salado_mv.eco,cell_area_um2,1412.09
@@ -33,16 +33,16 @@ salado_mv.eco,timed_endpoints,10872
 salado_mv.eco,wire_length_um,251643
 verifier_slice,bench_cycles_per_message,33
 verifier_slice,bench_walk_cycles_at_bound,234762
-verifier_slice,cell_area_um2,3655.96
+verifier_slice,cell_area_um2,3655.91
 verifier_slice,core_area_um2,16376.3
 verifier_slice,die_area_um2,16936.1
-verifier_slice,energy_per_message_nj,1.14198
+verifier_slice,energy_per_message_nj,1.14194
 verifier_slice,excepted_endpoints,0
 verifier_slice,exceptions,4
 verifier_slice,hold_slack_ns,0.012806
 verifier_slice,period_ns,1.176
-verifier_slice,power_mw,29.4265
-verifier_slice,setup_slack_ns,0.020457
+verifier_slice,power_mw,29.4254
+verifier_slice,setup_slack_ns,0.02112
 verifier_slice,synth_cells,19702
 verifier_slice,timed_endpoints,16320
 verifier_slice,wire_length_um,281201

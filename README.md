@@ -32,62 +32,68 @@ section "Clock structure of release 2.0"). With `MAX_ITEMS` at its reset
 value every top output equals release 1.2's in every cycle on every run of
 the bench, apart from the responses to 0x01C (`make lockstep`).
 
-The release 2.0 build (record "Base revision 2.0", build commit `3d21375`,
-slice run S18 and top run R12) gave:
+The release 2.0 build (record "Base revision 2.0", build commit `966528e`,
+slice run S19 and top run R13) gave:
 
-`verifier_slice`, run S18: `SIGNOFF PASS verifier_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`
+`verifier_slice`, run S19: `SIGNOFF PASS verifier_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`
 
-`salado_mv`, run R12 with S18: `SIGNOFF PASS salado_mv: 30 passed; not applicable: frozen, antenna, rebuilt, record`
+`salado_mv`, run R13 with S19: `SIGNOFF PASS salado_mv: 30 passed; not applicable: frozen, antenna, rebuilt, record`
 
-Both levels are signed off. Every one of our own checks passed but
-`check-clock-slice`: the slice's latest sink reads 280.0 ps at SS against
-release 2.0's goal of 280 ps (a miss of under 0.05 ps, row
-`check-clock-slice`; the specification's limit of 300 ps holds), so
-`make signoff` ends "sign-off FAILED" on that goal alone. Both levels also pass the release bars
-(`make signoff-release`), with the record check's figures in
-`runs/signoff.csv`.
+Both levels are signed off, every one of our own checks passed, and
+`make signoff` ended "sign-off passed". Both levels also pass the release
+bars (`make signoff-release`), with the record check's figures in
+`runs/signoff.csv`. This is release 2.0's second build. The first (build
+commit `3d21375`, runs S18 and R12, release commit `86e18e1`) signed off both
+levels but missed release 2.0's own goal for the slice's latest sink, with
+280.0 ps against 280 ps. Its padded branches landed later on the extracted
+route than on the global routes where the pads were set, so the route repair
+stage now takes out the pads that end past the latest unpadded sink, which
+brought the latest sink to 273.7 ps on the same placement and tree.
 
 | target | limit | release 2.0 | release 1.2 | runs |
 |---|---|---|---|---|
-| power, workload at TT | block at most 150 mW, slice at most 32 mW | 136.2 mW and 29.4 mW; 5.285 and 1.142 nJ a message | 136.2 mW and 29.5 mW | R12, S18 |
-| setup and hold, slice, SS and FF, both modes | no negative slack | setup +20.5 ps, hold +12.8 ps (sign-off) | +12.9, +13.9 ps (1.1: +15.5, +13.6) | S18 |
-| setup and hold, top, SS and FF, both modes | no negative slack | setup +149.4 ps, hold +10.1 ps (sign-off) | +184.8, +10.0 ps | R12 |
-| flat timing across both levels, SS and FF, both modes | no negative slack | setup +35.6 ps, hold +9.3 ps; every top port +10.9 ps of hold or more | +31.1, +10.0 ps (1.1: +42.6) | S18 with R12 |
-| slice port budgets at all four placements | every budget holds | worst margin +23.5 ps | +6.6 ps (1.1: +7.1) | S18 with R12 |
+| power, workload at TT | block at most 150 mW, slice at most 32 mW | 136.1 mW and 29.4 mW; 5.281 and 1.142 nJ a message | 136.2 mW and 29.5 mW | R13, S19 |
+| setup and hold, slice, SS and FF, both modes | no negative slack | setup +21.1 ps, hold +12.8 ps (sign-off) | +12.9, +13.9 ps (1.1: +15.5, +13.6) | S19 |
+| setup and hold, top, SS and FF, both modes | no negative slack | setup +183.6 ps, hold +9.5 ps (sign-off) | +184.8, +10.0 ps | R13 |
+| flat timing across both levels, SS and FF, both modes | no negative slack | setup +36.9 ps, hold +8.1 ps; every top port +8.1 ps of hold or more | +31.1, +10.0 ps (1.1: +42.6) | S19 with R13 |
+| slice port budgets at all four placements | every budget holds | worst margin +7.4 ps (hold at FF on `sch_rsp_data`) | +6.6 ps (1.1: +7.1) | S19 with R13 |
 | sustained throughput, standard messages | at most 36 cycles a message | 33.0 | 33.0 | `test=workload` |
 | longest walk | bounded by `MAX_ITEMS` | 16,384 items after reset, 234,762 cycles seen; at 65,535 about 739,700 cycles by the specification (not run) | 16,384 items | `test=walk` |
-| core clock insertion, `clk` to any sink | at most 600 ps | 480.6 ps (SS) | 493.1 ps | S18 with R12 |
-| core clock skew across the hierarchy | at most 100 ps, goal 65 ps | 43.8 ps (SS), 28.9 ps (FF) | 88.5 ps | S18 with R12 |
-| slice clock pin to latest sink | at most 300 ps, goal 280 ps | 280.0 ps (SS): goal missed by under 0.05 ps | 293.5 ps | S18 |
-| slice clock spread | - | 30.4 ps (SS) | 74.8 ps | S18 |
-| `clk` to latest slice clock pin | at most 230 ps | 193.9 ps (SS) | 192.8 ps | R12 |
-| SLVT share | at most 28% | 1.1% slice, 1.6% assembled | 2.0%, 2.2% | S18, R12 |
-| slice utilization at the floorplan | 53%, spares counted | 53.1% (58.0% final) | 53.0% | S18 |
-| plain channels between slices | at most 12 um | 8.64 um | 8.64 um | R12 |
-| static IR drop, slice | 1.0% | VDD 0.32%, VSS 0.40% | 0.32%, 0.22% | S18 |
-| static IR drop, top | 2.0% | VDD 1.01%, VSS 0.58% (sign-off 1.01%) | 1.00%, 0.55% | R12 |
-| static IR drop across the levels | 3% a rail | VDD 1.33%, VSS 0.99% | 1.32%, 0.78% | S18 with R12 |
-| die area | slice 16,500 to 17,000 um2, top at most 88,500 um2 | 16,936 um2 and 87,947 um2 | 16,680 and 86,864 um2 | S18, R12 |
-| size | about 110,000 cells and 28 macros as placed | 26,293 a slice and 116,197 assembled, of them 3,822 spare cells (780 a slice, 702 at the top), so 112,375 of logic; 28 macros | 26,394 and 116,100 | S18, R12 |
-| spare cells | a group within 20 um of every cell | 60 groups of 13 cells a slice (81.4 um2), 54 at the top (73.2 um2); every cell within 16.4 um (slice) and 15.4 um (top) | none | S18, R12 |
-| mutants | 85% of all, 70% of control | slice 86.7% and 85%, top 90% and 85% | the same | S18, R12 |
-| coverage | 90% of lines and branches | 100% lines, 99.6% and 99.7% branches | the same | S18, R12 |
+| core clock insertion, `clk` to any sink | at most 600 ps | 464.8 ps (SS) | 493.1 ps | S19 with R13 |
+| core clock skew across the hierarchy | at most 100 ps, goal 65 ps | 26.4 ps (SS), 40.3 ps (FF) | 88.5 ps | S19 with R13 |
+| slice clock pin to latest sink | at most 300 ps, goal 280 ps | 273.7 ps (SS) | 293.5 ps | S19 |
+| slice clock spread | - | 24.1 ps (SS) | 74.8 ps | S19 |
+| `clk` to latest slice clock pin | at most 230 ps | 195.4 ps (SS) | 192.8 ps | R13 |
+| SLVT share | at most 28% | 1.1% slice, 1.5% assembled | 2.0%, 2.2% | S19, R13 |
+| slice utilization at the floorplan | 53%, spares counted | 53.1% (58.0% final) | 53.0% | S19 |
+| plain channels between slices | at most 12 um | 8.64 um | 8.64 um | R13 |
+| static IR drop, slice | 1.0% | VDD 0.32%, VSS 0.40% | 0.32%, 0.22% | S19 |
+| static IR drop, top | 2.0% | VDD 1.01%, VSS 0.58% (sign-off 1.01%) | 1.00%, 0.55% | R13 |
+| static IR drop across the levels | 3% a rail | VDD 1.33%, VSS 0.99% | 1.32%, 0.78% | S19 with R13 |
+| die area | slice 16,500 to 17,000 um2, top at most 88,500 um2 | 16,936 um2 and 87,947 um2 | 16,680 and 86,864 um2 | S19, R13 |
+| size | about 110,000 cells and 28 macros as placed | 26,293 a slice and 116,139 assembled, of them 3,822 spare cells (780 a slice, 702 at the top), so 112,317 of logic; 28 macros | 26,394 and 116,100 | S19, R13 |
+| spare cells | a group within 20 um of every cell | 60 groups of 13 cells a slice (81.4 um2), 54 at the top (73.2 um2); every cell within 16.4 um (slice) and 15.4 um (top) | none | S19, R13 |
+| mutants | 85% of all, 70% of control | slice 86.7% and 85%, top 90% and 85% | the same | S19, R13 |
+| coverage | 90% of lines and branches | 100% lines, 99.6% and 99.7% branches | the same | S19, R13 |
 
 Figures of our own checks come from `make signoff` of the release build
-(doc/checks.rst, `runs/checks-S18-R12.txt`). Sign-off figures come from the
+(doc/checks.rst, `runs/checks-S19-R13.txt`). Sign-off figures come from the
 sign-off command's runs of the same build, whose figures are in
 `runs/signoff.csv`. The power figures rest on the typical-only fakeram views
 and are estimates. `signoff/pending` lists the weaknesses below as the
 project's own rows.
 
 Against release 1.1 (slice setup +15.5 ps, flat setup +42.6 ps, worst port
-budget +7.1 ps) the slice's setup and the port budgets are restored and better.
-Flat setup is 7.0 ps short, on a path inside a walker whose launching and
-capturing flops sit on branches 29 ps apart, because the balancing evens out
+budget +7.1 ps) the slice's setup is restored and better, and the worst port
+budget is restored by 0.3 ps. That margin is a hold margin at FF on the
+schema responses into `u_slice2`, which the top's schema copies launch: at FF
+the top's tree now lies 13 to 15 ps before the slices' mean, while at SS it
+lies on it (the first build had +23.5 ps, with the top's tree 18 ps late at
+SS). Flat setup is 5.7 ps short, on a path inside a walker whose launching and
+capturing flops sit on different branches, because the balancing evens out
 each branch's latest sink and does not look at the data paths between
-branches. The top's sign-off setup fell from +184.9 to +149.4 ps on a scan
-input into a slice view, which we did not trace further. Causes and figures
-are in the record "Base revision 2.0".
+branches. The top's sign-off setup is +183.6 ps, 1.3 ps under release 1.1's.
+Causes and figures are in the record "Base revision 2.0".
 
 ### Open items and weaknesses
 
@@ -99,7 +105,7 @@ are in the record "Base revision 2.0".
 - A top input pays the reference register's derate with no common path
   credit, and the 15 ps guard on the slice inputs was derived on the opposite
   assumption (finding W2). The measured margins are positive: every slice port
-  budget holds by +23.5 ps or more in release 2.0 (+6.6 ps in 1.2).
+  budget holds by +7.4 ps or more in release 2.0 (+6.6 ps in 1.2).
 - The Liberty views' clock-to-output arcs carry no on-chip derate, so they are
   optimistic until the chip's timer derates them as its own cells; their setup
   and hold arcs carry it (doc/integration.rst).
@@ -119,14 +125,16 @@ are in the record "Base revision 2.0".
 - The power goals are judged on the workload window of release 1.0.1, which
   includes the schema load and the drain; steady traffic alone would read up
   to about 1.5 mW a slice higher (finding P4).
-- The slice's latest sink misses release 2.0's goal of 280 ps by under
-  0.05 ps (280.0 ps at SS, row `check-clock-slice`; the specification's
-  300 ps holds). The tree's result moves by tens of picoseconds with the
-  placement: the same scripts gave 264.4 and 312.5 ps on two netlists that
+- The slice's latest sink meets release 2.0's goal of 280 ps with 6.3 ps to
+  spare (273.7 ps at SS). The tree's result moves by tens of picoseconds with
+  the placement: the same scripts gave 264.4 and 312.5 ps on two netlists that
   differ by one multiplexer (runs C7 and C11), before the latest path's
   buffers were hung from earlier tree nets. A later netlist change may miss
   the goal again. The room kept around tree cells is not kept by the
   global-route stage.
+- The worst slice port budget margin, +7.4 ps, is a hold margin at FF that
+  follows where the top's tree lands against the slices' between the corners,
+  and it moved by 16 ps between the two builds of release 2.0.
 - The spare check fails any layout in which an ECO has used, moved or
   rewired a spare, so the first metal-only ECO must give it the list of spares
   used (finding Y16), and the ECO scripts place new cells and map nothing onto
@@ -171,15 +179,23 @@ commit enters this table in the first commit after it.
 | 1.2 | `6ef9cf6` | `8f2eb78` | slice S17, top R11 | every walk ends after 16,384 items with `WALK_LIMIT` (0x0D), as a functional ECO on release 1.1's routed slice; the slice signed off, the top `SIGNOFF OPEN` on the frozen check's `tool:` rows; the slice's clock spread widened to 74.8 ps (a listed miss) |
 | 2.0 | `86e18e1` | `3d21375` | slice S18, top R12 | a base revision from clean sources: `MAX_ITEMS` (0x01C, reset 16,384) bounds every walk through the new slice input `beat_max_items`; spare cell groups at both levels; both clock trees built anew (skew 43.8 ps, slice spread 30.4 ps); both levels signed off and past the release bars; the slice's latest sink at 280.0 ps against its 280 ps goal (a listed miss) |
 
-Release 2.0 was built from a clean checkout of its build commit `3d21375`
-with `build/` empty (record "Base revision 2.0"): `make signoff` took 1 h 44
-min 25 s, `make handoff` 2 min 13 s after the budget document of the build was
-committed, and `make signoff-release` took 1 h 12 min, started beside the own checks of
-`make signoff` once both sign-off runs had ended. Its layouts' DEF checksums
-are in `runs/release-2.0.sha256`. The release bars gave:
+Release 2.0 was built from a clean checkout of its build commit `966528e`
+with `build/` empty (record "Base revision 2.0"): `make signoff` took 1 h 40
+min 32 s and ended "sign-off passed", `make handoff` took 2 min 42 s after
+`make budget-doc` had written the build's budget table (committed after the
+build), and `make signoff-release` took 1 h 14 min 4 s, started beside the own
+checks of `make signoff` once both sign-off runs had ended. Its layouts' DEF
+checksums are in `runs/release-2.0.sha256`. The release bars gave:
 
     verifier_slice       SIGNOFF PASS verifier_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     salado_mv            SIGNOFF PASS salado_mv: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The first build of release 2.0 (release commit `86e18e1`, build commit
+`3d21375`, runs S18 and R12) also signed off both levels and passed the
+release bars, but `make signoff` ended "sign-off FAILED" on the slice's
+latest sink (280.0 ps against the goal of 280 ps). The second build's release
+commit supersedes it, so `git log --grep "^Release 2.0"` lists both and the
+newer one is the release.
 
 Releases 1.1 and 1.2 stay buildable from their release commits; main no
 longer rebuilds them.
