@@ -177,7 +177,8 @@ commit enters this table in the first commit after it.
 | 1.0.1 | `dbd36df` | `dbd36df` | slice S13, top R9 | the top's port delays counted from one stated reference in the flow, the flat check and the hand-off; the hand-off builds after `make signoff` alone and writes only under `build/`; a port reference table; the views read back as integration reads them and the Liberty arcs compared with flat timing; the AXI reset's two `clk` phases in the interface and the bench (finding V4) |
 | 1.1 | `92b9b98` | `4752817` | slice S16, top R11 | power on the sustained workload from 176.8 to 135.8 mW (29.4 mW a slice): a clock gate per SRAM macro and on the slice's load registers, each with a check beside it; the slice core narrowed to keep 53% at the floorplan; the slice's port delays counted from each corner's own register in the flow; the top balanced to the slices' true mean; the outputs compared cycle by cycle with release 1.0.1 |
 | 1.2 | `6ef9cf6` | `8f2eb78` | slice S17, top R11 | every walk ends after 16,384 items with `WALK_LIMIT` (0x0D), as a functional ECO on release 1.1's routed slice; the slice signed off, the top `SIGNOFF OPEN` on the frozen check's `tool:` rows; the slice's clock spread widened to 74.8 ps (a listed miss) |
-| 2.0 | `86e18e1` | `3d21375` | slice S18, top R12 | a base revision from clean sources: `MAX_ITEMS` (0x01C, reset 16,384) bounds every walk through the new slice input `beat_max_items`; spare cell groups at both levels; both clock trees built anew (skew 43.8 ps, slice spread 30.4 ps); both levels signed off and past the release bars; the slice's latest sink at 280.0 ps against its 280 ps goal (a listed miss) |
+| 2.0 (first build) | `86e18e1` | `3d21375` | slice S18, top R12 | the first build of release 2.0, superseded: both levels signed off and past the release bars, but the slice's latest sink at 280.0 ps against its 280 ps goal |
+| 2.0 | `19ebb61` | `966528e` | slice S19, top R13 | a base revision from clean sources: `MAX_ITEMS` (0x01C, reset 16,384) bounds every walk through the new slice input `beat_max_items`; spare cell groups at both levels; both clock trees built anew (skew 26.4 ps, slice spread 24.1 ps, slice latest sink 273.7 ps); both levels signed off, every own check passed and both past the release bars |
 
 Release 2.0 was built from a clean checkout of its build commit `966528e`
 with `build/` empty (record "Base revision 2.0"): `make signoff` took 1 h 40
