@@ -195,8 +195,8 @@ The first build of release 2.0 (release commit `86e18e1`, build commit
 `3d21375`, runs S18 and R12) also signed off both levels and passed the
 release bars, but `make signoff` ended "sign-off FAILED" on the slice's
 latest sink (280.0 ps against the goal of 280 ps). The second build's release
-commit supersedes it, so `git log --grep "^Release 2.0"` lists both and the
-newer one is the release.
+commit supersedes it. `git log --grep "^Release 2.0:"` lists both release
+commits, and the newer one is the release.
 
 Releases 1.1 and 1.2 stay buildable from their release commits; main no
 longer rebuilds them.
