@@ -125,8 +125,9 @@ PLANT_BASE ?= rtl
 PLANT_reset_value := rtl/salado_pkg.sv|s/16\x27d16384;/16\x27d16383;/
 PLANT_zero_unflagged := rtl/walker_engine.sv|s/walk_limit_q <= item_limit == \x270;/walk_limit_q <= 1\x27b0;/
 PLANT_near_late := rtl/walker_engine.sv|s/walk_near_q <= walk_left_q == ITEMS_W\x27\(2\);/walk_near_q <= walk_left_q == ITEMS_W\x27(3);/
-PLANTS := reset_value zero_unflagged near_late
-PLANT_RUNS := limits walk
+PLANT_late_data := rtl/salado_mv.sv|s/\.commit_data    \(commit_data\),/.commit_data    (staged_data),/
+PLANTS := reset_value zero_unflagged near_late late_data
+PLANT_RUNS := limits walk axi_reset
 
 $(PLANTED_DIR)/%/obj/Vsalado_tb: $(addprefix $(PLANT_BASE)/,$(notdir $(RTL_FILES))) $(BENCH_MODELS) $(BENCH_FILES) tb/bench.mk
 	rm -rf $(PLANTED_DIR)/$*/rtl
