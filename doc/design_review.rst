@@ -548,11 +548,16 @@ architecture goes through the same review.
        to 23 after it, in both phases, the commit of row 23 was dropped at the
        first two positions and written at the other 23, every copy agreed,
        row 0 never changed and every type-valid bit was clear after the reset.
-     - ``test=axi_reset`` (AXI reset in each of 20 cycles of a commit, both
-       phases, copies compared, passes on the release 2.0 RTL). It commits to row 0
-       itself and rewrites row 3 after the reset, so it checks neither another
-       row nor the type-valid bits after a cut commit. A bench check of both
-       is still to be added.
+     - ``test=axi_reset``, with an AXI reset in each of 20 cycles of a
+       commit to row 0, then to row 23 and to row 22, in both phases. After
+       each cut commit of rows 23 and 22 both type-valid registers must read
+       zero, every walker of all four slices must see type 5 invalid, and row
+       0 must read back unchanged through every walker. Row 22, read back
+       once row 23 is written again, must be old in every copy or new in
+       every copy. Row 23 itself cannot be read at the ports without writing
+       it again. The run passes on the release 2.0 RTL and fails on the
+       planted fault ``late_data``, copies written with the staged data at the
+       write (``make bench-planted``).
    * - Y2
      - The counting rule did not say in which cycle each kind of item is
        judged, and "the first one when the vector's count is checked" could be

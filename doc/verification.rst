@@ -199,9 +199,9 @@ simulator on the changed bench.
      - an AXI reset alone at four beat positions of a message, falling in
        each phase at every position, with accesses during the reset, at the
        last edge of its first window and in the first cycle after it, and an
-       AXI reset in each of 20 cycles of a commit, rising in both phases in
-       each part
-     - 0.1
+       AXI reset in each of 20 cycles of a commit to row 0, then of one to
+       row 23 and of one to row 22, rising in both phases in each part
+     - 0.2
      - pass
    * - ``both_resets``
      - both resets together, core first and AXI first, in each of 20 cycles
@@ -276,12 +276,13 @@ Design review findings
      - ``directed``, with every wrap case of the finding
    * - R3
      - ``directed`` (unloaded root and union member types) and
-       ``axi_reset`` (every type invalid after the reset)
+       ``axi_reset`` (every type invalid after the reset, also after a cut
+       commit of the row that marks a type valid)
    * - R4
      - ``commit_reset`` and ``both_resets`` (a reset in each cycle of a
        commit, then the row read back through every walker of all four
-       slices), ``axi_reset`` (the row reaches every copy or none, and a
-       response means it was written)
+       slices), ``axi_reset`` (the row reaches every copy or none, no other
+       row changes, and a response means it was written)
    * - R5
      - ``commit_reset`` and ``schema_live``, with commits after core resets
        released at both phases of ``axi_clk``
@@ -993,7 +994,8 @@ register itself.
        of unmapped addresses where 0x01C stood.
    * - ``axi_reset``
      - ``MAX_ITEMS`` written to 65,535 before each AXI reset and read back
-       at 16,384 after it
+       at 16,384 after it, and the commits cut by an AXI reset of finding Y1,
+       described below
    * - ``both_resets``
      - the same around each pair of resets, and the AXI reset released in
        both ``clk`` phases: it falls in each phase at alternate delays and
@@ -1118,6 +1120,96 @@ bound, but the runs failed on the check. Commit ``41cbe6a`` hands the engine
 design review"). The runs below that name it, and the runs on a scratch copy
 under ``build/`` that carried the same change before it, passed.
 
+Commits cut by an AXI reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+"Salado-MV interface" (section "Resets") and "Salado-MV specification"
+(section "Schema commit") give one rule for an AXI reset during a commit. The
+commit is dropped, or written whole into all four copies with the row and
+``SCHEMA_ROW`` that it was given. It marks no type valid, no other row changes,
+and lookups after the reset see every type invalid. The first commit part of
+``axi_reset`` cuts commits to row 0 only and rewrites row 3 after the reset, so
+it checked neither another row nor the type-valid bits after a cut commit
+(finding Y1 of "Salado-MV design review").
+
+A second part of ``axi_reset`` now cuts commits to row 23, the row that marks
+type 5 valid, and then to row 22, each at the same 20 positions and in the same
+phases as the first part. Types 0 and 5 are valid before each cut. After each
+reset the run checks the following:
+
+* Both ``TYPE_VALID`` registers read zero, and a probe of type 5 gets
+  ``TYPE`` on every walker of all four slices.
+* Once row 3 is written again, a probe of type 0 gets row 0's verdict on
+  every walker. Row 0 is set before each cut so that the cut row written
+  there would change that verdict.
+* For row 22, once row 23 is written again with its old value, a probe of
+  type 5 gets the verdict of the old row or of the new one, the same on every
+  walker. The two rows give ``REQUIRED`` and ``ALIGN`` by turns, and a row of
+  zeros would pass, so a row written with anything but the data it was given
+  shows. A write response means the new row. A commit dropped at a later
+  position than one that was written also fails, because a later reset
+  reaches ``commit_req`` later.
+
+Row 23 itself cannot be read back at the ports. Type 5 becomes valid again
+only through a commit of row 23, which overwrites it, and the bench may not
+look inside the design. Row 22 stands in for it, since both commits take the
+same path. Rows other than row 0 and those of type 5 are not read back after
+the cut.
+
+On ``c15f5c1`` the run passes. Row 22 was dropped at the first three
+positions and written at the other 17, and 10 of the 40 cut commits were
+answered. The figures below are from ``make sim-axi_reset`` on ``966528e``
+and on ``c15f5c1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``axi_reset``
+     - ``966528e``
+     - ``c15f5c1``
+   * - cycles
+     - 14,060
+     - 32,141
+   * - verdicts checked
+     - 276
+     - 1,376
+   * - AXI resets falling in phase A and in phase B
+     - 14 and 14
+     - 34 and 34
+   * - time
+     - 0.1 s
+     - 0.3 s
+
+The new checks were seen to fail on planted faults, with the assertions off.
+Plant ``late_data`` of ``make bench-planted`` has the copies write the staged
+data from the AXI registers at the write, in place of the copy taken at edge a.
+An AXI reset 3 or 4 cycles into a commit of row 22 then left zeros in every
+copy, which every walker saw pass (22 errors, the first below). The bench of
+``966528e`` passes ``axi_reset`` on the same plant, because its commits to row
+0 take a row of zeros as one of their two values.
+
+.. code-block:: text
+
+   BENCH ERROR cycle 23593: tag 0x136b (cut row probe, file tag 0x0000, root type 5): expected code 0x0a offset 0x4 before, code 0x05 offset 0xc after, seen code 0x00 offset 0x0
+
+Two plants made by hand in scratch copies also failed the run. With only
+copies 2 and 3 taking the staged data, the first part found the copies
+disagreeing 3 cycles into a commit of row 0, and the second saw zeros in row
+22 (13 errors). With the AXI reset leaving type 5's valid bit set, the second
+part failed after every cut commit on ``register 0x020 reads 0x00000020,
+expected 0x00000000`` and on probes of type 5 that passed where ``TYPE`` was
+expected (480 errors). The first part, which never makes type 5 valid, passed
+that plant. Three more plants changed nothing at the ports, and the run passed
+them: the copies taking the row address from ``SCHEMA_ROW`` at the write,
+copies 2 and 3 writing only while ``commit_req`` is high, and the acknowledge
+marking the type without the request while ``SCHEMA_ROW`` survives the reset.
+The copies take the address and the write enable at edge a+3, before a reset
+at that edge reaches them, and an AXI reset lasts longer than a commit, so a
+late acknowledge meets the register file still in reset.
+
+The port comparison with release 1.2 below was not run again on ``c15f5c1``.
+
 Port comparison with release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1225,12 +1317,15 @@ failed as they must on rtl/ at ``41cbe6a``.
        data 0x00004000``
 
 ``make bench-planted`` plants one fault at a time into a copy of the RTL and
-runs ``limits`` and ``walk`` with the assertions off. Each plant must fail at
-least one of them. ``PLANT_BASE`` can name another copy of the RTL to plant
-into. While the one-beat fault was open, every plant into rtl/ would have
-failed ``walk`` through that fault alone, so they first went into the scratch
-copy. They failed there, and again on rtl/ at ``41cbe6a``, with the errors
-below.
+runs ``limits``, ``walk`` and ``axi_reset`` with the assertions off. Each plant
+must fail at least one of them. ``PLANT_BASE`` can name another copy of the RTL
+to plant into. While the one-beat fault was open, every plant into rtl/ would
+have failed ``walk`` through that fault alone, so the first three went into the
+scratch copy. They failed there, and again on rtl/ at ``41cbe6a``, with the
+errors below. ``late_data`` came with the cut commits of ``axi_reset`` and
+failed it on ``c15f5c1`` (``make bench-planted PLANTS=late_data``), passing
+``limits`` and ``walk``. The first three were not run again with ``axi_reset``
+in the list.
 
 .. list-table::
    :header-rows: 1
@@ -1251,6 +1346,12 @@ below.
      - the flag of one item left set with two left
      - ``walk``: the table of two string fields ending on item 16,384
        fails on its second field
+   * - ``late_data``
+     - the copies write the staged data from the AXI registers, not the
+       copy taken at edge a
+     - ``axi_reset``: row 22 left as zeros by an AXI reset 3 or 4 cycles
+       into its commit, ``PASS`` seen where ``REQUIRED`` or ``ALIGN`` was
+       expected
 
 In a scratch copy of the bench that releases every AXI reset of
 ``both_resets`` in phase B, as release 1.2 did, the run failed with

@@ -140,9 +140,11 @@ are in the record "Base revision 2.0".
   while a `MAX_ITEMS` write is in progress (row `max-items-write-window`), and
   the longest walk at `MAX_ITEMS` 65,535, about 739,700 cycles by the
   specification, was not run (row `longest-walk-65535`).
-- `test=axi_reset` cuts commits to row 0 only and checks neither another row
-  nor the type-valid bits after a cut commit (finding Y1, row
-  `commit-reset-rows`).
+- `test=axi_reset` cannot read row 23 back after an AXI reset cuts its
+  commit, because only a new commit of row 23 makes type 5 valid again, and
+  that overwrites the row. The run checks the type-valid bits and row 0 after
+  those cuts, and cuts commits to row 22 to show that a cut row reaches every
+  copy or none (finding Y1).
 - `WALK_LIMIT` refuses a well-formed message that shares offsets past
   `MAX_ITEMS` items, where the requirements name only depth and table-count
   limits; this is a stated deviation (finding Y18, doc/integration.rst).
