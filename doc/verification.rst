@@ -1212,7 +1212,8 @@ late acknowledge meets the register file still in reset.
 
 ``make lockstep`` on ``603c3f0``, the same bench with only its documents
 after ``c15f5c1``, found all 12 runs the same on release 1.2 and release 2.0,
-``axi_reset`` included. The whole sign-off was not run again on this bench, so
+``axi_reset`` included, and so did it on ``bbd329a``, where both commit parts
+share one task for the cut write. The whole sign-off was not run again on this bench, so
 release 2.0's mutant, coverage and netlist simulation figures are those of
 the first part alone.
 

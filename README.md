@@ -267,11 +267,12 @@ on a list that lacks a run), synthesizes and places the slice with the flow's
 own checks, proves the placed slice equal to the RTL, runs the floorplan check
 with its planted faults, the spare cell check of the placed slice with its self
 test, the early checks of both levels, and the sign-off command's lock, design,
-bench, mutant and coverage checks of both levels.A run of `.ci/run` on a clean copy of
-commit `6be9f09` (release 2.0's records on build commit `3d21375`), with no
-home folder, took 20 min 46 s at three streams of three threads
-(`CI_THREADS=3`), while the release bars of the release build ran beside it,
-and ended `12 passed, 0 failed`.
+bench, mutant and coverage checks of both levels. A run of `.ci/run` on a
+clean copy of commit `bbd329a` (after release 2.0, with the cut commits of
+rows 23 and 22 in `test=axi_reset`), with no home folder, took 21 min 26 s at
+three streams of three threads (`CI_THREADS=3`), while `make lockstep` ran
+beside it, and ended `12 passed, 0 failed`. The top's bench part took 21 min
+21 s of it.
 
 | target | result |
 |---|---|
