@@ -107,6 +107,26 @@ eqcheck-slice-eco: LEVEL_LIBS = $(SLICE_LIBS)
 eqcheck-slice-eco: $(SYNTH_SLICE_ECO)/netlist.v
 	$(call run_eqcheck,$(SYNTH_SLICE_ECO),verifier_slice,$(ECO_RTL_FILES))
 
+# ECO: the top synthesized from the patched sources, with the slice as a black box
+SYNTH_TOP_ECO := $(BUILD)/eco/synth/salado_mv
+
+.PHONY: synth-top-eco eqcheck-top-eco
+
+synth-top-eco: $(SYNTH_TOP_ECO)/netlist.v
+
+$(SYNTH_TOP_ECO)/netlist.v: tools/synth.tcl tools/tools.mk $(ECO_SOURCES_DONE) $(TOP_LIBS) \
+                            constraints/salado_mv.func.sdc constraints/common.sdc
+	@mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl top salado_mv out $(@D) threads $(TOOLS_THREADS) sdc constraints/salado_mv.func.sdc \
+	    blackbox "verifier_slice" libs "$(TOP_LIBS)" files "$(ECO_RTL_FILES)" 2> $(@D)/synth.log \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+eqcheck-top-eco: LEVEL_LIBS = $(TOP_LIBS)
+eqcheck-top-eco: LEVEL_BOXES = verifier_slice
+eqcheck-top-eco: $(SYNTH_TOP_ECO)/netlist.v
+	$(call run_eqcheck,$(SYNTH_TOP_ECO),salado_mv,$(ECO_RTL_FILES))
+
 # Registers whose next state differs between the start's netlist and the patched RTL. The ECO netlist stands
 # for the patched RTL, to which eqcheck-slice-eco proves it equal. Its new registers become free inputs of both
 # netlists, so that every other register pairs by name, and the list is written only when every compare point
@@ -144,6 +164,40 @@ eco-changed-proof: eqcheck-slice-eco $(if $(wildcard $(ECO_START_NETLIST)),,$(EC
 	    --new $(SYNTH_SLICE_ECO)/netlist.v --added $(ECO_CHANGED_WORK)/added.txt --out $(ECO_CHANGED_REGISTERS)
 	@if grep -q "^# 0 registers changed, 0 new, 0 box pins" $(ECO_CHANGED_REGISTERS); then \
 	    echo "eco: the patched RTL equals $(ECO_START_NETLIST), so no changed register"; fi
+
+# The same list for the top, whose start is the top's synthesized netlist of the release
+ECO_CHANGED_REGISTERS_TOP := $(BUILD)/eco/changed_registers_top.txt
+ECO_CHANGED_WORK_TOP := $(BUILD)/eco/synth/changed_registers_top
+ECO_START_NETLIST_TOP ?= $(SYNTH_TOP)/netlist.v
+
+.PHONY: eco-changed-registers-top eco-changed-proof-top
+
+eco-changed-registers-top: $(ECO_CHANGED_REGISTERS_TOP)
+
+$(ECO_CHANGED_REGISTERS_TOP): $(ECO_SOURCES_DONE) tools/eqcheck/changed_registers.py tools/eqcheck/changed_registers_top.yaml
+	@mkdir -p $(@D)
+	@if grep -qx "# no patch" $(ECO_SOURCES_DONE); then \
+	    printf "# no patch applied\n# 0 registers changed, 0 new, 0 box pins changed\n" > $@; \
+	    echo "eco: no patch applied, so no changed register"; \
+	else \
+	    $(MAKE) --no-print-directory eco-changed-proof-top; \
+	fi
+
+eco-changed-proof-top: eqcheck-top-eco $(if $(wildcard $(ECO_START_NETLIST_TOP)),,$(ECO_START_NETLIST_TOP))
+	rm -rf $(ECO_CHANGED_WORK_TOP) $(ECO_CHANGED_REGISTERS_TOP)
+	mkdir -p $(ECO_CHANGED_WORK_TOP)/in
+	$(PYTHON) tools/eqcheck/changed_registers.py prepare --new $(SYNTH_TOP_ECO)/netlist.v --old $(ECO_START_NETLIST_TOP) \
+	    --golden $(ECO_CHANGED_WORK_TOP)/in/golden.v --candidate $(ECO_CHANGED_WORK_TOP)/in/net.v \
+	    --added $(ECO_CHANGED_WORK_TOP)/added.txt
+	cp $(SYNTH_TOP_ECO)/eqcheck/in/ref.v.boxes $(ECO_CHANGED_WORK_TOP)/in/boxes.v
+	sed -e "s#@LIBS@#$$(realpath $(TOP_LIBS) | sed "s/.*/'&'/" | paste -sd, -)#" -e "s#@THREADS@#$(TOOLS_THREADS)#" \
+	    tools/eqcheck/changed_registers_top.yaml > $(ECO_CHANGED_WORK_TOP)/job.yaml
+	cd $$(realpath $(ECO_CHANGED_WORK_TOP)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -h "Verdict" run.log || tail -5 run.log; test $$status -le 1
+	$(PYTHON) tools/eqcheck/changed_registers.py list --report $(ECO_CHANGED_WORK_TOP)/report.json \
+	    --new $(SYNTH_TOP_ECO)/netlist.v --added $(ECO_CHANGED_WORK_TOP)/added.txt --out $(ECO_CHANGED_REGISTERS_TOP)
+	@if grep -q "^# 0 registers changed, 0 new, 0 box pins" $(ECO_CHANGED_REGISTERS_TOP); then \
+	    echo "eco: the patched RTL equals $(ECO_START_NETLIST_TOP), so no changed register"; fi
 
 # Equivalence of the globally placed slice against its RTL, on a netlist written from the placed database.
 # The scan flops are held in mission mode with scan_en at 0. The RTL ties scan_out low and the placed netlist
