@@ -24,6 +24,7 @@ include flow/arcs.mk
 include flow/power.mk
 include scripts/spares.mk
 include eco/eco.mk
+include eco/design.mk
 include flow/eco.mk
 include flow/eco_top.mk
 
