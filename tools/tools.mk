@@ -233,3 +233,46 @@ eqcheck-slice-placed: $(PLACED_SLICE_DB) $(SYNTH_SLICE)/netlist.v $(PLACED_LIBS)
 # tool-neutral name for CI
 .PHONY: equiv-slice-placed
 equiv-slice-placed: eqcheck-slice-placed
+
+# Equivalence of each level's metal-only ECO netlist, written from its final database, against the patched
+# RTL, with the scan flops held in mission mode and scan_out taken off both sides as for the placed slice.
+# The top keeps the slice as a black box. $(1) level, $(2) database, $(3) work folder, $(4) libraries,
+# $(5) black boxes, $(6) synthesis stages for hints
+define eqcheck_final
+rm -rf $(3)
+mkdir -p $(3)/in
+NETLIST_DB=$(2) NETLIST_OUT=$(3)/final.v $(PNR) -exit scripts/write_netlist.tcl \
+    > $(3)/netlist.log 2>&1 || { tail -5 $(3)/netlist.log; exit 1; }
+sed -e '/^ *scan_out,$$/d' -e 's/^ output \(\[[0-9]*:0\] \)\?scan_out;/ wire \1scan_out;/' $(3)/final.v > $(3)/in/net.v
+@grep -q "^ wire .*scan_out;" $(3)/in/net.v && ! grep -qE "^ *scan_out(,|\);)$$" $(3)/in/net.v \
+    || { echo "eqcheck $(1): scan_out was not taken off the final netlist"; exit 1; }
+$(SYNTH) ref --top $(1) --remove-port scan_out $(addprefix --blackbox ,$(5)) $(addprefix --lib ,$(4)) \
+    -o $(3)/in/ref.v --findings $(3)/in/ref.findings $(ECO_RTL_FILES) 2> $(3)/ref.log || { tail -5 $(3)/ref.log; exit 1; }
+cp -r $(6) $(3)/in/stages
+sed -e "s#@LIBS@#$$(realpath $(4) | sed "s/.*/'&'/" | paste -sd, -)#" -e "s#@THREADS@#$(TOOLS_THREADS)#" \
+    tools/eqcheck/$(1)_final.yaml > $(3)/job.yaml
+cd $$(realpath $(3)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+    grep -h "Verdict" run.log || tail -5 run.log; exit $$status
+endef
+
+ECO_FINAL_TOP_LIBS := $(filter-out $(LIB_COPY)/fakeram_256x128.lib $(LIB_COPY)/fakeram_32x46.lib,$(PLACED_LIBS)) \
+  $(LIB_COPY)/fakeram_256x64.lib
+
+.PHONY: eqcheck-slice-eco-final eqcheck-top-eco-final equiv-eco-final
+
+eqcheck-slice-eco-final: $(BUILD)/eco/verifier_slice/final.odb $(SYNTH_SLICE_ECO)/netlist.v $(PLACED_LIBS) \
+                         tools/eqcheck/verifier_slice_final.yaml
+	$(call eqcheck_final,verifier_slice,$(BUILD)/eco/verifier_slice/final.odb,$(BUILD)/eqcheck/verifier_slice_eco,$(PLACED_LIBS),,$(SYNTH_SLICE_ECO)/stages)
+
+eqcheck-top-eco-final: $(BUILD)/eco/salado_mv/final.odb $(SYNTH_TOP_ECO)/netlist.v $(ECO_FINAL_TOP_LIBS) \
+                       tools/eqcheck/salado_mv_final.yaml
+	$(call eqcheck_final,salado_mv,$(BUILD)/eco/salado_mv/final.odb,$(BUILD)/eqcheck/salado_mv_eco,$(ECO_FINAL_TOP_LIBS),verifier_slice,$(SYNTH_TOP_ECO)/stages)
+
+# tool-neutral name for the own checks
+equiv-eco-final:
+	@status=0; \
+	$(MAKE) --no-print-directory eqcheck-slice-eco-final && echo "PASS equiv verifier_slice: the ECO netlist equals the patched RTL" \
+	  || { echo "FAIL equiv verifier_slice: see $(BUILD)/eqcheck/verifier_slice_eco/run.log"; status=1; }; \
+	$(MAKE) --no-print-directory eqcheck-top-eco-final && echo "PASS equiv salado_mv: the ECO netlist equals the patched RTL" \
+	  || { echo "FAIL equiv salado_mv: see $(BUILD)/eqcheck/salado_mv_eco/run.log"; status=1; }; \
+	exit $$status
