@@ -18,6 +18,7 @@ include tests/lockstep/lockstep.mk
 include tb/walker.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/eco_base.mk
 include flow/handoff.mk
 include flow/readback.mk
 include flow/arcs.mk
