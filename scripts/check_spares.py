@@ -113,6 +113,22 @@ def centre(component, masters):
     return component["at"][0] + width / 2, component["at"][1] + height / 2
 
 
+def read_used(path):
+    """The ECO's list: used spares and freed logic cells, each with its master."""
+    records = {}
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 3 or words[0] not in ("used", "freed"):
+            raise CheckError(f"{path}:{number}: not 'used|freed INSTANCE MASTER': {line.strip()[:80]}")
+        kind, name, master = words
+        if name in records:
+            raise CheckError(f"{path}:{number}: {name} is listed twice")
+        records[name] = (kind, master)
+    return records
+
+
 def check_level(args):
     settings = read_settings(args.settings)
     try:
@@ -148,9 +164,32 @@ def check_level(args):
     faults = [f"{name} is named as a spare but belongs to no group" for name in strays]
     if not groups:
         raise CheckError(f"{args.def_file} holds no cell named {prefix}N_MEMBER")
+    spare_names = {name for group in groups.values() for name in group.values()}
+
+    # the ECO's list against the layout
+    # Names are matched with and without DEF escapes, since the list may come from the database.
+    listed = read_used(args.used) if args.used else {}
+    by_plain_name = {name.replace("\\", ""): name for name in components}
+    used = {}
+    freed = {}
+    for name, (kind, master) in listed.items():
+        found = name if name in components else by_plain_name.get(name.replace("\\", ""))
+        if found is None:
+            faults.append(f"{name} is listed as {kind} but is not in the layout")
+        elif components[found]["master"] != master:
+            faults.append(f"{name} is listed as {kind} {master} but is {components[found]['master']}")
+        elif kind == "used" and found not in spare_names:
+            faults.append(f"{name} is listed as used but is not a spare cell of a group")
+        elif kind == "freed" and found.startswith(prefix):
+            faults.append(f"{name} is listed as freed but is a spare cell")
+        else:
+            (used if kind == "used" else freed)[found] = master
 
     # completeness, ties, open outputs and fixed places
+    # Each spare's departures from its untouched state are collected first. Without a list every one is a
+    # fault, with a list only those of spares that it does not name.
     tie_classes = {"high": "CORE TIEHIGH", "low": "CORE TIELOW"}
+    changes = {}
     complete = []
     for index in sorted(groups):
         group = groups[index]
@@ -169,13 +208,14 @@ def check_level(args):
             name = group[member]
             component = components[name]
             master = masters[master_name]
+            found = changes.setdefault(name, [])
             if component["status"] != "FIXED":
                 faults.append(f"{name} is {component['status']}, not FIXED")
             if master["class"] in tie_classes.values():
                 for pin in master["outputs"]:
                     loads = [instance for instance, _ in nets.get(pin_net.get((name, pin)), []) if instance not in own]
                     if loads:
-                        faults.append(f"{name} ties {len(loads)} pins outside its group, such as {loads[0]}")
+                        found.append(f"{name} ties {len(loads)} pins outside its group, such as {loads[0]}")
                 continue
             flop = any(pin == "CLK" for pin in master["inputs"])
             for pin in master["inputs"]:
@@ -185,25 +225,38 @@ def check_level(args):
                 if drivers:
                     continue
                 if flop and pin == "CLK":
-                    faults.append(f"spare flop {name} has its clock pin on {net or 'no net'}")
+                    found.append(f"spare flop {name} has its clock pin on {net or 'no net'}")
                 elif flop and pin in ("SI", "SE"):
-                    faults.append(f"spare flop {name} has {pin} on the scan net {net or 'none'}")
+                    found.append(f"spare flop {name} has {pin} on the scan net {net or 'none'}")
                 else:
-                    faults.append(f"{name}/{pin} is on {net or 'no net'}, not on its group's tie {tie}")
+                    found.append(f"{name}/{pin} is on {net or 'no net'}, not on its group's tie {tie}")
             for pin in master["outputs"]:
                 net = pin_net.get((name, pin))
                 loads = [f"{instance}/{load}" for instance, load in nets.get(net, []) if (instance, load) != (name, pin)]
                 if loads:
-                    faults.append(f"{name}/{pin} drives {loads[0]}" + (f" and {len(loads) - 1} more" if len(loads) > 1 else ""))
+                    found.append(f"{name}/{pin} drives {loads[0]}" + (f" and {len(loads) - 1} more" if len(loads) > 1 else ""))
+                elif net and args.used:
+                    found.append(f"{name}/{pin} is on net {net}")
 
     # scan chains
     if args.chains:
-        listed = read_chains(args.chains)
-        for name in sorted(listed):
+        chained = read_chains(args.chains)
+        for name in sorted(chained):
             if name.startswith(prefix):
-                faults.append(f"spare flop {name} is in scan chain {listed[name]}")
+                changes.setdefault(name, []).append(f"spare flop {name} is in scan chain {chained[name]}")
+
+    # changed spares against the list
+    for name, found in changes.items():
+        if not found or name in used:
+            continue
+        if args.used:
+            faults.append(f"{name} changed but is not on the used list: {found[0]}")
+        else:
+            faults.extend(found)
 
     # places against the floorplan
+    # A metal-only change moves no cell, so a spare that moved or is gone fails whether it is listed or not.
+    moved = []
     if args.floorplan:
         before, _ = read_def(args.floorplan)
         planned = {name: component for name, component in before.items() if name.startswith(prefix)}
@@ -221,16 +274,40 @@ def check_level(args):
         if moved:
             faults.append(f"{len(moved)} spare cells moved or changed since the floorplan, such as {moved[0]}")
 
+    # listed spares that kept their ties
+    for name in sorted(used, key=lambda name: (len(name), name)):
+        if name in changes and not changes[name] and name not in moved:
+            faults.append(f"{name} is on the used list but did not change")
+
+    # freed cells
+    # A freed cell must have every input on a tie cell's net and no load left on its outputs.
+    for name in sorted(freed):
+        master = masters[freed[name]]
+        open_inputs = [pin for pin in master["inputs"]
+                       if not any(masters[components[instance]["master"]]["class"] in tie_classes.values()
+                                  for instance, _ in nets.get(pin_net.get((name, pin)), []) if instance in components)]
+        if open_inputs:
+            faults.append(f"{name} is listed as freed but {len(open_inputs)} of its {len(master['inputs'])} inputs are "
+                          f"not tied, such as {open_inputs[0]} on {pin_net.get((name, open_inputs[0])) or 'no net'}")
+        for pin in master["outputs"]:
+            loads = [f"{instance}/{load}" for instance, load in nets.get(pin_net.get((name, pin)), [])
+                     if (instance, load) != (name, pin)]
+            if loads:
+                faults.append(f"{name} is listed as freed but {pin} still drives {loads[0]}")
+
     # reach of every other standard cell
+    # The distance runs to the nearest group that still holds a free cell other than its ties.
+    open_groups = [index for index in complete
+                   if any(name not in used and masters[components[name]["master"]]["class"] not in tie_classes.values()
+                          for name in groups[index].values())]
     group_centres = []
-    for index in complete:
+    for index in open_groups:
         points = [centre(components[name], masters) for name in groups[index].values()
                   if components[name]["at"] is not None]
         xs = [point[0] for point in points]
         ys = [point[1] for point in points]
         group_centres.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
-    farthest = (0.0, None)
-    measured = 0
+    distances = []
     for name, component in components.items():
         if name.startswith(prefix) or masters[component["master"]]["class"] != "CORE":
             continue
@@ -239,21 +316,20 @@ def check_level(args):
             continue
         x, y = centre(component, masters)
         nearest = min((abs(x - gx) + abs(y - gy) for gx, gy in group_centres), default=float("inf"))
-        measured += 1
-        if nearest > farthest[0]:
-            farthest = (nearest, name)
-    far_cells = 0
-    if farthest[0] > limit:
-        far_cells = sum(1 for name, component in components.items()
-                        if not name.startswith(prefix) and masters[component["master"]]["class"] == "CORE"
-                        and component["at"] is not None
-                        and min((abs(centre(component, masters)[0] - gx) + abs(centre(component, masters)[1] - gy)
-                                 for gx, gy in group_centres), default=float("inf")) > limit)
-        faults.append(f"{far_cells} cells lie farther than {limit:g} um from a complete group, "
+        distances.append((nearest, name))
+    distances.sort()
+    measured = len(distances)
+    farthest = distances[-1] if distances else (0.0, None)
+    far_cells = sum(1 for distance, _ in distances if distance > limit)
+    if far_cells:
+        faults.append(f"{far_cells} cells lie farther than {limit:g} um from a "
+                      f"{'group with a free cell' if args.used else 'complete group'}, "
                       f"the farthest {farthest[1]} at {farthest[0]:.1f} um")
 
     # counts by cell
     counts = {}
+    used_counts = {}
+    freed_counts = {}
     area = 0.0
     for index in groups:
         for name in groups[index].values():
@@ -261,24 +337,52 @@ def check_level(args):
             counts[master] = counts.get(master, 0) + 1
             width, height = masters[master]["size"]
             area += width * height
+    for name, master in used.items():
+        used_counts[master] = used_counts.get(master, 0) + 1
+    for name, master in freed.items():
+        freed_counts[master] = freed_counts.get(master, 0) + 1
     print(f"spares {args.level}: {len(groups)} groups, {sum(counts.values())} cells, {area:.1f} um2")
-    for master in sorted(counts):
-        print(f"  {master:24} {counts[master]:5}")
+    print(f"  {'cell':24} {'spares':>6} {'used':>5} {'left':>6} {'freed':>6}")
+    for master in sorted(set(counts) | set(freed_counts)):
+        spares = counts.get(master, 0)
+        taken = used_counts.get(master, 0)
+        print(f"  {master:24} {spares:6} {taken:5} {spares - taken:6} {freed_counts.get(master, 0):6}")
+    print(f"  {len(open_groups)} of {len(groups)} groups complete with a free cell")
+
+    # distance figures
+    if distances:
+        def percentile(share):
+            return distances[min(measured - 1, int(share * measured))][0]
+
+        print(f"  distance of {measured} cells to the nearest group with a free cell: median {percentile(0.5):.1f} um, "
+              f"90% {percentile(0.9):.1f} um, 99% {percentile(0.99):.1f} um, max {farthest[0]:.1f} um")
+        step = limit / 5
+        bins = [0] * 6
+        for distance, _ in distances:
+            bins[5 if distance > limit else min(int(distance / step), 4)] += 1
+        labels = [f"{step * bin_index:g}-{step * (bin_index + 1):g}" for bin_index in range(5)] + [f"over {limit:g}"]
+        print("  cells by distance (um): " + ", ".join(f"{label} {count}" for label, count in zip(labels, bins)))
     print(f"  farthest of {measured} cells from a group: {farthest[1]} at {farthest[0]:.1f} um")
 
-    figures = (f"{len(complete)} complete groups of {len(members)} cells, {area:.1f} um2, every one of {measured} "
-               f"cells within {farthest[0]:.1f} um of a group (limit {limit:g} um)")
     if faults:
         for fault in faults[:20]:
             print(f"  {fault}")
         print(f"FAIL spares {args.level}: {len(faults)} faults, {'; '.join(faults[:3])}")
         return 1
-    print(f"PASS spares {args.level}: {figures}")
+    if args.used:
+        left = sum(counts.values()) - len(used)
+        print(f"PASS spares {args.level}: {len(used)} used and {len(freed)} freed as listed, {left} spares "
+              f"left, every one of {measured} cells within {farthest[0]:.1f} um of one of {len(open_groups)} groups "
+              f"with a free cell (limit {limit:g} um)")
+    else:
+        print(f"PASS spares {args.level}: {len(complete)} complete groups of {len(members)} cells, {area:.1f} um2, "
+              f"every one of {measured} cells within {farthest[0]:.1f} um of a group (limit {limit:g} um)")
     return 0
 
 
 def plant(args):
-    """A copy of a DEF with one fault: a group removed, a member removed, or a spare flop on a chain."""
+    """A copy of a DEF with one fault: a group removed, a member removed, a spare flop on a chain, or a spare
+    connected as an ECO would use it."""
     text = open(args.def_file).read()
     prefix = args.prefix
     group = f"{prefix}{args.group}_"
@@ -322,6 +426,24 @@ def plant(args):
         detach([(flop, "CLK"), (flop, "SI")])
         for net, pin in ((clock_net.group(1), "CLK"), (scan_net.group(1), "SI")):
             text = re.sub(rf"^(\s+- {re.escape(net)} )", rf"\1( {flop} {pin} ) ", text, count=1, flags=re.M)
+    elif args.fault == "use":
+        # One input leaves the tie net for a functional NAND2's output net, and the output gets a net of its own.
+        name = f"{group}{args.member}"
+        nets_start = text.index("\nNETS ")
+        tied = re.search(rf"\( {re.escape(name)} (\w+) \)\s?", text[nets_start:])
+        other = re.search(rf"^\s+- ((?!{re.escape(prefix)})\S+) NAND2x\w+ ", text, re.M)
+        if not tied or not other:
+            raise CheckError(f"{args.def_file} has no tied input of {name} or no functional NAND2")
+        host = other.group(1)
+        logic_net = re.search(rf"^\s+- (\S+) [^;]*?\( {re.escape(host)} Y \)", text[nets_start:], re.M | re.S)
+        if not logic_net:
+            raise CheckError(f"{host} has no output net to join")
+        text = text[:nets_start] + text[nets_start:].replace(tied.group(0), "", 1)
+        text = re.sub(rf"^(\s+- {re.escape(logic_net.group(1))} )", rf"\1( {name} {tied.group(1)} ) ",
+                      text, count=1, flags=re.M)
+        count = re.search(r"^NETS (\d+) ;", text, re.M)
+        text = text[:count.start()] + f"NETS {int(count.group(1)) + 1} ;" + text[count.end():]
+        text = text.replace("\nEND NETS", f"\n    - {name}_output ( {name} {args.output_pin} ) ;\nEND NETS", 1)
     open(args.out, "w").write(text)
     print(f"wrote {args.out}: {args.fault} fault in group {args.group}")
     return 0
@@ -337,12 +459,14 @@ def main():
     level.add_argument("--lef", nargs="+", required=True)
     level.add_argument("--floorplan", help="DEF of the floorplan whose spare places must stand")
     level.add_argument("--chains", help="scan chain list that must hold no spare")
+    level.add_argument("--used", help="the ECO's list of used spares and freed cells, one 'used|freed INSTANCE MASTER' a line")
     fault = commands.add_parser("plant", help="write a copy of a DEF with one spare fault, for the self test")
     fault.add_argument("--def", dest="def_file", required=True)
     fault.add_argument("--out", required=True)
-    fault.add_argument("--fault", choices=("group", "member", "chain"), required=True)
+    fault.add_argument("--fault", choices=("group", "member", "chain", "use"), required=True)
     fault.add_argument("--group", type=int, default=0)
     fault.add_argument("--member", default="nand0")
+    fault.add_argument("--output-pin", default="Y", help="output pin of the member that the use fault connects")
     fault.add_argument("--prefix", default="spare_")
     args = parser.parse_args()
 
