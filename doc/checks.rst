@@ -101,9 +101,12 @@ Checks
      - every group complete and unchanged since the floorplan, with its
        ties, no load on a spare output, spare flops off every clock and scan
        net, and every cell within 20 um of a group ("Salado-MV
-       specification", section "Spare cells")
+       specification", section "Spare cells"). After an ECO, every changed
+       spare on the ECO's list and every listed spare changed (below)
      - the slice with group 0 removed, and with that group's flop put on a
-       functional clock net and scan chain
+       functional clock net and scan chain. Against a list, the slice with
+       ``spare_0_nand0`` used but not listed, listed but untouched, and a
+       functional NAND2 listed as freed
    * - ``lockstep``
      - release 1.2's RTL from its build commit ``8f2eb78`` with that
        commit's ``eco/rtl.patch``, and the RTL in ``rtl/``, each run of
@@ -130,6 +133,60 @@ expects the two traces to compare equal. Two scripts outside the list are
 tested the same way: the budget document comparison (below) and the grouping
 of sign-off power (``make power-groups``), which must refuse a truncated run.
 The spare check and its self test also run in CI, on the placed slice.
+
+Spares used by an ECO
+---------------------
+
+A metal-only ECO connects spares and may leave logic cells without a load,
+which it then ties as new spares. It writes one list a level, and the spare
+check takes it through ``SPARES_SLICE_USED`` or ``SPARES_TOP_USED``, with
+``CHECK_SLICE_DEF`` or ``CHECK_TOP_DEF`` pointing at the ECO's DEF. Each line
+names a spare that the ECO used or a cell that it freed, with its cell, and
+``#`` starts a comment:
+
+.. code-block:: text
+
+   used  spare_12_nand0  NAND2x1_ASAP7_75t_L
+   freed _21141_         NAND2x1_ASAP7_75t_L
+
+A spare has changed when one of its inputs is off its group's tie net, its
+output is on a net, or it has moved or is gone. A spare tie cell has changed
+when it ties a pin outside its group, so a tie cell that holds a freed cell
+must be listed as used too. The check fails on a changed spare that the list
+does not name, on a listed spare that did not change, on a freed cell with an
+input that is not on a tie cell's net or an output that still has a load, and
+on a line that it cannot parse or whose cell differs from the layout. A spare
+that moved or is gone fails even when it is listed, because a metal-only ECO
+moves no cell. The report gives the spares used, left and freed by cell, and
+the distance from every standard cell to the nearest group that still holds a
+free cell other than its ties: the median, the 90% and 99% points, the
+farthest cell, and a histogram in steps of 4 um. The 20 um limit applies to
+those groups. Without a list, every spare must stand as placed.
+
+``selftest-spares`` shows the three faults of a list on the slice. The used
+spare is planted by moving input ``A`` of ``spare_0_nand0`` onto a functional
+NAND2's output net and putting its output on a net of its own. The same DEF
+with ``spare_0_nand0`` on the list must pass.
+
+Base of the metal-only ECO
+--------------------------
+
+An ECO on release 2.0 must start from exactly the layouts that release 2.0
+signed off, or it is no metal-only change. ``make check-eco-base`` holds the
+slice's ``final.def`` and the top's ``12_eco.def``, as make rebuilds them from
+the checkout, to their checksums in ``runs/release-2.0.sha256`` and writes
+``build/eco/base_checked.txt`` when both match. Every ECO stage that reads a
+base layout depends on that file. A different sum, a missing DEF, a checksum
+file without exactly one line for a DEF, or a line in it that is no checksum
+fails the check and removes the file. The check runs on every make that
+needs the file, which is rewritten only when its content changes, so an
+unchanged base does not start the ECO again. ``ECO_BASE_SLICE_DEF``,
+``ECO_BASE_TOP_DEF`` and ``ECO_BASE_SUMS`` name other inputs.
+
+``selftest-eco-base`` moves one placed cell of a copy of the slice DEF by one
+site (54 database units) and ``selftest-eco-base-line`` drops the top's line
+from a copy of the checksum file. Both run in ``make check-selftest`` and must
+fail the check.
 
 Flat timing and port budgets
 ----------------------------

@@ -1007,6 +1007,12 @@ tie cells and fillers stands farther than 20 um from a complete group.
 ``make selftest-spares`` shows it failing on the slice with group 0 removed and
 with that group's flop put on a functional clock net and scan chain.
 
+After a metal-only ECO the check takes the ECO's list of the spares that it
+used and the logic cells that it freed and tied. A spare that changed must
+then be on the list, a listed spare must have changed, and a freed cell must
+have every input tied ("Salado-MV own sign-off checks", section "Spares used
+by an ECO").
+
 Power
 -----
 

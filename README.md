@@ -285,7 +285,8 @@ beside it, and ended `12 passed, 0 failed`. The top's bench part took 21 min
 | `make signoff-release` | both configurations again with the release bars, after `make signoff` |
 | `make handoff` | the hand-off views in `build/handoff`, after `make signoff`, read back and checked |
 | `make handoff-readback`, `make handoff-arcs` | the views read as integration reads them, and their port arcs against flat timing |
-| `make check-spares` | the spare groups of both levels: count by type, ties, loads and the distance from every cell to a group |
+| `make check-spares` | the spare groups of both levels: count by type, ties, loads and the distance from every cell to a group; with `SPARES_SLICE_USED` or `SPARES_TOP_USED`, an ECO's changes held to its list of used spares and freed cells |
+| `make check-eco-base` | the rebuilt routed DEFs of both levels against `runs/release-2.0.sha256`, writing the stamp that the ECO stages wait for |
 | `make budget-doc` | writes the committed doc/budgets.rst from the built budget table |
 | `make lockstep` | every run of the bench on release 2.0 and on release 1.2's RTL (from its build commit), every top output compared in every cycle |
 | `make bench-faults`, `make bench-planted` | the bench's own checks on bad inputs and planted RTL faults |
