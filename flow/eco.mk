@@ -10,7 +10,7 @@
 ECO_SLICE ?= $(BUILD)/eco/verifier_slice
 ECO_SLICE_NETLIST ?= $(SYNTH_SLICE_ECO)/netlist.v
 ECO_SLICE_PATCH ?= flow/slice/spare_patch.tcl
-ECO_BASE_CHECKED ?= $(BUILD)/eco/base_checked.txt
+ECO_BASE_CHECKED := $(ECO_BASE_STAMP)
 ECO_LEVEL_SCRIPTS := flow/common/spare_eco.tcl scripts/eco_wires.py scripts/eco_registers.py
 
 eco_slice_env = RESULTS=$(ECO_SLICE) NETLIST=$(ECO_SLICE_NETLIST) SDC=$(SLICE_SDC) SHIFT_SDC=$(SLICE_SHIFT_SDC) \

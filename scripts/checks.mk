@@ -310,14 +310,27 @@ selftest-alike:
 	  || { echo "FAIL selftest alike: the case with alike instances fails, see $(SELFTEST)/alike.log"; exit 1; }
 
 # Whole sign-off run
-# Both levels are built from the sources, the slice to GDS and views and the top through its timing ECO.
-# The sign-off command then judges the slice and the top, one whole run at a time, and every own check
-# runs. The run fails unless the summary holds a passing line for every level and check and nothing
+# Both levels of release 2.0 are built from the sources, the slice to GDS and views and the top through
+# its timing ECO, and held to the release's checksums. The metal-only ECO of release 2.1 then patches
+# both. The sign-off command judges the ECO's slice and top, one whole run at a time, and every own
+# check runs on the ECO. The run fails unless the summary holds a passing line for every level and check and nothing
 # else. A miss that stands in signoff/pending under a check's target name is marked there and still
 # fails the run.
-OWN_CHECKS ?= check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x check-slvt \
-  check-utilization check-channels check-ir check-power check-spares check-selftest lockstep
-SIGNOFF_LEVELS ?= verifier_slice salado_mv
+OWN_CHECKS ?= check-eco-base equiv-eco-final check-eco-designs check-flat check-clock check-clock-slice check-scan-slice \
+  check-scan-top check-reset-x check-slvt check-utilization check-channels check-ir check-power check-spares \
+  check-selftest lockstep
+SIGNOFF_LEVELS ?= verifier_slice.eco salado_mv.eco
+
+# Release 2.1 is judged on the metal-only ECO of both levels. The checks read the ECO's final databases,
+# its lists of used spares and its sign-off reports, and take the floorplan and placement figures from
+# the release 2.0 base that the ECO starts from.
+ECO_CHECK_VARS = CHECK_SLICE=$(ECO_SLICE) CHECK_TOP=$(ECO_TOP_RESULTS) CHECK_TOP_STAGE=final \
+  UTILIZATION_FLOORPLAN=$(SLICE_RESULTS)/2_taps.def UTILIZATION_PLACED=$(SLICE_RESULTS)/5_global_place.def \
+  SPARES_SLICE_FLOORPLAN=$(SLICE_RESULTS)/2_taps.def SPARES_TOP_FLOORPLAN=$(TOP_RESULTS)/2_taps.def \
+  SPARES_SLICE_USED=$(ECO_SLICE)/spares_used.txt SPARES_TOP_USED=$(ECO_TOP_RESULTS)/spares_used.txt \
+  IR_SLICE_REPORT=$(BUILD)/signoff/verifier_slice.eco/report.json IR_TOP_REPORT=$(BUILD)/signoff/salado_mv.eco/report.json \
+  POWER_SIGNOFF_SLICE=$(BUILD)/signoff/verifier_slice.eco POWER_SIGNOFF_TOP=$(BUILD)/signoff/salado_mv.eco \
+  POWER_CHECK_CONFIGS="signoff/verifier_slice.eco.toml signoff/salado_mv.eco.toml"
 
 # $(1) summary, $(2) rows that it must hold
 define summary_passes
@@ -335,7 +348,7 @@ endef
 signoff:
 	$(MAKE) --no-print-directory signoff-build
 	@$(MAKE) --no-print-directory signoff-levels
-	@$(MAKE) --no-print-directory signoff-checks || true
+	@$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_VARS) || true
 	@cat $(CHECKS)/levels.txt $(CHECKS)/own.txt > $(CHECKS)/summary.txt 2> /dev/null; true
 	@echo; echo "sign-off summary"; cat $(CHECKS)/summary.txt
 	@echo; if { $(call summary_passes,$(CHECKS)/summary.txt,$(SIGNOFF_LEVELS) $(OWN_CHECKS)); }; then \
@@ -346,6 +359,9 @@ signoff-build:
 	$(MAKE) --no-print-directory top-final top-gds
 	$(MAKE) --no-print-directory top-final-timing
 	$(MAKE) --no-print-directory top-eco TOP_SIGNOFF_PARASITICS=$(TOP_FINAL_TIMING)/parasitics
+	$(MAKE) --no-print-directory check-eco-base
+	$(MAKE) --no-print-directory eco-slice
+	$(MAKE) --no-print-directory eco-top
 
 signoff-levels:
 	@mkdir -p $(CHECKS)
