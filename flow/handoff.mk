@@ -1,23 +1,23 @@
 # Hand-off views of the block, from the databases that sign-off reads
 
-HANDOFF_RELEASE ?= 2.0
+# Release 2.1 hands off the metal-only ECO of both levels.
+HANDOFF_RELEASE ?= 2.1
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_TOP_RESULTS := $(abspath $(TOP_RESULTS))
-HANDOFF_SLICE_RESULTS := $(abspath $(SLICE_RESULTS))
-HANDOFF_STAGE ?= 12_eco
+HANDOFF_TOP_RESULTS := $(abspath $(BUILD)/eco/salado_mv)
+HANDOFF_SLICE_RESULTS := $(abspath $(BUILD)/eco/verifier_slice)
+HANDOFF_STAGE ?= final
 HANDOFF_CHECKS := $(abspath $(BUILD)/checks)
-HANDOFF_TOP_TARGET := make top-eco
-HANDOFF_SLICE_NOTE := after routing
+HANDOFF_TOP_TARGET := make eco-top
+HANDOFF_SLICE_NOTE := after the metal-only ECO
 
 # Names of the runs in runs/README.rst that made the databases. They go into every view's header, so
 # they must change with the databases, and the origin is refused while the table lacks either.
-HANDOFF_TOP_RUN ?= R13
-HANDOFF_SLICE_RUN ?= S19
+HANDOFF_TOP_RUN ?= R14
+HANDOFF_SLICE_RUN ?= S20
 
 # The databases are named by absolute path. Make then takes them as given files and never reruns a
 # layout stage for the hand-off, even where a stage script is newer than its database.
 HANDOFF_TOP := $(HANDOFF_TOP_RESULTS)/$(HANDOFF_STAGE)
-HANDOFF_TOP_FLOORPLAN := $(abspath $(TOP_RESULTS))/1_floorplan.odb
 HANDOFF_SLICE := $(HANDOFF_SLICE_RESULTS)/final
 HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE_RESULTS)/views
 HANDOFF_SLICE_LEF := $(HANDOFF_SLICE_VIEWS)/verifier_slice.lef
@@ -62,12 +62,13 @@ $(HANDOFF)/salado_mv.gds: $(HANDOFF_TOP).gds $(HANDOFF_TOP).odb $(HANDOFF_ORIGIN
 	@$(call handoff_newer,$(HANDOFF_TOP).gds,$(HANDOFF_SLICE).gds,$(HANDOFF_TOP_TARGET))
 	cp $< $@
 
-# The top reads the slice abstract at its floorplan, so an abstract written after it is not the one
-# that the top was assembled with.
-handoff_abstract = test $< -ot $(HANDOFF_TOP_FLOORPLAN) \
-  || { echo "handoff: $< is newer than the top's floorplan, so the top is out of date, run make top-eco"; exit 1; }
+# The top was assembled with release 2.0's slice abstract, and the ECO's own must equal it, which the
+# ECO top's abstract report states.
+HANDOFF_ABSTRACT_REPORT := $(HANDOFF_TOP_RESULTS)/reports/abstract.txt
+handoff_abstract = grep -qs "^PASS slice abstract" $(HANDOFF_ABSTRACT_REPORT) \
+  || { echo "handoff: $(HANDOFF_ABSTRACT_REPORT) does not show the ECO slice's abstract equal to release 2.0's, run make eco-top"; exit 1; }
 
-$(HANDOFF)/verifier_slice.lef: $(HANDOFF_SLICE_LEF) $(HANDOFF_TOP_FLOORPLAN) $(HANDOFF_ORIGIN)
+$(HANDOFF)/verifier_slice.lef: $(HANDOFF_SLICE_LEF) $(HANDOFF_ABSTRACT_REPORT) $(HANDOFF_ORIGIN)
 	@$(handoff_abstract)
 	$(call handoff_stamp,hash,verifier_slice abstract that the top was assembled with,$<,$@)
 
