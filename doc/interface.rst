@@ -231,7 +231,8 @@ answers ``OKAY``. ``AWPROT`` and ``ARPROT`` are ignored.
      - ``MAX_ITEMS``
      - RW
      - 16384
-     - bits 15:0, limit on walk items per message, 0 to 65,535
+     - bits 15:0, limit on walk items per message, 1 to 65,535, with 0
+       turning the limit off
    * - 0x020
      - ``TYPE_VALID_LO``
      - RW1C
@@ -242,6 +243,11 @@ answers ``OKAY``. ``AWPROT`` and ``ARPROT`` are ignored.
      - RW1C
      - 0
      - the same for types 32 to 63
+   * - 0x028
+     - ``REVISION``
+     - RO
+     - 0x0000_0201
+     - bits 15:8 major release (2), bits 7:0 minor release (1)
 
 A write to ``SCHEMA_HI`` stores the word and then writes the 64-bit row
 ``{SCHEMA_HI, SCHEMA_LO}`` at ``SCHEMA_ROW`` into all four schema copies in one
@@ -259,9 +265,23 @@ messages without a pause. A first beat accepted at that edge still takes the
 old value.
 
 ``MAX_ITEMS`` is the number of items that a walk may take (section "Walk
-order"). At 0 the first item of every walk fails, and at 65,535, the largest
-value, a walk may take 65,535 items. The reset value of 16,384 is the fixed
-bound of release 1.2.
+order"), from 1 to 65,535. At 0 the walk limit is off, and a walk is bounded
+by ``MAX_DEPTH`` and ``MAX_TABLES`` alone. Only bits 15:0 are kept, so a write
+of 0x0001_0000 also turns the limit off. Each message takes the limit as it
+stood when its first beat was accepted, off or on, as it takes the other two
+limits. The reset value of 16,384 is the fixed bound of release 1.2, so the
+limit is on after an AXI reset. With the limit off, the time for which one
+message can hold a walker grows with ``MAX_TABLES`` ("Salado-MV
+specification", section "Walk limit off").
+
+``REVISION`` gives the release of the block as a major and a minor number and
+reads 0x0000_0201 in release 2.1. It is a constant. A write answers ``OKAY``
+and changes nothing, as a write to ``STATUS`` does, and no reset changes it.
+Release 2.0 has no register at 0x028 (section "Changes from release 2.0"), so
+software reads ``REVISION`` before it writes 0 to ``MAX_ITEMS`` meaning "off".
+A read that answers ``OKAY`` with release 2.1 or later means that 0 turns the
+limit off. A read that answers ``SLVERR`` means an earlier release, in which 0
+fails the first item of every walk and 65,535 is the widest bound.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -281,6 +301,38 @@ a read returned zero. Release 2.0 answers ``OKAY`` and reads and writes
 ``MAX_ITEMS`` there. With ``MAX_ITEMS`` at its reset value, every output of the
 block is the same as in release 1.2 in every cycle, except the response and the
 read data of an access to 0x01C.
+
+Changes from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 changes the two behaviours below and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - case
+     - release 2.0
+     - release 2.1
+   * - walk latched with ``MAX_ITEMS`` at 0
+     - The first item fails with ``WALK_LIMIT`` at its ``F`` or ``E``. A
+       walk that takes no item ends as in release 2.1.
+     - No item fails with ``WALK_LIMIT``, and the walk ends on its other
+       checks.
+   * - read of 0x028
+     - ``SLVERR``, data zero
+     - ``OKAY``, data 0x0000_0201
+   * - write of 0x028
+     - ``SLVERR``, nothing changes
+     - ``OKAY``, nothing changes
+
+When no first beat is accepted with ``MAX_ITEMS`` at 0, every output of the
+block is the same as in release 2.0 in every cycle, except the response and
+read data of an access to 0x028. A walk latched at 0 that reaches an item runs
+on where release 2.0 ended it, so its verdict differs, and it leaves its
+walker busy for longer. From the cycle in which release 2.0 would have sent
+its verdict, the verdict stream, the choice of walkers and with them
+``msg_ready`` and ``STATUS.IDLE`` can differ as well.
 
 Schema
 ------
@@ -361,7 +413,8 @@ counted when the walk reaches it, before its uoffset is read, and an offset
 that is reached twice counts twice. A walk may take ``M`` items, where ``M`` is
 ``MAX_ITEMS`` as latched with the message's first beat, and item ``M+1`` fails
 with ``WALK_LIMIT`` at the position of its uoffset (``F`` or ``E``). With
-``MAX_ITEMS`` at 0 the first item fails. A vector of tables or strings with a
+``MAX_ITEMS`` at 0 the walk limit is off and no item fails with
+``WALK_LIMIT``. A vector of tables or strings with a
 count of 0 has no element, so it adds no item beyond the field that points at
 it. A message whose walk takes no item,
 such as one whose root table holds only scalar fields, is never stopped by
@@ -378,7 +431,8 @@ which points at one empty string. Every field is one item and each of its
 ``1025k + 1025``. Item
 16,385 is element 1,008 of the last field's pass over the vector, and the
 message fails with ``WALK_LIMIT`` at ``X + 4036``. With 1,023 elements the walk
-follows exactly 16,384 items and passes.
+follows exactly 16,384 items and passes. With ``MAX_ITEMS`` at 0 the message of
+1,024 elements passes after 16,400 items.
 
 Check table
 ~~~~~~~~~~~
@@ -386,12 +440,20 @@ Check table
 ``D`` is the effective depth limit (``MAX_DEPTH``, at most 32), ``N`` is
 ``MAX_TABLES`` and ``M`` is ``MAX_ITEMS``, all latched when the message's first
 beat is accepted. With ``MAX_DEPTH`` or ``MAX_TABLES`` at 0, every message that
-reaches its root table fails there with ``DEPTH`` or ``TABLE_COUNT``.
+reaches its root table fails there with ``DEPTH`` or ``TABLE_COUNT``. With
+``M`` at 0 neither ``WALK_LIMIT`` row applies.
 
 ``MAX_TABLES`` bounds the tables of a walk but not the strings and vector
 elements that shared offsets can reach again and again. ``MAX_ITEMS`` bounds
 those, and with them the time that one message can hold a walker (see
-"Salado-MV specification", section "Walk limit").
+"Salado-MV specification", section "Walk limit"). With ``MAX_ITEMS`` at 0 only
+the buffer bounds them. A table has 16 fields. The buffer holds 2,048 words,
+and byte 0 and the vector's count take one each, so a field leads to at most
+2,046 elements and 2,047 items counting itself. A walk then takes at most
+16 x 2,047 = 32,752 items for each table that it opens, and at most
+4,095 x 32,752 = 1.3 x 10^8 items when ``MAX_TABLES`` is at its reset value.
+``MAX_DEPTH`` adds no bound here, because shared offsets reach the same items
+again at the same depth.
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +556,7 @@ those, and with them the time that one message can hold a walker (see
      -
      -
    * -
-     - this is item ``M + 1`` of the walk
+     - ``M`` is not 0, and this is item ``M + 1`` of the walk
      - ``WALK_LIMIT``
      - ``F``
    * -
@@ -565,7 +627,7 @@ those, and with them the time that one message can hold a walker (see
      -
      -
    * - element ``j`` at ``E = X + 4 + 4j``
-     - this is item ``M + 1`` of the walk
+     - ``M`` is not 0, and this is item ``M + 1`` of the walk
      - ``WALK_LIMIT``
      - ``E``
    * -
@@ -606,7 +668,9 @@ Where requests meet
        at which the write's ``BVALID`` rises. A message in flight, partly
        received or walking, keeps the
        values latched with its first beat, so a walk that has already taken
-       more items than the new ``MAX_ITEMS`` runs on to its old bound.
+       more items than the new ``MAX_ITEMS`` runs on to its old bound. A walk
+       latched with ``MAX_ITEMS`` at 0 runs to its own verdict when a bound is
+       written, and a walk latched with a bound keeps it when 0 is written.
    * - ``TYPE_VALID`` cleared while a message is walking
      - The bit clears at the ``clk`` edge at which the write's ``BVALID``
        rises. A lookup that reads its copy after that edge sees the type
@@ -640,7 +704,9 @@ reset. The second table below gives both edges.
        ``msg_ready`` is low while the reset is active. Afterwards the ingress
        drops beats until one with ``msg_first``. Registers and the schema keep
        their contents, so the first message after the reset is latched with
-       the ``MAX_DEPTH``, ``MAX_TABLES`` and ``MAX_ITEMS`` written before it.
+       the ``MAX_DEPTH``, ``MAX_TABLES`` and ``MAX_ITEMS`` written before it,
+       and a limit turned off by 0 stays off. ``REVISION`` reads 0x0000_0201
+       as before.
        A schema commit in progress completes after the reset
        ends, and its ``BVALID`` waits for it. Every AXI ready is low while the
        reset is active.
@@ -648,13 +714,17 @@ reset. The second table below gives both edges.
      - 8 ``axi_clk`` cycles
      - Every register returns to its reset value, which clears ``PAUSE`` and
        every type-valid bit and sets ``MAX_DEPTH``, ``MAX_TABLES`` and
-       ``MAX_ITEMS`` to 32, 4095 and 16,384. An AXI transfer in progress ends
+       ``MAX_ITEMS`` to 32, 4095 and 16,384. A walk limit turned off by 0 is
+       therefore on again, and software that runs with it off writes 0 once
+       more. ``REVISION`` has no state and reads 0x0000_0201 from the first
+       access after the reset. An AXI transfer in progress ends
        without a response. A schema commit in progress is either dropped or
        written whole into all four copies, with the row and ``SCHEMA_ROW``
        that it was given, and which one depends on the cycle. It marks no type
        valid, and no other row changes. ``msg_ready`` is low while the reset is
        active. Messages in flight continue with the limits latched at their
-       first beat, a partly received message resumes at its next beat, and
+       first beat, including a walk limit turned off, a partly received
+       message resumes at its next beat, and
        every message gets its verdict. A first beat accepted before
        ``msg_ready`` falls takes the old limits, and one accepted after it
        rises again takes the reset values, because the registers are reset

@@ -78,7 +78,7 @@ the verdict goes through the slice's arbiter back to the spine, where
    * - ``axil_regs``
      - top
      - AXI4-Lite slave and register file in the ``axi_clk`` domain, staged
-       schema row, commit request
+       schema row, commit request, the constant ``REVISION``
    * - ``schema_commit``
      - top
      - core side of the commit handshake, ``sch_hold`` and the write into all
@@ -205,9 +205,9 @@ Walk limit
 
 ``MAX_ITEMS`` bounds the number of items in a walk, the offsets that
 "Salado-MV interface", section "Walk order", counts. Without a bound a message
-with shared offsets can make a walker follow 4,095 x 16 x 2,047 = 1.3 x 10^8
-items. At 4 cycles or more an item that is at least 5.4 x 10^8 cycles (0.6 s),
-and eight such messages in a row stop the block's 200G port for that long.
+with shared offsets can hold a walker for about 0.6 s, and eight such messages
+in a row stop the block's 200G port for that long. From release 2.1 software
+can still turn the bound off by writing 0 (section "Walk limit off").
 
 Each walker latches ``MAX_ITEMS`` with the message's first beat, and its
 engine loads a 16-bit down count with it when the walk starts. The engine takes
@@ -217,12 +217,13 @@ parent's next field. The string checker and the scalar checks run beside the
 engine but take no item.
 
 Two flags beside the count are registers: ``walk_limit`` is set when no item is
-left and ``walk_near`` when one is left. At the walk's start both are loaded
-from the latched bound (equal to 0, equal to 1), and at each counted item from
-the count (equal to 1, equal to 2). Each item is judged against a flag, so no
-compare against the register or the count sits on its path. The table gives,
-for each kind of item, the cycle in which it is judged, the flag it reads and
-the cycle in which the count moves.
+left and ``walk_near`` when one is left. At the walk's start ``walk_limit`` is
+cleared and ``walk_near`` is loaded from the latched bound (equal to 1). At
+each counted item ``walk_near`` is loaded from the count (equal to 2), and
+``walk_limit`` is set if the count was 1 and then stays set. Each item is
+judged against a flag, so no compare against the register or the count sits
+on its path. The table gives, for each kind of item, the cycle in which it is
+judged, the flag it reads and the cycle in which the count moves.
 
 .. list-table::
    :header-rows: 1
@@ -338,18 +339,97 @@ for up to about 870 us, and eight such messages the whole block.
 
 The bound is a policy that software sets. At the reset value a well-formed
 message that shares more than that is refused. The requirements name only the
-depth and table-count limits, so this refusal is a deviation of our own. We
-take it because without a bound one message can hold a walker for about 0.6 s,
-and software that trusts its traffic can raise the bound to 65,535. For example, 500 record tables
-that each point at one shared vector of 40 strings make 21,001 items from 1,041
-offset words, and fail with ``WALK_LIMIT`` in the pass over the vector made for
-record index 390 (the 391st), at its second string element (``E`` = ``V`` + 8,
-with ``V`` the vector's position). With ``MAX_ITEMS`` at 21,001 or more the
-same message passes. A bound taken from ``MAX_TABLES`` was not chosen, because
-software lowers ``MAX_TABLES`` for untrusted traffic and a message with few
-tables but many strings would then fail. The bound reaches every slice on an
+depth and table-count limits, so this refusal is a deviation of our own, and
+from release 2.1 it stands only while ``MAX_ITEMS`` holds a bound. We keep
+16,384 as the reset value because without a bound one message can hold a
+walker for about 0.6 s. Software that trusts its traffic writes 0 and gets the
+walk that the requirements define. For example, 500 record tables that each
+point at one shared vector of 40 strings make 21,001 items from 1,041 offset
+words, and fail with ``WALK_LIMIT`` in the pass over the vector made for record
+index 390 (the 391st), at its second string element (``E`` = ``V`` + 8, with
+``V`` the vector's position). With ``MAX_ITEMS`` at 21,001 or more, or at 0,
+the same message passes. A bound taken from ``MAX_TABLES`` was not chosen,
+because software lowers ``MAX_TABLES`` for untrusted traffic and a message
+with few tables but many strings would then fail. The bound reaches every slice on an
 input of its own, ``beat_max_items``, beside the other two limits (section
 "Slice and top protocol").
+
+Walk limit off
+~~~~~~~~~~~~~~
+
+With ``MAX_ITEMS`` at 0 the walk limit is off, and a walk is bounded by
+``MAX_DEPTH`` and ``MAX_TABLES`` alone, as the requirements define it. Nothing
+new is latched or carried for this. The bound of 0 travels on
+``beat_max_items`` like any other, and the engine loads its count with 0 at
+the walk's start. The count moves only while it is above 0, and ``walk_limit``
+is set only by an item counted at 1, so neither flag ever rises. Every item is
+then taken as with a bound that is never reached, in the same cycles, and the
+walk ends on its own checks. Release 2.0 loaded ``walk_limit`` with "bound
+equal to 0" at the start, so its first item failed. Loading it low instead is
+the whole change in the slice, and a bound of 1 to 65,535 behaves as in
+release 2.0 because that load was low for those bounds already.
+
+A message takes 0 the way it takes any bound. One whose first beat is accepted
+after the ``clk`` edge at which the write's ``BVALID`` rises walks with the
+limit off. One in flight keeps the bound that it latched, and a walk latched
+at 0 runs on to its own verdict when a bound is written later. Each reset
+alone does to 0 what it does to any bound ("Salado-MV interface", section
+"Resets"). A core reset alone leaves the register at 0. An AXI reset sets it
+back to 16,384, so the limit is on again for the next message, while walks in
+flight keep the 0 that they latched.
+
+``MAX_DEPTH`` bounds nesting, not length, because shared offsets reach the
+same strings and tables again at the same depth. ``MAX_TABLES`` is what bounds
+a walk with the limit off. "Salado-MV interface", section "Check table", shows
+that a walk takes at most 32,752 items for each table that it opens, 16 fields
+with up to 2,046 elements behind each. The items that cost least are also the
+most numerous: an element of a vector of strings takes 4.0 cycles whatever the
+string ("Salado-MV verification", section "Walk time at the bound"). A table's
+own reads and its 16 fields add at most 29.1 + 16 x 10.1 = 191 cycles, so each
+table that ``MAX_TABLES`` allows is worth at most about 16 x 2,046 x 4.0 + 191
+= 131,100 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 30 20
+
+   * - ``MAX_TABLES``
+     - items at most
+     - longest walk, cycles
+     - at 850 MHz
+   * - 1
+     - 32,752
+     - about 131,100
+     - 154 us
+   * - 8
+     - 262,016
+     - about 1.05 x 10^6
+     - 1.2 ms
+   * - 4,095 (reset value)
+     - 1.3 x 10^8
+     - about 5.4 x 10^8
+     - 0.63 s
+
+Shared offsets make these walks from small messages. A root table whose 16
+fields all point at one vector of 2,018 empty strings fills 8 KB and takes
+32,304 items. The walker alone (``tb/walker_tb.sv`` on the release 2.1 RTL)
+takes 129,192 cycles for it, 4.0 cycles an item, which is the first row of the
+table less the elements that the table and its vtable leave no room for. Three
+shared tables come close to the last row. A root whose fields 0 to 14 point at
+one table, whose fields 0 to 14 point at a second, whose 16 fields point at a
+third, opens 3,841 tables. With field 15 of the first two and every field of
+the third on one vector of 1,940 empty strings, that message takes 8,189 bytes
+and 1.1 x 10^8 items, about 4.5 x 10^8 cycles (0.53 s) at 4.0 cycles an item.
+The longest walks that
+we have run with the limit off have about 66,000 items (the sets of
+``tests/cases/items_off``), so the larger figures rest on the per-item costs
+alone.
+
+Software that turns the limit off for traffic that it does not fully trust
+therefore lowers ``MAX_TABLES`` to bound the time. At the reset values of the
+other limits, one message can hold a walker for about 0.63 s, and eight such
+messages the whole block. Software that needs a bound on time and also
+messages with many tables keeps a bound in ``MAX_ITEMS`` instead.
 
 Hop loop
 ~~~~~~~~
@@ -500,6 +580,38 @@ A pause never stops a message halfway. If it did, the walker holding the first
 beats would wait for a tail that cannot arrive, and ``IDLE`` would never rise.
 Limits are latched with each message's first beat, so a limit write between
 messages needs no pause.
+
+Revision register
+-----------------
+
+``REVISION`` at 0x028 reads 0x0000_0201, the major release 2 in bits 15:8 and
+the minor release 1 in bits 7:0. Software reads it before it writes 0 to
+``MAX_ITEMS`` meaning "off" ("Salado-MV interface", section "Registers").
+
+The register has no flop. ``salado_pkg`` builds the value from
+``REVISION_MAJOR`` and ``REVISION_MINOR``, and ``axil_regs`` lists 0x028 in
+both of its address decodes. A read then answers ``OKAY`` with the value, and a
+write answers ``OKAY`` and changes nothing, as a write to ``STATUS`` does. In
+gates the value is its two set bits (bits 9 and 0). The read decode of 0x028
+is ORed into the next state of those two bits of the read data register, and
+the other 30 bits read zero there as they do at an address that is not listed.
+The read decode also joins ``read_listed``, which sets the read response, and
+the write decode of 0x028 joins ``write_listed``, which sets the write
+response.
+
+We build the value this way so that a later metal-only revision can change
+it. Each bit of the value is one OR term between the decode and one read data
+flop, so a revision rewires those terms with spare cells. A bit that becomes 1
+gets the decode through a spare gate into its flop's input, and a bit that
+becomes 0 loses its term, and the freed gate has its inputs tied as a spare.
+A value of 0x0000_0202, for example, would move the term from bit 0 to bit
+1. Neither the decode nor any flop changes, and the spare groups hold the
+inverters, NAND2 and NOR2 that such an OR needs (section "Spare cells").
+
+Neither reset changes the value, since it has no state. The AXI reset clears
+the read data register and ends a read in progress without a response, as it
+does for every register, and the first read after either reset returns
+0x0000_0201. A core reset alone touches no register.
 
 Slice and top protocol
 ----------------------
@@ -1781,6 +1893,25 @@ come from trials made before that build.
   (234,762 cycles), and at most about 739,700 cycles at 65,535 items, an
   estimate that no run checks (section "Walk limit").
 
+Release 2.1 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 keeps every target of release 2.0 at the same bar, the workload's
+33.0 cycles a message included, and adds these.
+
+* ``MAX_ITEMS`` at 0 and ``REVISION`` as "Salado-MV interface" gives them.
+  Every output equals release 2.0's in every cycle except where section
+  "Changes from release 2.0" of that document allows it, on every run of
+  release 2.0 (``make lockstep``).
+* Walks at ``MAX_ITEMS`` 0 that pass 65,535 items and end with their own
+  verdicts (``PASS``, ``DEPTH`` and ``TABLE_COUNT``), and the longest walk with
+  the limit off as section "Walk limit off" gives it, an estimate beyond about
+  66,000 items.
+* A metal-only change at both levels: no cell added, removed, moved or
+  resized, the new logic made of spare cells alone, and every layer that the
+  change leaves alone listed as frozen against release 2.0's rebuilt routed
+  databases.
+
 Risks
 -----
 
@@ -1845,6 +1976,11 @@ the sources and the layouts. Releases 1.1 and 1.2 remain in the history at
 their release commits. Release 2.0's RTL freeze follows the same rule as the
 first one.
 
+Release 2.1 changes the RTL again for two functions, ``MAX_ITEMS`` at 0 and
+``REVISION``, and reaches the layout as a metal-only ECO (section "Release 2.1
+ECO"). The sources stay as release 2.0 built them, so make still rebuilds
+release 2.0's layouts as the ECO's base.
+
 Walk limit ECO
 --------------
 
@@ -1856,3 +1992,23 @@ again on the ECO slice's views. Release 1.1 carried no spare cells, so that ECO
 changed the base layers. Release 2.0 folds the walk limit into the sources,
 makes its bound the ``MAX_ITEMS`` register and builds both levels anew, with
 spare cells at both levels (section "Spare cells").
+
+Release 2.1 ECO
+---------------
+
+Release 2.1 makes both changes as a metal-only ECO on release 2.0's routed
+databases (runs S19 and R13), as a block team does once the base layers have
+gone to masks. Every cell keeps its master and its place, fill included, and
+the logic is made from the spare cells of section "Spare cells" alone. The RTL,
+the reference model and the testbench change by patches in ``eco/`` that make
+applies to a copy of the frozen sources, and the new case sets are files of
+their own in ``tests/cases/items_off``.
+
+Both levels change. In the slice only each walker's ``walk_limit`` flag and
+the logic that feeds it change. Its load at the walk's start becomes a
+constant low, which leaves the compare of the 16-bit bound with 0 without a
+load wherever the compare with 1 does not share it. At the top the read data,
+read response and write response registers of ``axil_regs`` change, for the
+decode of 0x028 (section "Revision register"). Neither change needs a flop.
+The slice's pins and the top's ports stay as they are.
+
