@@ -1488,3 +1488,96 @@ bench still cannot see which walker takes a message, and the pair relies on
 the order of dispatch that the specification gives. Top mutant 109 survives
 without a test that catches it. The netlist runs of sign-off's ``gatesim``
 check and the whole sign-off were not run for this document.
+
+Release 2.1: model and case sets
+--------------------------------
+
+Release 2.1 turns the walk limit off at ``MAX_ITEMS`` 0 and adds ``REVISION``
+at 0x028 ("Salado-MV interface", section "Changes from release 2.0"). The
+model, the generator and the model tests of release 2.0 stay as they are in
+``model/``, and release 2.1's are their copies with ``eco/model_2.1.patch``
+applied (``make eco-sources``).
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``item_limit()`` gives no limit for a bound whose 16 bits are 0, and the walk
+still counts its items so that the tests can read how far a walk went.
+``Registers`` answers 0x028 with ``OKAY`` and 0x0000_0201 and takes a write
+there with ``OKAY`` and no change. ``make model-test-eco`` ran the 118 tests of
+the patched ``test_model.py`` against the case files of the checkout, and all
+passed. ``make model-test`` of release 2.0 still passes its 102 tests in the
+same tree, because no file that it reads has changed.
+
+The patched tests replace the one that had 0 fail the first item. The new ones
+cover 0 on the hand-built message and on the interface's example (16,400 items,
+``PASS``), ``MAX_DEPTH`` and ``MAX_TABLES`` still ending a walk at 0, a write
+of 0x0001_0000 turning the limit off, 0 latched at the first beat in both
+directions, ``REVISION`` read, written and reset, each new set against the
+model and against the generator, and a model with release 2.0's rule, which
+must fail the new sets where 0 is involved and pass ``max_items/zero``. With
+that rule planted in a copy of the patched model, and 0x028 taken off its
+list of addresses, 15 of the 118 tests failed.
+
+Case sets
+~~~~~~~~~
+
+The patched generator writes six sets into ``tests/cases/items_off`` (``make
+eco-cases``). It writes every earlier set as well, and the target stops unless
+each comes out byte for byte as it stands in ``tests/cases``. With one word of
+``max_items/one.msgs.hex`` changed, it stopped on that file.
+``max_items/zero`` keeps the verdicts of release 2.0, and the patched
+generator no longer writes it. Every set has ``MAX_DEPTH`` 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - set
+     - ``MAX_ITEMS``
+     - messages
+     - contents
+   * - ``zero``
+     - 0
+     - 13
+     - the messages of ``max_items/zero`` with their tags, and their release
+       2.1 verdicts: nine pass, and four end on the checks of their own
+       (alignment, root offset, type and length)
+   * - ``long``
+     - 0
+     - 3
+     - walks past item 65,536 that pass (66,064 items), fail ``DEPTH`` at
+       the 33rd level of a chain (66,047 items) and fail ``TABLE_COUNT`` at
+       table 4,096 (66,190 items)
+   * - ``widest``
+     - 0
+     - 1
+     - with ``MAX_TABLES`` 1, one table whose 16 fields share a vector of
+       2,018 empty strings, the widest that fits 8 KB (32,304 items, passes)
+   * - ``traffic``, ``traffic.b``, ``traffic.c``
+     - 1, 0 and 4
+     - 60 each
+     - the messages of ``max_items/traffic``, of which 53 change their
+       verdict from 1 to 0 and 30 from 0 to 4, for 0 written in mid-traffic
+       and a bound written back after it
+
+The long walks share one table of 16 fields on one vector of empty strings,
+reached from 14 to 16 root fields, with the vector's length chosen so that each
+walk ends just past 66,000 items. The ``DEPTH`` walk then opens a chain of 32
+tables, and the ``TABLE_COUNT`` walk a vector of 46 shared tables, each with a
+vector of 88 elements on one empty table.
+
+We ran each set by hand through the walker's own testbench
+(``tb/walker_tb.sv``) on the release 2.1 RTL, as ``make walker-test`` runs the
+sets of release 2.0, and every verdict matched, alone, with 25% stalls and with
+a core reset in every fifth message. Alone the long walks took 263,639, 263,847
+and 313,984 cycles from the last beat to the verdict, and ``widest`` 129,192.
+On the release 2.0 RTL the same bench failed 7 of the 13 messages of ``zero``,
+all of ``long`` and ``widest`` and 54 of the 60 of ``traffic.b``, and passed
+``traffic`` and ``traffic.c``, whose bounds of 1 and 4 work as before. On the
+release 2.1 RTL ``max_items/zero`` fails 7 of its 13 messages, so a run of
+``make walker-test`` on release 2.1 takes ``items_off/zero`` in its place.
+
+No walk of more than about 66,000 items has been run with the limit off, so
+the longer walk times of "Salado-MV specification", section "Walk limit off",
+are estimates.
