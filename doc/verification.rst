@@ -1504,7 +1504,7 @@ Reference model
 ``item_limit()`` gives no limit for a bound whose 16 bits are 0, and the walk
 still counts its items so that the tests can read how far a walk went.
 ``Registers`` answers 0x028 with ``OKAY`` and 0x0000_0201 and takes a write
-there with ``OKAY`` and no change. ``make model-test-eco`` ran the 118 tests of
+there with ``OKAY`` and no change. ``make model-test-eco`` ran the 119 tests of
 the patched ``test_model.py`` against the case files of the checkout, and all
 passed. ``make model-test`` of release 2.0 still passes its 102 tests in the
 same tree, because no file that it reads has changed.
@@ -1517,7 +1517,7 @@ directions, ``REVISION`` read, written and reset, each new set against the
 model and against the generator, and a model with release 2.0's rule, which
 must fail the new sets where 0 is involved and pass ``max_items/zero``. With
 that rule planted in a copy of the patched model, and 0x028 taken off its
-list of addresses, 15 of the 118 tests failed.
+list of addresses, 15 of the 119 tests failed.
 
 Case sets
 ~~~~~~~~~
@@ -1565,7 +1565,10 @@ The long walks share one table of 16 fields on one vector of empty strings,
 reached from 14 to 16 root fields, with the vector's length chosen so that each
 walk ends just past 66,000 items. The ``DEPTH`` walk then opens a chain of 32
 tables, and the ``TABLE_COUNT`` walk a vector of 46 shared tables, each with a
-vector of 88 elements on one empty table.
+vector of 88 elements on one empty table. ``long`` and ``widest`` use schema
+types 8 to 14 and ``zero`` and the traffic sets the types 0 to 7 of
+``max_items``, so the rows of one can be committed while walks on the other
+are still running.
 
 We ran each set by hand through the walker's own testbench
 (``tb/walker_tb.sv``) on the release 2.1 RTL, as ``make walker-test`` runs the
