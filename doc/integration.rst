@@ -389,7 +389,8 @@ Three limits are latched with each message's first beat.
    * - ``MAX_ITEMS``
      - 0x01C
      - 16,384
-     - items of a walk, 0 to 65,535 in bits 15:0 (bits 31:16 read as zero)
+     - items of a walk, 1 to 65,535 in bits 15:0 (bits 31:16 read as zero),
+       with 0 turning the limit off from release 2.1
 
 A limit write takes effect for the messages whose first beat is accepted after
 the ``clk`` edge at which the write's ``BVALID`` rises, whether ``BREADY`` is
@@ -400,6 +401,11 @@ the block behaves at its ports as release 1.2 did, in every cycle, except that
 an access to 0x01C now answers ``OKAY`` and reaches the register, where
 release 1.2 answered ``SLVERR`` and read zero.
 
+``REVISION`` at 0x028 reads 0x0000_0201 in release 2.1, the major release in
+bits 15:8 and the minor in bits 7:0. Release 2.0 answers ``SLVERR`` there and
+reads zero, so software reads ``REVISION`` before it relies on anything that
+release 2.1 added.
+
 Walk limit
 ~~~~~~~~~~
 
@@ -407,8 +413,10 @@ A walk may take ``MAX_ITEMS`` items. An item is an offset that the walk
 follows to a table, string, vector or union value, or an element of a vector
 of tables or strings ("Salado-MV interface", section "Walk order"). The item
 after the bound fails with ``WALK_LIMIT`` (0x0D) at the position of its
-offset. With ``MAX_ITEMS`` at 0 the first item of every walk fails, and a
-message whose walk takes no item is never stopped.
+offset. A message whose walk takes no item is never stopped. From release
+2.1 ``MAX_ITEMS`` at 0 turns the limit off, and a walk is then bounded by
+``MAX_DEPTH`` and ``MAX_TABLES`` alone. In release 2.0, 0 made the first item
+of every walk fail.
 
 Note that this limit refuses well-formed messages. A message whose shared
 offsets lead the walk through the same strings or vectors again and again
@@ -420,9 +428,12 @@ The requirements name only depth and table-count limits, so this is a
 deviation ("Salado-MV design review", finding Y18). We keep it because without
 a bound one message can hold a walker for about 0.6 s, and eight such
 messages stop the port for that long ("Salado-MV specification", section
-"Walk limit"). The bound cannot be switched off. Software that trusts its
-traffic can raise it to 65,535, at which a walk can hold its walker for about
-739,700 cycles (0.87 ms), an estimate that no run has checked.
+"Walk limit"). Software that trusts its traffic can raise it to 65,535, at
+which a walk can hold its walker for about 739,700 cycles (0.87 ms), an
+estimate that no run has checked. On release 2.1 it can instead read
+``REVISION``, write 0 and bound the time through ``MAX_TABLES`` instead
+("Salado-MV specification", section "Walk limit off"). An AXI reset sets ``MAX_ITEMS`` back to 16,384, so 0 is
+written again after one.
 
 Scan
 ----
