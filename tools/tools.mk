@@ -8,6 +8,9 @@ PNR        := laypnr -no_init -no_splash -threads $(TOOLS_THREADS)
 SIM_4STATE := poppy sim --threads 4
 EQUIV      := eqcheck
 
+# gate-level runs of written netlists, which carry no delays
+SIM_NETLIST_OPTIONS := -nospecify
+
 # ASAP7 libraries at the slow corner, unpacked under build/
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_COPY   := $(BUILD)/lib/asap7
