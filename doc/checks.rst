@@ -5,9 +5,10 @@ The sign-off command judges each level on its own, with the slice as a
 Liberty view at the top. Our own scripts cover what it leaves out: timing
 across both levels at once, the slice port budgets at each of the four
 placements, the core clock across the hierarchy, the scan chains, the
-four-state reset check, the spare cells, power on the workload, the port
-comparison with release 1.2 and the targets of "Salado-MV specification"
-(section "Targets") that it does not measure. Each check reads the database
+four-state reset check on the RTL and on the netlists, the spare cells,
+power on the workload, the port comparison with release 1.2 and the
+targets of "Salado-MV specification" (section "Targets") that it does not
+measure. Each check reads the database
 that its level signs off, the slice's final one (``build/verifier_slice/final.*``)
 and the top's after its timing ECO (``build/salado_mv/12_eco.*``), and the
 slice views. It prints a ``PASS`` or ``FAIL`` line with the figures of each
@@ -67,6 +68,11 @@ Checks
    * - ``check-reset-x``
      - the RTL in ``rtl/`` and the four-state reset testbench
        (``make sim-x``)
+     - no control output unknown in the 600 cycles after both resets
+     - the same testbench run without a reset
+   * - ``check-reset-x-netlist``
+     - the same testbench on netlists written from both final databases,
+       with the slice netlist in all four instances
      - no control output unknown in the 600 cycles after both resets
      - the same testbench run without a reset
    * - ``check-slvt``
@@ -220,6 +226,35 @@ to the bit sent that many edges before. ASAP7's scan flop has only an
 inverting output, so the expected bit is inverted once for each flop and for
 each inverter on the top's scan wires. At the top, each port that reaches a
 slice is traced through buffers to the slice chain that it feeds.
+
+Reset check on the netlists
+---------------------------
+
+``check-reset-x-netlist`` runs the four-state reset testbench
+(``tb/reset_x_tb.sv``) on the routed design in place of the RTL. The top and
+slice netlists are written from the databases that the other checks read,
+without taps and fillers, and the slice netlist serves all four instances.
+The cells are the kit's behavioural models and the memories those of
+``tb/models``. The netlists carry no delays, so the cells' specify blocks are
+turned off. No RTL module is read, but the testbench takes its widths and
+register offsets from the RTL package, which holds only constants
+(``RESET_X_NETLIST_PACKAGE`` names another copy).
+
+The testbench holds ``scan_en``, ``test_mode`` and every ``scan_in`` low, as
+in mission mode, so the reset synchronizers are in use and the scan flops take
+their functional inputs. Every flop and memory word starts unknown. Both
+resets are asserted from time 0 for their minimum lengths ("Salado-MV
+interface", section "Resets"), and the testbench then reads ``MAX_DEPTH``,
+writes one schema type and sends one message, whose verdict must be a pass.
+The check fails on an unknown control output in the 600 cycles after both
+resets, on unknown response or read data while its valid is high, and on a
+missing or wrong verdict. It also fails when the top netlist does not place
+the slice as ``u_slice0`` to ``u_slice3`` or defines the slice module itself.
+
+An ECO's netlists are checked by pointing the check at the ECO's databases::
+
+   make check-reset-x-netlist CHECK_SLICE=build/eco/verifier_slice \
+     CHECK_TOP=build/eco/salado_mv CHECK_TOP_STAGE=final
 
 Release 2.0 results
 -------------------

@@ -34,7 +34,8 @@ define write_netlist
   > $(2).log 2>&1 || { echo "FAIL $(3): no netlist from $(1), see $(2).log"; exit 1; }
 endef
 
-.PHONY: budget-table check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x check-slvt \
+.PHONY: budget-table check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x \
+  check-reset-x-netlist check-slvt \
   check-utilization check-channels check-ir check-selftest signoff
 
 # flat timing and port budgets
@@ -156,6 +157,23 @@ check-reset-x:
 	  && echo "PASS reset x: no control output unknown after reset" \
 	  || { echo "FAIL reset x: see $(RESET_X_DIR)/reset_x.log"; exit 1; }
 
+# the same reset check on the routed netlists
+# The top netlist is joined by the slice netlist for its four instances, with the kit's cell models and the
+# memory models of tb/models. No RTL module is read. The testbench takes its widths and register offsets
+# from the package, which holds only constants. RESET_X_NETLIST_ARGS takes the bad input (+no_reset).
+RESET_X_NETLIST_WORK ?= $(CHECKS)/reset_x_netlist
+RESET_X_NETLIST_PACKAGE ?= $(RTL_PKG)
+RESET_X_NETLIST_ARGS ?=
+
+check-reset-x-netlist:
+	$(call write_netlist,$(CHECK_SLICE_DB),$(RESET_X_NETLIST_WORK)/slice.v,reset x netlist)
+	$(call write_netlist,$(CHECK_TOP_DB),$(RESET_X_NETLIST_WORK)/netlist.v,reset x netlist)
+	$(PYTHON) scripts/reset_x_netlist.py --netlist $(RESET_X_NETLIST_WORK)/netlist.v \
+	  --block-netlist $(RESET_X_NETLIST_WORK)/slice.v --instances $(SLICE_INSTANCES) \
+	  --package $(RESET_X_NETLIST_PACKAGE) --bench $(RESET_X_FILES) \
+	  --plusargs "+period_ns=$(BENCH_PERIOD_NS) $(RESET_X_NETLIST_ARGS)" --work $(RESET_X_NETLIST_WORK) \
+	  --simulator "$(SIM_4STATE) $(SIM_NETLIST_OPTIONS)"
+
 # SLVT share of the slice alone and of the assembled block
 check-slvt:
 	@status=0; \
@@ -212,12 +230,12 @@ check-power:
 
 # Each check on a bad input
 # A self test passes only when its check fails with the expected line. The scan tests cut chain 3 of the
-# slice, which breaks one chain of each slice instance at the top. The reset test runs the bench without a reset, and the clock and flat timing tests run a small
-# two-level case (scripts/hierarchy_case.py) whose block instances differ. The same case with alike
-# instances must pass.
+# slice, which breaks one chain of each slice instance at the top. The reset tests run the bench without a
+# reset, on the RTL and on the netlists, and the clock and flat timing tests run a small two-level case
+# (scripts/hierarchy_case.py) whose block instances differ. The same case with alike instances must pass.
 SELFTEST := $(CHECKS)/selftest
-SELFTESTS := scan scan-top reset-x slvt utilization channels clock budgets flat alike ir budget-doc power-groups power \
-  spares lockstep
+SELFTESTS := scan scan-top reset-x reset-x-netlist slvt utilization channels clock budgets flat alike ir budget-doc \
+  power-groups power spares lockstep
 
 # $(1) test, $(2) line that the check must print, $(3) command
 define expect_failure
@@ -259,6 +277,10 @@ selftest-scan-top:
 selftest-reset-x:
 	$(call expect_failure,reset-x,RESET-X ERROR .* unknown control output,$(MAKE) --no-print-directory \
 	  check-reset-x SIM_X_ARGS=+no_reset RESET_X_DIR=$(SELFTEST)/reset_x)
+
+selftest-reset-x-netlist:
+	$(call expect_failure,reset-x-netlist,FAIL reset x netlist: .*unknown control output,$(MAKE) --no-print-directory \
+	  check-reset-x-netlist RESET_X_NETLIST_ARGS=+no_reset RESET_X_NETLIST_WORK=$(SELFTEST)/reset_x_netlist)
 
 selftest-slvt:
 	$(call expect_failure,slvt,FAIL slvt share: 40.0%,$(PYTHON) scripts/slvt_share.py tests/checks/slvt_heavy.def)
@@ -315,7 +337,8 @@ selftest-alike:
 # runs. The run fails unless the summary holds a passing line for every level and check and nothing
 # else. A miss that stands in signoff/pending under a check's target name is marked there and still
 # fails the run.
-OWN_CHECKS ?= check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x check-slvt \
+OWN_CHECKS ?= check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x \
+  check-reset-x-netlist check-slvt \
   check-utilization check-channels check-ir check-power check-spares check-selftest lockstep
 SIGNOFF_LEVELS ?= verifier_slice salado_mv
 
