@@ -658,6 +658,30 @@ named in the last column.
      - 0
      - 1,494
      - "Base revision 2.0"
+   * - S20
+     - slice
+     - release 2.1, metal-only ECO on S19 rebuilt: MAX_ITEMS at 0 turns the
+       walk limit off; 10 spares wired in, no cell added, moved or resized
+     - ECO route, final, GDS, views, whole sign-off
+     - +20.1 (sign-off +20.9)
+     - 0
+     - +13.0 (sign-off +12.8)
+     - n/a
+     - 0
+     - 3,656
+     - "Metal-only ECO 2.1"
+   * - R14
+     - top
+     - release 2.1, metal-only ECO on R13 rebuilt with S20's views: REVISION
+       at 0x028; 32 spares wired in, no cell added, moved or resized
+     - ECO route, whole sign-off
+     - +98.3 (sign-off +183.6)
+     - 0
+     - +8.1 (sign-off +9.5)
+     - n/a
+     - 0
+     - 1,494
+     - "Metal-only ECO 2.1"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
 database. Where a row gives a sign-off figure, it is the sign-off command's own
