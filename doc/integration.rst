@@ -399,12 +399,20 @@ so software can change them between messages without a pause. The AXI reset
 returns all three to their reset values. With ``MAX_ITEMS`` at its reset value
 the block behaves at its ports as release 1.2 did, in every cycle, except that
 an access to 0x01C now answers ``OKAY`` and reaches the register, where
-release 1.2 answered ``SLVERR`` and read zero.
+release 1.2 answered ``SLVERR`` and read zero. From release 2.1 an access to
+0x028 differs as well.
 
 ``REVISION`` at 0x028 reads 0x0000_0201 in release 2.1, the major release in
-bits 15:8 and the minor in bits 7:0. Release 2.0 answers ``SLVERR`` there and
-reads zero, so software reads ``REVISION`` before it relies on anything that
-release 2.1 added.
+bits 15:8 and the minor in bits 7:0. Software reads it before it relies on
+anything that release 2.1 added, and decides on the data alone, where bits
+15:0 at 0x0201 or more mean release 2.1 or later. Every earlier release
+answers ``SLVERR`` there and reads zero. A processor that takes an error
+response on a load as a bus fault would stop the driver on exactly the
+releases that the read is meant to find. The chip must therefore return an
+error response on this read to software without a fault, or give software a
+path to ``REVISION`` that ignores ``RRESP``. This is a limit of the design,
+which has no register that every release answers with ``OKAY`` and can add
+none in a metal-only change.
 
 Walk limit
 ~~~~~~~~~~
@@ -414,9 +422,9 @@ follows to a table, string, vector or union value, or an element of a vector
 of tables or strings ("Salado-MV interface", section "Walk order"). The item
 after the bound fails with ``WALK_LIMIT`` (0x0D) at the position of its
 offset. A message whose walk takes no item is never stopped. From release
-2.1 ``MAX_ITEMS`` at 0 turns the limit off, and a walk is then bounded by
-``MAX_DEPTH`` and ``MAX_TABLES`` alone. In release 2.0, 0 made the first item
-of every walk fail.
+2.1 ``MAX_ITEMS`` at 0 turns the limit off, and a walk then ends only on its
+other checks, with its length bounded by ``MAX_TABLES`` and the buffer. In
+release 2.0, 0 made the first item of a walk fail.
 
 Note that this limit refuses well-formed messages. A message whose shared
 offsets lead the walk through the same strings or vectors again and again
@@ -426,14 +434,23 @@ at one vector of 1,024 strings takes 16 x 1,025 = 16,400 items and fails,
 while the same message with 1,023 strings takes exactly 16,384 and passes.
 The requirements name only depth and table-count limits, so this is a
 deviation ("Salado-MV design review", finding Y18). We keep it because without
-a bound one message can hold a walker for about 0.6 s, and eight such
+a bound one message can hold a walker for up to about 1.6 s, and eight such
 messages stop the port for that long ("Salado-MV specification", section
-"Walk limit"). Software that trusts its traffic can raise it to 65,535, at
+"Walk limit off"). Software that trusts its traffic can raise it to 65,535, at
 which a walk can hold its walker for about 739,700 cycles (0.87 ms), an
 estimate that no run has checked. On release 2.1 it can instead read
-``REVISION``, write 0 and bound the time through ``MAX_TABLES`` instead
-("Salado-MV specification", section "Walk limit off"). An AXI reset sets ``MAX_ITEMS`` back to 16,384, so 0 is
-written again after one.
+``REVISION``, write 0 and bound the time through ``MAX_TABLES``. An AXI reset
+sets ``MAX_ITEMS`` back to 16,384, so 0 is written again after one.
+
+Software written for release 2.0 must take care with 0. There it refused every
+message that reaches an item, and on release 2.1 it turns the limit off, so
+such software gets long walks instead of refusals, and no value refuses every
+item any more (``MAX_TABLES`` at 0 still refuses every message that reaches its
+root table). Only bits 15:0 of ``MAX_ITEMS`` are kept, so a driver that
+computes a bound clamps it to 65,535, because 0x0001_0000 would turn the limit
+off. A walk latched at 0 can be ended only by a core reset, which discards
+every message in flight on all eight walkers. Writing a bound does not reach
+it, and an AXI reset leaves it running.
 
 Scan
 ----

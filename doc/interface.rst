@@ -177,9 +177,11 @@ Registers
 ---------
 
 Addresses are byte addresses of 32-bit registers. ``WSTRB`` is ignored, so every
-write sets all 32 bits. Unused bits read as zero. An address that is not listed
-reads as zero, ignores writes, and answers ``SLVERR``. Every listed address
-answers ``OKAY``. ``AWPROT`` and ``ARPROT`` are ignored.
+write sets all 32 bits. Unused bits read as zero. All 12 address bits are
+decoded, bits 1:0 included, so only the exact address of the table reaches a
+register. An address that is not listed (0x029 to 0x02B, for example) reads as
+zero, ignores writes, and answers ``SLVERR``. Every listed address answers
+``OKAY``. ``AWPROT`` and ``ARPROT`` are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +249,8 @@ answers ``OKAY``. ``AWPROT`` and ``ARPROT`` are ignored.
      - ``REVISION``
      - RO
      - 0x0000_0201
-     - bits 15:8 major release (2), bits 7:0 minor release (1)
+     - bits 15:8 major release (2), bits 7:0 minor release (1), bits 31:16
+       reserved
 
 A write to ``SCHEMA_HI`` stores the word and then writes the 64-bit row
 ``{SCHEMA_HI, SCHEMA_LO}`` at ``SCHEMA_ROW`` into all four schema copies in one
@@ -265,23 +268,37 @@ messages without a pause. A first beat accepted at that edge still takes the
 old value.
 
 ``MAX_ITEMS`` is the number of items that a walk may take (section "Walk
-order"), from 1 to 65,535. At 0 the walk limit is off, and a walk is bounded
-by ``MAX_DEPTH`` and ``MAX_TABLES`` alone. Only bits 15:0 are kept, so a write
-of 0x0001_0000 also turns the limit off. Each message takes the limit as it
-stood when its first beat was accepted, off or on, as it takes the other two
-limits. The reset value of 16,384 is the fixed bound of release 1.2, so the
-limit is on after an AXI reset. With the limit off, the time for which one
-message can hold a walker grows with ``MAX_TABLES`` ("Salado-MV
-specification", section "Walk limit off").
+order"), from 1 to 65,535. At 0 the walk limit is off, and the walk ends only
+on its other checks (section "Check table" gives what then bounds its length).
+Only bits 15:0 are kept, so a write of 0x0001_0000 also turns the limit off.
+Software that computes a bound must therefore clamp it to 65,535. Each message
+takes the limit as it stood when its first beat was accepted, off or on, as it
+takes the other two limits. The reset value of 16,384 is the fixed bound of
+release 1.2, so the limit is on after an AXI reset. With the limit off, the
+time for which one message can hold a walker grows with ``MAX_TABLES``
+("Salado-MV specification", section "Walk limit off"), and only a core reset
+ends such a walk (section "Where requests meet").
 
 ``REVISION`` gives the release of the block as a major and a minor number and
 reads 0x0000_0201 in release 2.1. It is a constant. A write answers ``OKAY``
 and changes nothing, as a write to ``STATUS`` does, and no reset changes it.
-Release 2.0 has no register at 0x028 (section "Changes from release 2.0"), so
-software reads ``REVISION`` before it writes 0 to ``MAX_ITEMS`` meaning "off".
-A read that answers ``OKAY`` with release 2.1 or later means that 0 turns the
-limit off. A read that answers ``SLVERR`` means an earlier release, in which 0
-fails the first item of every walk and 65,535 is the widest bound.
+Bits 31:16 are reserved and read as zero. Every later release, a metal-only
+revision included, takes a higher number in bits 15:0 (a new minor number at
+least), keeps ``REVISION`` at 0x028 and keeps 0 in ``MAX_ITEMS`` meaning "off".
+
+Software reads ``REVISION`` before it writes 0 to ``MAX_ITEMS`` meaning "off",
+and it decides on the read data alone. Bits 15:0 at 0x0201 or more mean that 0
+turns the limit off. No earlier release has a register at 0x028, and each of
+them reads zero there and answers ``SLVERR`` (section "Changes from release
+2.0"). Many processors take an error response on a load as a bus fault, so the
+probe must be made where that response cannot stop the driver. The chip must
+return an error response on this read to software without a fault, or
+software must read ``REVISION`` through a path that ignores ``RRESP``. On a read
+of zero the driver can tell the earlier releases apart by ``MAX_ITEMS`` after
+an AXI reset. Release 2.0 reads 16,384 there, and in it 0 makes the first item
+of a walk fail and 65,535 is the widest bound. Release 1.2 reads zero and
+answers ``SLVERR`` at 0x01C, and its walks have a fixed bound of 16,384.
+Releases before 1.2 have no walk limit.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -298,9 +315,12 @@ Changes from release 1.2
 
 Release 1.2 had no register at 0x01C. An access there answered ``SLVERR``, and
 a read returned zero. Release 2.0 answers ``OKAY`` and reads and writes
-``MAX_ITEMS`` there. With ``MAX_ITEMS`` at its reset value, every output of the
-block is the same as in release 1.2 in every cycle, except the response and the
-read data of an access to 0x01C.
+``MAX_ITEMS`` there. With ``MAX_ITEMS`` at its reset value, every output of
+release 2.0 is the same as in release 1.2 in every cycle, except the response
+and the read data of an access to 0x01C. Release 2.1 also answers an access to
+0x028 (section "Changes from release 2.0"), so at the reset value it differs
+from release 1.2 at both addresses. Release 2.1 is compared with release 2.0,
+and release 2.0 with release 1.2.
 
 Changes from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,8 +335,8 @@ Release 2.1 changes the two behaviours below and nothing else.
      - release 2.0
      - release 2.1
    * - walk latched with ``MAX_ITEMS`` at 0
-     - The first item fails with ``WALK_LIMIT`` at its ``F`` or ``E``. A
-       walk that takes no item ends as in release 2.1.
+     - The first item, always a field, fails with ``WALK_LIMIT`` at its
+       ``F``. A walk that takes no item ends as in release 2.1.
      - No item fails with ``WALK_LIMIT``, and the walk ends on its other
        checks.
    * - read of 0x028
@@ -325,6 +345,19 @@ Release 2.1 changes the two behaviours below and nothing else.
    * - write of 0x028
      - ``SLVERR``, nothing changes
      - ``OKAY``, nothing changes
+
+Software written for release 2.0 must note three differences:
+
+* In release 2.0 a write of 0 made every message that reaches an item fail,
+  and it now turns the limit off. Such software gets walks with no item bound
+  instead of refusals, with the walk times of "Salado-MV specification",
+  section "Walk limit off".
+* No value refuses every item any more, because a bound of 1 lets one item
+  through. ``MAX_TABLES`` at 0 still refuses every message that reaches its
+  root table, with ``TABLE_COUNT``.
+* A write of 0x0001_0000 keeps bits 15:0 and turns the limit off, where
+  release 2.0 refused every message that reached an item. A driver that
+  computes a bound clamps it to 65,535.
 
 When no first beat is accepted with ``MAX_ITEMS`` at 0, every output of the
 block is the same as in release 2.0 in every cycle, except the response and
@@ -446,14 +479,16 @@ reaches its root table fails there with ``DEPTH`` or ``TABLE_COUNT``. With
 ``MAX_TABLES`` bounds the tables of a walk but not the strings and vector
 elements that shared offsets can reach again and again. ``MAX_ITEMS`` bounds
 those, and with them the time that one message can hold a walker (see
-"Salado-MV specification", section "Walk limit"). With ``MAX_ITEMS`` at 0 only
-the buffer bounds them. A table has 16 fields. The buffer holds 2,048 words,
+"Salado-MV specification", section "Walk limit").
+
+With ``MAX_ITEMS`` at 0 a walk takes at most 32,752 items for each table that
+it opens, so ``MAX_TABLES`` and the buffer bound its length, and ``MAX_DEPTH``
+bounds only its nesting. A table has 16 fields. The buffer holds 2,048 words,
 and byte 0 and the vector's count take one each, so a field leads to at most
-2,046 elements and 2,047 items counting itself. A walk then takes at most
-16 x 2,047 = 32,752 items for each table that it opens, and at most
-4,095 x 32,752 = 1.3 x 10^8 items when ``MAX_TABLES`` is at its reset value.
-``MAX_DEPTH`` adds no bound here, because shared offsets reach the same items
-again at the same depth.
+2,046 elements and 2,047 items counting itself, and 16 x 2,047 = 32,752. At
+the reset value of ``MAX_TABLES`` that is at most 4,095 x 32,752 = 1.3 x 10^8
+items. Depth gives no bound on length, because shared offsets reach the same
+items again at the same depth.
 
 .. list-table::
    :header-rows: 1
@@ -671,6 +706,11 @@ Where requests meet
        more items than the new ``MAX_ITEMS`` runs on to its old bound. A walk
        latched with ``MAX_ITEMS`` at 0 runs to its own verdict when a bound is
        written, and a walk latched with a bound keeps it when 0 is written.
+   * - a walk latched with ``MAX_ITEMS`` at 0 has to be stopped
+     - Only a core reset ends it. Writing a bound does not reach it, and an
+       AXI reset leaves it running with its latched limits. The core reset
+       discards every message in flight on all eight walkers, each without a
+       verdict.
    * - ``TYPE_VALID`` cleared while a message is walking
      - The bit clears at the ``clk`` edge at which the write's ``BVALID``
        rises. A lookup that reads its copy after that edge sees the type
@@ -688,7 +728,8 @@ Both resets may be asserted and released at any time, in either order. Each is
 synchronized to its own clock on assertion and on release. The ports close on
 the synchronizer's output and the logic behind them is reset one register
 later, so no port takes a transfer at or after the edge at which its logic is
-reset. The second table below gives both edges.
+reset. On release the logic leaves reset before the ports open again. The
+second table below gives every edge.
 
 .. list-table::
    :header-rows: 1
@@ -705,8 +746,7 @@ reset. The second table below gives both edges.
        drops beats until one with ``msg_first``. Registers and the schema keep
        their contents, so the first message after the reset is latched with
        the ``MAX_DEPTH``, ``MAX_TABLES`` and ``MAX_ITEMS`` written before it,
-       and a limit turned off by 0 stays off. ``REVISION`` reads 0x0000_0201
-       as before.
+       and a limit turned off by 0 stays off.
        A schema commit in progress completes after the reset
        ends, and its ``BVALID`` waits for it. Every AXI ready is low while the
        reset is active.
@@ -716,9 +756,8 @@ reset. The second table below gives both edges.
        every type-valid bit and sets ``MAX_DEPTH``, ``MAX_TABLES`` and
        ``MAX_ITEMS`` to 32, 4095 and 16,384. A walk limit turned off by 0 is
        therefore on again, and software that runs with it off writes 0 once
-       more. ``REVISION`` has no state and reads 0x0000_0201 from the first
-       access after the reset. An AXI transfer in progress ends
-       without a response. A schema commit in progress is either dropped or
+       more. An AXI transfer in progress ends without a response. A schema
+       commit in progress is either dropped or
        written whole into all four copies, with the row and ``SCHEMA_ROW``
        that it was given, and which one depends on the cycle. It marks no type
        valid, and no other row changes. ``msg_ready`` is low while the reset is
@@ -726,25 +765,28 @@ reset. The second table below gives both edges.
        first beat, including a walk limit turned off, a partly received
        message resumes at its next beat, and
        every message gets its verdict. A first beat accepted before
-       ``msg_ready`` falls takes the old limits, and one accepted after it
-       rises again takes the reset values, because the registers are reset
-       while it is low. Lookups after the reset see every type invalid.
+       ``msg_ready`` falls takes the limits that the registers hold at that
+       edge, which can include a write that the reset cut off (below), and
+       one accepted after it rises again takes the reset values, because the
+       registers are reset while it is low. Lookups after the reset see every
+       type invalid.
    * - both
      - as above
      - Both effects.
 
 Because both resets are synchronized, the ports follow the pins a few cycles
 late. We count ``clk`` edges from the first edge that takes the pin at its new
-level, and a port is low at an edge when that edge samples it low. ``axi_clk``
-rises at every second ``clk`` edge, so for ``s_axil_aresetn`` the first edge is
-either also an ``axi_clk`` edge (phase A) or lies between two ``axi_clk`` edges
-(phase B). The AXI synchronizer acts only at ``axi_clk`` edges, so in phase B
-every AXI port, and ``msg_ready`` through the AXI reset, changes one ``clk``
-edge later than in phase A. The fall and the rise each have their own phase.
-``rst_n`` is synchronized on ``clk``, and its bounds hold in either phase. The
-AXI readies close at the first ``axi_clk`` edge after its synchronizer output
-falls, so under ``rst_n`` they are low from edge 4 or 5, inside the bound of
-6.
+level, and a port is low at an edge when that edge samples it low. An AXI
+ready is counted only at ``axi_clk`` edges, the only edges at which it can
+take a transfer. ``axi_clk`` rises at every second ``clk`` edge, so the first
+edge is either also an ``axi_clk`` edge (phase A) or lies between two
+``axi_clk`` edges (phase B). The fall and the rise each have their own phase.
+The AXI synchronizer acts only at ``axi_clk`` edges, so in phase B every AXI
+port, and ``msg_ready`` through the AXI reset, changes one ``clk`` edge later
+than in phase A. ``rst_n`` is synchronized on ``clk``, and under it only the
+AXI readies depend on the phase. They close at the first ``axi_clk`` edge after
+the core synchronizer's output falls, and they reopen through two more
+``axi_clk`` registers, which puts phase A one edge later on the rise.
 
 .. list-table::
    :header-rows: 1
@@ -754,40 +796,68 @@ falls, so under ``rst_n`` they are low from edge 4 or 5, inside the bound of
      - ``rst_n``
      - ``s_axil_aresetn``, phase A
      - ``s_axil_aresetn``, phase B
-   * - ``msg_ready`` and every AXI ready low from this edge after the fall
+   * - ``msg_ready`` low from this edge after the fall
+     - 4
+     - 5
      - 6
-     - 6
-     - 7
-   * - the same ports low up to this edge after the rise
-     - 3
+   * - every AXI ready low from this edge after the fall
+     - 4 in phase A, 5 in phase B
      - 6
      - 7
    * - ``BVALID`` and ``RVALID`` low from this edge after the fall
      - unaffected
      - 4
      - 5
-   * - ``BVALID`` and ``RVALID`` low up to this edge after the rise
-     - unaffected
-     - 11
-     - 12
    * - logic behind the ports reset at this edge after the fall
      - 4 at the top, 5 in the slices
      - 7
      - 8
+   * - logic held in reset up to this edge after the rise
+     - 3 at the top, 4 in the slices
+     - 5
+     - 6
+   * - ``msg_ready`` low up to this edge after the rise
+     - 4
+     - 6
+     - 7
+   * - every AXI ready low up to this edge after the rise
+     - 10 in phase A, 9 in phase B
+     - 8
+     - 9
+   * - ``BVALID`` and ``RVALID`` low up to this edge after the rise
+     - unaffected
+     - 11
+     - 12
 
-Every port that a reset closes is low from the edge in the first row until the
-edge in the second row, counted from the later of the two pins to rise, and it
-can rise only after that. An AXI ready, for example, can still accept a
-transfer at edge 6 of an AXI reset that falls in phase B, because it was
-registered at edge 4, which still saw the synchronizer output high. The
-register file is reset at edge 8, so that transfer ends without a response. A transfer
-that completes in the first window belongs to the logic about to be reset: a
-beat is discarded with its message by a core reset and taken normally by an AXI
-reset alone, and an AXI transfer ends without a response under an AXI reset
-and completes normally under a core reset alone. A verdict transferred in the
-first window is the correct verdict of a message that finished before the
-reset reached the walkers, and it counts as delivered. A transfer offered in
-the first cycle after release completes normally once the ready rises.
+Under the AXI reset the logic behind the ports is the AXI register file.
+``rst_n`` does not reset it, and a schema commit that an AXI transfer starts
+under ``rst_n`` waits for the core side. Every bound is exact. A port can take
+its last transfer at the last edge that counts before its row of the fall, and
+its first transfer at the first edge that counts after its row of the rise,
+when nothing else holds it low. When both resets are active, each port follows
+the earlier of its two falls and the later of its two rises, each counted from
+its own pin. An AXI ready, for example, can still accept a transfer at edge 6
+of an AXI reset that falls in phase B, because it was registered at edge 4,
+which still saw the synchronizer output high. The register file is reset at
+edge 8, so that transfer ends without a response. A transfer that completes in
+the first window belongs to the logic about to be reset: a beat is discarded
+with its message by a core reset and taken normally by an AXI reset alone, and
+an AXI transfer ends without a response under an AXI reset and completes
+normally under a core reset alone. A verdict transferred in the first window is
+the correct verdict of a message that finished before the reset reached the
+walkers, and it counts as delivered. A transfer offered in the first cycle
+after release completes normally once the ready rises.
+
+A register write taken at the first ``axi_clk`` edge of an AXI reset (edge 1
+in phase A, 2 in phase B) is still written into its register at the next
+``axi_clk`` edge, but its ``BVALID`` is already gated and never rises. A first
+beat accepted at the ``clk`` edge after that write (edge 4 or 5), the last one
+that ``msg_ready`` allows, takes the written value, and no later message does,
+because ``msg_ready`` then stays low until the register file has been reset. A
+write taken later in the window reaches no message: one taken at edge 3 or 4
+is written after ``msg_ready`` has closed, and one taken at edge 5 or 6 is
+dropped by the reset. Software therefore treats a write without a response as
+not done, and writes the limits again after the reset.
 
 ``BVALID`` and ``RVALID`` are gated by the synchronized AXI reset, ahead of the
 rest of the AXI logic. Counting ``axi_clk`` edges from the first one that

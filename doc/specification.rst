@@ -205,9 +205,9 @@ Walk limit
 
 ``MAX_ITEMS`` bounds the number of items in a walk, the offsets that
 "Salado-MV interface", section "Walk order", counts. Without a bound a message
-with shared offsets can hold a walker for about 0.6 s, and eight such messages
-in a row stop the block's 200G port for that long. From release 2.1 software
-can still turn the bound off by writing 0 (section "Walk limit off").
+with shared offsets can hold a walker for up to about 1.6 s (section "Walk
+limit off"), and eight such messages in a row stop the block's 200G port for
+that long. From release 2.1 software can turn the bound off by writing 0.
 
 Each walker latches ``MAX_ITEMS`` with the message's first beat, and its
 engine loads a 16-bit down count with it when the walk starts. The engine takes
@@ -280,15 +280,24 @@ win.
 The count adds no cycle to any item and no logic to the hop loop's add or
 compare, nor to the schema lookup. A message under the bound therefore gets
 the verdict that it would get with no bound, in the same cycle, and with
-``MAX_ITEMS`` at its reset value the block behaves as release 1.2 did
-("Salado-MV interface", section "Changes from release 1.2"). A message that
-would fail late without a bound, after more than ``MAX_ITEMS`` items, fails
-earlier with ``WALK_LIMIT``. For example, take a chain of tables in which
-each table holds four string fields ahead of the field that opens the next
-table. Each table then takes five items, the 4,096th table would fail
-``TABLE_COUNT`` after item 20,475, and at the reset value the message fails
-with ``WALK_LIMIT`` at item 16,385 instead. With the child field first, the
-4,096th table opens after 4,095 items and ``TABLE_COUNT`` stands.
+``MAX_ITEMS`` at its reset value release 2.0 behaves as release 1.2 did
+("Salado-MV interface", section "Changes from release 1.2", which also gives
+the one further difference of release 2.1). A message that would fail late
+without a bound, after more than ``MAX_ITEMS`` items, fails earlier with
+``WALK_LIMIT``.
+
+For example, take a root table whose 16 fields are vectors of tables, all
+pointing at one vector of 256 elements, and let every element point at one
+table that holds four string fields. The tables sit at depth 3, so at its
+reset value ``MAX_DEPTH`` plays no part. Each root field takes
+1 + 256 x 5 = 1,281 items and opens 256 tables. Without an item bound,
+element 254 of field 15 is item 20,487 and opens the 4,096th table, which
+fails ``TABLE_COUNT``. At the reset value, element 202 of field 12 is item
+16,384, and the first string field of the table that it opens is item 16,385,
+so the message fails with ``WALK_LIMIT`` at that field's ``F`` instead. If the
+shared table holds no strings, the 4,096th table opens at item 4,111 and
+``TABLE_COUNT`` stands. The message takes about 1.2 KB, and the reference
+model gives these verdicts.
 
 The reset value follows from the buffer. Every offset that a walk follows is
 a 4-byte word at a multiple of 4, and byte 0 holds the root uoffset, so a walk
@@ -341,53 +350,55 @@ The bound is a policy that software sets. At the reset value a well-formed
 message that shares more than that is refused. The requirements name only the
 depth and table-count limits, so this refusal is a deviation of our own, and
 from release 2.1 it stands only while ``MAX_ITEMS`` holds a bound. We keep
-16,384 as the reset value because without a bound one message can hold a
-walker for about 0.6 s. Software that trusts its traffic writes 0 and gets the
+16,384 as the reset value because without a bound one message can hold a walker
+for up to about 1.6 s. Software that trusts its traffic writes 0 and gets the
 walk that the requirements define. For example, 500 record tables that each
 point at one shared vector of 40 strings make 21,001 items from 1,041 offset
 words, and fail with ``WALK_LIMIT`` in the pass over the vector made for record
 index 390 (the 391st), at its second string element (``E`` = ``V`` + 8, with
 ``V`` the vector's position). With ``MAX_ITEMS`` at 21,001 or more, or at 0,
 the same message passes. A bound taken from ``MAX_TABLES`` was not chosen,
-because software lowers ``MAX_TABLES`` for untrusted traffic and a message
-with few tables but many strings would then fail. The bound reaches every slice on an
-input of its own, ``beat_max_items``, beside the other two limits (section
+because software lowers ``MAX_TABLES`` for untrusted traffic and a message with
+few tables but many strings would then fail. The bound reaches every slice on
+an input of its own, ``beat_max_items``, beside the other two limits (section
 "Slice and top protocol").
 
 Walk limit off
 ~~~~~~~~~~~~~~
 
-With ``MAX_ITEMS`` at 0 the walk limit is off, and a walk is bounded by
-``MAX_DEPTH`` and ``MAX_TABLES`` alone, as the requirements define it. Nothing
-new is latched or carried for this. The bound of 0 travels on
-``beat_max_items`` like any other, and the engine loads its count with 0 at
-the walk's start. The count moves only while it is above 0, and ``walk_limit``
-is set only by an item counted at 1, so neither flag ever rises. Every item is
-then taken as with a bound that is never reached, in the same cycles, and the
-walk ends on its own checks. Release 2.0 loaded ``walk_limit`` with "bound
-equal to 0" at the start, so its first item failed. Loading it low instead is
-the whole change in the slice, and a bound of 1 to 65,535 behaves as in
-release 2.0 because that load was low for those bounds already.
+With ``MAX_ITEMS`` at 0 the walk limit is off, and a walk has only the depth
+and table-count limits that the requirements define. Nothing new is latched or
+carried for this. The bound of 0 travels on ``beat_max_items`` like any other,
+and the engine loads its count with 0 at the walk's start. The count moves
+only while it is above 0, and ``walk_limit`` is set only by an item counted at
+1, so neither flag ever rises. The count reaches the rest of the engine only
+through the two flags, so every item is then taken as with a bound that is
+never reached, in the same cycles, and the walk ends on its own checks.
+Release 2.0 loaded ``walk_limit`` with "bound equal to 0" at the start, so its
+first item failed. Loading it low instead is the whole change in the slice,
+and a bound of 1 to 65,535 behaves as in release 2.0 because that load was low
+for those bounds already.
 
-A message takes 0 the way it takes any bound. One whose first beat is accepted
-after the ``clk`` edge at which the write's ``BVALID`` rises walks with the
-limit off. One in flight keeps the bound that it latched, and a walk latched
-at 0 runs on to its own verdict when a bound is written later. Each reset
-alone does to 0 what it does to any bound ("Salado-MV interface", section
-"Resets"). A core reset alone leaves the register at 0. An AXI reset sets it
-back to 16,384, so the limit is on again for the next message, while walks in
-flight keep the 0 that they latched.
+A message takes 0 as it takes any bound, and each reset treats 0 as any other
+value ("Salado-MV interface", sections "Registers" and "Resets"). One
+consequence needs care. Nothing but its own checks and a core reset ends a
+walk latched at 0. A bound written later does not reach it, and an AXI
+reset leaves it running, because walks in flight keep their latched limits. A
+core reset ends it together with every other message in flight on all eight
+walkers, so software that has to stop one long walk loses the others too.
 
-``MAX_DEPTH`` bounds nesting, not length, because shared offsets reach the
-same strings and tables again at the same depth. ``MAX_TABLES`` is what bounds
-a walk with the limit off. "Salado-MV interface", section "Check table", shows
-that a walk takes at most 32,752 items for each table that it opens, 16 fields
-with up to 2,046 elements behind each. The items that cost least are also the
-most numerous: an element of a vector of strings takes 4.0 cycles whatever the
-string ("Salado-MV verification", section "Walk time at the bound"). A table's
-own reads and its 16 fields add at most 29.1 + 16 x 10.1 = 191 cycles, so each
-table that ``MAX_TABLES`` allows is worth at most about 16 x 2,046 x 4.0 + 191
-= 131,100 cycles.
+"Salado-MV interface", section "Check table", shows that with the limit off a
+walk takes at most 32,752 items for each table that it opens, 16 fields with
+up to 2,046 elements behind each. For the time we use the per-item costs of
+section "Walk limit": 29.1 cycles for an item that opens a table and 10.1
+cycles for any other. An element of a vector of empty strings took 4.0 cycles
+in our runs, but only on strings shared in one layout, and no run tried
+distinct strings, a length and its terminator in different buffer rows, or a
+string checker kept busy. We have no worst case for an element on its own, so
+the bound charges it 10.1 cycles like any other item. A table's own reads and
+its 16 fields add 29.1 + 16 x 10.1 = 191 cycles, so each table that
+``MAX_TABLES`` allows is worth at most about 16 x 2,046 x 10.1 + 191 = 330,800
+cycles. Every row below is an estimate from these costs.
 
 .. list-table::
    :header-rows: 1
@@ -395,40 +406,39 @@ table that ``MAX_TABLES`` allows is worth at most about 16 x 2,046 x 4.0 + 191
 
    * - ``MAX_TABLES``
      - items at most
-     - longest walk, cycles
+     - longest walk, cycles (estimate)
      - at 850 MHz
    * - 1
      - 32,752
-     - about 131,100
-     - 154 us
+     - about 330,800
+     - 389 us
    * - 8
      - 262,016
-     - about 1.05 x 10^6
-     - 1.2 ms
+     - about 2.65 x 10^6
+     - 3.1 ms
    * - 4,095 (reset value)
      - 1.3 x 10^8
-     - about 5.4 x 10^8
-     - 0.63 s
+     - about 1.35 x 10^9
+     - 1.6 s
 
 Shared offsets make these walks from small messages. A root table whose 16
 fields all point at one vector of 2,018 empty strings fills 8 KB and takes
 32,304 items. The walker alone (``tb/walker_tb.sv`` on the release 2.1 RTL)
-takes 129,192 cycles for it, 4.0 cycles an item, which is the first row of the
-table less the elements that the table and its vtable leave no room for. Three
-shared tables come close to the last row. A root whose fields 0 to 14 point at
-one table, whose fields 0 to 14 point at a second, whose 16 fields point at a
-third, opens 3,841 tables. With field 15 of the first two and every field of
-the third on one vector of 1,940 empty strings, that message takes 8,189 bytes
-and 1.1 x 10^8 items, about 4.5 x 10^8 cycles (0.53 s) at 4.0 cycles an item.
-The longest walks that
-we have run with the limit off have about 66,000 items (the sets of
-``tests/cases/items_off``), so the larger figures rest on the per-item costs
-alone.
+takes 129,192 cycles for it, 4.0 cycles an item, well inside the first row.
+Three shared tables come close to the last row. A root whose fields 0 to 14
+point at one table, whose fields 0 to 14 point at a second, whose 16 fields
+point at a third, opens 3,841 tables. With field 15 of the first two and every
+field of the third on one vector of 1,940 empty strings, that message takes
+8,189 bytes and 1.1 x 10^8 items. At 10.1 cycles an item that is about
+1.1 x 10^9 cycles (1.3 s), and at the 4.0 cycles of the widest walk about
+4.5 x 10^8 cycles (0.53 s). The longest walks that we have run with the limit
+off have about 66,000 items (the sets of ``tests/cases/items_off``), so the
+larger figures rest on the per-item costs alone.
 
 Software that turns the limit off for traffic that it does not fully trust
 therefore lowers ``MAX_TABLES`` to bound the time. At the reset values of the
-other limits, one message can hold a walker for about 0.63 s, and eight such
-messages the whole block. Software that needs a bound on time and also
+other limits, one message can hold a walker for up to about 1.6 s, and eight
+such messages the whole block. Software that needs a bound on time and also
 messages with many tables keeps a bound in ``MAX_ITEMS`` instead.
 
 Hop loop
@@ -584,20 +594,18 @@ messages needs no pause.
 Revision register
 -----------------
 
-``REVISION`` at 0x028 reads 0x0000_0201, the major release 2 in bits 15:8 and
-the minor release 1 in bits 7:0. Software reads it before it writes 0 to
-``MAX_ITEMS`` meaning "off" ("Salado-MV interface", section "Registers").
+``REVISION`` at 0x028 holds the release number that "Salado-MV interface",
+section "Registers", defines, with its rule for later releases. Software reads
+it before it writes 0 to ``MAX_ITEMS`` meaning "off".
 
 The register has no flop. ``salado_pkg`` builds the value from
 ``REVISION_MAJOR`` and ``REVISION_MINOR``, and ``axil_regs`` lists 0x028 in
-both of its address decodes. A read then answers ``OKAY`` with the value, and a
-write answers ``OKAY`` and changes nothing, as a write to ``STATUS`` does. In
-gates the value is its two set bits (bits 9 and 0). The read decode of 0x028
-is ORed into the next state of those two bits of the read data register, and
-the other 30 bits read zero there as they do at an address that is not listed.
-The read decode also joins ``read_listed``, which sets the read response, and
-the write decode of 0x028 joins ``write_listed``, which sets the write
-response.
+both of its address decodes, which compare all 12 address bits. In gates the
+value is its two set bits (bits 9 and 0). The read decode of 0x028 is ORed
+into the next state of those two bits of the read data register, and the other
+30 bits read zero there as they do at an address that is not listed. The read
+decode also joins ``read_listed``, which sets the read response, and the write
+decode of 0x028 joins ``write_listed``, which sets the write response.
 
 We build the value this way so that a later metal-only revision can change
 it. Each bit of the value is one OR term between the decode and one read data
@@ -607,11 +615,11 @@ becomes 0 loses its term, and the freed gate has its inputs tied as a spare.
 A value of 0x0000_0202, for example, would move the term from bit 0 to bit
 1. Neither the decode nor any flop changes, and the spare groups hold the
 inverters, NAND2 and NOR2 that such an OR needs (section "Spare cells").
+Because every revision takes a new minor number, a metal fix never needs a
+third level, and bits 31:16 keep no term.
 
-Neither reset changes the value, since it has no state. The AXI reset clears
-the read data register and ends a read in progress without a response, as it
-does for every register, and the first read after either reset returns
-0x0000_0201. A core reset alone touches no register.
+The value has no state, so neither reset acts on it. The read data register
+that carries it is cleared by the AXI reset like the rest of ``axil_regs``.
 
 Slice and top protocol
 ----------------------
@@ -1903,16 +1911,26 @@ Release 2.1 targets
 ~~~~~~~~~~~~~~~~~~~
 
 Release 2.1 keeps every target of release 2.0 at the same bar, the workload's
-33.0 cycles a message included, and adds these.
+33.0 cycles a message included, and adds these. The one exception is the
+comparison with release 1.2, which release 2.1 meets with accesses to 0x028
+excepted as well. It is not run on release 2.1, which is compared with release
+2.0 instead.
 
 * ``MAX_ITEMS`` at 0 and ``REVISION`` as "Salado-MV interface" gives them.
   Every output equals release 2.0's in every cycle except where section
   "Changes from release 2.0" of that document allows it, on every run of
   release 2.0 (``make lockstep``).
 * Walks at ``MAX_ITEMS`` 0 that pass 65,535 items and end with their own
-  verdicts (``PASS``, ``DEPTH`` and ``TABLE_COUNT``), and the longest walk with
-  the limit off as section "Walk limit off" gives it, an estimate beyond about
-  66,000 items.
+  verdicts (``PASS``, ``DEPTH`` and ``TABLE_COUNT``), the sets of
+  ``tests/cases/items_off`` whose items, verdicts and cycles "Salado-MV
+  verification", section "Release 2.1: model and case sets", gives. The
+  testbench's walk run checks each verdict, and that each long walk took more
+  than 65,536 cycles, as a walk of more items must at one item a cycle at most.
+  Unlike the walk run at the reset value, it holds no walk at 0 to a measured
+  cycle figure, and no run compares a walk at 0 with the same walk under a
+  bound that it never reaches. Every walk time with the limit off beyond about
+  66,000 items is the estimate of section "Walk limit off", which no run
+  checks.
 * A metal-only change at both levels: no cell added, removed, moved or
   resized, the new logic made of spare cells alone, and every layer that the
   change leaves alone listed as frozen against release 2.0's rebuilt routed
@@ -2010,11 +2028,29 @@ the reference model and the testbench change by patches in ``eco/`` that make
 applies to a copy of the frozen sources, and the new case sets are files of
 their own in ``tests/cases/items_off``.
 
-Both levels change. In the slice only each walker's ``walk_limit`` flag and
-the logic that feeds it change. Its load at the walk's start becomes a
-constant low, which leaves the compare of the 16-bit bound with 0 without a
-load wherever the compare with 1 does not share it. At the top the read data,
-read response and write response registers of ``axil_regs`` change, for the
-decode of 0x028 (section "Revision register"). Neither change needs a flop.
-The slice's pins and the top's ports stay as they are.
+Both levels change. In the slice only each walker's ``walk_limit`` flag
+changes. Its load at the walk's start becomes a constant low, and the ECO makes
+this by masking the flag's old next state at the walk's start with an inverter
+and an AOI21. A NOR2 of the beat's valid and walker bits feeds it through a
+buffer (for hold), and a NAND2 and a NOR2 shared by both walkers give the last
+beat without a fault, 10 spares in all. No cell is cut free. The compare of the
+16-bit bound with 0 therefore keeps its load, but it no longer changes the
+flag, so its gates, where the compare with 1 does not share them, stay in each
+walker as logic that serves no function. This is a deviation from the rule
+that every cell serves the function, and it stands until the next base-layer
+revision. Cutting the gates off and tying their inputs would take more metal
+for no function, so the ECO's list for the spare check names no freed cell.
+
+At the top the read data, read response and write response registers of
+``axil_regs`` change, for the decode of 0x028 (section "Revision register").
+Each decode compares the 12 address bits and the pending bit in a tree of 12
+NAND2 and NOR2 spares, and 8 more spares set bits 0 and 9 of the read data and
+clear the two error bits, 32 in all. The decodes run from the address
+registers to the read data and response registers within one ``axi_clk``
+cycle of 2.352 ns. The ``s_axil_*`` input paths end at the address registers
+and do not change. In the sign-off of run R14 the four patched registers keep
+at least 744.6 ps of setup at SS and 50.1 ps of hold at FF.
+
+Neither change needs a flop. The slice's pins and the top's ports stay as they
+are.
 
