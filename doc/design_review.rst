@@ -22,7 +22,8 @@ seen in a particular cycle, a simulation of the top outside the testbench put
 the reset pin or the access at every ``clk`` edge of the window, and those
 results are quoted here. The fixes are in "Salado-MV specification" and, where
 the ports are concerned, in "Salado-MV interface". A later change to the
-architecture goes through the same review.
+architecture goes through the same review. Findings Z1 to Z15, on the
+interface change of release 2.1, have a section of their own below.
 
 .. list-table::
    :header-rows: 1
@@ -799,3 +800,229 @@ architecture goes through the same review.
        ``walk_flag_at_bound`` ("walk limit flag 1 after 0 of 16384 items")
        on its first one-beat probe after power-up, and passes with it; the
        walk run's one-beat cases at ``MAX_ITEMS`` 0 and 1
+
+Release 2.1 interface change
+----------------------------
+
+Release 2.1 changes the interface in two ways: ``MAX_ITEMS`` at 0 turns the
+walk limit off, and ``REVISION`` reads the release number at 0x028. A fresh
+reviewer, given only the requirements and the changed specification and
+interface, reported Z1 to Z15. The design was already frozen as a metal-only
+ECO on release 2.0, so each finding was either fixed in the documents or
+accepted as a stated limit of the frozen design. Each claim was checked against
+the patched RTL and the reference model before a figure changed. Where a port
+or a register had to be seen in a particular cycle, a simulation of the top
+outside the testbench, on the patched RTL, let each reset pin fall and rise in
+both phases with transfers offered throughout, and took a ``MAX_ITEMS`` write
+at every ``axi_clk`` edge from the one before an AXI reset's fall to the last
+that the ready allows. Its results are quoted here. A finding marked open stays
+open in release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z1
+     - Software was told to tell release 2.0 from 2.1 by a ``SLVERR`` on a
+       read of 0x028. Many processors take an error response on a load as a
+       bus fault, or hide it and give the data alone, so the probe can stop
+       the driver on exactly the release that it is meant to find.
+     - high
+     - Open, as a limit of the frozen design, which can add no register or
+       bit that every release answers with ``OKAY``. The interface now
+       defines the test on the data alone (bits 15:0 at 0x0201 or more),
+       states that every earlier release reads zero there, and requires the
+       chip to return the error response on that read to software without a
+       fault, or to give software a path to ``REVISION`` that ignores
+       ``RRESP``. The integration notes say the same.
+     - ``test=limits`` of the release 2.1 bench (``OKAY`` and 0x0000_0201,
+       writes of four patterns, a read taken with a write), and of release
+       2.0's bench on release 2.0 (``SLVERR``, data zero, also in ``make
+       lockstep``); nothing at the block can test the chip's handling of the
+       error
+   * - Z2
+     - A write of 0, which refused every item in release 2.0, now lets a walk
+       run with no item bound. No value refuses every item any more, and a
+       write of 0x0001_0000 keeps bits 15:0 and turns the limit off. None of
+       this was listed as a change.
+     - medium
+     - Accepted as a stated limit. The interface lists all three in section
+       "Changes from release 2.0", tells drivers to clamp a bound to 65,535,
+       and names ``MAX_TABLES`` at 0 as the setting that still refuses every
+       message that reaches its root table. The integration notes repeat it
+       for software written for release 2.0.
+     - the model test of a write of 0x0001_0000; ``test=walk`` of the
+       release 2.1 bench, where release 2.0's ``max_items/zero`` messages end
+       on their own checks at 0; ``test=limits`` reads 0xFFFF_FFFF back as
+       0xFFFF; no run yet walks a message after a write of 0x0001_0000
+   * - Z3
+     - "Every output as in release 1.2 except at 0x01C" is false for release
+       2.1, which also answers 0x028, while release 2.1 claims every target
+       of release 2.0.
+     - medium
+     - Fixed. The interface states the comparison with release 1.2 for
+       release 2.0 and adds 0x028 for release 2.1. The specification's
+       sections "Walk limit" and "Release 2.1 targets" follow it, and release
+       2.1 is compared with release 2.0 instead of 1.2.
+     - ``make lockstep`` (release 2.1 against 2.0, with accesses to 0x028
+       and walks latched at 0 allowed to differ), and release 2.0's own
+       comparison with release 1.2
+   * - Z4
+     - The walk time with the limit off charged 4.0 cycles an element, a
+       figure measured on one shape, where the specification's worst case
+       for an item that opens no table is 10.1 cycles. At 10.1 cycles a table
+       is worth about 330,800 cycles, and ``MAX_TABLES`` at 4,095 allows
+       about 1.35 x 10^9 cycles (1.6 s), not 0.63 s.
+     - medium
+     - Fixed. Both sections now use the costs of section "Walk limit" (29.1
+       and 10.1 cycles), every row of the table is marked an estimate, and
+       the figure that the reset value of 16,384 rests on is now 1.6 s in
+       the specification and the integration notes. The 4.0 cycles stays as
+       the measured figure of one shape. The reset value stands, for the same
+       reason as before.
+     - none beyond the 66,190 items of ``tests/cases/items_off``; the
+       walker bench's widest one-table walk (129,192 cycles) lies inside the
+       first row's 330,800; open
+   * - Z5
+     - The table-count example was a chain of tables, whose depth grows by
+       one a table, so table 33 fails ``DEPTH`` after item 160 and none of the
+       three outcomes that the example gave can occur.
+     - medium
+     - Fixed. The example is now a root of 16 vectors of tables, all on one
+       vector of 256 elements that point at one table of four string fields,
+       at depth 3. Without a bound it fails ``TABLE_COUNT`` at the 4,096th
+       table after item 20,487, at the reset value ``WALK_LIMIT`` at item
+       16,385, and without the strings ``TABLE_COUNT`` after item 4,111.
+     - the reference model, which gives all three verdicts and the chain's
+       ``DEPTH`` after item 160; no case set holds the example
+   * - Z6
+     - The reset edge table bounded ``msg_ready`` together with the AXI
+       readies at edge 6 under ``rst_n``, which would let a beat in at edge 4
+       or 5 after the top's logic is reset at edge 4, and it gave no edge at
+       which the logic leaves reset.
+     - medium
+     - The table was wrong and is fixed. The design meets the rule, since
+       ``msg_ready`` takes its last beat at edge 3 of a core reset. The table
+       now gives ``msg_ready`` and the AXI readies rows of their own (low
+       from 4, and from 4 or 5, under ``rst_n``), the last edge at which the
+       logic is held in reset after the rise (3 at the top, 4 in the slices,
+       5 or 6 for the AXI register file) and exact reopening edges for every
+       column.
+     - ``test=axi_reset`` and ``test=response_reset`` hold the AXI reset's
+       bounds exactly in both phases; under a core reset the bench holds the
+       ports closed only from edge 6 to edge 3 after the rise, so the exact
+       core reset bounds and every edge of the logic rest on the simulation
+       outside the testbench; open
+   * - Z7
+     - The limit-off runs had no pass criterion. No cycle figure was given,
+       the sets were described only as about 66,000 items, and no test backs
+       the claim that a walk at 0 takes the same cycles as under a bound that
+       it never reaches.
+     - medium
+     - Partly fixed. The release 2.1 targets name the sets, whose items,
+       verdicts and cycles "Salado-MV verification" gives, and say what the
+       walk run checks (each verdict, and more than 65,536 cycles for each
+       long walk) and what no run checks. The specification gives the reason
+       for equal cycles: the count reaches the engine only through its two
+       flags, which stay low at 0.
+     - ``test=walk`` of the release 2.1 bench (``items_off/long`` and
+       ``items_off/widest``); no run yet holds a walk at 0 to a cycle limit
+       or compares it with a bound never reached; open
+   * - Z8
+     - Compatibility was misstated. ``SLVERR`` was said to mean a release in
+       which 0 fails every walk's first item, which is release 2.0 only, and
+       a walk with no item does not fail. The first item was said to fail at
+       ``F`` or ``E``, where it is always a field. No rule compared revision
+       values or said that later releases keep 0 meaning off, and release
+       2.1 "can still" turn the bound off.
+     - low
+     - Fixed. The interface names release 2.0, tells release 1.2 and earlier
+       apart by ``MAX_ITEMS`` after an AXI reset, defines the test as bits
+       15:0 at 0x0201 or more, and says that later releases keep
+       ``REVISION`` at 0x028 and 0 meaning off. ``E`` and "still" are gone.
+     - ``test=limits`` of the release 2.1 bench for the value; text
+       otherwise
+   * - Z9
+     - Three different statements of what bounds a walk with the limit off.
+     - low
+     - Fixed. The interface's section "Check table" states it once (at most
+       32,752 items for each table opened, so ``MAX_TABLES`` and the buffer
+       bound the length and ``MAX_DEPTH`` only the nesting), and the other
+       places refer to it.
+     - text only
+   * - Z10
+     - The specification repeated ``REVISION``'s value, encoding and write
+       response and the effect of each reset on 0, and the interface gave
+       ``REVISION``'s reset behaviour in three places.
+     - low
+     - Fixed. The specification keeps the implementation and refers to the
+       interface, which gives ``REVISION``'s reset behaviour once, in
+       section "Registers".
+     - text only
+   * - Z11
+     - The documents did not say how many address bits the decode of 0x028
+       compares, how bits 1:0 of an address are treated, or how the new
+       decode of spare cells is timed.
+     - low
+     - Fixed. Every decode of ``axil_regs`` compares all 12 address bits, so
+       0x029 to 0x02B answer ``SLVERR``, as the interface now says. The
+       specification's section "Release 2.1 ECO" gives the 12 spares of each
+       decode and the 8 that join them to the registers. The decode runs from
+       the address registers within one ``axi_clk`` cycle, the ``s_axil_*``
+       input paths do not change, and in the sign-off of run R14 the four
+       patched registers keep at least 744.6 ps of setup at SS and 50.1 ps
+       of hold at FF.
+     - sign-off's equivalence of the ECO netlist with the patched RTL and
+       its slack on run R14; no run yet accesses 0x029 to 0x02B
+   * - Z12
+     - ``REVISION`` holds a major and a minor number only, where the team's
+       releases have used three levels, and bits 31:16 identify nothing.
+     - low
+     - Fixed in the interface. Every later release, a metal-only revision
+       included, takes a new minor number at least, and bits 31:16 are
+       reserved and read zero.
+     - text only
+   * - Z13
+     - A limit write taken in the first window of an AXI reset ends without
+       a response, and the documents did not say whether it can reach a
+       message.
+     - low
+     - Fixed, and the answer is not the one that the documents implied. A
+       write taken at the first ``axi_clk`` edge of the reset (edge 1 in
+       phase A, 2 in phase B) reaches its register at the next ``axi_clk``
+       edge without a ``BVALID``, and a first beat taken at the following
+       ``clk`` edge (4 or 5), the last that ``msg_ready`` allows, takes the
+       written value. A write taken later reaches no message. The interface
+       now says so and tells software to treat such a write as not done.
+     - the simulation outside the testbench, with the write taken at every
+       ``axi_clk`` edge of the window in both phases; no run yet in the
+       testbench; open
+   * - Z14
+     - With the limit off one walk can hold a walker for a long time. A
+       written bound does not stop it, an AXI reset leaves it running, and
+       only a core reset ends it, which discards every message on all eight
+       walkers. The documents did not say so.
+     - low
+     - Accepted as a stated limit. The specification's section "Walk limit
+       off", the interface's section "Where requests meet" and the
+       integration notes now state it.
+     - no run yet resets the block during a walk latched at 0; open
+   * - Z15
+     - The ECO leaves the compare of the bound with 0 with no function, and
+       the documents did not say whether its cells are listed as freed and
+       tied, as the spare check after an ECO and the rule that every cell
+       serves the function ask.
+     - low
+     - Accepted, and the specification corrected. The ECO cuts no cell free.
+       It masks the flag's old next state at the walk's start, so the
+       compare keeps its load but no longer changes any output, and its
+       gates stay as logic with no function, a stated deviation until the
+       next base-layer revision. The ECO's list names 10 used spares in the
+       slice and 32 at the top, and no freed cell.
+     - sign-off's equivalence of each ECO netlist with the patched RTL;
+       ``make check-spares`` with the ECO's list; open
