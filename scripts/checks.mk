@@ -235,7 +235,7 @@ check-power:
 # (scripts/hierarchy_case.py) whose block instances differ. The same case with alike instances must pass.
 SELFTEST := $(CHECKS)/selftest
 SELFTESTS := scan scan-top reset-x reset-x-netlist slvt utilization channels clock budgets flat alike ir budget-doc \
-  power-groups power spares lockstep
+  power-groups power spares lockstep eco-designs eco-registers
 
 # $(1) test, $(2) line that the check must print, $(3) command
 define expect_failure
