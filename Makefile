@@ -29,17 +29,27 @@ include flow/eco_top.mk
 
 # Continuous integration
 # Each part runs in a make of its own with its log in build/ci, so that a
-# failing part hides none of the others. The parts run in three streams side
-# by side at CI_THREADS threads each (12 of the machine's 15 cores): the tool
-# check, the model, the run lists and the slice flow with the parts that read
-# its placement, and the sign-off groups of each level. .ci/run counts
-# build/ci/parts.txt.
+# failing part hides none of the others. The streams run side by side, each
+# with its parts one after another at its own thread count, and together they
+# take at most CI_CORES threads. .ci/run counts build/ci/parts.txt.
 CI_DIR := $(BUILD)/ci
-CI_THREADS ?= 4
+CI_CORES := 12
 CI_SIGNOFF = signoff run -j $(CI_THREADS)
-CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_FLOW_PARTS := tools model runs flow equiv floorplan floorplan-faults spares early-slice early-top
-CI_PARTS := $(CI_FLOW_PARTS) bench-slice bench-top
+
+# Streams, as threads:part,part,...
+# A Verilator build in the sign-off command holds min(4, -j) of the run's
+# threads, and nothing else of the run starts until it ends, although it
+# mostly compiles the bench's one large file on one core. Each level's
+# function checks therefore run as three parts with one build each (bench,
+# coverage and mutants), so that no build waits for another.
+CI_STREAMS ?= \
+  4:tools,model,runs,flow,equiv,floorplan,floorplan-faults,spares,early-slice,early-top,mutants-slice \
+  4:mutants-top \
+  2:bench-top,coverage-top \
+  2:bench-slice,coverage-slice
+comma := ,
+ci_stream_parts = $(subst $(comma), ,$(word 2,$(subst :, ,$(1))))
+CI_PARTS := $(foreach stream,$(CI_STREAMS),$(call ci_stream_parts,$(stream)))
 # Parts that read the placed slice. They follow flow in its stream and run only when it passed.
 CI_PLACED := equiv floorplan floorplan-faults spares early-slice early-top
 
@@ -48,12 +58,21 @@ CI_PLACED := equiv floorplan floorplan-faults spares early-slice early-top
 # The libraries are unpacked once before the streams start, so that no two
 # makes write the same copy.
 ci:
+	@threads=0; \
+	for stream in $(CI_STREAMS); do \
+	    [[ $$stream =~ ^[1-9][0-9]*:[a-z] ]] || { echo "FAIL ci: the stream $$stream is not written threads:part,part,..."; exit 1; }; \
+	    threads=$$((threads + $${stream%%:*})); \
+	done; \
+	if [ $$threads -gt $(CI_CORES) ]; then \
+	    echo "FAIL ci: the streams take $$threads threads, over the $(CI_CORES) that CI may use"; exit 1; \
+	fi
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/parts.txt $(foreach part,$(CI_PARTS),$(CI_DIR)/$(part).result $(CI_DIR)/$(part).log)
 	@$(MAKE) --no-print-directory ci-libs > $(CI_DIR)/libs.log 2>&1 < /dev/null \
 	    || { echo "the libraries could not all be unpacked, see $(CI_DIR)/libs.log"; tail -n 10 $(CI_DIR)/libs.log; }
-	@for stream in "$(CI_FLOW_PARTS)" bench-slice bench-top; do \
-	    $(MAKE) --no-print-directory CI_STREAM="$$stream" ci-stream < /dev/null & \
+	@for stream in $(CI_STREAMS); do \
+	    parts=$${stream#*:}; \
+	    $(MAKE) --no-print-directory CI_THREADS=$${stream%%:*} CI_STREAM="$${parts//,/ }" ci-stream < /dev/null & \
 	done; \
 	wait
 	@failed=0; \
@@ -79,6 +98,7 @@ ci-libs: $(CI_LIBS)
 
 # One stream: its parts one after another, each leaving its line in PART.result
 CI_STREAM ?=
+CI_THREADS ?= 4
 ci-stream:
 	@for part in $(CI_STREAM); do \
 	    start=$$(date +%s); \
@@ -151,11 +171,21 @@ ci-spares: $(SLICE_RESULTS)/6_detail_place.odb
 	$(MAKE) --no-print-directory check-spares-slice CHECK_SLICE_STAGE=6_detail_place
 	$(MAKE) --no-print-directory selftest-spares CHECK_SLICE_STAGE=6_detail_place
 
-ci-bench-slice:
-	$(CI_SIGNOFF) signoff/verifier_slice.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci.verifier_slice
+# Function checks of one configuration, in three parts with a Verilator build each
+# $(1) is the level's name in the part names, $(2) its configuration.
+define ci_function_parts
+ci-bench-$(1):
+	$$(CI_SIGNOFF) $(2) --only lock,design,bench --out $$(BUILD)/signoff/ci.$(basename $(notdir $(2)))
 
-ci-bench-top:
-	$(CI_SIGNOFF) signoff/salado_mv.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci.salado_mv
+ci-coverage-$(1):
+	$$(CI_SIGNOFF) $(2) --only coverage --out $$(BUILD)/signoff/ci.$(basename $(notdir $(2))).coverage
+
+ci-mutants-$(1):
+	$$(CI_SIGNOFF) $(2) --only mutants --out $$(BUILD)/signoff/ci.$(basename $(notdir $(2))).mutants
+endef
+
+$(eval $(call ci_function_parts,slice,signoff/verifier_slice.toml))
+$(eval $(call ci_function_parts,top,signoff/salado_mv.toml))
 
 # Pictures for the documents
 # doc/pictures holds scaled copies of the layout pictures that the flow draws, made by this target.
