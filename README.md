@@ -155,7 +155,8 @@ Causes and figures are in the record "Base revision 2.0".
   copy or none (finding Y1, row `commit-reset-rows`). These cuts joined the
   bench after release 2.0, whose sign-off ran the row 0 part alone; the
   simulator's runs, `make lockstep` and the sign-off command's bench, mutant
-  and coverage checks of the top (`make ci-bench-top`) passed with them, and
+  and coverage checks of the top (`make ci-bench-top ci-coverage-top
+  ci-mutants-top`) passed with them, and
   the whole sign-off was not run again.
 - `WALK_LIMIT` refuses a well-formed message that shares offsets past
   `MAX_ITEMS` items, where the requirements name only depth and table-count
@@ -267,12 +268,32 @@ on a list that lacks a run), synthesizes and places the slice with the flow's
 own checks, proves the placed slice equal to the RTL, runs the floorplan check
 with its planted faults, the spare cell check of the placed slice with its self
 test, the early checks of both levels, and the sign-off command's lock, design,
-bench, mutant and coverage checks of both levels. A run of `.ci/run` on a
-clean copy of commit `bbd329a` (after release 2.0, with the cut commits of
-rows 23 and 22 in `test=axi_reset`), with no home folder, took 21 min 26 s at
-three streams of three threads (`CI_THREADS=3`), while `make lockstep` ran
-beside it, and ended `12 passed, 0 failed`. The top's bench part took 21 min
-21 s of it.
+bench, mutant and coverage checks of both levels. The sign-off command runs
+the Verilator builds of one run one after another at `-j 4`, and each takes
+about five minutes, mostly on one core, so each level's checks are split into
+three parts with one build each. The parts run in four streams side by side
+(`CI_STREAMS` in the Makefile), 12 of the machine's 15 cores in all. A run of
+`.ci/run` on a clean copy of commit `7eeeaea`, with no home folder, took
+11 min 29 s and ended `16 passed, 0 failed`, while other jobs kept about three
+cores busy (load average 4 to 14). Before the split, CI on `bbd329a` took
+21 min 26 s at three threads a stream, and the top's one sign-off part alone
+21 min 21 s.
+
+| stream | threads | parts | time (s) |
+|---|---|---|---|
+| 1 | 4 | tools, model, runs, flow and the parts that read the placed slice, then `mutants-slice` | 176 + 507 |
+| 2 | 4 | `mutants-top` | 634 |
+| 3 | 2 | `bench-top` (with lock and design), `coverage-top` | 294 + 332 |
+| 4 | 2 | `bench-slice` (with lock and design), `coverage-slice` | 294 + 334 |
+
+ECO configurations of both levels, which read the sources patched from
+`eco/`, would add the same three parts for each level. They fit in the 12
+threads when the mutant parts of the two top configurations get 4 and 2
+threads and those of the two slice configurations 1 each, and the eight bench
+and coverage parts run two to a stream of one thread. A trial of that layout,
+with the present configurations standing in for the ECO ones, took 17 min
+25 s while other jobs kept about four cores busy, which leaves about 2.5
+minutes below the 20 minutes that CI aims at.
 
 | target | result |
 |---|---|
