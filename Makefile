@@ -96,7 +96,7 @@ ci:
 	test $$failed -eq 0
 
 CI_LIBS := $(sort $(SLICE_LIBS) $(TOP_LIBS) $(PLACED_LIBS))
-ci-libs: $(CI_LIBS)
+ci-libs: $(CI_LIBS) $(ECO_SOURCES_DONE)
 
 # One stream: its parts one after another, each leaving its line in PART.result
 CI_STREAM ?=
@@ -130,7 +130,7 @@ ci-tools:
 	done; \
 	exit $$status
 
-ci-model: model-test
+ci-model: model-test model-test-eco
 
 ci-flow: synth-slice slice-global-place
 
@@ -166,7 +166,11 @@ ci-runs:
 	else \
 	    echo "the runs check fails as it must on a list that lacks a run"; \
 	fi
-	@for level in verifier_slice salado_mv; do signoff validate signoff/$$level.toml || exit 1; done
+	@for level in verifier_slice salado_mv verifier_slice.eco salado_mv.eco; do \
+	    signoff validate signoff/$$level.toml || exit 1; done
+	$(PYTHON) scripts/check_bench_runs.py --design $(ECO_DESIGNS) --runs $(ECO_SRC)/tb/runs.txt
+	$(MAKE) --no-print-directory check-eco-designs
+	$(MAKE) --no-print-directory selftest-eco-designs
 
 # The spare groups of the placed slice, and the check on a layout that lacks one
 ci-spares: $(SLICE_RESULTS)/6_detail_place.odb
@@ -186,8 +190,10 @@ ci-mutants-$(1):
 	$$(CI_SIGNOFF) $(2) --only mutants --out $$(BUILD)/signoff/ci.$(basename $(notdir $(2))).mutants
 endef
 
-$(eval $(call ci_function_parts,slice,signoff/verifier_slice.toml))
-$(eval $(call ci_function_parts,top,signoff/salado_mv.toml))
+# Release 2.1 is the patched design, so its bench, coverage and mutants are those of the ECO
+# configurations, on the patched copies that ci-libs writes before the streams start.
+$(eval $(call ci_function_parts,slice,signoff/verifier_slice.eco.toml))
+$(eval $(call ci_function_parts,top,signoff/salado_mv.eco.toml))
 
 # Pictures for the documents
 # doc/pictures holds scaled copies of the layout pictures that the flow draws, made by this target.
