@@ -2,10 +2,15 @@
 """Compare the port traces of two builds of the testbench, run by run.
 
 With --allow-address, the response to an access of that address may differ
-between the builds (BRESP for a write, RRESP and RDATA for a read), and
-nothing else may. Accesses are followed through the traced AXI handshakes.
-The response pins hold their last values while VALID is low, so they may
-differ until the next response of their kind starts.
+between the builds (BRESP for a write, RRESP and RDATA for a read). Accesses
+are followed through the traced AXI handshakes. The response pins hold their
+last values while VALID is low, so they may differ until the next response of
+their kind starts.
+
+With --allow-items-off, the verdict of a message whose first beat was taken
+while the MAX_ITEMS register at that address held 0, or while a write of 0 to
+it waited for its response, may differ in its data and in the cycle that it
+leaves. Nothing else may differ.
 """
 
 import argparse
@@ -106,7 +111,77 @@ class Responses:
             self.reads.append(self.value(fields, "in:s_axil_araddr"))
 
 
-def compare_run(run, reference, candidate, address=None):
+class ItemsOff:
+    """Which messages were latched at MAX_ITEMS 0, and the verdicts they got"""
+
+    FIELDS = ("out:vrd_valid", "out:vrd_data")
+    RESET_VALUE = 16384
+
+    def __init__(self, columns, address):
+        self.index = {name: position for position, name in enumerate(columns)}
+        self.address = address
+        self.value = self.RESET_VALUE
+        self.writes = []
+        self.tags = set()
+        self.held = False
+        self.verdicts = {}
+
+    def value_of(self, fields, name):
+        return int(fields[self.index[name]], 16)
+
+    def shown(self, fields):
+        if not self.value_of(fields, "out:vrd_valid"):
+            return None
+        return self.value_of(fields, "out:vrd_data")
+
+    def columns_allowed(self, left, right, cycle):
+        """The verdict columns may differ where every verdict shown on either
+        side belongs to a message latched at 0, and while both stay low after
+        such a verdict."""
+        shown = [self.shown(left), self.shown(right)]
+        valid = [data for data in shown if data is not None]
+        if not valid:
+            return set(self.FIELDS[1:]) if self.held else set()
+        self.held = all(data >> 32 in self.tags for data in valid)
+        if not self.held:
+            return set()
+        for side, data in enumerate(shown):
+            if data is not None and self.value_of((left, right)[side], "in:vrd_ready"):
+                self.verdicts.setdefault(data >> 32, [None, None])[side] = (cycle, (data >> 24) & 0xFF, data & 0xFFFFFF)
+        return set(self.FIELDS)
+
+    # First beats are taken at every clk edge, and AXI transfers at rising
+    # axi_clk edges, seen as in Responses.
+    def step(self, fields):
+        if (self.value_of(fields, "in:msg_valid") and self.value_of(fields, "out:msg_ready")
+                and self.value_of(fields, "in:msg_first")):
+            bounds = [self.value] + [data for address, data in self.writes if address == self.address]
+            if any(bound & 0xFFFF == 0 for bound in bounds):
+                self.tags.add(self.value_of(fields, "in:msg_tag"))
+        if not self.value_of(fields, "in:axi_clk"):
+            return
+        if not self.value_of(fields, "in:s_axil_aresetn"):
+            self.writes.clear()
+            self.value = self.RESET_VALUE
+            return
+        if self.value_of(fields, "out:s_axil_bvalid") and self.value_of(fields, "in:s_axil_bready") and self.writes:
+            address, data = self.writes.pop(0)
+            if address == self.address:
+                self.value = data & 0xFFFF
+        if self.value_of(fields, "in:s_axil_awvalid") and self.value_of(fields, "out:s_axil_awready"):
+            self.writes.append((self.value_of(fields, "in:s_axil_awaddr"), self.value_of(fields, "in:s_axil_wdata")))
+
+    def report(self, names):
+        lines = []
+        for tag, sides in sorted(self.verdicts.items()):
+            text = [f"cycle {side[0]} code 0x{side[1]:02x} offset 0x{side[2]:x}" if side else "no verdict"
+                    for side in sides]
+            if text[0] != text[1]:
+                lines.append(f"    tag 0x{tag:04x}: {names[0]} {text[0]}, {names[1]} {text[1]}")
+        return lines
+
+
+def compare_run(run, reference, candidate, address=None, items_address=None):
     names = (reference.name, candidate.name)
     for folder in (reference, candidate):
         failure = bench_failure(folder, run)
@@ -119,16 +194,17 @@ def compare_run(run, reference, candidate, address=None):
         with first:
             second, other_columns = read_trace(paths[1])
             with second:
-                return compare_lines(paths, names, first, second, columns, other_columns, address)
+                return compare_lines(paths, names, first, second, columns, other_columns, address, items_address)
     except TraceError as error:
         return False, [f"FAIL {error}"]
 
 
-def compare_lines(paths, names, first, second, columns, other_columns, address=None):
+def compare_lines(paths, names, first, second, columns, other_columns, address=None, items_address=None):
     if columns != other_columns:
         return False, ["FAIL the traces have different columns"]
     responses = Responses(columns, address) if address is not None else None
-    differing = {"write": 0, "read": 0}
+    items = ItemsOff(columns, items_address) if items_address is not None else None
+    differing = {"write": 0, "read": 0, "verdict": 0}
 
     cycles = 0
     for number, (left, right) in enumerate(zip_longest(first, second), start=2):
@@ -140,6 +216,8 @@ def compare_lines(paths, names, first, second, columns, other_columns, address=N
         left_fields = parse_line(paths[0], number, left, len(columns))
         right_fields = parse_line(paths[1], number, right, len(columns))
         allowed = responses.columns_allowed(left_fields) if responses else set()
+        if items:
+            allowed |= items.columns_allowed(left_fields, right_fields, left_fields[1])
         if left_fields != right_fields:
             different = {name for name, left_value, right_value in zip(columns, left_fields, right_fields)
                          if left_value != right_value}
@@ -148,23 +226,32 @@ def compare_lines(paths, names, first, second, columns, other_columns, address=N
                 for name, left_value, right_value in zip(columns, left_fields, right_fields):
                     if left_value != right_value:
                         port = name.split(":", 1)[-1]
-                        note = "  (response to an access of the allowed address)" if name in allowed else ""
+                        note = "  (allowed in this cycle)" if name in allowed else ""
                         report.append(f"    {port:<16} {names[0]} {left_value}  {names[1]} {right_value}{note}")
                 return False, report
             for kind, fields in Responses.FIELDS.items():
                 differing[kind] += bool(different & set(fields))
+            differing["verdict"] += bool(different & set(ItemsOff.FIELDS))
         if responses:
             responses.step(left_fields)
+        if items:
+            items.step(left_fields)
         cycles += 1
 
     if cycles == 0:
         return False, ["FAIL the traces hold no cycles"]
-    if responses and any(differing.values()):
-        return True, [f"same {cycles} cycles except the responses to 0x{address:03X}: "
-                      f"{responses.allowed['write']} writes and {responses.allowed['read']} reads, "
-                      f"which differ in {differing['write']} cycles of BRESP and {differing['read']} cycles "
-                      f"of RRESP or RDATA"]
-    return True, [f"same {cycles} cycles"]
+    if not any(differing.values()):
+        return True, [f"same {cycles} cycles"]
+    report = [f"same {cycles} cycles except:"]
+    if differing["write"] or differing["read"]:
+        report.append(f"  the responses to 0x{address:03X}: {responses.allowed['write']} writes and "
+                      f"{responses.allowed['read']} reads, which differ in {differing['write']} cycles of BRESP "
+                      f"and {differing['read']} cycles of RRESP or RDATA")
+    if differing["verdict"]:
+        report.append(f"  the verdicts of messages latched at MAX_ITEMS 0 ({len(items.tags)} messages), "
+                      f"which differ in {differing['verdict']} cycles:")
+        report += items.report(names)
+    return True, report
 
 
 def main():
@@ -174,13 +261,21 @@ def main():
     parser.add_argument("runs", nargs="+", help="run names, as in +test=NAME")
     parser.add_argument("--allow-address", type=lambda text: int(text, 0), metavar="ADDRESS",
                         help="AXI address whose responses may differ")
+    parser.add_argument("--allow-items-off", type=lambda text: int(text, 0), metavar="ADDRESS",
+                        help="address of MAX_ITEMS: verdicts of messages latched at 0 may differ")
     arguments = parser.parse_args()
 
+    allowed = []
     if arguments.allow_address is not None:
-        print(f"The responses to accesses of 0x{arguments.allow_address:03X} may differ, and nothing else may.")
+        allowed.append(f"the responses to accesses of 0x{arguments.allow_address:03X}")
+    if arguments.allow_items_off is not None:
+        allowed.append(f"the verdicts of messages latched at 0 in 0x{arguments.allow_items_off:03X}")
+    if allowed:
+        print(f"{' and '.join(allowed).capitalize()} may differ, and nothing else may.")
     same = 0
     for run in arguments.runs:
-        passed, report = compare_run(run, arguments.reference, arguments.candidate, arguments.allow_address)
+        passed, report = compare_run(run, arguments.reference, arguments.candidate, arguments.allow_address,
+                                     arguments.allow_items_off)
         print(f"{run:<16} {report[0]}")
         for line in report[1:]:
             print(line)
