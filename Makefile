@@ -14,6 +14,7 @@ help:
 include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
+include eco/bench.mk
 include tests/lockstep/lockstep.mk
 include tb/walker.mk
 include flow/flow.mk

@@ -27,19 +27,21 @@ $(SIM_BIN): $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) tb/bench.mk
 # One run: its line of tb/runs.txt with the clock period last. SIM_START=2
 # starts every register and memory from random values seeded by SIM_SEED,
 # and 0 from zeros. A run passes on a last line of BENCH PASS, not counting
-# the simulator's own closing lines.
+# the simulator's own closing lines. The build, the list of runs and the log
+# folder can be given as $(2) to $(4), for the bench of an ECO.
 define bench_run
-line=$$(grep -E -- "\+test=$(1)( |$$)" tb/runs.txt); \
-test -n "$$line" || { echo "sim: no run $(1) in tb/runs.txt"; exit 1; }; \
+line=$$(grep -E -- "\+test=$(1)( |$$)" $(or $(3),tb/runs.txt)); \
+test -n "$$line" || { echo "sim: no run $(1) in $(or $(3),tb/runs.txt)"; exit 1; }; \
+log=$(or $(4),$(SIM_DIR))/$(1).log; \
 start=$$(date +%s.%N); \
-timeout 300 $(SIM_BIN) $$line +verilator+rand+reset+$(SIM_START) +verilator+seed+$(SIM_SEED) +period_ns=$(BENCH_PERIOD_NS) \
-    > $(SIM_DIR)/$(1).log 2>&1; status=$$?; \
+timeout 300 $(or $(2),$(SIM_BIN)) $$line +verilator+rand+reset+$(SIM_START) +verilator+seed+$(SIM_SEED) +period_ns=$(BENCH_PERIOD_NS) \
+    > $$log 2>&1; status=$$?; \
 seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-last=$$(grep -v "^- " $(SIM_DIR)/$(1).log | tail -1); \
-grep -h "^FIGURE" $(SIM_DIR)/$(1).log; \
-if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error|Assertion failed" $(SIM_DIR)/$(1).log; \
+last=$$(grep -v "^- " $$log | tail -1); \
+grep -h "^FIGURE" $$log; \
+if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error|Assertion failed" $$log; \
 then printf "%-14s pass  %6.1f s\n" $(1) $$seconds; \
-else grep -m 10 "BENCH ERROR" $(SIM_DIR)/$(1).log; printf "%-14s FAIL  %6.1f s  (exit %s, see %s)\n" $(1) $$seconds $$status $(SIM_DIR)/$(1).log; exit 1; fi
+else grep -m 10 "BENCH ERROR" $$log; printf "%-14s FAIL  %6.1f s  (exit %s, see %s)\n" $(1) $$seconds $$status $$log; exit 1; fi
 endef
 
 sim-%: $(SIM_BIN)
@@ -90,10 +92,11 @@ $(FAULTS_DIR)/bound_%/sets.txt: model/gen_cases.py model/salado_model.py model/c
 
 # Run $(2) on the build in $(1) with the plusargs $(3) must fail with $(4) in
 # its log. The RTL's assertions are off, so the bench's own checks decide.
+# $(5) and $(6) name another list of runs and log folder.
 define bench_must_fail
-line=$$(grep -E -- "\+test=$(2)( |$$)" tb/runs.txt); \
-mkdir -p $(FAULTS_DIR)/logs; \
-log=$(FAULTS_DIR)/logs/$(2).log; \
+line=$$(grep -E -- "\+test=$(2)( |$$)" $(or $(5),tb/runs.txt)); \
+mkdir -p $(or $(6),$(FAULTS_DIR)/logs); \
+log=$(or $(6),$(FAULTS_DIR)/logs)/$(2).log; \
 timeout 300 $(1)/obj/Vsalado_tb +verilator+noassert $(3) $$line +verilator+rand+reset+0 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] && grep -q -- "$(4)" $$log; then \
     echo "$(2) fails with '$(3)': $$(grep -m 1 -E 'BENCH ERROR|Assertion failed' $$log | cut -c 1-170)"; \

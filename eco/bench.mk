@@ -1,0 +1,106 @@
+# Testbench of the ECO: the bench with the patches of eco/ on the patched RTL
+#
+# The patched bench keeps every run of tb/runs.txt by name. On release 2.0's
+# RTL (the lockstep build of release 2.0) it must fail the parts that release
+# 2.1 adds, and on the patched RTL it must fail when it expects release 2.0's
+# answers or is given bad inputs.
+
+ECO_BENCH_SRC := $(BUILD)/eco/src
+ECO_RUNS := $(ECO_BENCH_SRC)/tb/runs.txt
+ECO_RUN_NAMES = $$(sed -n 's/.*+test=\([a-z_]*\).*/\1/p' $(ECO_RUNS))
+ECO_BENCH = $(addprefix $(ECO_BENCH_SRC)/,$(BENCH_MODELS) $(BENCH_FILES))
+ECO_SIM_DIR := $(BUILD)/eco/sim
+ECO_SIM_BIN := $(ECO_SIM_DIR)/obj/Vsalado_tb
+
+# $(1) build folder, $(2) RTL files
+define eco_bench_build
+@mkdir -p $(1)
+$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --x-assign unique --x-initial unique -j $(THREADS) --top-module salado_tb \
+    --Mdir $(1)/obj -o Vsalado_tb $(2) $(ECO_BENCH) \
+    > $(1)/build.log 2>&1 || { grep -A3 "%Error" $(1)/build.log | head -40; exit 1; }
+endef
+
+.PHONY: eco-sim eco-sim-build eco-bench-faults eco-bench-planted
+
+eco-sim-build: $(ECO_SIM_BIN)
+
+$(ECO_SIM_BIN): $(ECO_BENCH_SRC)/applied.txt
+	$(call eco_bench_build,$(ECO_SIM_DIR),$(addprefix $(ECO_BENCH_SRC)/,$(RTL_FILES)))
+
+eco-sim-%: $(ECO_SIM_BIN)
+	@$(call bench_run,$*,$(ECO_SIM_BIN),$(ECO_RUNS),$(ECO_SIM_DIR))
+
+eco-sim: $(ECO_SIM_BIN)
+	@failed=0; \
+	for run in $(ECO_RUN_NAMES); do \
+	    $(MAKE) --no-print-directory eco-sim-$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "eco-sim: $$failed failing runs"; test $$failed -eq 0
+
+# Bad designs and bad inputs, each with the line that the run must fail on
+ECO_FAULTS_DIR := $(BUILD)/eco/bench_faults
+ECO_BASE_BIN_DIR = $(LOCKSTEP_2_0_DIR)
+
+# items_off/zero with the messages of another set
+$(ECO_FAULTS_DIR)/mismatch/cases/items_off/zero.msgs.hex: tests/cases/max_items/one.msgs.hex
+	rm -rf $(ECO_FAULTS_DIR)/mismatch
+	mkdir -p $(ECO_FAULTS_DIR)/mismatch
+	cp -r tests/cases $(ECO_FAULTS_DIR)/mismatch/
+	cp $< $@
+
+# $(1) case, $(2) build folder, $(3) run, $(4) plusargs, $(5) line
+eco_must_fail = $(call bench_must_fail,$(2),$(3),$(4),$(5),$(ECO_RUNS),$(ECO_FAULTS_DIR)/$(1))
+
+eco-bench-faults: $(ECO_SIM_BIN) lockstep-2.0-build $(ECO_FAULTS_DIR)/mismatch/cases/items_off/zero.msgs.hex
+	@status=0; \
+	$(call eco_must_fail,release_2.0,$(ECO_BASE_BIN_DIR),limits,,REVISION read); \
+	$(call eco_must_fail,release_2.0,$(ECO_BASE_BIN_DIR),core_reset,,REVISION read in the first cycle after a core reset); \
+	$(call eco_must_fail,release_2.0,$(ECO_BASE_BIN_DIR),axi_reset,,REVISION read in the first cycle after an AXI reset); \
+	$(call eco_must_fail,release_2.0,$(ECO_BASE_BIN_DIR),walk,,max_items/zero #2.*seen code 0x0d); \
+	$(call eco_must_fail,expect_2.0,$(ECO_SIM_DIR),limits,+expect_2_0,read of unmapped 0x028: AXI_DONE); \
+	$(call eco_must_fail,expect_2.0,$(ECO_SIM_DIR),walk,+expect_2_0,expected code 0x0d); \
+	$(call eco_must_fail,bound_65535,$(ECO_SIM_DIR),walk,+off_bound=65535,items_off/long #0.*seen code 0x0d); \
+	$(call eco_must_fail,bound_1,$(ECO_SIM_DIR),walk,+off_bound=1,too few for more than 65535 items); \
+	$(call eco_must_fail,spacing,$(ECO_SIM_DIR),walk,+zero_spacing=8,within 8 cycles); \
+	$(call eco_must_fail,mismatch,$(ECO_SIM_DIR),walk,+cases=$(ECO_FAULTS_DIR)/mismatch/cases,max_items/zero has 13 messages); \
+	exit $$status
+
+# Faults planted in copies of the patched RTL, each of which the runs named
+# must fail on, with the RTL's assertions off. A plant is a perl substitution
+# that must change exactly one line, as for bench-planted.
+ECO_PLANTED_DIR := $(BUILD)/eco/bench_planted
+ECO_PLANT_revision_minor := rtl/salado_pkg.sv|s/REVISION_MINOR = 8\x27d1;/REVISION_MINOR = 8\x27d0;/
+ECO_PLANT_revision_written := rtl/axil_regs.sv|s/^(\s*)REG_MAX_ITEMS: max_items/$$1REG_MAX_ITEMS, REG_REVISION: max_items/
+ECO_PLANTS := revision_minor revision_written
+ECO_PLANT_RUNS := limits core_reset
+
+$(ECO_PLANTED_DIR)/%/obj/Vsalado_tb: $(ECO_BENCH_SRC)/applied.txt
+	rm -rf $(ECO_PLANTED_DIR)/$*/rtl
+	mkdir -p $(ECO_PLANTED_DIR)/$*/rtl
+	cp $(addprefix $(ECO_BENCH_SRC)/,$(RTL_FILES)) $(ECO_PLANTED_DIR)/$*/rtl/
+	@plant='$(ECO_PLANT_$*)'; file=$${plant%%|*}; script=$${plant#*|}; \
+	test -n "$$script" || { echo "eco-bench-planted: no plant $*"; exit 1; }; \
+	perl -pi -e "$$script" $(ECO_PLANTED_DIR)/$*/$$file; \
+	changed=$$(diff $(ECO_BENCH_SRC)/$$file $(ECO_PLANTED_DIR)/$*/$$file | grep -c '^>'); \
+	test "$$changed" = 1 || { echo "eco-bench-planted: plant $* changed $$changed lines of $$file"; exit 1; }; \
+	diff $(ECO_BENCH_SRC)/$$file $(ECO_PLANTED_DIR)/$*/$$file | sed 's/^/    /'
+	$(call eco_bench_build,$(ECO_PLANTED_DIR)/$*,$(addprefix $(ECO_PLANTED_DIR)/$*/,$(RTL_FILES)))
+
+eco-bench-planted: $(foreach plant,$(ECO_PLANTS),$(ECO_PLANTED_DIR)/$(plant)/obj/Vsalado_tb)
+	@status=0; \
+	for plant in $(ECO_PLANTS); do \
+	    caught=""; \
+	    for run in $(ECO_PLANT_RUNS); do \
+	        line=$$(grep -E -- "\+test=$$run( |$$)" $(ECO_RUNS)); \
+	        log=$(ECO_PLANTED_DIR)/$$plant/$$run.log; \
+	        timeout 300 $(ECO_PLANTED_DIR)/$$plant/obj/Vsalado_tb +verilator+noassert $$line +verilator+rand+reset+0 \
+	            +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	        if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ]; then \
+	            caught="$$caught $$run"; \
+	            echo "$$plant fails $$run: $$(grep -m 1 'BENCH ERROR' $$log | cut -c 1-160)"; \
+	        fi; \
+	    done; \
+	    test -n "$$caught" || { echo "eco-bench-planted: $$plant passes every run of $(ECO_PLANT_RUNS)"; status=1; }; \
+	done; \
+	exit $$status
