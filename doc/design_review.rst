@@ -756,11 +756,13 @@ interface change of release 2.1, have a section of their own below.
        the first ECO that uses one would fail it, and ``selftest-spares`` was
        read as a test of a build script.
      - low
-     - Open for the first ECO that uses a spare. Release 2.0 builds with no
-       ECO, so the check judges untouched groups only. The self-test stays,
-       because every check of ours is shown failing on a bad input, so that
-       its pass means something.
-     - none until such an ECO
+     - Fixed in release 2.1. ``check-spares`` takes the ECO's list of used
+       and freed spares and reports used, freed and left spares by type, and
+       fails on a changed spare that the list lacks or a listed one that did
+       not change. The self-tests plant both faults.
+     - ``make check-spares`` with the ECO's lists in ``make signoff`` of
+       release 2.1 (10 spares used in the slice, 32 at the top), and
+       ``selftest-spares``
    * - Y17
      - ``STATUS`` had a reset value of 1, but ``IDLE`` can read 0 right after
        an AXI reset alone during traffic.
@@ -773,8 +775,11 @@ interface change of release 2.1, have a section of their own below.
      - low
      - A stated deviation, with its reason in the specification's section
        "Walk limit": without a bound one message can hold a walker for about
-       0.6 s. Software that trusts its traffic can raise the bound to 65,535.
-     - not applicable
+       1.6 s (section "Walk limit off"). From release 2.1, ``MAX_ITEMS`` at 0
+       turns the limit off, so the deviation concerns only the reset value of
+       16,384, which software that trusts its traffic writes to 0.
+     - ``test=walk`` of release 2.1 (walks of ``items_off/long`` at 0 past
+       65,535 items to ``PASS``, ``DEPTH`` and ``TABLE_COUNT``)
    * - Y19
      - A walker's wait for its slot was given as at most
        ``WALKERS_PER_SLICE - 1`` cycles, which a commit taking the slot

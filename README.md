@@ -6,8 +6,9 @@ message arrives as 256-bit beats with a tag, a length and a root type, is
 handed to one of eight walkers in four hardened `verifier_slice` partitions,
 and leaves as one 48-bit verdict (tag, error code, failing offset). A walk
 that takes more items than the `MAX_ITEMS` register allows (16,384 after
-reset, 0 to 65,535) fails with `WALK_LIMIT` (0x0D), so that shared offsets
-cannot hold a walker for long. The schema of up to 64 table types is written
+reset, 1 to 65,535) fails with `WALK_LIMIT` (0x0D), so that shared offsets
+cannot hold a walker for long, and `MAX_ITEMS` at 0 turns that limit off. The
+read-only `REVISION` register (0x028) gives the release, 0x0000_0201 for 2.1. The schema of up to 64 table types is written
 over AXI4-Lite into four copies on the spine. The block is built in ASAP7 at
 850 MHz (1.176 ns), with 28 SRAM macros and spare cell groups at both levels
 for metal-only changes.
@@ -16,84 +17,80 @@ for metal-only changes.
 
 ## Status
 
-Release 2.0 is a base revision built from clean sources. Release 1.2's walk
-limit is folded into `rtl/` and made programmable: `MAX_ITEMS` (0x01C, 16
-bits, reset 16,384) joins `MAX_DEPTH` and `MAX_TABLES`, is latched per message
-with them, and reaches each walker on the new slice input `beat_max_items`,
-where a down count with registered flags bounds the walk without adding a
-cycle (doc/interface.rst, section "Registers"; doc/specification.rst, section
-"Walk limit"). Every level carries spare cell groups for metal-only changes
-(60 in each slice, 54 at the top; doc/specification.rst, section
-"Spare cells"), and both clock trees are built anew: the slice's port
-registers hang on the root tree, the walkers' gated trees are evened out on
-the timer's arrivals, the top's schema copies' gates are fed one level above
-the leaf, and every clock net has a routing rule (doc/specification.rst,
-section "Clock structure of release 2.0"). With `MAX_ITEMS` at its reset
-value every top output equals release 1.2's in every cycle on every run of
-the bench, apart from the responses to 0x01C (`make lockstep`).
+Release 2.1 is a metal-only ECO on release 2.0. Release 2.0's base layers are
+held fixed: every cell keeps its master and place, fill included, and the
+change is wired in metal from the spare cell groups alone. `MAX_ITEMS` at 0
+now turns the walk limit off, so that a walk is bounded by `MAX_DEPTH` and
+`MAX_TABLES` alone as the requirements define it (finding Y18 now concerns
+only the reset value of 16,384), and `REVISION` at 0x028 reads 0x0000_0201
+(doc/interface.rst, section "Registers"). The RTL, bench and model changes are
+patches in `eco/` on the locked sources, and make rebuilds release 2.0's
+layouts, holds their DEFs to `runs/release-2.0.sha256` and then patches both
+levels (record "Metal-only ECO 2.1"). The slice uses 10 spares (two walk limit
+flags, each masked in a walk's first cycle) and the top 32 (the two 12-bit
+decodes of 0x028 and the read data, read error and write error registers).
+No cell is added, removed, moved or resized, and the frozen check holds V5 and
+above in the slice and V7 and above at the top.
 
-The release 2.0 build (record "Base revision 2.0", build commit `966528e`,
-slice run S19 and top run R13) gave:
+The release 2.1 build (record "Metal-only ECO 2.1", slice run S20 and top run
+R14) gave:
 
-`verifier_slice`, run S19: `SIGNOFF PASS verifier_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`
+`verifier_slice.eco`, run S20: RESULT_SLICE
 
-`salado_mv`, run R13 with S19: `SIGNOFF PASS salado_mv: 30 passed; not applicable: frozen, antenna, rebuilt, record`
+`salado_mv.eco`, run R14 with S20: RESULT_TOP
 
-Both levels are signed off, every one of our own checks passed, and
-`make signoff` ended "sign-off passed". Both levels also pass the release
-bars (`make signoff-release`), with the record check's figures in
-`runs/signoff.csv`. This is release 2.0's second build. The first (build
-commit `3d21375`, runs S18 and R12, release commit `86e18e1`) signed off both
-levels but missed release 2.0's own goal for the slice's latest sink, with
-280.0 ps against 280 ps. Its padded branches landed later on the extracted
-route than on the global routes where the pads were set, so the route repair
-stage now takes out the pads that end past the latest unpadded sink, which
-brought the latest sink to 273.7 ps on the same placement and tree.
+RESULT_SUMMARY
 
-| target | limit | release 2.0 | release 1.2 | runs |
-|---|---|---|---|---|
-| power, workload at TT | block at most 150 mW, slice at most 32 mW | 136.1 mW and 29.4 mW; 5.281 and 1.142 nJ a message | 136.2 mW and 29.5 mW | R13, S19 |
-| setup and hold, slice, SS and FF, both modes | no negative slack | setup +21.1 ps, hold +12.8 ps (sign-off) | +12.9, +13.9 ps (1.1: +15.5, +13.6) | S19 |
-| setup and hold, top, SS and FF, both modes | no negative slack | setup +183.6 ps, hold +9.5 ps (sign-off) | +184.8, +10.0 ps | R13 |
-| flat timing across both levels, SS and FF, both modes | no negative slack | setup +36.9 ps, hold +8.1 ps; every top port +8.1 ps of hold or more | +31.1, +10.0 ps (1.1: +42.6) | S19 with R13 |
-| slice port budgets at all four placements | every budget holds | worst margin +7.4 ps (hold at FF on `sch_rsp_data`) | +6.6 ps (1.1: +7.1) | S19 with R13 |
+Release 2.0 (record "Base revision 2.0", build commit `966528e`, slice run
+S19 and top run R13) is the base that release 2.1 starts from, and both its
+levels were signed off and passed the release bars (section "Releases").
+
+| target | limit | release 2.1 | release 2.0 | runs |
+| --- | --- | --- | --- | --- |
+| power, workload at TT | block at most 150 mW, slice at most 32 mW | POWER21 | 136.1 mW and 29.4 mW; 5.281 and 1.142 nJ a message | R14, S20 |
+| setup and hold, slice, SS and FF, both modes | no negative slack | setup +20.9 ps, hold +12.8 ps (sign-off) | +21.1, +12.8 ps | S20 |
+| setup and hold, top, SS and FF, both modes | no negative slack | setup +183.6 ps, hold +9.5 ps (sign-off) | +183.6, +9.5 ps | R14 |
+| flat timing across both levels, SS and FF, both modes | no negative slack | setup +36.5 ps, hold +8.1 ps; every top port +8.1 ps of hold or more | +36.9, +8.1 ps | S20 with R14 |
+| slice port budgets at all four placements | every budget holds | worst margin +7.4 ps (hold at FF on `sch_rsp_data`) | +7.4 ps | S20 with R14 |
 | sustained throughput, standard messages | at most 36 cycles a message | 33.0 | 33.0 | `test=workload` |
-| longest walk | bounded by `MAX_ITEMS` | 16,384 items after reset, 234,762 cycles seen; at 65,535 about 739,700 cycles by the specification (not run) | 16,384 items | `test=walk` |
-| core clock insertion, `clk` to any sink | at most 600 ps | 464.8 ps (SS) | 493.1 ps | S19 with R13 |
-| core clock skew across the hierarchy | at most 100 ps, goal 65 ps | 26.4 ps (SS), 40.3 ps (FF) | 88.5 ps | S19 with R13 |
-| slice clock pin to latest sink | at most 300 ps, goal 280 ps | 273.7 ps (SS) | 293.5 ps | S19 |
-| slice clock spread | - | 24.1 ps (SS) | 74.8 ps | S19 |
-| `clk` to latest slice clock pin | at most 230 ps | 195.4 ps (SS) | 192.8 ps | R13 |
-| SLVT share | at most 28% | 1.1% slice, 1.5% assembled | 2.0%, 2.2% | S19, R13 |
-| slice utilization at the floorplan | 53%, spares counted | 53.1% (58.0% final) | 53.0% | S19 |
-| plain channels between slices | at most 12 um | 8.64 um | 8.64 um | R13 |
-| static IR drop, slice | 1.0% | VDD 0.32%, VSS 0.40% | 0.32%, 0.22% | S19 |
-| static IR drop, top | 2.0% | VDD 1.01%, VSS 0.58% (sign-off 1.01%) | 1.00%, 0.55% | R13 |
-| static IR drop across the levels | 3% a rail | VDD 1.33%, VSS 0.99% | 1.32%, 0.78% | S19 with R13 |
-| die area | slice 16,500 to 17,000 um2, top at most 88,500 um2 | 16,936 um2 and 87,947 um2 | 16,680 and 86,864 um2 | S19, R13 |
-| size | about 110,000 cells and 28 macros as placed | 26,293 a slice and 116,139 assembled, of them 3,822 spare cells (780 a slice, 702 at the top), so 112,317 of logic; 28 macros | 26,394 and 116,100 | S19, R13 |
-| spare cells | a group within 20 um of every cell | 60 groups of 13 cells a slice (81.4 um2), 54 at the top (73.2 um2); every cell within 16.4 um (slice) and 15.4 um (top) | none | S19, R13 |
-| mutants | 85% of all, 70% of control | slice 86.7% and 85%, top 90% and 85% | the same | S19, R13 |
-| coverage | 90% of lines and branches | 100% lines, 99.6% and 99.7% branches | the same | S19, R13 |
+| longest walk | bounded by `MAX_ITEMS`, or by `MAX_DEPTH` and `MAX_TABLES` at 0 | 16,384 items after reset, 234,762 cycles seen; at 0, walks of 66,047 to 66,190 items run to `PASS`, `DEPTH` and `TABLE_COUNT`; the longest at 0 about 1.35 x 10^9 cycles by the specification (not run) | 16,384 items; at 65,535 about 739,700 cycles (not run) | `test=walk` |
+| `REVISION` | reads 0x0000_0201, writes answer `OKAY` | read and written after each reset and in mid-traffic | answers `SLVERR` | `test=limits`, `test=core_reset`, `test=axi_reset` |
+| metal-only change | no cell added, removed, moved or resized | 0 at both levels; 60 nets rerouted in the slice, 77 at the top; V5 and up held in the slice, V7 and up at the top | - | S20, R14 |
+| core clock insertion, `clk` to any sink | at most 600 ps | 464.9 ps (SS) | 464.8 ps | S20 with R14 |
+| core clock skew across the hierarchy | at most 100 ps, goal 65 ps | 26.4 ps (SS), 40.3 ps (FF) | 26.4, 40.3 ps | S20 with R14 |
+| slice clock pin to latest sink | at most 300 ps, goal 280 ps | 273.7 ps (SS) | 273.7 ps | S20 |
+| slice clock spread | - | 24.1 ps (SS) | 24.1 ps | S20 |
+| `clk` to latest slice clock pin | at most 230 ps | 195.5 ps (SS) | 195.4 ps | R14 |
+| SLVT share | at most 28% | 1.1% slice, 1.5% assembled | 1.1%, 1.5% | S20, R14 |
+| slice utilization at the floorplan | 53%, spares counted | 53.1% (58.0% final) | 53.1% | S19 (base of S20) |
+| plain channels between slices | at most 12 um | 8.64 um | 8.64 um | R14 |
+| static IR drop, slice | 1.0% | IRSLICE21 | VDD 0.32%, VSS 0.40% | S20 |
+| static IR drop, top | 2.0% | IRTOP21 | VDD 1.01%, VSS 0.58% | R14 |
+| static IR drop across the levels | 3% a rail | IRALL21 | VDD 1.33%, VSS 0.99% | S20 with R14 |
+| die area | slice 16,500 to 17,000 um2, top at most 88,500 um2 | 16,936 um2 and 87,947 um2 | the same | S20, R14 |
+| size | about 110,000 cells and 28 macros as placed | 26,293 a slice and 116,139 assembled, of them 3,822 spare cells, 42 of them now in use, so 112,359 of logic; 28 macros | 26,293 and 116,139 (112,317 of logic) | S20, R14 |
+| spare cells | a group within 20 um of every cell | 10 used a slice and 32 at the top; 770 left a slice and 670 at the top; every cell within 16.4 um (slice) and 15.4 um (top) of a group with a free cell | 780 and 702, 16.4 and 15.4 um | S20, R14 |
+| mutants | 85% of all, 70% of control | MUT21 | slice 86.7% and 85%, top 90% and 85% | S20, R14 |
+| coverage | 90% of lines and branches | COV21 | 100% lines, 99.6% and 99.7% branches | S20, R14 |
 
 Figures of our own checks come from `make signoff` of the release build
-(doc/checks.rst, `runs/checks-S19-R13.txt`). Sign-off figures come from the
+(doc/checks.rst, `runs/checks-S20-R14.txt`). Sign-off figures come from the
 sign-off command's runs of the same build, whose figures are in
 `runs/signoff.csv`. The power figures rest on the typical-only fakeram views
 and are estimates. `signoff/pending` lists the weaknesses below as the
 project's own rows.
 
-Against release 1.1 (slice setup +15.5 ps, flat setup +42.6 ps, worst port
-budget +7.1 ps) the slice's setup is restored and better, and the worst port
-budget is restored by 0.3 ps. That margin is a hold margin at FF on the
-schema responses into `u_slice2`, which the top's schema copies launch: at FF
-the top's tree now lies 13 to 15 ps before the slices' mean, while at SS it
-lies on it (the first build had +23.5 ps, with the top's tree 18 ps late at
-SS). Flat setup is 5.7 ps short, on a path inside a walker whose launching and
-capturing flops sit on different branches, because the balancing evens out
-each branch's latest sink and does not look at the data paths between
-branches. The top's sign-off setup is +183.6 ps, 1.3 ps under release 1.1's.
-Causes and figures are in the record "Base revision 2.0".
+Against release 2.0 the top's sign-off margins, flat hold, the worst port
+budget and every clock figure hold. The slice's sign-off setup lost 0.2 ps
+and flat setup 0.4 ps, on the same path inside walker 1 as in release 2.0:
+the router moved neighbour wires there, among them one net of the walker's
+gated clock tree, when it routed the new nets. The worst port budget, +7.4 ps,
+is a hold margin at FF on the schema responses into `u_slice2`, which follows
+where the top's tree lands against the slices' between the corners; a
+metal-only change cannot move it. Flat hold at the top's ports, +8.1 ps on
+`msg_data[122]`, is set by the ingress flop's clock arriving 38.0 ps after the
+FF reference register against a 58.8 ps input path of two buffers. Causes and
+figures are in the record "Metal-only ECO 2.1".
 
 ### Open items and weaknesses
 
@@ -105,7 +102,7 @@ Causes and figures are in the record "Base revision 2.0".
 - A top input pays the reference register's derate with no common path
   credit, and the 15 ps guard on the slice inputs was derived on the opposite
   assumption (finding W2). The measured margins are positive: every slice port
-  budget holds by +7.4 ps or more in release 2.0 (+6.6 ps in 1.2).
+  budget holds by +7.4 ps or more in release 2.1, as in 2.0 (+6.6 ps in 1.2).
 - The Liberty views' clock-to-output arcs carry no on-chip derate, so they are
   optimistic until the chip's timer derates them as its own cells; their setup
   and hold arcs carry it (doc/integration.rst).
@@ -134,14 +131,28 @@ Causes and figures are in the record "Base revision 2.0".
   global-route stage.
 - The worst slice port budget margin, +7.4 ps, is a hold margin at FF that
   follows where the top's tree lands against the slices' between the corners,
-  and it moved by 16 ps between the two builds of release 2.0.
-- The spare check fails any layout in which an ECO has used, moved or
-  rewired a spare, so the first metal-only ECO must give it the list of spares
-  used (finding Y16), and the ECO scripts place new cells and map nothing onto
-  the spares yet. The spare groups in the top's port strip have no clock leaf
-  within their 20 um reach (finding Y6). The ECO's clock step limits a leaf to
-  36 sinks, while the walkers' leaves now hold up to 64 flops, so a new walker
-  flop would find no leaf until that limit follows the tree.
+  and it moved by 16 ps between the two builds of release 2.0. A metal-only
+  change cannot move the tree, so it stands in release 2.1.
+- The metal-only ECO changes every signal layer it routes on, M1 to M5 in
+  the slice and M1 to M7 at the top, because the router routes each touched
+  net anew and moves some neighbours (row `eco-mask-count`). The compare of
+  each walker's bound with 0 stays as logic without function until the next
+  base-layer revision (finding Z15). A change that needs new cells or a flop
+  has no script in this tree: the ECO scripts wire spares only, and release
+  1.2's scripts that placed new cells are in the history. The spare groups in
+  the top's port strip have no clock leaf within their 20 um reach (finding
+  Y6).
+- Software tells release 2.1 from earlier ones by `REVISION`'s read data, and
+  every earlier release answers that read with `SLVERR`, so the chip must
+  return the error response without a fault (finding Z1, high, row
+  `revision-probe-slverr`). A 0 written by release 2.0 software now turns the
+  walk limit off, and 0x0001_0000 truncates to 0 (finding Z2).
+- The longest walk with `MAX_ITEMS` at 0, about 1.35 x 10^9 cycles (1.6 s at
+  `MAX_TABLES` 4,095), is an estimate; the runs reach 66,190 items, and no run
+  resets the block during a walk latched at 0 (findings Z4, Z7 and Z14). Two
+  reset edges, a core reset's closing of `msg_ready` and a register write cut
+  by an AXI reset, were shown only by simulations outside the testbench
+  (findings Z6 and Z13).
 - A core reset that failed to clear a walker's item count cannot show at the
   ports, since each walk loads the count at its start (row
   `walk-run-limits`). The walk run accepts either bound for a first beat taken
@@ -158,9 +169,10 @@ Causes and figures are in the record "Base revision 2.0".
   and coverage checks of the top (`make ci-bench-top ci-coverage-top
   ci-mutants-top`) passed with them, and
   the whole sign-off was not run again.
-- `WALK_LIMIT` refuses a well-formed message that shares offsets past
-  `MAX_ITEMS` items, where the requirements name only depth and table-count
-  limits; this is a stated deviation (finding Y18, doc/integration.rst).
+- After reset, `WALK_LIMIT` refuses a well-formed message that shares
+  offsets past 16,384 items, where the requirements name only depth and
+  table-count limits; software can turn the limit off with `MAX_ITEMS` at 0,
+  so the deviation now concerns the reset value alone (finding Y18).
 - SRAM timing views are typical only, so paths through the macros and every
   figure that rests on the SRAM powers, the power goals included, are
   estimates.
@@ -302,16 +314,20 @@ minutes below the 20 minutes that CI aims at.
 | `make synth` | both levels synthesized |
 | `make slice-gds slice-views` | the slice to GDS, with its abstract and SS, TT and FF views |
 | `make top-eco top-gds` | the top to GDS with the slices merged |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, and every own check |
+| `make signoff` | release 2.0's base of both levels from a clean checkout to GDS, held to its checksums, the metal-only ECO of both levels, the sign-off command on the ECO's slice and then its top, and every own check on the ECO |
 | `make signoff-release` | both configurations again with the release bars, after `make signoff` |
 | `make handoff` | the hand-off views in `build/handoff`, after `make signoff`, read back and checked |
 | `make handoff-readback`, `make handoff-arcs` | the views read as integration reads them, and their port arcs against flat timing |
 | `make check-spares` | the spare groups of both levels: count by type, ties, loads and the distance from every cell to a group; with `SPARES_SLICE_USED` or `SPARES_TOP_USED`, an ECO's changes held to its list of used spares and freed cells |
 | `make check-eco-base` | the rebuilt routed DEFs of both levels against `runs/release-2.0.sha256`, writing the stamp that the ECO stages wait for |
 | `make budget-doc` | writes the committed doc/budgets.rst from the built budget table |
-| `make lockstep` | every run of the bench on release 2.0 and on release 1.2's RTL (from its build commit), every top output compared in every cycle |
+| `make lockstep` | every run of the patched bench on release 2.1 and on release 2.0's RTL, every top output compared in every cycle, with the responses to 0x028 and the verdicts of walks latched at `MAX_ITEMS` 0 allowed to differ (`make lockstep-1.2` compares release 2.0 with 1.2) |
 | `make bench-faults`, `make bench-planted` | the bench's own checks on bad inputs and planted RTL faults |
-| `make eco-slice`, `make eco-top` | a functional ECO from the patches in `eco/` on the routed slice, and the top timed again with its views; with no patch both end with "no changed register" |
+| `make eco-sim`, `make eco-bench-faults`, `make eco-bench-planted` | the patched bench on the patched RTL, and its new checks on release 2.0's RTL, bad inputs and planted faults |
+| `make model-test-eco`, `make eco-cases` | the patched model's tests, and the case sets of `tests/cases/items_off` written again |
+| `make eco-slice`, `make eco-top` | the metal-only ECO of each level on release 2.0's rebuilt routed database, after `make check-eco-base`: spares wired in by the patch scripts, the touched nets routed again, the slice to GDS and views, the top timed with them and merged |
+| `make eco-changed-registers`, `make eco-changed-registers-top` | the registers whose next state the patches change, from an equivalence run between release 2.0's and the patched netlists |
+| `make equiv-eco-final` | both ECO netlists, written from the final databases, proved equal to the patched RTL |
 | `make power-groups` | sign-off power of both levels by cause and unit, with the macros' access rates |
 | `make power-estimate-slice`, `make power-estimate-top` | our own power estimate of a stage database (`STAGE=7_cts`) on the workload |
 
@@ -327,9 +343,9 @@ Python 3 with pytest. `FLOW_HOME` and `PDK_ROOT` point at the platform files.
 |---|---|
 | `rtl/` | the design, package first |
 | `tb/` | the top-level testbench, its runs, the walker bench and the macro and cell models |
-| `model/`, `tests/cases/` | the Python reference model, its case generator and the generated cases, the walk sets in `tests/cases/walk_limit` and the `MAX_ITEMS` sets in `tests/cases/max_items` |
+| `model/`, `tests/cases/` | the Python reference model, its case generator and the generated cases, the walk sets in `tests/cases/walk_limit`, the `MAX_ITEMS` sets in `tests/cases/max_items` and release 2.1's sets in `tests/cases/items_off` |
 | `tests/` | the port comparison with release 1.2, planted faults and the fixtures of our own checks |
-| `eco/` | the patches of the next functional ECO (none in release 2.0) and the make rules that apply them |
+| `eco/` | release 2.1's patches of the RTL, the bench and the model on the locked sources, and the make rules that apply them and run the patched bench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts and settings by stage, for the slice, the top and both |
 | `scripts/` | our own sign-off checks |
