@@ -49,19 +49,21 @@ selftest-spares:
 	@$(PYTHON) scripts/check_spares.py plant --def $(CHECK_SLICE_DEF) --fault group --group 0 \
 	  --out $(SPARES_SELFTEST)/group_removed.def
 	$(call expect_failure,spares-group,FAIL spares verifier_slice: .*spare cells of the floorplan are gone, \
-	  $(call spares_slice,$(SPARES_SELFTEST)/group_removed.def))
+	  $(call spares_slice,$(SPARES_SELFTEST)/group_removed.def,$(SPARES_SLICE_USED)))
 	@$(PYTHON) scripts/check_spares.py plant --def $(CHECK_SLICE_DEF) --fault chain --group 0 \
 	  --out $(SPARES_SELFTEST)/flop_on_chain.def
 	$(call expect_failure,spares-chain,FAIL spares verifier_slice: .*spare flop spare_0_flop has its clock pin, \
-	  $(call spares_slice,$(SPARES_SELFTEST)/flop_on_chain.def))
+	  $(call spares_slice,$(SPARES_SELFTEST)/flop_on_chain.def,$(SPARES_SLICE_USED)))
 
 	@$(PYTHON) scripts/check_spares.py plant --def $(CHECK_SLICE_DEF) --fault use --group 0 --member nand0 \
 	  --out $(SPARES_SELFTEST)/spare_used.def
-	@echo "# no spare used" > $(SPARES_SELFTEST)/used_none.txt
-	@echo "used $(SPARES_SELFTEST_SPARE)" > $(SPARES_SELFTEST)/used_nand.txt
-	@awk '$$1 == "-" && $$3 ~ /^NAND2x/ && $$2 !~ /^spare_/ { print "freed", $$2, $$3; exit }' $(CHECK_SLICE_DEF) \
-	  > $(SPARES_SELFTEST)/freed_logic.txt
-	@test -s $(SPARES_SELFTEST)/freed_logic.txt || { echo "FAIL selftest spares-freed: no functional NAND2 in $(CHECK_SLICE_DEF)"; exit 1; }
+	@{ echo "# no spare used but an ECO's own"; $(if $(SPARES_SLICE_USED),cat $(SPARES_SLICE_USED);) } \
+	  > $(SPARES_SELFTEST)/used_none.txt
+	@{ echo "used $(SPARES_SELFTEST_SPARE)"; $(if $(SPARES_SLICE_USED),cat $(SPARES_SLICE_USED);) } \
+	  > $(SPARES_SELFTEST)/used_nand.txt
+	@{ awk '$$1 == "-" && $$3 ~ /^NAND2x/ && $$2 !~ /^spare_/ { print "freed", $$2, $$3; exit }' $(CHECK_SLICE_DEF); \
+	  $(if $(SPARES_SLICE_USED),cat $(SPARES_SLICE_USED);) } > $(SPARES_SELFTEST)/freed_logic.txt
+	@grep -q "^freed" $(SPARES_SELFTEST)/freed_logic.txt || { echo "FAIL selftest spares-freed: no functional NAND2 in $(CHECK_SLICE_DEF)"; exit 1; }
 	$(call expect_failure,spares-unlisted,FAIL spares verifier_slice: .*spare_0_nand0 changed but is not on the used list, \
 	  $(call spares_slice,$(SPARES_SELFTEST)/spare_used.def,$(SPARES_SELFTEST)/used_none.txt))
 	$(call expect_failure,spares-unchanged,FAIL spares verifier_slice: .*spare_0_nand0 is on the used list but did not change, \
