@@ -200,9 +200,9 @@ $(eval $(call ci_function_parts,top,signoff/salado_mv.eco.toml))
 # doc/pictures holds scaled copies of the layout pictures that the flow draws, made by this target.
 DOC_PICTURES := doc/pictures
 .PHONY: doc-pictures
-doc-pictures: $(TOP_RESULTS)/12_eco.png $(TOP_RESULTS)/6_detail_place.png $(SLICE_RESULTS)/final.png $(SLICE_RESULTS)/6_detail_place.png
+doc-pictures: $(ECO_TOP_RESULTS)/final.png $(TOP_RESULTS)/6_detail_place.png $(ECO_SLICE)/final.png $(SLICE_RESULTS)/6_detail_place.png
 	mkdir -p $(DOC_PICTURES)
-	convert $(TOP_RESULTS)/12_eco.png -resize 900x $(DOC_PICTURES)/salado_mv.png
-	convert $(SLICE_RESULTS)/final.png -resize 700x $(DOC_PICTURES)/verifier_slice.png
+	convert $(ECO_TOP_RESULTS)/final.png -resize 900x $(DOC_PICTURES)/salado_mv.png
+	convert $(ECO_SLICE)/final.png -resize 700x $(DOC_PICTURES)/verifier_slice.png
 	convert $(SLICE_RESULTS)/6_detail_place.png -resize 700x $(DOC_PICTURES)/verifier_slice_placed.png
 	convert $(TOP_RESULTS)/6_detail_place.png -resize 900x $(DOC_PICTURES)/salado_mv_placed.png
