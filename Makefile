@@ -15,6 +15,7 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 include eco/bench.mk
+include tests/formal/formal.mk
 include tests/lockstep/lockstep.mk
 include tb/walker.mk
 include flow/flow.mk
