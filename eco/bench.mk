@@ -1,9 +1,4 @@
 # Testbench of the ECO: the bench with the patches of eco/ on the patched RTL
-#
-# The patched bench keeps every run of tb/runs.txt by name. On release 2.0's
-# RTL (the lockstep build of release 2.0) it must fail the parts that release
-# 2.1 adds, and on the patched RTL it must fail when it expects release 2.0's
-# answers or is given bad inputs.
 
 ECO_BENCH_SRC := $(BUILD)/eco/src
 ECO_RUNS := $(ECO_BENCH_SRC)/tb/runs.txt
@@ -38,7 +33,20 @@ eco-sim: $(ECO_SIM_BIN)
 	done; \
 	echo "eco-sim: $$failed failing runs"; test $$failed -eq 0
 
-# Bad designs and bad inputs, each with the line that the run must fail on
+# One run in the four-state simulator, which must take it too
+eco-sim4-%: $(ECO_BENCH_SRC)/applied.txt
+	@test -n "$(SIM_4STATE)" || { echo "eco-sim4: SIM_4STATE is not defined"; exit 1; }
+	@mkdir -p $(ECO_SIM_DIR)
+	@line=$$(grep -E -- "\+test=$*( |$$)" $(ECO_RUNS)); \
+	test -n "$$line" || { echo "eco-sim4: no run $* in $(ECO_RUNS)"; exit 1; }; \
+	$(SIM_4STATE) $(addprefix $(ECO_BENCH_SRC)/,$(RTL_FILES)) $(ECO_BENCH) $$line +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(ECO_SIM_DIR)/$*.4state.log 2>&1; status=$$?; \
+	last=$$(tail -1 $(ECO_SIM_DIR)/$*.4state.log); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "$* (four-state) pass"; \
+	else grep -m 10 "BENCH ERROR" $(ECO_SIM_DIR)/$*.4state.log; echo "$* (four-state) FAIL, see $(ECO_SIM_DIR)/$*.4state.log"; exit 1; fi
+
+# Bad designs and bad inputs, each with the line that the run must fail on.
+# Release 2.0's RTL is the lockstep build of release 2.0.
 ECO_FAULTS_DIR := $(BUILD)/eco/bench_faults
 ECO_BASE_BIN_DIR = $(LOCKSTEP_2_0_DIR)
 
