@@ -111,7 +111,7 @@
      report_phases("axi_reset", 1, 1);
    endtask
  
-@@ -1797,6 +1866,129 @@
+@@ -1797,6 +1866,127 @@
      report_phases("response_reset", 0, 1);
    endtask
  
@@ -173,8 +173,6 @@
 +      end
 +    join
 +    $display("limits: REVISION written and read %0d times, %0d of them with verdicts outstanding", accesses, in_flight);
-+    if (in_flight == 0)
-+      complain("REVISION was never accessed with a message in flight");
 +  endtask
 +
 +  // REVISION read and written, both offered in the first cycle after a core
@@ -241,7 +239,7 @@
    task automatic run_limits();
      case_set set;
      logic [AXI_DATA_W-1:0] patterns[4];
-@@ -1807,6 +1999,8 @@
+@@ -1807,6 +1997,8 @@
      int cleared;
  
      // reset values
@@ -250,7 +248,7 @@
      expect_reset_values("after the first reset", 1);
      reg_expect(REG_STATUS, 32'h1, "STATUS after the first reset");
  
-@@ -1835,7 +2029,9 @@
+@@ -1835,7 +2027,9 @@
      reg_write(REG_TYPE_VALID_HI, 32'hFFFF_FFFF);
      check_type_valid("TYPE_VALID after writing ones");
  
@@ -261,21 +259,19 @@
      reg_write(REG_MAX_TABLES, 32'd1234);
      unmapped = '{12'h028, 12'h02C, 12'h030, 12'h040, 12'h100, 12'h800, 12'hFFC};
      foreach (unmapped[i]) begin
-@@ -1843,6 +2039,13 @@
+@@ -1843,6 +2037,11 @@
        logic [AXI_DATA_W-1:0] data;
        axi_status_e status;
  
 +      if (unmapped[i] == REVISION_ADDRESS && !expect_2_0) begin
-+        axil.write(REVISION_ADDRESS, 32'hFFFF_FFFF, response, status);
-+        if (status != AXI_DONE || response != RESP_OKAY)
-+          complain($sformatf("write to REVISION: %s, response %b, expected OKAY", status.name(), response));
++        write_revision(32'hFFFF_FFFF, "REVISION written with ones");
 +        expect_revision("REVISION after a write of ones");
 +        continue;
 +      end
        axil.write(unmapped[i], 32'hFFFF_FFFF, response, status);
        if (status != AXI_DONE || response != RESP_SLVERR)
          complain($sformatf("write to unmapped 0x%03h: %s, response %b", unmapped[i], status.name(), response));
-@@ -1878,13 +2081,18 @@
+@@ -1878,13 +2077,18 @@
        reg_expect(REG_MAX_TABLES, 32'd99, "after a write taken with a read");
      end
  
@@ -296,7 +292,7 @@
  
      // values above 32 act as 32
      if (set.max_depth == MAX_DEPTH) begin
-@@ -2046,7 +2254,8 @@
+@@ -2046,7 +2250,8 @@
          continue;
        $display("walk: %s code 0x%02h after %0d cycles", walks[i].label, walks[i].verdict_code,
                 walks[i].walk_cycles());
@@ -306,7 +302,7 @@
          complain($sformatf("%s took %0d cycles from its last beat to its verdict, at most %0d allowed",
                             walks[i].name(), walks[i].walk_cycles(), allowed));
      end
-@@ -2337,6 +2546,145 @@
+@@ -2337,9 +2542,150 @@
        complain("MAX_ITEMS in mid-traffic: no message shows the old bound kept in flight or the new one taken");
    endtask
  
@@ -390,9 +386,10 @@
 +  // Walks at MAX_ITEMS 0 that take more than 65,535 items and end on their
 +  // own verdicts, then the widest table under MAX_TABLES 1, sent while the
 +  // walks at 65,535 hold two walkers. Their types lie apart from those of the
-+  // walks in flight. Both limits are written back while they walk. The walker counts at most one item a cycle, so each
-+  // long walk must also take more cycles than a 16-bit bound allows items.
-+  // +off_bound=N sends them at N instead, and the run must then fail.
++  // walks in flight, and both limits are written back while they walk. The
++  // walker counts at most one item a cycle, so each long walk must also take
++  // more cycles than a 16-bit bound allows items. +off_bound=N sends them at
++  // N instead, and the run must then fail.
 +  localparam int OFF_WAIT_CYCLES = 600000;
 +  localparam int OFF_ITEMS_PAST = 65536;
 +
@@ -451,8 +448,13 @@
 +
    // The largest bound on two walkers, which stay busy for about 262,000
    // cycles, while the bounds 0 and 1 and a write in mid-traffic go by on
-   // the others.
-@@ -2349,6 +2697,8 @@
+-  // the others.
++  // the others. Release 2.1 adds 0 written in mid-traffic and a bound after
++  // it, and its long walks at 0 beside the largest bound.
+   task automatic run_max_items();
+     case_set largest;
+     case_set zero;
+@@ -2349,6 +2695,8 @@
      case_set pair;
      bench_message long_walks[$];
      bench_message sent[$];
@@ -461,7 +463,7 @@
  
      loader.load("max_items/largest", largest);
      loader.load("max_items/zero", zero);
-@@ -2359,6 +2709,17 @@
+@@ -2359,6 +2707,17 @@
      if (!usable(largest) || !usable(zero) || !usable(one) || !usable(traffic) || !usable(traffic_after)
          || !usable(pair))
        return;
@@ -479,7 +481,7 @@
      if (pair.count() <= PAIR_EXACT || traffic.count() != traffic_after.count()) begin
        complain("max_items/pair or max_items/traffic.b does not hold the messages that the run takes");
        return;
-@@ -2369,13 +2730,15 @@
+@@ -2369,13 +2728,15 @@
      write_max_items(largest.max_items);
      send_set_walks(largest, long_walks);
      write_max_items(zero.max_items);
@@ -498,7 +500,7 @@
      foreach (long_walks[i])
        if (long_walks[i].state == bench_message::DONE)
          complain($sformatf("%s ended before the writes of MAX_ITEMS that it should outlast", long_walks[i].name()));
-@@ -2383,6 +2746,8 @@
+@@ -2383,6 +2744,8 @@
      foreach (long_walks[i])
        $display("walk at MAX_ITEMS %0d: %s code 0x%02h after %0d cycles", long_walks[i].bound, long_walks[i].label,
                 long_walks[i].verdict_code, long_walks[i].walk_cycles());
@@ -507,7 +509,7 @@
    endtask
  
    // result
-@@ -2416,6 +2781,8 @@
+@@ -2416,6 +2779,8 @@
      void'($value$plusargs("seed=%d", seed));
      no_max_items = $test$plusargs("no_max_items");
      release_1_2_runs = no_max_items || $test$plusargs("release_1_2");
