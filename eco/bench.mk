@@ -50,17 +50,26 @@ eco-sim4-%: $(ECO_BENCH_SRC)/applied.txt
 ECO_FAULTS_DIR := $(BUILD)/eco/bench_faults
 ECO_BASE_BIN_DIR = $(LOCKSTEP_2_0_DIR)
 
-# items_off/zero with the messages of another set
-$(ECO_FAULTS_DIR)/mismatch/cases/items_off/zero.msgs.hex: tests/cases/max_items/one.msgs.hex
-	rm -rf $(ECO_FAULTS_DIR)/mismatch
-	mkdir -p $(ECO_FAULTS_DIR)/mismatch
-	cp -r tests/cases $(ECO_FAULTS_DIR)/mismatch/
-	cp $< $@
+# Case folders with one set replaced by another: pairs of source and target
+# in tests/cases
+ECO_CASES_mismatch := max_items/one.msgs.hex items_off/zero.msgs.hex
+ECO_CASES_schema := items_off/long.schema.hex items_off/traffic.schema.hex
+ECO_CASES_bounded := items_off/traffic.msgs.hex items_off/traffic.b.msgs.hex
+ECO_CASES_types := items_off/traffic.schema.hex items_off/long.schema.hex \
+                   items_off/traffic.schema.hex items_off/widest.schema.hex
+ECO_CASE_FAULTS := mismatch schema bounded types
+
+$(ECO_FAULTS_DIR)/cases_%/replaced.txt: eco/bench.mk
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r tests/cases $(@D)/
+	@set -- $(ECO_CASES_$*); test $$# -gt 0 || { echo "eco-bench-faults: no case fault $*"; exit 1; }; \
+	while [ $$# -gt 1 ]; do cp tests/cases/$$1 $(@D)/cases/$$2; echo "$$2 from $$1" >> $@; shift 2; done
 
 # $(1) case, $(2) build folder, $(3) run, $(4) plusargs, $(5) line
 eco_must_fail = $(call bench_must_fail,$(2),$(3),$(4),$(5),$(ECO_RUNS),$(ECO_FAULTS_DIR)/$(1))
 
-eco-bench-faults: $(ECO_SIM_BIN) lockstep-2.0-build $(ECO_FAULTS_DIR)/mismatch/cases/items_off/zero.msgs.hex
+eco-bench-faults: $(ECO_SIM_BIN) lockstep-2.0-build $(foreach fault,$(ECO_CASE_FAULTS),$(ECO_FAULTS_DIR)/cases_$(fault)/replaced.txt)
 	@status=0; \
 	$(call eco_must_fail,release_2.0,$(ECO_BASE_BIN_DIR),limits,,REVISION read); \
 	$(call eco_must_fail,release_2.0,$(ECO_BASE_BIN_DIR),core_reset,,REVISION read in the first cycle after a core reset); \
@@ -71,7 +80,10 @@ eco-bench-faults: $(ECO_SIM_BIN) lockstep-2.0-build $(ECO_FAULTS_DIR)/mismatch/c
 	$(call eco_must_fail,bound_65535,$(ECO_SIM_DIR),walk,+off_bound=65535,items_off/long #0.*seen code 0x0d); \
 	$(call eco_must_fail,bound_1,$(ECO_SIM_DIR),walk,+off_bound=1,too few for more than 65535 items); \
 	$(call eco_must_fail,spacing,$(ECO_SIM_DIR),walk,+zero_spacing=8,within 8 cycles); \
-	$(call eco_must_fail,mismatch,$(ECO_SIM_DIR),walk,+cases=$(ECO_FAULTS_DIR)/mismatch/cases,max_items/zero has 13 messages); \
+	$(call eco_must_fail,mismatch,$(ECO_SIM_DIR),walk,+cases=$(ECO_FAULTS_DIR)/cases_mismatch/cases,max_items/zero has 13 messages); \
+	$(call eco_must_fail,schema,$(ECO_SIM_DIR),walk,+cases=$(ECO_FAULTS_DIR)/cases_schema/cases,have different schemas); \
+	$(call eco_must_fail,bounded,$(ECO_SIM_DIR),walk,+cases=$(ECO_FAULTS_DIR)/cases_bounded/cases,holds MAX_ITEMS 1); \
+	$(call eco_must_fail,types,$(ECO_SIM_DIR),walk,+cases=$(ECO_FAULTS_DIR)/cases_types/cases,on types of their own); \
 	exit $$status
 
 # Faults planted in copies of the patched RTL, each of which the runs named
