@@ -1584,3 +1584,329 @@ release 2.1 RTL ``max_items/zero`` fails 7 of its 13 messages, so a run of
 No walk of more than about 66,000 items has been run with the limit off, so
 the longer walk times of "Salado-MV specification", section "Walk limit off",
 are estimates.
+
+Release 2.1: testbench
+----------------------
+
+The testbench of release 2.1 is the bench of release 2.0 with
+``eco/tb_2.1.patch`` applied, in the copy under ``build/eco/src`` that ``make
+eco-sources`` writes, and it runs on the RTL copy that ``eco/rtl_2.1.patch``
+changes. ``tb/`` and ``tb/runs.txt`` stay as release 2.0 left them. The twelve
+runs keep their names and plusargs. The sign-off command's bench takes twelve
+runs at most, so the parts that release 2.1 needs join the runs that already
+deal with their subject instead of becoming runs of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - run
+     - part
+     - what it checks
+   * - ``limits``
+     - ``REVISION`` after the first reset
+     - a read in the first cycle after both resets end gives 0x0000_0201 and
+       ``OKAY``
+   * - ``limits``
+     - 0x028 among the unmapped addresses
+     - the same write of ones and the same read as in release 2.0, now
+       answered ``OKAY`` with the revision, and no register changed
+   * - ``limits``
+     - ``REVISION`` in mid-traffic
+     - while the ``limits`` set is sent, writes of ones and zeros in turn, each
+       followed by a read, 57 pairs of which 56 had verdicts outstanding; a
+       write that reached a limit register would change the verdicts
+   * - ``limits``
+     - writes to ``REVISION``
+     - four patterns, then a write and a read taken in the same cycle; the read
+       gives the revision and every other register reads as before
+   * - ``core_reset``
+     - ``REVISION`` after a core reset
+     - a write of zeros and a read offered in the first cycle after the
+       release; both answer ``OKAY`` and every register keeps its value
+   * - ``axi_reset``
+     - ``REVISION`` after an AXI reset
+     - a write of ones and a read offered in the first cycle after the
+       release, rising in each phase; every register comes back at its reset
+       value
+   * - ``walk``
+     - ``max_items/zero`` at 0
+     - the same 13 messages, one every 200 cycles, with the verdicts of
+       ``items_off/zero``; the spacing keeps later cycles alike in both
+       releases for the port comparison
+   * - ``walk``
+     - 0 written in mid-traffic
+     - ``items_off/traffic`` under 1 and then 0: 5 walks in flight kept the
+       bound of 1, and 34 later ones walked to their own verdicts
+   * - ``walk``
+     - a bound written after 0
+     - ``items_off/traffic.b`` under 0 and then 4: 4 walks in flight kept the
+       limit off, and 21 later ones took the bound of 4
+   * - ``walk``
+     - walks at 0 past 65,535 items
+     - ``items_off/long`` beside the two walks at 65,535, which keep their
+       bound: ``PASS``, ``DEPTH`` and ``TABLE_COUNT`` after 263,647, 263,855
+       and 313,992 cycles, then ``items_off/widest`` under ``MAX_TABLES`` 1
+       in 129,200 cycles; ``MAX_ITEMS`` and ``MAX_TABLES`` are written back
+       while they walk, and each long walk must take more than 65,536 cycles
+
+``+release_2_0`` keeps to the stimulus of release 2.0's runs and leaves out the
+parts above, except the two that only change what is expected (0x028 in the
+list of unmapped addresses and ``max_items/zero``). ``+expect_2_0`` also
+expects release 2.0's answers there, ``SLVERR`` with zero at 0x028 and
+``WALK_LIMIT`` at the first item at 0. The port comparison uses both.
+
+Runs
+~~~~
+
+``make eco-sim`` ran every run on the release 2.1 RTL from a start of zeros,
+with the seeds of ``tb/runs.txt``, and all passed. ``make eco-sim4-RUN`` ran
+each of them in the four-state simulator as well, and all passed there too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - run
+     - cycles, 2.1
+     - cycles, 2.0
+     - verdicts, 2.1
+     - seconds, 2.1
+     - seconds, 2.0
+   * - ``directed``
+     - 72,947
+     - 72,947
+     - 828
+     - 0.75
+     - 0.45
+   * - ``random``
+     - 18,024
+     - 18,024
+     - 500
+     - 0.30
+     - 0.31
+   * - ``workload``
+     - 7,367
+     - 7,367
+     - 200
+     - 0.10
+     - 0.14
+   * - ``backpressure``
+     - 20,700
+     - 20,700
+     - 512
+     - 0.25
+     - 0.29
+   * - ``schema_live``
+     - 15,365
+     - 15,365
+     - 1,225
+     - 0.21
+     - 0.21
+   * - ``commit_reset``
+     - 3,209
+     - 3,209
+     - 220
+     - 0.03
+     - 0.03
+   * - ``core_reset``
+     - 15,555
+     - 15,365
+     - 44
+     - 0.18
+     - 0.11
+   * - ``axi_reset``
+     - 32,379
+     - 32,141
+     - 1,376
+     - 0.28
+     - 0.19
+   * - ``both_resets``
+     - 17,116
+     - 17,116
+     - 150
+     - 0.13
+     - 0.09
+   * - ``response_reset``
+     - 8,375
+     - 8,375
+     - 0
+     - 0.04
+     - 0.06
+   * - ``limits``
+     - 4,691
+     - 4,369
+     - 81
+     - 0.06
+     - 0.04
+   * - ``walk``
+     - 640,040
+     - 580,795
+     - 282
+     - 5.58
+     - 4.72
+
+The seconds are the simulator's own wall time. ``test=workload`` still gives
+33.0 cycles a message, and the walk at the reset bound 234,762 cycles. The
+walk run grows by about 59,000 cycles, because the long walks at 0 end after
+the walks at 65,535, and stays under its watchdog of 1,000,000 cycles.
+
+Port comparison with release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lockstep`` now compares release 2.1 with release 2.0 (the comparison
+with release 1.2 is ``make lockstep-1.2``). Release 2.0 is ``rtl/`` as it
+stands, equal to its build commit ``966528e``, and release 2.1 is the patched
+copy. Both run the release 2.1 bench with ``+release_2_0`` from a start of
+zeros, and release 2.0 adds ``+expect_2_0``. The comparison lets two things
+differ, and nothing else. The responses to an access of 0x028 may differ,
+because release 2.1 maps ``REVISION`` there. The verdict of a message whose
+first beat was taken while ``MAX_ITEMS`` held 0, or while a write of 0 waited
+for its response, may differ in its data and in the cycle in which it leaves,
+because 0 turns the walk limit off. The comparison finds those messages from
+the traced writes and first beats and lists each verdict that differs. All
+twelve runs compared, with these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - run
+     - cycles
+     - differences
+   * - ``limits``
+     - 4,369
+     - the write of ones to 0x028 and the read after it (``BRESP`` and
+       ``RRESP`` with ``RDATA`` in 16 cycles each, as the response pins hold
+       their values until the next response)
+   * - ``walk``
+     - 580,795
+     - the verdicts of 7 of the 13 messages latched at 0, each ``WALK_LIMIT``
+       in release 2.0 and ``PASS`` in release 2.1, 5 to 35 cycles later (14
+       cycles of ``vrd_valid`` and ``vrd_data``); the other 6 end on checks
+       ahead of their first item and are the same in both
+   * - the other ten
+     - 3,209 to 72,947
+     - none
+
+``make selftest-lockstep`` shows the comparison failing where it must: on the
+planted ``RRESP`` bit of release 2.1's RTL, on a flipped bit of the first
+verdict of ``walk`` (which no bound of 0 covers), on ``walk`` without the
+allowance for bounds of 0, on ``limits`` without the allowance for 0x028, and
+on six damaged trace folders. Release 2.1 against itself compares the same,
+and release 2.0 against 2.1 passes on ``limits`` and ``walk`` with both
+allowances.
+
+Bad inputs and planted faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench-faults`` runs the release 2.1 bench where it must fail, with
+the RTL's assertions off, and each run failed with the line given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - design and input
+     - run
+     - first line of the failure
+   * - release 2.0's RTL
+     - ``limits``
+     - ``REVISION`` read in the first cycle after the first reset answers
+       ``SLVERR`` with 0
+   * - release 2.0's RTL
+     - ``core_reset``
+     - the write to ``REVISION`` after a core reset answers ``SLVERR``
+   * - release 2.0's RTL
+     - ``axi_reset``
+     - the write to ``REVISION`` after an AXI reset answers ``SLVERR``
+   * - release 2.0's RTL
+     - ``walk``
+     - ``max_items/zero`` #2 gives ``WALK_LIMIT`` where ``PASS`` is expected
+   * - ``+expect_2_0``
+     - ``limits``
+     - the write to 0x028 answers ``OKAY``
+   * - ``+expect_2_0``
+     - ``walk``
+     - ``max_items/zero`` #2 passes where ``WALK_LIMIT`` is expected
+   * - ``+off_bound=65535``
+     - ``walk``
+     - ``items_off/long`` #0 ends on ``WALK_LIMIT``, so it walks more than
+       65,535 items
+   * - ``+off_bound=1``
+     - ``walk``
+     - the long walks take too few cycles for more than 65,535 items
+   * - ``+zero_spacing=8``
+     - ``walk``
+     - a message at 0 has no verdict within 8 cycles
+   * - ``items_off/zero`` replaced
+     - ``walk``
+     - ``max_items/zero`` and ``items_off/zero`` do not hold the same
+       messages
+
+``make eco-bench-planted`` plants two faults in copies of the release 2.1 RTL.
+With ``REVISION``'s minor number set to 0, ``limits`` and ``core_reset`` fail
+on a read of 0x0000_0200. With a write to ``REVISION`` also taken by
+``MAX_ITEMS``, ``limits`` fails on ``MAX_ITEMS`` after the write of ones to
+0x028, and ``core_reset`` on the register compare after its write of zeros.
+
+Top mutant 109
+~~~~~~~~~~~~~~
+
+The sign-off command's mutant check on release 2.0 (``--only mutants``, run
+``mutants.2.0``) drew the same mutant as before: ``take_field`` inverted as
+the load condition of ``field_q`` in one walker (``rtl/walker_engine.sv``,
+line 957). ``field_q`` then takes the field search's result in every cycle
+except the one that takes a field. No run can catch it, and we proved that no
+port can show it.
+
+The engine reads ``field_q`` only in ``S_TAG``, ``S_VECTOR_CHECK`` and
+``S_STRINGS``, after a field that opens no table has been taken. From the take
+on, the cursor stands on that field, and the field's vtable entry and its
+schema row cannot change until the engine leaves those states: no vtable row
+is in flight then, and a schema row comes back once in each fetch, in rising
+group order, so no row lands again on the group of a field that was taken.
+The search therefore keeps pointing at the taken field, and the mutant's
+register, loaded one cycle late, holds the same index wherever it is read.
+
+``make formal-field-late`` proves this by induction with the open formal tools
+on the ``walker`` module of each release, with the macros' read data free in
+every cycle. ``tests/formal/field_late_check.sv`` holds a copy of the mutant's
+register beside the engine and asserts that both agree in every state that
+reads ``field_q``, with the invariants above as further assertions. It assumes
+what the slice's ports guarantee: a walker gets a first beat only while it
+holds no message, and beats only between a first beat and the last one, which
+starts the walk. The proof passed on release 2.0 and on release 2.1 at depth
+4, and the cover of each of the three states was reached from reset (steps
+15, 18 and 19), so no assumption cuts them off. Note that the script turns
+every undefined bit into a free input on purpose: left as undefined values,
+the macros' data may be fixed by the tools, and the vector states were then
+out of reach. ``make selftest-formal-field-late`` plants a cursor that
+moves one field past the taken one, and a bounded run from reset then fails
+``field_agrees`` at step 15.
+
+The proof covers one walker and takes the slice's hand-over of messages as
+given. The mutant check of the sign-off command still counts the mutant as a
+survivor, since it does not read this proof.
+
+Sign-off checks
+~~~~~~~~~~~~~~~
+
+The sign-off command ran ``design``, ``bench``, ``coverage`` and ``mutants``
+of the top with ``-j 3`` on a scratch copy of ``signoff/salado_mv.toml`` and of
+the design description under ``build/``, whose RTL, bench and macro models name
+the copies in ``build/eco/src`` and whose runs are those of ``tb/runs.txt``.
+All four passed (run ``eco.2.1``): 12 of 12 runs with 6.2 s of simulation and
+``bench_cycles_per_message`` 33, lines 100 % (1,269 of 1,269), branches 99.7 %
+(596 of 598, the same two as in release 2.0), mutants 90 % (27 of 30) and 85 %
+of control (17 of 20, one other proved equivalent). The survivors are the same
+as in release 2.0 (3, 10, 14, 94, 107 and 109), with 109 on line 958 of the patched
+engine. The same check on release 2.0 (run ``mutants.2.0``) gave the same
+draw.
+
+Not run
+~~~~~~~
+
+The configurations of the ECO itself, the netlist runs of ``gatesim`` and the
+rest of sign-off were not run for this section. The random start states of
+``+verilator+rand+reset+2`` were not tried on the release 2.1 bench.
