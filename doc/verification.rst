@@ -1843,6 +1843,15 @@ the RTL's assertions off, and each run failed with the line given.
      - ``walk``
      - ``max_items/zero`` and ``items_off/zero`` do not hold the same
        messages
+   * - ``items_off/traffic`` on the schema of ``long``
+     - ``walk``
+     - the traffic sets and ``max_items/traffic`` have different schemas
+   * - ``items_off/traffic.b`` at a bound of 1
+     - ``walk``
+     - the set that must be at 0 holds ``MAX_ITEMS`` 1
+   * - ``long`` and ``widest`` on the types of ``max_items``
+     - ``walk``
+     - the long walks do not have types of their own
 
 ``make eco-bench-planted`` plants two faults in copies of the release 2.1 RTL.
 With ``REVISION``'s minor number set to 0, ``limits`` and ``core_reset`` fail
