@@ -125,8 +125,10 @@ figures are in the record "Metal-only ECO 2.1".
   doc/verification.rst. Two of the slice's keep a walker's clock running;
   the check beside the walker's gate catches both when planted by hand, but
   the mutant runs leave assertions out. Top mutant 109 (a field position
-  loaded one cycle late) passes five runs even when planted into every
-  walker, and no test catches it yet.
+  loaded one cycle late) is proved to change no port of the walker, in both
+  releases, by an induction proof (`make formal-field-late`, with a self test
+  that plants a cursor one field ahead); the sign-off command's mutant check
+  does not read the proof and still counts it as a survivor.
 - The power goals are judged on the workload window of release 1.0.1, which
   includes the schema load and the drain; steady traffic alone would read up
   to about 1.5 mW a slice higher (finding P4).
@@ -346,7 +348,8 @@ run in CI any more, since release 2.1's bench keeps every run of 2.0's.
 | `make budget-doc` | writes the committed doc/budgets.rst from the built budget table |
 | `make lockstep` | every run of the patched bench on release 2.1 and on release 2.0's RTL, every top output compared in every cycle, with the responses to 0x028 and the verdicts of walks latched at `MAX_ITEMS` 0 allowed to differ (`make lockstep-1.2` compares release 2.0 with 1.2) |
 | `make bench-faults`, `make bench-planted` | the bench's own checks on bad inputs and planted RTL faults |
-| `make eco-sim`, `make eco-bench-faults`, `make eco-bench-planted` | the patched bench on the patched RTL, and its new checks on release 2.0's RTL, bad inputs and planted faults |
+| `make formal-field-late` | the proof that top mutant 109 changes no port of the walker, and its self test |
+| `make eco-sim`, `make eco-sim4-RUN`, `make eco-bench-faults`, `make eco-bench-planted` | the patched bench on the patched RTL, and its new checks on release 2.0's RTL, bad inputs and planted faults |
 | `make model-test-eco`, `make eco-cases` | the patched model's tests, and the case sets of `tests/cases/items_off` written again |
 | `make eco-slice`, `make eco-top` | the metal-only ECO of each level on release 2.0's rebuilt routed database, after `make check-eco-base`: spares wired in by the patch scripts, the touched nets routed again, the slice to GDS and views, the top timed with them and merged |
 | `make eco-changed-registers`, `make eco-changed-registers-top` | the registers whose next state the patches change, from an equivalence run between release 2.0's and the patched netlists |
