@@ -328,9 +328,12 @@ sources patched from `eco/`, in place of release 2.0's: the bench, coverage and
 mutants are those of the patched design, the model part runs the patched
 model's tests as well, and the runs part also holds the ECO design
 descriptions to the patched run list. The patched copies are written once
-before the streams start. The stream layout is unchanged, and CI with the ECO
-configurations has not been timed here; release 2.0's configurations are not
-run in CI any more, since release 2.1's bench keeps every run of 2.0's.
+before the streams start. The stream layout is unchanged. `make ci` with the ECO
+configurations on a clean copy of commit `76a99cb`, with no home folder, ended
+`16 passed, 0 failed` in 26 min 35 s, run at 6 threads (streams of 3, 1, 1 and
+1) beside the top's release bars; at the 12-thread layout it has not been
+timed. Release 2.0's configurations are not run in CI any more, since release
+2.1's bench keeps every run of 2.0's.
 
 | target | result |
 |---|---|
