@@ -204,14 +204,14 @@ commit enters this table in the first commit after it.
 | 1.2 | `6ef9cf6` | `8f2eb78` | slice S17, top R11 | every walk ends after 16,384 items with `WALK_LIMIT` (0x0D), as a functional ECO on release 1.1's routed slice; the slice signed off, the top `SIGNOFF OPEN` on the frozen check's `tool:` rows; the slice's clock spread widened to 74.8 ps (a listed miss) |
 | 2.0 (first build) | `86e18e1` | `3d21375` | slice S18, top R12 | the first build of release 2.0, superseded: both levels signed off and past the release bars, but the slice's latest sink at 280.0 ps against its 280 ps goal |
 | 2.0 | `19ebb61` | `966528e` | slice S19, top R13 | a base revision from clean sources: `MAX_ITEMS` (0x01C, reset 16,384) bounds every walk through the new slice input `beat_max_items`; spare cell groups at both levels; both clock trees built anew (skew 26.4 ps, slice spread 24.1 ps, slice latest sink 273.7 ps); both levels signed off, every own check passed and both past the release bars |
-| 2.1 | (next commit) | `e11f3b9` | slice S20, top R14 | a metal-only ECO on release 2.0's rebuilt routed databases: `MAX_ITEMS` at 0 turns the walk limit off and `REVISION` (0x028) reads 0x0000_0201, made from 10 spares in each slice and 32 at the top with no cell added, removed, moved or resized; both levels signed off with the frozen check, every own check passed but one spare self test, fixed after the build; release bars: the slice passed, the top still running |
+| 2.1 | (next commit) | `e11f3b9` | slice S20, top R14 | a metal-only ECO on release 2.0's rebuilt routed databases: `MAX_ITEMS` at 0 turns the walk limit off and `REVISION` (0x028) reads 0x0000_0201, made from 10 spares in each slice and 32 at the top with no cell added, removed, moved or resized; both levels signed off with the frozen check, every own check passed but one spare self test, fixed after the build; both past the release bars |
 
 Release 2.1 was built from a clean checkout of its build commit `e11f3b9`
 with `build/` empty (record "Metal-only ECO 2.1"): `make signoff` took 2 h 37 min and
 ended "sign-off FAILED" on the one self test above, with both levels signed
 off and every other own check passed (`runs/checks-S20-R14.txt`), and
 `make handoff` took 2 min 45 s after `make budget-doc` had written the build's
-budget table (committed after the build). `make signoff-release` was started at 11:57,
+budget table (committed after the build). `make signoff-release` took 1 h 46 min 53 s,
 started beside the own checks of `make signoff` once both sign-off runs had
 ended. Its ECO
 layouts' DEF checksums are in `runs/release-2.1.sha256`, and the base layouts
@@ -219,7 +219,7 @@ it started from equal release 2.0's (`runs/release-2.0.sha256`, checked by
 `make check-eco-base` in the build). The release bars gave:
 
     verifier_slice.eco   SIGNOFF PASS verifier_slice.eco: 31 passed; not applicable: antenna, rebuilt, levels
-    salado_mv.eco        (the top's run of the release bars had not ended when this was written)
+    salado_mv.eco        SIGNOFF PASS salado_mv.eco: 32 passed; not applicable: antenna, rebuilt
 
 Release 2.0 stays buildable from its release commit, and main rebuilds its
 layouts as the ECO's base.
