@@ -147,7 +147,7 @@ eco-changed-registers: $(ECO_CHANGED_REGISTERS)
 $(ECO_CHANGED_REGISTERS): $(ECO_SOURCES_DONE) tools/eqcheck/changed_registers.py tools/eqcheck/changed_registers.yaml
 	@mkdir -p $(@D)
 	@if grep -qx "# no patch" $(ECO_SOURCES_DONE); then \
-	    printf "# no patch applied\n# 0 registers changed, 0 new, 0 box pins changed\n" > $@; \
+	    printf "# no patch applied\n# 0 registers changed, 0 new, 0 box pins changed, 0 output ports changed\n" > $@; \
 	    echo "eco: no patch applied, so no changed register"; \
 	else \
 	    $(MAKE) --no-print-directory eco-changed-proof; \
@@ -165,7 +165,7 @@ eco-changed-proof: eqcheck-slice-eco $(if $(wildcard $(ECO_START_NETLIST)),,$(EC
 	    grep -h "Verdict" run.log || tail -5 run.log; test $$status -le 1
 	$(PYTHON) tools/eqcheck/changed_registers.py list --report $(ECO_CHANGED_WORK)/report.json \
 	    --new $(SYNTH_SLICE_ECO)/netlist.v --added $(ECO_CHANGED_WORK)/added.txt --out $(ECO_CHANGED_REGISTERS)
-	@if grep -q "^# 0 registers changed, 0 new, 0 box pins" $(ECO_CHANGED_REGISTERS); then \
+	@if grep -q "^# 0 registers changed, 0 new, 0 box pins changed, 0 output ports changed" $(ECO_CHANGED_REGISTERS); then \
 	    echo "eco: the patched RTL equals $(ECO_START_NETLIST), so no changed register"; fi
 
 # The same list for the top, whose start is the top's synthesized netlist of the release
@@ -180,7 +180,7 @@ eco-changed-registers-top: $(ECO_CHANGED_REGISTERS_TOP)
 $(ECO_CHANGED_REGISTERS_TOP): $(ECO_SOURCES_DONE) tools/eqcheck/changed_registers.py tools/eqcheck/changed_registers_top.yaml
 	@mkdir -p $(@D)
 	@if grep -qx "# no patch" $(ECO_SOURCES_DONE); then \
-	    printf "# no patch applied\n# 0 registers changed, 0 new, 0 box pins changed\n" > $@; \
+	    printf "# no patch applied\n# 0 registers changed, 0 new, 0 box pins changed, 0 output ports changed\n" > $@; \
 	    echo "eco: no patch applied, so no changed register"; \
 	else \
 	    $(MAKE) --no-print-directory eco-changed-proof-top; \
@@ -199,7 +199,7 @@ eco-changed-proof-top: eqcheck-top-eco $(if $(wildcard $(ECO_START_NETLIST_TOP))
 	    grep -h "Verdict" run.log || tail -5 run.log; test $$status -le 1
 	$(PYTHON) tools/eqcheck/changed_registers.py list --report $(ECO_CHANGED_WORK_TOP)/report.json \
 	    --new $(SYNTH_TOP_ECO)/netlist.v --added $(ECO_CHANGED_WORK_TOP)/added.txt --out $(ECO_CHANGED_REGISTERS_TOP)
-	@if grep -q "^# 0 registers changed, 0 new, 0 box pins" $(ECO_CHANGED_REGISTERS_TOP); then \
+	@if grep -q "^# 0 registers changed, 0 new, 0 box pins changed, 0 output ports changed" $(ECO_CHANGED_REGISTERS_TOP); then \
 	    echo "eco: the patched RTL equals $(ECO_START_NETLIST_TOP), so no changed register"; fi
 
 # Equivalence of the globally placed slice against its RTL, on a netlist written from the placed database.
