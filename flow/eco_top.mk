@@ -7,7 +7,7 @@
 # top was assembled with. The GDS takes the ECO slice's layout.
 
 ECO_TOP_RESULTS ?= $(BUILD)/eco/salado_mv
-ECO_TOP_PATCH ?= flow/top/spare_patch.tcl
+ECO_TOP_PATCH ?= flow/top/spare_patch_2.2.tcl
 ECO_TOP_START_STAGE ?= 12_eco
 ECO_TOP_START := $(abspath $(TOP_RESULTS))/$(ECO_TOP_START_STAGE)
 ECO_TOP_START_LEF := $(abspath $(SLICE_LEF))
@@ -16,10 +16,10 @@ ECO_TOP_SLICE_LIBS := $(foreach corner,ss tt ff,$(ECO_SLICE_VIEWS)/verifier_slic
 ECO_TOP_SLICE_GDS := $(ECO_SLICE)/final.gds
 ECO_TOP_TIMING := $(ECO_TOP_RESULTS)/reports/final.views.txt
 ECO_TOP_SCRIPTS := $(TOP_SCRIPTS) $(TOP_BUDGETS) flow/top/corners.tcl flow/top/clocks.tcl flow/top/hold.tcl \
-  flow/common/modes.tcl flow/common/port_reference.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SDC:.sdc=.clocks.sdc) \
+  flow/common/modes.tcl flow/common/port_reference.tcl $(ECO_TOP_SDC) $(ECO_TOP_SDC:.sdc=.clocks.sdc) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SDC:.sdc=.clocks.sdc) \
   $(TOP_SHIFT_SDC:.sdc=.clocks.sdc) constraints/common.sdc
 
-eco_top_env = RESULTS=$(ECO_TOP_RESULTS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
+eco_top_env = RESULTS=$(ECO_TOP_RESULTS) NETLIST=$(TOP_NETLIST) SDC=$(ECO_TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
   SLICE_LEF=$(ECO_TOP_SLICE_LEF) SLICE_LIB=$(firstword $(ECO_TOP_SLICE_LIBS)) PNR_THREADS=$(PNR_THREADS) \
   ECO_PATCH=$(ECO_TOP_PATCH)
 

@@ -1,7 +1,7 @@
 # Hand-off views of the block, from the databases that sign-off reads
 
-# Release 2.1 hands off the metal-only ECO of both levels.
-HANDOFF_RELEASE ?= 2.1
+# Release 2.2 hands off the metal-only ECO of both levels.
+HANDOFF_RELEASE ?= 2.2
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_TOP_RESULTS := $(abspath $(BUILD)/eco/salado_mv)
 HANDOFF_SLICE_RESULTS := $(abspath $(BUILD)/eco/verifier_slice)
@@ -25,6 +25,12 @@ HANDOFF_SLICE_LIBS := $(foreach corner,ss tt ff,$(HANDOFF_SLICE_VIEWS)/verifier_
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_ORIGIN := $(HANDOFF)/origin.txt
 HANDOFF_GROUPS := $(SLICE_INSTANCES) salado_mv
+
+# the top's constraints by mode
+HANDOFF_SDC_func := $(ECO_TOP_SDC)
+HANDOFF_SDC_shift := $(TOP_SHIFT_SDC)
+HANDOFF_SDC_FILES := $(HANDOFF_SDC_func) $(HANDOFF_SDC_func:.sdc=.clocks.sdc) constraints/salado_mv.func.sdc \
+  constraints/salado_mv.func.clocks.sdc constraints/salado_mv.shift.sdc constraints/salado_mv.shift.clocks.sdc
 comma := ,
 handoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
@@ -79,10 +85,10 @@ $(HANDOFF)/salado_mv.lef: $(HANDOFF_TOP).odb flow/top/abstract.tcl $(HANDOFF_ORI
 	$(call handoff_stamp,hash,salado_mv abstract for chip placement and routing,$(HANDOFF_WORK)/salado_mv.lef,$@)
 
 # timing views, one session a corner
-$(HANDOFF)/salado_mv_%.lib: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef flow/top/timing_view.tcl $(TOP_SDC) \
+$(HANDOFF)/salado_mv_%.lib: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef flow/top/timing_view.tcl $(HANDOFF_SDC_FILES) \
                             constraints/common.sdc $(HANDOFF_SLICE_LIBS) $(HANDOFF_ORIGIN)
 	@mkdir -p $(HANDOFF)/logs $(HANDOFF_WORK)
-	$(handoff_env) SDC=$(TOP_SDC) SDC_NO_DRIVERS=1 VIEW_CORNER=$(call handoff_corner,$*) \
+	$(handoff_env) SDC=$(HANDOFF_SDC_func) SDC_NO_DRIVERS=1 VIEW_CORNER=$(call handoff_corner,$*) \
 	  VIEW_OUT=$(HANDOFF_WORK)/salado_mv_$*.lib $(PNR) -exit flow/top/timing_view.tcl \
 	  > $(HANDOFF)/logs/view_$*.log 2>&1 || { tail -20 $(HANDOFF)/logs/view_$*.log; exit 1; }
 	$(call handoff_stamp,c,salado_mv Liberty view at $(call handoff_corner,$*)$(comma) func mode$(comma) without port driving cells,\
@@ -119,11 +125,9 @@ $(HANDOFF)/scan_chains_verifier_slice.txt: $(HANDOFF_SLICE_RESULTS)/scan_chains.
 HANDOFF_REFERENCE_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
 
 $(HANDOFF_WORK)/reference_%.txt: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef $(HANDOFF_SLICE_LIBS) \
-                                 constraints/salado_mv.func.sdc constraints/salado_mv.shift.sdc \
-                                 constraints/salado_mv.func.clocks.sdc constraints/salado_mv.shift.clocks.sdc \
-                                 constraints/common.sdc scripts/port_reference.tcl
+                                 $(HANDOFF_SDC_FILES) constraints/common.sdc scripts/port_reference.tcl
 	@mkdir -p $(HANDOFF)/logs $(@D)
-	$(handoff_env) REFERENCE_STAGE=$(HANDOFF_STAGE) SDC=constraints/salado_mv.$(firstword $(subst _, ,$*)).sdc \
+	$(handoff_env) REFERENCE_STAGE=$(HANDOFF_STAGE) SDC=$(HANDOFF_SDC_$(firstword $(subst _, ,$*))) \
 	  VIEW_CORNER=$(lastword $(subst _, ,$*)) REFERENCE_MODE=$(firstword $(subst _, ,$*)) REFERENCE_OUT=$@.part \
 	  $(PNR) -exit scripts/port_reference.tcl > $(HANDOFF)/logs/reference_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/logs/reference_$*.log; exit 1; }
@@ -143,15 +147,15 @@ handoff_reference_note = { printf "Port delays on %s count from the mean clock a
 # The committed constraints take their port budgets from the sign-off command's at_mean_arrival.
 # The hand-off gets them as the timer reads them on the final database at SS, with every number resolved,
 # and names the reference of each corner in its first lines.
-$(HANDOFF)/salado_mv.%.sdc: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef constraints/salado_mv.%.sdc constraints/salado_mv.%.clocks.sdc \
+$(HANDOFF)/salado_mv.%.sdc: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef $(HANDOFF_SDC_FILES) \
                             constraints/common.sdc scripts/handoff_sdc.tcl $(HANDOFF_WORK)/reference_%_SS.txt \
                             $(HANDOFF_WORK)/reference_%_FF.txt $(HANDOFF_ORIGIN)
 	@mkdir -p $(HANDOFF)/logs $(HANDOFF_WORK)
-	$(handoff_env) SDC=constraints/salado_mv.$*.sdc VIEW_OUT=$(HANDOFF_WORK)/salado_mv.$*.sdc \
+	$(handoff_env) SDC=$(HANDOFF_SDC_$*) VIEW_OUT=$(HANDOFF_WORK)/salado_mv.$*.sdc \
 	  $(PNR) -exit scripts/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF)/logs/sdc_$*.log; exit 1; }
 	cat $(HANDOFF_WORK)/reference_$*_SS.txt $(HANDOFF_WORK)/reference_$*_FF.txt | awk '$(handoff_reference_note)' \
 	  > $(HANDOFF_WORK)/salado_mv.$*.notes
-	$(call handoff_stamp,hash,salado_mv constraints of the $* mode$(comma) written by the timer from constraints/salado_mv.$*.sdc,\
+	$(call handoff_stamp,hash,salado_mv constraints of the $* mode$(comma) written by the timer from $(HANDOFF_SDC_$*),\
 	  $(HANDOFF_WORK)/salado_mv.$*.sdc,$@,--note-file $(HANDOFF_WORK)/salado_mv.$*.notes)
 
 # west-edge pins
@@ -184,10 +188,10 @@ HANDOFF_SPEFS = $(foreach instance,$(SLICE_INSTANCES),$(instance)=$(HANDOFF_SLIC
 $(HANDOFF)/reports/summary_%.txt: $(HANDOFF_WORK)/reference_%.txt \
                                   $(HANDOFF_TOP).v $(HANDOFF_SLICE).v $(HANDOFF_TOP).spef $(HANDOFF_SLICE).spef \
                                   scripts/handoff_timing.tcl scripts/flat_design.tcl constraints/common.sdc \
-                                  constraints/salado_mv.func.sdc constraints/salado_mv.shift.sdc $(HANDOFF_ORIGIN)
+                                  $(HANDOFF_SDC_FILES) $(HANDOFF_ORIGIN)
 	@mkdir -p $(HANDOFF)/logs $(@D)
 	FLAT_DESIGN=salado_mv FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_MACROS="$(CHECK_MACROS)" \
-	  FLAT_NETLISTS="$(HANDOFF_TOP).v $(HANDOFF_SLICE).v" FLAT_SDC=constraints/salado_mv.$(firstword $(subst _, ,$*)).sdc \
+	  FLAT_NETLISTS="$(HANDOFF_TOP).v $(HANDOFF_SLICE).v" FLAT_SDC=$(HANDOFF_SDC_$(firstword $(subst _, ,$*))) \
 	  FLAT_SPEF=$(HANDOFF_TOP).spef FLAT_BLOCK_SPEFS="$(HANDOFF_SPEFS)" TIMING_MODE=$(firstword $(subst _, ,$*)) \
 	  FLAT_PORT_REFERENCE="$$(awk '{ printf "%s %s ", $$4, $$5 }' $(HANDOFF_WORK)/reference_$*.txt)" \
 	  TIMING_DELAYS="$(if $(filter %_SS,$*),max min,min)" TIMING_REPORTS=$(@D) HANDOFF_ORIGIN="$$(cat $(HANDOFF_ORIGIN))" \

@@ -51,6 +51,8 @@ place: top-place
 # Layout stages of the top, clock trees to GDS, and the ECO on the routed database
 
 TOP_SHIFT_SDC ?= constraints/salado_mv.shift.sdc
+# From release 2.2 the AXI reset pin gates BVALID and RVALID, and the metal-only top takes its own functional constraints.
+ECO_TOP_SDC ?= constraints/salado_mv.eco.func.sdc
 SLICE_GDS ?= $(BUILD)/verifier_slice/final.gds
 TOP_VIEWS := $(wildcard $(SLICE_VIEWS)/verifier_slice_*.lib)
 TOP_MODES := $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SDC:.sdc=.clocks.sdc) $(TOP_SHIFT_SDC:.sdc=.clocks.sdc) \

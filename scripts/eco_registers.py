@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The registers that a metal-only patch rewired against those whose next state the RTL change altered."""
+"""The registers and output ports that a metal-only patch rewired against those that the RTL change altered."""
 
 import argparse
 import re
@@ -9,7 +9,8 @@ import sys
 def names(path):
     with open(path) as handle:
         lines = [line.strip() for line in handle]
-    return {re.sub(r"\$.*$", "", line) for line in lines if line and not line.startswith("#")}
+    entries = (line.split("#")[0].strip() for line in lines if not line.startswith("#"))
+    return {re.sub(r"\$.*$", "", entry) for entry in entries if entry}
 
 
 def main():

@@ -1,4 +1,4 @@
-# Salado-MV top level, release 2.1: a metal-only ECO on the routed top of release 2.0 (run R13) around the ECO slice
+# Salado-MV top level, release 2.2: a metal-only ECO on the routed top of release 2.0 (run R13) around the ECO slice
 include = "signoff/salado_mv.limits.toml"
 design = "designs/salado_mv.eco.json"
 related_clocks = [["clk", "axi_clk"]]
@@ -11,7 +11,7 @@ gds = "build/eco/salado_mv/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/salado_mv.func.sdc"]
+sdc = ["constraints/salado_mv.eco.func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -66,7 +66,7 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each resp
 scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["func"]
-reason = "each reset pin enters its own two-flop synchronizer, which synchronizes both assertion and release"
+reason = "each reset pin enters its own two-flop synchronizer, which synchronizes both assertion and release; the AXI pin also gates BVALID and RVALID low at once, which reach no register"
 
 [[crossing]]
 scheme = "other"
@@ -82,7 +82,7 @@ reason = "with test_mode high the pins bypass the synchronizers and the tester d
 start = "build/eco/salado_mv/eco_0_start.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "release 2.1 is a metal-only change on release 2.0's base layers, made with the spare cells of the floorplan"
+reason = "release 2.2 is a metal-only change on release 2.0's base layers, made with the spare cells of the floorplan"
 
 [[goal]]
 figure = "cells_added"

@@ -101,6 +101,70 @@ proc net_driver {net} {
   error "net [$net getName] has no driver"
 }
 
+# where a net is driven from: its driving cell, or its input pin
+proc net_source {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+  }
+  return [inst_centre [net_driver $net]]
+}
+
+proc port_net {name} {
+  set bterm [$::spare_block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name in the database"
+  }
+  return [$bterm getNet]
+}
+
+# Takes the driver of an output port's net onto a net of its own and returns
+# that net, which still holds the old output. The port's net keeps its
+# other loads, so an output that also feeds logic inside cannot be cut here.
+proc cut_port {name} {
+  set net [port_net $name]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      error "port $name also feeds [[$iterm getInst] getName], so its driver cannot be moved alone"
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "port $name has no driving cell"
+  }
+  set old [odb::dbNet_create $::spare_block "eco_${name}_old"]
+  $driver disconnect
+  $driver connect $old
+  touch_net $net
+  touch_net $old
+  return $old
+}
+
+# Moves the driver of a patch net onto an output port's net, which cut_port
+# left without one, and drops the patch net.
+proc connect_port {name net} {
+  set port [port_net $name]
+  foreach iterm [$port getITerms] {
+    if {[$iterm isOutputSignal]} {
+      error "port $name is still driven by [[$iterm getInst] getName]"
+    }
+  }
+  set driver [lindex [$net getITerms] 0]
+  if {[llength [$net getITerms]] != 1 || ![$driver isOutputSignal]} {
+    error "net [$net getName] must hold its driver alone"
+  }
+  $driver disconnect
+  $driver connect $port
+  dict unset ::spare_touched [$net getName]
+  odb::dbNet_destroy $net
+  touch_net $port
+  lappend ::spare_registers $name
+}
+
 # free spares of a cell: in a group, output open, not yet taken
 proc spare_free {inst} {
   if {![string match "${::spare_prefix}*" [$inst getName]]} {
@@ -147,7 +211,7 @@ proc spare_gate {label master inputs {near {}}} {
   }
   set points {}
   foreach net $inputs {
-    lappend points [inst_centre [net_driver $net]]
+    lappend points [net_source $net]
   }
   foreach inst $near {
     lappend points [inst_centre $inst]
@@ -256,10 +320,10 @@ proc write_spare_list {file_name} {
   close $out
 }
 
-# the registers whose data pin the patch moved
+# the registers whose data pin the patch moved, and the ports whose driver it replaced
 proc write_register_list {file_name} {
   set out [open $file_name w]
-  puts $out "# registers whose next state the metal-only ECO changed"
+  puts $out "# registers whose next state the metal-only ECO changed, and output ports it drives anew"
   foreach name [lsort $::spare_registers] {
     puts $out $name
   }
