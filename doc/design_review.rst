@@ -228,15 +228,20 @@ interface change of release 2.1, have a section of their own below.
        high for up to three ``axi_clk`` cycles, because assertion is
        synchronized (S5).
      - medium
-     - Both outputs are gated by the synchronized AXI reset and fall just
-       after the second ``axi_clk`` edge that samples the pin low, no longer
-       the fourth. Low from the first edge would need the raw pin past its
-       synchronizer, which S5 rules out, so the one remaining cycle is
-       stated in "Salado-MV interface", section "Resets".
-     - ``test=response_reset`` (a reset in each cycle of a write, a read and
-       both, with the response held, and a write and a read in the first
-       cycle after it), the response rule of the AXI monitor in every run,
-       assertion ``responses_low_in_reset``
+     - Fixed in release 2.2. Each output is the AND of its response
+       register, the synchronized AXI reset and the pin itself, so it is low
+       whenever the pin is low and falls with it, in functional use and in
+       ``test_mode``, as the AXI rule asks. The synchronized reset holds both
+       low until the response registers are cleared, so they rise only
+       through the synchronizer, at the edges of "Salado-MV interface",
+       section "Resets". The pin reaches the two outputs through one gate
+       each and no register other than its synchronizer, so S5 still holds.
+     - assertions ``responses_low_in_reset`` (at every ``clk`` edge with the
+       pin low) and ``responses_low_at_reset_fall`` (at each fall of the
+       pin) in the top module of release 2.2; ``test=response_reset`` (a
+       reset in each cycle of a write, a read and both, with the response
+       held, and a write and a read in the first cycle after it) holds the
+       edges of release 2.1, and no run of release 2.2 has been made
    * - U4
      - The skew limit did not say whether arrivals are derated. With the 5%
        derate on both ends a 100 ps window reads 105 ps, and with late and
@@ -773,13 +778,15 @@ interface change of release 2.1, have a section of their own below.
      - ``WALK_LIMIT`` refuses well-formed messages, where the requirements
        name only depth and table-count limits.
      - low
-     - A stated deviation, with its reason in the specification's section
-       "Walk limit": without a bound one message can hold a walker for about
-       1.6 s (section "Walk limit off"). From release 2.1, ``MAX_ITEMS`` at 0
-       turns the limit off, so the deviation concerns only the reset value of
-       16,384, which software that trusts its traffic writes to 0.
-     - ``test=walk`` of release 2.1 (walks of ``items_off/long`` at 0 past
-       65,535 items to ``PASS``, ``DEPTH`` and ``TABLE_COUNT``)
+     - Fixed in release 2.2. ``MAX_ITEMS`` resets to 0, which turns the walk
+       limit off, so after an AXI reset a walk has only the depth and
+       table-count limits. Software that wants a bound on the time that one
+       message can hold a walker (about 1.6 s without one, specification
+       section "Walk limit off") writes 1 to 65,535, and only then is a
+       well-formed message refused for its items.
+     - ``test=walk`` of release 2.1 (walks of ``items_off/long`` written to
+       0, past 65,535 items to ``PASS``, ``DEPTH`` and ``TABLE_COUNT``); no
+       run of release 2.2 has walked a message at the reset value
    * - Y19
      - A walker's wait for its slot was given as at most
        ``WALKERS_PER_SLICE - 1`` cycles, which a commit taking the slot
@@ -886,10 +893,9 @@ open in release 2.1.
      - medium
      - Fixed. Both sections now use the costs of section "Walk limit" (29.1
        and 10.1 cycles), every row of the table is marked an estimate, and
-       the figure that the reset value of 16,384 rests on is now 1.6 s in
-       the specification and the integration notes. The 4.0 cycles stays as
-       the measured figure of one shape. The reset value stands, for the same
-       reason as before.
+       the figure that the choice of a bound rests on is now 1.6 s in the
+       specification and the integration notes. The 4.0 cycles stays as the
+       measured figure of one shape.
      - none beyond the 66,190 items of ``tests/cases/items_off``; the
        walker bench's widest one-table walk (129,192 cycles) lies inside the
        first row's 330,800; open
@@ -901,7 +907,7 @@ open in release 2.1.
      - Fixed. The example is now a root of 16 vectors of tables, all on one
        vector of 256 elements that point at one table of four string fields,
        at depth 3. Without a bound it fails ``TABLE_COUNT`` at the 4,096th
-       table after item 20,487, at the reset value ``WALK_LIMIT`` at item
+       table after item 20,487, at a bound of 16,384 ``WALK_LIMIT`` at item
        16,385, and without the strings ``TABLE_COUNT`` after item 4,111.
      - the reference model, which gives all three verdicts and the chain's
        ``DEPTH`` after item 160; no case set holds the example

@@ -356,8 +356,10 @@ and in either order. Each is synchronized inside on assertion and on release.
 A single pulse of at least 18.8 ns on both pins meets both minimums. While
 either reset is active, ``msg_ready`` and the AXI readies are low, and they
 rise again a few cycles after the later reset ends, as "Salado-MV interface",
-section "Resets", gives to the edge. In ``test_mode`` the reset pins act on the
-logic directly, without the synchronizers, so the tester controls reset.
+section "Resets", gives to the edge. ``BVALID`` and ``RVALID`` are low whenever
+``s_axil_aresetn`` is low, falling with the pin through one gate each. In
+``test_mode`` the reset pins act on the logic directly, without the
+synchronizers, so the tester controls reset.
 
 Programming
 -----------
@@ -388,31 +390,32 @@ Three limits are latched with each message's first beat.
      - tables opened per message
    * - ``MAX_ITEMS``
      - 0x01C
-     - 16,384
+     - 0
      - items of a walk, 1 to 65,535 in bits 15:0 (bits 31:16 read as zero),
-       with 0 turning the limit off from release 2.1
+       with 0 turning the limit off
 
 A limit write takes effect for the messages whose first beat is accepted after
 the ``clk`` edge at which the write's ``BVALID`` rises, whether ``BREADY`` is
 high or not. A message in flight keeps the limits that it was latched with,
 so software can change them between messages without a pause. The AXI reset
-returns all three to their reset values. With ``MAX_ITEMS`` at its reset value
-the block behaves at its ports as release 1.2 did, in every cycle, except that
-an access to 0x01C now answers ``OKAY`` and reaches the register, where
-release 1.2 answered ``SLVERR`` and read zero. From release 2.1 an access to
-0x028 differs as well.
+returns all three to their reset values. With ``MAX_ITEMS`` at 16,384 the block
+behaves at its ports as release 1.2 did, in every cycle, except for an access
+to 0x01C or 0x028, where release 1.2 answered ``SLVERR`` and read zero, and for
+``BVALID`` and ``RVALID`` as an AXI reset begins ("Salado-MV interface",
+section "Changes from release 2.1").
 
-``REVISION`` at 0x028 reads 0x0000_0201 in release 2.1, the major release in
-bits 15:8 and the minor in bits 7:0. Software reads it before it relies on
-anything that release 2.1 added, and decides on the data alone, where bits
-15:0 at 0x0201 or more mean release 2.1 or later. Every earlier release
-answers ``SLVERR`` there and reads zero. A processor that takes an error
-response on a load as a bus fault would stop the driver on exactly the
-releases that the read is meant to find. The chip must therefore return an
-error response on this read to software without a fault, or give software a
-path to ``REVISION`` that ignores ``RRESP``. This is a limit of the design,
-which has no register that every release answers with ``OKAY`` and can add
-none in a metal-only change.
+``REVISION`` at 0x028 reads 0x0000_0202 in release 2.2, the major release in
+bits 15:8 and the minor in bits 7:0. Software reads it before it relies on the
+reset value of ``MAX_ITEMS`` or on 0 there turning the limit off, and decides
+on the data alone. Bits 15:0 at 0x0201 or more mean that 0 turns the limit off.
+At 0x0202 ``MAX_ITEMS`` resets to 0, and at 0x0201 (release 2.1) to 16,384.
+Every release before 2.1 answers ``SLVERR`` there and reads zero. A processor
+that takes an error response on a load as a bus fault would stop the driver on
+exactly the releases that the read is meant to find. The chip must therefore
+return an error response on this read to software without a fault, or give
+software a path to ``REVISION`` that ignores ``RRESP``. This is a limit of the
+design, which has no register that every release answers with ``OKAY`` and can
+add none in a metal-only change.
 
 Walk limit
 ~~~~~~~~~~
@@ -421,29 +424,29 @@ A walk may take ``MAX_ITEMS`` items. An item is an offset that the walk
 follows to a table, string, vector or union value, or an element of a vector
 of tables or strings ("Salado-MV interface", section "Walk order"). The item
 after the bound fails with ``WALK_LIMIT`` (0x0D) at the position of its
-offset. A message whose walk takes no item is never stopped. From release
-2.1 ``MAX_ITEMS`` at 0 turns the limit off, and a walk then ends only on its
+offset. A message whose walk takes no item is never stopped. ``MAX_ITEMS`` at
+0, its reset value, turns the limit off, and a walk then ends only on its
 other checks, with its length bounded by ``MAX_TABLES`` and the buffer. In
 release 2.0, 0 made the first item of a walk fail.
 
-Note that this limit refuses well-formed messages. A message whose shared
-offsets lead the walk through the same strings or vectors again and again
-fails once it passes ``MAX_ITEMS`` items, even though every offset in it is
-valid. For example, at the reset value a root table whose 16 fields all point
-at one vector of 1,024 strings takes 16 x 1,025 = 16,400 items and fails,
-while the same message with 1,023 strings takes exactly 16,384 and passes.
-The requirements name only depth and table-count limits, so this is a
-deviation ("Salado-MV design review", finding Y18). We keep it because without
-a bound one message can hold a walker for up to about 1.6 s, and eight such
-messages stop the port for that long ("Salado-MV specification", section
-"Walk limit off"). Software that trusts its traffic can raise it to 65,535, at
-which a walk can hold its walker for about 739,700 cycles (0.87 ms), an
-estimate that no run has checked. On release 2.1 it can instead read
-``REVISION``, write 0 and bound the time through ``MAX_TABLES``. An AXI reset
-sets ``MAX_ITEMS`` back to 16,384, so 0 is written again after one.
+With the limit off, one message with shared offsets can hold a walker for up
+to about 1.6 s at the reset value of ``MAX_TABLES``, and eight such messages
+stop the port for that long ("Salado-MV specification", section "Walk limit
+off"). Software that does not trust its traffic therefore writes a bound, or
+lowers ``MAX_TABLES``. Note that a bound refuses well-formed messages. A
+message whose shared offsets lead the walk through the same strings or vectors
+again and again fails once it passes ``MAX_ITEMS`` items, even though every
+offset in it is valid. For example, at a bound of 16,384 a root table whose 16
+fields all point at one vector of 1,024 strings takes 16 x 1,025 = 16,400
+items and fails, while the same message with 1,023 strings takes exactly
+16,384 and passes. At 65,535 a walk can hold its walker for about 739,700
+cycles (0.87 ms), an estimate that no run has checked. An AXI reset sets
+``MAX_ITEMS`` back to 0, so a bound is written again after one. Software
+written for release 2.0 or 2.1 that relied on their reset value of 16,384 must
+write that bound itself.
 
 Software written for release 2.0 must take care with 0. There it refused every
-message that reaches an item, and on release 2.1 it turns the limit off, so
+message that reaches an item, and from release 2.1 it turns the limit off, so
 such software gets long walks instead of refusals, and no value refuses every
 item any more (``MAX_TABLES`` at 0 still refuses every message that reaches its
 root table). Only bits 15:0 of ``MAX_ITEMS`` are kept, so a driver that

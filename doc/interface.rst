@@ -232,7 +232,7 @@ zero, ignores writes, and answers ``SLVERR``. Every listed address answers
    * - 0x01C
      - ``MAX_ITEMS``
      - RW
-     - 16384
+     - 0
      - bits 15:0, limit on walk items per message, 1 to 65,535, with 0
        turning the limit off
    * - 0x020
@@ -248,8 +248,8 @@ zero, ignores writes, and answers ``SLVERR``. Every listed address answers
    * - 0x028
      - ``REVISION``
      - RO
-     - 0x0000_0201
-     - bits 15:8 major release (2), bits 7:0 minor release (1), bits 31:16
+     - 0x0000_0202
+     - bits 15:8 major release (2), bits 7:0 minor release (2), bits 31:16
        reserved
 
 A write to ``SCHEMA_HI`` stores the word and then writes the 64-bit row
@@ -273,32 +273,39 @@ on its other checks (section "Check table" gives what then bounds its length).
 Only bits 15:0 are kept, so a write of 0x0001_0000 also turns the limit off.
 Software that computes a bound must therefore clamp it to 65,535. Each message
 takes the limit as it stood when its first beat was accepted, off or on, as it
-takes the other two limits. The reset value of 16,384 is the fixed bound of
-release 1.2, so the limit is on after an AXI reset. With the limit off, the
-time for which one message can hold a walker grows with ``MAX_TABLES``
-("Salado-MV specification", section "Walk limit off"), and only a core reset
-ends such a walk (section "Where requests meet").
+takes the other two limits. The reset value is 0, so after an AXI reset the
+limit is off and only ``MAX_DEPTH``, ``MAX_TABLES`` and the buffer bound a
+walk. Software that wants an item bound writes it after every AXI reset. With
+the limit off, the time for which one message can hold a walker grows with
+``MAX_TABLES`` ("Salado-MV specification", section "Walk limit off"), and only
+a core reset ends such a walk (section "Where requests meet").
 
 ``REVISION`` gives the release of the block as a major and a minor number and
-reads 0x0000_0201 in release 2.1. It is a constant. A write answers ``OKAY``
+reads 0x0000_0202 in release 2.2. It is a constant. A write answers ``OKAY``
 and changes nothing, as a write to ``STATUS`` does, and no reset changes it.
 Bits 31:16 are reserved and read as zero. Every later release, a metal-only
 revision included, takes a higher number in bits 15:0 (a new minor number at
 least), keeps ``REVISION`` at 0x028 and keeps 0 in ``MAX_ITEMS`` meaning "off".
 
-Software reads ``REVISION`` before it writes 0 to ``MAX_ITEMS`` meaning "off",
-and it decides on the read data alone. Bits 15:0 at 0x0201 or more mean that 0
-turns the limit off. No earlier release has a register at 0x028, and each of
-them reads zero there and answers ``SLVERR`` (section "Changes from release
-2.0"). Many processors take an error response on a load as a bus fault, so the
-probe must be made where that response cannot stop the driver. The chip must
-return an error response on this read to software without a fault, or
-software must read ``REVISION`` through a path that ignores ``RRESP``. On a read
-of zero the driver can tell the earlier releases apart by ``MAX_ITEMS`` after
-an AXI reset. Release 2.0 reads 16,384 there, and in it 0 makes the first item
-of a walk fail and 65,535 is the widest bound. Release 1.2 reads zero and
-answers ``SLVERR`` at 0x01C, and its walks have a fixed bound of 16,384.
-Releases before 1.2 have no walk limit.
+Software reads ``REVISION`` before it relies on the value of ``MAX_ITEMS``
+after an AXI reset or writes 0 there meaning "off", and it decides on the read
+data alone. Bits 15:0 at 0x0201 or more mean that 0 turns the limit off, and
+they give the reset value of ``MAX_ITEMS``:
+
+* 0x0202 (release 2.2): ``MAX_ITEMS`` resets to 0, so the limit is off.
+* 0x0201 (release 2.1): ``MAX_ITEMS`` resets to 16,384.
+* zero: release 2.0 or earlier. None of them has a register at 0x028, and
+  each reads zero there and answers ``SLVERR``.
+
+Many processors take an error response on a load as a bus fault, so the probe
+must be made where that response cannot stop the driver. The chip must return
+an error response on this read to software without a fault, or software must
+read ``REVISION`` through a path that ignores ``RRESP``. On a read of zero the
+driver can tell the earlier releases apart by ``MAX_ITEMS`` after an AXI
+reset. Release 2.0 reads 16,384 there, and in it 0 makes the first item of a
+walk fail and 65,535 is the widest bound. Release 1.2 reads zero and answers
+``SLVERR`` at 0x01C, and its walks have a fixed bound of 16,384. Releases
+before 1.2 have no walk limit.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -308,19 +315,18 @@ for one cycle, when both ``AWVALID`` and ``WVALID`` are high and no write
 response is outstanding. It takes one read at a time, and ``RVALID`` follows the
 accepted read. Reads and writes are independent. A read accepted in the same
 cycle as a write to the same register returns the old value. Every ready stays
-low while either reset is active.
+low while either reset is active, and ``BVALID`` and ``RVALID`` are low while
+``s_axil_aresetn`` is low (section "Resets").
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 had no register at 0x01C. An access there answered ``SLVERR``, and
 a read returned zero. Release 2.0 answers ``OKAY`` and reads and writes
-``MAX_ITEMS`` there. With ``MAX_ITEMS`` at its reset value, every output of
-release 2.0 is the same as in release 1.2 in every cycle, except the response
-and the read data of an access to 0x01C. Release 2.1 also answers an access to
-0x028 (section "Changes from release 2.0"), so at the reset value it differs
-from release 1.2 at both addresses. Release 2.1 is compared with release 2.0,
-and release 2.0 with release 1.2.
+``MAX_ITEMS`` there. With ``MAX_ITEMS`` at 16,384, release 2.0's reset value,
+every output of release 2.0 is the same as in release 1.2 in every cycle,
+except the response and the read data of an access to 0x01C. Each later
+release differs from the one before it only as the sections below give.
 
 Changes from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,12 +365,50 @@ Software written for release 2.0 must note three differences:
   release 2.0 refused every message that reached an item. A driver that
   computes a bound clamps it to 65,535.
 
-When no first beat is accepted with ``MAX_ITEMS`` at 0, every output of the
-block is the same as in release 2.0 in every cycle, except the response and
-read data of an access to 0x028. A walk latched at 0 that reaches an item runs
-on where release 2.0 ended it, so its verdict differs, and it leaves its
+When no first beat is accepted with ``MAX_ITEMS`` at 0, every output of
+release 2.1 is the same as in release 2.0 in every cycle, except the response
+and read data of an access to 0x028. A walk latched at 0 that reaches an item
+runs on where release 2.0 ended it, so its verdict differs, and it leaves its
 walker busy for longer. From the cycle in which release 2.0 would have sent
 its verdict, the verdict stream, the choice of walkers and with them
+``msg_ready`` and ``STATUS.IDLE`` can differ as well.
+
+Changes from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 changes the three behaviours below and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - case
+     - release 2.1
+     - release 2.2
+   * - ``MAX_ITEMS`` after an AXI reset
+     - 16,384
+     - 0, the walk limit off
+   * - read of 0x028
+     - ``OKAY``, data 0x0000_0201
+     - ``OKAY``, data 0x0000_0202
+   * - ``BVALID`` and ``RVALID`` when ``s_axil_aresetn`` falls in
+       functional use
+     - low just after the second ``axi_clk`` edge that samples the pin low
+     - low with the pin
+
+At the reset values, release 2.1 refuses a well-formed message whose walk
+takes more than 16,384 items with ``WALK_LIMIT``, and release 2.2 walks it to
+its own verdict. The example of section "Walk order" with 1,024 elements is
+one. Software written for release 2.1 that relies on the reset value writes
+16,384 itself on release 2.2.
+
+Every output of release 2.2 is the same as in release 2.1 in every cycle
+except in three cases: the read data of 0x028, ``BVALID`` and ``RVALID`` from
+the fall of ``s_axil_aresetn`` to the edge at which release 2.1 gates them, and,
+between an AXI reset and the next write of ``MAX_ITEMS``, the read data of
+0x01C and every walk latched in that time that reaches item 16,385. Such a walk
+runs on where release 2.1 ended it, and from the cycle in which release 2.1
+would have sent its verdict, the verdict stream, the choice of walkers,
 ``msg_ready`` and ``STATUS.IDLE`` can differ as well.
 
 Schema
@@ -457,15 +501,14 @@ With ``MAX_ITEMS`` at 3, a root table whose fields 0 to 3 point at valid
 strings takes fields 0, 1 and 2 as items 1 to 3 and fails with ``WALK_LIMIT``
 at ``F`` of field 3, whatever its uoffset holds.
 
-At the reset value of 16,384, take a root table whose 16 fields are vectors of
-strings, all with uoffsets to one vector at ``X`` of 1,024 elements, each of
-which points at one empty string. Every field is one item and each of its
-1,024 elements is another, so field ``k`` covers items ``1025k + 1`` to
-``1025k + 1025``. Item
+Take a root table whose 16 fields are vectors of strings, all with uoffsets
+to one vector at ``X`` of 1,024 elements, each of which points at one empty
+string. Every field is one item and each of its 1,024 elements is another, so
+field ``k`` covers items ``1025k + 1`` to ``1025k + 1025``. At the reset value
+of 0 the message passes after 16,400 items. With ``MAX_ITEMS`` at 16,384, item
 16,385 is element 1,008 of the last field's pass over the vector, and the
 message fails with ``WALK_LIMIT`` at ``X + 4036``. With 1,023 elements the walk
-follows exactly 16,384 items and passes. With ``MAX_ITEMS`` at 0 the message of
-1,024 elements passes after 16,400 items.
+follows exactly 16,384 items and passes at that bound.
 
 Check table
 ~~~~~~~~~~~
@@ -746,17 +789,17 @@ second table below gives every edge.
        drops beats until one with ``msg_first``. Registers and the schema keep
        their contents, so the first message after the reset is latched with
        the ``MAX_DEPTH``, ``MAX_TABLES`` and ``MAX_ITEMS`` written before it,
-       and a limit turned off by 0 stays off.
-       A schema commit in progress completes after the reset
-       ends, and its ``BVALID`` waits for it. Every AXI ready is low while the
-       reset is active.
+       a bound or 0 alike. A schema commit in progress completes after the
+       reset ends, and its ``BVALID`` waits for it. Every AXI ready is low
+       while the reset is active.
    * - ``s_axil_aresetn`` alone
      - 8 ``axi_clk`` cycles
      - Every register returns to its reset value, which clears ``PAUSE`` and
        every type-valid bit and sets ``MAX_DEPTH``, ``MAX_TABLES`` and
-       ``MAX_ITEMS`` to 32, 4095 and 16,384. A walk limit turned off by 0 is
-       therefore on again, and software that runs with it off writes 0 once
-       more. An AXI transfer in progress ends without a response. A schema
+       ``MAX_ITEMS`` to 32, 4095 and 0. The walk limit is therefore off, and
+       software that runs with an item bound writes it again. ``BVALID`` and
+       ``RVALID`` are low while the pin is low, and an AXI transfer in
+       progress ends without a response. A schema
        commit in progress is either dropped or
        written whole into all four copies, with the row and ``SCHEMA_ROW``
        that it was given, and which one depends on the cycle. It marks no type
@@ -783,8 +826,9 @@ edge is either also an ``axi_clk`` edge (phase A) or lies between two
 ``axi_clk`` edges (phase B). The fall and the rise each have their own phase.
 The AXI synchronizer acts only at ``axi_clk`` edges, so in phase B every AXI
 port, and ``msg_ready`` through the AXI reset, changes one ``clk`` edge later
-than in phase A. ``rst_n`` is synchronized on ``clk``, and under it only the
-AXI readies depend on the phase. They close at the first ``axi_clk`` edge after
+than in phase A. The fall of ``BVALID`` and ``RVALID`` is the one exception,
+because they fall with the pin. ``rst_n`` is synchronized on ``clk``, and under
+it only the AXI readies depend on the phase. They close at the first ``axi_clk`` edge after
 the core synchronizer's output falls, and they reopen through two more
 ``axi_clk`` registers, which puts phase A one edge later on the rise.
 
@@ -806,8 +850,8 @@ the core synchronizer's output falls, and they reopen through two more
      - 7
    * - ``BVALID`` and ``RVALID`` low from this edge after the fall
      - unaffected
-     - 4
-     - 5
+     - with the pin
+     - with the pin
    * - logic behind the ports reset at this edge after the fall
      - 4 at the top, 5 in the slices
      - 7
@@ -859,27 +903,21 @@ is written after ``msg_ready`` has closed, and one taken at edge 5 or 6 is
 dropped by the reset. Software therefore treats a write without a response as
 not done, and writes the limits again after the reset.
 
-``BVALID`` and ``RVALID`` are gated by the synchronized AXI reset, ahead of the
-rest of the AXI logic. Counting ``axi_clk`` edges from the first one that
-samples ``s_axil_aresetn`` low as edge 1, both outputs fall just after edge 2 in
-either phase. A core reset alone does not touch them. After an AXI reset both
-stay low until a transfer accepted after the reset is answered. Counting again
-from the first ``axi_clk`` edge that samples the pin high, a write or a read
-offered in the first cycle after the reset is accepted at edge 5 and its valid
-output is first seen high at edge 7. In ``clk`` edges the output rises just
-after the edge in the last row of the table, which is the earliest that either
-output can rise.
+``BVALID`` and ``RVALID`` are low whenever ``s_axil_aresetn`` is low, in
+functional use and in ``test_mode``, as "AMBA AXI and ACE Protocol
+Specification", section A3.1.2 "Reset", asks of a slave. Each is the AND of its
+response register with the pin and with the synchronized reset, so it falls
+with the pin, with no clock edge needed. The pin reaches these two outputs
+through one gate each and no register other than its synchronizer. A core reset
+alone does not touch them.
 
-For a synchronous slave the AXI rule would have both outputs low from edge 1.
-The pin is asynchronous, though, and may reach nothing but the first flop of
-its synchronizer, whose output can be metastable and feeds only the second
-flop. The second flop, at edge 2, holds the earliest clean copy of the pin.
-Gating the outputs with the pin itself would put an unregistered path from an
-asynchronous pin into the AXI domain, which the reset scheme rules out
-("Salado-MV design review", finding S5). The outputs are therefore one
-``axi_clk`` cycle later than the rule. A response seen at edge 1 or 2 comes
-from the logic about to be reset, and the fabric, which is in reset itself,
-must not count it.
+After an AXI reset both outputs stay low until a transfer accepted after the
+reset is answered. The synchronized reset holds them low until the response
+registers are cleared, so they rise again only through the synchronizer. Counting ``axi_clk`` edges from the first one that samples the
+pin high, a write or a read offered in the first cycle after the reset is
+accepted at edge 5 and its valid output is first seen high at edge 7. In
+``clk`` edges the output rises just after the edge in the last row of the
+table, which is the earliest that either output can rise.
 
 In ``test_mode`` the reset pins act on the logic directly, without
-synchronizers, and both valid outputs follow the AXI pin without delay.
+synchronizers.

@@ -207,7 +207,8 @@ Walk limit
 "Salado-MV interface", section "Walk order", counts. Without a bound a message
 with shared offsets can hold a walker for up to about 1.6 s (section "Walk
 limit off"), and eight such messages in a row stop the block's 200G port for
-that long. From release 2.1 software can turn the bound off by writing 0.
+that long. The register resets to 0, which leaves the bound off, and software
+that does not trust its traffic turns it on by writing 1 to 65,535.
 
 Each walker latches ``MAX_ITEMS`` with the message's first beat, and its
 engine loads a 16-bit down count with it when the walk starts. The engine takes
@@ -280,31 +281,31 @@ win.
 The count adds no cycle to any item and no logic to the hop loop's add or
 compare, nor to the schema lookup. A message under the bound therefore gets
 the verdict that it would get with no bound, in the same cycle, and with
-``MAX_ITEMS`` at its reset value release 2.0 behaves as release 1.2 did
-("Salado-MV interface", section "Changes from release 1.2", which also gives
-the one further difference of release 2.1). A message that would fail late
-without a bound, after more than ``MAX_ITEMS`` items, fails earlier with
+``MAX_ITEMS`` at 16,384 the block behaves as release 1.2 did, apart from the
+differences that "Salado-MV interface", section "Changes from release 1.2",
+and the sections after it give. A message that would fail late without a
+bound, after more than ``MAX_ITEMS`` items, fails earlier with
 ``WALK_LIMIT``.
 
 For example, take a root table whose 16 fields are vectors of tables, all
 pointing at one vector of 256 elements, and let every element point at one
-table that holds four string fields. The tables sit at depth 3, so at its
-reset value ``MAX_DEPTH`` plays no part. Each root field takes
-1 + 256 x 5 = 1,281 items and opens 256 tables. Without an item bound,
-element 254 of field 15 is item 20,487 and opens the 4,096th table, which
-fails ``TABLE_COUNT``. At the reset value, element 202 of field 12 is item
-16,384, and the first string field of the table that it opens is item 16,385,
-so the message fails with ``WALK_LIMIT`` at that field's ``F`` instead. If the
-shared table holds no strings, the 4,096th table opens at item 4,111 and
-``TABLE_COUNT`` stands. The message takes about 1.2 KB, and the reference
-model gives these verdicts.
+table that holds four string fields. The tables sit at depth 3, so at its reset
+value ``MAX_DEPTH`` plays no part. Each root field takes 1 + 256 x 5 = 1,281
+items and opens 256 tables. Without an item bound, as after an AXI reset,
+element 254 of field 15 is item 20,487 and opens the 4,096th table, which fails
+``TABLE_COUNT``. At a bound of 16,384, element 202 of field 12 is item 16,384,
+and the first string field of the table that it opens is item 16,385, so the
+message fails with ``WALK_LIMIT`` at that field's ``F`` instead. If the shared
+table holds no strings, the 4,096th table opens at item 4,111 and
+``TABLE_COUNT`` stands. The message takes about 1.2 KB, and the reference model
+gives these verdicts.
 
-The reset value follows from the buffer. Every offset that a walk follows is
-a 4-byte word at a multiple of 4, and byte 0 holds the root uoffset, so a walk
+For traffic that is not trusted we suggest 16,384, the fixed bound of release
+1.2, which follows from the buffer. Every offset that a walk follows is a
+4-byte word at a multiple of 4, and byte 0 holds the root uoffset, so a walk
 that follows no word twice follows at most 2,047 items. Real messages share
 strings and tables, and we allow each word to be followed eight times on
-average. Rounding 8 x 2,047 up to 2^14 gives 16,384, the fixed bound of
-release 1.2.
+average. Rounding 8 x 2,047 up to 2^14 gives 16,384.
 
 The bound also sets the longest walk. An item that opens a table costs the
 most, because the table's 16 field slots are checked behind it, and we measured
@@ -324,7 +325,7 @@ open a table, and a walk of ``M`` items takes at most about
    * - ``MAX_ITEMS``
      - longest walk, cycles
      - at 850 MHz
-   * - 16,384 (reset value)
+   * - 16,384
      - 119,165 + 124,119, about 243,300
      - 286 us
    * - 65,535 (largest value)
@@ -333,7 +334,7 @@ open a table, and a walk of ``M`` items takes at most about
 
 Below 4,095 every item may open a table, and a walk takes at most about
 29.1 x ``M`` cycles. These are estimates from per-item costs measured on the
-testbench, not a proof. At the reset value the slowest walk that we found
+testbench, not a proof. At a bound of 16,384 the slowest walk that we found
 reaches 234,762 cycles (276 us) at exactly 16,384 items, one cycle more or less
 by where its last beat falls, and the testbench's walk run fails if a walk of
 its messages takes more than 234,762 cycles. The run is deterministic, so its
@@ -346,21 +347,21 @@ items has been run, so its figure rests on the per-item costs alone. Software
 that raises ``MAX_ITEMS`` to 65,535 accepts that one message can hold a walker
 for up to about 870 us, and eight such messages the whole block.
 
-The bound is a policy that software sets. At the reset value a well-formed
-message that shares more than that is refused. The requirements name only the
-depth and table-count limits, so this refusal is a deviation of our own, and
-from release 2.1 it stands only while ``MAX_ITEMS`` holds a bound. We keep
-16,384 as the reset value because without a bound one message can hold a walker
-for up to about 1.6 s. Software that trusts its traffic writes 0 and gets the
-walk that the requirements define. For example, 500 record tables that each
-point at one shared vector of 40 strings make 21,001 items from 1,041 offset
-words, and fail with ``WALK_LIMIT`` in the pass over the vector made for record
-index 390 (the 391st), at its second string element (``E`` = ``V`` + 8, with
-``V`` the vector's position). With ``MAX_ITEMS`` at 21,001 or more, or at 0,
-the same message passes. A bound taken from ``MAX_TABLES`` was not chosen,
-because software lowers ``MAX_TABLES`` for untrusted traffic and a message with
-few tables but many strings would then fail. The bound reaches every slice on
-an input of its own, ``beat_max_items``, beside the other two limits (section
+The bound is a policy that software sets. The requirements name only the depth
+and table-count limits, so after an AXI reset, with ``MAX_ITEMS`` at 0, a walk
+has those limits alone and no well-formed message is refused for its items. A
+core reset alone keeps whatever software wrote. Once software writes a bound, a
+well-formed message that shares more than that is refused, which software
+accepts in exchange for a bound on the time that one message can hold a walker.
+For example, 500 record tables that each point at one shared vector of 40
+strings make 21,001 items from 1,041 offset words. At a bound of 16,384 they
+fail with ``WALK_LIMIT`` in the pass over the vector made for record index 390
+(the 391st), at its second string element (``E`` = ``V`` + 8, with ``V`` the
+vector's position). With ``MAX_ITEMS`` at 21,001 or more, or at 0, the same
+message passes. A bound taken from ``MAX_TABLES`` was not chosen, because
+software lowers ``MAX_TABLES`` for untrusted traffic and a message with few
+tables but many strings would then fail. The bound reaches every slice on an
+input of its own, ``beat_max_items``, beside the other two limits (section
 "Slice and top protocol").
 
 Walk limit off
@@ -379,13 +380,14 @@ first item failed. Loading it low instead is the whole change in the slice,
 and a bound of 1 to 65,535 behaves as in release 2.0 because that load was low
 for those bounds already.
 
-A message takes 0 as it takes any bound, and each reset treats 0 as any other
-value ("Salado-MV interface", sections "Registers" and "Resets"). One
-consequence needs care. Nothing but its own checks and a core reset ends a
-walk latched at 0. A bound written later does not reach it, and an AXI
-reset leaves it running, because walks in flight keep their latched limits. A
-core reset ends it together with every other message in flight on all eight
-walkers, so software that has to stop one long walk loses the others too.
+A message takes 0 as it takes any bound. 0 is the value after an AXI reset, and
+a core reset keeps whatever was written ("Salado-MV interface", sections
+"Registers" and "Resets"). One consequence needs care. Nothing but its own
+checks and a core reset ends a walk latched at 0. A bound written later does
+not reach it, and an AXI reset leaves it running, because walks in flight keep
+their latched limits. A core reset ends it together with every other message in
+flight on all eight walkers, so software that has to stop one long walk loses
+the others too.
 
 "Salado-MV interface", section "Check table", shows that with the limit off a
 walk takes at most 32,752 items for each table that it opens, 16 fields with
@@ -435,11 +437,11 @@ field of the third on one vector of 1,940 empty strings, that message takes
 off have about 66,000 items (the sets of ``tests/cases/items_off``), so the
 larger figures rest on the per-item costs alone.
 
-Software that turns the limit off for traffic that it does not fully trust
-therefore lowers ``MAX_TABLES`` to bound the time. At the reset values of the
-other limits, one message can hold a walker for up to about 1.6 s, and eight
-such messages the whole block. Software that needs a bound on time and also
-messages with many tables keeps a bound in ``MAX_ITEMS`` instead.
+At the reset values of all three limits, one message can hold a walker for up
+to about 1.6 s, and eight such messages the whole block. Software that leaves
+the limit off for traffic that it does not fully trust therefore lowers
+``MAX_TABLES`` to bound the time. Software that needs a bound on time and also
+messages with many tables writes a bound to ``MAX_ITEMS`` instead.
 
 Hop loop
 ~~~~~~~~
@@ -596,12 +598,12 @@ Revision register
 
 ``REVISION`` at 0x028 holds the release number that "Salado-MV interface",
 section "Registers", defines, with its rule for later releases. Software reads
-it before it writes 0 to ``MAX_ITEMS`` meaning "off".
+it to learn the reset value of ``MAX_ITEMS`` and whether 0 there means "off".
 
 The register has no flop. ``salado_pkg`` builds the value from
 ``REVISION_MAJOR`` and ``REVISION_MINOR``, and ``axil_regs`` lists 0x028 in
 both of its address decodes, which compare all 12 address bits. In gates the
-value is its two set bits (bits 9 and 0). The read decode of 0x028 is ORed
+value is its two set bits (bits 9 and 1). The read decode of 0x028 is ORed
 into the next state of those two bits of the read data register, and the other
 30 bits read zero there as they do at an address that is not listed. The read
 decode also joins ``read_listed``, which sets the read response, and the write
@@ -612,9 +614,10 @@ it. Each bit of the value is one OR term between the decode and one read data
 flop, so a revision rewires those terms with spare cells. A bit that becomes 1
 gets the decode through a spare gate into its flop's input, and a bit that
 becomes 0 loses its term, and the freed gate has its inputs tied as a spare.
-A value of 0x0000_0202, for example, would move the term from bit 0 to bit
-1. Neither the decode nor any flop changes, and the spare groups hold the
-inverters, NAND2 and NOR2 that such an OR needs (section "Spare cells").
+Release 2.2's value, 0x0000_0202, moves the term of release 2.1's value from
+bit 0 to bit 1. Neither the decode nor any flop changes, and the spare groups
+hold the inverters, NAND2 and NOR2 that such an OR needs (section "Spare
+cells").
 Because every revision takes a new minor number, a metal fix never needs a
 third level, and bits 31:16 keep no term.
 
@@ -1693,7 +1696,9 @@ both assertion and release, with no asynchronous reset. All other flops have a
 synchronous reset or none. In ``test_mode`` the synchronizer output is bypassed
 by the pin, and the tester controls reset directly. The core reset reaches the
 slices as ``rst_n`` and is registered again by ``slice_ports``. Each domain
-sees the other's reset only through a register. ``msg_ready`` is a flop that is
+sees the other's reset only through a register. The AXI reset pin also gates
+``BVALID`` and ``RVALID`` directly, one AND gate each, so that both are low
+whenever the pin is low. It reaches no register other than its synchronizer. ``msg_ready`` is a flop that is
 low while either synchronized reset is active, and so are the AXI readies. The
 ports close on each synchronizer's output, and the logic behind them resets
 from a register behind it (``reset_delay``), one cycle later in its own clock,
@@ -1975,7 +1980,7 @@ reason from a report, a review or a failing test, and its commit names that
 reason.
 
 The top's AXI response path changed after the freeze, in commit ``e93675e``,
-for design review finding U3. ``BVALID`` and ``RVALID`` are now gated by the
+for design review finding U3. ``BVALID`` and ``RVALID`` were gated by the
 synchronized AXI reset, and only ``axil_regs`` and the top module changed. The
 slice RTL (``verifier_slice`` and every module under it) is unchanged, so the
 slice's sign-off still applies. The top's layout runs up to R6 were made
@@ -2004,6 +2009,12 @@ Release 2.1 changes the RTL again for two functions, ``MAX_ITEMS`` at 0 and
 ``REVISION``, and reaches the layout as a metal-only ECO (section "Release 2.1
 ECO"). The sources stay as release 2.0 built them, so make still rebuilds
 release 2.0's layouts as the ECO's base.
+
+Release 2.2 is a second metal-only ECO on release 2.0, with its RTL change as
+a patch on release 2.1's. It changes the top alone: ``BVALID`` and ``RVALID``
+are ANDed with the AXI reset pin (design review finding U3), ``MAX_ITEMS``
+resets to 0 (finding Y18), and ``REVISION`` reads 0x0000_0202. The slice is as
+in release 2.1.
 
 Walk limit ECO
 --------------
