@@ -98,10 +98,14 @@ ignored. The sender must keep a beat and its sideband stable while
 * A beat without ``msg_first`` that arrives while no message is in progress is
   accepted and dropped. This is how the ingress resynchronizes after a core
   reset.
-* While no message is in progress, ``msg_ready`` is high only when a walker is
-  free, ``PAUSE`` is clear and neither reset is active. Once a message has
-  started, ``msg_ready`` stays high for its remaining beats, except while a
-  reset is active, so a pause never stops a message halfway.
+* While no message is in progress, ``msg_ready`` is high when, and only when,
+  a walker is free, ``PAUSE`` is clear and neither reset is active, as they
+  stood one ``clk`` edge before (section "Resets" gives the reset edges). A
+  walker is free once its verdict has entered the two-entry queue in front of
+  ``vrd_valid``, from the ``clk`` edge after the one at which it enters, and a
+  message takes its walker at the edge that accepts its first beat. Once a
+  message has started, ``msg_ready`` stays high for its remaining beats, except
+  while a reset is active, so a pause never stops a message halfway.
 * Each accepted message gets exactly one verdict, unless a core reset discards
   it.
 
@@ -201,9 +205,11 @@ zero, ignores writes, and answers ``SLVERR``. Every listed address answers
      - ``STATUS``
      - RO
      - live
-     - bit 0 ``IDLE``: no message in progress and every walker free. It
-       reads 1 after a core reset, and an AXI reset alone leaves it as the
-       traffic has it.
+     - bit 0 ``IDLE``: no message in progress and every walker free
+       (section "Ingress stream"). A read returns ``IDLE`` as it stood two
+       ``clk`` edges before the read's handshake, and a state that lasts one
+       cycle is never returned. It reads 1 after a core reset, and an AXI
+       reset alone leaves it as the traffic has it.
    * - 0x008
      - ``MAX_DEPTH``
      - RW
@@ -218,7 +224,8 @@ zero, ignores writes, and answers ``SLVERR``. Every listed address answers
      - ``SCHEMA_ROW``
      - RW
      - 0
-     - bits 7:0, schema row that the next commit writes
+     - bits 7:0, schema row that the next commit writes; a commit leaves it
+       unchanged
    * - 0x014
      - ``SCHEMA_LO``
      - RW
@@ -312,9 +319,14 @@ AXI4-Lite behaviour
 
 The slave takes one write at a time. ``AWREADY`` and ``WREADY`` rise together,
 for one cycle, when both ``AWVALID`` and ``WVALID`` are high and no write
-response is outstanding. It takes one read at a time, and ``RVALID`` follows the
-accepted read. Reads and writes are independent. A read accepted in the same
-cycle as a write to the same register returns the old value. Every ready stays
+response is outstanding. It takes one read at a time, and ``RVALID`` follows
+the accepted read. Reads and writes are independent. ``BVALID`` and ``RVALID``
+are first seen high at the second ``axi_clk`` edge after the handshake, and the
+``BVALID`` of a ``SCHEMA_HI`` write at the sixth, unless a core reset holds the
+commit. A read accepted in the same cycle as a write to the same register
+returns the old value. A read accepted after a write and before that write's
+``BVALID`` rises returns the old value or the new one, and so does a read of
+the ``TYPE_VALID`` bit that a commit of row ``4t+3`` sets. Every ready stays
 low while either reset is active, and ``BVALID`` and ``RVALID`` are low while
 ``s_axil_aresetn`` is low (section "Resets").
 
@@ -784,12 +796,13 @@ second table below gives every edge.
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
      - Every message in flight, partly received, walking or with its verdict
-       queued, is discarded without a verdict. ``vrd_valid`` falls and
-       ``msg_ready`` is low while the reset is active. Afterwards the ingress
-       drops beats until one with ``msg_first``. Registers and the schema keep
-       their contents, so the first message after the reset is latched with
-       the ``MAX_DEPTH``, ``MAX_TABLES`` and ``MAX_ITEMS`` written before it,
-       a bound or 0 alike. A schema commit in progress completes after the
+       queued, is discarded without a verdict. ``vrd_valid`` and
+       ``msg_ready`` are low while the reset is active, from edge 4 of the
+       table below. Afterwards the ingress drops beats until one with
+       ``msg_first``. Registers and the schema keep their contents, so the
+       first message after the reset is latched with the ``MAX_DEPTH``,
+       ``MAX_TABLES`` and ``MAX_ITEMS`` written before it, a bound or 0
+       alike. A schema commit in progress completes after the
        reset ends, and its ``BVALID`` waits for it. Every AXI ready is low
        while the reset is active.
    * - ``s_axil_aresetn`` alone
@@ -844,6 +857,10 @@ the core synchronizer's output falls, and they reopen through two more
      - 4
      - 5
      - 6
+   * - ``vrd_valid`` low from this edge after the fall
+     - 4
+     - unaffected
+     - unaffected
    * - every AXI ready low from this edge after the fall
      - 4 in phase A, 5 in phase B
      - 6

@@ -712,8 +712,10 @@ Throughput
 ----------
 
 The standard message is 1 KB (32 beats) with 24 offsets and 96 scalar fields,
-spread over 8 tables and 16 strings. The target is one such message every 36
-cycles, 42.4 ns at 850 MHz, which is 8192 bits in 42.4 ns or 193 Gb/s.
+spread over 8 tables and 16 strings (the root uoffset, 7 table fields and 16
+string fields, 12 scalars of 1 to 8 bytes in each table, four tables deep).
+The target is one such message every 36 cycles, 42.4 ns at 850 MHz, which is
+8192 bits in 42.4 ns or 193 Gb/s.
 
 .. list-table::
    :header-rows: 1
