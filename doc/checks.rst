@@ -11,7 +11,7 @@ targets of "Salado-MV specification" (section "Targets") that it does not
 measure. Each check reads the database
 that its level signs off, the slice's final one (``build/verifier_slice/final.*``)
 and the top's after its timing ECO (``build/salado_mv/12_eco.*``), and the
-slice views. It prints a ``PASS`` or ``FAIL`` line with the figures of each
+slice views. For a metal-only ECO these are the ECO's databases (below). It prints a ``PASS`` or ``FAIL`` line with the figures of each
 item that it judges, and exits 1 on a miss. The limits are the
 specification's, except two clock goals of release 2.0 (below). A missing
 file, a crash, a time-out or an unparsed line is a failure too.
@@ -28,10 +28,31 @@ example ``make check-flat``. ``CHECK_SLICE_STAGE`` and ``CHECK_TOP_STAGE``
 point the checks at an earlier stage while no final database exists, and
 figures taken that way are not sign-off figures.
 
-Release 2.0 has no ECO, so nothing is rebuilt from an earlier release before
-the checks run. The rebuild and top-frozen checks of release 1.2 and the
-switch ``CHECK_RELEASE`` between releases are gone, and ``check-reset-x`` and
-``check-power`` read the RTL in ``rtl/`` directly, with no patched copy.
+Releases 2.1 and 2.2 are metal-only ECOs on release 2.0. ``make signoff``
+rebuilds release 2.0's layouts, holds them to their checksums (section "Base
+of the metal-only ECO"), patches both levels and signs off the ECO
+configurations. The checks then read the ECO's final databases
+(``build/eco/verifier_slice/final.*`` and ``build/eco/salado_mv/final.*``)
+and the ECO slice's views, and take the utilization and the spare groups'
+floorplan from the release 2.0 base (``ECO_CHECK_VARS`` in
+``scripts/checks.mk``).
+
+The RTL and testbench changes of an ECO are patches in ``eco/``, which make
+applies to a copy under ``build/eco/src`` (``make eco-sources``). While
+``eco/`` holds patches, both reset checks read that copy, so that they judge
+the release being signed off rather than release 2.0. ``check-reset-x``
+reads the patched RTL, memory models and reset testbench, and
+``check-reset-x-netlist`` the patched package, memory models and testbench
+around the ECO's netlists. Each writes the copy first and names in its
+verdict line the sources that it read and the patches that the copy holds,
+for example::
+
+   PASS reset x: no control output unknown after reset (sources: build/eco/src,
+     patches: eco/model_2.1.patch eco/rtl_2.1.patch eco/rtl_2.2.patch eco/tb_2.1.patch)
+
+``RESET_X_SOURCES`` names another copy, and an empty value reads ``rtl/`` and
+``tb/``. ``check-power`` still reads the RTL around each netlist and the
+workload bench from ``rtl/`` and ``tb/``.
 
 Checks
 ------
@@ -66,10 +87,11 @@ Checks
      - slice chain 3 cut open at its 100th flop, which breaks one chain of
        each slice instance at the top
    * - ``check-reset-x``
-     - the RTL in ``rtl/`` and the four-state reset testbench
-       (``make sim-x``)
+     - the RTL, memory models and four-state reset testbench of the release
+       (``make sim-x``), patched under ``build/eco/src`` while ``eco/`` holds
+       patches
      - no control output unknown in the 600 cycles after both resets
-     - the same testbench run without a reset
+     - the same testbench run without a reset, on the same sources
    * - ``check-reset-x-netlist``
      - the same testbench on netlists written from both final databases,
        with the slice netlist in all four instances
@@ -295,7 +317,8 @@ The cells are the kit's behavioural models and the memories those of
 ``tb/models``. The netlists carry no delays, so the cells' specify blocks are
 turned off. No RTL module is read, but the testbench takes its widths and
 register offsets from the RTL package, which holds only constants
-(``RESET_X_NETLIST_PACKAGE`` names another copy).
+(``RESET_X_NETLIST_PACKAGE`` names another copy). The package, memory models
+and testbench come from the patched copy while ``eco/`` holds patches.
 
 The testbench holds ``scan_en``, ``test_mode`` and every ``scan_in`` low, as
 in mission mode, so the reset synchronizers are in use and the scan flops take

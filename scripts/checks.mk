@@ -149,30 +149,57 @@ check-scan-top:
 	  --block verifier_slice=$(SCAN_TOP_WORK)/slice.v:$(CHECK_SLICE_CHAINS) \
 	  --work $(SCAN_TOP_WORK) --simulator "$(SIM_4STATE)"
 
-# four-state reset check of the testbench
+# four-state reset checks
+# A release made of patches on the frozen sources is judged on its own sources, so while eco/ holds
+# patches the RTL, the package, the memory models and the reset testbench are read from the patched
+# copy. RESET_X_SOURCES names another copy, and empty reads rtl/ and tb/.
 RESET_X_DIR ?= $(SIM_DIR)
+RESET_X_SOURCES ?= $(if $(ECO_PATCHES),$(ECO_SRC))
+reset_x_source = $(addprefix $(if $(RESET_X_SOURCES),$(RESET_X_SOURCES)/),$(1))
+
+# Writes the patched copy when the check reads it, and names the sources and patches in origin.
+# $(1) verdict label
+define reset_x_origin
+mkdir -p $(CHECKS); origin="sources: $(or $(RESET_X_SOURCES),rtl/ and tb/)"; \
+if [ -n "$(filter $(ECO_SRC),$(RESET_X_SOURCES))" ] \
+    && ! $(MAKE) --no-print-directory eco-sources > $(CHECKS)/reset_x_sources.log 2>&1; then \
+  echo "FAIL $(1): the patched copy was not written ($$origin), see $(CHECKS)/reset_x_sources.log"; exit 1; \
+fi; \
+if [ -n "$(RESET_X_SOURCES)" ]; then \
+  patches=$$(awk '!/^#/ {print $$2}' $(RESET_X_SOURCES)/applied.txt 2> /dev/null | xargs); \
+  origin="$$origin, patches: $${patches:-none}"; \
+fi
+endef
 
 check-reset-x:
-	@$(MAKE) --no-print-directory sim-x SIM_DIR=$(RESET_X_DIR) \
-	  && echo "PASS reset x: no control output unknown after reset" \
-	  || { echo "FAIL reset x: see $(RESET_X_DIR)/reset_x.log"; exit 1; }
+	@$(call reset_x_origin,reset x); \
+	$(MAKE) --no-print-directory sim-x SIM_DIR=$(RESET_X_DIR) SIM_X_SOURCES=$(RESET_X_SOURCES); status=$$?; \
+	error=$$(grep -m1 "RESET-X ERROR" $(RESET_X_DIR)/reset_x.log 2> /dev/null | cut -c1-160); \
+	if [ $$status -eq 0 ]; then \
+	  echo "PASS reset x: no control output unknown after reset ($$origin)"; \
+	else \
+	  echo "FAIL reset x: $${error:-no verdict} ($$origin), see $(RESET_X_DIR)/reset_x.log"; exit 1; \
+	fi
 
 # the same reset check on the routed netlists
 # The top netlist is joined by the slice netlist for its four instances, with the kit's cell models and the
-# memory models of tb/models. No RTL module is read. The testbench takes its widths and register offsets
-# from the package, which holds only constants. RESET_X_NETLIST_ARGS takes the bad input (+no_reset).
+# memory models. No RTL module is read. The testbench takes its widths and register offsets from the
+# package, which holds only constants. RESET_X_NETLIST_ARGS takes the bad input (+no_reset).
 RESET_X_NETLIST_WORK ?= $(CHECKS)/reset_x_netlist
-RESET_X_NETLIST_PACKAGE ?= $(RTL_PKG)
+RESET_X_NETLIST_PACKAGE ?= $(call reset_x_source,$(RTL_PKG))
 RESET_X_NETLIST_ARGS ?=
 
 check-reset-x-netlist:
 	$(call write_netlist,$(CHECK_SLICE_DB),$(RESET_X_NETLIST_WORK)/slice.v,reset x netlist)
 	$(call write_netlist,$(CHECK_TOP_DB),$(RESET_X_NETLIST_WORK)/netlist.v,reset x netlist)
+	@$(call reset_x_origin,reset x netlist); \
 	$(PYTHON) scripts/reset_x_netlist.py --netlist $(RESET_X_NETLIST_WORK)/netlist.v \
 	  --block-netlist $(RESET_X_NETLIST_WORK)/slice.v --instances $(SLICE_INSTANCES) \
-	  --package $(RESET_X_NETLIST_PACKAGE) --bench $(RESET_X_FILES) \
+	  --package $(RESET_X_NETLIST_PACKAGE) --bench $(call reset_x_source,$(RESET_X_FILES)) \
+	  --memories $(call reset_x_source,tb/models) \
 	  --plusargs "+period_ns=$(BENCH_PERIOD_NS) $(RESET_X_NETLIST_ARGS)" --work $(RESET_X_NETLIST_WORK) \
-	  --simulator "$(SIM_4STATE) $(SIM_NETLIST_OPTIONS)"
+	  --simulator "$(SIM_4STATE) $(SIM_NETLIST_OPTIONS)" | sed -E "s#^(PASS|FAIL) reset x netlist: .*#& ($$origin)#"; \
+	test $${PIPESTATUS[0]} -eq 0
 
 # SLVT share of the slice alone and of the assembled block
 check-slvt:
@@ -275,8 +302,9 @@ selftest-scan-top:
 	  check-scan-top SCAN_CUT=3:100 SCAN_TOP_WORK=$(SELFTEST)/scan_top_cut)
 
 selftest-reset-x:
-	$(call expect_failure,reset-x,RESET-X ERROR .* unknown control output,$(MAKE) --no-print-directory \
-	  check-reset-x SIM_X_ARGS=+no_reset RESET_X_DIR=$(SELFTEST)/reset_x)
+	$(call expect_failure,reset-x,FAIL reset x: RESET-X ERROR .* unknown control output.*sources: $(or \
+	  $(RESET_X_SOURCES),rtl/),$(MAKE) --no-print-directory check-reset-x SIM_X_ARGS=+no_reset \
+	  RESET_X_DIR=$(SELFTEST)/reset_x)
 
 selftest-reset-x-netlist:
 	$(call expect_failure,reset-x-netlist,FAIL reset x netlist: .*unknown control output,$(MAKE) --no-print-directory \

@@ -56,11 +56,17 @@ sim: $(SIM_BIN)
 
 # Four-state reset check in the team's simulator. SIM_X_ARGS takes the bad
 # inputs that the check must fail on (+no_reset, +core_reset=N, +axi_reset=N).
-sim-x: $(RTL_FILES) $(BENCH_MODELS) $(RESET_X_FILES)
+# SIM_X_SOURCES names a copy of rtl/ and tb/ to read in their place, such as
+# the patched copy of an ECO, which must exist before the run.
+SIM_X_SOURCES ?=
+SIM_X_FILES = $(addprefix $(if $(SIM_X_SOURCES),$(SIM_X_SOURCES)/),$(RTL_FILES) $(BENCH_MODELS) $(RESET_X_FILES))
+
+sim-x: $(SIM_X_FILES)
 	@test -n "$(SIM_4STATE)" || { echo "sim-x: SIM_4STATE is not defined"; exit 1; }
 	@mkdir -p $(SIM_DIR)
-	@$(SIM_4STATE) $(RTL_FILES) $(BENCH_MODELS) $(RESET_X_FILES) +period_ns=$(BENCH_PERIOD_NS) $(SIM_X_ARGS) \
-	    > $(SIM_DIR)/reset_x.log 2>&1; status=$$?; \
+	@echo "sim-x: sources $(or $(SIM_X_SOURCES),rtl/ and tb/)" | tee $(SIM_DIR)/reset_x.log
+	@$(SIM_4STATE) $(SIM_X_FILES) +period_ns=$(BENCH_PERIOD_NS) $(SIM_X_ARGS) \
+	    >> $(SIM_DIR)/reset_x.log 2>&1; status=$$?; \
 	grep -E "RESET-X|resets released" $(SIM_DIR)/reset_x.log | head -8; \
 	test $$status -eq 0 && grep -q "^RESET-X PASS" $(SIM_DIR)/reset_x.log \
 	    || { echo "sim-x: FAIL (exit $$status, see $(SIM_DIR)/reset_x.log)"; exit 1; }
