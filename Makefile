@@ -47,7 +47,7 @@ CI_SIGNOFF = signoff run -j $(CI_THREADS)
 # function checks therefore run as three parts with one build each (bench,
 # coverage and mutants), so that no build waits for another.
 CI_STREAMS ?= \
-  4:tools,model,runs,flow,equiv,floorplan,floorplan-faults,spares,early-slice,early-top,mutants-slice \
+  4:tools,model,runs,flow,equiv,floorplan,floorplan-faults,spares,early-slice,early-top,top-floorplan,mutants-slice \
   4:mutants-top \
   2:bench-top,coverage-top \
   2:bench-slice,coverage-slice
@@ -55,7 +55,7 @@ comma := ,
 ci_stream_parts = $(subst $(comma), ,$(word 2,$(subst :, ,$(1))))
 CI_PARTS := $(foreach stream,$(CI_STREAMS),$(call ci_stream_parts,$(stream)))
 # Parts that read the placed slice. They follow flow in its stream and run only when it passed.
-CI_PLACED := equiv floorplan floorplan-faults spares early-slice early-top
+CI_PLACED := equiv floorplan floorplan-faults spares early-slice early-top top-floorplan
 
 .PHONY: ci ci-libs ci-stream $(addprefix ci-,$(CI_PARTS))
 
@@ -152,6 +152,13 @@ ci-early-slice: $(SLICE_RESULTS)/6_detail_place.odb
 ci-early-top:
 	$(MAKE) --no-print-directory SLICE_ABSTRACT_STAGE=6_detail_place top-place
 	$(CI_SIGNOFF) signoff/salado_mv.toml --early $(TOP_RESULTS)/6_detail_place.def --out $(BUILD)/signoff/ci.salado_mv.early
+
+# The floorplan check of the top that ci-early-top placed, and its planted faults and bad inputs
+ci-top-floorplan:
+	$(MAKE) --no-print-directory SLICE_ABSTRACT_STAGE=6_detail_place top-check
+	$(MAKE) --no-print-directory -k selftest-top-floorplan selftest-top-floorplan-inputs \
+	  TOP_FLOORPLAN_DEF=$(TOP_RESULTS)/6_detail_place.def TOP_FLOORPLAN_CHAINS=$(TOP_RESULTS)/scan_chains.txt \
+	  TOP_FLOORPLAN_SLICE_LEF=$(SLICE_LEF)
 
 # The sign-off command takes the bench's runs only as a list in each level's design description, so
 # each list is compared with tb/runs.txt, and the comparison is also run once on a list that lacks a

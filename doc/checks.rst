@@ -1,20 +1,20 @@
 Salado-MV own sign-off checks
 =============================
 
-The sign-off command judges each level on its own, with the slice as a
-Liberty view at the top. Our own scripts cover what it leaves out: timing
-across both levels at once, the slice port budgets at each of the four
-placements, the core clock across the hierarchy, the scan chains, the
-four-state reset check on the RTL and on the netlists, the spare cells,
-power on the workload, the port comparison with release 1.2 and the
-targets of "Salado-MV specification" (section "Targets") that it does not
-measure. Each check reads the database
-that its level signs off, the slice's final one (``build/verifier_slice/final.*``)
-and the top's after its timing ECO (``build/salado_mv/12_eco.*``), and the
-slice views. For a metal-only ECO these are the ECO's databases (below). It prints a ``PASS`` or ``FAIL`` line with the figures of each
-item that it judges, and exits 1 on a miss. The limits are the
-specification's, except two clock goals of release 2.0 (below). A missing
-file, a crash, a time-out or an unparsed line is a failure too.
+The sign-off command judges each level on its own, with the slice as a Liberty
+view at the top. Our own scripts cover what it leaves out: timing across both
+levels at once, the slice port budgets at each of the four placements, the
+core clock across the hierarchy, the scan chains, the four-state reset check
+on the RTL and on the netlists, the spare cells, power on the workload, the
+port comparison with release 1.2, the top's floorplan and the targets of
+"Salado-MV specification" (section "Targets") that it does not measure. Each
+check reads the database that its level signs off, the slice's final one
+(``build/verifier_slice/final.*``) and the top's after its timing ECO
+(``build/salado_mv/12_eco.*``), and the slice views. For a metal-only ECO
+these are the ECO's databases (below). It prints a ``PASS`` or ``FAIL`` line
+with the figures of each item that it judges, and exits 1 on a miss. The
+limits are the specification's, except two clock goals of release 2.0 (below).
+A missing file, a crash, a time-out or an unparsed line is a failure too.
 
 ``make signoff`` builds both levels from the sources once. The slice goes to
 GDS with its abstract and views, and the top through its final stage and GDS
@@ -111,6 +111,14 @@ Checks
      - the top's final DEF and the slice LEF
      - plain channels between slices at most 12 um
      - a DEF with 20 um between ``u_slice0`` and ``u_slice2``
+   * - ``check-top-floorplan``
+     - the top's final DEF and chain list, the slice LEF, the top's
+       settings and its west-edge order
+     - outline, slice columns, schema copies, keep-outs, pin sides and
+       order, routing layers and scan chains (section "Floorplan of the
+       top")
+     - twelve faults planted in copies of the DEF, chain list and settings,
+       and four inputs that it cannot read
    * - ``check-ir``
      - both levels' sign-off reports, the top's final DEF and the slice LEF
      - static drop of each rail summed across the levels at most 3%
@@ -335,6 +343,147 @@ An ECO's netlists are checked by pointing the check at the ECO's databases::
 
    make check-reset-x-netlist CHECK_SLICE=build/eco/verifier_slice \
      CHECK_TOP=build/eco/salado_mv CHECK_TOP_STAGE=final
+
+Floorplan of the top
+--------------------
+
+``scripts/check_top_floorplan.py`` holds a placed or routed top and the top's
+settings (``flow/top/settings.tcl``) to the floorplan and scan targets of
+"Salado-MV specification" (sections "Floorplan" and "Scan"). It
+reads the DEF, the chain list that the flow wrote beside it, the slice
+abstract and the west-edge order of ``flow/top/west_pins.txt``, and prints one
+line for each item below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - holds when
+   * - placed
+     - every instance is placed
+   * - outline
+     - the die's width over its height is 1.40 within 0.05
+   * - slice orientation
+     - the four slices stand in two columns, the west one in R0 and the east
+       one in MY, so that every slice faces the spine with its pins
+   * - channels
+     - the plain channel between the north and the south slice of each
+       column is at most 12 um wide and holds no cell, and the settings allow
+       no more than 12 um
+   * - copy placement
+     - the four 256x64 copies stand at one x on the spine's center line
+       (within 1 um), each beside the slice of its index and facing it (R0
+       toward the west column, MY toward the east)
+   * - keep-outs
+     - no cell lies within the settings' keep-out of a slice (2.16 um) or a
+       copy's halo (1.08 um across, 0.54 um up)
+   * - pin sides
+     - ``msg_*`` and ``vrd_*`` lie on the west edge on M4, every other signal
+       pin (AXI4-Lite, scan, clocks, resets, ``test_mode``) on the north edge
+       on M5, and ``clk`` and ``axi_clk`` over the spine
+   * - west order
+     - the west pins run from north to south exactly as listed
+   * - routing layers
+     - the settings route signals, clocks and the router no higher than M7,
+       and no signal wire or pin lies above M7
+   * - scan chains
+     - each chain runs from its ``scan_in`` to its ``scan_out`` through
+       buffers alone, with exactly its listed length and only flops of its
+       clock (``clk`` chains 0 to 2, ``axi_clk`` chain 3), no synchronizer
+       flop is in a chain, and every scan flop other than a spare is in one
+
+The check fails as a whole, with one ``FAIL  inputs`` line, when a file or a
+setting is missing, when the COMPONENTS, PINS or NETS section holds another
+number of items than it declares, or when a placement, pin shape or chain
+line cannot be parsed.
+
+It runs in three places. ``make top-check`` reads the top's
+``6_detail_place.def``. In CI, the part ``top-floorplan`` follows
+``early-top`` in the first stream and reads the top that ``ci-early-top``
+placed on the placed slice's abstract, with both self tests below. In
+``make signoff``, ``check-top-floorplan`` reads ``CHECK_TOP_DEF``, the
+chain list in ``CHECK_TOP`` and ``CHECK_SLICE_LEF``, which with
+``ECO_CHECK_VARS`` are the ECO top's ``final.def``, the chain list copied
+from the base and the ECO slice's abstract. A metal-only ECO moves no cell
+and no pin (the sign-off command's frozen check and ``check-spares`` hold
+that), so this DEF holds release 2.0's placement as well as the ECO's routed
+wires, which the routing-layer item reads. ``TOP_FLOORPLAN_DEF``,
+``TOP_FLOORPLAN_CHAINS`` and ``TOP_FLOORPLAN_SLICE_LEF`` name other inputs.
+
+``selftest-top-floorplan`` plants each fault below in a copy of the DEF,
+chain list or settings that the check reads and passes only when every fault
+fails its item, which must pass on the clean inputs.
+``selftest-top-floorplan-inputs`` does the same with four inputs that the
+check cannot read, each of which must end in ``FAIL  inputs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - fault
+     - item that fails
+   * - ``u_slice1`` turned to R0
+     - slice orientation
+   * - ``s_axil_awvalid`` on the south edge, and ``scan_in[0]`` on the south
+       edge
+     - pin sides
+   * - ``msg_valid`` and ``msg_ready`` swapped
+     - west order
+   * - copy 0 moved 2 um east, and copy 1 turned to R0
+     - copy placement
+   * - ``u_slice0`` moved 6 um north (a 14.64 um channel), and the settings'
+       channel limit raised to 20 um
+     - channels
+   * - the die 20% wider
+     - outline
+   * - a buffer 1 um west of ``u_slice2``
+     - keep-outs
+   * - two flops swapped in chain 1
+     - scan chains
+   * - the settings routing up to M8
+     - routing layers
+   * - no DEF, ``u_slice0`` placed with one coordinate, a COMPONENTS count one
+       above its items, and chain 1 listed without its length
+     - inputs
+
+We ran the check and both self tests on two tops: the top that
+``make ci-early-top`` placed at 4 threads on the placed slice's abstract, and
+release 2.0's routed top after its timing ECO as ``make signoff`` rebuilds it,
+whose ``12_eco.def`` equals run R13's (``runs/release-2.0.sha256``). Every
+item passed on both, and every planted fault and bad input failed the check.
+Release 2.2's ECO top had not been built, so ``check-top-floorplan`` has not
+yet run inside ``make signoff``. It reads the placement of R13, which a
+metal-only ECO keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - figure
+     - top placed by CI
+     - R13 rebuilt, routed
+   * - instances
+     - 12,122
+     - 336,904 with fill
+   * - outline
+     - 351.000 x 250.560 um, 1.40:1
+     - the same
+   * - channels
+     - 8.64 um in both columns, no cells
+     - the same
+   * - pins
+     - 346 west in the handed-off order, 190 north
+     - the same
+   * - layers
+     - pins on M4 and M5, no wires yet
+     - wires on M1 to M7
+   * - scan chains
+     - 1,750 flops in 4 chains of 272 to 493
+     - the same
+   * - time of the check, of both self tests
+     - 0.5 s, 14 s
+     - 9.7 s, 2 min 39 s
 
 Release 2.0 results
 -------------------

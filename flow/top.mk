@@ -142,6 +142,10 @@ top-final-timing: $(TOP_FINAL_TIMING)/parasitics/SS.spef
 
 top-eco: $(TOP_RESULTS)/12_eco.gds $(TOP_RESULTS)/12_eco.png
 
+# floorplan and scan targets of a placed or routed top
+# $(1) DEF, $(2) chain list, $(3) slice abstract
+top_floorplan_inputs = --settings flow/top/settings.tcl --def $(1) --slice-lef $(3) --west-pins flow/top/west_pins.txt \
+  --chains $(2)
+
 top-check: $(TOP_RESULTS)/6_detail_place.odb
-	$(PYTHON) scripts/check_top_floorplan.py --settings flow/top/settings.tcl --def $(TOP_RESULTS)/6_detail_place.def \
-	  --slice-lef $(SLICE_LEF) --west-pins flow/top/west_pins.txt --chains $(TOP_RESULTS)/scan_chains.txt
+	$(PYTHON) scripts/check_top_floorplan.py $(call top_floorplan_inputs,$(TOP_RESULTS)/6_detail_place.def,$(TOP_RESULTS)/scan_chains.txt,$(SLICE_LEF))

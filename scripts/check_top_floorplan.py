@@ -7,10 +7,21 @@ import os
 import re
 import sys
 
-from check_floorplan import CheckError, component_box, lef_sizes, read_def, read_settings, tcl_words
+from check_floorplan import CheckError, component_box, lef_sizes, overlap, read_def, read_settings, tcl_words
 
 WEST_PORTS = ("msg_", "vrd_")
 ORIENTS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+
+# targets of the specification (Floorplan), which the settings must keep
+OUTLINE_RATIO = 1.40
+OUTLINE_TOLERANCE = 0.05
+MAX_CHANNEL = 12.0
+TOP_LAYER = 7
+
+PLACEMENT = re.compile(r"\+ (?:PLACED|FIXED|FIRM|COVER)\b")
+PLACEMENT_FULL = re.compile(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( -?\d+ -?\d+ \) (?:N|S|E|W|FN|FS|FE|FW)\b")
+SHAPE = re.compile(r"\+ LAYER\b")
+SHAPE_FULL = re.compile(r"\+ LAYER \S+ \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)")
 
 
 def metal(name):
@@ -30,17 +41,46 @@ def read_west_pins(path):
 
 def read_chains(path):
     chains = []
-    for line in open(path):
+    for number, line in enumerate(open(path), 1):
         if line.startswith("#") or not line.strip():
             continue
         words = line.split()
         if words[0] == "chain":
+            if len(words) != 5 or not words[1].isdigit() or not words[4].isdigit():
+                raise CheckError(f"unparsed line {number} of {path}: {line.strip()[:100]}")
             chains.append({"id": int(words[1]), "in": words[2], "out": words[3], "length": int(words[4]), "flops": []})
+        elif len(words) != 1:
+            raise CheckError(f"unparsed line {number} of {path}: {line.strip()[:100]}")
         elif chains:
             chains[-1]["flops"].append(words[0])
         else:
             raise CheckError(f"flop listed before any chain in {path}")
+    if not chains:
+        raise CheckError(f"{path} lists no chain")
     return chains
+
+
+def check_syntax(text, path):
+    """Refuse a DEF whose sections hold another count of items than they declare, or an item that the
+    reader would skip or take as unplaced."""
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}", text, re.M | re.S)
+        if not match:
+            raise CheckError(f"{path} has no {name} section")
+        items = [item.strip() for item in match.group(2).split(";") if item.strip()]
+        bad = next((item for item in items if not re.match(r"- \S+", item)), None)
+        if bad is not None:
+            raise CheckError(f"unparsed line in the {name} of {path}: {bad.splitlines()[0][:100]}")
+        if len(items) != int(match.group(1)):
+            raise CheckError(f"{path} declares {match.group(1)} {name} and holds {len(items)}")
+        if name == "NETS":
+            continue
+        for item in items:
+            placed = len(PLACEMENT.findall(item)) == len(PLACEMENT_FULL.findall(item))
+            shaped = len(SHAPE.findall(item)) == len(SHAPE_FULL.findall(item))
+            named = name == "PINS" or re.match(r"- \S+ \S+", item)
+            if not (placed and shaped and named):
+                raise CheckError(f"unparsed line in the {name} of {path}: {item.splitlines()[0][:100]}")
 
 
 def pin_centre(pin):
@@ -53,48 +93,36 @@ def pin_centre(pin):
     return layer, (x + (int(x1) + int(x2)) / 2) / scale, (y + (int(y1) + int(y2)) / 2) / scale
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--slice-lef", required=True)
-    parser.add_argument("--west-pins", required=True)
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
-    args = parser.parse_args()
-
-    results = []
-
-    def check(name, passed, detail):
-        results.append((name, passed, detail))
-
-    try:
-        settings = read_settings(args.settings)
-        macro_masters = tcl_words(settings["macro_masters"])
-        lefs = [os.path.join(args.platform, "lef", f"{master}.lef") for master in macro_masters] + [args.slice_lef]
-        sizes = lef_sizes(lefs)
-        design = read_def(args.def_file)
-        west_order = read_west_pins(args.west_pins)
-        chains = read_chains(args.chains)
-        max_channel = float(settings["max_channel_width"])
-    except (OSError, KeyError, ValueError, CheckError) as error:
-        print(f"FAIL  inputs: {error}")
-        return 1
+def judge(args, check):
+    settings = read_settings(args.settings)
+    macro_masters = tcl_words(settings["macro_masters"])
+    lefs = [os.path.join(args.platform, "lef", f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in ("L", "SL")]
+    lefs += [os.path.join(args.platform, "lef", f"{master}.lef") for master in macro_masters] + [args.slice_lef]
+    sizes = lef_sizes(lefs)
+    text = open(args.def_file).read()
+    check_syntax(text, args.def_file)
+    design = read_def(args.def_file)
+    west_order = read_west_pins(args.west_pins)
+    chains = read_chains(args.chains)
+    max_channel = float(settings["max_channel_width"])
+    unknown = sorted({c["master"] for c in design["components"].values()} - set(sizes))
+    if unknown:
+        raise CheckError(f"masters without a LEF size: {', '.join(unknown[:5])}")
 
     components = design["components"]
     unplaced = [name for name, component in components.items() if component["at"] is None]
-    check("placed", not unplaced, f"{len(components)} instances, {len(unplaced)} unplaced")
+    check("placed", not unplaced, f"{len(components)} instances in {args.def_file}, {len(unplaced)} unplaced")
 
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     ratio = width / height
-    check("outline", abs(ratio - 1.40) <= 0.05, f"die {width:.3f} x {height:.3f} um, {ratio:.2f}:1")
+    check("outline", abs(ratio - OUTLINE_RATIO) <= OUTLINE_TOLERANCE,
+          f"die {width:.3f} x {height:.3f} um, {ratio:.2f}:1, target {OUTLINE_RATIO:.2f}:1 within {OUTLINE_TOLERANCE}")
 
     # slices in two columns, the east one mirrored
     slices = {name: c for name, c in components.items() if c["master"] == "verifier_slice" and c["at"]}
     if len(slices) != 4:
-        print(f"FAIL  inputs: {len(slices)} placed verifier_slice instances")
-        return 1
+        raise CheckError(f"{len(slices)} placed verifier_slice instances")
     boxes = {name: component_box(c, sizes) for name, c in slices.items()}
     west_x = min(box[0] for box in boxes.values())
     columns = {name: ("west" if box[0] == west_x else "east") for name, box in boxes.items()}
@@ -111,6 +139,8 @@ def main():
     spine = (max(box[2] for name, box in boxes.items() if columns[name] == "west"),
              min(box[0] for name, box in boxes.items() if columns[name] == "east"))
     faults = []
+    if max_channel > MAX_CHANNEL:
+        faults.append(f"the settings allow {max_channel} um, the specification {MAX_CHANNEL}")
     widths = []
     for column in ("west", "east"):
         south, north = sorted((boxes[name] for name in boxes if columns[name] == column), key=lambda box: box[1])
@@ -119,7 +149,7 @@ def main():
         if gap > max_channel + 1e-6 or gap < 0:
             faults.append(f"{column} channel {gap:.2f} um")
         intruders = [name for name, c in components.items()
-                     if c["at"] and c["master"] not in sizes
+                     if c["at"] and name not in slices and c["master"] not in macro_masters
                      and south[0] <= c["at"][0] < south[2] and south[3] <= c["at"][1] < north[1]]
         if intruders:
             faults.append(f"{len(intruders)} cells in the {column} channel, such as {intruders[0]}")
@@ -138,7 +168,8 @@ def main():
         box = component_box(c, sizes)
         centre = (box[0] + box[2]) / 2
         if abs(centre - (spine[0] + spine[1]) / 2) > 1.0:
-            faults.append(f"{name} centre {centre:.2f} um off the spine's centre line")
+            faults.append(f"{name} centred at x {centre:.2f} um, off the spine's centre line at "
+                          f"{(spine[0] + spine[1]) / 2:.2f} um")
         index = re.search(r"g_schema\\?\[(\d+)\\?\]", name)
         served = f"u_slice{index.group(1)}" if index else None
         if served not in boxes:
@@ -151,6 +182,25 @@ def main():
         if min(box[3], target[3]) - max(box[1], target[1]) <= 0:
             faults.append(f"{name} does not stand beside {served}")
     check("copy placement", not faults, "; ".join(faults) or "four copies on the centre line, R0 or MY, each facing its slice")
+
+    # keep-outs: no cell within the slice keep-out or a copy's halo
+    slice_keep_out = float(settings["slice_keep_out"])
+    halo_x, halo_y = float(settings["copy_halo_x"]), float(settings["copy_halo_y"])
+    keep_outs = [(name, (box[0] - slice_keep_out, box[1] - slice_keep_out, box[2] + slice_keep_out,
+                         box[3] + slice_keep_out)) for name, box in boxes.items()]
+    keep_outs += [(name, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
+                  for name, box in ((name, component_box(c, sizes)) for name, c in copies.items())]
+    intruders = []
+    for name, c in components.items():
+        if name in slices or name in copies or not c["at"]:
+            continue
+        box = component_box(c, sizes)
+        owner = next((owner for owner, keep_out in keep_outs if min(overlap(box, keep_out)) > 1e-3), None)
+        if owner:
+            intruders.append(f"{name} at ({c['at'][0]:.3f}, {c['at'][1]:.3f}) by {owner}")
+    check("keep-outs", not intruders,
+          f"{len(intruders)} inside, such as {intruders[0]}" if intruders else
+          f"{slice_keep_out} um around each slice and {halo_x} x {halo_y} um around each copy clear")
 
     # pins: ingress and verdict on the west edge in the handed-off order, the rest on the north edge
     signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -184,15 +234,15 @@ def main():
     top = metal(settings["top_routing_layer"])
     layer_tops = [metal(settings[key].split("-")[-1]) for key in ("signal_layers", "clock_layers")]
     signal_layers = set()
-    text = open(args.def_file).read()
     nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
     if nets:
         signal_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+)", nets.group(1)))
     signal_layers.update(layer for pin in signal_pins.values() for layer, *_ in pin["layers"])
-    above = sorted(layer for layer in signal_layers if metal(layer) > 7)
-    check("routing layers", top <= 7 and max(layer_tops) <= 7 and not above,
-          f"signals to M{layer_tops[0]}, clocks to M{layer_tops[1]}, wires on {', '.join(sorted(signal_layers, key=metal)) or 'none yet'}"
-          if not above else f"signal wires above M7: {above}")
+    above = sorted(layer for layer in signal_layers if metal(layer) > TOP_LAYER)
+    check("routing layers", top <= TOP_LAYER and max(layer_tops) <= TOP_LAYER and not above,
+          f"routing to M{top}, signals to M{layer_tops[0]}, clocks to M{layer_tops[1]} in the settings, wires on "
+          f"{', '.join(sorted(signal_layers, key=metal)) or 'none yet'}"
+          + (f"; signal wires above M{TOP_LAYER}: {', '.join(above)}" if above else ""))
 
     # scan chains: each from its scan_in to its scan_out, clk and axi_clk registers apart
     pin_net = {}
@@ -274,11 +324,38 @@ def main():
     check("scan chains", not faults, "; ".join(faults[:5]) if faults else
           f"{len(listed)} flops in {len(chains)} chains of {min(lengths)} to {max(lengths)}, each clock on its own chains")
 
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--slice-lef", required=True)
+    parser.add_argument("--west-pins", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
+    args = parser.parse_args()
+
+    results = []
+
+    def check(name, passed, detail):
+        results.append((name, passed, detail))
+
+    # An input that cannot be read or parsed fails the whole check, whatever was judged before it.
+    try:
+        judge(args, check)
+    except KeyError as error:
+        print(f"FAIL  inputs: no {error} in {args.settings} or {args.def_file}")
+        return 1
+    except (OSError, ValueError, IndexError, CheckError) as error:
+        print(f"FAIL  inputs: {error}")
+        return 1
+
     failed = 0
     for name, passed, detail in results:
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
         failed += not passed
-    print(f"{len(results) - failed} of {len(results)} checks passed")
+    print(f"{len(results) - failed} of {len(results)} checks passed on {args.def_file}")
     return 1 if failed else 0
 
 

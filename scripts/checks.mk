@@ -35,7 +35,7 @@ define write_netlist
 endef
 
 .PHONY: budget-table check-flat check-clock check-clock-slice check-scan-slice check-scan-top check-reset-x \
-  check-reset-x-netlist check-slvt \
+  check-reset-x-netlist check-top-floorplan check-slvt \
   check-utilization check-channels check-ir check-selftest signoff
 
 # flat timing and port budgets
@@ -201,6 +201,17 @@ check-reset-x-netlist:
 	  --simulator "$(SIM_4STATE) $(SIM_NETLIST_OPTIONS)" | sed -E "s#^(PASS|FAIL) reset x netlist: .*#& ($$origin)#"; \
 	test $${PIPESTATUS[0]} -eq 0
 
+# floorplan and scan targets of the top
+# A metal-only ECO moves no cell, so the ECO's own DEF holds its base's placement and is read as the
+# signed-off top, with its routed wires.
+TOP_FLOORPLAN_DEF ?= $(CHECK_TOP_DEF)
+TOP_FLOORPLAN_CHAINS ?= $(CHECK_TOP_CHAINS)
+TOP_FLOORPLAN_SLICE_LEF ?= $(CHECK_SLICE_LEF)
+top_floorplan_check = $(call top_floorplan_inputs,$(TOP_FLOORPLAN_DEF),$(TOP_FLOORPLAN_CHAINS),$(TOP_FLOORPLAN_SLICE_LEF))
+
+check-top-floorplan:
+	$(PYTHON) scripts/check_top_floorplan.py $(top_floorplan_check)
+
 # SLVT share of the slice alone and of the assembled block
 check-slvt:
 	@status=0; \
@@ -261,8 +272,8 @@ check-power:
 # reset, on the RTL and on the netlists, and the clock and flat timing tests run a small two-level case
 # (scripts/hierarchy_case.py) whose block instances differ. The same case with alike instances must pass.
 SELFTEST := $(CHECKS)/selftest
-SELFTESTS := scan scan-top reset-x reset-x-netlist slvt utilization channels clock budgets flat alike ir budget-doc \
-  power-groups power spares lockstep eco-designs eco-registers
+SELFTESTS := scan scan-top reset-x reset-x-netlist slvt utilization channels top-floorplan top-floorplan-inputs clock \
+  budgets flat alike ir budget-doc power-groups power spares lockstep eco-designs eco-registers
 
 # $(1) test, $(2) line that the check must print, $(3) command
 define expect_failure
@@ -321,6 +332,25 @@ selftest-channels:
 	$(call expect_failure,channels,FAIL channel widths: .*u_slice0 to u_slice2,$(PYTHON) scripts/floorplan_figures.py \
 	  channels --top tests/checks/top_wide_channel.def --lef $(CHECK_CELL_LEFS) tests/checks/verifier_slice_outline.lef)
 
+# Faults planted one at a time in copies of the top's DEF, chain list and settings, and inputs that the
+# check cannot read. Each must fail the check on its own line.
+define top_floorplan_faults
+@mkdir -p $(SELFTEST)
+@if $(PYTHON) tests/checks/top_floorplan_faults.py --checker scripts/check_top_floorplan.py $(top_floorplan_check) \
+    --cases $(2) --work $(SELFTEST)/$(1) > $(SELFTEST)/$(1).log 2>&1; then \
+  echo "PASS selftest $(1): $$(tail -n 1 $(SELFTEST)/$(1).log)"; \
+else \
+  grep "^MISS" $(SELFTEST)/$(1).log | sed "s/^/FAIL selftest $(1): /"; \
+  echo "FAIL selftest $(1): $$(tail -n 1 $(SELFTEST)/$(1).log), see $(SELFTEST)/$(1).log"; exit 1; \
+fi
+endef
+
+selftest-top-floorplan:
+	$(call top_floorplan_faults,top-floorplan,faults)
+
+selftest-top-floorplan-inputs:
+	$(call top_floorplan_faults,top-floorplan-inputs,inputs)
+
 selftest-ir:
 	$(call expect_failure,ir,FAIL ir across levels: VSS: slice .* + top 3.00%,$(ir_hierarchy) \
 	  --slice-report $(IR_SLICE_REPORT) --top-report tests/checks/ir_top_over.json)
@@ -367,8 +397,8 @@ selftest-alike:
 # else. A miss that stands in signoff/pending under a check's target name is marked there and still
 # fails the run.
 OWN_CHECKS ?= check-eco-base equiv-eco-final check-eco-designs check-flat check-clock check-clock-slice check-scan-slice \
-  check-scan-top check-reset-x check-reset-x-netlist check-slvt check-utilization check-channels check-ir check-power check-spares \
-  check-selftest lockstep
+  check-scan-top check-reset-x check-reset-x-netlist check-slvt check-utilization check-channels check-top-floorplan check-ir \
+  check-power check-spares check-selftest lockstep
 SIGNOFF_LEVELS ?= verifier_slice.eco salado_mv.eco
 
 # Release 2.1 is judged on the metal-only ECO of both levels. The checks read the ECO's final databases,
