@@ -37,7 +37,9 @@ SLICE_STAGE ?= final
 # that only the replaced one used are compiled but never elaborated.
 POWER_RTL_DIR ?= rtl
 POWER_RTL = $(POWER_RTL_DIR)/salado_pkg.sv $(filter-out %/salado_pkg.sv,$(sort $(wildcard $(POWER_RTL_DIR)/*.sv)))
-POWER_MEMORIES := $(sort $(wildcard tb/models/fakeram_*.sv))
+# POWER_BENCH_SOURCES names the tree of the bench and memory models, the patched copy for an ECO.
+POWER_BENCH_SOURCES ?= .
+POWER_MEMORIES = $(addprefix $(POWER_BENCH_SOURCES)/,$(sort $(wildcard tb/models/fakeram_*.sv)))
 
 # $(1) level, $(2) results folder, $(3) output folder, $(4) activity scope (dotted), $(5) macros,
 # $(6) Liberty of hardened blocks, $(7) options of the sum
@@ -49,7 +51,7 @@ NETLIST_DB=$(2)/$(STAGE).odb NETLIST_OUT=$(3)/netlist.v $(PNR) -exit scripts/wri
   || { tail -5 $(3)/netlist.log; echo "FAIL power estimate: no netlist from $(2)/$(STAGE).odb"; exit 1; }; \
 netlist=$$(date +%s); \
 printf "%s\n" $(POWER_CELLS) $(POWER_MEMORIES) $(filter-out $(POWER_RTL_DIR)/$(1).sv,$(POWER_RTL)) \
-  $(3)/netlist.v $(BENCH_FILES) > $(3)/files.f; \
+  $(3)/netlist.v $(addprefix $(POWER_BENCH_SOURCES)/,$(BENCH_FILES)) > $(3)/files.f; \
 $(call power_activity,$(3)/files.f,$(4),$(3)/activity.saif,$(3)/simulation.log); \
 simulation=$$(date +%s); \
 $(call power_session,$(1),$(2),$(3),$(3)/activity.saif,$(subst .,/,$(strip $(4))),$(5),$(6)); \

@@ -13,6 +13,8 @@ CHECK_TOP ?= $(BUILD)/salado_mv
 # sign-off figures.
 CHECK_SLICE_STAGE ?= final
 CHECK_TOP_STAGE ?= 12_eco
+# the top's functional constraints, which the metal-only top of release 2.2 extends
+CHECK_TOP_SDC ?= constraints/salado_mv.func.sdc
 CHECK_SLICE_DB ?= $(CHECK_SLICE)/$(CHECK_SLICE_STAGE).odb
 CHECK_SLICE_DEF ?= $(CHECK_SLICE)/$(CHECK_SLICE_STAGE).def
 CHECK_SLICE_SPEF ?= $(CHECK_SLICE)/$(CHECK_SLICE_STAGE).spef
@@ -119,7 +121,7 @@ check-clock:
 	@failed=0; for corner in SS FF; do \
 	  $(call clock_session,$$corner,$(CHECKS)/clock/$$corner,FLAT_DESIGN=salado_mv \
 	    FLAT_NETLISTS="$(CHECK_VIEWS)/salado_mv.v $(CHECK_VIEWS)/verifier_slice.v" \
-	    FLAT_SDC=constraints/salado_mv.func.sdc FLAT_SPEF=$(subst {corner},$$corner,$(CHECK_TOP_SPEF)) \
+	    FLAT_SDC=$(CHECK_TOP_SDC) FLAT_SPEF=$(subst {corner},$$corner,$(CHECK_TOP_SPEF)) \
 	    FLAT_BLOCK_SPEFS="$(foreach instance,$(SLICE_INSTANCES),$(instance)=$(call slice_spef,$(instance),$$corner))") \
 	    || failed=1; \
 	done; exit $$failed
@@ -405,6 +407,7 @@ SIGNOFF_LEVELS ?= verifier_slice.eco salado_mv.eco
 # its lists of used spares and its sign-off reports, and take the floorplan and placement figures from
 # the release 2.0 base that the ECO starts from.
 ECO_CHECK_VARS = CHECK_SLICE=$(ECO_SLICE) CHECK_TOP=$(ECO_TOP_RESULTS) CHECK_TOP_STAGE=final \
+  CHECK_TOP_SDC=$(ECO_TOP_SDC) POWER_RTL_DIR=$(ECO_SRC)/rtl POWER_BENCH_SOURCES=$(ECO_SRC) \
   UTILIZATION_FLOORPLAN=$(SLICE_RESULTS)/2_taps.def UTILIZATION_PLACED=$(SLICE_RESULTS)/5_global_place.def \
   SPARES_SLICE_FLOORPLAN=$(SLICE_RESULTS)/2_taps.def SPARES_TOP_FLOORPLAN=$(TOP_RESULTS)/2_taps.def \
   SPARES_SLICE_USED=$(ECO_SLICE)/spares_used.txt SPARES_TOP_USED=$(ECO_TOP_RESULTS)/spares_used.txt \
