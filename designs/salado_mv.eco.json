@@ -102,7 +102,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/salado_mv.func.sdc"
+      "constraints/salado_mv.eco.func.sdc"
     ]
   },
   "goal": {

@@ -4,13 +4,13 @@ ECO_DESIGNS := designs/verifier_slice.eco.json designs/salado_mv.eco.json
 .PHONY: eco-designs check-eco-designs
 
 designs/verifier_slice.eco.json: designs/verifier_slice.json
-designs/salado_mv.eco.json: design.json
+designs/salado_mv.eco.json: design.json $(ECO_TOP_SDC)
 
 eco-designs: $(ECO_SOURCES_DONE)
 	$(PYTHON) scripts/eco_design.py --base designs/verifier_slice.json --copy $(ECO_SRC) \
 	  --runs $(ECO_SRC)/tb/runs.txt --out designs/verifier_slice.eco.json
 	$(PYTHON) scripts/eco_design.py --base design.json --copy $(ECO_SRC) --runs $(ECO_SRC)/tb/runs.txt \
-	  --out designs/salado_mv.eco.json
+	  --sdc $(ECO_TOP_SDC) --out designs/salado_mv.eco.json
 
 # The committed descriptions must equal what the generator writes from the committed sources.
 ECO_DESIGNS_DIR ?= designs
@@ -21,7 +21,7 @@ check-eco-designs: $(ECO_SOURCES_DONE)
 	$(PYTHON) scripts/eco_design.py --base designs/verifier_slice.json --copy $(ECO_SRC) \
 	  --runs $(ECO_SRC)/tb/runs.txt --out $(ECO_DIR)/designs/verifier_slice.eco.json || status=1; \
 	$(PYTHON) scripts/eco_design.py --base design.json --copy $(ECO_SRC) --runs $(ECO_SRC)/tb/runs.txt \
-	  --out $(ECO_DIR)/designs/salado_mv.eco.json || status=1; \
+	  --sdc $(ECO_TOP_SDC) --out $(ECO_DIR)/designs/salado_mv.eco.json || status=1; \
 	for name in verifier_slice salado_mv; do \
 	  if cmp -s $(ECO_DIR)/designs/$$name.eco.json $(ECO_DESIGNS_DIR)/$$name.eco.json; then \
 	    echo "PASS eco design: $(ECO_DESIGNS_DIR)/$$name.eco.json is up to date"; \

@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--base", required=True, help="the release's design description")
     parser.add_argument("--copy", required=True, help="folder of the patched sources, relative to the project")
     parser.add_argument("--runs", required=True, help="the patched bench's run list")
+    parser.add_argument("--sdc", nargs="+", help="the ECO's own constraints of the main mode, where they differ")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
@@ -43,6 +44,8 @@ def main():
     design["bench"]["files"] = [moved(path, args.copy) for path in design["bench"]["files"]]
     design["bench"]["plusargs"] = plusargs
     design["model"] = moved(design["model"], args.copy)
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

@@ -26,15 +26,26 @@ proc signal_net {label term} {
   return [spare_gate $label INVx1_ASAP7_75t_L [list $net]]
 }
 
-# the first of several names that the synthesized netlist may keep for a net
-proc named_net {names} {
-  foreach name $names {
-    set net [$::spare_block findNet $name]
-    if {$net ne "NULL"} {
-      return $net
+# The synchronized AXI reset, high while the register file resets. Synthesis
+# merges the test-mode bypass of the delay register into the one cell that
+# reads the register's inverted output, besides the chain of hold pads that
+# the hold stage hung on that net as load.
+proc axi_reset_active {} {
+  set loads {}
+  foreach iterm [[register_complement u_axi_delay.rst_q_n] getITerms] {
+    if {[$iterm isOutputSignal] || [string match "hold_pad_*" [[$iterm getInst] getName]]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend loads [$output getNet]
+      }
     }
   }
-  error "none of the nets $names is in the database"
+  if {[llength $loads] != 1} {
+    error "the AXI reset delay register reaches [llength $loads] driving cells, not one"
+  }
+  return [lindex $loads 0]
 }
 
 set revision_address 0x028
@@ -69,17 +80,36 @@ connect_data u_regs.write_error [spare_gate write_error NOR2x1_ASAP7_75t_L [list
   [list [register_inst u_regs.write_error]]]
 
 # MAX_ITEMS resets to 0
-# Bit 14 was the only bit set at reset. Its old next state is ANDed with the
-# synchronized AXI reset, which is low exactly while the register file resets.
+# Bit 14 was the only bit set at reset. Its old next state is cleared while
+# the synchronized AXI reset is active.
 set items_register "u_regs.max_items\[14\]"
 set items_flop [register_inst $items_register]
 set items_old [cut_data $items_register]
-set axi_reset [named_net {axi_rst_n u_regs.rst_n u_axi_delay.rst_out_n}]
-set items_low [spare_gate max_items14_low NAND2x1_ASAP7_75t_L [list $items_old $axi_reset] [list $items_flop]]
-connect_data $items_register [spare_gate max_items14 INVx1_ASAP7_75t_L [list $items_low] [list $items_flop]]
+set items_old_low [spare_gate max_items14_old INVx1_ASAP7_75t_L [list $items_old] [list $items_flop]]
+connect_data $items_register [spare_gate max_items14 NOR2x1_ASAP7_75t_L [list $items_old_low [axi_reset_active]] \
+  [list $items_flop]]
 
 # BVALID and RVALID low while the AXI reset pin is low
-set reset_pin [port_net s_axil_aresetn]
+# The pin is taken behind the one buffer that the flow put at the port, so
+# that the port still meets a buffer before any logic.
+proc port_buffered {name} {
+  set loads [[port_net $name] getITerms]
+  if {[llength $loads] != 1} {
+    error "port $name reaches [llength $loads] cell pins, not one buffer"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match "BUF*" [[$buffer getMaster] getName]]} {
+    error "port $name reaches [[$buffer getMaster] getName], not a buffer"
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "the buffer at port $name drives nothing"
+}
+
+set reset_pin [port_buffered s_axil_aresetn]
 foreach port {s_axil_bvalid s_axil_rvalid} {
   set valid_old [cut_port $port]
   set driver [net_driver $valid_old]
