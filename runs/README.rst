@@ -682,6 +682,31 @@ named in the last column.
      - 0
      - 1,494
      - "Metal-only ECO 2.1"
+   * - S21
+     - slice
+     - release 2.2, S20's metal-only ECO on S19 rebuilt; the slice's RTL is
+       the same as in release 2.1
+     - ECO route, final, GDS, views, whole sign-off
+     - +20.1
+     - 0
+     - +13.0
+     - n/a
+     - 0
+     - 3,656
+     - "Metal-only ECO 2.2"
+   * - R15
+     - top
+     - release 2.2, metal-only ECO on R13 rebuilt with S21's views: REVISION
+       reads 0x0000_0202, MAX_ITEMS resets to 0, BVALID and RVALID gated by
+       the AXI reset pin; 38 spares wired in, no cell added, moved or resized
+     - ECO route, whole sign-off
+     - +99.3
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - 1,494
+     - "Metal-only ECO 2.2"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
 database. Where a row gives a sign-off figure, it is the sign-off command's own
