@@ -7,12 +7,12 @@ ECO_BENCH = $(addprefix $(ECO_BENCH_SRC)/,$(BENCH_MODELS) $(BENCH_FILES))
 ECO_SIM_DIR := $(BUILD)/eco/sim
 ECO_SIM_BIN := $(ECO_SIM_DIR)/obj/Vsalado_tb
 
-# $(1) build folder, $(2) RTL files
+# $(1) build folder, $(2) RTL files, $(3) another copy of the sources to take the bench from
 define eco_bench_build
 @mkdir -p $(1)
 $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique -j $(THREADS) --top-module salado_tb \
-    --Mdir $(1)/obj -o Vsalado_tb $(2) $(ECO_BENCH) \
+    --Mdir $(1)/obj -o Vsalado_tb $(2) $(if $(3),$(addprefix $(3)/,$(BENCH_MODELS) $(BENCH_FILES)),$(ECO_BENCH)) \
     > $(1)/build.log 2>&1 || { grep -A3 "%Error" $(1)/build.log | head -40; exit 1; }
 endef
 
@@ -84,13 +84,48 @@ eco-bench-faults: $(ECO_SIM_BIN) lockstep-2.0-build $(foreach fault,$(ECO_CASE_F
 	$(call eco_must_fail,schema,$(ECO_SIM_DIR),walk,+cases=$(ECO_FAULTS_DIR)/cases_schema/cases,have different schemas); \
 	$(call eco_must_fail,bounded,$(ECO_SIM_DIR),walk,+cases=$(ECO_FAULTS_DIR)/cases_bounded/cases,holds MAX_ITEMS 1); \
 	$(call eco_must_fail,types,$(ECO_SIM_DIR),walk,+cases=$(ECO_FAULTS_DIR)/cases_types/cases,on types of their own); \
+	$(call eco_must_fail,response_edges_1,$(ECO_SIM_DIR),response_reset,+response_edges=1,last and first high at edges 0 and 12 in phase A. expected 1 and 12); \
+	$(call eco_must_fail,expect_2.0,$(ECO_SIM_DIR),response_reset,+expect_2_0,BVALID or RVALID last and first high at edges 0 and 12 in phase A. expected 3); \
+	exit $$status
+
+# Release 2.1 with the bench and model of release 2.2: rtl_2.1.patch and
+# every bench and model patch of eco/, in a copy of their own. Both new checks of the
+# valids in an AXI reset, the walk at MAX_ITEMS's reset value and REVISION
+# must fail there, with the RTL's assertions off.
+ECO_2_1_DIR := $(BUILD)/eco/release_2.1
+ECO_2_1_PATCHES = $(sort eco/rtl_2.1.patch $(filter-out eco/rtl_%,$(ECO_PATCHES)))
+ECO_2_1_SIM_DIR := $(ECO_2_1_DIR)/sim
+
+# eco-sources makes the copy with ECO_DIR and ECO_PATCH_DIR set to its
+# folder, and sources.txt keeps the list of the patches applied.
+$(ECO_2_1_DIR)/sources.txt: $(ECO_2_1_PATCHES) eco/bench.mk
+	rm -rf $(ECO_2_1_DIR)/patches
+	mkdir -p $(ECO_2_1_DIR)/patches
+	cp $(ECO_2_1_PATCHES) $(ECO_2_1_DIR)/patches/
+	$(MAKE) --no-print-directory ECO_DIR=$(ECO_2_1_DIR) ECO_PATCH_DIR=$(ECO_2_1_DIR)/patches eco-sources
+	@grep -q "REVISION_MINOR = 8'd1;" $(ECO_2_1_DIR)/src/rtl/salado_pkg.sv \
+	    || { echo "eco-bench-2.1: the copy is not release 2.1's RTL"; exit 1; }
+	cp $(ECO_2_1_DIR)/src/applied.txt $@
+
+$(ECO_2_1_SIM_DIR)/obj/Vsalado_tb: $(ECO_2_1_DIR)/sources.txt
+	$(call eco_bench_build,$(ECO_2_1_SIM_DIR),$(addprefix $(ECO_2_1_DIR)/src/,$(RTL_FILES)),$(ECO_2_1_DIR)/src)
+
+.PHONY: eco-bench-2.1
+eco-bench-2.1: $(ECO_2_1_SIM_DIR)/obj/Vsalado_tb
+	@status=0; \
+	$(call eco_must_fail,release_2.1,$(ECO_2_1_SIM_DIR),response_reset,,PHASE_B. functional mode: BVALID 1. RVALID 1 at axi_clk edge 1 of the reset); \
+	$(call eco_must_fail,release_2.1,$(ECO_2_1_SIM_DIR),response_reset,,BVALID 1. RVALID 1 just after s_axil_aresetn fell); \
+	$(call eco_must_fail,release_2.1,$(ECO_2_1_SIM_DIR),response_reset,,BVALID 1. RVALID 1 at edge 1 of an AXI reset in phase B); \
+	$(call eco_must_fail,release_2.1,$(ECO_2_1_SIM_DIR),walk,,items_off/reset #0.*seen code 0x0d offset 0x1030); \
+	$(call eco_must_fail,release_2.1,$(ECO_2_1_SIM_DIR),limits,,data 0x00000201. expected 0x00000202); \
+	$(call eco_must_fail,release_2.1,$(ECO_2_1_SIM_DIR),limits,,after the first reset: MAX_ITEMS read AXI_DONE. response 00. data 0x00004000. expected 0x00000000); \
 	exit $$status
 
 # Faults planted in copies of the patched RTL, each of which the runs named
 # must fail on, with the RTL's assertions off. A plant is a perl substitution
 # that must change exactly one line, as for bench-planted.
 ECO_PLANTED_DIR := $(BUILD)/eco/bench_planted
-ECO_PLANT_revision_minor := rtl/salado_pkg.sv|s/REVISION_MINOR = 8\x27d1;/REVISION_MINOR = 8\x27d0;/
+ECO_PLANT_revision_minor := rtl/salado_pkg.sv|s/REVISION_MINOR = 8\x27d2;/REVISION_MINOR = 8\x27d1;/
 ECO_PLANT_revision_written := rtl/axil_regs.sv|s/^(\s*)REG_MAX_ITEMS: max_items/$$1REG_MAX_ITEMS, REG_REVISION: max_items/
 ECO_PLANTS := revision_minor revision_written
 ECO_PLANT_RUNS := limits core_reset
