@@ -10,7 +10,15 @@ their kind starts.
 With --allow-items-off, the verdict of a message whose first beat was taken
 while the MAX_ITEMS register at that address held 0, or while a write of 0 to
 it waited for its response, may differ in its data and in the cycle that it
-leaves. Nothing else may differ.
+leaves. --items-reset gives the register's value after an AXI reset in each
+build. Where only one build holds 0 there, because no write has followed the
+reset, the verdict may differ once the other build has ended that walk with
+WALK_LIMIT, and the data of a read of the register may differ.
+
+With --allow-reset-valids, BVALID and RVALID may be low in the candidate where
+they are high in the reference, in a cycle that samples s_axil_aresetn low.
+
+Nothing else may differ.
 """
 
 import argparse
@@ -66,27 +74,38 @@ def parse_line(path, number, line, width):
 
 
 class Responses:
-    """Which AXI responses on the port belong to an access of one address"""
+    """Which AXI responses on the port may differ: those to an access of one
+    address, and those to a read of MAX_ITEMS taken while the two builds hold
+    different reset values there"""
 
     FIELDS = {"write": ("out:s_axil_bresp",), "read": ("out:s_axil_rresp", "out:s_axil_rdata")}
+    REASONS = ("address", "items")
 
-    def __init__(self, columns, address):
+    def __init__(self, columns, address, items=None):
         self.index = {name: position for position, name in enumerate(columns)}
         self.address = address
+        self.items = items
         self.writes = []
         self.reads = []
-        self.allowed = {"write": 0, "read": 0}
-        self.held = {"write": False, "read": False}
+        self.allowed = {(kind, reason): 0 for kind in self.FIELDS for reason in self.REASONS}
+        self.held = {"write": None, "read": None}
 
     def value(self, fields, name):
         return int(fields[self.index[name]], 16)
+
+    def reason(self, kind, address):
+        if address == self.address:
+            return "address"
+        if kind == "read" and self.items is not None and address == self.items.address and self.items.reset_apart():
+            return "items"
+        return None
 
     def columns_allowed(self, fields):
         """Columns that may differ in this cycle, before its edge acts"""
         columns = set()
         for kind, valid, queue in (("write", "out:s_axil_bvalid", self.writes), ("read", "out:s_axil_rvalid", self.reads)):
             if self.value(fields, valid):
-                self.held[kind] = bool(queue) and queue[0] == self.address
+                self.held[kind] = queue[0] if queue else None
             if self.held[kind]:
                 columns.update(self.FIELDS[kind])
         return columns
@@ -101,14 +120,30 @@ class Responses:
             self.writes.clear()
             self.reads.clear()
             return
-        if self.value(fields, "out:s_axil_bvalid") and self.value(fields, "in:s_axil_bready") and self.writes:
-            self.allowed["write"] += self.writes.pop(0) == self.address
-        if self.value(fields, "out:s_axil_rvalid") and self.value(fields, "in:s_axil_rready") and self.reads:
-            self.allowed["read"] += self.reads.pop(0) == self.address
+        for kind, valid, ready, queue in (("write", "out:s_axil_bvalid", "in:s_axil_bready", self.writes),
+                                          ("read", "out:s_axil_rvalid", "in:s_axil_rready", self.reads)):
+            if self.value(fields, valid) and self.value(fields, ready) and queue:
+                reason = queue.pop(0)
+                if reason:
+                    self.allowed[(kind, reason)] += 1
         if self.value(fields, "in:s_axil_awvalid") and self.value(fields, "out:s_axil_awready"):
-            self.writes.append(self.value(fields, "in:s_axil_awaddr"))
+            self.writes.append(self.reason("write", self.value(fields, "in:s_axil_awaddr")))
         if self.value(fields, "in:s_axil_arvalid") and self.value(fields, "out:s_axil_arready"):
-            self.reads.append(self.value(fields, "in:s_axil_araddr"))
+            self.reads.append(self.reason("read", self.value(fields, "in:s_axil_araddr")))
+
+
+class ResetValids:
+    """BVALID and RVALID, which the candidate gates with the AXI reset pin"""
+
+    FIELDS = ("out:s_axil_bvalid", "out:s_axil_rvalid")
+
+    def __init__(self, columns):
+        self.index = {name: position for position, name in enumerate(columns)}
+
+    def columns_allowed(self, left, right):
+        if int(left[self.index["in:s_axil_aresetn"]], 16):
+            return set()
+        return {name for name in self.FIELDS if int(right[self.index[name]], 16) == 0}
 
 
 class ItemsOff:
@@ -116,15 +151,27 @@ class ItemsOff:
 
     FIELDS = ("out:vrd_valid", "out:vrd_data")
     RESET_VALUE = 16384
+    WALK_LIMIT = 0x0D
 
-    def __init__(self, columns, address):
+    def __init__(self, columns, address, resets=(RESET_VALUE, RESET_VALUE)):
         self.index = {name: position for position, name in enumerate(columns)}
         self.address = address
-        self.value = self.RESET_VALUE
+        self.resets = tuple(resets)
+        self.values = list(self.resets)
         self.writes = []
         self.tags = set()
+        # tags latched at 0 in one build only, by its reset value, with the
+        # side of the other build, and those that it has ended on WALK_LIMIT
+        self.reset_tags = {}
+        self.released = set()
         self.held = False
         self.verdicts = {}
+
+    def reset_apart(self):
+        return self.values[0] != self.values[1]
+
+    def allowed_tag(self, tag):
+        return tag in self.tags or tag in self.released
 
     def value_of(self, fields, name):
         return int(fields[self.index[name]], 16)
@@ -139,10 +186,13 @@ class ItemsOff:
         side belongs to a message latched at 0, and while both stay low after
         such a verdict."""
         shown = [self.shown(left), self.shown(right)]
+        for side, data in enumerate(shown):
+            if data is not None and self.reset_tags.get(data >> 32) == side and (data >> 24) & 0xFF == self.WALK_LIMIT:
+                self.released.add(data >> 32)
         valid = [data for data in shown if data is not None]
         if not valid:
             return set(self.FIELDS[1:]) if self.held else set()
-        self.held = all(data >> 32 in self.tags for data in valid)
+        self.held = all(self.allowed_tag(data >> 32) for data in valid)
         if not self.held:
             return set()
         for side, data in enumerate(shown):
@@ -155,19 +205,23 @@ class ItemsOff:
     def step(self, fields):
         if (self.value_of(fields, "in:msg_valid") and self.value_of(fields, "out:msg_ready")
                 and self.value_of(fields, "in:msg_first")):
-            bounds = [self.value] + [data for address, data in self.writes if address == self.address]
-            if any(bound & 0xFFFF == 0 for bound in bounds):
-                self.tags.add(self.value_of(fields, "in:msg_tag"))
+            tag = self.value_of(fields, "in:msg_tag")
+            pending = [data for address, data in self.writes if address == self.address]
+            zero = [value & 0xFFFF == 0 for value in self.values]
+            if all(zero) or any(data & 0xFFFF == 0 for data in pending):
+                self.tags.add(tag)
+            elif any(zero):
+                self.reset_tags[tag] = zero.index(False)
         if not self.value_of(fields, "in:axi_clk"):
             return
         if not self.value_of(fields, "in:s_axil_aresetn"):
             self.writes.clear()
-            self.value = self.RESET_VALUE
+            self.values = list(self.resets)
             return
         if self.value_of(fields, "out:s_axil_bvalid") and self.value_of(fields, "in:s_axil_bready") and self.writes:
             address, data = self.writes.pop(0)
             if address == self.address:
-                self.value = data & 0xFFFF
+                self.values = [data & 0xFFFF] * 2
         if self.value_of(fields, "in:s_axil_awvalid") and self.value_of(fields, "out:s_axil_awready"):
             self.writes.append((self.value_of(fields, "in:s_axil_awaddr"), self.value_of(fields, "in:s_axil_wdata")))
 
@@ -181,7 +235,7 @@ class ItemsOff:
         return lines
 
 
-def compare_run(run, reference, candidate, address=None, items_address=None):
+def compare_run(run, reference, candidate, address=None, items_address=None, items_resets=None, reset_valids=False):
     names = (reference.name, candidate.name)
     for folder in (reference, candidate):
         failure = bench_failure(folder, run)
@@ -194,17 +248,22 @@ def compare_run(run, reference, candidate, address=None, items_address=None):
         with first:
             second, other_columns = read_trace(paths[1])
             with second:
-                return compare_lines(paths, names, first, second, columns, other_columns, address, items_address)
+                return compare_lines(paths, names, first, second, columns, other_columns, address, items_address,
+                                     items_resets, reset_valids)
     except TraceError as error:
         return False, [f"FAIL {error}"]
 
 
-def compare_lines(paths, names, first, second, columns, other_columns, address=None, items_address=None):
+def compare_lines(paths, names, first, second, columns, other_columns, address=None, items_address=None,
+                  items_resets=None, reset_valids=False):
     if columns != other_columns:
         return False, ["FAIL the traces have different columns"]
-    responses = Responses(columns, address) if address is not None else None
-    items = ItemsOff(columns, items_address) if items_address is not None else None
-    differing = {"write": 0, "read": 0, "verdict": 0}
+    items = None
+    if items_address is not None:
+        items = ItemsOff(columns, items_address, *([items_resets] if items_resets else []))
+    responses = Responses(columns, address, items) if address is not None or items is not None else None
+    valids = ResetValids(columns) if reset_valids else None
+    differing = {"write": 0, "read": 0, "verdict": 0, "valids": 0}
 
     cycles = 0
     for number, (left, right) in enumerate(zip_longest(first, second), start=2):
@@ -218,6 +277,8 @@ def compare_lines(paths, names, first, second, columns, other_columns, address=N
         allowed = responses.columns_allowed(left_fields) if responses else set()
         if items:
             allowed |= items.columns_allowed(left_fields, right_fields, left_fields[1])
+        if valids:
+            allowed |= valids.columns_allowed(left_fields, right_fields)
         if left_fields != right_fields:
             different = {name for name, left_value, right_value in zip(columns, left_fields, right_fields)
                          if left_value != right_value}
@@ -232,6 +293,7 @@ def compare_lines(paths, names, first, second, columns, other_columns, address=N
             for kind, fields in Responses.FIELDS.items():
                 differing[kind] += bool(different & set(fields))
             differing["verdict"] += bool(different & set(ItemsOff.FIELDS))
+            differing["valids"] += bool(different & set(ResetValids.FIELDS))
         if responses:
             responses.step(left_fields)
         if items:
@@ -244,13 +306,20 @@ def compare_lines(paths, names, first, second, columns, other_columns, address=N
         return True, [f"same {cycles} cycles"]
     report = [f"same {cycles} cycles except:"]
     if differing["write"] or differing["read"]:
-        report.append(f"  the responses to 0x{address:03X}: {responses.allowed['write']} writes and "
-                      f"{responses.allowed['read']} reads, which differ in {differing['write']} cycles of BRESP "
-                      f"and {differing['read']} cycles of RRESP or RDATA")
+        writes, reads = responses.allowed[("write", "address")], responses.allowed[("read", "address")]
+        if writes or reads:
+            report.append(f"  the responses to 0x{address:03X}: {writes} writes and {reads} reads")
+        if responses.allowed[("read", "items")]:
+            report.append(f"  the reads of 0x{items.address:03X} at the reset values {items.resets[0]} and "
+                          f"{items.resets[1]}: {responses.allowed[('read', 'items')]} reads")
+        report.append(f"  (BRESP differs in {differing['write']} cycles, RRESP or RDATA in {differing['read']})")
     if differing["verdict"]:
-        report.append(f"  the verdicts of messages latched at MAX_ITEMS 0 ({len(items.tags)} messages), "
-                      f"which differ in {differing['verdict']} cycles:")
+        report.append(f"  the verdicts of messages latched at MAX_ITEMS 0 ({len(items.tags)} messages by a write, "
+                      f"{len(items.reset_tags)} by a reset value, {len(items.released)} of them ended on "
+                      f"WALK_LIMIT by the other build), which differ in {differing['verdict']} cycles:")
         report += items.report(names)
+    if differing["valids"]:
+        report.append(f"  BVALID and RVALID low in {names[1]} in an AXI reset, in {differing['valids']} cycles")
     return True, report
 
 
@@ -263,19 +332,31 @@ def main():
                         help="AXI address whose responses may differ")
     parser.add_argument("--allow-items-off", type=lambda text: int(text, 0), metavar="ADDRESS",
                         help="address of MAX_ITEMS: verdicts of messages latched at 0 may differ")
+    parser.add_argument("--items-reset", type=lambda text: tuple(int(part, 0) for part in text.split(",")),
+                        metavar="REFERENCE,CANDIDATE", help="MAX_ITEMS after an AXI reset in each build")
+    parser.add_argument("--allow-reset-valids", action="store_true",
+                        help="BVALID and RVALID may be low in the candidate while s_axil_aresetn is low")
     arguments = parser.parse_args()
+    if arguments.items_reset is not None and (arguments.allow_items_off is None or len(arguments.items_reset) != 2):
+        parser.error("--items-reset takes two values and needs --allow-items-off")
 
     allowed = []
     if arguments.allow_address is not None:
         allowed.append(f"the responses to accesses of 0x{arguments.allow_address:03X}")
     if arguments.allow_items_off is not None:
         allowed.append(f"the verdicts of messages latched at 0 in 0x{arguments.allow_items_off:03X}")
+    if arguments.items_reset is not None and arguments.items_reset[0] != arguments.items_reset[1]:
+        allowed.append(f"the reads of 0x{arguments.allow_items_off:03X} before its first write after an AXI reset "
+                       f"(reset to {arguments.items_reset[0]} and {arguments.items_reset[1]})")
+    if arguments.allow_reset_valids:
+        allowed.append("BVALID and RVALID held low by the candidate in an AXI reset")
     if allowed:
-        print(f"{' and '.join(allowed).capitalize()} may differ, and nothing else may.")
+        listed = allowed[0] if len(allowed) == 1 else ", ".join(allowed[:-1]) + " and " + allowed[-1]
+        print(f"{listed[0].upper()}{listed[1:]} may differ, and nothing else may.")
     same = 0
     for run in arguments.runs:
         passed, report = compare_run(run, arguments.reference, arguments.candidate, arguments.allow_address,
-                                     arguments.allow_items_off)
+                                     arguments.allow_items_off, arguments.items_reset, arguments.allow_reset_valids)
         print(f"{run:<16} {report[0]}")
         for line in report[1:]:
             print(line)
