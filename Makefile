@@ -199,7 +199,7 @@ ci-mutants-$(1):
 	$$(CI_SIGNOFF) $(2) --only mutants --out $$(BUILD)/signoff/ci.$(basename $(notdir $(2))).mutants
 endef
 
-# Release 2.1 is the patched design, so its bench, coverage and mutants are those of the ECO
+# Release 2.2 is the patched design, so its bench, coverage and mutants are those of the ECO
 # configurations, on the patched copies that ci-libs writes before the streams start.
 $(eval $(call ci_function_parts,slice,signoff/verifier_slice.eco.toml))
 $(eval $(call ci_function_parts,top,signoff/salado_mv.eco.toml))

@@ -393,7 +393,7 @@ selftest-alike:
 
 # Whole sign-off run
 # Both levels of release 2.0 are built from the sources, the slice to GDS and views and the top through
-# its timing ECO, and held to the release's checksums. The metal-only ECO of release 2.1 then patches
+# its timing ECO, and held to the release's checksums. The metal-only ECO of release 2.2 then patches
 # both. The sign-off command judges the ECO's slice and top, one whole run at a time, and every own
 # check runs on the ECO. The run fails unless the summary holds a passing line for every level and check and nothing
 # else. A miss that stands in signoff/pending under a check's target name is marked there and still
@@ -403,7 +403,7 @@ OWN_CHECKS ?= check-eco-base equiv-eco-final check-eco-designs check-flat check-
   check-power check-spares check-selftest lockstep
 SIGNOFF_LEVELS ?= verifier_slice.eco salado_mv.eco
 
-# Release 2.1 is judged on the metal-only ECO of both levels. The checks read the ECO's final databases,
+# Release 2.2 is judged on the metal-only ECO of both levels. The checks read the ECO's final databases,
 # its lists of used spares and its sign-off reports, and take the floorplan and placement figures from
 # the release 2.0 base that the ECO starts from.
 ECO_CHECK_VARS = CHECK_SLICE=$(ECO_SLICE) CHECK_TOP=$(ECO_TOP_RESULTS) CHECK_TOP_STAGE=final \

@@ -1,4 +1,4 @@
-# Verifier slice, release 2.1: a metal-only ECO on the routed slice of release 2.0 (run S19)
+# Verifier slice, releases 2.1 and 2.2: a metal-only ECO on the routed slice of release 2.0 (run S19)
 include = "signoff/verifier_slice.limits.toml"
 design = "designs/verifier_slice.eco.json"
 
@@ -45,7 +45,7 @@ reason = "the scan flops are swapped in and stitched by location in the layout f
 start = "build/eco/verifier_slice/eco_0_start.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 2.1 is a metal-only change on release 2.0's base layers, made with the spare cells of the floorplan"
+reason = "releases 2.1 and 2.2 are one metal-only change of the slice on release 2.0's base layers, made with the spare cells of the floorplan"
 
 [[goal]]
 figure = "cells_added"
