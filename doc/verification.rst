@@ -1754,8 +1754,10 @@ the walks at 65,535, and stays under its watchdog of 1,000,000 cycles.
 Port comparison with release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make lockstep`` now compares release 2.1 with release 2.0 (the comparison
-with release 1.2 is ``make lockstep-1.2``). Release 2.0 is ``rtl/`` as it
+In release 2.1 ``make lockstep`` compared release 2.1 with release 2.0 (the
+comparison with release 1.2 is ``make lockstep-1.2``), and from release 2.2 it
+compares the patched copy of that release instead (section "Release 2.2:
+testbench"). Release 2.0 is ``rtl/`` as it
 stands, equal to its build commit ``966528e``, and release 2.1 is the patched
 copy. Both run the release 2.1 bench with ``+release_2_0`` from a start of
 zeros, and release 2.0 adds ``+expect_2_0``. The comparison lets two things
@@ -1853,10 +1855,10 @@ the RTL's assertions off, and each run failed with the line given.
      - ``walk``
      - the long walks do not have types of their own
 
-``make eco-bench-planted`` plants two faults in copies of the release 2.1 RTL.
-With ``REVISION``'s minor number set to 0, ``limits`` and ``core_reset`` fail
+``make eco-bench-planted`` planted two faults in copies of the release 2.1 RTL.
+With ``REVISION``'s minor number set to 0, ``limits`` and ``core_reset`` failed
 on a read of 0x0000_0200. With a write to ``REVISION`` also taken by
-``MAX_ITEMS``, ``limits`` fails on ``MAX_ITEMS`` after the write of ones to
+``MAX_ITEMS``, ``limits`` failed on ``MAX_ITEMS`` after the write of ones to
 0x028, and ``core_reset`` on the register compare after its write of zeros.
 
 Top mutant 109
@@ -1919,3 +1921,293 @@ Not run
 The configurations of the ECO itself, the netlist runs of ``gatesim`` and the
 rest of sign-off were not run for this section. The random start states of
 ``+verilator+rand+reset+2`` were not tried on the release 2.1 bench.
+
+Release 2.2
+-----------
+
+Release 2.2 is a second metal-only change on release 2.0. ``BVALID`` and
+``RVALID`` are gated by the ``s_axil_aresetn`` pin itself, so both are low
+whenever the pin is low, in functional and in test mode, and they still rise
+only through the synchronizer. ``MAX_ITEMS`` resets to 0, which leaves the walk
+limit off until software writes a bound, and ``REVISION`` reads 0x0000_0202
+("Salado-MV interface", sections "Registers" and "Resets"). The model and the
+bench of release 2.2 are release 2.1's with ``eco/model_2.2.patch`` and
+``eco/tb_2.2.patch`` applied on top, in the copy that ``make eco-sources``
+writes. ``tb/runs.txt`` keeps its twelve runs, so the new checks joined the
+runs that deal with their subject.
+
+Model and case sets
+~~~~~~~~~~~~~~~~~~~
+
+``Registers`` resets ``MAX_ITEMS`` to 0 and answers 0x028 with 0x0000_0202.
+``WALK_ITEMS`` stays at 16,384, because it is the bound under which every set
+without a ``MAX_ITEMS`` word was written, and ``max_items/traffic`` names it
+rather than the reset value, so that the generator still writes that set byte
+for byte. ``make model-test-eco`` ran the 126 tests of the patched model, and
+all passed. The new ones cover the reset value and a reset after a write, the
+byte layout of the message below, its verdict at the reset value and under
+16,384, and both new sets against the model and the generator. With release
+2.1's reset value and revision planted in a copy of the patched model, 7 of the
+126 failed. ``make model-test`` of release 2.0 still passes its 102 tests.
+
+The patched generator writes two more sets into ``tests/cases/items_off``,
+which ``make eco-cases`` writes again with the rest of that folder. Every other
+set came out byte for byte as before. Both sets hold the same schema (type 0
+with fields 0 to 15 all vectors of strings, type 0 valid) and the same
+message of 4,213 bytes in 132 beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bytes
+     - contents
+   * - 0
+     - root uoffset 40
+   * - 4 to 39
+     - vtable of size 36 for a table of 68 bytes, field ``i`` at offset
+       ``4 + 4i``
+   * - 40 to 107
+     - root table, soffset 36, each of its 16 fields a uoffset to byte 108
+   * - 108 to 4,207
+     - vector of 1,024 elements, each a uoffset to byte 4,208
+   * - 4,208 to 4,212
+     - empty string, its length 0 and its zero byte
+
+The walk takes 16 x 1,025 = 16,400 items. ``reset`` holds ``MAX_ITEMS`` 0 and
+expects ``PASS``. ``reset.b`` holds 16,384 and expects ``WALK_LIMIT`` at 0x1030,
+the element that is item 16,385, which is what releases 2.0 and 2.1 give.
+
+Testbench
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - run
+     - part
+     - what it checks
+   * - every run
+     - ``BVALID`` and ``RVALID`` in an AXI reset
+     - the AXI monitor fails either output high at any ``clk`` edge that
+       samples the pin low, in both phases, and 1 ps after every fall of the
+       pin; a response counts as waiting when it was held at the last edge
+       before the fall
+   * - ``response_reset``, ``axi_reset``
+     - the exact rule
+     - the last edge with either output high in a reset must be 0 in each
+       phase, and some reset of each phase must have found one high just
+       before its fall (32 in each phase in ``response_reset``, 3 in
+       ``axi_reset``)
+   * - ``response_reset``
+     - responses cut by a reset
+     - a write of 9 to ``MAX_DEPTH`` and a read of ``REVISION`` are accepted
+       with ``BREADY`` and ``RREADY`` held low, and both valids rise; two
+       ``axi_clk`` cycles later the pin falls between two ``clk`` edges
+       (phase B, and once more a ``clk`` cycle later in phase A) and stays
+       low for 18 ``clk`` cycles; both valids must be low at each of the 9
+       ``axi_clk`` edges that sample it low, both transfers end without a
+       response, and ``MAX_DEPTH`` and ``REVISION`` read 32 and 0x0000_0202
+       after it
+   * - ``response_reset``
+     - the same in test mode
+     - as above with ``test_mode`` high and ``scan_en`` low from before the
+       fall; ``test_mode`` falls 12 ``clk`` cycles into the reset, once the
+       synchronizer holds the low pin, so the release is functional
+   * - ``walk``
+     - ``MAX_ITEMS`` at its reset value
+     - first thing after both resets, only the schema of
+       ``items_off/reset`` is written; its message must pass (65,584 cycles
+       from the last beat), and the run goes on 72,000 cycles after it was
+       queued
+   * - ``limits``, ``axi_reset``, ``both_resets``
+     - register reads after a reset
+     - ``MAX_ITEMS`` reads 0
+   * - ``limits``, ``core_reset``, ``axi_reset``, ``response_reset``
+     - ``REVISION``
+     - every read gives 0x0000_0202
+   * - every run that loads a set
+     - sets written under 16,384
+     - a set without a ``MAX_ITEMS`` word has 16,384 written before its
+       messages, one write more than in release 2.1 (8 cycles), so the walk
+       sets still end at that bound
+
+The valids in test mode are checked only in the cut responses, because the
+reset windows that the monitors hold the ports to describe the synchronized
+release, and in test mode the ports reopen with the pin. A reset that rises in
+test mode was not run.
+
+``+release_2_0`` leaves out the cut responses, as it leaves out the parts of
+release 2.1, but keeps the walk at the reset value and the writes of 16,384, so
+that both releases of the port comparison take the same stimulus.
+``+expect_2_0`` then expects ``WALK_LIMIT`` at 0x1030 for that walk
+(``items_off/reset.b``), 16,384 in ``MAX_ITEMS`` after a reset, and both valids
+high up to edge 3 of a reset in phase A and edge 4 in phase B, as release 2.0
+gives them.
+
+Runs
+~~~~
+
+``make eco-sim`` ran every run on the release 2.2 RTL from a start of zeros,
+with the RTL's assertions on, and all twelve passed. ``make eco-sim4-RUN`` ran
+each of them in the four-state simulator, and all twelve passed there too
+(``walk`` in 6.4 s, the others in 0.2 to 1.2 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - run
+     - cycles, 2.2
+     - cycles, 2.1
+   * - ``directed``
+     - 72,955
+     - 72,947
+   * - ``random``
+     - 18,032
+     - 18,024
+   * - ``workload``
+     - 7,375
+     - 7,367
+   * - ``backpressure``
+     - 20,708
+     - 20,700
+   * - ``schema_live``
+     - 15,373
+     - 15,365
+   * - ``commit_reset``
+     - 3,209
+     - 3,209
+   * - ``core_reset``
+     - 15,563
+     - 15,555
+   * - ``axi_reset``
+     - 32,451
+     - 32,379
+   * - ``both_resets``
+     - 17,116
+     - 17,116
+   * - ``response_reset``
+     - 8,591
+     - 8,375
+   * - ``limits``
+     - 4,691
+     - 4,691
+   * - ``walk``
+     - 712,192
+     - 640,040
+
+``test=workload`` still gives 33.0 cycles a message and the walk at 16,384
+items 234,762 cycles. ``walk`` stays under its watchdog of 1,000,000 cycles.
+
+Release 2.1 against the new checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench-2.1`` builds the release 2.2 bench and model on release
+2.1's RTL (every patch of ``eco/`` but ``rtl_2.2.patch``, in a copy under
+``build/eco/release_2.1``) and runs it with the RTL's assertions off. Each run
+must fail with the line given, and each did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - line
+   * - ``response_reset``
+     - ``write of 9 to MAX_DEPTH and read of REVISION held by low BREADY and
+       RREADY, AXI reset falling in PHASE_B, functional mode: BVALID 1,
+       RVALID 1 at axi_clk edge 1 of the reset``
+   * - ``response_reset``
+     - ``BVALID 1, RVALID 0 just after s_axil_aresetn fell``
+   * - ``response_reset``
+     - ``BVALID 1, RVALID 0 at edge 1 of an AXI reset in phase B, expected low
+       from edge 1``
+   * - ``walk``
+     - ``items_off/reset #0 ...: expected code 0x00 offset 0x0, seen code
+       0x0d offset 0x1030``
+   * - ``limits``
+     - ``REVISION read ... data 0x00000201, expected 0x00000202``
+   * - ``limits``
+     - ``after the first reset: MAX_ITEMS read ... data 0x00004000, expected
+       0x00000000``
+
+On release 2.1 the valids were high at 2 of the 9 ``axi_clk`` edges of each
+functional cut, in both phases, and ``response_reset`` ended with 144 errors.
+The two cuts in test mode passed there, because in test mode the
+synchronizer's output that gates release 2.1's valids is the pin itself.
+
+Port comparison with release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lockstep`` compares release 2.2 with release 2.0 in the way described
+for release 2.1, with two more allowances and one widened. The read data of
+``MAX_ITEMS`` may differ for a read taken before the first write after an AXI
+reset, because the register resets to 16,384 in release 2.0 and to 0 in 2.2. A
+message latched while only release 2.2 holds 0 there walks without a limit,
+so its verdict may differ, but only once release 2.0 has ended that walk with
+``WALK_LIMIT``. ``BVALID`` and ``RVALID`` may be low in release 2.2 where they
+are high in release 2.0, in a cycle that samples the pin low. All twelve runs
+compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - run
+     - cycles
+     - differences
+   * - ``axi_reset``
+     - 32,213
+     - 8 reads of ``MAX_ITEMS`` after a reset (64 cycles of ``RDATA``), and
+       both valids low in 25 cycles of a reset
+   * - ``both_resets``
+     - 17,116
+     - 60 reads of ``MAX_ITEMS`` after a reset (480 cycles), both valids low
+       in 14 cycles
+   * - ``response_reset``
+     - 8,375
+     - both valids low in 210 cycles of a reset
+   * - ``limits``
+     - 4,369
+     - the write of ones to 0x028 and the read after it, and 1 read of
+       ``MAX_ITEMS`` after the first reset
+   * - ``walk``
+     - 652,947
+     - the walk at the reset value, ``WALK_LIMIT`` at 0x1030 in release 2.0 at
+       cycle 65,818 and ``PASS`` in 2.2 at 65,882, and as in release 2.1 the 7
+       messages of ``max_items/zero`` that pass in 2.2
+   * - the other seven
+     - 3,209 to 72,955
+     - none
+
+``make selftest-lockstep`` passed. Besides its earlier cases, it refuses
+``walk`` and ``limits`` without the allowance for the reset values,
+``response_reset`` without the one for the valids, and ``walk`` with release
+2.0's verdict of the walk at the reset value changed from ``WALK_LIMIT`` to
+another code. Its flipped verdict is now the second of ``walk``, because the
+first is that walk. The planted ``RRESP`` patch lost its leading context, so
+that it applies to both releases, and ``make selftest-lockstep-1.2`` still
+passed with it.
+
+Bad inputs and planted faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All fifteen runs of ``make eco-bench-faults`` failed on their lines, the
+thirteen of release 2.1 and two new ones on ``response_reset``: with
+``+response_edges=1`` the last edge high is 0 where 1 is expected, and with
+``+expect_2_0`` it is 0 where release 2.0's 3 is expected. ``make
+eco-bench-planted`` now plants release 2.1's minor number 1 into
+``REVISION``, and ``limits`` and ``core_reset`` fail on a read of 0x0000_0201.
+With a write to ``REVISION`` also taken by ``MAX_ITEMS``, ``limits`` fails on
+``MAX_ITEMS`` reading 0xFFFF where 0 is expected and ``core_reset`` on
+``MAX_ITEMS`` reading 0 where it read 0x4000 before.
+
+Not run
+~~~~~~~
+
+The sign-off command's bench, coverage and mutant checks were not run on a
+release 2.2 configuration, nor were the netlist runs of ``gatesim``, the
+rest of sign-off and the walker bench (``make walker-test``) on the release
+2.2 RTL. The random start states of ``+verilator+rand+reset+2`` were not tried.
