@@ -7,7 +7,7 @@ cases:
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
-# Release 2.1 model, run from the copy that eco/eco.mk patches, against the
+# Release 2.2 model, run from the copy that eco/eco.mk patches, against the
 # case files of this checkout
 .PHONY: model-test-eco eco-cases
 model-test-eco: eco-sources
