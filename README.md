@@ -4,11 +4,13 @@ Salado-MV checks offset-format messages (FlatBuffers-style buffers) on their
 way from an RPC engine to software, one copy beside each 200G host port. A
 message arrives as 256-bit beats with a tag, a length and a root type, is
 handed to one of eight walkers in four hardened `verifier_slice` partitions,
-and leaves as one 48-bit verdict (tag, error code, failing offset). A walk
-that takes more items than the `MAX_ITEMS` register allows (16,384 after
-reset, 1 to 65,535) fails with `WALK_LIMIT` (0x0D), so that shared offsets
-cannot hold a walker for long, and `MAX_ITEMS` at 0 turns that limit off. The
-read-only `REVISION` register (0x028) gives the release, 0x0000_0201 for 2.1. The schema of up to 64 table types is written
+and leaves as one 48-bit verdict (tag, error code, failing offset). After
+reset a walk is bounded by `MAX_DEPTH` and `MAX_TABLES` alone. Software can
+bound it further with the `MAX_ITEMS` register (1 to 65,535), so that shared
+offsets cannot hold a walker for long: a walk that takes more items fails
+with `WALK_LIMIT` (0x0D), and `MAX_ITEMS` at 0, its reset value, leaves that
+limit off. The read-only `REVISION` register (0x028) gives the release,
+0x0000_0202 for 2.2. The schema of up to 64 table types is written
 over AXI4-Lite into four copies on the spine. The block is built in ASAP7 at
 850 MHz (1.176 ns), with 28 SRAM macros and spare cell groups at both levels
 for metal-only changes.
@@ -117,10 +119,6 @@ figures are in the record "Metal-only ECO 2.1".
 - Our own port timing and sign-off each choose the register nearest the mean
   from their own parasitics, so they count from different registers near the
   same mean. The registers are taken again at every stage of the flow.
-- `BVALID` and `RVALID` fall one `axi_clk` cycle later than the AXI rule for
-  a synchronous slave (just after the second edge that samples
-  `s_axil_aresetn` low), because the pin may reach nothing but its
-  synchronizer (finding U3, covered by `test=response_reset`).
 - Surviving mutants that no port shows are listed with their reasons in
   doc/verification.rst. Two of the slice's keep a walker's clock running;
   the check beside the walker's gate catches both when planted by hand, but
@@ -143,7 +141,7 @@ figures are in the record "Metal-only ECO 2.1".
   follows where the top's tree lands against the slices' between the corners,
   and it moved by 16 ps between the two builds of release 2.0. A metal-only
   change cannot move the tree, so it stands in release 2.1.
-- The metal-only ECO changes every signal layer it routes on, M1 to M5 in
+- The metal-only ECOs change every signal layer they route on, M1 to M5 in
   the slice and M1 to M7 at the top, because the router routes each touched
   net anew and moves some neighbours (row `eco-mask-count`). The compare of
   each walker's bound with 0 stays as logic without function until the next
@@ -152,12 +150,14 @@ figures are in the record "Metal-only ECO 2.1".
   1.2's scripts that placed new cells are in the history. The spare groups in
   the top's port strip have no clock leaf within their 20 um reach (finding
   Y6).
-- Software tells release 2.1 from earlier ones by `REVISION`'s read data, and
-  every earlier release answers that read with `SLVERR`, so the chip must
+- Software tells releases 2.1 and 2.2 from earlier ones, and with it the
+  reset value of `MAX_ITEMS`, by `REVISION`'s read data, and every earlier
+  release answers that read with `SLVERR`, so the chip must
   return the error response without a fault (finding Z1, high, row
   `revision-probe-slverr`). A 0 written by release 2.0 software now turns the
   walk limit off, and 0x0001_0000 truncates to 0 (finding Z2).
-- The longest walk with `MAX_ITEMS` at 0, about 1.35 x 10^9 cycles (1.6 s at
+- `MAX_ITEMS` is 0 after every AXI reset, and the longest walk with it at 0,
+  about 1.35 x 10^9 cycles (1.6 s at
   `MAX_TABLES` 4,095), is an estimate; the runs reach 66,190 items, and no run
   resets the block during a walk latched at 0 (findings Z4, Z7 and Z14). Two
   reset edges, a core reset's closing of `msg_ready` and a register write cut
@@ -175,10 +175,6 @@ figures are in the record "Metal-only ECO 2.1".
   those cuts, and cuts commits to row 22 to show that a cut row reaches every
   copy or none (finding Y1, row `commit-reset-rows`). These cuts joined the
   bench after release 2.0, and release 2.1's whole sign-off ran them.
-- After reset, `WALK_LIMIT` refuses a well-formed message that shares
-  offsets past 16,384 items, where the requirements name only depth and
-  table-count limits; software can turn the limit off with `MAX_ITEMS` at 0,
-  so the deviation now concerns the reset value alone (finding Y18).
 - SRAM timing views are typical only, so paths through the macros and every
   figure that rests on the SRAM powers, the power goals included, are
   estimates.
@@ -304,7 +300,9 @@ both design descriptions with `tb/runs.txt` (and shows that comparison failing
 on a list that lacks a run), synthesizes and places the slice with the flow's
 own checks, proves the placed slice equal to the RTL, runs the floorplan check
 with its planted faults, the spare cell check of the placed slice with its self
-test, the early checks of both levels, and the sign-off command's lock, design,
+test, the early checks of both levels, the top's floorplan check on the top
+that it places (with its planted faults and unreadable inputs), and the
+sign-off command's lock, design,
 bench, mutant and coverage checks of both levels. The sign-off command runs
 the Verilator builds of one run one after another at `-j 4`, and each takes
 about five minutes, mostly on one core, so each level's checks are split into
@@ -318,13 +316,13 @@ cores busy (load average 4 to 14). Before the split, CI on `bbd329a` took
 
 | stream | threads | parts | time (s) |
 |---|---|---|---|
-| 1 | 4 | tools, model, runs, flow and the parts that read the placed slice, then `mutants-slice` | 176 + 507 |
+| 1 | 4 | tools, model, runs, flow and the parts that read the placed slice, the top's floorplan check, then `mutants-slice` | 176 + 15 + 507 |
 | 2 | 4 | `mutants-top` | 634 |
 | 3 | 2 | `bench-top` (with lock and design), `coverage-top` | 294 + 332 |
 | 4 | 2 | `bench-slice` (with lock and design), `coverage-slice` | 294 + 334 |
 
-Release 2.1 runs these parts on the ECO configurations, which read the
-sources patched from `eco/`, in place of release 2.0's: the bench, coverage and
+Releases 2.1 and 2.2 run these parts on the ECO configurations, which read
+the sources patched from `eco/`, in place of release 2.0's: the bench, coverage and
 mutants are those of the patched design, the model part runs the patched
 model's tests as well, and the runs part also holds the ECO design
 descriptions to the patched run list. The patched copies are written once
@@ -333,7 +331,8 @@ configurations on a clean copy of commit `76a99cb`, with no home folder, ended
 `16 passed, 0 failed` in 26 min 35 s, run at 6 threads (streams of 3, 1, 1 and
 1) beside the top's release bars; at the 12-thread layout it has not been
 timed. Release 2.0's configurations are not run in CI any more, since release
-2.1's bench keeps every run of 2.0's.
+2.2's bench keeps every run of 2.0's. The top's floorplan check joined
+stream 1 after that run and took 15 s there on its own.
 
 | target | result |
 |---|---|
@@ -349,10 +348,12 @@ timed. Release 2.0's configurations are not run in CI any more, since release
 | `make check-spares` | the spare groups of both levels: count by type, ties, loads and the distance from every cell to a group; with `SPARES_SLICE_USED` or `SPARES_TOP_USED`, an ECO's changes held to its list of used spares and freed cells |
 | `make check-eco-base` | the rebuilt routed DEFs of both levels against `runs/release-2.0.sha256`, writing the stamp that the ECO stages wait for |
 | `make budget-doc` | writes the committed doc/budgets.rst from the built budget table |
-| `make lockstep` | every run of the patched bench on release 2.1 and on release 2.0's RTL, every top output compared in every cycle, with the responses to 0x028 and the verdicts of walks latched at `MAX_ITEMS` 0 allowed to differ (`make lockstep-1.2` compares release 2.0 with 1.2) |
+| `make lockstep` | every run of the patched bench on release 2.2 and on release 2.0's RTL, every top output compared in every cycle, with the responses to 0x028, the reads of `MAX_ITEMS` before its first write after an AXI reset, the verdicts of walks latched at `MAX_ITEMS` 0 and `BVALID` and `RVALID` held low in an AXI reset allowed to differ (`make lockstep-1.2` compares release 2.0 with 1.2) |
 | `make bench-faults`, `make bench-planted` | the bench's own checks on bad inputs and planted RTL faults |
 | `make formal-field-late` | the proof that top mutant 109 changes no port of the walker, and its self test |
 | `make eco-sim`, `make eco-sim4-RUN`, `make eco-bench-faults`, `make eco-bench-planted` | the patched bench on the patched RTL, and its new checks on release 2.0's RTL, bad inputs and planted faults |
+| `make eco-bench-2.1` | release 2.2's bench and model on release 2.1's RTL, where the checks of the valids in an AXI reset and of the walk at the reset values must fail |
+| `make check-top-floorplan` | the top's outline, slice columns and orientation, schema copies on the spine, keep-outs, pin sides and west order, routing layers and chains, on the signed-off top (`top-check` on a placed top) |
 | `make model-test-eco`, `make eco-cases` | the patched model's tests, and the case sets of `tests/cases/items_off` written again |
 | `make eco-slice`, `make eco-top` | the metal-only ECO of each level on release 2.0's rebuilt routed database, after `make check-eco-base`: spares wired in by the patch scripts, the touched nets routed again, the slice to GDS and views, the top timed with them and merged |
 | `make eco-changed-registers`, `make eco-changed-registers-top` | the registers whose next state the patches change, from an equivalence run between release 2.0's and the patched netlists |
@@ -374,7 +375,7 @@ Python 3 with pytest. `FLOW_HOME` and `PDK_ROOT` point at the platform files.
 | `tb/` | the top-level testbench, its runs, the walker bench and the macro and cell models |
 | `model/`, `tests/cases/` | the Python reference model, its case generator and the generated cases, the walk sets in `tests/cases/walk_limit`, the `MAX_ITEMS` sets in `tests/cases/max_items` and release 2.1's sets in `tests/cases/items_off` |
 | `tests/` | the port comparison with release 1.2, planted faults and the fixtures of our own checks |
-| `eco/` | release 2.1's patches of the RTL, the bench and the model on the locked sources, and the make rules that apply them and run the patched bench |
+| `eco/` | the patches of releases 2.1 and 2.2 to the RTL, the bench and the model on the locked sources, applied in order, and the make rules that apply them and run the patched bench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts and settings by stage, for the slice, the top and both |
 | `scripts/` | our own sign-off checks |
