@@ -1943,6 +1943,24 @@ excepted as well. It is not run on release 2.1, which is compared with release
   change leaves alone listed as frozen against release 2.0's rebuilt routed
   databases.
 
+Release 2.2 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 keeps every target of release 2.1 at the same bar and adds these:
+
+* ``BVALID`` and ``RVALID`` are low while ``s_axil_aresetn`` is low, in
+  functional and in test mode, and rise at the edges of release 2.1 after the
+  pin rises. The testbench checks both at every ``clk`` edge that samples the
+  pin low and just after every fall of the pin, in every run.
+* A well-formed message within ``MAX_DEPTH`` and ``MAX_TABLES`` passes with
+  every register at its reset value, the example of 16,400 items of
+  "Salado-MV interface", section "Walk order", among them.
+* Every output equals release 2.0's in every cycle on every run, except where
+  sections "Changes from release 2.0" and "Changes from release 2.1" of that
+  document allow it (``make lockstep``).
+* A metal-only change at the top against release 2.0's rebuilt routed top, as
+  in release 2.1. The slice is release 2.1's.
+
 Risks
 -----
 
@@ -2066,4 +2084,26 @@ at least 744.6 ps of setup at SS and 50.1 ps of hold at FF.
 
 Neither change needs a flop. The slice's pins and the top's ports stay as they
 are.
+
+Release 2.2 ECO
+---------------
+
+Release 2.2 patches release 2.0's routed top once more, with release 2.1's
+change and its own, and takes release 2.1's slice as it is. The changed
+registers and ports that an equivalence run between release 2.0's netlist and
+the patched RTL finds are the four of release 2.1 (on read data bits 1 and 9
+for 0x0202), bit 14 of ``max_items``, the only bit set at reset, and the
+output ports ``s_axil_bvalid`` and ``s_axil_rvalid``.
+
+The two decodes of 0x028 are built as in release 2.1 (32 spares). The old next
+state of ``max_items[14]`` is inverted and NORed with the synchronized AXI
+reset, so that the bit clears while the register file resets (2 spares). Each
+valid port is taken off its driver and driven by an inverter after a NAND2 of
+the old output and the reset pin (4 spares). The pin enters the NAND2s behind
+the buffer that the flow put at its port, so the port still meets a buffer
+first, and it reaches no register besides its synchronizer. The path from the
+pin to both ports has no clock relation, since the pin falls asynchronously
+and the fabric is in reset with it, so the ECO's functional constraints set it
+false. The RTL and the testbench assert both valids low while the pin is low.
+No flop is needed, and the top's ports stay as they are.
 
