@@ -7,7 +7,7 @@ ARCS_REPORT_PORTS ?= msg_first vrd_valid
 arcs_pnr = $(subst -threads $(TOOLS_THREADS),-threads $(ARCS_THREADS),$(PNR))
 arcs_options = --pnr "$(arcs_pnr)" --instances $(SLICE_INSTANCES) --macros "$(CHECK_MACROS)" --corners SS FF \
   --top-results $(HANDOFF_TOP_RESULTS) --top-stage $(HANDOFF_STAGE) --slice-views $(HANDOFF_SLICE_VIEWS) \
-  --threads $(ARCS_THREADS)
+  --threads $(ARCS_THREADS) --sdc $(HANDOFF_SDC_func)
 
 .PHONY: handoff-arcs handoff-arcs-selftest
 

@@ -13,8 +13,10 @@ CHECK_TOP ?= $(BUILD)/salado_mv
 # sign-off figures.
 CHECK_SLICE_STAGE ?= final
 CHECK_TOP_STAGE ?= 12_eco
-# the top's functional constraints, which the metal-only top of release 2.2 extends
+# the top's functional constraints, which the metal-only top of release 2.2 extends, and the top's
+# constraints of each mode as a pattern on {mode}
 CHECK_TOP_SDC ?= constraints/salado_mv.func.sdc
+CHECK_TOP_MODE_SDC ?= constraints/salado_mv.{mode}.sdc
 CHECK_SLICE_DB ?= $(CHECK_SLICE)/$(CHECK_SLICE_STAGE).odb
 CHECK_SLICE_DEF ?= $(CHECK_SLICE)/$(CHECK_SLICE_STAGE).def
 CHECK_SLICE_SPEF ?= $(CHECK_SLICE)/$(CHECK_SLICE_STAGE).spef
@@ -51,7 +53,7 @@ check-flat:
 	  --block-netlist $(CHECK_VIEWS)/verifier_slice.v --instances $(SLICE_INSTANCES) --spef "$(CHECK_TOP_SPEF)" \
 	  --block-spef "$(CHECK_SLICE_SPEF)" --macros "$(CHECK_MACROS)" --modes func shift --corners SS FF \
 	  --work $(CHECKS)/flat --reference-results $(CHECK_TOP) --reference-stage $(CHECK_TOP_STAGE) \
-	  --slice-lef $(CHECK_SLICE_LEF) --slice-lib $(CHECK_SLICE)/views/verifier_slice_ss.lib
+	  --slice-lef $(CHECK_SLICE_LEF) --slice-lib $(CHECK_SLICE)/views/verifier_slice_ss.lib --sdc "$(CHECK_TOP_MODE_SDC)"
 
 # slice port budgets and the margins that check-flat left on them
 # It reads check-flat's work folder, so it runs after that check on the same databases, and writes under
@@ -407,7 +409,7 @@ SIGNOFF_LEVELS ?= verifier_slice.eco salado_mv.eco
 # its lists of used spares and its sign-off reports, and take the floorplan and placement figures from
 # the release 2.0 base that the ECO starts from.
 ECO_CHECK_VARS = CHECK_SLICE=$(ECO_SLICE) CHECK_TOP=$(ECO_TOP_RESULTS) CHECK_TOP_STAGE=final \
-  CHECK_TOP_SDC=$(ECO_TOP_SDC) POWER_RTL_DIR=$(ECO_SRC)/rtl POWER_BENCH_SOURCES=$(ECO_SRC) \
+  CHECK_TOP_SDC=$(ECO_TOP_SDC) CHECK_TOP_MODE_SDC=constraints/salado_mv.eco.{mode}.sdc POWER_RTL_DIR=$(ECO_SRC)/rtl POWER_BENCH_SOURCES=$(ECO_SRC) \
   UTILIZATION_FLOORPLAN=$(SLICE_RESULTS)/2_taps.def UTILIZATION_PLACED=$(SLICE_RESULTS)/5_global_place.def \
   SPARES_SLICE_FLOORPLAN=$(SLICE_RESULTS)/2_taps.def SPARES_TOP_FLOORPLAN=$(TOP_RESULTS)/2_taps.def \
   SPARES_SLICE_USED=$(ECO_SLICE)/spares_used.txt SPARES_TOP_USED=$(ECO_TOP_RESULTS)/spares_used.txt \

@@ -228,7 +228,7 @@ SDC_COMMANDS = {
     "set_clock_uncertainty": {"-setup": 0, "-hold": 0},
     "set_propagated_clock": {},
     "set_max_delay": {"-ignore_clock_latency": 0, "-from": 1},
-    "set_false_path": {"-hold": 0, "-setup": 0, "-from": 1},
+    "set_false_path": {"-hold": 0, "-setup": 0, "-from": 1, "-to": 1},
     "set_load": {"-pin_load": 0},
     "set_driving_cell": {"-lib_cell": 1, "-pin": 1, "-input_transition_rise": 1, "-input_transition_fall": 1},
     "set_case_analysis": {},
@@ -412,7 +412,10 @@ def translate_sdc(args):
                 side = " -setup"
             else:
                 side = ""
-            out.append(f"set_false_path{side} -from {braced(chip_ports(sources, line_number))}")
+            ends = ""
+            if "-to" in options:
+                ends = f" -to {braced(chip_ports(objects(options['-to'], 'ports'), line_number))}"
+            out.append(f"set_false_path{side} -from {braced(chip_ports(sources, line_number))}{ends}")
         elif command in ("set_input_delay", "set_output_delay"):
             clock = objects(options["-clock"], "clocks")[0]
             extreme = "max" if "-max" in options else "min" if "-min" in options else None
