@@ -357,9 +357,12 @@ A single pulse of at least 18.8 ns on both pins meets both minimums. While
 either reset is active, ``msg_ready`` and the AXI readies are low, and they
 rise again a few cycles after the later reset ends, as "Salado-MV interface",
 section "Resets", gives to the edge. ``BVALID`` and ``RVALID`` are low whenever
-``s_axil_aresetn`` is low, falling with the pin through one gate each. In
-``test_mode`` the reset pins act on the logic directly, without the
-synchronizers, so the tester controls reset.
+``s_axil_aresetn`` is low, falling with the pin through one gate each. The
+Liberty views carry these two combinational arcs from the pin, and the
+functional constraints that we hand off set the path false, because the pin's
+fall has no clock relation and the fabric is in reset with it. The chip's
+constraints should do the same. In ``test_mode`` the reset pins act on the
+logic directly, without the synchronizers, so the tester controls reset.
 
 Programming
 -----------

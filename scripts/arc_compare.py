@@ -201,7 +201,7 @@ class Table:
         return low + first_fraction * (high - low)
 
 
-def read_view(path):
+def read_view(path, uncompared=()):
     """Setup, hold and clock-to-output arcs of every port of the one cell in a view, with its pin directions."""
     library = read_liberty(path)
     if library.attributes.get("time_unit") != "1ps":
@@ -229,6 +229,7 @@ def read_view(path):
     directions = {}
     capacitances = {}
     arcs = {}
+    combinational = set()
     for pin in pins:
         name = pin.names[0]
         directions[name] = pin.attributes.get("direction")
@@ -249,6 +250,9 @@ def read_view(path):
                 wanted = {"rise": "cell_rise", "fall": "cell_fall"}
             elif kind in ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"):
                 continue
+            elif kind == "combinational" and f"{name}:{related}" in uncompared:
+                combinational.add(f"{name}:{related}")
+                continue
             else:
                 raise CheckError(f"{path}:{timing.line}: {name} has a {kind} arc, which is not compared")
             key = (name, check, related)
@@ -258,6 +262,9 @@ def read_view(path):
             if missing:
                 raise CheckError(f"{path}:{timing.line}: the {kind} arc of {name} lacks {', '.join(missing)}")
             arcs[key] = {transition: tables[table] for transition, table in wanted.items()}
+    for arc in uncompared:
+        if arc not in combinational:
+            raise CheckError(f"{path}: no combinational arc {arc}, which --uncompared lists")
     return {"directions": directions, "capacitances": capacitances, "arcs": arcs}
 
 
@@ -597,6 +604,8 @@ def main():
     parser.add_argument("--report-ports", default="", help="ports whose full paths are reported for a hand check")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--uncompared", action="append", default=[], metavar="PIN:RELATED",
+                        help="a combinational arc of the views that flat timing leaves untimed, taken as it stands")
     parser.add_argument("--work", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -637,7 +646,7 @@ def main():
         origin = open(origin_path).read().strip()
         derates = read_derates(args.derate_sdc)
 
-        read = {corner: read_view(path) for corner, path in views.items()}
+        read = {corner: read_view(path, args.uncompared) for corner, path in views.items()}
 
         results = {}
         tool = shlex.split(args.pnr) + ["-exit", "scripts/arc_compare.tcl"]
@@ -684,6 +693,9 @@ def main():
             print(f"FLAG {row['port']} {row['check']} {row['transition']} at {corner}: view {row['view']:.1f}, "
                   f"flat {row['flat']:.1f}, optimistic by {row['loss']:.1f} against a slack of {row['slack']:.1f}")
     print(open(args.summary).read(), end="")
+    for arc in args.uncompared:
+        print(f"NOTE arcs: combinational arc {arc} is in every view and was not compared, since flat timing "
+              f"leaves it untimed")
     count = len({row["port"] for corner in args.corners for row in flagged(results[corner])})
     print(f"PASS arcs: every port's arcs match its flat paths at {' and '.join(args.corners)}, "
           f"{count} ports flagged, in {time.time() - start:.0f} s")
