@@ -236,6 +236,14 @@ own, because a session with several corners mixes their clock latencies. ASAP7
 has one set of extraction rules, so one parasitics file of each level serves
 both corners.
 
+The top's constraints are those that its level signs off with, for an ECO
+the ECO's own (``CHECK_TOP_MODE_SDC``). Release 2.2's functional constraints
+set the path from the AXI reset pin to ``BVALID`` and ``RVALID`` false, as its
+sign-off does. The hand-off's comparison of Liberty arcs with flat timing takes
+the same constraints and leaves these two combinational arcs uncompared, since
+flat timing has no figure for them. It fails on any other combinational arc and
+on a listed arc that a view lacks (``ARCS_UNCOMPARED`` in ``flow/arcs.mk``).
+
 The top's port delays count from the mean clock arrival at the top's own
 registers. In a flat session ``at_mean_arrival`` would take the mean over the
 slices' registers as well, which are clocked some 30 ps later, so each flat
@@ -452,9 +460,8 @@ We ran the check and both self tests on two tops: the top that
 release 2.0's routed top after its timing ECO as ``make signoff`` rebuilds it,
 whose ``12_eco.def`` equals run R13's (``runs/release-2.0.sha256``). Every
 item passed on both, and every planted fault and bad input failed the check.
-Release 2.2's ECO top had not been built, so ``check-top-floorplan`` has not
-yet run inside ``make signoff``. It reads the placement of R13, which a
-metal-only ECO keeps.
+In ``make signoff`` of the release 2.2 build it passed every item on the ECO
+top of run R15, whose placement is R13's (``runs/checks-S21-R15.txt``).
 
 .. list-table::
    :header-rows: 1
