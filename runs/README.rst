@@ -687,9 +687,9 @@ named in the last column.
      - release 2.2, S20's metal-only ECO on S19 rebuilt; the slice's RTL is
        the same as in release 2.1
      - ECO route, final, GDS, views, whole sign-off
-     - +20.1
+     - +20.1 (sign-off +20.9)
      - 0
-     - +13.0
+     - +13.0 (sign-off +12.8)
      - n/a
      - 0
      - 3,656
@@ -700,9 +700,9 @@ named in the last column.
        reads 0x0000_0202, MAX_ITEMS resets to 0, BVALID and RVALID gated by
        the AXI reset pin; 38 spares wired in, no cell added, moved or resized
      - ECO route, whole sign-off
-     - +99.3
+     - +99.3 (sign-off +183.6)
      - 0
-     - +8.1
+     - +8.1 (sign-off +9.7)
      - n/a
      - 0
      - 1,494

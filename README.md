@@ -19,88 +19,109 @@ for metal-only changes.
 
 ## Status
 
-Release 2.1 is a metal-only ECO on release 2.0. Release 2.0's base layers are
-held fixed: every cell keeps its master and place, fill included, and the
-change is wired in metal from the spare cell groups alone. `MAX_ITEMS` at 0
-now turns the walk limit off, so that a walk is bounded by `MAX_DEPTH` and
-`MAX_TABLES` alone as the requirements define it (finding Y18 now concerns
-only the reset value of 16,384), and `REVISION` at 0x028 reads 0x0000_0201
-(doc/interface.rst, section "Registers"). The RTL, bench and model changes are
-patches in `eco/` on the locked sources, and make rebuilds release 2.0's
-layouts, holds their DEFs to `runs/release-2.0.sha256` and then patches both
-levels (record "Metal-only ECO 2.1"). The slice uses 10 spares (two walk limit
-flags, each masked in a walk's first cycle) and the top 32 (the two 12-bit
-decodes of 0x028 and the read data, read error and write error registers).
-No cell is added, removed, moved or resized, and the frozen check holds V5 and
-above in the slice and V7 and above at the top.
+Release 2.2 is a metal-only ECO on release 2.0, like release 2.1, whose slice
+it keeps. It mends two defects of release 2.1 at the top. `BVALID` and
+`RVALID` are ANDed with the AXI reset pin, so they are low while
+`s_axil_aresetn` is low, as AMBA AXI4 section A3.1.2 asks of a slave (finding
+U3), and they still rise only through the synchronizer. `MAX_ITEMS` resets to
+0, so that after a reset a walk is bounded by `MAX_DEPTH` and `MAX_TABLES`
+alone, as the requirements define it (finding Y18). `REVISION` at 0x028 reads
+0x0000_0202 (doc/interface.rst, sections "Registers", "Resets" and "Changes
+from release 2.1"). The RTL, bench and model changes are patches in `eco/` on
+the locked sources, applied after release 2.1's, and make rebuilds release
+2.0's layouts, holds their DEFs to `runs/release-2.0.sha256` and then patches
+both levels (record "Metal-only ECO 2.2"). The slice uses release 2.1's 10
+spares, and the top 38: the two decodes of 0x028 as in release 2.1 (32), two
+for `MAX_ITEMS` bit 14 and a NAND2 and an inverter at each valid port. No cell
+is added, removed, moved or resized, and the frozen check holds V5 and above in
+the slice and V7 and above at the top. The new bench checks fail on release
+2.1's RTL (`make eco-bench-2.1`). Release 2.1's top patch is kept as
+`flow/top/spare_patch_2.1.tcl`, outside the build; it ran as
+`flow/top/spare_patch.tcl` at release 2.1's build commit `e11f3b9`.
 
-The release 2.1 build (record "Metal-only ECO 2.1", slice run S20 and top run
-R14) gave:
+Our own four-state reset checks (`check-reset-x` on the RTL and
+`check-reset-x-netlist` on the ECO netlists) read the patched copies of the
+RTL, bench and models, and name the patches in their verdict lines. The top's
+floorplan check (`check-top-floorplan`) runs in CI on the top that CI places
+and in `make signoff` on the ECO top, with self tests on planted faults and
+unreadable inputs; it found no target missed.
 
-`verifier_slice.eco`, run S20: `SIGNOFF PASS verifier_slice.eco: 30 passed; not applicable: antenna, rebuilt, levels, record`
+The release 2.2 build (record "Metal-only ECO 2.2", slice run S21 and top run
+R15, build commit `0157700`) gave:
 
-`salado_mv.eco`, run R14 with S20: `SIGNOFF PASS salado_mv.eco: 31 passed; not applicable: antenna, rebuilt, record`
+`verifier_slice.eco`, run S21: `SIGNOFF PASS verifier_slice.eco: 30 passed; not applicable: antenna, rebuilt, levels, record`
+
+`salado_mv.eco`, run R15 with S21: `SIGNOFF PASS salado_mv.eco: 31 passed; not applicable: antenna, rebuilt, record`
 
 Both levels are signed off, with the frozen check holding release 2.0's base
-layers. Every own check passed but one: `make signoff` ended "sign-off
-FAILED" on a self test of the spare check (`spares-group`), which plants a
-missing group into the layout that the check reads but did not give the check
-the ECO's list of used spares, so the check failed on those spares first and
-the self test did not find its expected line. The spare check itself passed
-with the lists at both levels. The self test now passes the list, and after
-the build all six spare self tests passed on ECO databases equal to the
-build's to the byte; the whole sign-off was not run again.
+layers. `make signoff` ended "sign-off FAILED" on one own check: flat timing
+(`check-flat`) read release 2.0's functional constraints, without the false
+path from the AXI reset pin to the valid ports, and timed that path at -279.3
+ps. Every other own check passed, the new bench checks and the port comparison
+with release 2.0 included. `make handoff` failed in the same way: the read-back
+did not know the false path's `-to` option, and the arc comparison did not
+know the combinational arcs from the pin. Both were mended after the build
+(commits `cb2e82c` and `1daa4e0`), and rerun on the build's own databases
+`check-flat` passed (setup +36.5 ps, hold +8.1 ps, worst port budget +7.4 ps)
+and `make handoff` passed in 2 min 1 s. The whole `make signoff` was not run
+again. `make signoff-release`, started beside the own checks once both sign-off runs had ended, took 2 h 23 min 5 s, and both levels passed the release bars:
 
-Release 2.0 (record "Base revision 2.0", build commit `966528e`, slice run
-S19 and top run R13) is the base that release 2.1 starts from, and both its
-levels were signed off and passed the release bars (section "Releases").
+    verifier_slice.eco   SIGNOFF PASS verifier_slice.eco: 31 passed; not applicable: antenna, rebuilt, levels
+    salado_mv.eco        SIGNOFF PASS salado_mv.eco: 32 passed; not applicable: antenna, rebuilt
 
-| target | limit | release 2.1 | release 2.0 | runs |
+Release 2.1 (record "Metal-only ECO 2.1", build commit `e11f3b9`, runs S20
+and R14) and release 2.0 (record "Base revision 2.0", build commit `966528e`,
+runs S19 and R13) stay in the release table.
+
+| target | limit | release 2.2 | release 2.1 | runs |
 | --- | --- | --- | --- | --- |
-| power, workload at TT | block at most 150 mW, slice at most 32 mW | 136.1 mW and 29.4 mW; 5.281 and 1.142 nJ a message | 136.1 mW and 29.4 mW; 5.281 and 1.142 nJ a message | R14, S20 |
-| setup and hold, slice, SS and FF, both modes | no negative slack | setup +20.9 ps, hold +12.8 ps (sign-off) | +21.1, +12.8 ps | S20 |
-| setup and hold, top, SS and FF, both modes | no negative slack | setup +183.6 ps, hold +9.5 ps (sign-off) | +183.6, +9.5 ps | R14 |
-| flat timing across both levels, SS and FF, both modes | no negative slack | setup +36.5 ps, hold +8.1 ps; every top port +8.1 ps of hold or more | +36.9, +8.1 ps | S20 with R14 |
-| slice port budgets at all four placements | every budget holds | worst margin +7.4 ps (hold at FF on `sch_rsp_data`) | +7.4 ps | S20 with R14 |
+| power, workload at TT | block at most 150 mW, slice at most 32 mW | 136.0 mW and 29.4 mW; 5.279 and 1.142 nJ a message | 136.1 mW and 29.4 mW; 5.281 and 1.142 nJ | R15, S21 |
+| setup and hold, slice, SS and FF, both modes | no negative slack | setup +20.9 ps, hold +12.8 ps (sign-off) | +20.9, +12.8 ps | S21 |
+| setup and hold, top, SS and FF, both modes | no negative slack | setup +183.6 ps, hold +9.7 ps (sign-off) | +183.6, +9.5 ps | R15 |
+| flat timing across both levels, SS and FF, both modes | no negative slack | setup +36.5 ps, hold +8.1 ps (rerun after the build) | +36.5, +8.1 ps | S21 with R15 |
+| slice port budgets at all four placements | every budget holds | worst margin +7.4 ps (hold at FF on `sch_rsp_data`) | +7.4 ps | S21 with R15 |
 | sustained throughput, standard messages | at most 36 cycles a message | 33.0 | 33.0 | `test=workload` |
-| longest walk | bounded by `MAX_ITEMS`, or by `MAX_DEPTH` and `MAX_TABLES` at 0 | 16,384 items after reset, 234,762 cycles seen; at 0, walks of 66,047 to 66,190 items run to `PASS`, `DEPTH` and `TABLE_COUNT`; the longest at 0 about 1.35 x 10^9 cycles by the specification (not run) | 16,384 items; at 65,535 about 739,700 cycles (not run) | `test=walk` |
-| `REVISION` | reads 0x0000_0201, writes answer `OKAY` | read and written after each reset and in mid-traffic | answers `SLVERR` | `test=limits`, `test=core_reset`, `test=axi_reset` |
-| metal-only change | no cell added, removed, moved or resized | 0 at both levels; 60 nets rerouted in the slice, 77 at the top; V5 and up held in the slice, V7 and up at the top | - | S20, R14 |
-| core clock insertion, `clk` to any sink | at most 600 ps | 464.9 ps (SS) | 464.8 ps | S20 with R14 |
-| core clock skew across the hierarchy | at most 100 ps, goal 65 ps | 26.4 ps (SS), 40.3 ps (FF) | 26.4, 40.3 ps | S20 with R14 |
-| slice clock pin to latest sink | at most 300 ps, goal 280 ps | 273.7 ps (SS) | 273.7 ps | S20 |
-| slice clock spread | - | 24.1 ps (SS) | 24.1 ps | S20 |
-| `clk` to latest slice clock pin | at most 230 ps | 195.5 ps (SS) | 195.4 ps | R14 |
-| SLVT share | at most 28% | 1.1% slice, 1.5% assembled | 1.1%, 1.5% | S20, R14 |
-| slice utilization at the floorplan | 53%, spares counted | 53.1% (58.0% final) | 53.1% | S19 (base of S20) |
-| plain channels between slices | at most 12 um | 8.64 um | 8.64 um | R14 |
-| static IR drop, slice | 1.0% | VDD 0.32%, VSS 0.40% | VDD 0.32%, VSS 0.40% | S20 |
-| static IR drop, top | 2.0% | VDD 1.01%, VSS 0.58% (sign-off) | VDD 1.01%, VSS 0.58% | R14 |
-| static IR drop across the levels | 3% a rail | VDD 1.33%, VSS 0.99% | VDD 1.33%, VSS 0.99% | S20 with R14 |
-| die area | slice 16,500 to 17,000 um2, top at most 88,500 um2 | 16,936 um2 and 87,947 um2 | the same | S20, R14 |
-| size | about 110,000 cells and 28 macros as placed | 26,293 a slice and 116,139 assembled, of them 3,822 spare cells, 42 of them now in use, so 112,359 of logic; 28 macros | 26,293 and 116,139 (112,317 of logic) | S20, R14 |
-| spare cells | a group within 20 um of every cell | 10 used a slice and 32 at the top; 770 left a slice and 670 at the top; every cell within 16.4 um (slice) and 15.4 um (top) of a group with a free cell | 780 and 702, 16.4 and 15.4 um | S20, R14 |
-| mutants | 85% of all, 70% of control | slice 86.7% and 85%, top 90% and 85% | slice 86.7% and 85%, top 90% and 85% | S20, R14 |
-| coverage | 90% of lines and branches | 100% lines, 99.6% and 99.7% branches | 100% lines, 99.6% and 99.7% branches | S20, R14 |
+| `BVALID` and `RVALID` in an AXI reset | low while the pin is low (AXI4 A3.1.2) | low at every `clk` edge that samples the pin low and just after each fall, every run, functional and test mode | high up to the second `axi_clk` edge | `test=response_reset`, every run |
+| walks at the reset values | bounded by `MAX_DEPTH` and `MAX_TABLES` alone | `MAX_ITEMS` 0 after reset; the 16,400-item example passes in 65,584 cycles | `WALK_LIMIT` at 0x1030 | `test=walk` |
+| longest walk | bounded by `MAX_ITEMS` where written, or by `MAX_DEPTH` and `MAX_TABLES` | at 16,384 written, 234,762 cycles seen; at 0, walks of 66,047 to 66,190 items run to `PASS`, `DEPTH` and `TABLE_COUNT`; the longest at 0 about 1.35 x 10^9 cycles by the specification (not run) | the same, with 16,384 after reset | `test=walk` |
+| `REVISION` | reads 0x0000_0202, writes answer `OKAY` | read and written after each reset and in mid-traffic | 0x0000_0201 | `test=limits`, `test=core_reset`, `test=axi_reset` |
+| metal-only change | no cell added, removed, moved or resized | 0 at both levels; 60 nets rerouted in the slice, 90 at the top; V5 and up held in the slice, V7 and up at the top | 60 and 77 nets | S21, R15 |
+| core clock insertion, `clk` to any sink | at most 600 ps | 465.0 ps (SS) | 464.9 ps | S21 with R15 |
+| core clock skew across the hierarchy | at most 100 ps, goal 65 ps | 26.4 ps (SS), 40.3 ps (FF) | 26.4, 40.3 ps | S21 with R15 |
+| slice clock pin to latest sink | at most 300 ps, goal 280 ps | 273.7 ps (SS) | 273.7 ps | S21 |
+| slice clock spread | - | 24.1 ps (SS) | 24.1 ps | S21 |
+| `clk` to latest slice clock pin | at most 230 ps | 195.5 ps (SS) | 195.5 ps | R15 |
+| SLVT share | at most 28% | 1.1% slice, 1.5% assembled | 1.1%, 1.5% | S21, R15 |
+| slice utilization at the floorplan | 53%, spares counted | 53.1% (58.0% final) | 53.1% | S19 (base of S21) |
+| plain channels between slices | at most 12 um | 8.64 um | 8.64 um | R15 |
+| top floorplan | about 1.4:1, AXI4-Lite and scan north | 1.40:1; 346 west pins in order, 190 north; slices and copies as planned | not checked | R15 |
+| static IR drop, slice | 1.0% | VDD 0.32%, VSS 0.40% | the same | S21 |
+| static IR drop, top | 2.0% | VDD 1.00%, VSS 0.58% (sign-off) | VDD 1.01%, VSS 0.58% | R15 |
+| static IR drop across the levels | 3% a rail | VDD 1.33%, VSS 0.99% | the same | S21 with R15 |
+| die area | slice 16,500 to 17,000 um2, top at most 88,500 um2 | 16,936 um2 and 87,947 um2 | the same | S21, R15 |
+| size | about 110,000 cells and 28 macros as placed | 26,293 a slice and 116,139 assembled, of them 3,822 spare cells, 78 of them in use (10 in each slice, 38 at the top), so 112,395 of logic; 28 macros | 72 spares in use, 112,389 of logic | S21, R15 |
+| spare cells | a group within 20 um of every cell | 10 used a slice and 38 at the top; 770 left a slice and 664 at the top; every cell within 16.4 um (slice) and 15.4 um (top) of a group with a free cell | 10 and 32 used, 770 and 670 left | S21, R15 |
+| mutants | 85% of all, 70% of control | slice 86.7% and 85%, top 90% and 85% | the same | S21, R15 |
+| coverage | 90% of lines and branches | 100% lines, 99.8% branches at both levels | 100% lines, 99.6% and 99.7% branches | S21, R15 |
 
 Figures of our own checks come from `make signoff` of the release build
-(doc/checks.rst, `runs/checks-S20-R14.txt`). Sign-off figures come from the
-sign-off command's runs of the same build, whose figures are in
-`runs/signoff.csv`. The power figures rest on the typical-only fakeram views
-and are estimates. `signoff/pending` lists the weaknesses below as the
-project's own rows.
+(doc/checks.rst, `runs/checks-S21-R15.txt`), flat timing from its rerun after
+the build. Sign-off figures come from the sign-off command's runs of the same
+build, whose figures are in `runs/signoff.csv`. The power figures rest on the
+typical-only fakeram views and are estimates. Release 2.1's row gave 42 spares
+in use and 112,359 cells of logic, counting the slice's 10 spares once; with
+all four slices they are 72 and 112,389. `signoff/pending` lists the weaknesses
+below as the project's own rows.
 
-Against release 2.0 the top's sign-off margins, flat hold, the worst port
-budget and every clock figure hold. The slice's sign-off setup lost 0.2 ps
-and flat setup 0.4 ps, on the same path inside walker 1 as in release 2.0:
-the router moved neighbour wires there, among them one net of the walker's
-gated clock tree, when it routed the new nets. The worst port budget, +7.4 ps,
-is a hold margin at FF on the schema responses into `u_slice2`, which follows
-where the top's tree lands against the slices' between the corners; a
-metal-only change cannot move it. Flat hold at the top's ports, +8.1 ps on
-`msg_data[122]`, is set by the ingress flop's clock arriving 38.0 ps after the
-FF reference register against a 58.8 ps input path of two buffers. Causes and
-figures are in the record "Metal-only ECO 2.1".
+Against release 2.1 every margin and clock figure holds. The top's worst hold
+gained 0.2 ps, as the router moved neighbour wires in the register file. The
+worst port budget, +7.4 ps, is a hold margin at FF on the schema responses into
+`u_slice2`, which follows where the top's tree lands against the slices'
+between the corners; a metal-only change cannot move it. Flat hold at the top's
+ports, +8.1 ps on `msg_data[122]`, is set by the ingress flop's clock arriving
+38.0 ps after the FF reference register against a 58.8 ps input path of two
+buffers (record "Metal-only ECO 2.1"). Causes and figures are in the record
+"Metal-only ECO 2.2".
 
 ### Open items and weaknesses
 
@@ -112,7 +133,7 @@ figures are in the record "Metal-only ECO 2.1".
 - A top input pays the reference register's derate with no common path
   credit, and the 15 ps guard on the slice inputs was derived on the opposite
   assumption (finding W2). The measured margins are positive: every slice port
-  budget holds by +7.4 ps or more in release 2.1, as in 2.0 (+6.6 ps in 1.2).
+  budget holds by +7.4 ps or more in release 2.2, as in 2.1 and 2.0 (+6.6 ps in 1.2).
 - The Liberty views' clock-to-output arcs carry no on-chip derate, so they are
   optimistic until the chip's timer derates them as its own cells; their setup
   and hold arcs carry it (doc/integration.rst).
@@ -140,7 +161,7 @@ figures are in the record "Metal-only ECO 2.1".
 - The worst slice port budget margin, +7.4 ps, is a hold margin at FF that
   follows where the top's tree lands against the slices' between the corners,
   and it moved by 16 ps between the two builds of release 2.0. A metal-only
-  change cannot move the tree, so it stands in release 2.1.
+  change cannot move the tree, so it stands in release 2.2.
 - The metal-only ECOs change every signal layer they route on, M1 to M5 in
   the slice and M1 to M7 at the top, because the router routes each touched
   net anew and moves some neighbours (row `eco-mask-count`). The compare of
@@ -174,7 +195,7 @@ figures are in the record "Metal-only ECO 2.1".
   that overwrites the row. The run checks the type-valid bits and row 0 after
   those cuts, and cuts commits to row 22 to show that a cut row reaches every
   copy or none (finding Y1, row `commit-reset-rows`). These cuts joined the
-  bench after release 2.0, and release 2.1's whole sign-off ran them.
+  bench after release 2.0, and the whole sign-offs of releases 2.1 and 2.2 ran them.
 - SRAM timing views are typical only, so paths through the macros and every
   figure that rests on the SRAM powers, the power goals included, are
   estimates.
@@ -201,6 +222,23 @@ commit enters this table in the first commit after it.
 | 2.0 (first build) | `86e18e1` | `3d21375` | slice S18, top R12 | the first build of release 2.0, superseded: both levels signed off and past the release bars, but the slice's latest sink at 280.0 ps against its 280 ps goal |
 | 2.0 | `19ebb61` | `966528e` | slice S19, top R13 | a base revision from clean sources: `MAX_ITEMS` (0x01C, reset 16,384) bounds every walk through the new slice input `beat_max_items`; spare cell groups at both levels; both clock trees built anew (skew 26.4 ps, slice spread 24.1 ps, slice latest sink 273.7 ps); both levels signed off, every own check passed and both past the release bars |
 | 2.1 | `2e9a252` | `e11f3b9` | slice S20, top R14 | a metal-only ECO on release 2.0's rebuilt routed databases: `MAX_ITEMS` at 0 turns the walk limit off and `REVISION` (0x028) reads 0x0000_0201, made from 10 spares in each slice and 32 at the top with no cell added, removed, moved or resized; both levels signed off with the frozen check, every own check passed but one spare self test, fixed after the build; both past the release bars |
+
+Release 2.2 was built from a clean checkout of its build commit `0157700`
+with `build/` empty (record "Metal-only ECO 2.2"): `make signoff` took 2 h 44
+min 12 s and ended "sign-off FAILED" on `check-flat`, with both levels signed
+off and every other own check passed (`runs/checks-S21-R15.txt`), and `make
+handoff` failed in its read-back after `make budget-doc` had written the
+build's budget table (committed after the build). Both were mended after the
+build and passed when rerun on the build's databases, `make handoff` in 2 min
+1 s. `make signoff-release` took 2 h 23 min 5 s, started beside the own checks of `make signoff` once both sign-off runs had ended. Its ECO layouts' DEF checksums are in
+`runs/release-2.2.sha256`, and the base layouts it started from equal release
+2.0's (`runs/release-2.0.sha256`, checked by `make check-eco-base` in the
+build).
+
+The release bars gave:
+
+    verifier_slice.eco   SIGNOFF PASS verifier_slice.eco: 31 passed; not applicable: antenna, rebuilt, levels
+    salado_mv.eco        SIGNOFF PASS salado_mv.eco: 32 passed; not applicable: antenna, rebuilt
 
 Release 2.1 was built from a clean checkout of its build commit `e11f3b9`
 with `build/` empty (record "Metal-only ECO 2.1"): `make signoff` took 2 h 37 min and
@@ -332,7 +370,10 @@ configurations on a clean copy of commit `76a99cb`, with no home folder, ended
 1) beside the top's release bars; at the 12-thread layout it has not been
 timed. Release 2.0's configurations are not run in CI any more, since release
 2.2's bench keeps every run of 2.0's. The top's floorplan check joined
-stream 1 after that run and took 15 s there on its own.
+stream 1 after that run and took 15 s there on its own. `.ci/run` on a clean
+copy of commit `13d6be0` (release 2.2's patches and checks), with no home
+folder, ended `17 passed, 0 failed` in 21 min 29 s at 6 threads (streams of
+2, 2, 1 and 1) beside the release 2.2 build.
 
 | target | result |
 |---|---|
@@ -373,7 +414,7 @@ Python 3 with pytest. `FLOW_HOME` and `PDK_ROOT` point at the platform files.
 |---|---|
 | `rtl/` | the design, package first |
 | `tb/` | the top-level testbench, its runs, the walker bench and the macro and cell models |
-| `model/`, `tests/cases/` | the Python reference model, its case generator and the generated cases, the walk sets in `tests/cases/walk_limit`, the `MAX_ITEMS` sets in `tests/cases/max_items` and release 2.1's sets in `tests/cases/items_off` |
+| `model/`, `tests/cases/` | the Python reference model, its case generator and the generated cases, the walk sets in `tests/cases/walk_limit`, the `MAX_ITEMS` sets in `tests/cases/max_items` and the sets of releases 2.1 and 2.2 in `tests/cases/items_off` |
 | `tests/` | the port comparison with release 1.2, planted faults and the fixtures of our own checks |
 | `eco/` | the patches of releases 2.1 and 2.2 to the RTL, the bench and the model on the locked sources, applied in order, and the make rules that apply them and run the patched bench |
 | `constraints/` | SDC by level and mode |
