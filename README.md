@@ -222,6 +222,7 @@ commit enters this table in the first commit after it.
 | 2.0 (first build) | `86e18e1` | `3d21375` | slice S18, top R12 | the first build of release 2.0, superseded: both levels signed off and past the release bars, but the slice's latest sink at 280.0 ps against its 280 ps goal |
 | 2.0 | `19ebb61` | `966528e` | slice S19, top R13 | a base revision from clean sources: `MAX_ITEMS` (0x01C, reset 16,384) bounds every walk through the new slice input `beat_max_items`; spare cell groups at both levels; both clock trees built anew (skew 26.4 ps, slice spread 24.1 ps, slice latest sink 273.7 ps); both levels signed off, every own check passed and both past the release bars |
 | 2.1 | `2e9a252` | `e11f3b9` | slice S20, top R14 | a metal-only ECO on release 2.0's rebuilt routed databases: `MAX_ITEMS` at 0 turns the walk limit off and `REVISION` (0x028) reads 0x0000_0201, made from 10 spares in each slice and 32 at the top with no cell added, removed, moved or resized; both levels signed off with the frozen check, every own check passed but one spare self test, fixed after the build; both past the release bars |
+| 2.2 | `26aa164` | `0157700` | slice S21, top R15 | a metal-only ECO of the top on release 2.0's rebuilt routed top, with release 2.1's slice: `BVALID` and `RVALID` low while `s_axil_aresetn` is low, `MAX_ITEMS` resets to 0 and `REVISION` reads 0x0000_0202, from 38 spares with no cell added, removed, moved or resized; both levels signed off with the frozen check and past the release bars; `make signoff` failed on `check-flat` and `make handoff` on its read-back, both mended after the build and passing when rerun on its databases |
 
 Release 2.2 was built from a clean checkout of its build commit `0157700`
 with `build/` empty (record "Metal-only ECO 2.2"): `make signoff` took 2 h 44
