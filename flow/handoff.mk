@@ -12,8 +12,8 @@ HANDOFF_SLICE_NOTE := after the metal-only ECO
 
 # Names of the runs in runs/README.rst that made the databases. They go into every view's header, so
 # they must change with the databases, and the origin is refused while the table lacks either.
-HANDOFF_TOP_RUN ?= R15
-HANDOFF_SLICE_RUN ?= S21
+HANDOFF_TOP_RUN ?= R16
+HANDOFF_SLICE_RUN ?= S22
 
 # The databases are named by absolute path. Make then takes them as given files and never reruns a
 # layout stage for the hand-off, even where a stage script is newer than its database.

@@ -707,6 +707,31 @@ named in the last column.
      - 0
      - 1,494
      - "Metal-only ECO 2.2"
+   * - S22
+     - slice
+     - release 2.2, second build from a clean checkout with build/ empty:
+       S21's sources and flow with the fixes to the flat timing check and the
+       hand-off
+     - ECO route, final, GDS, views, whole sign-off
+     - from the build
+     - from the build
+     - from the build
+     - n/a
+     - from the build
+     - from the build
+     - "Metal-only ECO 2.2"
+   * - R16
+     - top
+     - release 2.2, second build from a clean checkout with build/ empty:
+       R15's ECO on R13 rebuilt, with S22's views
+     - ECO route, whole sign-off, hand-off
+     - from the build
+     - from the build
+     - from the build
+     - n/a
+     - from the build
+     - from the build
+     - "Metal-only ECO 2.2"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's
 database. Where a row gives a sign-off figure, it is the sign-off command's own
