@@ -460,8 +460,9 @@ We ran the check and both self tests on two tops: the top that
 release 2.0's routed top after its timing ECO as ``make signoff`` rebuilds it,
 whose ``12_eco.def`` equals run R13's (``runs/release-2.0.sha256``). Every
 item passed on both, and every planted fault and bad input failed the check.
-In ``make signoff`` of the release 2.2 build it passed every item on the ECO
-top of run R15, whose placement is R13's (``runs/checks-S21-R15.txt``).
+In ``make signoff`` of both release 2.2 builds it passed every item on the
+ECO tops of runs R15 and R16, whose placement is R13's
+(``runs/checks-S21-R15.txt``, ``runs/checks-S22-R16.txt``).
 
 .. list-table::
    :header-rows: 1

@@ -711,26 +711,26 @@ named in the last column.
      - slice
      - release 2.2, second build from a clean checkout with build/ empty:
        S21's sources and flow with the fixes to the flat timing check and the
-       hand-off
+       hand-off; its DEF equals S21's
      - ECO route, final, GDS, views, whole sign-off
-     - from the build
-     - from the build
-     - from the build
+     - +20.1 (sign-off +20.9)
+     - 0
+     - +13.0 (sign-off +12.8)
      - n/a
-     - from the build
-     - from the build
+     - 0
+     - 3,656
      - "Metal-only ECO 2.2"
    * - R16
      - top
      - release 2.2, second build from a clean checkout with build/ empty:
-       R15's ECO on R13 rebuilt, with S22's views
+       R15's ECO on R13 rebuilt, with S22's views; its DEF equals R15's
      - ECO route, whole sign-off, hand-off
-     - from the build
-     - from the build
-     - from the build
+     - +99.3 (sign-off +183.6)
+     - 0
+     - +8.1 (sign-off +9.7)
      - n/a
-     - from the build
-     - from the build
+     - 0
+     - 1,494
      - "Metal-only ECO 2.2"
 
 Area is the standard-cell area without taps, fill and macros, from the stage's

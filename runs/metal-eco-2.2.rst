@@ -13,8 +13,10 @@ Y18). ``REVISION`` reads 0x0000_0202. As in release 2.1, make rebuilds release
 2.0's routed databases from the locked sources, holds their DEFs to
 ``runs/release-2.0.sha256`` and patches them: every cell keeps its master,
 place and orientation, fill included, and the new logic is built from the
-spare cell groups. The figures below come from the release build, slice run
-S21 and top run R15, unless a run of release 2.1 (S20, R14) is named.
+spare cell groups. The figures below come from the second release build, slice
+run S22 and top run R16, unless a run of release 2.1 (S20, R14) is named. The
+first build (S21, R15) gave the same layouts and the same figures, but for flat
+timing, which it read with the wrong constraints (section "The first build").
 
 The change in RTL and in gates
 ------------------------------
@@ -116,38 +118,39 @@ Sign-off timing on release 2.1 and on release 2.2, ps:
    * - slice setup / hold
      - +20.9 / +12.8
      - +20.9 / +12.8
-     - S20, S21
+     - S20, S22
    * - top setup / hold
      - +183.6 / +9.5
      - +183.6 / +9.7
-     - R14, R15
+     - R14, R16
    * - flat setup / hold
      - +36.5 / +8.1
      - +36.5 / +8.1
-     - S20 with R14, S21 with R15
+     - S20 with R14, S22 with R16
    * - worst slice port budget
      - +7.4
      - +7.4
-     - S20 with R14, S21 with R15
+     - S20 with R14, S22 with R16
    * - slice latest sink, spread (SS)
      - 273.7, 24.1
      - 273.7, 24.1
-     - S20, S21
+     - S20, S22
    * - skew across the hierarchy, SS / FF
      - 26.4 / 40.3
      - 26.4 / 40.3
-     - S20 with R14, S21 with R15
+     - S20 with R14, S22 with R16
    * - ``clk`` to any sink, to the latest slice pin (SS)
      - 464.9, 195.5
      - 465.0, 195.5
-     - S20 with R14, S21 with R15
+     - S20 with R14, S22 with R16
 
 The top's worst hold, ``u_regs.schema_lo[27]`` to ``u_commit.commit_data[27]``
 at FF, gained 0.2 ps as the router moved neighbour wires in the register file.
 The path from the reset pin to both valid ports is false in the ECO's
 functional constraints. In the shift mode it was already timed through the
-test-mode bypass and stays so. The flat figures come from ``check-flat`` rerun
-after the build (section "The build").
+test-mode bypass and stays so. The flat figures come from ``check-flat`` in
+``make signoff`` of the second build, which reads the constraints that each
+level signs off with.
 
 Power and IR drop
 -----------------
@@ -162,15 +165,16 @@ was not measured. Static IR drop is
 across the levels our own check reads 1.33% (VDD) and 0.99% (VSS), as in
 release 2.1.
 
-The build
----------
+The first build
+---------------
 
-Release 2.2 was built from a clean checkout of build commit ``0157700`` with
+Release 2.2 was first built from a clean checkout of build commit ``0157700`` with
 ``build/`` empty. ``make signoff`` rebuilt release 2.0's layouts of both
 levels (their DEFs equal ``runs/release-2.0.sha256``), made the ECO at both
 levels, ran both ECO configurations and every own check, and took 2 h 44 min
-12 s. Its ECO DEFs equal those of the development build to the byte
-(``runs/release-2.2.sha256``); the slice's also equals release 2.1's. Both
+12 s. Its ECO DEFs equal those of the development build and of the second
+build to the byte (``runs/release-2.2.sha256``); the slice's also equals
+release 2.1's. Both
 levels were signed off:
 
 .. code-block:: text
@@ -210,7 +214,9 @@ takes the ECO's constraints and leaves the two listed arcs uncompared, failing
 on any other combinational arc and on a listed arc that a view lacks (both seen
 on the build's views). ``make handoff`` in that checkout, on the build's
 databases and with the build's budget table, passed in 2 min 1 s
-(``runs/handoff-R15-S21.txt``). The whole ``make signoff`` was not run again.
+(``runs/handoff-R15-S21.txt``). The whole
+``make signoff`` and ``make handoff`` were then run again in a second build
+(section "The second build").
 
 ``make signoff-release``, started beside the own checks once both sign-off runs
 had ended, took 2 h 23 min 5 s, and both levels passed the release bars:
@@ -220,12 +226,49 @@ had ended, took 2 h 23 min 5 s, and both levels passed the release bars:
    verifier_slice.eco   SIGNOFF PASS verifier_slice.eco: 31 passed; not applicable: antenna, rebuilt, levels
    salado_mv.eco        SIGNOFF PASS salado_mv.eco: 32 passed; not applicable: antenna, rebuilt
 
+The second build
+----------------
+
+Release 2.2 was built again from a clean checkout of build commit ``fa13697``,
+which holds both fixes and names the runs S22 and R16, with ``build/`` empty,
+so that ``make signoff`` and ``make handoff`` ran whole on one build.
+``make signoff`` rebuilt release 2.0's layouts of both levels (their DEFs equal
+``runs/release-2.0.sha256``), made the ECO at both levels, ran both ECO
+configurations and every own check, and took 2 h 46 min 27 s. Its ECO DEFs
+equal the first build's to the byte (``runs/release-2.2.sha256``), and every
+figure that the sign-off command recorded (``runs/signoff.csv``) is the first
+build's. Both levels were signed off and every own check passed, so ``make
+signoff`` ended "sign-off passed" (``runs/checks-S22-R16.txt``):
+
+.. code-block:: text
+
+   verifier_slice.eco   SIGNOFF PASS verifier_slice.eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   salado_mv.eco        SIGNOFF PASS salado_mv.eco: 31 passed; not applicable: antenna, rebuilt, record
+   check-flat           PASS flat timing: setup WNS 36.5 ps (func SS), hold WNS 8.1 ps (func FF), func and shift at SS and FF
+   check-flat           PASS port budgets: every port budget of 4 instances holds, worst margin 7.4 ps
+
+``make handoff``, after ``make budget-doc`` had written the build's budget
+table (committed after the build), passed in 2 min 27 s
+(``runs/handoff-R16-S22.txt``): the read-back read the false path back, and
+the arc comparison compared every arc but the two listed combinational arcs
+from the AXI reset pin, which it noted, and flagged no port. Its figures equal
+those of the first build's hand-off, the port reference included (424.4 ps at
+SS, 253.4 ps at FF).
+
+``make signoff-release``, started beside the own checks once both sign-off runs
+had ended, took 1 h 52 min 4 s, and both levels passed the release bars:
+
+.. code-block:: text
+
+   verifier_slice.eco   SIGNOFF PASS verifier_slice.eco: 31 passed; not applicable: antenna, rebuilt, levels
+   salado_mv.eco        SIGNOFF PASS salado_mv.eco: 32 passed; not applicable: antenna, rebuilt
+
 What failed or went unchecked
 -----------------------------
 
-* ``make signoff`` ended "sign-off FAILED" on ``check-flat``, and ``make
-  handoff`` failed in its read-back (section "The build"); both were mended
-  after the build and passed when rerun on the build's databases.
+* In the first build ``make signoff`` ended "sign-off FAILED" on
+  ``check-flat``, and ``make handoff`` failed in its read-back (section "The
+  first build"); both were mended, and the second build passed both whole.
 * Every signal layer of the top changed again, M1 to M7 (row
   ``eco-mask-count``).
 * The compares with 0 that the slice's patch masks stay as logic without

@@ -46,28 +46,30 @@ floorplan check (`check-top-floorplan`) runs in CI on the top that CI places
 and in `make signoff` on the ECO top, with self tests on planted faults and
 unreadable inputs; it found no target missed.
 
-The release 2.2 build (record "Metal-only ECO 2.2", slice run S21 and top run
-R15, build commit `0157700`) gave:
+The release 2.2 build (record "Metal-only ECO 2.2", slice run S22 and top run
+R16, build commit `fa13697`) gave:
 
-`verifier_slice.eco`, run S21: `SIGNOFF PASS verifier_slice.eco: 30 passed; not applicable: antenna, rebuilt, levels, record`
+`verifier_slice.eco`, run S22: `SIGNOFF PASS verifier_slice.eco: 30 passed; not applicable: antenna, rebuilt, levels, record`
 
-`salado_mv.eco`, run R15 with S21: `SIGNOFF PASS salado_mv.eco: 31 passed; not applicable: antenna, rebuilt, record`
+`salado_mv.eco`, run R16 with S22: `SIGNOFF PASS salado_mv.eco: 31 passed; not applicable: antenna, rebuilt, record`
 
 Both levels are signed off, with the frozen check holding release 2.0's base
-layers. `make signoff` ended "sign-off FAILED" on one own check: flat timing
-(`check-flat`) read release 2.0's functional constraints, without the false
-path from the AXI reset pin to the valid ports, and timed that path at -279.3
-ps. Every other own check passed, the new bench checks and the port comparison
-with release 2.0 included. `make handoff` failed in the same way: the read-back
-did not know the false path's `-to` option, and the arc comparison did not
-know the combinational arcs from the pin. Both were mended after the build
-(commits `cb2e82c` and `1daa4e0`), and rerun on the build's own databases
-`check-flat` passed (setup +36.5 ps, hold +8.1 ps, worst port budget +7.4 ps)
-and `make handoff` passed in 2 min 1 s. The whole `make signoff` was not run
-again. `make signoff-release`, started beside the own checks once both sign-off runs had ended, took 2 h 23 min 5 s, and both levels passed the release bars:
+layers, and every own check passed, so `make signoff` ended "sign-off passed"
+(`runs/checks-S22-R16.txt`). `make handoff` then passed in 2 min 27 s
+(`runs/handoff-R16-S22.txt`). `make signoff-release`, started beside the own
+checks once both sign-off runs had ended, took 1 h 52 min 4 s, and both levels
+passed the release bars:
 
     verifier_slice.eco   SIGNOFF PASS verifier_slice.eco: 31 passed; not applicable: antenna, rebuilt, levels
     salado_mv.eco        SIGNOFF PASS salado_mv.eco: 32 passed; not applicable: antenna, rebuilt
+
+This is release 2.2's second build. The first (build commit `0157700`, runs
+S21 and R15) made the same layouts to the byte and the same sign-off figures,
+but its `make signoff` ended "sign-off FAILED" on flat timing, which read
+release 2.0's constraints without the false path from the AXI reset pin to the
+valid ports, and its `make handoff` failed in the read-back of that false path.
+Both were mended before the second build (record "Metal-only ECO 2.2", section
+"The first build").
 
 Release 2.1 (record "Metal-only ECO 2.1", build commit `e11f3b9`, runs S20
 and R14) and release 2.0 (record "Base revision 2.0", build commit `966528e`,
@@ -75,39 +77,39 @@ runs S19 and R13) stay in the release table.
 
 | target | limit | release 2.2 | release 2.1 | runs |
 | --- | --- | --- | --- | --- |
-| power, workload at TT | block at most 150 mW, slice at most 32 mW | 136.0 mW and 29.4 mW; 5.279 and 1.142 nJ a message | 136.1 mW and 29.4 mW; 5.281 and 1.142 nJ | R15, S21 |
-| setup and hold, slice, SS and FF, both modes | no negative slack | setup +20.9 ps, hold +12.8 ps (sign-off) | +20.9, +12.8 ps | S21 |
-| setup and hold, top, SS and FF, both modes | no negative slack | setup +183.6 ps, hold +9.7 ps (sign-off) | +183.6, +9.5 ps | R15 |
-| flat timing across both levels, SS and FF, both modes | no negative slack | setup +36.5 ps, hold +8.1 ps (rerun after the build) | +36.5, +8.1 ps | S21 with R15 |
-| slice port budgets at all four placements | every budget holds | worst margin +7.4 ps (hold at FF on `sch_rsp_data`) | +7.4 ps | S21 with R15 |
+| power, workload at TT | block at most 150 mW, slice at most 32 mW | 136.0 mW and 29.4 mW; 5.279 and 1.142 nJ a message | 136.1 mW and 29.4 mW; 5.281 and 1.142 nJ | R16, S22 |
+| setup and hold, slice, SS and FF, both modes | no negative slack | setup +20.9 ps, hold +12.8 ps (sign-off) | +20.9, +12.8 ps | S22 |
+| setup and hold, top, SS and FF, both modes | no negative slack | setup +183.6 ps, hold +9.7 ps (sign-off) | +183.6, +9.5 ps | R16 |
+| flat timing across both levels, SS and FF, both modes | no negative slack | setup +36.5 ps, hold +8.1 ps | +36.5, +8.1 ps | S22 with R16 |
+| slice port budgets at all four placements | every budget holds | worst margin +7.4 ps (hold at FF on `sch_rsp_data`) | +7.4 ps | S22 with R16 |
 | sustained throughput, standard messages | at most 36 cycles a message | 33.0 | 33.0 | `test=workload` |
 | `BVALID` and `RVALID` in an AXI reset | low while the pin is low (AXI4 A3.1.2) | low at every `clk` edge that samples the pin low and just after each fall, every run, functional and test mode | high up to the second `axi_clk` edge | `test=response_reset`, every run |
 | walks at the reset values | bounded by `MAX_DEPTH` and `MAX_TABLES` alone | `MAX_ITEMS` 0 after reset; the 16,400-item example passes in 65,584 cycles | `WALK_LIMIT` at 0x1030 | `test=walk` |
 | longest walk | bounded by `MAX_ITEMS` where written, or by `MAX_DEPTH` and `MAX_TABLES` | at 16,384 written, 234,762 cycles seen; at 0, walks of 66,047 to 66,190 items run to `PASS`, `DEPTH` and `TABLE_COUNT`; the longest at 0 about 1.35 x 10^9 cycles by the specification (not run) | the same, with 16,384 after reset | `test=walk` |
 | `REVISION` | reads 0x0000_0202, writes answer `OKAY` | read and written after each reset and in mid-traffic | 0x0000_0201 | `test=limits`, `test=core_reset`, `test=axi_reset` |
-| metal-only change | no cell added, removed, moved or resized | 0 at both levels; 60 nets rerouted in the slice, 90 at the top; V5 and up held in the slice, V7 and up at the top | 60 and 77 nets | S21, R15 |
-| core clock insertion, `clk` to any sink | at most 600 ps | 465.0 ps (SS) | 464.9 ps | S21 with R15 |
-| core clock skew across the hierarchy | at most 100 ps, goal 65 ps | 26.4 ps (SS), 40.3 ps (FF) | 26.4, 40.3 ps | S21 with R15 |
-| slice clock pin to latest sink | at most 300 ps, goal 280 ps | 273.7 ps (SS) | 273.7 ps | S21 |
-| slice clock spread | - | 24.1 ps (SS) | 24.1 ps | S21 |
-| `clk` to latest slice clock pin | at most 230 ps | 195.5 ps (SS) | 195.5 ps | R15 |
-| SLVT share | at most 28% | 1.1% slice, 1.5% assembled | 1.1%, 1.5% | S21, R15 |
-| slice utilization at the floorplan | 53%, spares counted | 53.1% (58.0% final) | 53.1% | S19 (base of S21) |
-| plain channels between slices | at most 12 um | 8.64 um | 8.64 um | R15 |
-| top floorplan | about 1.4:1, AXI4-Lite and scan north | 1.40:1; 346 west pins in order, 190 north; slices and copies as planned | not checked | R15 |
-| static IR drop, slice | 1.0% | VDD 0.32%, VSS 0.40% | the same | S21 |
-| static IR drop, top | 2.0% | VDD 1.00%, VSS 0.58% (sign-off) | VDD 1.01%, VSS 0.58% | R15 |
-| static IR drop across the levels | 3% a rail | VDD 1.33%, VSS 0.99% | the same | S21 with R15 |
-| die area | slice 16,500 to 17,000 um2, top at most 88,500 um2 | 16,936 um2 and 87,947 um2 | the same | S21, R15 |
-| size | about 110,000 cells and 28 macros as placed | 26,293 a slice and 116,139 assembled, of them 3,822 spare cells, 78 of them in use (10 in each slice, 38 at the top), so 112,395 of logic; 28 macros | 72 spares in use, 112,389 of logic | S21, R15 |
-| spare cells | a group within 20 um of every cell | 10 used a slice and 38 at the top; 770 left a slice and 664 at the top; every cell within 16.4 um (slice) and 15.4 um (top) of a group with a free cell | 10 and 32 used, 770 and 670 left | S21, R15 |
-| mutants | 85% of all, 70% of control | slice 86.7% and 85%, top 90% and 85% | the same | S21, R15 |
-| coverage | 90% of lines and branches | 100% lines, 99.8% branches at both levels | 100% lines, 99.6% and 99.7% branches | S21, R15 |
+| metal-only change | no cell added, removed, moved or resized | 0 at both levels; 60 nets rerouted in the slice, 90 at the top; V5 and up held in the slice, V7 and up at the top | 60 and 77 nets | S22, R16 |
+| core clock insertion, `clk` to any sink | at most 600 ps | 465.0 ps (SS) | 464.9 ps | S22 with R16 |
+| core clock skew across the hierarchy | at most 100 ps, goal 65 ps | 26.4 ps (SS), 40.3 ps (FF) | 26.4, 40.3 ps | S22 with R16 |
+| slice clock pin to latest sink | at most 300 ps, goal 280 ps | 273.7 ps (SS) | 273.7 ps | S22 |
+| slice clock spread | - | 24.1 ps (SS) | 24.1 ps | S22 |
+| `clk` to latest slice clock pin | at most 230 ps | 195.5 ps (SS) | 195.5 ps | R16 |
+| SLVT share | at most 28% | 1.1% slice, 1.5% assembled | 1.1%, 1.5% | S22, R16 |
+| slice utilization at the floorplan | 53%, spares counted | 53.1% (58.0% final) | 53.1% | S19 (base of S22) |
+| plain channels between slices | at most 12 um | 8.64 um | 8.64 um | R16 |
+| top floorplan | about 1.4:1, AXI4-Lite and scan north | 1.40:1; 346 west pins in order, 190 north; slices and copies as planned | not checked | R16 |
+| static IR drop, slice | 1.0% | VDD 0.32%, VSS 0.40% | the same | S22 |
+| static IR drop, top | 2.0% | VDD 1.00%, VSS 0.58% (sign-off) | VDD 1.01%, VSS 0.58% | R16 |
+| static IR drop across the levels | 3% a rail | VDD 1.33%, VSS 0.99% | the same | S22 with R16 |
+| die area | slice 16,500 to 17,000 um2, top at most 88,500 um2 | 16,936 um2 and 87,947 um2 | the same | S22, R16 |
+| size | about 110,000 cells and 28 macros as placed | 26,293 a slice and 116,139 assembled, of them 3,822 spare cells, 78 of them in use (10 in each slice, 38 at the top), so 112,395 of logic; 28 macros | 72 spares in use, 112,389 of logic | S22, R16 |
+| spare cells | a group within 20 um of every cell | 10 used a slice and 38 at the top; 770 left a slice and 664 at the top; every cell within 16.4 um (slice) and 15.4 um (top) of a group with a free cell | 10 and 32 used, 770 and 670 left | S22, R16 |
+| mutants | 85% of all, 70% of control | slice 86.7% and 85%, top 90% and 85% | the same | S22, R16 |
+| coverage | 90% of lines and branches | 100% lines, 99.8% branches at both levels | 100% lines, 99.6% and 99.7% branches | S22, R16 |
 
 Figures of our own checks come from `make signoff` of the release build
-(doc/checks.rst, `runs/checks-S21-R15.txt`), flat timing from its rerun after
-the build. Sign-off figures come from the sign-off command's runs of the same
-build, whose figures are in `runs/signoff.csv`. The power figures rest on the
+(doc/checks.rst, `runs/checks-S22-R16.txt`). Sign-off figures come from the
+sign-off command's runs of the same build, whose figures are in
+`runs/signoff.csv`. The power figures rest on the
 typical-only fakeram views and are estimates. Release 2.1's row gave 42 spares
 in use and 112,359 cells of logic, counting the slice's 10 spares once; with
 all four slices they are 72 and 112,389. `signoff/pending` lists the weaknesses
@@ -222,24 +224,22 @@ commit enters this table in the first commit after it.
 | 2.0 (first build) | `86e18e1` | `3d21375` | slice S18, top R12 | the first build of release 2.0, superseded: both levels signed off and past the release bars, but the slice's latest sink at 280.0 ps against its 280 ps goal |
 | 2.0 | `19ebb61` | `966528e` | slice S19, top R13 | a base revision from clean sources: `MAX_ITEMS` (0x01C, reset 16,384) bounds every walk through the new slice input `beat_max_items`; spare cell groups at both levels; both clock trees built anew (skew 26.4 ps, slice spread 24.1 ps, slice latest sink 273.7 ps); both levels signed off, every own check passed and both past the release bars |
 | 2.1 | `2e9a252` | `e11f3b9` | slice S20, top R14 | a metal-only ECO on release 2.0's rebuilt routed databases: `MAX_ITEMS` at 0 turns the walk limit off and `REVISION` (0x028) reads 0x0000_0201, made from 10 spares in each slice and 32 at the top with no cell added, removed, moved or resized; both levels signed off with the frozen check, every own check passed but one spare self test, fixed after the build; both past the release bars |
-| 2.2 | `26aa164` | `0157700` | slice S21, top R15 | a metal-only ECO of the top on release 2.0's rebuilt routed top, with release 2.1's slice: `BVALID` and `RVALID` low while `s_axil_aresetn` is low, `MAX_ITEMS` resets to 0 and `REVISION` reads 0x0000_0202, from 38 spares with no cell added, removed, moved or resized; both levels signed off with the frozen check and past the release bars; `make signoff` failed on `check-flat` and `make handoff` on its read-back, both mended after the build and passing when rerun on its databases |
+| 2.2 (first build) | `26aa164` | `0157700` | slice S21, top R15 | the first build of release 2.2, superseded: both levels signed off with the frozen check and past the release bars, but `make signoff` failed on `check-flat` and `make handoff` in its read-back, both from the new false path and mended before the second build |
 
-Release 2.2 was built from a clean checkout of its build commit `0157700`
-with `build/` empty (record "Metal-only ECO 2.2"): `make signoff` took 2 h 44
-min 12 s and ended "sign-off FAILED" on `check-flat`, with both levels signed
-off and every other own check passed (`runs/checks-S21-R15.txt`), and `make
-handoff` failed in its read-back after `make budget-doc` had written the
-build's budget table (committed after the build). Both were mended after the
-build and passed when rerun on the build's databases, `make handoff` in 2 min
-1 s. `make signoff-release` took 2 h 23 min 5 s, started beside the own checks of `make signoff` once both sign-off runs had ended. Its ECO layouts' DEF checksums are in
-`runs/release-2.2.sha256`, and the base layouts it started from equal release
-2.0's (`runs/release-2.0.sha256`, checked by `make check-eco-base` in the
-build).
-
-The release bars gave:
-
-    verifier_slice.eco   SIGNOFF PASS verifier_slice.eco: 31 passed; not applicable: antenna, rebuilt, levels
-    salado_mv.eco        SIGNOFF PASS salado_mv.eco: 32 passed; not applicable: antenna, rebuilt
+Release 2.2 was built from a clean checkout of its build commit `fa13697`
+with `build/` empty (record "Metal-only ECO 2.2", section "The second
+build"): `make signoff` took 2 h 46 min 27 s and ended "sign-off passed", with
+both levels signed off and every own check passed (`runs/checks-S22-R16.txt`).
+`make handoff`, after `make budget-doc` had written the build's budget table
+(committed after the build), passed in 2 min 27 s (`runs/handoff-R16-S22.txt`).
+`make signoff-release` took 1 h 52 min 4 s, started beside the own checks of
+`make signoff` once both sign-off runs had ended, and both levels passed the
+release bars (section "Status"). Its ECO layouts' DEF checksums are in
+`runs/release-2.2.sha256` and equal the first build's, and the base layouts it
+started from equal release 2.0's (`runs/release-2.0.sha256`, checked by `make
+check-eco-base` in the build). The first build, from `0157700`, ended "sign-off
+FAILED" on `check-flat` and failed in `make handoff`, both from the new false
+path (section "The first build").
 
 Release 2.1 was built from a clean checkout of its build commit `e11f3b9`
 with `build/` empty (record "Metal-only ECO 2.1"): `make signoff` took 2 h 37 min and
@@ -371,10 +371,10 @@ configurations on a clean copy of commit `76a99cb`, with no home folder, ended
 1) beside the top's release bars; at the 12-thread layout it has not been
 timed. Release 2.0's configurations are not run in CI any more, since release
 2.2's bench keeps every run of 2.0's. The top's floorplan check joined
-stream 1 after that run and took 15 s there on its own. `.ci/run` on a clean
-copy of commit `13d6be0` (release 2.2's patches and checks), with no home
-folder, ended `17 passed, 0 failed` in 21 min 29 s at 6 threads (streams of
-2, 2, 1 and 1) beside the release 2.2 build.
+stream 1 after that run. `.ci/run` on a clean copy of commit `fa13697`
+(release 2.2's second build commit), with no home folder, ended `17 passed, 0
+failed` in 18 min 43 s at 6 threads (streams of 2, 2, 1 and 1) beside the
+release bars of that build; the top's floorplan check took 13 s.
 
 | target | result |
 |---|---|
