@@ -225,6 +225,7 @@ commit enters this table in the first commit after it.
 | 2.0 | `19ebb61` | `966528e` | slice S19, top R13 | a base revision from clean sources: `MAX_ITEMS` (0x01C, reset 16,384) bounds every walk through the new slice input `beat_max_items`; spare cell groups at both levels; both clock trees built anew (skew 26.4 ps, slice spread 24.1 ps, slice latest sink 273.7 ps); both levels signed off, every own check passed and both past the release bars |
 | 2.1 | `2e9a252` | `e11f3b9` | slice S20, top R14 | a metal-only ECO on release 2.0's rebuilt routed databases: `MAX_ITEMS` at 0 turns the walk limit off and `REVISION` (0x028) reads 0x0000_0201, made from 10 spares in each slice and 32 at the top with no cell added, removed, moved or resized; both levels signed off with the frozen check, every own check passed but one spare self test, fixed after the build; both past the release bars |
 | 2.2 (first build) | `26aa164` | `0157700` | slice S21, top R15 | the first build of release 2.2, superseded: both levels signed off with the frozen check and past the release bars, but `make signoff` failed on `check-flat` and `make handoff` in its read-back, both from the new false path and mended before the second build |
+| 2.2 | `e404644` | `fa13697` | slice S22, top R16 | a metal-only ECO of the top on release 2.0's rebuilt routed top, with release 2.1's slice: `BVALID` and `RVALID` low while `s_axil_aresetn` is low, `MAX_ITEMS` resets to 0 and `REVISION` reads 0x0000_0202, from 38 spares with no cell added, removed, moved or resized; both levels signed off with the frozen check, every own check passed, the hand-off passed and both past the release bars |
 
 Release 2.2 was built from a clean checkout of its build commit `fa13697`
 with `build/` empty (record "Metal-only ECO 2.2", section "The second
