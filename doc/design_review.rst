@@ -236,12 +236,16 @@ interface change of release 2.1, have a section of their own below.
        through the synchronizer, at the edges of "Salado-MV interface",
        section "Resets". The pin reaches the two outputs through one gate
        each and no register other than its synchronizer, so S5 still holds.
-     - assertions ``responses_low_in_reset`` (at every ``clk`` edge with the
-       pin low) and ``responses_low_at_reset_fall`` (at each fall of the
-       pin) in the top module of release 2.2; ``test=response_reset`` (a
-       reset in each cycle of a write, a read and both, with the response
-       held, and a write and a read in the first cycle after it) holds the
-       edges of release 2.1, and no run of release 2.2 has been made
+     - ``test=response_reset`` of release 2.2 (a write and a read held by
+       low ``BREADY`` and ``RREADY`` and cut by an AXI reset falling in each
+       ``clk`` phase, in functional and in test mode); the AXI monitor's
+       check, in every run, that both outputs are low at each ``clk`` edge
+       that samples the pin low and just after each fall; assertions
+       ``responses_low_in_reset`` and ``responses_low_at_reset_fall`` in the
+       top module. ``make eco-sim`` passed all three with the RTL's
+       assertions on, and the release build (runs S22 and R16) passed the
+       run and the monitor in the sign-off bench of both ECO levels, on the
+       RTL and on the synthesized and final netlists
    * - U4
      - The skew limit did not say whether arrivals are derated. With the 5%
        derate on both ends a 100 ps window reads 105 ps, and with late and
@@ -784,9 +788,12 @@ interface change of release 2.1, have a section of their own below.
        message can hold a walker (about 1.6 s without one, specification
        section "Walk limit off") writes 1 to 65,535, and only then is a
        well-formed message refused for its items.
-     - ``test=walk`` of release 2.1 (walks of ``items_off/long`` written to
-       0, past 65,535 items to ``PASS``, ``DEPTH`` and ``TABLE_COUNT``); no
-       run of release 2.2 has walked a message at the reset value
+     - ``test=walk`` of release 2.2: the message of ``items_off/reset``
+       (16,400 items) walked at ``MAX_ITEMS``'s reset value to ``PASS``, and
+       the walks of ``items_off/long`` written to 0, past 65,535 items to
+       ``PASS``, ``DEPTH`` and ``TABLE_COUNT``; run by ``make eco-sim`` and
+       by the sign-off bench of both ECO levels in the release build (runs
+       S22 and R16)
    * - Y19
      - A walker's wait for its slot was given as at most
        ``WALKERS_PER_SLICE - 1`` cycles, which a commit taking the slot

@@ -2204,10 +2204,51 @@ With a write to ``REVISION`` also taken by ``MAX_ITEMS``, ``limits`` fails on
 ``MAX_ITEMS`` reading 0xFFFF where 0 is expected and ``core_reset`` on
 ``MAX_ITEMS`` reading 0 where it read 0x4000 before.
 
+Release build
+~~~~~~~~~~~~~
+
+The release build (build commit ``fa13697``, runs S22 and R16, record
+"Metal-only ECO 2.2") ran the sign-off command on ``verifier_slice.eco`` and
+``salado_mv.eco``, whose design descriptions name the RTL, bench and model in
+``build/eco/src`` and the twelve runs of ``tb/runs.txt``. Both passed whole,
+30 and 31 checks, and passed again with the release bars. The parts that
+concern the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - check
+     - ``verifier_slice.eco`` (S22)
+     - ``salado_mv.eco`` (R16)
+   * - ``bench``
+     - 12 of 12 runs passed, the slice taken as ``dut.u_slice0``
+     - 12 of 12 runs passed; 33 cycles a message, the walk at 16,384 items
+       in 234,762 cycles
+   * - ``coverage``
+     - lines 100 % (946 of 946), branches 99.8 % (455 of 456)
+     - lines 100 % (1,265 of 1,265), branches 99.8 % (595 of 596)
+   * - ``gatesim``
+     - the 12 runs on the synthesized and on the final netlist, each from
+       the command's three seeded start states and from all ones: 24 of 24
+     - the same: 24 of 24
+   * - ``mutants``
+     - 86.7 % (26 of 30, 3 others proved equivalent, 1 set aside), control
+       85 % (17 of 20)
+     - 90 % (27 of 30), control 85 % (17 of 20, 1 other proved equivalent);
+       the survivors 3, 10, 14, 94, 107 and 109, as in release 2.1
+
+The branch missed at both levels is the ``else`` on line 712 of the patched
+``walker_engine.sv``. ``make signoff`` of the same build also ran ``make
+lockstep`` (12 of 12 runs compared) and the reset checks of the patched
+copies, and all passed.
+
 Not run
 ~~~~~~~
 
-The sign-off command's bench, coverage and mutant checks were not run on a
-release 2.2 configuration, nor were the netlist runs of ``gatesim``, the
-rest of sign-off and the walker bench (``make walker-test``) on the release
-2.2 RTL. The random start states of ``+verilator+rand+reset+2`` were not tried.
+The walker bench (``make walker-test``) reads the sources of release 2.0 and
+was not run on the release 2.2 copy, whose walker files differ from release
+2.1's only in the package's ``REVISION_MINOR`` and ``MAX_ITEMS_RESET``. The
+RTL runs of release 2.2 were not tried from the random start states of
+``+verilator+rand+reset+2``; the sign-off's netlist runs start from the states
+named above.
